@@ -1,0 +1,104 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : integrating the fabric into the chip
+.. ---------------------------------------------------------------------------
+
+============================================================
+Weywot-XBAR integration
+============================================================
+
+1. Placement
+============
+
+``weywot_xbar`` is one flat hard block, placed in the strip between the north and south clusters of
+link ports. Its outline has a 4:1 aspect ratio with the long axis east-west, and its size follows
+from the rule of the specification, section 6.1. The outline is frozen together with the RTL. Link
+ports 0 to 3 have their pins on the north edge and ports 4 to 7 on the south edge, on M5 and M7,
+each port in its own column facing its neighbour. Clocks, alignment, reset, AXI4-Lite and scan have
+their pins on the west edge, on M4 and M6. The east edge has no pins. The specification, section
+6.3, gives the pin counts. The block uses M1 to M7 for its own signals and M8 and M9 for power, so
+no chip signal may cross it.
+
+2. Clocks and alignment
+=======================
+
+``clk_core`` comes from the chip PLL at 1.188 GHz to the west edge. The block divides it by 2 and by
+4 inside and drives no clock out. The link neighbours and the AXI master must therefore run on
+divided clocks of the chip that the clock controller aligns with the same pulse.
+
+The clock controller drives ``div_align`` from a ``clk_core`` register, high for one ``clk_core``
+cycle, so that the block samples it high at the ``clk_core`` edge that is a ``clk_div4`` rising edge
+of the chip, within the outside delay given in the interface specification, section 2.4. At least
+one pulse should be sent while ``rst_n`` is low, so that the block leaves reset in phase and
+``align_mismatch`` reports only later slips. Further pulses may come at any time. One that agrees
+has no effect, and one that disagrees lengthens a single ``clk_div4`` period (specification, 2.3).
+
+3. Links and reset order
+========================
+
+Each ``rx<p>_peer_up`` is connected to the up level of the neighbour's transmitter that drives
+``rx<p>``, and each ``tx<p>_peer_up`` to the up level of the neighbour's receiver fed by ``tx<p>``.
+The neighbour drives its up level and its credits from ``clk_div4`` registers and keeps the link
+rules of the interface specification, section 3. The outside delay of the link ports (interface
+specification, section 2.1) assumes that the neighbours abut the block.
+
+The block and each neighbour may enter and leave reset in any order and at any time. A link carries
+traffic only while both up levels are high, and credits start again by themselves when it comes up.
+A neighbour that resets during traffic ends the packets in progress on its link, and the block
+counts them.
+
+4. Control
+==========
+
+The AXI4-Lite slave decodes a 16-bit byte address. The chip interconnect gives it a 64 KiB window at
+any base aligned to 64 KiB and passes address bits 15:0. The registers lie at offsets 0x0000 to
+0x30FF (interface specification, section 5.2), and the rest of the window answers with SLVERR. The
+AXI outside delay (interface specification, section 2.3) is large because the control fabric lies
+across the die.
+
+``s_axi_aresetn`` is synchronous to ``clk_div2`` and resets only the slave's handshake, so the
+control fabric may reset the slave without disturbing traffic. ``rst_n`` resets the handshake too
+and drops any transaction open at that moment without a response. The chip must therefore let the
+control fabric finish its transactions to the block before it asserts ``rst_n``, or reset the
+control fabric at the same time (interface specification, section 7).
+
+5. Power
+========
+
+The supply pins are the VDD and VSS straps on M9, which run north-south and repeat along the whole
+strip. The chip grid connects to them from above. The block's static drop, at most 2% per rail, is
+measured from these pins, so the drop of the chip grid up to them comes on top and must be budgeted
+at the chip level.
+
+6. Scan
+=======
+
+The block has 32 chains, from ``scan_in[i]`` to ``scan_out[i]``, with all scan pins on the west
+edge. ``scan_clk`` runs at 100 MHz. ``scan_mode`` is held at 1 for every test operation and at 0 in
+function, and ``scan_en`` selects shifting. The scan flops have an inverting output, so the polarity
+of each chain follows from its stages, which the final netlist shows together with the order and
+length of every chain. The SRAMs are not scanned, and the ``rst_n`` synchronizer is held out of
+reset while ``scan_mode`` is 1.
+
+7. Hand-off views
+=================
+
+The Makefile builds the views below from the routed database. Each Liberty view is written in a
+session that has only its own corner loaded.
+
+==============  ==================================================================
+View            Contents
+==============  ==================================================================
+GDS             layout of the block
+LEF abstract    outline, pins, obstructions on M1 to M7, supply pins on M9
+Liberty, SS     timing of every port against its clock at 0.63 V and 100 C
+Liberty, FF     the same at 0.77 V and 0 C
+Netlist         final Verilog netlist with the scan chains stitched
+SPEF            extracted parasitics of the routed block
+SDC, ``func``   function mode, with ``clk_core``, the two divided clocks and every
+                port delay
+SDC, ``shift``  scan shift constraints on ``scan_clk``
+==============  ==================================================================
+
+Paths through the SRAMs rest on their typical view with a 10% derate, so the timing of those paths
+in the Liberty views is an estimate. The run records in ``runs/`` give the clock arrivals at the
+crossings and the measured latency.

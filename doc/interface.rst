@@ -1,0 +1,516 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst : ports, link protocol and registers of the fabric
+.. ---------------------------------------------------------------------------
+
+============================================================
+Weywot-XBAR interface
+============================================================
+
+1. Boundary
+===========
+
+``weywot_xbar`` has eight full-duplex link ports on ``clk_div4``, an AXI4-Lite slave on
+``clk_div2``, clock, reset and alignment inputs, and 32 scan chains. Port names carry the port
+number p from 0 to 7 (``rx0_valid`` to ``rx7_data``), and every port is a scalar or a packed vector.
+Every link input is captured by a ``clk_div4`` register at the edge of the block, and every link
+output leaves from one. AXI outputs come from ``clk_div2`` registers. The top level has one
+parameter, ``EGRESS_DEPTH``, which sets the egress buffer (8 by default, 6 to 12 allowed).
+References such as (specification, 3.4) point to sections of the design specification.
+
+2. Ports
+========
+
+2.1 Link receive
+----------------
+
+Each port p has the receive signals below. They are timed against the chip's ``clk_div4`` with an
+outside delay of 1.35 ns in each direction.
+
+=================  ===  =====  ============  ======================================================
+Port               Dir  Width  Clock         Meaning
+=================  ===  =====  ============  ======================================================
+``rx<p>_valid``    in   1      ``clk_div4``  a word is present
+``rx<p>_sop``      in   1      ``clk_div4``  first word of a packet
+``rx<p>_eop``      in   1      ``clk_div4``  last word of a packet
+``rx<p>_empty``    in   3      ``clk_div4``  bytes not used at the high end of the eop word
+``rx<p>_data``     in   64     ``clk_div4``  the word, byte 0 in bits 7:0
+``rx<p>_credit``   out  1      ``clk_div4``  one credit back to the sender in each cycle it is high
+``rx<p>_up``       out  1      ``clk_div4``  high once this receiver has left reset
+``rx<p>_peer_up``  in   1      ``clk_div4``  high once the sender has left reset
+=================  ===  =====  ============  ======================================================
+
+2.2 Link transmit
+-----------------
+
+Each port p has the transmit signals below, with the same timing as the receive signals.
+
+=================  ===  =====  ============  =====================================================
+Port               Dir  Width  Clock         Meaning
+=================  ===  =====  ============  =====================================================
+``tx<p>_valid``    out  1      ``clk_div4``  a word is present
+``tx<p>_sop``      out  1      ``clk_div4``  first word of a packet
+``tx<p>_eop``      out  1      ``clk_div4``  last word of a packet
+``tx<p>_empty``    out  3      ``clk_div4``  bytes not used at the high end of the eop word
+``tx<p>_data``     out  64     ``clk_div4``  the word, byte 0 in bits 7:0
+``tx<p>_credit``   in   1      ``clk_div4``  one credit from the receiver in each cycle it is high
+``tx<p>_up``       out  1      ``clk_div4``  high once this transmitter has left reset
+``tx<p>_peer_up``  in   1      ``clk_div4``  high once the receiver has left reset
+=================  ===  =====  ============  =====================================================
+
+2.3 AXI4-Lite
+-------------
+
+The control slave has the signals below. They are timed against the chip's ``clk_div2`` with an
+outside delay of 0.93 ns in each direction.
+
+=================  ===  =====  ============  ========================================
+Port               Dir  Width  Clock         Meaning
+=================  ===  =====  ============  ========================================
+``s_axi_aresetn``  in   1      ``clk_div2``  resets the slave's handshake, active low
+``s_axi_awvalid``  in   1      ``clk_div2``  write address valid
+``s_axi_awready``  out  1      ``clk_div2``  write address taken
+``s_axi_awaddr``   in   16     ``clk_div2``  write byte address
+``s_axi_awprot``   in   3      ``clk_div2``  ignored
+``s_axi_wvalid``   in   1      ``clk_div2``  write data valid
+``s_axi_wready``   out  1      ``clk_div2``  write data taken
+``s_axi_wdata``    in   32     ``clk_div2``  write data
+``s_axi_wstrb``    in   4      ``clk_div2``  byte strobes
+``s_axi_bvalid``   out  1      ``clk_div2``  write response valid
+``s_axi_bready``   in   1      ``clk_div2``  write response taken
+``s_axi_bresp``    out  2      ``clk_div2``  OKAY (0) or SLVERR (2)
+``s_axi_arvalid``  in   1      ``clk_div2``  read address valid
+``s_axi_arready``  out  1      ``clk_div2``  read address taken
+``s_axi_araddr``   in   16     ``clk_div2``  read byte address
+``s_axi_arprot``   in   3      ``clk_div2``  ignored
+``s_axi_rvalid``   out  1      ``clk_div2``  read data valid
+``s_axi_rready``   in   1      ``clk_div2``  read data taken
+``s_axi_rdata``    out  32     ``clk_div2``  read data
+``s_axi_rresp``    out  2      ``clk_div2``  OKAY (0) or SLVERR (2)
+=================  ===  =====  ============  ========================================
+
+2.4 Clocks and reset
+--------------------
+
+The clock, reset and alignment inputs are listed below. ``div_align`` has 40% of the ``clk_core``
+period as outside delay in function, and ``rst_n`` is asynchronous.
+
+=============  ===  =====  ============  =====================================================================
+Port           Dir  Width  Clock         Meaning
+=============  ===  =====  ============  =====================================================================
+``clk_core``   in   1                    core clock, 1.188 GHz from the chip PLL
+``rst_n``      in   1      async         resets the fabric, active low (section 7.1)
+``div_align``  in   1      ``clk_core``  high at a ``clk_core`` edge that is a ``clk_div4`` rising edge of the
+                                         chip (section 8)
+=============  ===  =====  ============  =====================================================================
+
+2.5 Scan
+--------
+
+The scan ports are listed below. In shift mode they have 40% of the ``scan_clk`` period as outside
+delay, and in function they are timed against their chain's clock.
+
+=============  ===  =====  ============  ===============================================================
+Port           Dir  Width  Clock         Meaning
+=============  ===  =====  ============  ===============================================================
+``scan_clk``   in   1                    shift clock, 100 MHz
+``scan_mode``  in   1      static        1 in test, 0 in function, selects ``scan_clk`` and bypasses the
+                                         dividers
+``scan_en``    in   1      ``scan_clk``  1 shifts the chains
+``scan_in``    in   32     ``scan_clk``  chain inputs
+``scan_out``   out  32     ``scan_clk``  chain outputs
+=============  ===  =====  ============  ===============================================================
+
+3. Link protocol
+================
+
+Both directions follow the same rules, and the fabric's transmitters keep them as senders. Every
+signal is sampled at ``clk_div4`` rising edges.
+
+3.1 Words and packets
+---------------------
+
+A word is 64 bits with byte 0 in ``data[7:0]``. A packet runs from a word with sop to a word with
+eop, and one word may carry both. On the eop word, empty (0 to 7) counts the unused bytes at the
+top, ``data[63:64-8*empty]``. On other words empty is ignored. The stream identifier is
+``data[7:0]`` of the sop word.
+
+3.2 Link cells and credits
+--------------------------
+
+A packet is divided into link cells, each 8 words long counting from sop, and the last one ends at
+eop. A sender needs one credit for each link cell and uses it up with the first word of that cell.
+Each cycle in which the credit signal is high passes one credit. Within a link cell valid stays high
+from its first word to its last (the link rule). Between link cells valid may be low for any time.
+
+The receiver sends a credit in a cycle when the link is up and it has an available cell, where the
+available cells are the free cells less the credits outstanding and less the cells held for link
+cells in progress. Its outstanding count falls by one when each link cell's first word arrives, so
+no more than 32 credits are ever outstanding. After reset, and whenever the link comes up, the
+receiver sends one credit per cycle until every free cell is promised, which is 32 credits after
+reset.
+
+3.3 Up levels
+-------------
+
+Each end drives its up level high, from a ``clk_div4`` register, once it is out of reset, and
+registers the other end's level at its boundary. A link is up in a cycle in which its own level and
+the registered level of the other end are both high. While a link is down, these rules apply:
+
+- The receiver sends no credit and forgets the credits it has sent. Words are discarded without an
+  error count. A packet in progress is cut (specification, 3.10).
+- The sender sets its credit count to zero and ignores arriving credits. A packet in progress is
+  abandoned, and valid stays low.
+
+Credits still travelling when a link drops are lost deliberately. When it comes up, the receiver
+offers all its free cells again and the sender starts from zero, so the two ends agree without any
+other exchange. The ends may leave and enter reset in either order and at any time.
+
+3.4 Receive errors
+------------------
+
+The receiver detects the errors below. Each counts ``rx_link_error`` once for the port and ends the
+packet in progress. After that, the packet's remaining words are dropped without further counts
+until the next sop.
+
+==========  =================================================  ========================================================
+Error       Detected when                                      Outcome
+==========  =================================================  ========================================================
+gap         valid is low inside a link cell                    packet cut
+stray word  a word without sop arrives and no packet is open   word dropped
+early sop   sop arrives while a packet is open                 open packet cut, new packet starts
+overrun     a link cell starts while no credit is outstanding  packet dropped whole, or cut if its first cell is queued
+==========  =================================================  ========================================================
+
+3.5 Transmitted packets
+-----------------------
+
+A packet leaves a transmit link word for word as it arrived, without its header word if its stream
+strips the header, and with the same empty count on its last word. Each crossbar cell is one
+transmit link cell. Packets never interleave on a link. Packets of one stream from one input keep
+their order while the stream's destinations and class stay the same. Packets end early in three
+ways:
+
+- A word that its sender had not delivered in time, because the sender broke the link rule, is sent
+  with eop, data 0 and empty 0, and nothing more of the packet follows.
+- A packet cut at its input after it has begun on this link is ended by a closing word with eop,
+  data 0 and empty 0. The closing word follows every word already granted to the packet and comes
+  before the next packet's sop. It is a link cell of its own if the cell before it is complete.
+- A packet whose transmit link goes down is abandoned without an eop. It counts in neither transmit
+  counter.
+
+4. Forwarding and counters
+==========================
+
+4.1 Destinations
+----------------
+
+When a packet's lookup returns, its destination set is taken once as the entry's bitmap AND the
+input's ``ZONE_MASK`` AND NOT the outputs that are down. The packet is then handled as follows:
+
+- An empty set drops the packet whole. It counts ``rx_drop_down`` if only the down outputs emptied
+  the set, and ``rx_drop_filter`` otherwise.
+- A set of one output files the packet in that output's reserved queue if the class bit is 1, and in
+  its best-effort queue if it is 0.
+- A set of two or more outputs files the packet in the multicast queue, whatever its class.
+- With the strip bit set, the header word is not forwarded and the next word becomes the first word,
+  with sop. A stripped packet of one word forwards nothing and counts ``rx_drop_filter``.
+- A packet whose first cell the queue cannot take (specification, 3.4) is dropped whole and counts
+  ``rx_drop_cap``. One refused a later cell is cut.
+
+Later, every cell queued for an output that is down is dropped and counts ``rx_drop_down``, and the
+packets it belongs to are cut. A down output is taken out of the set of a multicast cell at the
+queue head, and a cell left with no output is dropped in the same way.
+
+4.2 Counters
+------------
+
+Each port has the eight 32-bit counters below, which wrap. The receive counters belong to input p
+and the transmit counters to output p. Every event is counted, and a count may appear a few
+``clk_div2`` cycles after its event.
+
+=  ==================  =================================================================
+k  Counter             Counts
+=  ==================  =================================================================
+0  ``rx_packet``       packets whose first cell enters a queue
+1  ``rx_drop_filter``  packets dropped whole by the bitmap and zone mask, and stripped
+                       one-word packets
+2  ``rx_drop_cap``     packets refused a cell by a cap or the reserved minimum, whether
+                       dropped whole or cut
+3  ``rx_drop_down``    packets dropped whole because only down outputs were left, and
+                       each queued cell dropped for a down output
+4  ``rx_link_error``   receive errors (3.4)
+5  ``rx_truncated``    packets cut after their first cell entered a queue, or while they
+                       waited for their lookup
+6  ``tx_packet``       packets sent in full, ending with their own eop
+7  ``tx_truncated``    packets ended early by an unwritten word or a closing word (3.5)
+=  ==================  =================================================================
+
+5. Registers
+============
+
+5.1 Access
+----------
+
+The slave decodes a 16-bit byte address and 32-bit data. An address that is not a multiple of 4 is
+outside the map. The slave has at most one write and one read in progress. Writes to registers apply
+``s_axi_wstrb`` by byte. Writes to read-only registers and fields are ignored with OKAY. Bits that
+are not listed read as 0 and ignore writes, except bits 31:10 of ``STREAM``, which are stored and
+read back. Every register is reset by ``rst_n`` and by nothing else. The response is SLVERR in these
+cases:
+
+- An address outside the map. A read returns 0 and a write is ignored.
+- A write to ``CALENDAR`` or ``STREAM`` with a strobe other than 4'hF. The write is not made.
+
+Table and calendar accesses wait for the sweep after reset and then for a free RAM cycle. The table
+serves each requester within 9 ``clk_core`` cycles, and the calendar RAM is free in every
+``clk_div2`` cycle but the one in which the arbiter reads it.
+
+5.2 Map
+-------
+
+The register map is listed below. Reset values are hexadecimal unless marked.
+
+=================  =======================  =============  ===========  =======================================================
+Offset             Register                 Access         Reset        Function
+=================  =======================  =============  ===========  =======================================================
+0x0000             ``ID``                   RO             5758_0100    block identifier
+0x0004             ``STATUS``               RO, bit 0 W1C  0            state of the fabric (5.3)
+0x0008             ``CONTROL``              RW             0            bit 0 ``calendar_enable``, 1 serves the calendar's
+                                                                        reservations
+0x000C             ``DOWN_TIMEOUT``         RW             128 decimal  bits 15:0, time without credit, in ``clk_div4`` cycles,
+                                                                        after which an output is down (0 disables)
+0x0010             ``STALL_TIMEOUT``        RW             256 decimal  bits 15:0, time without a word, in ``clk_div4`` cycles,
+                                                                        after which an open packet is cut (0 disables)
+0x0100 + 4p        ``ZONE_MASK[p]``         RW             FF           bits 7:0, bit o set lets input p reach output o
+0x0200 + 4p        ``QUEUE_CAPS[p]``        RW             0210_1010    caps and reserved minimum of input p (5.4)
+0x1000 + 4s        ``CALENDAR[s]``, s < 32  RW             0, swept     reservations of slot s (5.5)
+0x2000 + 4i        ``STREAM[i]``, i < 256   RW             0, swept     entry of stream i (5.6)
+0x3000 + 32p + 4k  ``COUNTER[p][k]``        RO             0            counter k of port p (4.2)
+=================  =======================  =============  ===========  =======================================================
+
+5.3 STATUS
+----------
+
+The fields of ``STATUS`` are listed below.
+
+=====  ==================  ======  ==================================================
+Bits   Field               Access  Meaning
+=====  ==================  ======  ==================================================
+0      ``align_mismatch``  W1C     an align pulse disagreed with the phase (sticky)
+1      ``sweep_busy``      RO      the table or calendar sweep after reset is running
+15:8   ``output_down``     RO      bit 8 + o, output o is down
+23:16  ``tx_link_up``      RO      bit 16 + p, transmit link p is up
+31:24  ``rx_link_up``      RO      bit 24 + p, receive link p is up
+=====  ==================  ======  ==================================================
+
+5.4 QUEUE_CAPS
+--------------
+
+The fields of ``QUEUE_CAPS[p]`` are listed below. Each cap applies to every queue of its kind at
+input p, and the acceptance rule is given in the specification, section 3.4.
+
+=====  ===================  =====  =======================================
+Bits   Field                Reset  Meaning
+=====  ===================  =====  =======================================
+5:0    ``cap_reserved``     16     most cells in each reserved queue
+13:8   ``cap_best_effort``  16     most cells in each best-effort queue
+21:16  ``cap_multicast``    16     most cells in the multicast queue
+29:24  ``min_reserved``     2      cells kept free for each reserved queue
+=====  ===================  =====  =======================================
+
+5.5 CALENDAR
+------------
+
+Bits 4o + 3 to 4o of ``CALENDAR[s]`` hold {valid, input[2:0]} for output o, and a valid field
+reserves output o in slot s for that input. Slots count from the end of reset, and the calendar
+repeats every 32 slots. Reservations take effect only while ``calendar_enable`` is 1. An output
+delivers one cell every second slot, so software keeps the reservations of one output at least two
+slots apart, which also limits them to 16 per period. The hardware does not check this (section 6).
+
+5.6 STREAM
+----------
+
+The fields of ``STREAM[i]`` are listed below.
+
+=====  ==========  =======================================
+Bits   Field       Meaning
+=====  ==========  =======================================
+7:0    ``bitmap``  bit o set makes output o a destination
+8      ``class``   1 for reserved video, 0 for best effort
+9      ``strip``   1 removes the header word
+31:10              stored and read back, no function
+=====  ==========  =======================================
+
+6. Requests that meet
+=====================
+
+The cases in which two requests can collide on the same address or resource are listed below with
+their outcome. Where the order is free, either order can occur and both results are correct.
+
++----------------------------------------------+--------------------------------------------------------------------------+
+| Requests                                     | Outcome                                                                  |
++==============================================+==========================================================================+
+| AXI write and read presented in the same     | The write is served first, and the read returns the state after it.      |
+| cycle                                        |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| AXI write of ``STREAM[i]`` while a port      | Order free. The packet uses the old or the new entry, whole.             |
+| looks up stream i                            |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| ``STREAM`` rewritten while cells of that     | Queued cells keep the destinations, class and strip of their own lookup. |
+| stream are queued                            |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| AXI access to ``STREAM`` or ``CALENDAR``     | It waits for the end of the sweep, and the sweep never overwrites a      |
+| during the sweep                             | write.                                                                   |
++----------------------------------------------+--------------------------------------------------------------------------+
+| AXI write of ``CALENDAR[s]`` while the       | Order free. Slot s uses the old or the new entry in the current period,  |
+| arbiter reads entry s                        | and the new one after it.                                                |
++----------------------------------------------+--------------------------------------------------------------------------+
+| ``COUNTER`` read in a cycle in which it      | Order free. The read returns the old or the new value, and the event is  |
+| counts                                       | counted.                                                                 |
++----------------------------------------------+--------------------------------------------------------------------------+
+| ``ZONE_MASK[p]`` write during a lookup at    | Order free. The packet uses the old or the new mask, and queued cells    |
+| input p                                      | keep their destinations.                                                 |
++----------------------------------------------+--------------------------------------------------------------------------+
+| ``QUEUE_CAPS[p]`` write while input p queues | Order free for that cell. Cells already queued stay, even above a new    |
+| a cell                                       | cap.                                                                     |
++----------------------------------------------+--------------------------------------------------------------------------+
+| ``CONTROL`` write while a match is made      | The match uses the old or the new ``calendar_enable``, whole.            |
++----------------------------------------------+--------------------------------------------------------------------------+
+| ``DOWN_TIMEOUT`` or ``STALL_TIMEOUT`` write  | The running count is compared with the new value from the next           |
+| while a count runs                           | ``clk_div4`` cycle.                                                      |
++----------------------------------------------+--------------------------------------------------------------------------+
+| ``align_mismatch`` cleared in the cycle in   | The bit stays set.                                                       |
+| which a pulse sets it                        |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Lookups from several ports and control in    | They are served in turn, each within the bound of section 5.1.           |
+| one cycle                                    |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Reservations for one output less than two    | Not checked. Each is served when the output is ready (specification,     |
+| slots apart                                  | 5.7). At ``EGRESS_DEPTH`` 6, a cell granted just before the pair can     |
+|                                              | leave the second reservation unserved, and its cell waits for a later    |
+|                                              | slot. No cell is lost.                                                   |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Several outputs reserved for one input in    | The input sends one cell (specification, 3.6), and the other outputs go  |
+| one slot                                     | to the token and wavefront stages.                                       |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Reservation for an input with no reserved    | The output goes to the token and wavefront stages.                       |
+| cell for that output                         |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Reservation for an output held by another    | The reservation is not served in that slot, and the holder's next cell   |
+| packet                                       | may use it.                                                              |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Reservation and multicast token on one       | The reservation is served first.                                         |
+| output                                       |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Reserved and best-effort cells of one input  | The reserved cell is taken. A cell of the packet that holds the output   |
+| for one free output                          | always comes first.                                                      |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Abort and grant of the same queue in one     | The abort is applied first and the queue gets no grant. A cell granted   |
+| match                                        | in an earlier match still crosses, and the closing word follows it.      |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Close and the first cell of a new packet on  | The closing word is sent before the new packet's sop.                    |
+| one output                                   |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| ``tx<p>_credit`` while the transmit link is  | Ignored. The count is 0 when the link comes up.                          |
+| down                                         |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| ``tx<p>_credit`` in the cycle in which a     | Both count.                                                              |
+| credit is spent                              |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Word on ``rx<p>`` while the receive link is  | Discarded without an error count.                                        |
+| down                                         |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Transmit link goes down with cells granted   | The egress discards them and the open packet is abandoned (3.5).         |
+| or buffered                                  |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Multicast set that contains a down output at | The output is removed, and the others receive the packet.                |
+| lookup                                       |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+| ``div_align`` in the cycle in which the      | The pulse is honoured, and the reset ends on an edge of the new phase.   |
+| reset ends                                   |                                                                          |
++----------------------------------------------+--------------------------------------------------------------------------+
+
+7. Reset
+========
+
+7.1 rst_n
+---------
+
+``rst_n`` is asynchronous and active low. It must stay low for at least 2 ``clk_div4`` cycles while
+``clk_core`` runs. It resets all three clock domains: registers and counters, queues, link states
+and credit counts, ownership, and through the sweep that follows, the stream table and the calendar,
+and the handshake of the AXI slave. It does not move the clock phase. The internal reset takes
+effect within 2 ``clk_div4`` cycles of ``rst_n`` falling. It ends within 3 ``clk_div4`` cycles of
+``rst_n`` rising. All domains leave reset together, on a ``clk_core`` edge that coincides with a
+``clk_div4`` rising edge. Sweeps then write 0 to the 256 stream entries, which takes 256
+``clk_core`` cycles, and to the 32 calendar entries, which takes 32 ``clk_div2`` cycles.
+``sweep_busy`` is high until both end.
+
+The internal reset drops any AXI transaction that is open when it takes effect, including a response
+already offered, and no response follows. The control fabric must therefore have no transaction open
+to the block when ``rst_n`` is asserted, or be reset with it.
+
+7.2 s_axi_aresetn
+-----------------
+
+``s_axi_aresetn`` is active low and synchronous to ``clk_div2``. It resets only the slave's
+handshake, and registers, tables, counters and traffic carry on. A register write that was taken has
+taken effect. A table or calendar access that has started runs to its end, so a write is made, but
+its response is dropped. No response is given for a transaction open when the reset is asserted.
+
+7.3 Ports during reset
+----------------------
+
+The ports behave as listed below while each reset is in effect, so a port never takes a transfer
+while the logic it feeds is held in reset.
+
+======================================================  ==========================  ==============================
+Port                                                    During the ``rst_n`` reset  While ``s_axi_aresetn`` is low
+======================================================  ==========================  ==============================
+``rx<p>_credit``, ``rx<p>_up``                          low                         unaffected
+``tx<p>_valid``, ``tx<p>_up``                           low                         unaffected
+words on ``rx<p>``                                      ignored, the link is down   unaffected
+``tx<p>_credit``                                        ignored, the link is down   unaffected
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``  low                         low
+``s_axi_bvalid``, ``s_axi_rvalid``                      low                         low
+``div_align``                                           honoured                    honoured
+======================================================  ==========================  ==============================
+
+7.4 First access after a reset
+------------------------------
+
+The first accesses after each reset behave as follows:
+
+- After ``rst_n``, ``rx<p>_up`` and ``tx<p>_up`` rise in the first ``clk_div4`` cycle after the
+  internal reset ends, and credits follow as soon as each link is up. An AXI access presented while
+  the internal reset is still in effect waits with ready low, and one presented in the first
+  ``clk_div2`` cycle after it is taken and served normally. A register access is answered at once. A
+  table or calendar access is answered after its sweep, and the sweep never overwrites it.
+- After ``s_axi_aresetn``, an access presented in the first ``clk_div2`` cycle in which
+  ``s_axi_aresetn`` is high is taken and served normally.
+
+8. Alignment
+============
+
+The effect of ``div_align`` on the phase is given in the specification, section 2.3. Its outcomes at
+the ports are listed below.
+
++----------------------------------------+--------------------------------------------------------------------------------+
+| Case                                   | Outcome                                                                        |
++========================================+================================================================================+
+| Pulse that agrees with the phase       | Nothing changes.                                                               |
++----------------------------------------+--------------------------------------------------------------------------------+
+| Pulse that disagrees, during traffic   | One ``clk_div4`` period, with the ``clk_div2`` periods in it, grows. No        |
+|                                        | transfer inside the block is lost or repeated, and ``align_mismatch`` is set.  |
+|                                        | Transfers on the links and on AXI are valid once the chip's divided clocks and |
+|                                        | the block's agree.                                                             |
++----------------------------------------+--------------------------------------------------------------------------------+
+| Two pulses                             | Each is handled alone. High on several consecutive ``clk_core`` edges counts   |
+|                                        | as one pulse at the last edge.                                                 |
++----------------------------------------+--------------------------------------------------------------------------------+
+| No pulse                               | The phase is the one taken at power-up. The block works and leaves reset, and  |
+|                                        | its ports are valid only if that phase happens to match the chip's.            |
++----------------------------------------+--------------------------------------------------------------------------------+
+| Pulse during reset                     | The phase moves, the reset ends on an edge of the new phase, and               |
+|                                        | ``align_mismatch`` stays 0.                                                    |
++----------------------------------------+--------------------------------------------------------------------------------+

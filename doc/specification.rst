@@ -1,0 +1,708 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : design specification of the stream switching fabric
+.. ---------------------------------------------------------------------------
+
+============================================================
+Weywot-XBAR specification
+============================================================
+
+1. Design
+=========
+
+Weywot-XBAR switches video and data streams among the eight full-duplex link ports of an HDBaseT
+matrix switch. It is one flat hard block in ASAP7, ``weywot_xbar``. Each chip has a single fabric,
+placed between the clusters of link ports that line the north and south sides of the die.
+
+Packets reach a port in 64-bit words over a link with credit flow control, clocked at 297 MHz. The
+fabric reads the 8-bit stream identifier in the first word of a packet and looks it up in a table of
+256 streams. It then divides the packet into 64-byte cells and stores them in virtual output queues.
+An 8x8 crossbar, 32 bits wide on the 1.188 GHz core clock, moves one cell from every input in each
+slot, at twice the rate of a port. A calendar of 32 slots sets aside crossbar slots for video
+streams, and the slots it leaves free are matched round robin. A multicast cell reaches all of its
+outputs in a single crossing. Each egress takes words at the crossbar rate and sends them at the
+link rate.
+
+Forwarding starts before a cell has fully arrived, which keeps a reserved stream within the latency
+target. Once a packet has begun on an output, no other packet uses that output until it ends, so
+packets never interleave on a link. An output that stops taking data is declared down after a
+programmable time and its cells are discarded, so that it cannot hold up traffic to the other
+outputs.
+
+1.1 Targets
+-----------
+
+The block must meet the figures below at the slow corner, with hold met at the fast corner too.
+
+======================================================================  =======================================================
+Figure                                                                  Target
+======================================================================  =======================================================
+Cell interval of each output (testbench figure ``cell_interval``)       at most 8.0 ``clk_div4`` cycles
+Latency of a reserved stream without contention (``reserved_latency``)  at most 12 ``clk_div4`` cycles, counted as in section 4
+Skew within each functional clock                                       at most 80 ps
+Insertion delay of ``clk_core``                                         at most 350 ps
+Insertion delay of the divided clocks (from the ``clk_core`` pin)       at most 420 ps
+Clock arrivals at a flop pair crossing between functional clocks        at most 80 ps apart
+SLVT instances                                                          at most 28%
+Static IR drop on each rail                                             at most 2%
+Scan chains                                                             32, lengths within 5% of each other
+Utilization at the floorplan                                            48%
+======================================================================  =======================================================
+
+2. Clocks and modes
+===================
+
+2.1 Clocks
+----------
+
+The clocks are listed below under their constraint names. ``clk_core`` and ``scan_clk`` enter at the
+west edge, and the two divided clocks are made inside the block.
+
+============  =======  =========  ===========  ===============  ==========================================================
+Clock         Source   Frequency  Period (ps)  Setup unc. (ps)  Used by
+============  =======  =========  ===========  ===============  ==========================================================
+``clk_core``  pin      1.188 GHz  841.75       25.3             queue memory ports, stream table, crossbar
+``clk_div2``  divider  594 MHz    1683.5       50.5             arbiter, calendar, queue managers, egress packing, control
+``clk_div4``  divider  297 MHz    3367.0       101.0            link receivers and transmitters
+``scan_clk``  pin      100 MHz    10000        300              every flop in shift mode
+============  =======  =========  ===========  ===============  ==========================================================
+
+Setup uncertainty is 3% of each period, and hold uncertainty is 10 ps for all clocks. Setup is
+checked at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C). At every corner, cell and net
+delays are derated by 5% early and late, and the SRAMs by 10%, since their only view is typical.
+Every path between two functional clocks is timed as synchronous, and none is cut by a clock group
+or a false path. A multicycle path appears only where the RTL loads the capturing register with an
+enable, and the testbench then asserts the enable's timing.
+
+2.2 Dividers
+------------
+
+A two-bit phase counter P in ``xbar_clkgen`` counts 0, 1, 2, 3 on the root clock. It has no reset.
+The ``clk_core`` cycle that begins at a ``clk_div4`` rising edge has P = 0, and a cycle that begins
+at a ``clk_div2`` rising edge has P = 0 or 2. Two registered enables, one high when P is about to
+become 0 and one when it is about to become 0 or 2, drive integrated clock gates at the root.
+``clk_div4`` and ``clk_div2`` are defined as generated clocks at the gate outputs, with ``-edges``
+{1 2 9} and {1 2 5} of ``clk_core``, so a divided clock is high for half a ``clk_core`` period. The
+``clk_core`` branch passes through a root buffer of matching delay rather than a gate, since OpenSTA
+propagates no clock through an ASAP7 clock gate with a constant-high enable. Each of the three trees
+thus starts at the same ``clk_core`` edge through a single cell, which lets them be balanced as one.
+
+Logic on ``clk_core`` receives the phase as ``core_phase`` and a flag ``core_hold``, which is high
+only in the cycles that an alignment adds (2.3). Core schedules do nothing in those cycles. Every
+domain therefore sees two ``clk_div2`` edges and four working ``clk_core`` cycles in each
+``clk_div4`` period.
+
+2.3 Alignment
+-------------
+
+The chip clock controller marks its ``clk_div4`` rising edges with ``div_align`` so that the divided
+clocks of the block and of its neighbours agree. A high level sampled at ``clk_core`` edge k
+declares k to be a ``clk_div4`` rising edge of the chip. If P reads 0 in the cycle following k, the
+pulse agrees and nothing changes. Otherwise the block masks the gate enables, so that no divided
+edge of the old phase passes, and makes its next ``clk_div4`` edge at k + 4. The ``clk_div4`` period
+in progress then lasts 5, 6 or 7 ``clk_core`` cycles instead of 4, P holds at 3 in the added cycles,
+and the sticky bit ``align_mismatch`` is set. Divided periods therefore only ever lengthen.
+
+The outcomes of the usual cases follow from that rule:
+
+- An align during traffic lengthens one ``clk_div4`` period by one to three ``clk_core`` cycles. No
+  unit loses or repeats a transfer, because every schedule counts working cycles. Latency in
+  nanoseconds grows by the added cycles.
+- Two aligns are handled one after the other. A second pulse that agrees with the first changes
+  nothing. A level held high over several ``clk_core`` edges acts as one pulse at its last edge, and
+  no divided edge passes while it is high.
+- With no align the dividers keep the phase that the counter took at power-up. The block works and
+  leaves reset, but its ``clk_div4`` matches the chip's only by chance, so link and AXI timing holds
+  only after a pulse. A four-state simulation needs one pulse, since P starts unknown.
+- An align during reset moves the phase in the same way, and the reset then ends on a ``clk_div4``
+  edge of the new phase. The reset holds ``align_mismatch`` at 0.
+
+2.4 Modes
+---------
+
+Two modes are timed. In ``func``, ``scan_mode`` and ``scan_en`` are held at 0 and the three
+functional clocks run with the port budgets. In ``shift``, only ``scan_mode`` is held, at 1. A root
+multiplexer then selects ``scan_clk``, and ``scan_mode`` sets the test enable of each root gate, so
+``scan_clk`` is delivered to every flop over the functional trees and the dividers are bypassed.
+``scan_en`` is constrained as an input relative to ``scan_clk``. Every port has an input or output
+delay in both modes. The flow's own constraints leave ``scan_mode`` and ``scan_en`` free, so that
+repair sees the paths of both modes.
+
+2.5 Clock trees
+---------------
+
+Of the 350 ps allowed for ``clk_core`` insertion, the root cells take about 40 ps, the trunk along
+the strip about 120 ps and the final distribution about 170 ps. The root cells and every tree buffer
+use SLVT cells. The trunks leave the clock generator, which is placed at the western end of the
+centre line, and run east on M6. Nothing gates ``clk_core`` under its root. Gating is used on the
+divided branches of idle ports and on the egress buffers and counters. The three trees separate at
+the root, so a crossing between them has little common clock path and is padded for hold.
+
+3. Units and data flow
+======================
+
+3.1 Units
+---------
+
+The RTL units are listed below. Kit cells and macros appear only inside the wrappers
+``xbar_queue_ram``, ``xbar_table_ram``, ``xbar_calendar_ram``, ``xbar_clock_gate``,
+``xbar_clock_mux``, ``xbar_clock_buffer`` and ``xbar_sync``.
+
+=====================  =====  ================  ============================================================
+Module                 Count  Clocks            Function
+=====================  =====  ================  ============================================================
+``xbar_clkgen``        1      root              root multiplexer, phase counter, root gates and buffer,
+                                                alignment
+``xbar_reset``         1      all               synchronizes ``rst_n`` and releases every domain on one
+                                                ``clk_div4`` edge
+``xbar_ingress``       8      div4, div2, core  receiver, receive credits, lookup request, cell forming, 17
+                                                queues, queue memory port
+``xbar_stream_table``  1      core              arbitration of the lookups of 8 ports and control, table
+                                                RAM, sweep
+``xbar_arbiter``       1      div2              calendar RAM, match, ownership, readiness and credit counts,
+                                                down outputs
+``xbar_crossbar``      1      core              8 input buses, select registers, output multiplexers and
+                                                registers
+``xbar_egress``        8      core, div2, div4  beat packing, buffer, transmit credits, link transmitter
+``xbar_control``       1      div2              AXI4-Lite slave, registers, counters, table and calendar
+                                                access
+=====================  =====  ================  ============================================================
+
+The memories are listed below, with the sizes of the kit's abstracts.
+
+=====================  ===================  =====  ============  ============  ===================================
+Wrapper                Macro                Count  Clock         Size (um)     Contents
+=====================  ===================  =====  ============  ============  ===================================
+``xbar_queue_ram``     ``fakeram_256x64``   8      ``clk_core``  16.72 x 42.0  queue memory of one input, 32 cells
+``xbar_table_ram``     ``fakeram7_256x32``  1      ``clk_core``  8.36 x 42.0   one entry per stream
+``xbar_calendar_ram``  ``fakeram_32x46``    1      ``clk_div2``  6.08 x 11.2   one entry per slot, 32 bits used
+=====================  ===================  =====  ============  ============  ===================================
+
+A RAM's read data is valid only in the clock cycle after a read with its chip enable high, and no
+logic samples it at any other time.
+
+3.2 Cells and slots
+-------------------
+
+A 64-byte cell holds 8 link words, or 16 crossbar beats of 32 bits. A slot lasts 16 ``clk_core``
+cycles (8 of ``clk_div2``, 4 of ``clk_div4``), and in each slot every input can send one cell across
+the crossbar. Within a slot, cycle c = 4q + P runs from 0 to 15, where the quarter q counts
+``clk_div4`` cycles. Slots are numbered 0 to 31, and the number indexes the calendar. Each unit
+counts slots itself, with a counter reset in its own domain, and every counter is at slot 0 when
+reset ends, so all of them agree. Core counters advance only while ``core_hold`` is low. At full
+rate an output carries a cell every 8 ``clk_div4`` cycles, or one cell in every second slot.
+
+3.3 Stream lookup
+-----------------
+
+The stream identifier is byte 0 of a packet's first word. As in the routing switches of the
+Evolutionary Switched Serial Studio Interface (ESSSI), sections 3.3 and 3.4, it indexes a RAM whose
+entry has one bit for each output and a bit that strips the header, and here also a traffic class.
+The zone mask of the input then limits the outputs it may reach (Fibre Channel switching, section
+11.2.4). The interface specification gives the entry fields in section 5 and the forwarding rules in
+section 4.
+
+``xbar_stream_table`` makes one RAM access per ``clk_core`` cycle. It serves eight port requesters
+and one control requester in turn, so a request waits at most 9 ``clk_core`` cycles. Each requester
+has one request outstanding and drives it from a register of its own domain. The handshake has four
+phases (request up, done up, request down, done down), and the table holds its result stable while
+done is high. A port keeps packets whose lookup has not yet returned on a lookup-pending list, built
+like its queues, so that its link never waits inside its credits. After reset a sweep writes 0 to
+all 256 entries, and lookups and control accesses wait until it ends.
+
+3.4 Queues
+----------
+
+Each input has 17 queues. Every output has a reserved and a best-effort queue, and the stream's
+traffic class picks between them. A single multicast queue takes packets with two or more
+destinations. Queuing by output keeps a cell for a blocked output from holding up cells behind it
+(head-of-line blocking, Fibre Channel switching, section 11.1.3). Head, tail and count of each
+queue, the next-cell pointers and the free list are flops. A cell also carries its length (1 to 8
+words), a first and a last flag, the empty count of its last word, its multicast set and its queue.
+
+Crossbar cells are formed from the words that will be forwarded. Without header strip they match the
+received link cells. With header strip the header word is not forwarded, so every crossbar cell of a
+packet but the last carries 8 forwarded words, and each crossbar cell is exactly one link cell on
+the transmit side. A stripped crossbar cell then takes the last 7 words of one received link cell
+and the first word of the next.
+
+The 32 cells of an input form one pool, limited per queue by the input's ``QUEUE_CAPS`` register. A
+cell enters a queue only if the queue holds fewer cells than the cap of its kind. A best-effort or
+multicast cell also needs more free cells than the reserved queues still lack to reach their
+minimum, summed over the 8 of them as max(0, ``min_reserved`` - count). A packet whose first cell is
+refused is dropped whole, and one refused a later cell is cut (3.10). Caps of 32 or more never bind.
+With ``min_reserved`` at 4 or more the minimum claims all 32 cells, and no best-effort or multicast
+cell enters while the reserved queues are empty.
+
+3.5 Queue memory and cut-through
+--------------------------------
+
+Each queue RAM is single-port on ``clk_core`` and serves four accesses per ``clk_div4`` cycle.
+``core_phase`` assigns them as listed below.
+
+==============  ================================================
+``core_phase``  Access
+==============  ================================================
+0               write of the word taken at the ``clk_div4`` edge
+1               read of an even word of the slot's cell
+2               spare
+3               read of an odd word of the slot's cell
+==============  ================================================
+
+Word w of cell c is at address {c, w}. Word w of the cell granted for a slot is read in slot cycle
+2w + 1, so a cell is read in one slot, twice as fast as it arrives.
+
+Since the read outruns the arrival, a cell can leave before it is complete only if its slot starts
+late enough (Fibre Channel switching, section 11.1.5). A head cell is therefore requested for a slot
+only if, for every sender that keeps the link rule, each word is written before it is read. The
+sender cannot pause inside a link cell, so for words that arrive in the link cell of the cell's
+first word, the condition holds once the slot begins 5 or more ``clk_div4`` cycles after that first
+word was on the pins. Word 7 is then written in cycle 8 and read in slot cycle 15, three
+``clk_core`` cycles later. A sender may pause between link cells, so a word from a later link cell
+counts as written only once it has reached the input register. With header strip, that is the last
+word of every cell but a packet's last.
+
+3.6 Arbiter
+-----------
+
+``xbar_arbiter`` matches inputs to outputs once per slot. The match for slot N + 1 is made in
+``clk_div2`` cycle 6 of slot N, using only registered requests, readiness and ownership, and its
+result is registered at the end of that cycle. A grant stays stable from cycle 7 of slot N through
+cycle 6 of slot N + 1. Each ingress takes the granted head off its queue at the next ``clk_div2``
+edge and reads it in slot N + 1.
+
+The calendar entry of a slot gives, for each output, a valid bit and the input reserved for it.
+During slot N the arbiter reads the entry of slot N + 2, so that the match for slot N + 1 knows the
+reservations of that slot and of the one after it. With ``calendar_enable`` at 0 every slot is
+matched round robin. Three stages work in parallel within the one ``clk_div2`` cycle:
+
+1. Reserved. Each input named in the slot's entry picks one cell. This is its multicast head if
+   every output of the set is named for it and free. Otherwise it is the oldest of its reserved
+   unicast heads for the outputs named for it (``oldest_reserved`` if that output is one of them,
+   else the lowest-numbered one). The grant covers the outputs of that cell and no others.
+2. Multicast token. The input that holds a rotating token claims all outputs of its multicast head
+   if every one of them is free. Until it is served, no new packet starts on those outputs from the
+   third stage. The token moves to the next input with a multicast head when its holder is granted,
+   and at once if the holder has none.
+3. Wavefront. A wavefront arbiter over the 8x8 request matrix, wrapped, and with a priority diagonal
+   that moves on at every match, pairs whatever inputs and outputs are left among the unicast heads
+   of both classes. If one input has a reserved and a best-effort head for the same output, the
+   reserved head is taken.
+
+A multicast cell crosses once to its whole set (Fibre Channel switching, section 11.2.3), so its
+outputs are granted together or not at all.
+
+An output belongs to one input and queue from the grant of the first cell of a packet until its
+final cell is across, the packet is cut, or the output goes down. A head that starts a packet needs
+free outputs, and any other head needs the outputs its packet holds. A reservation that meets an
+output held by another packet is not served in that slot, and the holder's next cell may use it.
+
+Each grant charges every one of its outputs 8 words and one transmit credit. The egress gives words
+back as they leave its buffer, along with the words a short cell does not fill, and gives credits
+back as they arrive on ``tx<p>_credit``. An output is ready for a slot when these counts meet the
+rule of 5.7.
+
+3.7 Crossbar
+------------
+
+Each input drives its own bus of 32 data bits and 3 tag bits from ``clk_core`` registers. The bus
+carries beat b of the slot's cell during slot cycle b + 3, so beats 13 to 15 fall in cycles 0 to 2
+of the next slot. Beat 2w carries bits 31:0 of word w and beat 2w + 1 carries bits 63:32. The tag
+bits are listed below.
+
+====  ============  ============  ============
+Beat  ``tag[2]``    ``tag[1]``    ``tag[0]``
+====  ============  ============  ============
+even  written       sop           eop
+odd   ``empty[2]``  ``empty[1]``  ``empty[0]``
+====  ============  ============  ============
+
+The written bit is set when the queue RAM held the word at the time of the read. With the request
+rule of 3.5 it is 0 only when a sender broke the link rule. Beats after the eop word of a cell carry
+no meaning, and an idle input drives zeros.
+
+Each output has a select register {valid, input} beside its multiplexer. It is loaded from the
+arbiter as slot cycle 2 ends and covers the beats of cycles 3 to 18. The 8:1 multiplexer feeds an
+output register, so the egress sees beat b in slot cycle b + 4.
+
+3.8 Egress
+----------
+
+The egress pairs the beats in ``clk_core`` registers and writes word w with its tags into its buffer
+at the ``clk_div2`` edge that ends slot cycle 2w + 7. The buffer is built of flops and holds
+``EGRESS_DEPTH`` words plus a fixed landing buffer of 4 words. ``EGRESS_DEPTH`` is a parameter of
+the top level, 8 by default, and full rate holds at any value from 6 to 12. The transmit register
+takes one word at each ``clk_div4`` edge while words remain. A word written at a ``clk_div4`` edge
+can leave at the next one, so the first word of a cell is taken at the edge that ends slot cycle 11.
+
+Each crossbar cell is sent as one transmit link cell and spends one credit with its first word. The
+egress counts the credits of its output and clears the count while the link is down. A word whose
+written bit is 0 ends the packet. It is sent with eop, data 0 and empty 0, the rest of the packet is
+discarded, and ``tx_truncated`` counts it. When the arbiter asks for a close, the egress ends the
+open packet with a closing word, which has eop set, data 0 and empty 0. If the link cell in progress
+is complete, the closing word starts a new link cell and waits for a credit. The egress sends the
+closing word after the last word of any cell already granted to the packet, and before the next
+packet's first word.
+
+3.9 Down outputs
+----------------
+
+An output is down while its transmit link is down, and also once its credit count (credits received
+and not yet spent) has stayed at zero for ``DOWN_TIMEOUT`` ``clk_div4`` cycles, whose reset value is
+one calendar period. It recovers when a credit arrives while its link is up. The arbiter sends
+``output_down`` to every ingress. Each ingress discards and counts the cells queued for a down
+output, removes it from multicast sets at lookup and at the queue head, and discards a multicast
+cell left with no output. The down state changes only at slot boundaries, after the ingresses have
+taken the slot's grants. The arbiter frees the output and has the egress close an open packet.
+Packets that lose a cell this way are cut (3.10).
+
+3.10 Cut packets
+----------------
+
+Once the first cell of a packet is queued, the packet can no longer be dropped whole, because its
+first cells may already have crossed. It is cut instead when a cap refuses one of its later cells,
+when it loses a cell to a down output, when its receive link goes down, when no word of it arrives
+for ``STALL_TIMEOUT`` ``clk_div4`` cycles, or when a receive link error ends it. The ingress then
+frees the cells of the packet that are still queued, discards whatever words of it arrive before the
+next sop, and counts ``rx_truncated``. It also sends the arbiter an abort that names the queue. The
+arbiter frees every output the packet holds and has each of those egresses close the packet.
+
+4. Latency budget
+=================
+
+The target counts ``clk_div4`` cycles from the cycle in which a reserved packet's first forwarded
+word is on the rx pins (cycle 0) to the cycle in which that word is on the tx pins, with no other
+traffic for the same input or output. With header strip the count starts at the word after the
+header. The path of the first word of an unstripped packet is listed below, where s is the cycle in
+which its slot starts.
+
+======  ========================================================================
+Cycle   Step
+======  ========================================================================
+0       first word on the rx pins
+1       taken by the input register and written to the queue RAM at
+        ``core_phase`` 0
+1 to 3  lookup, filing and request, hidden under the wait for the write-ahead
+        rule
+5       earliest slot start that the rule of 3.5 allows
+8       latest slot start, after the wait for a slot boundary
+s + 1   read in slot cycle 1, on the bus in cycle 3, at the egress in cycle 4,
+        in the buffer at the end of cycle 7
+s + 3   taken by the transmit register at the end of slot cycle 11 and on the tx
+        pins, cycle 11 at most
+======  ========================================================================
+
+The lookup returns about 2 ``clk_div4`` cycles after the header word is taken, which is before the
+match for a slot starting in cycle 5, made in the first half of cycle 4. The worst case is therefore
+11 cycles, 1 under the target. A lookup that waits the full 9 ``clk_core`` cycles at the table can
+miss a slot that starts in cycle 5 or 6 and take the next one, which gives up to 13 cycles. The
+target therefore holds only while the other ports leave the table idle.
+
+A stripped packet of up to 8 words, header included, lies in one link cell and meets the same
+budget. In a longer stripped packet, the last word of the first crossbar cell is the first word of
+the second link cell, on the rx pins in cycle 7 at the earliest. The cell can be requested only
+after that word has been taken, so its slot starts in cycle 10 to 13 and the first word reaches the
+tx pins in cycle 13 to 16, depending on where the slot boundaries fall. That case exceeds the target
+by up to 4 cycles and is open.
+
+5. Sizes and margins
+====================
+
+5.1 Usable time
+---------------
+
+The time left for logic and wire in one period at the slow corner is estimated below, with all
+figures in picoseconds. The register overhead is that of the kit's LVT scan flop at SS, about 75 ps
+from clock to output plus 25 ps of setup. The clock derate is 5% early and late on the part of each
+tree below the root cells, which is up to 310 ps on ``clk_core`` and 380 ps on the divided clocks.
+The 5% data derate is taken out last.
+
+=========================  ======  ===========  ===================  =========  ===================
+Path                       Period  Uncertainty  Clock derate         Registers  Logic and wire (ps)
+=========================  ======  ===========  ===================  =========  ===================
+within ``clk_core``        841.75  25.3         31                   100        about 650
+within ``clk_div2``        1683.5  50.5         38                   100        about 1420
+within ``clk_div4``        3367.0  101.0        38                   100        about 2980
+between functional clocks  841.75  25.3         35, plus 80 arrival  100        about 570
+=========================  ======  ===========  ===================  =========  ===================
+
+A crossing between functional clocks is timed over one ``clk_core`` period, and the two trees share
+only their root, so the derate covers both and the allowed arrival difference comes on top. During
+an alignment a divided period grows, which only adds setup margin.
+
+5.2 Port budgets
+----------------
+
+Port delays count from the mean clock arrival at the registers, so insertion delay does not reduce
+them. The time left inside the block, after the outside delay, uncertainty, register overhead and
+derate, is listed below in picoseconds.
+
+=============  ============  =============  =============  ==============
+Ports          Clock         Outside delay  Inside, input  Inside, output
+=============  ============  =============  =============  ==============
+link           ``clk_div4``  1350           about 1800     about 1750
+AXI4-Lite      ``clk_div2``  930            about 650      about 600
+``div_align``  ``clk_core``  337 (40%)      about 430
+=============  ============  =============  =============  ==============
+
+The AXI budget is the tight one, so the control unit's boundary registers sit in the west zone
+beside their pins. The align register sits in the clock generator next to the clock pins.
+
+5.3 One-cycle match
+-------------------
+
+The match has about 1420 ps for logic and wire (5.1). LVT cells at SS take about 36 ps per level
+(NAND, NOR and AOI cells at their usual loads in the kit's Liberty), which allows about 39 levels.
+The three-stage match needs about 26: 3 to qualify the requests with ownership and readiness, 4 for
+the reserved and token claims that mask the wavefront, 16 for the 8 wrapped diagonals of the
+wavefront at 2 levels each, and 3 to merge and encode the grants. That leaves about 480 ps for the
+wires from the request registers in the port columns to the centre spine. A greedy match, eight
+chained steps of some 8 levels each, would need about 2.3 ns.
+
+5.4 Crossbar and select paths
+-----------------------------
+
+The crossbar path from an ingress bus register to an output register is one ``clk_core`` period.
+After the 8:1 multiplexer, about 3 levels, some 540 ps remain for the bus wire and its repeaters
+along the macro row. The select registers load only at the end of slot cycle 2, 5 ``clk_core``
+cycles after the arbiter's result registers change, so the path from the arbiter to a select
+register may carry a multicycle path of 5 for setup and 4 for hold, with the load enable as its
+reason. Grants to the ingresses are used at the next ``clk_div2`` edge and have one ``clk_div2``
+period.
+
+5.5 Queue RAM timing
+--------------------
+
+With the typical RAM view and its 10% derate, read data appears 240 ps after the clock and the
+inputs need 55 ps of setup. A read then leaves about 500 ps for the word-half select and the wire to
+the bus register, and a write or address about 630 ps from the register that drives it. These
+figures are estimates, because the SRAMs have no slow-corner view. Each RAM input pin needs about 50
+ps of hold, on about 690 pins in all.
+
+5.6 Stream table rate
+---------------------
+
+The table gives 4 accesses per ``clk_div4`` cycle, which is 16 per slot. An input sends at most one
+cell per slot and a packet has at least one cell, so forwarded packets need at most 8 lookups per
+slot, half of what the table gives. The rest serves control accesses and bursts, which wait on the
+lookup-pending lists under their credits. A packet dropped at lookup frees its cells without using a
+slot, so ports that send only such packets can ask for more lookups than the table gives, and their
+credits then slow them down. A port's handshake takes about 2 ``clk_div4`` cycles, so a port alone
+can look up a packet every second ``clk_div4`` cycle.
+
+5.7 Egress depth and readiness
+------------------------------
+
+Word w of a cell lands in the egress buffer at the end of slot cycle 2w + 7, and the transmit
+register takes one word at every ``clk_div4`` edge while words remain. Since word 0 lands on a
+``clk_div4`` edge and leaves at the next one, a lone cell peaks at 5 words, which the landing buffer
+and one word of ``EGRESS_DEPTH`` hold.
+
+Let W be the words charged to an output and not yet taken by its transmit register, as counted for a
+match. When the buffer is busy, words leave one per ``clk_div4`` cycle from two ``clk_div2`` cycles
+before the slot, so 7 of the W words leave while the new cell lands and the buffer peaks at W + 1
+words. An output is therefore ready for the slot when W is at most ``EGRESS_DEPTH`` + 3 and it holds
+a credit not yet charged. Between two matches 8 words are charged and 4 leave, so in the slot just
+ahead of one of its reservations, the token and wavefront stages may grant the output only when W is
+at most ``EGRESS_DEPTH`` - 1 and it holds two uncharged credits. A grant in slot N gives W = 8 at
+the match for slot N + 1, and each further grant in consecutive slots adds 4. The cells an output
+can take in consecutive slots, starting empty, are listed below.
+
+================  ============  ==========================
+``EGRESS_DEPTH``  Buffer words  Cells in consecutive slots
+================  ============  ==========================
+6                 10            2
+8                 12            2
+12                16            3
+================  ============  ==========================
+
+Two adjacent cells fit at every depth from 6 to 12, at depth 6 with one word to spare. Full rate
+needs only one cell in every second slot, so an output that has lost a slot can make it up in the
+next one.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The die is a strip with a 4:1 aspect ratio and its long axis east-west. It is sized for 48%
+utilization from the first synthesis, counting the cell area and the 6037 um2 of the ten macros. The
+outline is frozen together with the RTL. Its dimensions are recorded with the run that sets them.
+The macro row gives a lower bound. Each of the four port columns holds two queue RAMs back to back,
+each with a 10 um channel on its pin edge, which is 53.4 um. With the centre spine and the west zone
+at about 24 um each, the strip is at least 262 um long and so at least 65.5 um high.
+
+6.2 Regions
+-----------
+
+The regions are listed below from west to east.
+
+==============================  ============================================================
+Region                          Contents
+==============================  ============================================================
+West zone, about 24 um wide     reset and clock generation next to the clock pins at
+                                mid-height, control unit with its registers, scan ports
+Columns 0 and 1                 north port p, south port p + 4 and their two queue RAMs, for
+                                p = 0 and 1
+Centre spine, about 24 um wide  arbiter, lookup arbiter, table RAM and calendar RAM
+Columns 2 and 3                 as columns 0 and 1, for p = 2 and 3
+==============================  ============================================================
+
+In each column, the receiver and transmitter logic of the north port lies in a band along the north
+edge beside its pins, and that of the south port along the south edge. The 8 queue RAMs form a row
+at mid-height and stand upright (R0 or MY). The two RAMs of a column stand back to back with their
+pin edges outward, and each faces its own channel of at least 10 um for its registers and hold
+buffers. In the spine the calendar RAM stands above or below the table RAM, with both pin edges
+facing the arbiter.
+
+The crossbar buses cross the strip east-west on M6, above the macro row. The RAMs block only M1 to
+M4, and the 8 buses of 35 bits take 280 of the 656 M6 tracks over the 42 um height of the row. Their
+repeaters and registers are placed in the RAM channels. Each output multiplexer is placed on the
+side of the macro row closest to its egress, north for outputs 0 to 3 and south for 4 to 7.
+
+6.3 Pins
+--------
+
+The pins are placed as listed below. Signals route on M2 to M7, and M8 and M9 carry power only.
+
+=====  =======================================================  ====  ======
+Edge   Ports                                                    Pins  Layers
+=====  =======================================================  ====  ======
+North  link ports 0 to 3, west to east                          584   M5, M7
+South  link ports 4 to 7, west to east                          584   M5, M7
+West   ``clk_core``, ``div_align``, ``rst_n``, AXI4-Lite, scan  191   M4, M6
+East   none                                                     0
+=====  =======================================================  ====  ======
+
+The 146 pins of a port lie within its own column. At the shortest outline that is about 0.37 um of
+edge per pin, more than seven M5 tracks.
+
+7. Power grid
+=============
+
+The grid layers are listed below.
+
+======  ===========  ==========================================================
+Layer   Direction    Use
+======  ===========  ==========================================================
+M1, M2  east-west    rails along the cell rows
+M5      north-south  straps, which also cross the M4 supply stripes of the RAMs
+M6      east-west    straps
+M7      north-south  straps of 0.544 um
+M8      east-west    straps of 1.6 um
+M9      north-south  straps of 1.6 um, and the supply pins of the block
+======  ===========  ==========================================================
+
+Since M6 and M8 share the east-west direction, the M7 straps are the only link between the M8 and M9
+mesh and the grid below. The vias between straps use cut pitches that meet the kit's via spacing
+rules. The platform gives M8 and M9 no resistance, so the flow sets it from the extraction rules
+before any drop analysis.
+
+The limit is a static drop of 2% on each rail, 14 mV at the nominal 0.7 V. The block is flat, so the
+limit is not divided inside it. The SRAM powers used for the analysis are listed below.
+
+===================  =====  ==========  =====================
+Macro                Count  Power each  Current each at 0.7 V
+===================  =====  ==========  =====================
+``fakeram_256x64``   8      3 mW        4.3 mA
+``fakeram7_256x32``  1      1 mW        1.4 mA
+``fakeram_32x46``    1      1 mW        1.4 mA
+===================  =====  ==========  =====================
+
+The RAMs draw 26 mW together. The power of the logic comes from the activity of the sustained
+workload run and is recorded with the first routed run.
+
+8. Design for test
+==================
+
+Full scan uses 32 chains from ``scan_in[i]`` to ``scan_out[i]``, balanced in length as section 1.1
+requires. At the floorplan the project's own script replaces the plain flops with SDFH scan flops,
+and after global placement it stitches the chains by location. These scan flops have only an
+inverted output, and the shift simulation allows for the inversions along each chain. Where a chain
+crosses from one clock tree into another it gets a lockup latch (DLLx1). ``scan_out`` is tied low in
+the RTL and connected by the stitching.
+
+Flops have synchronous resets, because the kit's scan flops have no asynchronous reset. The only
+asynchronous flops are the two of the ``rst_n`` synchronizer. They stay out of the chains, no chain
+ends on the synchronizer's first stage, and their reset is held off while ``scan_mode`` is 1. The
+root gates take ``scan_mode`` as their test enable and so pass every ``scan_clk`` edge. The other
+clock gates, on the egress buffers, the counters and the idle ports, take ``scan_en``. The RAMs are
+not in the chains. Shift runs at 100 MHz.
+
+9. Verification
+===============
+
+9.1 Models
+----------
+
+A reference model written from this specification takes the input packets, the registers and the
+tables, and gives the packets expected on each output and the counter values. The testbench's
+scoreboard applies the same rules.
+
+Two Murphi models check the link and queue protocol before the ingress RTL. ``make model`` runs them
+with Rumur, outside CI, compiling the generated C with -O2 -mcx16. The first has two inputs, two
+outputs and three cells per input, with links that go down and up, aborts and closes. It checks that
+credits never overrun the queue memory, that every cell is freed once after its last output has
+taken it, that a stream's cells keep their order, that no two packets interleave on an output, and
+that nothing deadlocks. The second steps the ingress pipeline one cycle at a time, with its write
+and read schedule and the request rule of 3.5, driven by senders that may pause between link cells.
+It checks that no read overtakes the write of its word. Each counterexample becomes a testbench
+case. A model that takes longer than five minutes is cut down, and what it then leaves out is stated
+with its results.
+
+The models hold the design to these decisions:
+
+- Credits in flight when a link goes down are lost, and the receiver offers its free cells again
+  when the link comes up.
+- Each port has one lookup outstanding.
+- An abort frees the outputs of its packet, and the closing word follows the last cell that crossed.
+- Crossbar cells are formed from the forwarded words.
+
+9.2 Testbench runs
+------------------
+
+The self-checking testbench at the top level runs the cases below, each named by its plusargs. Every
+run checks the framing of each transmit link, the delivered packets against the reference rules and
+the counters, and asserts that no egress buffer overflows and that no divided period is shorter than
+its nominal length.
+
+====================  ========================================================================
+Run                   Cases
+====================  ========================================================================
+``test=workload``     sustained traffic on all ports at full rate, with the activity for
+                      power, prints ``FIGURE cell_interval``
+``test=latency``      reserved stream without contention, prints ``FIGURE reserved_latency``
+``test=resets``       ``rst_n`` alone and ``s_axi_aresetn`` alone during traffic, each
+                      followed by an access in its first free cycle, neighbours leaving reset
+                      in either order
+``test=credits``      credits withheld on one output while its input sends elsewhere, links
+                      going down and up, credits during link down
+``test=multicast``    multicast and broadcast cells, the token, down outputs in a multicast
+                      set
+``test=config``       every register, table and calendar access during the sweep and during
+                      traffic, responses and strobes
+``test=link_errors``  gaps, words without a packet, sop inside a packet, overruns, stalled
+                      senders
+``test=ownership``    several inputs sending packets of several cells to one output, aborts
+                      with cells in flight
+``test=reserved``     reserved streams next to a best-effort flood entering on the same input,
+                      reservations on odd slots, two outputs reserved for one input in one
+                      slot
+``test=align``        no align, two aligns, an align that disagrees in mid-traffic, an align
+                      during reset
+``test=strip``        header strip on packets of every length, eop inside a cell with nonzero
+                      empty
+``test=caps``         caps and the reserved minimum, a packet refused a later cell
+====================  ========================================================================
+
+The project script ``tests/depth_sweep`` builds the testbench with ``EGRESS_DEPTH`` at 6 and at 12
+and repeats the workload and reserved runs, with broadcast cells in the workload at depth 6. It
+records the cell interval at each depth.
+
+9.3 Coverage and mutants
+------------------------
+
+Together the runs must catch 26 of 30 drawn mutants over all modules and 14 of 20 in control logic,
+and from RTL freeze they must reach 90% of the lines and branches. A four-state simulation with one
+align pulse checks that reset leaves no control output unknown, and a shift simulation passes data
+through all 32 chains.

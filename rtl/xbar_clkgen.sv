@@ -1,0 +1,165 @@
+// ----------------------------------------------------------------------------
+// xbar_clkgen.sv : root clock select and clock dividers
+// ----------------------------------------------------------------------------
+module xbar_clkgen (
+  input  logic       clk_core,
+  input  logic       scan_clk,
+  input  logic       scan_mode,
+  input  logic       div_align,
+  input  logic       reset_core,
+  input  logic       align_clear,
+  output logic       clock_root,
+  output logic       clock_core,
+  output logic       clock_div2,
+  output logic       clock_div4,
+  output logic [1:0] core_phase,
+  output logic       core_hold,
+  output logic       align_mismatch
+);
+
+  // --------------------------------------------------------------------------
+  // Root select and core branch
+  // --------------------------------------------------------------------------
+  xbar_clock_mux u_mux (
+    .functional_clock (clk_core),
+    .scan_clock       (scan_clk),
+    .scan_mode        (scan_mode),
+    .root_clock       (clock_root)
+  );
+
+  xbar_clock_buffer u_buffer_core (
+    .clock          (clock_root),
+    .buffered_clock (clock_core)
+  );
+
+  // --------------------------------------------------------------------------
+  // Phase counter
+  // --------------------------------------------------------------------------
+  // The counter is never reset, because a reset must not shorten a divided
+  // period. After a disagreeing align the shown phase (core_phase) waits at its
+  // old value until the counter catches up, and core_hold marks those cycles.
+  logic [1:0] phase;
+  logic       align_pulse;
+  logic       enable_div2;
+  logic       enable_div4;
+  logic [1:0] phase_next;
+  logic [1:0] shown_next;
+  logic [1:0] phase_after;
+  logic [1:0] shown_after;
+  logic       hold_next;
+
+  always_comb begin
+    if (align_pulse) begin
+      phase_next = 2'd1;
+    end
+    else begin
+      phase_next = phase + 2'd1;
+    end
+
+    if (phase_next == 2'd0) begin
+      shown_next = 2'd0;
+    end
+    else if (phase_next > core_phase) begin
+      shown_next = phase_next;
+    end
+    else begin
+      shown_next = core_phase;
+    end
+
+    phase_after = phase_next + 2'd1;
+
+    if (phase_after == 2'd0) begin
+      shown_after = 2'd0;
+    end
+    else if (phase_after > shown_next) begin
+      shown_after = phase_after;
+    end
+    else begin
+      shown_after = shown_next;
+    end
+
+    hold_next = (div_align && shown_next != 2'd0) || (phase_next < shown_next);
+  end
+
+  always_ff @(posedge clock_root) begin
+    align_pulse <= div_align;
+    phase       <= phase_next;
+    core_phase  <= shown_next;
+    core_hold   <= hold_next;
+    enable_div4 <= (phase_next == 2'd3);
+    enable_div2 <= shown_next[0] && shown_after != shown_next;
+  end
+
+  // --------------------------------------------------------------------------
+  // Divided clock gates
+  // --------------------------------------------------------------------------
+  // An edge that the old phase would give right after an align pulse is
+  // withheld, because the enables were computed before the pulse was seen.
+  logic pass_div2;
+  logic pass_div4;
+
+  assign pass_div2 = enable_div2 && !align_pulse;
+  assign pass_div4 = enable_div4 && !align_pulse;
+
+  xbar_clock_gate u_gate_div2 (
+    .clock       (clock_root),
+    .enable      (pass_div2),
+    .test_enable (scan_mode),
+    .gated_clock (clock_div2)
+  );
+
+  xbar_clock_gate u_gate_div4 (
+    .clock       (clock_root),
+    .enable      (pass_div4),
+    .test_enable (scan_mode),
+    .gated_clock (clock_div4)
+  );
+
+  // --------------------------------------------------------------------------
+  // Align mismatch flag
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clock_core) begin
+    if (reset_core) begin
+      align_mismatch <= 1'b0;
+    end
+    else if (align_pulse && core_phase != 2'd0) begin
+      align_mismatch <= 1'b1;
+    end
+    else if (align_clear) begin
+      align_mismatch <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Divided period checks
+  // --------------------------------------------------------------------------
+  // Spacing counts root edges since the last divided edge and saturates at 7.
+  // Zero means that no divided edge has been seen yet.
+  logic [2:0] div2_spacing;
+  logic [2:0] div4_spacing;
+
+  always_ff @(posedge clock_root) begin
+    if (pass_div2) begin
+      div2_spacing <= 3'd1;
+    end
+    else if (div2_spacing != 3'd0 && div2_spacing != 3'd7) begin
+      div2_spacing <= div2_spacing + 3'd1;
+    end
+
+    if (pass_div4) begin
+      div4_spacing <= 3'd1;
+    end
+    else if (div4_spacing != 3'd0 && div4_spacing != 3'd7) begin
+      div4_spacing <= div4_spacing + 3'd1;
+    end
+
+    if (!scan_mode && pass_div2 && div2_spacing != 3'd0) begin
+      assert (div2_spacing >= 3'd2);
+    end
+
+    if (!scan_mode && pass_div4 && div4_spacing != 3'd0) begin
+      assert (div4_spacing >= 3'd4);
+    end
+  end
+
+endmodule

@@ -1,0 +1,208 @@
+// ----------------------------------------------------------------------------
+// xbar_stream_table.sv : stream table and its lookup arbiter
+// ----------------------------------------------------------------------------
+module xbar_stream_table
+  import xbar_pkg::*;
+(
+  input  logic             clk_core,
+  input  logic             reset_core,
+
+  input  logic [7:0]       lookup_request,
+  input  logic [7:0][7:0]  lookup_stream,
+  output logic [7:0]       lookup_done,
+  output logic [7:0][31:0] lookup_entry,
+
+  input  logic             table_request,
+  input  logic             table_write,
+  input  logic [7:0]       table_address,
+  input  logic [31:0]      table_write_data,
+  output logic             table_done,
+  output logic [31:0]      table_read_data,
+  output logic             table_sweep_busy
+);
+
+  // Ports take requester indices 0 to 7 and the register interface takes 8.
+  localparam int REQUESTERS = PORTS + 1;
+  localparam int CONTROL    = PORTS;
+
+  // --------------------------------------------------------------------------
+  // Requester state
+  // --------------------------------------------------------------------------
+  logic [REQUESTERS-1:0] request;
+  logic [REQUESTERS-1:0] done;
+  logic [REQUESTERS-1:0] in_flight;
+  logic [REQUESTERS-1:0] pending;
+
+  assign request     = {table_request, lookup_request};
+  assign pending     = request & ~done & ~in_flight;
+  assign lookup_done = done[PORTS-1:0];
+  assign table_done  = done[CONTROL];
+
+  // --------------------------------------------------------------------------
+  // Round-robin choice
+  // --------------------------------------------------------------------------
+  logic [REQUESTERS-1:0] priority_mask;
+  logic [REQUESTERS-1:0] candidates;
+  logic                  grant;
+  logic [3:0]            grant_index;
+  logic [2:0]            grant_port;
+  logic [7:0]            grant_address;
+
+  always_comb begin
+    if ((pending & priority_mask) != '0) begin
+      candidates = pending & priority_mask;
+    end
+    else begin
+      candidates = pending;
+    end
+
+    grant_index = 4'd0;
+    for (int index = REQUESTERS - 1; index >= 0; index--) begin
+      if (candidates[index]) begin
+        grant_index = 4'(index);
+      end
+    end
+
+    grant = !table_sweep_busy && pending != '0;
+  end
+
+  assign grant_port    = grant_index[2:0];
+  assign grant_address = grant_index == 4'(CONTROL) ? table_address : lookup_stream[grant_port];
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      priority_mask <= '1;
+    end
+    else if (grant) begin
+      priority_mask <= ~((REQUESTERS'(2) << grant_index) - REQUESTERS'(1));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sweep after reset
+  // --------------------------------------------------------------------------
+  logic [7:0] sweep_address;
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      table_sweep_busy <= 1'b1;
+      sweep_address    <= 8'd0;
+    end
+    else if (table_sweep_busy) begin
+      sweep_address <= sweep_address + 8'd1;
+      if (sweep_address == 8'(TABLE_ENTRIES - 1)) begin
+        table_sweep_busy <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // RAM access stage
+  // --------------------------------------------------------------------------
+  logic        access_valid;
+  logic        access_reply;
+  logic        access_write;
+  logic [3:0]  access_owner;
+  logic [7:0]  access_address;
+  logic [31:0] access_data;
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      access_valid <= 1'b0;
+      access_reply <= 1'b0;
+      access_write <= 1'b0;
+    end
+    else if (table_sweep_busy) begin
+      access_valid <= 1'b1;
+      access_reply <= 1'b0;
+      access_write <= 1'b1;
+    end
+    else if (grant) begin
+      access_valid <= 1'b1;
+      access_reply <= 1'b1;
+      access_write <= grant_index == 4'(CONTROL) && table_write;
+    end
+    else begin
+      access_valid <= 1'b0;
+      access_reply <= 1'b0;
+      access_write <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (table_sweep_busy) begin
+      access_address <= sweep_address;
+      access_data    <= 32'd0;
+    end
+    else if (grant) begin
+      access_owner   <= grant_index;
+      access_address <= grant_address;
+      access_data    <= table_write_data;
+    end
+  end
+
+  logic [31:0] ram_read_data;
+
+  xbar_table_ram u_ram (
+    .clock      (clk_core),
+    .enable     (access_valid),
+    .write      (access_write),
+    .address    (access_address),
+    .write_data (access_data),
+    .read_data  (ram_read_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Result stage
+  // --------------------------------------------------------------------------
+  logic       result_valid;
+  logic       result_read;
+  logic [3:0] result_owner;
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      result_valid <= 1'b0;
+    end
+    else begin
+      result_valid <= access_valid && access_reply;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    result_read  <= !access_write;
+    result_owner <= access_owner;
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int index = 0; index < REQUESTERS; index++) begin
+      if (reset_core) begin
+        done[index]      <= 1'b0;
+        in_flight[index] <= 1'b0;
+      end
+      else if (result_valid && result_owner == 4'(index)) begin
+        done[index]      <= 1'b1;
+        in_flight[index] <= 1'b0;
+      end
+      else begin
+        if (!request[index]) begin
+          done[index] <= 1'b0;
+        end
+        if (grant && grant_index == 4'(index)) begin
+          in_flight[index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (result_valid && result_read) begin
+      if (result_owner == 4'(CONTROL)) begin
+        table_read_data <= ram_read_data;
+      end
+      else begin
+        lookup_entry[result_owner[2:0]] <= ram_read_data;
+      end
+    end
+  end
+
+endmodule
