@@ -130,10 +130,12 @@ module xbar_control
   // --------------------------------------------------------------------------
   // AXI channel capture
   // --------------------------------------------------------------------------
-  // s_axi_aresetn clears only the channel and response state. A table or
-  // calendar access already started runs to its end and its response is
+  // Only s_axi_aresetn clears the channel and response state. A transfer
+  // stays held until its response is given, so one taken just before rst_n
+  // still ends. A write caught by the fabric reset is answered with SLVERR, and
+  // a read is served after the reset. A table or calendar access already
+  // started when s_axi_aresetn falls runs to its end and its response is
   // dropped, so that the four-phase handshake with the RAM owner stays whole.
-  logic        handshake_reset;
   logic        write_address_held;
   logic        write_data_held;
   logic        read_address_held;
@@ -143,11 +145,11 @@ module xbar_control
   logic [15:0] read_address;
   logic        start_write;
   logic        start_read;
-
-  assign handshake_reset = reset_div2 || !s_axi_aresetn;
+  logic        write_respond;
+  logic        read_respond;
 
   always_ff @(posedge clk_div2) begin
-    if (handshake_reset) begin
+    if (!s_axi_aresetn) begin
       write_address_held <= 1'b0;
       s_axi_awready      <= 1'b0;
     end
@@ -155,17 +157,17 @@ module xbar_control
       write_address_held <= 1'b1;
       s_axi_awready      <= 1'b0;
     end
-    else if (start_write) begin
+    else if (write_respond) begin
       write_address_held <= 1'b0;
-      s_axi_awready      <= 1'b1;
+      s_axi_awready      <= !reset_div2;
     end
     else begin
-      s_axi_awready <= !write_address_held;
+      s_axi_awready <= !write_address_held && !reset_div2;
     end
   end
 
   always_ff @(posedge clk_div2) begin
-    if (handshake_reset) begin
+    if (!s_axi_aresetn) begin
       write_data_held <= 1'b0;
       s_axi_wready    <= 1'b0;
     end
@@ -173,17 +175,17 @@ module xbar_control
       write_data_held <= 1'b1;
       s_axi_wready    <= 1'b0;
     end
-    else if (start_write) begin
+    else if (write_respond) begin
       write_data_held <= 1'b0;
-      s_axi_wready    <= 1'b1;
+      s_axi_wready    <= !reset_div2;
     end
     else begin
-      s_axi_wready <= !write_data_held;
+      s_axi_wready <= !write_data_held && !reset_div2;
     end
   end
 
   always_ff @(posedge clk_div2) begin
-    if (handshake_reset) begin
+    if (!s_axi_aresetn) begin
       read_address_held <= 1'b0;
       s_axi_arready     <= 1'b0;
     end
@@ -191,12 +193,12 @@ module xbar_control
       read_address_held <= 1'b1;
       s_axi_arready     <= 1'b0;
     end
-    else if (start_read) begin
+    else if (read_respond) begin
       read_address_held <= 1'b0;
-      s_axi_arready     <= 1'b1;
+      s_axi_arready     <= !reset_div2;
     end
     else begin
-      s_axi_arready <= !read_address_held;
+      s_axi_arready <= !read_address_held && !reset_div2;
     end
   end
 
@@ -233,8 +235,8 @@ module xbar_control
   assign read_target  = decode(read_address);
   assign full_strobe  = write_strobe == 4'hF;
   assign write_ready  = write_address_held && write_data_held;
-  assign start_write  = !handshake_reset && access_state == ACCESS_IDLE && write_ready && !s_axi_bvalid;
-  assign start_read   = !handshake_reset && access_state == ACCESS_IDLE && read_address_held && !write_ready && !s_axi_rvalid;
+  assign start_write  = !reset_div2 && s_axi_aresetn && access_state == ACCESS_IDLE && write_ready && !s_axi_bvalid;
+  assign start_read   = !reset_div2 && s_axi_aresetn && access_state == ACCESS_IDLE && read_address_held && !write_ready && !s_axi_rvalid;
 
   // --------------------------------------------------------------------------
   // Table and calendar access
@@ -448,6 +450,17 @@ module xbar_control
   assign register_port = read_address[4:2];
   assign counter_index = read_address[7:2];
 
+  // Counter select as an AND-OR over a decoded index, which maps smaller than
+  // the 64-way index
+  logic [31:0] counter_value;
+
+  always_comb begin
+    counter_value = 32'd0;
+    for (int c = 0; c < PORTS * COUNTER_KINDS; c++) begin
+      counter_value = counter_value | (counters[c] & {32{counter_index == 6'(c)}});
+    end
+  end
+
   always_comb begin
     case (read_target)
       TARGET_ID: begin
@@ -472,7 +485,7 @@ module xbar_control
         register_value = {2'd0, min_reserved[register_port], 2'd0, cap_multicast[register_port], 2'd0, cap_best_effort[register_port], 2'd0, cap_reserved[register_port]};
       end
       TARGET_COUNTER: begin
-        register_value = counters[counter_index];
+        register_value = counter_value;
       end
       default: begin
         register_value = 32'd0;
@@ -487,14 +500,18 @@ module xbar_control
   logic read_done_now;
   logic write_access_done;
   logic read_access_done;
+  logic write_lost;
 
   assign write_done_now    = start_write && write_target != TARGET_STREAM && write_target != TARGET_CALENDAR;
   assign read_done_now     = start_read && read_target != TARGET_STREAM && read_target != TARGET_CALENDAR;
   assign write_access_done = access_finished && access_write && !access_abandoned;
   assign read_access_done  = access_finished && !access_write && !access_abandoned;
+  assign write_lost        = reset_div2 && write_ready && !s_axi_bvalid;
+  assign write_respond     = write_done_now || (start_write && !full_strobe) || write_access_done || write_lost;
+  assign read_respond      = read_done_now || read_access_done;
 
   always_ff @(posedge clk_div2) begin
-    if (handshake_reset) begin
+    if (!s_axi_aresetn) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp  <= RESPONSE_OKAY;
     end
@@ -515,13 +532,17 @@ module xbar_control
       s_axi_bvalid <= 1'b1;
       s_axi_bresp  <= RESPONSE_OKAY;
     end
+    else if (write_lost) begin
+      s_axi_bvalid <= 1'b1;
+      s_axi_bresp  <= RESPONSE_SLVERR;
+    end
     else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_div2) begin
-    if (handshake_reset) begin
+    if (!s_axi_aresetn) begin
       s_axi_rvalid <= 1'b0;
       s_axi_rresp  <= RESPONSE_OKAY;
       s_axi_rdata  <= 32'd0;

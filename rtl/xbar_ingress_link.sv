@@ -1,0 +1,264 @@
+// ----------------------------------------------------------------------------
+// xbar_ingress_link.sv : receive link, credits and word classification
+// ----------------------------------------------------------------------------
+module xbar_ingress_link (
+  input  logic        clk_div4,
+  input  logic        reset_div4,
+
+  input  logic        rx_valid,
+  input  logic        rx_sop,
+  input  logic        rx_eop,
+  input  logic [2:0]  rx_empty,
+  input  logic [63:0] rx_data,
+  input  logic        rx_peer_up,
+  output logic        rx_credit,
+  output logic        rx_up,
+
+  input  logic [4:0]  spare_cell,
+  input  logic [5:0]  free_count,
+  input  logic        drop_request,
+  input  logic        drop_tag,
+  input  logic [15:0] stall_timeout,
+  input  logic        voq_ready,
+  input  logic        core_ready,
+
+  output logic        word_write,
+  output logic [4:0]  word_cell,
+  output logic [2:0]  word_index,
+  output logic [63:0] word_data,
+  output logic        word_sop,
+  output logic        word_eop,
+  output logic [2:0]  word_empty,
+  output logic        cell_start,
+  output logic        prior_valid,
+  output logic [4:0]  prior_cell,
+  output logic [7:0]  stream,
+  output logic        packet_tag,
+  output logic        packet_cut,
+  output logic        link_error,
+  output logic        link_gap,
+  output logic        link_up,
+
+  output logic        fill_active,
+  output logic [4:0]  fill_cell,
+  output logic [2:0]  fill_age,
+  output logic        fill_open
+);
+
+  // --------------------------------------------------------------------------
+  // Boundary registers
+  // --------------------------------------------------------------------------
+  logic        valid_q;
+  logic        sop_q;
+  logic        eop_q;
+  logic [2:0]  empty_q;
+  logic [63:0] data_q;
+  logic        peer_up_q;
+  logic        up_q;
+  logic        credit_q;
+
+  always_ff @(posedge clk_div4) begin
+    if (reset_div4) begin
+      valid_q   <= 1'b0;
+      sop_q     <= 1'b0;
+      eop_q     <= 1'b0;
+      empty_q   <= 3'd0;
+      peer_up_q <= 1'b0;
+      up_q      <= 1'b0;
+    end else begin
+      valid_q   <= rx_valid;
+      sop_q     <= rx_sop;
+      eop_q     <= rx_eop;
+      empty_q   <= rx_empty;
+      peer_up_q <= rx_peer_up;
+      up_q      <= voq_ready & core_ready;
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    data_q <= rx_data;
+  end
+
+  assign rx_up     = up_q;
+  assign rx_credit = credit_q;
+  assign link_up   = up_q & peer_up_q;
+
+  // --------------------------------------------------------------------------
+  // Packet framing state
+  // --------------------------------------------------------------------------
+  logic        open_q;
+  logic        drop_q;
+  logic        gap_q;
+  logic        tag_q;
+  logic [2:0]  link_word_q;
+  logic [5:0]  outstanding_q;
+  logic [15:0] stall_q;
+  logic        fill_active_q;
+  logic [4:0]  fill_cell_q;
+  logic [2:0]  fill_age_q;
+
+  logic        live;
+  logic        word;
+  logic        drop_now;
+  logic        counted;
+  logic        stray;
+  logic        spend;
+  logic        overrun;
+  logic        gap;
+  logic        stalled;
+  logic        stall_cut;
+  logic        cell_full;
+  logic        issue;
+  logic [5:0]  outstanding_spent;
+
+  // The link counts as down in the div4 cycle that a reset begins
+  assign live     = link_up & ~reset_div4;
+  assign word     = valid_q & live;
+  assign drop_now = drop_q | (drop_request & (drop_tag == tag_q));
+  assign counted  = word & (sop_q | open_q);
+  assign stray    = word & ~sop_q & ~open_q & ~drop_now;
+  assign spend    = counted & (sop_q | (link_word_q == 3'd0));
+  assign overrun  = spend & (outstanding_q == 6'd0);
+  assign gap      = live & ~valid_q & open_q & (link_word_q != 3'd0);
+  assign stalled  = live & ~valid_q & open_q & ~drop_now & (outstanding_q != 6'd0);
+  assign stall_cut = stalled & (stall_timeout != 16'd0) & ({1'b0, stall_q} + 17'd1 >= {1'b0, stall_timeout});
+  assign cell_full = word_index == 3'd7;
+
+  // Word into the queue RAM
+  always_comb begin
+    word_write = 1'b0;
+    if (word & sop_q) begin
+      word_write = ~overrun;
+    end else if (counted & ~drop_now) begin
+      word_write = ~overrun;
+    end
+  end
+
+  assign cell_start  = word_write & spend;
+  assign word_index  = sop_q ? 3'd0 : link_word_q;
+  assign word_cell   = cell_start ? spare_cell : fill_cell_q;
+  assign word_data   = data_q;
+  assign word_sop    = sop_q;
+  assign word_eop    = eop_q;
+  assign word_empty  = empty_q;
+  assign stream      = data_q[7:0];
+  assign prior_valid = cell_start & ~sop_q;
+  assign prior_cell  = fill_cell_q;
+  assign packet_tag  = tag_q ^ (word & sop_q);
+
+  // A sop inside an open packet cuts the old packet, which carries the old tag
+  always_comb begin
+    packet_cut = 1'b0;
+    if (~live) begin
+      packet_cut = open_q & ~drop_now;
+    end else if (word & sop_q) begin
+      packet_cut = open_q & ~drop_now;
+    end else if (counted & ~drop_now) begin
+      packet_cut = overrun;
+    end else if (gap | stall_cut) begin
+      packet_cut = ~drop_now;
+    end
+  end
+
+  assign link_error = (word & sop_q & open_q) | stray | overrun | (gap & ~gap_q);
+  assign link_gap   = gap | gap_q | ~live;
+
+  // Credits
+  assign outstanding_spent = outstanding_q - {5'd0, spend & ~overrun};
+  assign issue             = link_up & (free_count > outstanding_spent);
+
+  always_ff @(posedge clk_div4) begin
+    if (reset_div4) begin
+      open_q        <= 1'b0;
+      drop_q        <= 1'b0;
+      gap_q         <= 1'b0;
+      tag_q         <= 1'b0;
+      link_word_q   <= 3'd0;
+      outstanding_q <= 6'd0;
+      stall_q       <= 16'd0;
+      credit_q      <= 1'b0;
+      fill_active_q <= 1'b0;
+      fill_cell_q   <= 5'd0;
+      fill_age_q    <= 3'd0;
+    end else if (~link_up) begin
+      open_q        <= 1'b0;
+      drop_q        <= 1'b0;
+      gap_q         <= 1'b0;
+      link_word_q   <= 3'd0;
+      outstanding_q <= 6'd0;
+      stall_q       <= 16'd0;
+      credit_q      <= 1'b0;
+      fill_active_q <= 1'b0;
+    end else begin
+      credit_q      <= issue;
+      outstanding_q <= outstanding_spent + {5'd0, issue};
+
+      // Framing
+      if (word & sop_q) begin
+        open_q      <= ~eop_q;
+        drop_q      <= overrun;
+        tag_q       <= ~tag_q;
+        link_word_q <= eop_q ? 3'd0 : 3'd1;
+      end else if (counted) begin
+        open_q      <= ~eop_q;
+        drop_q      <= drop_now | overrun;
+        link_word_q <= eop_q ? 3'd0 : link_word_q + 3'd1;
+      end else if (gap | stall_cut) begin
+        drop_q      <= 1'b1;
+      end else begin
+        drop_q      <= drop_now;
+      end
+
+      if (valid_q) begin
+        gap_q <= 1'b0;
+      end else if (gap) begin
+        gap_q <= 1'b1;
+      end
+
+      if (stalled & ~stall_cut) begin
+        stall_q <= stall_q + 16'd1;
+      end else begin
+        stall_q <= 16'd0;
+      end
+
+      // Cell being filled
+      if (cell_start) begin
+        fill_cell_q   <= word_cell;
+        fill_active_q <= ~eop_q;
+        fill_age_q    <= 3'd1;
+      end else begin
+        if (word_write & (eop_q | cell_full)) begin
+          fill_active_q <= 1'b0;
+        end else if (packet_cut | drop_now) begin
+          fill_active_q <= 1'b0;
+        end
+        if (fill_age_q != 3'd7) begin
+          fill_age_q <= fill_age_q + 3'd1;
+        end
+      end
+    end
+  end
+
+  assign fill_active = fill_active_q;
+  assign fill_cell   = fill_cell_q;
+  assign fill_age    = fill_age_q;
+  assign fill_open   = open_q;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  logic reset_seen;
+
+  always_ff @(posedge clk_div4) begin
+    if (reset_div4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (~reset_div4 & reset_seen) begin
+      credits_within_free: assert (outstanding_spent <= free_count);
+    end
+  end
+
+endmodule
