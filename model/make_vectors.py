@@ -1,0 +1,623 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# make_vectors.py : bench traffic and expected figures from the model
+# ----------------------------------------------------------------------------
+"""Writes tb/vectors/weywot_xbar_vectors.svh.
+
+Usage: model/make_vectors.py [--depth N] [--output FILE] [--report]
+The depth defaults to the EGRESS_DEPTH default of the top, rtl/weywot_xbar.sv.
+"""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from xbar_model import (  # noqa: E402
+    ACTION_ALIGN_AGREE, ACTION_ALIGN_SHIFT, ACTION_AXI_RESET, ACTION_CORE_RESET,
+    ACTION_MID_WRITES, ACTION_RX_PEER_DOWN, ACTION_TX_PEER_DOWN,
+    ADDRESS_CALENDAR, ADDRESS_CONTROL, ADDRESS_DOWN_TIMEOUT, ADDRESS_QUEUE_CAPS,
+    ADDRESS_STALL_TIMEOUT, ADDRESS_STREAM, ADDRESS_ZONE_MASK,
+    FAULT_CUT, FAULT_OVERRUN, FAULT_PAUSE, FAULT_STRAY,
+    MEASURE_BROADCAST, MEASURE_FLOOD, MEASURE_INTERVAL, MEASURE_LATENCY,
+    PORTS, RESERVED_LATENCY_LIMIT, SLOTS, WORDS_PER_CELL,
+    Model, Packet, Phase, caps_word, cell_interval, entry_word, reserved_latency_bound,
+)
+
+UNLIMITED = None
+ALL_OUTPUTS = 0xFF
+
+# Packet flags carried to the bench
+FLAG_DROPPABLE = 1
+FLAG_CAP_CUT = 2
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+def stream_write(stream, bitmap, reserved=False, strip=False):
+    return (ADDRESS_STREAM + 4 * stream, entry_word(bitmap, reserved, strip, spare=stream * 0x1357))
+
+
+def calendar_write(slot, reservations):
+    """reservations: {output: input}."""
+    word = 0
+    for output, inp in reservations.items():
+        word |= (8 | inp) << (4 * output)
+    return (ADDRESS_CALENDAR + 4 * slot, word)
+
+
+def calendar(rule):
+    return [calendar_write(slot, rule(slot)) for slot in range(SLOTS)]
+
+
+def unicast_streams():
+    """Stream 8*o + i carries input i to output o, best effort."""
+    return [stream_write(8 * o + i, 1 << o) for o in range(PORTS) for i in range(PORTS)]
+
+
+class TrafficPacket(Packet):
+    def __init__(self, *args, flags=0, close_after=0, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.flags = flags
+        self.close_after = close_after
+
+
+def packet(inp, stream, words, **kwargs):
+    return TrafficPacket(inp, stream, words, **kwargs)
+
+
+def permutation_rounds(rounds, lengths, first_stream=0, broadcast_every=0, broadcast_stream=0):
+    """Input i sends to output (i + r) mod 8 in round r; all inputs stay in step."""
+    packets = []
+    pending_gap = [0] * PORTS
+    for r in range(rounds):
+        if broadcast_every and r % broadcast_every == broadcast_every - 1:
+            packets.append(packet(0, broadcast_stream, WORDS_PER_CELL, empty=r % 8, gap=pending_gap[0]))
+            pending_gap[0] = 0
+            for i in range(1, PORTS):
+                pending_gap[i] += WORDS_PER_CELL
+            continue
+        cells = lengths[r % len(lengths)]
+        for i in range(PORTS):
+            output = (i + r) % PORTS
+            packets.append(packet(i, first_stream + 8 * output + i, WORDS_PER_CELL * cells,
+                                  empty=(r + i) % 8, gap=pending_gap[i]))
+            pending_gap[i] = 0
+    return packets
+
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+def test_workload():
+    return [
+        Phase("setup", writes=unicast_streams(), quiet=16),
+        Phase("sustained", packets=permutation_rounds(32, [1, 2, 3, 2, 1, 4]), measure=MEASURE_INTERVAL),
+    ]
+
+
+def test_latency():
+    setup = []
+    for i in range(PORTS):
+        output = (i + 3) % PORTS
+        setup.append(stream_write(0x40 + i, 1 << output, reserved=True))
+        setup.append(stream_write(0x50 + i, 1 << output, reserved=True, strip=True))
+    setup += calendar(lambda s: {o: (o - 3) % PORTS for o in range(PORTS) if (s + o) % 2 == 0})
+    setup.append((ADDRESS_CONTROL, 1))
+    lengths = [8, 16, 3, 1, 9, 24, 8, 12, 17, 2, 8, 10]
+    probes = []
+    for i in range(PORTS):
+        for k, words in enumerate(lengths):
+            strip = k % 3 == 1
+            probes.append(packet(i, (0x50 if strip else 0x40) + i, words + (1 if strip else 0),
+                                 empty=(k + i) % 4, gap=20 + (3 * k + i) % 9, measure=True))
+
+    flood_setup = [
+        stream_write(0x60, 1 << 3, reserved=True),
+        stream_write(0x61, 1 << 3),
+        stream_write(0x62, 1 << 3),
+        stream_write(0x63, 1 << 3),
+    ]
+    flood_setup += calendar(lambda s: {3: 2} if s % 4 == 0 else {})
+    flood = []
+    for k in range(48):
+        if k % 3 == 0:
+            flood.append(packet(2, 0x60, 8, empty=k % 8, measure=True))
+        else:
+            flood.append(packet(2, 0x61, 8, flags=FLAG_DROPPABLE))
+        flood.append(packet(0, 0x62, 8, flags=FLAG_DROPPABLE))
+        flood.append(packet(1, 0x63, 8, flags=FLAG_DROPPABLE))
+    return [
+        Phase("setup", writes=setup, quiet=16),
+        Phase("probes", packets=probes, measure=MEASURE_LATENCY),
+        Phase("flood", writes=flood_setup, packets=flood, measure=MEASURE_FLOOD, expect=False, quiet=96),
+    ]
+
+
+def test_reserved_odd():
+    setup = [stream_write(0x70, 1 << 3, reserved=True)]
+    setup += [stream_write(0x71 + k, 1 << 3) for k in range(4)]
+    setup += calendar(lambda s: {3: 2} if s % 2 == 1 else {})
+    setup.append((ADDRESS_CONTROL, 1))
+    traffic = []
+    for k in range(40):
+        traffic.append(packet(2, 0x70, 8, empty=k % 8, gap=4, measure=True))
+    for k, inp in enumerate((0, 1, 4, 5)):
+        traffic += [packet(inp, 0x71 + k, 8, flags=FLAG_DROPPABLE) for _ in range(60)]
+    return [
+        Phase("setup", writes=setup, quiet=16),
+        Phase("odd slots", packets=traffic, measure=MEASURE_FLOOD, expect=False, quiet=96),
+    ]
+
+
+def test_contention():
+    setup = [stream_write(0x10 + i, 1 << 5) for i in range(4)]
+    setup.append(stream_write(0x20, 1 << 5, reserved=True))
+    setup.append(stream_write(0x21, (1 << 5) | (1 << 6)))
+    setup += calendar(lambda s: {5: 0} if s % 4 == 1 else {})
+    setup.append((ADDRESS_CONTROL, 1))
+    traffic = []
+    for inp in range(4):
+        for k, cells in enumerate((3, 2, 3, 2)):
+            stream = 0x10 + inp
+            if inp == 0 and k % 2 == 0:
+                stream = 0x20
+            if inp == 3 and k % 2 == 1:
+                stream = 0x21
+            traffic.append(packet(inp, stream, cells * WORDS_PER_CELL - k, empty=(inp + k) % 8))
+
+    strip_setup = [stream_write(0x30 + i, 1 << (i - 4), strip=True) for i in range(4, 8)]
+    strip_setup.append(stream_write(0x38, (1 << 1) | (1 << 2), strip=True))
+    strip_traffic = []
+    for i in range(4, 8):
+        for k, words in enumerate((1, 2, 8, 9, 10, 16, 17, 24, 25, 33)):
+            strip_traffic.append(packet(i, 0x30 + i, words, empty=(k + i) % 8 if words > 2 else 2, gap=k % 3))
+    for k, words in enumerate((9, 17, 2, 26)):
+        strip_traffic.append(packet(4, 0x38, words, empty=k))
+
+    # A legal sender may drop valid between link cells. With the strip shift
+    # the last word of a stored cell is the first word of the next link cell.
+    paused = []
+    for i in range(4, 8):
+        for k, words in enumerate((9, 17, 25)):
+            paused.append(packet(i, 0x30 + i, words, empty=k, gap=4,
+                                 fault=FAULT_PAUSE, fault_word=8 * (k % 2 + 1), fault_length=2 + i))
+    return [
+        Phase("setup", writes=setup, quiet=16),
+        Phase("one output", packets=traffic),
+        Phase("header strip", writes=strip_setup, packets=strip_traffic),
+        Phase("header strip, pause between link cells", packets=paused, expect=False),
+    ]
+
+
+def test_multicast():
+    setup = [
+        stream_write(0x80, 0x0E),
+        stream_write(0x81, ALL_OUTPUTS),
+        stream_write(0x82, 0x11),
+        stream_write(0x83, ALL_OUTPUTS),
+        stream_write(0x84, 0x30),
+        stream_write(0x85, 0x40),
+        (ADDRESS_ZONE_MASK + 4 * 5, 0x0F),
+        (ADDRESS_ZONE_MASK + 4 * 6, 0xDF),
+        (ADDRESS_ZONE_MASK + 4 * 7, 0xBF),
+    ]
+    traffic = []
+    sources = {0: 0x80, 1: 0x81, 2: 0x82, 5: 0x83, 6: 0x84, 7: 0x85}
+    for k in range(6):
+        for inp, stream in sources.items():
+            cells = 1 + (k + inp) % 3
+            traffic.append(packet(inp, stream, cells * WORDS_PER_CELL - (k % 4), empty=(k + inp) % 8, gap=k))
+
+    pairs_setup = [
+        stream_write(0x90, 1 << 0, reserved=True),
+        stream_write(0x91, 1 << 1, reserved=True),
+        stream_write(0x92, 1 << 0),
+        stream_write(0x93, 1 << 1),
+        (ADDRESS_DOWN_TIMEOUT, 0),
+        (ADDRESS_CONTROL, 1),
+    ]
+    pairs_setup += calendar(lambda s: {0: 2, 1: 2})
+    fill = [packet(6, 0x92, 8) for _ in range(8)] + [packet(7, 0x93, 8) for _ in range(8)]
+    held = []
+    for k in range(4):
+        held.append(packet(2, 0x90 if k % 2 == 0 else 0x91, 8 + 8 * (k // 2), empty=k, gap=120 if k == 0 else 0))
+
+    broadcast_setup = [(ADDRESS_ZONE_MASK + 4 * p, 0xFF) for p in (5, 6, 7)]
+    broadcast_setup += [(ADDRESS_DOWN_TIMEOUT, 128), (ADDRESS_CONTROL, 0)]
+    broadcast_setup += [stream_write(0xA0, ALL_OUTPUTS)]
+    broadcast_setup += unicast_streams()
+    broadcast = permutation_rounds(40, [1], broadcast_every=4, broadcast_stream=0xA0)
+    return [
+        Phase("setup", writes=setup, quiet=16),
+        Phase("sets", packets=traffic),
+        Phase("calendar pair held", writes=pairs_setup, budgets={0: 0, 1: 0}, packets=fill + held, quiet=80),
+        Phase("calendar pair released", budgets={0: UNLIMITED, 1: UNLIMITED}),
+        Phase("broadcast under load", writes=broadcast_setup, packets=broadcast, measure=MEASURE_BROADCAST),
+    ]
+
+
+def test_credits():
+    setup = [
+        stream_write(0xB0, 1 << 3),
+        stream_write(0xB1, 1 << 5),
+        stream_write(0xB2, (1 << 3) | (1 << 5)),
+        stream_write(0xB3, 1 << 6),
+        (ADDRESS_QUEUE_CAPS + 4 * 0, caps_word(best_effort=32, minimum=0)),
+        (ADDRESS_DOWN_TIMEOUT, 0),
+    ]
+    exhaust = [packet(0, 0xB0, 8, empty=k % 8) for k in range(44)]
+    down_setup = [(ADDRESS_QUEUE_CAPS + 4 * 0, caps_word(best_effort=10)), (ADDRESS_DOWN_TIMEOUT, 128)]
+    down = []
+    for k in range(24):
+        down.append(packet(0, 0xB0, 8, flags=0 if k < 8 else FLAG_DROPPABLE))
+        down.append(packet(0, 0xB1, 8))
+    multicast = [packet(4, 0xB2, 16, empty=k, gap=2) for k in range(6)]
+    recover = [packet(0, 0xB0, 8, gap=40 if k == 0 else 0) for k in range(8)]
+
+    # A multicast head for {3,5} holds output 5 while output 3 has no credit,
+    # until output 3 is down; traffic to 5 is kept slow enough to wait.
+    waiting = [packet(0, 0xB0, 8) for _ in range(8)]
+    waiting += [packet(4, 0xB2, 16, empty=k, gap=200 if k == 0 else 4) for k in range(4)]
+    waiting += [packet(0, 0xB1, 8, gap=30) for _ in range(8)]
+    # Output 6 must not go down here, or the cut would come from the down
+    # output instead of the cap.
+    cap_cut = [packet(1, 0xB3, 8) for _ in range(7)]
+    cap_cut.append(packet(1, 0xB3, 20 * WORDS_PER_CELL, gap=30, close_after=WORDS_PER_CELL, flags=FLAG_CAP_CUT))
+    after = [packet(1, 0xB3, 8 * (k + 1), gap=40 if k == 0 else 0) for k in range(2)]
+    return [
+        Phase("setup", writes=setup, quiet=16),
+        Phase("input credits exhausted", budgets={3: 0}, packets=exhaust, quiet=120),
+        Phase("output 3 released", budgets={3: UNLIMITED}),
+        Phase("output 3 down", writes=down_setup, budgets={3: 0}, packets=down, quiet=200),
+        Phase("multicast with output 3 down", packets=multicast),
+        Phase("output 3 back", budgets={3: UNLIMITED}, packets=recover),
+        Phase("multicast waits for output 3", budgets={3: 0}, packets=waiting, optional=1 << 3, quiet=200),
+        Phase("output 3 back again", budgets={3: UNLIMITED}),
+        Phase("cap cut after first cell", writes=[(ADDRESS_DOWN_TIMEOUT, 0)], budgets={6: 0}, packets=cap_cut,
+              quiet=200),
+        Phase("closing word", writes=[(ADDRESS_DOWN_TIMEOUT, 128)], budgets={6: UNLIMITED}, packets=after),
+    ]
+
+
+def test_link_errors():
+    setup = [stream_write(0xC0 + i, 1 << i) for i in range(PORTS)]
+    setup += [
+        stream_write(0xC8, 1 << 7),
+        (ADDRESS_STALL_TIMEOUT, 40),
+        (ADDRESS_QUEUE_CAPS + 4 * 4, caps_word(best_effort=32, minimum=0)),
+        (ADDRESS_DOWN_TIMEOUT, 0),
+    ]
+    traffic = [
+        packet(0, 0xC0, 8, fault=FAULT_PAUSE, fault_word=6, fault_length=2, flags=FLAG_DROPPABLE),
+        packet(1, 0xC1, 8, empty=4),
+        packet(1, 0xC1, 4, empty=7),
+        packet(1, 0xC1, 11, empty=1),
+        packet(1, 0xC1, 1, empty=3),
+        packet(1, 0xC1, 16, empty=5),
+        packet(2, 0xC2, 12, fault=FAULT_CUT, fault_word=5, flags=FLAG_DROPPABLE),
+        packet(2, 0xC2, 10, empty=2),
+        packet(3, 0xC3, 9, fault=FAULT_STRAY, empty=6),
+        packet(5, 0xC5, 24, fault=FAULT_PAUSE, fault_word=8, fault_length=60, close_after=8),
+        packet(6, 0xC6, 16, fault=FAULT_PAUSE, fault_word=7, fault_length=3, flags=FLAG_DROPPABLE),
+        packet(7, 0xC7, 24, fault=FAULT_PAUSE, fault_word=8, fault_length=10),
+        packet(7, 0xC7, 32, fault=FAULT_PAUSE, fault_word=16, fault_length=20, empty=3),
+    ]
+    for inp in (0, 2, 3, 5, 6):
+        traffic += [packet(inp, 0xC0 + inp, 8 + 4 * k, empty=k, gap=10 if k == 0 else 0) for k in range(3)]
+    overrun = [packet(4, 0xC8, 8) for _ in range(40)]
+    overrun.append(packet(4, 0xC8, 8, fault=FAULT_OVERRUN, fault_length=30, flags=FLAG_DROPPABLE))
+    return [
+        Phase("setup", writes=setup, quiet=16),
+        Phase("violations", packets=traffic, quiet=120, expect=False),
+        Phase("overrun", budgets={7: 0}, packets=overrun, quiet=120),
+        Phase("overrun drained", budgets={7: UNLIMITED}),
+    ]
+
+
+def test_tables():
+    setup = [stream_write(0xD0 + i, 1 << ((i + 1) % PORTS)) for i in range(PORTS)]
+    setup.append(stream_write(0xD8, (1 << 5) | (1 << 6)))
+    setup += calendar(lambda s: {(s % PORTS): (s + 7) % PORTS})
+    setup.append((ADDRESS_CONTROL, 1))
+    traffic = []
+    for k in range(36):
+        for i in range(PORTS):
+            stream = 0xD8 if i == 2 and k % 2 else 0xD0 + i
+            traffic.append(packet(i, stream, 8 * (1 + (k + i) % 2) - (k % 3), empty=k % 8, gap=6 + (i + k) % 5))
+    mid = [
+        stream_write(0xD3, 1 << 0),
+        (ADDRESS_ZONE_MASK + 4 * 2, 0x3F),
+        calendar_write(5, {0: 3, 4: 1}),
+        stream_write(0xD5, 0),
+        stream_write(0xD5, 1 << 1),
+        (ADDRESS_ZONE_MASK + 4 * 2, 0xFF),
+    ]
+    return [
+        Phase("setup", writes=setup, quiet=16),
+        Phase("writes in traffic", packets=traffic, action=ACTION_MID_WRITES, action_time=120,
+              mid_writes=mid, expect=False),
+    ]
+
+
+def test_reset_core():
+    setup = unicast_streams()
+    return [
+        Phase("setup", writes=setup, quiet=16),
+        Phase("reset in traffic", packets=permutation_rounds(16, [2, 1, 3]), action=ACTION_CORE_RESET,
+              action_time=150, expect=False, quiet=120),
+        Phase("after reset", writes=setup, packets=permutation_rounds(8, [1, 2]), reset_before=True),
+    ]
+
+
+def test_reset_axi():
+    setup = unicast_streams() + [(ADDRESS_ZONE_MASK + 4 * 4, 0xFF)]
+    return [
+        Phase("setup", writes=setup, quiet=16),
+        Phase("AXI reset in traffic", packets=permutation_rounds(16, [1, 2, 3]), action=ACTION_AXI_RESET,
+              action_time=120),
+    ]
+
+
+def test_neighbour():
+    setup = unicast_streams()
+    return [
+        Phase("setup", writes=setup, quiet=16),
+        Phase("rx2 sender reset", packets=permutation_rounds(10, [2, 3]), action=ACTION_RX_PEER_DOWN,
+              action_argument=2, action_time=100, expect=False, quiet=120),
+        Phase("rx2 back", packets=permutation_rounds(4, [1, 2])),
+        Phase("tx5 receiver reset", packets=permutation_rounds(10, [3, 2]), action=ACTION_TX_PEER_DOWN,
+              action_argument=5, action_time=100, expect=False, quiet=200),
+        Phase("tx5 back", packets=permutation_rounds(4, [2, 1])),
+    ]
+
+
+def test_align():
+    """A pulse that stretches a period moves the clk_div4 edge on one side of a
+    link a period before the other, so one transfer across the link is seen
+    twice. The stretching pulses are therefore sent with the links idle, and
+    traffic starts after them."""
+    setup = unicast_streams()
+
+    def after_pulse(rounds, lengths):
+        packets = permutation_rounds(rounds, lengths)
+        for packet in packets[:PORTS]:
+            packet.gap = 40
+        return packets
+
+    return [
+        Phase("setup", writes=setup, quiet=16),
+        Phase("agreeing pulses", packets=permutation_rounds(8, [2, 1]), action=ACTION_ALIGN_AGREE, action_time=60),
+        Phase("stretch by 1", packets=after_pulse(8, [1, 3]), action=ACTION_ALIGN_SHIFT,
+              action_argument=1, action_time=2),
+        Phase("stretch by 3", packets=after_pulse(8, [2, 2]), action=ACTION_ALIGN_SHIFT,
+              action_argument=3, action_time=2),
+        Phase("stretch by 2", packets=after_pulse(8, [3, 1]), action=ACTION_ALIGN_SHIFT,
+              action_argument=2, action_time=2),
+    ]
+
+
+TESTS = [
+    ("workload", test_workload),
+    ("latency", test_latency),
+    ("reserved_odd", test_reserved_odd),
+    ("contention", test_contention),
+    ("multicast", test_multicast),
+    ("credits", test_credits),
+    ("link_errors", test_link_errors),
+    ("tables", test_tables),
+    ("reset_core", test_reset_core),
+    ("reset_axi", test_reset_axi),
+    ("neighbour", test_neighbour),
+    ("align", test_align),
+]
+
+
+# ----------------------------------------------------------------------------
+# Model runs
+# ----------------------------------------------------------------------------
+def run_test(phases, depth):
+    model = Model(depth)
+    results = []
+    for phase in phases:
+        if phase.reset_before:
+            fresh = Model(depth)
+            fresh.time = model.time
+            model = fresh
+        for sender in model.senders:
+            sender.idle = 0
+            sender.longest_credit_wait = 0
+        results.append(model.run_phase(phase))
+    return model, results
+
+
+def figures(phases, results):
+    found = {}
+    for phase, result in zip(phases, results):
+        if phase.measure & MEASURE_INTERVAL:
+            found["cell_interval"] = cell_interval(result["cell_times"])
+        if phase.measure & MEASURE_BROADCAST:
+            found["broadcast_cell_interval"] = cell_interval(result["cell_times"])
+        if phase.measure & (MEASURE_LATENCY | MEASURE_FLOOD) and result["latencies"]:
+            key = "reserved_latency" if phase.measure & MEASURE_LATENCY else "flood_latency"
+            found[key] = max(result["latencies"])
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Writer
+# ----------------------------------------------------------------------------
+def budget_field(budgets):
+    value = 0
+    for output in range(PORTS):
+        budget = budgets.get(output, "keep")
+        code = 0xFE if budget == "keep" else 0xFF if budget is None else budget
+        value |= code << (8 * output)
+    return value
+
+
+def packet_word(p):
+    fields = [
+        (p.input, 0, 3),
+        (p.stream, 3, 8),
+        (p.words, 11, 10),
+        (p.empty, 21, 3),
+        (p.gap, 24, 12),
+        (p.fault, 36, 3),
+        (p.fault_word, 39, 10),
+        (p.fault_length, 49, 8),
+        (int(p.measure), 57, 1),
+        (p.flags, 58, 2),
+        (p.close_after // WORDS_PER_CELL, 60, 4),
+    ]
+    word = 0
+    for value, low, width in fields:
+        if value >= 1 << width:
+            raise ValueError(f"packet field {value} does not fit in {width} bits")
+        word |= value << low
+    return word
+
+
+def phase_word(test, phase, first_packet, first_write, flags):
+    fields = [
+        (test, 0, 4),
+        (phase.action, 4, 4),
+        (phase.action_argument, 8, 8),
+        (phase.action_time, 16, 16),
+        (first_packet, 32, 16),
+        (len(phase.packets), 48, 16),
+        (first_write, 64, 16),
+        (len(phase.writes), 80, 8),
+        (len(phase.mid_writes), 88, 8),
+        (phase.optional, 96, 8),
+        (flags, 104, 8),
+        (phase.quiet, 112, 16),
+    ]
+    word = 0
+    for value, low, width in fields:
+        if value >= 1 << width:
+            raise ValueError(f"phase field {value} does not fit in {width} bits")
+        word |= value << low
+    return word
+
+
+def array(name, width, values, per_line=4):
+    digits = (width + 3) // 4
+    body = []
+    for start in range(0, len(values), per_line):
+        chunk = ", ".join(f"{width}'h{v:0{digits}x}" for v in values[start:start + per_line])
+        body.append("    " + chunk)
+    lines = [f"localparam logic [{width - 1}:0] {name} [{len(values)}] = '{{"]
+    lines.append(",\n".join(body))
+    lines.append("};")
+    return "\n".join(lines)
+
+
+def write_vectors(path, depth, report):
+    phase_words, budget_words, cells_words, packets_words = [], [], [], []
+    packet_words, write_words = [], []
+    test_first, test_count = [], []
+    test_figures = []
+    for test_index, (name, make) in enumerate(TESTS):
+        phases = make()
+        model, results = run_test(phases, depth)
+        found = figures(phases, results)
+        test_figures.append(found)
+        test_first.append(len(phase_words))
+        test_count.append(len(phases))
+        if report:
+            print(f"{name}:")
+        for phase, result in zip(phases, results):
+            flags = (int(phase.expect) << 0) | (phase.measure << 1) | (int(phase.reset_before) << 5)
+            phase_words.append(phase_word(test_index, phase, len(packet_words), len(write_words), flags))
+            budget_words.append(budget_field(phase.budgets))
+            cells = sum(c << (16 * o) for o, c in enumerate(result["cells"]))
+            packets = sum(c << (16 * o) for o, c in enumerate(result["packets"]))
+            cells_words.append(cells)
+            packets_words.append(packets)
+            packet_words += [packet_word(p) for p in phase.packets]
+            write_words += [(a << 32) | d for a, d in phase.writes + phase.mid_writes]
+            if report:
+                print(f"  {phase.name:32s} cycles {result['cycles']:6d} cells {result['cells']}"
+                      f" packets {result['packets']}")
+        if report:
+            counters = model.counters()
+            for port, row in enumerate(counters):
+                nonzero = {k: v for k, v in row.items() if v}
+                print(f"  port {port} {nonzero}")
+            print(f"  figures {found}")
+
+    interval = test_figures[0].get("cell_interval", 0.0)
+    broadcast = test_figures[4].get("broadcast_cell_interval", 0.0)
+    latency = test_figures[1].get("reserved_latency", 0)
+    lines = [
+        "// ----------------------------------------------------------------------------",
+        "// weywot_xbar_vectors.svh : bench traffic and model figures",
+        "// ----------------------------------------------------------------------------",
+        f"// Generated by model/make_vectors.py (EGRESS_DEPTH {depth}). Do not edit.",
+        "",
+        f"localparam int VECTOR_TESTS   = {len(TESTS)};",
+        f"localparam int VECTOR_PHASES  = {len(phase_words)};",
+        f"localparam int VECTOR_PACKETS = {len(packet_words)};",
+        f"localparam int VECTOR_WRITES  = {len(write_words)};",
+        "",
+        "// Model figures",
+        f"localparam int  MODEL_RESERVED_LIMIT       = {RESERVED_LATENCY_LIMIT};",
+        f"localparam int  MODEL_RESERVED_BOUND       = {reserved_latency_bound()};",
+        f"localparam int  MODEL_RESERVED_STRIP_BOUND = {reserved_latency_bound(strip=True)};",
+        f"localparam int  MODEL_FLOOD_BOUND          = {reserved_latency_bound(4) + 4};",
+        f"localparam int  MODEL_ODD_BOUND            = {reserved_latency_bound(2) + 4};",
+        f"localparam int  MODEL_RESERVED_LATENCY     = {latency};",
+        f"localparam real MODEL_CELL_INTERVAL        = {interval:.3f};",
+        f"localparam real MODEL_BROADCAST_INTERVAL   = {broadcast:.3f};",
+        "",
+        "// Tests: first phase and phase count",
+        "localparam int TEST_FIRST_PHASE [VECTOR_TESTS] = '{" + ", ".join(map(str, test_first)) + "};",
+        "localparam int TEST_PHASES      [VECTOR_TESTS] = '{" + ", ".join(map(str, test_count)) + "};",
+        "",
+        "// Phases: {quiet, flags, optional, mid writes, writes, first write, packets,",
+        "// first packet, action time, action argument, action, test}",
+        array("PHASE_TABLE", 128, phase_words, 2),
+        "",
+        "// Receiver credit budgets per output (8 bits each, FF unlimited, FE unchanged)",
+        array("PHASE_BUDGET", 64, budget_words, 4),
+        "",
+        "// Model: cells and packets delivered per output in each phase (16 bits each)",
+        array("PHASE_CELLS", 128, cells_words, 2),
+        array("PHASE_DELIVERED", 128, packets_words, 2),
+        "",
+        "// Packets: {close after, flags, measure, fault length, fault word, fault, gap,",
+        "// empty, words, stream, input}",
+        array("PACKET_TABLE", 64, packet_words or [0], 4),
+        "",
+        "// Register writes: {address, data}",
+        array("WRITE_TABLE", 48, write_words or [0], 4),
+        "",
+    ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def top_depth(root):
+    with open(os.path.join(root, "rtl", "weywot_xbar.sv")) as handle:
+        found = re.findall(r"parameter\s+int\s+EGRESS_DEPTH\s*=\s*(\d+)", handle.read())
+    if len(found) != 1:
+        sys.exit("make_vectors: EGRESS_DEPTH default not found once in rtl/weywot_xbar.sv")
+    return int(found[0])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("--depth", type=int, default=top_depth(root))
+    parser.add_argument("--output", default=os.path.join(root, "tb", "vectors", "weywot_xbar_vectors.svh"))
+    parser.add_argument("--report", action="store_true")
+    arguments = parser.parse_args()
+    write_vectors(arguments.output, arguments.depth, arguments.report)
+
+
+if __name__ == "__main__":
+    main()

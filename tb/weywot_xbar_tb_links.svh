@@ -1,0 +1,516 @@
+// ----------------------------------------------------------------------------
+// weywot_xbar_tb_links.svh : link neighbours and scoreboard
+// ----------------------------------------------------------------------------
+
+// ============================================================================
+// Word contents
+// ============================================================================
+// Every word names its input, packet serial and word index, so a delivered
+// packet is found from its first word. Byte 0 of the header is the stream.
+
+function automatic logic [63:0] word_data(input int source, input int serial, input int index,
+                                          input int stream);
+  logic [63:0] data;
+  logic [31:0] mix;
+  mix = (source * 32'h9E37_79B1) ^ (serial * 32'h85EB_CA77) ^ (index * 32'hC2B2_AE3D);
+  data[7:0] = (index == 0) ? stream[7:0] : index[7:0];
+  data[15:8] = {1'b1, source[2:0], index[11:8]};
+  data[31:16] = serial[15:0];
+  data[63:32] = mix ^ {mix[15:0], mix[31:16]};
+  return data;
+endfunction
+
+function automatic logic [63:0] byte_mask(input int empty);
+  return empty == 0 ? 64'hFFFF_FFFF_FFFF_FFFF : (64'h1 << (8 * (8 - empty))) - 1;
+endfunction
+
+function automatic logic [63:0] garbage_word(input int salt);
+  logic [63:0] data;
+  data = {salt[15:0] * 16'h2F1B, 16'hC0DE ^ salt[15:0], salt[15:0], 16'h0077};
+  data[15] = 1'b0;
+  return data;
+endfunction
+
+// ============================================================================
+// Destinations
+// ============================================================================
+function automatic int alternative(input int record, input int k);
+  return (records[record].alternatives >> (8 * k)) & 8'hFF;
+endfunction
+
+function automatic logic [7:0] union_of_alternatives(input int record);
+  logic [7:0] result;
+  result = 0;
+  for (int k = 0; k < records[record].alternative_count; k++) result |= alternative(record, k);
+  return result & ~records[record].excluded;
+endfunction
+
+task automatic add_alternative(input int record, input logic [7:0] set);
+  for (int k = 0; k < records[record].alternative_count; k++) begin
+    if (alternative(record, k) == set) return;
+  end
+  if (records[record].alternative_count == 4) begin
+    error("more than four destination sets for one packet");
+    return;
+  end
+  records[record].alternatives |= 32'(set) << (8 * records[record].alternative_count);
+  records[record].alternative_count++;
+endtask
+
+function automatic logic [7:0] lookup_set(input int source, input int stream, input bit strip, input int words);
+  if (words - int'(strip) <= 0) return 8'h00;
+  return mirror_table[stream][7:0] & mirror_zone[source];
+endfunction
+
+// An output counts as down when the bench has withheld its credits for longer
+// than DOWN_TIMEOUT, or while its link is down. Near either edge of that
+// window the outcome of a lookup is left open.
+function automatic int down_state(input int output_port, input longint cycle);
+  longint since;
+  if (!tx_link_up[output_port] || cycle - tx_link_change[output_port] < DOWN_MARGIN) begin
+    return 1;
+  end
+  if (mirror_down_timeout == 0) return 0;
+  if (receiver_promised[output_port] > 0) begin
+    return (cycle - receiver_credit_back[output_port] < DOWN_MARGIN && receiver_was_down[output_port]) ? 1 : 0;
+  end
+  since = cycle - receiver_empty_since[output_port];
+  if (since > mirror_down_timeout + DOWN_MARGIN) return 2;
+  if (since + LOOKUP_MARGIN > mirror_down_timeout - DOWN_MARGIN) return 1;
+  return 0;
+endfunction
+
+// ============================================================================
+// Records
+// ============================================================================
+task automatic launch(input int record, input longint cycle);
+  int source;
+  logic [31:0] entry;
+  logic [7:0] set;
+  source = records[record].source;
+  entry = mirror_table[records[record].stream];
+  records[record].launched = 1;
+  records[record].serial = record_of[source].size();
+  record_of[source].push_back(record);
+  records[record].epoch = epoch;
+  records[record].sop_cycle = cycle;
+  records[record].first_cycle = cycle + entry[9];
+  records[record].strip = entry[9];
+  records[record].forwarded = records[record].words - int'(entry[9]);
+  set = lookup_set(source, records[record].stream, entry[9], records[record].words);
+  records[record].alternatives = {24'h0, set};
+  records[record].alternative_count = 1;
+  records[record].optional |= phase_optional;
+  for (int o = 0; o < PORTS; o++) begin
+    int state;
+    if (!set[o]) continue;
+    state = down_state(o, cycle);
+    if (state == 1) records[record].optional[o] = 1;
+    if (state == 2) records[record].excluded[o] = 1;
+  end
+  if (records[record].close_after > 0) begin
+    records[record].cut_limit = records[record].close_after;
+    if (!records[record].cap_cut) records[record].rx_cut = 1;
+  end
+  if (mid_write_open) mid_write_records.push_back(record);
+endtask
+
+// A mid-traffic write that changes lookups gives the packets around it a
+// second destination set, since the lookup may see either entry.
+task automatic mid_write_done(input longint issue_cycle);
+  for (int k = 0; k < mid_write_records.size(); k++) begin
+    int record;
+    record = mid_write_records[k];
+    add_alternative(record, lookup_set(records[record].source, records[record].stream,
+                                       records[record].strip, records[record].words));
+  end
+  mid_write_records.delete();
+  for (int record = 0; record < record_total; record++) begin
+    if (records[record].launched && records[record].sop_cycle + LOOKUP_MARGIN >= issue_cycle
+        && records[record].epoch == epoch) begin
+      add_alternative(record, lookup_set(records[record].source, records[record].stream,
+                                         records[record].strip, records[record].words));
+    end
+  end
+endtask
+
+task automatic allow_cut(input int record, input int forwarded_words);
+  if (records[record].cut_limit < 0 || forwarded_words > records[record].cut_limit) begin
+    records[record].cut_limit = forwarded_words < 0 ? 0 : forwarded_words;
+  end
+  if (records[record].close_after == 0) records[record].droppable = 1;
+endtask
+
+// Packets still in flight on an output whose delivery became uncertain
+task automatic loosen_output(input int output_port);
+  for (int record = 0; record < record_total; record++) begin
+    if (records[record].launched && records[record].epoch == epoch
+        && !records[record].complete[output_port]) begin
+      records[record].optional[output_port] = 1;
+      if (records[record].started[output_port]) allow_cut(record, records[record].forwarded);
+    end
+  end
+endtask
+
+// ============================================================================
+// Sender (rx neighbour)
+// ============================================================================
+task automatic sender_step(input int port, input longint cycle);
+  bit link_up;
+  int record;
+  int word;
+
+  next_rx_valid[port] = 0;
+  next_rx_sop[port] = 0;
+  next_rx_eop[port] = 0;
+  next_rx_empty[port] = 0;
+  next_rx_data[port] = 0;
+  link_up = sampled_rx_up[port] && rx_peer_up[port];
+
+  if (garbage_on[port]) begin
+    next_rx_valid[port] = 1;
+    next_rx_sop[port] = 1;
+    next_rx_eop[port] = cycle[0];
+    next_rx_data[port] = garbage_word(int'(cycle) + port);
+    return;
+  end
+
+  if (!link_up) begin
+    sender_credits[port] = 0;
+    if (sender_record[port] >= 0) begin
+      record = sender_record[port];
+      allow_cut(record, sender_word[port] - int'(records[record].strip));
+      records[record].rx_cut = 1;
+      sender_record[port] = -1;
+    end
+    return;
+  end
+
+  if (sampled_rx_credit[port]) begin
+    sender_credits[port]++;
+    last_activity = cycle;
+    if (sender_credits[port] > CELLS) begin
+      error($sformatf("rx%0d holds %0d credits, more than its %0d cells", port, sender_credits[port], CELLS));
+    end
+  end
+
+  if (sender_record[port] < 0) begin
+    if (sender_queue[port].size() == 0) return;
+    record = sender_queue[port][0];
+    if (records[record].gap > sender_idle[port] && !sender_follow[port]) begin
+      sender_idle[port]++;
+      return;
+    end
+    void'(sender_queue[port].pop_front());
+    sender_record[port] = record;
+    sender_word[port] = 0;
+    sender_pause[port] = 0;
+    sender_stray_done[port] = 0;
+    sender_overrun_wait[port] = 0;
+    sender_follow[port] = 0;
+  end
+  record = sender_record[port];
+  word = sender_word[port];
+
+  // Stray word ahead of the packet, sent without a credit
+  if (records[record].fault == FAULT_STRAY && !sender_stray_done[port]) begin
+    sender_stray_done[port] = 1;
+    next_rx_valid[port] = 1;
+    next_rx_data[port] = garbage_word(port * 977 + word);
+    link_errors_expected[port]++;
+    last_activity = cycle;
+    return;
+  end
+
+  // Pause before a word
+  if (records[record].fault == FAULT_PAUSE && word == records[record].fault_word
+      && sender_pause[port] < records[record].fault_length) begin
+    if (sender_pause[port] == 0) begin
+      if (word % WORDS != 0) begin
+        link_errors_expected[port]++;
+        records[record].rx_cut = 1;
+        allow_cut(record, word - int'(records[record].strip));
+      end
+      else if (mirror_stall_timeout != 0 && records[record].fault_length >= mirror_stall_timeout) begin
+        records[record].rx_cut = 1;
+        allow_cut(record, word - int'(records[record].strip));
+      end
+    end
+    sender_pause[port]++;
+    return;
+  end
+
+  // Credit for each link cell, spent with its first word
+  if (word % WORDS == 0) begin
+    if (records[record].fault == FAULT_OVERRUN && word == 0) begin
+      if (sender_credits[port] > 0) begin
+        error($sformatf("rx%0d overrun could not be forced: a credit arrived", port));
+        sender_credits[port]--;
+      end
+      else if (sender_overrun_wait[port] < records[record].fault_length) begin
+        sender_overrun_wait[port]++;
+        return;
+      end
+      else begin
+        link_errors_expected[port]++;
+        records[record].overrun = 1;
+        allow_cut(record, 0);
+      end
+    end
+    else if (sender_credits[port] == 0) begin
+      sender_credit_wait[port]++;
+      if (sender_credit_wait[port] > longest_credit_wait[port]) begin
+        longest_credit_wait[port] = sender_credit_wait[port];
+      end
+      return;
+    end
+    else begin
+      sender_credits[port]--;
+    end
+    sender_credit_wait[port] = 0;
+  end
+
+  if (word == 0) launch(record, cycle);
+  if (word == int'(records[record].strip)) records[record].first_cycle = cycle;
+  next_rx_valid[port] = 1;
+  next_rx_sop[port] = (word == 0);
+  next_rx_eop[port] = (word == records[record].words - 1);
+  next_rx_empty[port] = next_rx_eop[port] ? records[record].empty[2:0] : 3'd0;
+  next_rx_data[port] = word_data(port, records[record].serial, word, records[record].stream);
+  last_activity = cycle;
+  sender_word[port] = word + 1;
+
+  if (records[record].fault == FAULT_CUT && sender_word[port] == records[record].fault_word) begin
+    link_errors_expected[port]++;
+    records[record].rx_cut = 1;
+    allow_cut(record, sender_word[port] - int'(records[record].strip));
+    sender_record[port] = -1;
+    sender_idle[port] = 0;
+    sender_follow[port] = 1;
+  end
+  else if (sender_word[port] == records[record].words) begin
+    sender_record[port] = -1;
+    sender_idle[port] = 0;
+  end
+endtask
+
+// ============================================================================
+// Receiver (tx neighbour) and scoreboard
+// ============================================================================
+task automatic receiver_step(input int port, input longint cycle);
+  bit link_up;
+
+  next_tx_credit[port] = 0;
+  link_up = sampled_tx_up[port] && tx_peer_up[port];
+  if (down_state(port, cycle) != 0) down_last[port] = cycle;
+  if (link_up != tx_link_up[port]) begin
+    tx_link_up[port] = link_up;
+    tx_link_change[port] = cycle;
+    if (!link_up) loosen_output(port);
+  end
+
+  if (!link_up) begin
+    receiver_promised[port] = 0;
+    if (receiver_open[port]) begin
+      if (receiver_record[port] >= 0) begin
+        records[receiver_record[port]].discarded[port] = 1;
+        allow_cut(receiver_record[port], records[receiver_record[port]].forwarded);
+      end
+      receiver_open[port] = 0;
+      discarded_packets[port]++;
+    end
+    receiver_cell_word[port] = 0;
+    if (sampled_tx_valid[port] && cycle - tx_link_change[port] > 2) begin
+      error($sformatf("tx%0d valid while its link is down", port));
+    end
+    return;
+  end
+
+  if (sampled_tx_valid[port]) begin
+    last_activity = cycle;
+    if (receiver_cell_word[port] == 0) begin
+      if (receiver_promised[port] == 0) begin
+        error($sformatf("tx%0d started a cell without a credit", port));
+      end
+      else begin
+        receiver_promised[port]--;
+      end
+      if (receiver_promised[port] == 0) receiver_empty_since[port] = cycle;
+      phase_cells[port]++;
+      if (measuring) cell_times[port].push_back(cycle);
+    end
+    take_word(port, cycle);
+  end
+  else if (receiver_cell_word[port] != 0) begin
+    error($sformatf("tx%0d valid dropped inside a cell (word %0d of the cell)", port, receiver_cell_word[port]));
+    receiver_cell_word[port] = 0;
+  end
+
+  // Credits back as cells drain, after the link has been up for two cycles
+  if (cycle - tx_link_change[port] >= 2 && receiver_promised[port] < RECEIVER_CELLS
+      && receiver_budget[port] != 0) begin
+    next_tx_credit[port] = 1;
+    if (receiver_promised[port] == 0) begin
+      receiver_credit_back[port] = cycle;
+      receiver_was_down[port] = (cycle - receiver_empty_since[port]) > mirror_down_timeout - DOWN_MARGIN
+                                && mirror_down_timeout != 0;
+    end
+    receiver_promised[port]++;
+    if (receiver_budget[port] > 0) receiver_budget[port]--;
+    last_activity = cycle;
+  end
+endtask
+
+task automatic take_word(input int port, input longint cycle);
+  logic [63:0] data;
+  logic [63:0] expected;
+  logic [63:0] mask;
+  int record;
+  int index;
+  int source;
+  int serial;
+  bit last;
+
+  data = sampled_tx_data[port];
+
+  if (sampled_tx_sop[port]) begin
+    if (receiver_open[port]) begin
+      error($sformatf("tx%0d sop while packet %0d is open: packets interleave", port, receiver_record[port]));
+    end
+    receiver_open[port] = 1;
+    receiver_word[port] = 0;
+    receiver_cell_word[port] = 0;
+    receiver_record[port] = -1;
+    source = data[14:12];
+    serial = data[31:16];
+    if (!data[15] || serial >= record_of[source].size()) begin
+      error($sformatf("tx%0d delivered a packet that was never sent (first word %016h)", port, data));
+    end
+    else begin
+      record = record_of[source][serial];
+      receiver_record[port] = record;
+      start_delivery(port, record, cycle);
+    end
+  end
+  else if (!receiver_open[port]) begin
+    error($sformatf("tx%0d word without a packet (%016h)", port, data));
+    return;
+  end
+
+  index = receiver_word[port];
+  record = receiver_record[port];
+  last = sampled_tx_eop[port];
+  receiver_word[port] = index + 1;
+  receiver_cell_word[port] = last ? 0 : (receiver_cell_word[port] + 1) % WORDS;
+  if (record < 0) begin
+    if (last) receiver_open[port] = 0;
+    return;
+  end
+
+  expected = word_data(records[record].source, records[record].serial,
+                       index + int'(records[record].strip), records[record].stream);
+  mask = byte_mask(last ? int'(sampled_tx_empty[port]) : 0);
+
+  if (!last) begin
+    if (index >= records[record].forwarded - 1) begin
+      error($sformatf("tx%0d packet %0d runs past its %0d words without eop", port, record,
+                      records[record].forwarded));
+    end
+    else if (records[record].cut_limit >= 0 && index >= records[record].cut_limit) begin
+      error($sformatf("tx%0d packet %0d forwards word %0d after it was cut at %0d", port, record,
+                      index, records[record].cut_limit));
+    end
+    else if (data != expected) begin
+      error($sformatf("tx%0d packet %0d word %0d is %016h, expected %016h", port, record, index, data, expected));
+    end
+    return;
+  end
+
+  receiver_open[port] = 0;
+  phase_packets[port]++;
+  if (index == records[record].forwarded - 1 && records[record].close_after == 0
+      && sampled_tx_empty[port] == records[record].empty[2:0] && (data & mask) == (expected & mask)) begin
+    records[record].complete[port] = 1;
+    complete_packets[port]++;
+    return;
+  end
+  if (records[record].cut_limit >= 0 && index >= 1 && index <= records[record].cut_limit) begin
+    if (records[record].close_after > 0) begin
+      if (index != records[record].close_after || data != 0 || sampled_tx_empty[port] != 0) begin
+        error($sformatf("tx%0d packet %0d: expected a closing word after %0d words, saw word %0d = %016h empty %0d",
+                        port, record, records[record].close_after, index, data, sampled_tx_empty[port]));
+      end
+      records[record].complete[port] = 1;
+    end
+    records[record].cut[port] = 1;
+    cut_packets[port]++;
+    return;
+  end
+  error($sformatf("tx%0d packet %0d ends at word %0d (empty %0d, %016h), expected %0d words (empty %0d, %016h)",
+                  port, record, index, sampled_tx_empty[port], data, records[record].forwarded,
+                  records[record].empty, expected));
+endtask
+
+task automatic start_delivery(input int port, input int record, input longint cycle);
+  int key;
+  if (records[record].epoch != epoch) begin
+    error($sformatf("tx%0d delivered packet %0d from before rst_n", port, record));
+  end
+  if (!union_of_alternatives(record)[port] && !records[record].optional[port]) begin
+    error($sformatf("tx%0d got packet %0d of input %0d stream %02h, whose destinations are %02h",
+                    port, record, records[record].source, records[record].stream, union_of_alternatives(record)));
+  end
+  if (records[record].started[port]) begin
+    error($sformatf("tx%0d got packet %0d twice", port, record));
+  end
+  records[record].started[port] = 1;
+
+  key = (records[record].source << 16) | (records[record].stream << 3) | port;
+  if (last_sequence.exists(key) && last_sequence[key] > records[record].serial) begin
+    error($sformatf("tx%0d packet %0d of stream %02h from input %0d overtook a later one", port, record,
+                    records[record].stream, records[record].source));
+  end
+  last_sequence[key] = records[record].serial;
+
+  if (records[record].measure && !records[record].latency_done) begin
+    longint latency;
+    records[record].latency_done = 1;
+    latency = cycle - records[record].first_cycle;
+    if (records[record].strip) begin
+      if (latency > worst_strip_latency) worst_strip_latency = latency;
+    end
+    else if (latency > worst_latency) begin
+      worst_latency = latency;
+    end
+    measured_latencies++;
+  end
+endtask
+
+// ============================================================================
+// Completion
+// ============================================================================
+task automatic check_records();
+  for (int record = 0; record < record_total; record++) begin
+    logic [7:0] reached;
+    logic [7:0] whole;
+    bit matched;
+    if (!records[record].launched || records[record].epoch != epoch) continue;
+    reached = records[record].started;
+    whole = records[record].complete;
+    matched = 0;
+    for (int k = 0; k < records[record].alternative_count; k++) begin
+      logic [7:0] allowed;
+      logic [7:0] required;
+      allowed = (alternative(record, k) & ~records[record].excluded) | records[record].optional;
+      required = alternative(record, k) & ~records[record].excluded & ~records[record].optional;
+      if (records[record].droppable || records[record].unsure) required = 0;
+      if ((reached & ~allowed) == 0 && (required & ~whole) == 0) matched = 1;
+    end
+    if (!matched) begin
+      error($sformatf("packet %0d (input %0d stream %02h, %0d words, phase %0d) reached %02h whole %02h, destinations %08h/%0d optional %02h excluded %02h",
+                      record, records[record].source, records[record].stream, records[record].words,
+                      records[record].phase, reached, whole, records[record].alternatives,
+                      records[record].alternative_count, records[record].optional, records[record].excluded));
+    end
+  end
+endtask
