@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------------
+# clock_scan.sdc : scan shift clock
+# ----------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# Uncertainty
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold  10.0  [get_clocks scan_clk]

@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : power grid from M1 rails to M9 pins
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+load_stage floorplan
+
+# ============================================================================
+# Supplies
+# ============================================================================
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+# M6 and M8 both run east-west, so the M7 straps are what join the upper
+# mesh to the lower grid.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 9.200 -pitch 21.6 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 9.200 -pitch 21.6 -offset 4.000
+
+# pdngen's default V6 and V8 arrays break the cut spacing rules, so those
+# two connections get wider cut pitches.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# RAM grid
+# ============================================================================
+# The RAM supply pins are M4 bars, reached by the M5 straps above them.
+define_pdn_grid -name rams -voltage_domains CORE -macro -default \
+  -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid rams -layers {M4 M5}
+
+pdngen
+
+# ============================================================================
+# Checks
+# ============================================================================
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn
