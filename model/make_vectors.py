@@ -32,6 +32,8 @@ ALL_OUTPUTS = 0xFF
 # Packet flags carried to the bench
 FLAG_DROPPABLE = 1
 FLAG_CAP_CUT = 2
+FLAG_BEFORE_NEXT = 4
+FLAG_DOWN_FLUSH = 8
 
 
 # ----------------------------------------------------------------------------
@@ -194,37 +196,49 @@ def test_contention():
 
 
 def test_multicast():
-    setup = [
-        stream_write(0x80, 0x0E),
-        stream_write(0x81, ALL_OUTPUTS),
-        stream_write(0x82, 0x11),
-        stream_write(0x83, ALL_OUTPUTS),
-        stream_write(0x84, 0x30),
-        stream_write(0x85, 0x40),
+    # Each input alternates between two streams whose sets differ after its
+    # zone mask (5: 0F, 6: DF, 7: BF).
+    sources = {
+        0: ((0x80, 0x0E), (0x86, 0x71)),
+        1: ((0x81, ALL_OUTPUTS), (0x87, 0x2C)),
+        2: ((0x82, 0x11), (0x88, 0xC6)),
+        3: ((0x8C, 0x5A), (0x8D, 0xA5)),
+        4: ((0x8E, 0x81), (0x8F, 0x7E)),
+        5: ((0x83, ALL_OUTPUTS), (0x89, 0x36)),
+        6: ((0x84, 0x30), (0x8A, 0xE1)),
+        7: ((0x85, 0x40), (0x8B, 0x58)),
+    }
+    setup = [stream_write(stream, bitmap) for pair in sources.values() for stream, bitmap in pair]
+    setup += [
         (ADDRESS_ZONE_MASK + 4 * 5, 0x0F),
         (ADDRESS_ZONE_MASK + 4 * 6, 0xDF),
         (ADDRESS_ZONE_MASK + 4 * 7, 0xBF),
     ]
     traffic = []
-    sources = {0: 0x80, 1: 0x81, 2: 0x82, 5: 0x83, 6: 0x84, 7: 0x85}
     for k in range(6):
-        for inp, stream in sources.items():
+        for inp, pair in sources.items():
             cells = 1 + (k + inp) % 3
-            traffic.append(packet(inp, stream, cells * WORDS_PER_CELL - (k % 4), empty=(k + inp) % 8, gap=k))
+            traffic.append(packet(inp, pair[k % 2][0], cells * WORDS_PER_CELL - (k % 4), empty=(k + inp) % 8, gap=k))
 
-    pairs_setup = [
-        stream_write(0x90, 1 << 0, reserved=True),
-        stream_write(0x91, 1 << 1, reserved=True),
-        stream_write(0x92, 1 << 0),
-        stream_write(0x93, 1 << 1),
-        (ADDRESS_DOWN_TIMEOUT, 0),
-        (ADDRESS_CONTROL, 1),
-    ]
-    pairs_setup += calendar(lambda s: {0: 2, 1: 2})
-    fill = [packet(6, 0x92, 8) for _ in range(8)] + [packet(7, 0x93, 8) for _ in range(8)]
+    # Every slot reserves two outputs for each of four inputs. Other inputs
+    # spend the credits that the outputs hold, and the reserved cells queue
+    # until all outputs get credits at once. Each input's cells must then
+    # leave oldest first, whichever of its outputs they are for.
+    pairs = {1: (3, 2), 2: (0, 1), 5: (7, 6), 6: (4, 5)}
+    fills = {0: (0, 1), 3: (2, 3), 4: (4, 5), 7: (6, 7)}
+    pairs_setup = [stream_write(0x90 + o, 1 << o, reserved=True) for o in range(PORTS)]
+    pairs_setup += [stream_write(0x98 + o, 1 << o) for o in range(PORTS)]
+    pairs_setup += [(ADDRESS_ZONE_MASK + 4 * p, 0xFF) for p in (5, 6, 7)]
+    pairs_setup += [(ADDRESS_DOWN_TIMEOUT, 0), (ADDRESS_CONTROL, 1)]
+    pairs_setup += calendar(lambda s: {o: inp for inp, outputs in pairs.items() for o in outputs})
+    fill = [packet(inp, 0x98 + outputs[k % 2], 8) for inp, outputs in fills.items() for k in range(16)]
     held = []
-    for k in range(4):
-        held.append(packet(2, 0x90 if k % 2 == 0 else 0x91, 8 + 8 * (k // 2), empty=k, gap=120 if k == 0 else 0))
+    for inp, outputs in pairs.items():
+        for k in range(10):
+            held.append(packet(inp, 0x90 + outputs[k % 2], 8 - k % 3, empty=k % 3, gap=200 if k == 0 else 0,
+                               flags=FLAG_BEFORE_NEXT))
+        held.append(packet(inp, 0x90 + outputs[0], 16, empty=inp % 8))
+        held.append(packet(inp, 0x90 + outputs[1], 16, empty=(inp + 3) % 8))
 
     broadcast_setup = [(ADDRESS_ZONE_MASK + 4 * p, 0xFF) for p in (5, 6, 7)]
     broadcast_setup += [(ADDRESS_DOWN_TIMEOUT, 128), (ADDRESS_CONTROL, 0)]
@@ -234,8 +248,9 @@ def test_multicast():
     return [
         Phase("setup", writes=setup, quiet=16),
         Phase("sets", packets=traffic),
-        Phase("calendar pair held", writes=pairs_setup, budgets={0: 0, 1: 0}, packets=fill + held, quiet=80),
-        Phase("calendar pair released", budgets={0: UNLIMITED, 1: UNLIMITED}),
+        Phase("calendar pairs held", writes=pairs_setup, budgets=dict.fromkeys(range(PORTS), 0),
+              packets=fill + held, quiet=80),
+        Phase("calendar pairs released", budgets=dict.fromkeys(range(PORTS), UNLIMITED)),
         Phase("broadcast under load", writes=broadcast_setup, packets=broadcast, measure=MEASURE_BROADCAST),
     ]
 
@@ -265,6 +280,34 @@ def test_credits():
     waiting += [packet(0, 0xB1, 8, gap=30) for _ in range(8)]
     # Output 6 must not go down here, or the cut would come from the down
     # output instead of the cap.
+    # Every output goes down while one input has cells queued for it. The
+    # held credits let the first two packets and two cells of the third
+    # through, so both queues are flushed, one of them from the middle of a
+    # packet. Each packet has arrived whole before that, and no cap refuses one.
+    flush_setup = [stream_write(0xE0 + o, 1 << o, reserved=True) for o in range(PORTS)]
+    flush_setup += [stream_write(0xE8 + o, 1 << o) for o in range(PORTS)]
+    flush_setup.append((ADDRESS_DOWN_TIMEOUT, 64))
+
+    def flushed(shift, first):
+        packets = []
+        for inp in range(PORTS):
+            streams = [0xE0 + (inp + shift) % PORTS, 0xE8 + (inp + shift) % PORTS]
+            for k, words in enumerate((24, 24 - inp % 2, 24, 16)):
+                packets.append(packet(inp, streams[(first + k) % 2], words, empty=(inp + k) % 8,
+                                      gap=inp if k == 0 else 0, flags=FLAG_DOWN_FLUSH))
+        return packets
+
+    def back(shift):
+        return [packet(inp, 0xE8 + (inp + shift) % PORTS, 8 + 8 * (inp % 2), gap=20) for inp in range(PORTS)]
+
+    # Odd best-effort caps without a reserved minimum: each output takes the
+    # cells its held credits allow, then exactly its input's cap.
+    caps = [5, 7, 9, 11, 13, 3, 6, 10]
+    caps_setup = [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(best_effort=caps[p], minimum=0)) for p in range(PORTS)]
+    caps_setup.append((ADDRESS_DOWN_TIMEOUT, 0))
+    capped = [packet(inp, 0xE8 + inp, 8, empty=k % 8, flags=FLAG_DROPPABLE) for k in range(24) for inp in range(PORTS)]
+    caps_restore = [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word()) for p in range(PORTS)]
+
     cap_cut = [packet(1, 0xB3, 8) for _ in range(7)]
     cap_cut.append(packet(1, 0xB3, 20 * WORDS_PER_CELL, gap=30, close_after=WORDS_PER_CELL, flags=FLAG_CAP_CUT))
     after = [packet(1, 0xB3, 8 * (k + 1), gap=40 if k == 0 else 0) for k in range(2)]
@@ -277,9 +320,18 @@ def test_credits():
         Phase("output 3 back", budgets={3: UNLIMITED}, packets=recover),
         Phase("multicast waits for output 3", budgets={3: 0}, packets=waiting, optional=1 << 3, quiet=200),
         Phase("output 3 back again", budgets={3: UNLIMITED}),
+        Phase("every output down, reserved packet cut", writes=flush_setup, budgets=dict.fromkeys(range(PORTS), 0),
+              packets=flushed(1, 0), quiet=240, expect=False),
+        Phase("every output back", budgets=dict.fromkeys(range(PORTS), UNLIMITED), packets=back(1), expect=False),
+        Phase("every output down, best-effort packet cut", budgets=dict.fromkeys(range(PORTS), 0),
+              packets=flushed(2, 1), quiet=240, expect=False),
+        Phase("every output back again", budgets=dict.fromkeys(range(PORTS), UNLIMITED), packets=back(2),
+              expect=False),
         Phase("cap cut after first cell", writes=[(ADDRESS_DOWN_TIMEOUT, 0)], budgets={6: 0}, packets=cap_cut,
               quiet=200),
         Phase("closing word", writes=[(ADDRESS_DOWN_TIMEOUT, 128)], budgets={6: UNLIMITED}, packets=after),
+        Phase("odd caps held", writes=caps_setup, budgets=dict.fromkeys(range(PORTS), 0), packets=capped, quiet=120),
+        Phase("odd caps released", writes=caps_restore, budgets=dict.fromkeys(range(PORTS), UNLIMITED)),
     ]
 
 
@@ -315,7 +367,26 @@ def test_link_errors():
         Phase("violations", packets=traffic, quiet=120, expect=False),
         Phase("overrun", budgets={7: 0}, packets=overrun, quiet=120),
         Phase("overrun drained", budgets={7: UNLIMITED}),
+        Phase("cuts behind queued cells", budgets=dict.fromkeys(range(PORTS), 0), packets=queued_cuts(), quiet=120),
+        Phase("queued cells released", budgets=dict.fromkeys(range(PORTS), UNLIMITED)),
     ]
+
+
+def queued_cuts():
+    """Input i sends to output i while its credits are withheld, so later
+    packets queue behind the cells that the held credits let through. Gaps
+    then cut six packets whose first cells are queued behind other packets,
+    and the packets after each cut must still leave whole."""
+    packets = []
+    for inp in range(PORTS):
+        packets += [packet(inp, 0xC0 + inp, 24 - k % 2, empty=k % 8, gap=8 if k == 0 else 0) for k in range(3)]
+        for cut in range(6):
+            cells = 1 + (inp + cut) % 2
+            packets.append(packet(inp, 0xC0 + inp, 8 * cells - cut, empty=(inp + cut) % 8))
+            packets.append(packet(inp, 0xC0 + inp, 24, fault=FAULT_PAUSE, fault_word=12, fault_length=3,
+                                  flags=FLAG_DROPPABLE))
+        packets += [packet(inp, 0xC0 + inp, 16 - 8 * k, empty=k + 1) for k in range(2)]
+    return packets
 
 
 def test_tables():
@@ -470,8 +541,8 @@ def packet_word(p):
         (p.fault_word, 39, 10),
         (p.fault_length, 49, 8),
         (int(p.measure), 57, 1),
-        (p.flags, 58, 2),
-        (p.close_after // WORDS_PER_CELL, 60, 4),
+        (p.flags, 58, 4),
+        (p.close_after // WORDS_PER_CELL, 62, 4),
     ]
     word = 0
     for value, low, width in fields:
@@ -591,7 +662,7 @@ def write_vectors(path, depth, report):
         "",
         "// Packets: {close after, flags, measure, fault length, fault word, fault, gap,",
         "// empty, words, stream, input}",
-        array("PACKET_TABLE", 64, packet_words or [0], 4),
+        array("PACKET_TABLE", 72, packet_words or [0], 4),
         "",
         "// Register writes: {address, data}",
         array("WRITE_TABLE", 48, write_words or [0], 4),

@@ -18,6 +18,7 @@ module weywot_xbar_tb;
   localparam int LOOKUP_MARGIN  = 24;
   localparam int DOWN_MARGIN    = 12;
   localparam int LOOKUP_WORDS   = 6;
+  localparam int FLUSH_MARGIN   = 24;
   localparam int AXI_TIMEOUT    = 2000;
   localparam int PHASE_LIMIT    = 30000;
   localparam int WATCHDOG_DIV4  = 80000;
@@ -54,6 +55,9 @@ module weywot_xbar_tb;
   localparam int FAULT_CUT     = 2;
   localparam int FAULT_STRAY   = 3;
   localparam int FAULT_OVERRUN = 4;
+
+  localparam int FATE_FLUSHED  = 1;
+  localparam int FATE_DOWN_CUT = 2;
 
   localparam int ACTION_CORE_RESET   = 1;
   localparam int ACTION_AXI_RESET    = 2;
@@ -304,8 +308,13 @@ module weywot_xbar_tb;
     bit          measure;
     bit          droppable;
     bit          cap_cut;
+    bit          before_next;
+    bit          down_flush;
     bit          rx_cut;
     bit          overrun;
+    int          fate;
+    int          flushed_cells;
+    int          cells_seen;
     int          close_after;
     int          phase;
     int          epoch;
@@ -384,6 +393,8 @@ module weywot_xbar_tb;
   int          receiver_cell_word [PORTS];
   longint      receiver_empty_since [PORTS];
   longint      down_last [PORTS];
+  longint      down_since [PORTS];
+  longint      down_timeout_cycle = 0;
   longint      receiver_credit_back [PORTS];
   bit          receiver_was_down [PORTS];
   bit          tx_link_up [PORTS];
@@ -626,6 +637,7 @@ module weywot_xbar_tb;
       receiver_budget[p] = -1;
       tx_link_change[p] = 0;
       down_last[p] = -1;
+      down_since[p] = -1;
     end
     repeat (12) @(negedge clk_core);
     if (with_align) begin
@@ -972,7 +984,7 @@ module weywot_xbar_tb;
 
     @(negedge clk_core);
     for (int k = 0; k < packets; k++) begin
-      logic [63:0] word;
+      logic [71:0] word;
       int record;
       word = PACKET_TABLE[first_packet + k];
       record = record_total;
@@ -990,7 +1002,9 @@ module weywot_xbar_tb;
       measured_packets += int'(word[57]);
       records[record].droppable = word[58];
       records[record].cap_cut = word[59];
-      records[record].close_after = WORDS * int'(word[63:60]);
+      records[record].before_next = word[60];
+      records[record].down_flush = word[61];
+      records[record].close_after = WORDS * int'(word[65:62]);
       records[record].phase = index;
       records[record].cut_limit = -1;
       record_total++;
@@ -1164,6 +1178,7 @@ module weywot_xbar_tb;
   // the sums of those outcomes are fixed.
   task automatic check_counters();
     logic [31:0] counter [PORTS][8];
+    int flushed_cells [PORTS];
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < 8; k++) register_read(ADDRESS_COUNTER + 32 * p + 4 * k, counter[p][k]);
     end
@@ -1176,7 +1191,10 @@ module weywot_xbar_tb;
       int exposed_lost;
       int exposed_started;
       int exposed_cells;
+      bit exposed_multicell;
       filtered = 0;
+      exposed_multicell = 0;
+      flushed_cells[p] = 0;
       queued = 0;
       truncated = 0;
       capped = 0;
@@ -1206,8 +1224,19 @@ module weywot_xbar_tb;
           if (union_of_alternatives(record)[o] && down_last[o] >= records[record].sop_cycle) exposed = 1;
         end
         if ((records[record].optional | records[record].excluded) != 0) exposed = 1;
-        if (records[record].cap_cut) exposed = 0;
-        if (exposed) exposed_cells += (records[record].forwarded + WORDS - 1) / WORDS;
+        if (records[record].cap_cut || records[record].down_flush) exposed = 0;
+        if (records[record].started != 0 && records[record].complete == records[record].started
+            && records[record].cut == 0) exposed = 0;
+        if (records[record].fate != 0) begin
+          queued++;
+          truncated++;
+          flushed_cells[p] += records[record].flushed_cells;
+          continue;
+        end
+        if (exposed) begin
+          exposed_cells += (records[record].forwarded + WORDS - 1) / WORDS;
+          if (records[record].forwarded > WORDS) exposed_multicell = 1;
+        end
         if (records[record].started != 0 || records[record].rx_cut || records[record].cap_cut) begin
           queued++;
           if (records[record].rx_cut || records[record].cap_cut) truncated++;
@@ -1233,7 +1262,7 @@ module weywot_xbar_tb;
       if (exposed_lost == 0 && exposed_started == 0) begin
         counter_expect(p, COUNTER_RX_PACKET, queued, counter[p][COUNTER_RX_PACKET], "rx_packet");
         counter_expect(p, COUNTER_RX_DROP_CAP, capped, counter[p][COUNTER_RX_DROP_CAP], "rx_drop_cap");
-        counter_expect(p, COUNTER_RX_DROP_DOWN, 0, counter[p][COUNTER_RX_DROP_DOWN], "rx_drop_down");
+        counter_expect(p, COUNTER_RX_DROP_DOWN, flushed_cells[p], counter[p][COUNTER_RX_DROP_DOWN], "rx_drop_down");
         counter_expect(p, COUNTER_RX_TRUNCATED, truncated, counter[p][COUNTER_RX_TRUNCATED], "rx_truncated");
       end
       else begin
@@ -1246,10 +1275,11 @@ module weywot_xbar_tb;
         lost_capped = int'(counter[p][COUNTER_RX_DROP_CAP]) - capped;
         lost_down = exposed_lost - lost_queued - lost_capped;
         started_cut = int'(counter[p][COUNTER_RX_TRUNCATED]) - truncated - lost_queued;
-        down_cells = int'(counter[p][COUNTER_RX_DROP_DOWN]);
+        down_cells = int'(counter[p][COUNTER_RX_DROP_DOWN]) - flushed_cells[p];
         if (lost_queued < 0 || lost_capped < 0 || lost_down < 0 || started_cut < 0
             || started_cut > exposed_started || down_cells < lost_down + lost_queued + started_cut
-            || down_cells > exposed_cells) begin
+            || down_cells > exposed_cells
+            || (!exposed_multicell && down_cells != lost_down + lost_queued + started_cut)) begin
           string seen;
           seen = $sformatf("rx_packet %0d, rx_drop_cap %0d, rx_drop_down %0d, rx_truncated %0d",
                            counter[p][COUNTER_RX_PACKET], counter[p][COUNTER_RX_DROP_CAP],
@@ -1260,12 +1290,6 @@ module weywot_xbar_tb;
       end
     end
 
-    // Sums fixed by the traffic of particular runs
-    if (test == TEST_CREDITS) begin
-      counter_expect(0, COUNTER_RX_DROP_CAP, 16,
-                     counter[0][COUNTER_RX_DROP_CAP] + counter[0][COUNTER_RX_DROP_DOWN],
-                     "rx_drop_cap + rx_drop_down");
-    end
   endtask
 
   // ==========================================================================
@@ -1310,15 +1334,15 @@ module weywot_xbar_tb;
     case (index)
       TEST_WORKLOAD:     return "all 8 inputs at full rate, cell interval, power workload, DR-01 and DR-02 at the built EGRESS_DEPTH";
       TEST_LATENCY:      return "reserved latency without contention (header strip included), DR-03";
-      TEST_RESERVED_ODD: return "DR-04 reserved stream on odd slots under a flood, review case 5 with tests/depth_sweep";
-      TEST_CONTENTION:   return "DR-01 multi-cell packets of four inputs on one output, review case 4 header strip";
-      TEST_MULTICAST:    return "multicast and broadcast, zone masks, DR-07 calendar pair, DR-13 broadcast under load";
-      TEST_CREDITS:      return "credits exhausted on an input and an output, DR-05, review case 3 cap cut with a closing word";
-      TEST_LINK_ERRORS:  return "DR-08 gap inside a cell and eop inside a cell, sop inside a packet, stray word, overrun, review case 3 stall cut";
+      TEST_RESERVED_ODD: return "DR-04 reserved stream on odd slots under a flood, DR-19 with tests/depth_sweep";
+      TEST_CONTENTION:   return "DR-01 multi-cell packets of four inputs on one output, DR-18 header strip";
+      TEST_MULTICAST:    return "multicast sets that change from packet to packet, zone masks, DR-07 calendar pairs oldest first, DR-13 broadcast under load";
+      TEST_CREDITS:      return "credits exhausted on an input and an output, DR-05 down outputs and queue flush, caps, DR-17 cap cut with a closing word";
+      TEST_LINK_ERRORS:  return "DR-08 gap inside a cell and eop inside a cell, sop inside a packet, stray word, overrun, stall cut, cuts behind queued cells";
       TEST_TABLES:       return "register map, table, calendar and zone-mask writes in traffic";
-      TEST_RESET_CORE:   return "rst_n alone in traffic with an access in the first cycle after, review case 2, DR-06 align inside reset";
+      TEST_RESET_CORE:   return "rst_n alone in traffic with an access in the first cycle after, DR-16, DR-06 align inside reset";
       TEST_RESET_AXI:    return "s_axi_aresetn alone in traffic with an access in the first cycle after";
-      TEST_NEIGHBOUR:    return "review case 1 sender and receiver resets alone with the up levels, DR-05 down by link";
+      TEST_NEIGHBOUR:    return "DR-15 sender and receiver resets alone with the up levels, DR-05 down by link";
       TEST_ALIGN:        return "DR-06 no align pulse, two agreeing pulses in traffic, stretches of 1, 2 and 3 core cycles between packets";
       default:           return "";
     endcase

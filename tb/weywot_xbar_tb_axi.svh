@@ -133,6 +133,7 @@ task automatic mirror_write(input logic [15:0] address, input logic [31:0] data)
   end
   else if (address == ADDRESS_DOWN_TIMEOUT) begin
     mirror_down_timeout = data & 32'hFFFF;
+    down_timeout_cycle = div4_cycle;
   end
   else if (address == ADDRESS_STALL_TIMEOUT) begin
     mirror_stall_timeout = data & 32'hFFFF;

@@ -67,6 +67,7 @@ endfunction
 // window the outcome of a lookup is left open.
 function automatic int down_state(input int output_port, input longint cycle);
   longint since;
+  longint sure_since;
   if (!tx_link_up[output_port] || cycle - tx_link_change[output_port] < DOWN_MARGIN) begin
     return 1;
   end
@@ -75,9 +76,13 @@ function automatic int down_state(input int output_port, input longint cycle);
     return (cycle - receiver_credit_back[output_port] < DOWN_MARGIN && receiver_was_down[output_port]) ? 1 : 0;
   end
   since = cycle - receiver_empty_since[output_port];
-  if (since > mirror_down_timeout + DOWN_MARGIN) return 2;
-  if (since + LOOKUP_MARGIN > mirror_down_timeout - DOWN_MARGIN) return 1;
-  return 0;
+  sure_since = cycle - (down_timeout_cycle > receiver_empty_since[output_port] ? down_timeout_cycle
+                                                                               : receiver_empty_since[output_port]);
+  if (since + LOOKUP_MARGIN <= mirror_down_timeout - DOWN_MARGIN) return 0;
+
+  // Credits about to be given back bring the output up again
+  if (receiver_budget[output_port] != 0) return 1;
+  return (sure_since > mirror_down_timeout + DOWN_MARGIN) ? 2 : 1;
 endfunction
 
 // ============================================================================
@@ -148,6 +153,33 @@ task automatic loosen_output(input int output_port);
         && !records[record].complete[output_port]) begin
       records[record].optional[output_port] = 1;
       if (records[record].started[output_port]) allow_cut(record, records[record].forwarded);
+    end
+  end
+endtask
+
+// Once an output is surely down, the cells queued for it are dropped. A packet
+// that has not begun there never will, and one that has begun is cut.
+task automatic flush_output(input int output_port);
+  for (int record = 0; record < record_total; record++) begin
+    logic [7:0] set;
+    if (!records[record].launched || records[record].epoch != epoch) continue;
+    set = union_of_alternatives(record) | records[record].optional;
+    if (!set[output_port] || records[record].complete[output_port]) continue;
+    if (records[record].started[output_port]) begin
+      allow_cut(record, records[record].forwarded);
+    end
+    else begin
+      records[record].optional[output_port] = 0;
+      records[record].excluded[output_port] = 1;
+    end
+
+    // Packets whose fate the traffic fixes
+    if (records[record].down_flush && records[record].fate == 0) begin
+      if (sender_record[records[record].source] == record) begin
+        error($sformatf("packet %0d still arriving when output %0d went down", record, output_port));
+      end
+      records[record].fate = records[record].started[output_port] ? FATE_DOWN_CUT : FATE_FLUSHED;
+      records[record].flushed_cells = (records[record].forwarded + WORDS - 1) / WORDS - records[record].cells_seen;
     end
   end
 endtask
@@ -309,6 +341,16 @@ task automatic receiver_step(input int port, input longint cycle);
     if (!link_up) loosen_output(port);
   end
 
+  if (!(link_up ? down_state(port, cycle) == 2 : cycle - tx_link_change[port] >= DOWN_MARGIN)) begin
+    down_since[port] = -1;
+  end
+  else if (down_since[port] < 0) begin
+    down_since[port] = cycle;
+  end
+  else if (cycle - down_since[port] == FLUSH_MARGIN) begin
+    flush_output(port);
+  end
+
   if (!link_up) begin
     receiver_promised[port] = 0;
     if (receiver_open[port]) begin
@@ -400,6 +442,7 @@ task automatic take_word(input int port, input longint cycle);
   index = receiver_word[port];
   record = receiver_record[port];
   last = sampled_tx_eop[port];
+  if (record >= 0 && receiver_cell_word[port] == 0) records[record].cells_seen++;
   receiver_word[port] = index + 1;
   receiver_cell_word[port] = last ? 0 : (receiver_cell_word[port] + 1) % WORDS;
   if (record < 0) begin
@@ -464,6 +507,16 @@ task automatic start_delivery(input int port, input int record, input longint cy
     error($sformatf("tx%0d got packet %0d twice", port, record));
   end
   records[record].started[port] = 1;
+
+  // Oldest reserved cell first
+  if (records[record].serial > 0) begin
+    int older;
+    older = record_of[records[record].source][records[record].serial - 1];
+    if (records[older].before_next && records[older].started == 0) begin
+      error($sformatf("tx%0d started packet %0d of input %0d before the older packet %0d", port, record,
+                      records[record].source, older));
+    end
+  end
 
   key = (records[record].source << 16) | (records[record].stream << 3) | port;
   if (last_sequence.exists(key) && last_sequence[key] > records[record].serial) begin
