@@ -16,9 +16,10 @@ micro-architecture that followed, gave the findings DR-15 to DR-19. Section numb
 refer to the design specification.
 
 A row is closed when its fix is part of the specification, and open when it still rests on a figure
-that a run has to produce. The status column is updated as the covering runs pass. Test names are
-the testbench plusargs, ``tests/depth_sweep`` runs the testbench at ``EGRESS_DEPTH`` 6 and 12, and
-the run records ``runs/placement.rst`` and ``runs/clock_tree.rst`` are not yet written.
+that a run has to produce or leaves a target missed. The status column is updated as the covering
+runs pass. Test names are the testbench runs (plusarg ``test=``), ``tests/depth_sweep`` repeats four
+of them at ``EGRESS_DEPTH`` 6, 8 and 12, ``tests/four_state`` is the Icarus run after reset, and the
+run records ``runs/placement.rst`` and ``runs/clock_tree.rst`` are not yet written.
 
 2. Findings
 ===========
@@ -28,15 +29,15 @@ The findings are listed below with their fixes and covering runs.
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
 | ID    | Severity | Failing case                           | Fix, or reason for none                | Covered by               | State  | Status      |
 +=======+==========+========================================+========================================+==========================+========+=============+
-| DR-01 | high     | Inputs 0 and 1 each have a three-cell  | Each output is held by one packet from | ``test=ownership``       | closed | pending run |
-|       |          | packet for output 5. Round robin       | its first cell to its last, and every  |                          |        |             |
+| DR-01 | high     | Inputs 0 and 1 each have a three-cell  | Each output is held by one packet from | ``test=contention``,     | closed | pass        |
+|       |          | packet for output 5. Round robin       | its first cell to its last, and every  | ``test=workload``        |        |             |
 |       |          | alternates between them slot by slot,  | match stage respects that. A           |                          |        |             |
 |       |          | and tx5 begins the second packet       | reservation that finds its output held |                          |        |             |
-|       |          | before the first has ended.            | waits until the packet ends (3.6).     |                          |        |             |
-|       |          | Reservations and multicast cells mix   |                                        |                          |        |             |
+|       |          | before the first has ended.            | is deferred and served first once the  |                          |        |             |
+|       |          | Reservations and multicast cells mix   | packet ends (3.6).                     |                          |        |             |
 |       |          | packets in the same way.               |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-02 | high     | Readiness read from the egress         | Readiness is accounted when a grant is | ``test=workload``,       | closed | pending run |
+| DR-02 | high     | Readiness read from the egress         | Readiness is accounted when a grant is | ``test=workload``,       | closed | pass, 8.00  |
 |       |          | buffer's own fill trails a landing     | made. Each grant charges 8 words and   | ``tests/depth_sweep``    |        |             |
 |       |          | cell by one or two cycles. At depth 6  | one credit, words come back as they    |                          |        |             |
 |       |          | the flag must turn away a cell of 8    | leave and credits as they arrive, and  |                          |        |             |
@@ -45,39 +46,40 @@ The findings are listed below with their fixes and covering runs.
 |       |          | do, so the output falls to one cell in |                                        |                          |        |             |
 |       |          | 12 cycles or overflows.                |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-03 | high     | Reserved video and best-effort         | Two queues per output, reserved and    | ``test=reserved``,       | closed | pending run |
-|       |          | Ethernet from input 2 to output 3      | best effort (17 with the multicast     | ``test=caps``            |        |             |
-|       |          | share one queue. Reserved slots then   | queue), the calendar serving only the  |                          |        |             |
+| DR-03 | high     | Reserved video and best-effort         | Two queues per output, reserved and    | ``test=latency``,        | closed | pass, 20    |
+|       |          | Ethernet from input 2 to output 3      | best effort (17 with the multicast     | ``test=reserved_odd``,   |        |             |
+|       |          | share one queue. Reserved slots then   | queue), the calendar serving only the  | ``test=credits``         |        |             |
 |       |          | carry Ethernet, the video misses its   | reserved ones, and a cap per queue     |                          |        |             |
 |       |          | rate, the 32 cells fill up, and input  | with a reserved minimum (3.4).         |                          |        |             |
 |       |          | 2 receives no more credits.            |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-04 | medium   | At depth 6 a cell in one slot rules    | The arbiter knows the next slot's      | ``test=reserved``,       | closed | pending run |
-|       |          | out a cell in the next. A round-robin  | reservations and keeps an output out   | ``tests/depth_sweep``    |        |             |
-|       |          | cell granted to output 3 in slot 0     | of the round-robin stages when it      |                          |        |             |
-|       |          | leaves it unready for its reservation  | could not take the reserved cell as    |                          |        |             |
-|       |          | in slot 1, so every reservation on an  | well (3.6, 5.7). With the landing      |                          |        |             |
-|       |          | odd slot fails.                        | buffer of DR-19, cells in two adjacent |                          |        |             |
+| DR-04 | medium   | At depth 6 a cell in one slot rules    | The arbiter knows the next slot's      | ``test=reserved_odd``,   | closed | pass, 14    |
+|       |          | out a cell in the next. A round-robin  | reservations. In the slot before a     | ``tests/depth_sweep``    |        |             |
+|       |          | cell granted to output 3 in slot 0     | reservation, other inputs start no     |                          |        |             |
+|       |          | leaves it unready for its reservation  | packet on the output while the         |                          |        |             |
+|       |          | in slot 1, so every reservation on an  | reserved input waits with a new packet |                          |        |             |
+|       |          | odd slot fails.                        | for it (3.6, 5.7). With the landing    |                          |        |             |
+|       |          |                                        | buffer of DR-19, cells in two adjacent |                          |        |             |
 |       |          |                                        | slots fit at every depth.              |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-05 | high     | Output 3 never receives a credit.      | A cap per queue, and an output left    | ``test=credits``,        | closed | pending run |
-|       |          | Input 0's cells for it take all 32     | without credit for ``DOWN_TIMEOUT`` is | ``test=multicast``       |        |             |
+| DR-05 | high     | Output 3 never receives a credit.      | A cap per queue, and an output left    | ``test=credits``,        | closed | pass        |
+|       |          | Input 0's cells for it take all 32     | without credit for ``DOWN_TIMEOUT`` is | ``test=neighbour``       |        |             |
 |       |          | cells, input 0 gets no more credits,   | declared down, leaves every multicast  |                          |        |             |
 |       |          | and its traffic for the idle output 5  | set and has its queued cells dropped   |                          |        |             |
 |       |          | halts as well. A multicast head for    | and counted (3.9).                     |                          |        |             |
 |       |          | outputs 3 and 5 blocks the input       |                                        |                          |        |             |
 |       |          | likewise.                              |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-06 | high     | When only ``div_align`` cleared the    | An agreeing pulse does nothing. A      | ``test=align``,          | closed | pending run |
-|       |          | phase counter, a pulse in mid-count    | disagreeing one only holds back        | ``test=resets``          |        |             |
-|       |          | produced ``clk_div4`` periods of 842,  | divided edges, so periods can only     |                          |        |             |
+| DR-06 | high     | When only ``div_align`` cleared the    | An agreeing pulse does nothing. A      | ``test=align``,          | closed | pass        |
+|       |          | phase counter, a pulse in mid-count    | disagreeing one only holds back        | ``test=reset_core``,     |        |             |
+|       |          | produced ``clk_div4`` periods of 842,  | divided edges, so periods can only     | ``tests/four_state``     |        |             |
 |       |          | 1684 or 2525 ps, too short for the     | grow, and it sets a sticky bit. Since  |                          |        |             |
 |       |          | one-cycle match and the port budgets.  | DR-16 the counter has no reset, and    |                          |        |             |
 |       |          | Without any pulse the divided clocks   | the block leaves reset without a pulse |                          |        |             |
 |       |          | stayed unknown and the block never     | (2.3).                                 |                          |        |             |
 |       |          | left reset.                            |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-07 | high     | Slot 5 of the calendar reserves        | The reserved stage chooses one cell    | ``test=reserved``        | closed | pending run |
+| DR-07 | high     | Slot 5 of the calendar reserves        | The reserved stage chooses one cell    | ``test=multicast``       | closed | pass        |
 |       |          | outputs 0 and 1 for input 2, which has | per input, its multicast head if the   |                          |        |             |
 |       |          | unicast cell A waiting for output 0    | whole set can go and else its oldest   |                          |        |             |
 |       |          | and B for output 1. Both outputs are   | reserved unicast cell, and grants only |                          |        |             |
@@ -85,54 +87,56 @@ The findings are listed below with their fixes and covering runs.
 |       |          | output 1, which is not one of its      |                                        |                          |        |             |
 |       |          | destinations.                          |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-08 | high     | With data alone on the crossbar, a     | Every beat carries a 3-bit tag         | ``test=link_errors``,    | closed | pending run |
-|       |          | cell sent cut-through whose eop falls  | (written, sop, eop, or empty). The     | ``test=strip``           |        |             |
+| DR-08 | high     | With data alone on the crossbar, a     | Every beat carries a 3-bit tag         | ``test=link_errors``,    | closed | pass        |
+|       |          | cell sent cut-through whose eop falls  | (written, sop, eop, or empty). The     | ``test=contention``      |        |             |
 |       |          | on word 7 with 4 empty bytes cannot    | egress ends a packet at an unwritten   |                          |        |             |
 |       |          | show where it ends. A gap that the     | word with eop and zero data, the       |                          |        |             |
 |       |          | sender leaves inside a cell forwards   | ingress drops the remainder, and each  |                          |        |             |
 |       |          | an old word of an earlier packet.      | side counts it (3.7, 3.8).             |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-09 | medium   | In shift mode ``scan_en`` was held at  | Shift mode holds ``scan_mode`` alone.  | ``runs/placement.rst``   | closed | pending run |
+| DR-09 | medium   | In shift mode ``scan_en`` was held at  | Shift mode holds ``scan_mode`` alone.  | ``runs/placement.rst``   | closed | not run     |
 |       |          | 1, which left its fanout untimed. Some | Every port is constrained in both      | (placed timing in both   |        |             |
 |       |          | ports had delays in one mode only, and | modes, the flow leaves ``scan_mode``   | modes)                   |        |             |
 |       |          | clock gates with a held test enable    | and ``scan_en`` free, and the          |                          |        |             |
 |       |          | pass no edge in OpenSTA, so their      | ``clk_core`` root is a buffer rather   |                          |        |             |
 |       |          | flops went untimed in the flow.        | than a gate (2.4).                     |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-10 | high     | Matching greedily, reservations first  | A parallel match from registered       | ``runs/placement.rst``   | open   | pending run |
-|       |          | and then round robin input by input,   | requests and readiness, in three       | (matcher paths at the    |        |             |
-|       |          | chains 8 steps of about 8 levels each. | stages (reserved, multicast token and  | slow corner)             |        |             |
-|       |          | That is close to 2.3 ns at SS, while a | a wrapped 8x8 wavefront), about 26     |                          |        |             |
-|       |          | ``clk_div2`` period leaves about 1.55  | levels in all (5.3).                   |                          |        |             |
-|       |          | ns.                                    |                                        |                          |        |             |
+| DR-10 | high     | Matching greedily, reservations first  | A parallel match from registered       | ``runs/placement.rst``   | open   | not run     |
+|       |          | and then round robin input by input,   | requests and readiness over two        | (matcher paths at the    |        |             |
+|       |          | chains 8 steps of about 8 levels each. | ``clk_div2`` cycles. The reserved,     | slow corner)             |        |             |
+|       |          | That is close to 2.3 ns at SS, while a | continuation and token stages and the  |                          |        |             |
+|       |          | ``clk_div2`` period leaves about 1.55  | wavefront requests are registered in   |                          |        |             |
+|       |          | ns.                                    | the first, and a wrapped 8x8 wavefront |                          |        |             |
+|       |          |                                        | of about 19 levels with the merge runs |                          |        |             |
+|       |          |                                        | in the second (3.6, 5.3).              |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-11 | medium   | LVT root cells in front of a 300 ps    | SLVT root cells and tree buffers, the  | ``runs/clock_tree.rst``  | open   | pending run |
+| DR-11 | medium   | LVT root cells in front of a 300 ps    | SLVT root cells and tree buffers, the  | ``runs/clock_tree.rst``  | open   | not run     |
 |       |          | tree, plus a trunk of 320 um from the  | trunk on M6, no gate under the         | (insertion by segment)   |        |             |
-|       |          | west edge, add up to some 370 ps of    | ``clk_core`` root, gating only on the  |                          |        |             |
-|       |          | ``clk_core`` insertion, over the 350   | divided branches of idle ports, and a  |                          |        |             |
-|       |          | ps limit.                              | budget of about 40, 120 and 170 ps for |                          |        |             |
-|       |          |                                        | root, trunk and distribution (2.5).    |                          |        |             |
+|       |          | west edge, add up to some 370 ps of    | ``clk_core`` root, gating only at leaf |                          |        |             |
+|       |          | ``clk_core`` insertion, over the 350   | registers, and a budget of about 40,   |                          |        |             |
+|       |          | ps limit.                              | 120 and 170 ps for root, trunk and     |                          |        |             |
+|       |          |                                        | distribution (2.5).                    |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-12 | medium   | With straps only on M5, M6, M8 and M9, | M7 straps connect the M8 and M9 mesh   | ``runs/placement.rst``   | closed | pending run |
+| DR-12 | medium   | With straps only on M5, M6, M8 and M9, | M7 straps connect the M8 and M9 mesh   | ``runs/placement.rst``   | closed | not run     |
 |       |          | the top mesh never touches the lower   | to the grid below, with via cut        | (grid at placement),     |        |             |
 |       |          | grid, since M6 and M8 share one        | pitches and M8 and M9 resistances that | sign-off grid and drop   |        |             |
 |       |          | direction. Neither the RAMs nor the    | the tools accept (7).                  | checks                   |        |             |
 |       |          | cells then reach the M9 supply pins.   |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-13 | low      | At depth 6 the outputs settle onto     | Nothing beyond the landing buffer of   | ``tests/depth_sweep``    | open   | pending run |
-|       |          | alternate slots. Under full unicast    | DR-19, which lets depth 6 take         | (broadcast at depth 6)   |        |             |
+| DR-13 | low      | At depth 6 the outputs settle onto     | Nothing beyond the landing buffer of   | ``tests/depth_sweep``,   | open   | pass, 8.11  |
+|       |          | alternate slots. Under full unicast    | DR-19, which lets depth 6 take         | ``test=multicast``       |        |             |
 |       |          | load a broadcast cell then costs half  | adjacent slots and so recover a lost   |                          |        |             |
 |       |          | the outputs a slot each, and the cell  | slot. The figure at depth 6 is         |                          |        |             |
 |       |          | interval rises above 8.                | recorded (5.7).                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-14 | low      | The trees separate at the root, so     | No change to the architecture. Each    | ``runs/placement.rst``   | open   | pending run |
+| DR-14 | low      | The trees separate at the root, so     | No change to the architecture. Each    | ``runs/placement.rst``   | open   | not run     |
 |       |          | crossings have almost no common clock  | RAM pin edge has a channel of at least | (hold repair),           |        |             |
 |       |          | path, and some 690 RAM inputs each     | 10 um, and hold padding is planned at  | ``runs/clock_tree.rst``  |        |             |
 |       |          | need about 50 ps of hold. Thousands of | the crossings (5.5, 6.2).              | (crossing arrivals)      |        |             |
 |       |          | hold buffers can result.               |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-15 | high     | An ingress leaves reset and sends its  | Each end drives an up level, and a     | ``test=resets``,         | closed | pending run |
-|       |          | 32 credits while the neighbour feeding | link is up only while both are high.   | ``test=credits``         |        |             |
+| DR-15 | high     | An ingress leaves reset and sends its  | Each end drives an up level, and a     | ``test=neighbour``,      | closed | pass        |
+|       |          | 32 credits while the neighbour feeding | link is up only while both are high.   | ``test=reset_core``      |        |             |
 |       |          | it is still in reset, so the credits   | While it is down the receiver forgets  |                          |        |             |
 |       |          | are lost and the link never carries    | its credits, the sender clears its     |                          |        |             |
 |       |          | traffic. A neighbour receiver that     | count, and both drop the packet in     |                          |        |             |
@@ -140,35 +144,35 @@ The findings are listed below with their fixes and covering runs.
 |       |          | 32 cells while the egress still counts | when the link comes up (interface,     |                          |        |             |
 |       |          | its old credits, and is overrun.       | 3.3).                                  |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-16 | high     | With the phase counter cleared by      | The phase counter has no reset. Only   | ``test=align``,          | closed | pending run |
-|       |          | ``rst_n``, as DR-06 first had it, a    | ``div_align`` moves it, and only by    | ``test=resets``          |        |             |
-|       |          | reset asserted in mid-count gives a    | stretching a period. A four-state      |                          |        |             |
+| DR-16 | high     | With the phase counter cleared by      | The phase counter has no reset. Only   | ``test=align``,          | closed | pass        |
+|       |          | ``rst_n``, as DR-06 first had it, a    | ``div_align`` moves it, and only by    | ``test=reset_core``,     |        |             |
+|       |          | reset asserted in mid-count gives a    | stretching a period. A four-state      | ``tests/four_state``     |        |             |
 |       |          | ``clk_div4`` period of 1 to 3          | simulation applies one align pulse     |                          |        |             |
 |       |          | ``clk_core`` cycles and leaves the     | (2.2, 2.3).                            |                          |        |             |
 |       |          | block out of phase with its neighbours |                                        |                          |        |             |
 |       |          | until the next align.                  |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-17 | high     | Input 1 sends a packet of 3 cells to   | Such a packet is cut. Its queued cells | ``test=caps``,           | closed | pending run |
+| DR-17 | high     | Input 1 sends a packet of 3 cells to   | Such a packet is cut. Its queued cells | ``test=credits``,        | closed | pass        |
 |       |          | output 4. After the first cell has     | and later words are dropped,           | ``test=link_errors``,    |        |             |
-|       |          | crossed, the third meets the cap, or   | ``rx_truncated`` counts it, and an     | ``test=ownership``       |        |             |
+|       |          | crossed, the third meets the cap, or   | ``rx_truncated`` counts it, and an     | ``test=neighbour``       |        |             |
 |       |          | output 4 goes down, or the sender      | abort frees its outputs, whose         |                          |        |             |
 |       |          | stops in mid-packet. The packet can be | egresses end it with a closing word.   |                          |        |             |
 |       |          | neither dropped whole nor finished,    | ``STALL_TIMEOUT`` bounds a stopped     |                          |        |             |
-|       |          | output 4 stays held, and tx4 never     | sender (3.10).                         |                          |        |             |
+|       |          | output 4 stays held, and tx4 never     | sender that holds a credit (3.10).     |                          |        |             |
 |       |          | sees eop.                              |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-18 | high     | With header strip, cells cut from the  | Crossbar cells are formed from the     | ``test=strip``           | closed | pending run |
-|       |          | received words hold only 7 forwarded   | forwarded words, so every one but the  |                          |        |             |
-|       |          | words in the first cell. The transmit  | last holds 8 and is one transmit link  |                          |        |             |
-|       |          | side counts link cells of 8 from the   | cell (3.4). The first cell of a        |                          |        |             |
-|       |          | forwarded sop, so its first link cell  | stripped packet longer than one link   |                          |        |             |
-|       |          | needs a word of the second crossbar    | cell then waits for the second link    |                          |        |             |
-|       |          | cell, which may come slots later, and  | cell, which costs latency (4).         |                          |        |             |
-|       |          | valid drops inside a transmit link     |                                        |                          |        |             |
+| DR-18 | high     | With header strip, cells cut from the  | Crossbar cells are formed from the     | ``test=contention``,     | open   | pass,       |
+|       |          | received words hold only 7 forwarded   | forwarded words, so every one but the  | ``test=latency``         |        | stripped    |
+|       |          | words in the first cell. The transmit  | last holds 8 and is one transmit link  |                          |        | latency 16  |
+|       |          | side counts link cells of 8 from the   | cell (3.4). A stripped head cell waits |                          |        |             |
+|       |          | forwarded sop, so its first link cell  | until its packet ends or its next link |                          |        |             |
+|       |          | needs a word of the second crossbar    | cell begins, which brings stripped     |                          |        |             |
+|       |          | cell, which may come slots later, and  | reserved latency to 16 cycles, over    |                          |        |             |
+|       |          | valid drops inside a transmit link     | the target of 12 (4).                  |                          |        |             |
 |       |          | cell.                                  |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-19 | medium   | At depth 6 two cells in adjacent slots | A fixed landing buffer of 4 words      | ``tests/depth_sweep``,   | closed | pending run |
-|       |          | need more words than the buffer holds. | beyond ``EGRESS_DEPTH``. A lone cell   | ``test=reserved``        |        |             |
+| DR-19 | medium   | At depth 6 two cells in adjacent slots | A fixed landing buffer of 4 words      | ``tests/depth_sweep``,   | closed | pass        |
+|       |          | need more words than the buffer holds. | beyond ``EGRESS_DEPTH``. A lone cell   | ``test=reserved_odd``    |        |             |
 |       |          | An output that took a round-robin cell | peaks at 5 words and two adjacent      |                          |        |             |
 |       |          | cannot take its reservation in the     | cells at 9, within the 10 words at     |                          |        |             |
 |       |          | next slot, and after any lost slot it  | depth 6 (3.8, 5.7).                    |                          |        |             |

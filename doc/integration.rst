@@ -29,8 +29,11 @@ The clock controller drives ``div_align`` from a ``clk_core`` register, high for
 cycle, so that the block samples it high at the ``clk_core`` edge that is a ``clk_div4`` rising edge
 of the chip, within the outside delay given in the interface specification, section 2.4. At least
 one pulse should be sent while ``rst_n`` is low, so that the block leaves reset in phase and
-``align_mismatch`` reports only later slips. Further pulses may come at any time. One that agrees
-has no effect, and one that disagrees lengthens a single ``clk_div4`` period (specification, 2.3).
+``align_mismatch`` reports only later slips. Further pulses may come later, and one that agrees has
+no effect. One that disagrees lengthens a single ``clk_div4`` period of the block (specification,
+2.3) but not the periods of neighbours that already agreed, so one transfer in each direction may be
+lost or repeated on every link and on AXI4-Lite. The clock controller should therefore move the
+phase only while the links and the control fabric are idle or in reset.
 
 3. Links and reset order
 ========================
@@ -56,10 +59,10 @@ AXI outside delay (interface specification, section 2.3) is large because the co
 across the die.
 
 ``s_axi_aresetn`` is synchronous to ``clk_div2`` and resets only the slave's handshake, so the
-control fabric may reset the slave without disturbing traffic. ``rst_n`` resets the handshake too
-and drops any transaction open at that moment without a response. The chip must therefore let the
-control fabric finish its transactions to the block before it asserts ``rst_n``, or reset the
-control fabric at the same time (interface specification, section 7).
+control fabric may reset the slave without disturbing traffic. ``rst_n`` leaves the handshake alone,
+so a transaction open when the fabric is reset still gets its response. A write caught by the reset
+is answered with SLVERR and is not applied, and a read is answered after the reset (interface
+specification, section 7.1).
 
 5. Power
 ========

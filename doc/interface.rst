@@ -14,7 +14,7 @@ Weywot-XBAR interface
 number p from 0 to 7 (``rx0_valid`` to ``rx7_data``), and every port is a scalar or a packed vector.
 Every link input is captured by a ``clk_div4`` register at the edge of the block, and every link
 output leaves from one. AXI outputs come from ``clk_div2`` registers. The top level has one
-parameter, ``EGRESS_DEPTH``, which sets the egress buffer (8 by default, 6 to 12 allowed).
+parameter, ``EGRESS_DEPTH``, which sets the egress buffer (6 by default, 6 to 12 allowed).
 References such as (specification, 3.4) point to sections of the design specification.
 
 2. Ports
@@ -107,7 +107,8 @@ Port           Dir  Width  Clock         Meaning
 --------
 
 The scan ports are listed below. In shift mode they have 40% of the ``scan_clk`` period as outside
-delay, and in function they are timed against their chain's clock.
+delay. In function they have 40% of the ``clk_div2`` period, because every chain starts and ends on
+a ``clk_div2`` register.
 
 =============  ===  =====  ============  ===============================================================
 Port           Dir  Width  Clock         Meaning
@@ -163,23 +164,30 @@ the registered level of the other end are both high. While a link is down, these
 
 Credits still travelling when a link drops are lost deliberately. When it comes up, the receiver
 offers all its free cells again and the sender starts from zero, so the two ends agree without any
-other exchange. The ends may leave and enter reset in either order and at any time.
+other exchange. The fabric's transmitter sends nothing for the first 4 slots (32 ``clk_div2``
+cycles) after its link comes up, while it discards cells granted before the link fell, and it counts
+the credits that arrive meanwhile. The ends may leave and enter reset in either order and at any
+time.
 
 3.4 Receive errors
 ------------------
 
-The receiver detects the errors below. Each counts ``rx_link_error`` once for the port and ends the
-packet in progress. After that, the packet's remaining words are dropped without further counts
-until the next sop.
+The receiver detects the errors below. Each error counts ``rx_link_error`` once for the port.
 
 ==========  =================================================  ========================================================
 Error       Detected when                                      Outcome
 ==========  =================================================  ========================================================
 gap         valid is low inside a link cell                    packet cut
-stray word  a word without sop arrives and no packet is open   word dropped
+stray word  a word without sop arrives and no packet is open   word dropped, no credit spent
 early sop   sop arrives while a packet is open                 open packet cut, new packet starts
 overrun     a link cell starts while no credit is outstanding  packet dropped whole, or cut if its first cell is queued
 ==========  =================================================  ========================================================
+
+A gap counts once however long valid stays low. The remaining words of a packet that is cut or
+dropped are discarded, but they still spend their credits and the link rules still apply to them,
+so a further gap, early sop or overrun among them counts again. Words without sop that follow a cut
+packet, or one dropped whole once the drop is decided, are discarded without a count until the next
+sop.
 
 3.5 Transmitted packets
 -----------------------
@@ -194,7 +202,7 @@ ways:
   with eop, data 0 and empty 0, and nothing more of the packet follows.
 - A packet cut at its input after it has begun on this link is ended by a closing word with eop,
   data 0 and empty 0. The closing word follows every word already granted to the packet and comes
-  before the next packet's sop. It is a link cell of its own if the cell before it is complete.
+  before the next packet's sop. It is always a link cell of its own and spends a credit.
 - A packet whose transmit link goes down is abandoned without an eop. It counts in neither transmit
   counter.
 
@@ -225,13 +233,13 @@ queue head, and a cell left with no output is dropped in the same way.
 ------------
 
 Each port has the eight 32-bit counters below, which wrap. The receive counters belong to input p
-and the transmit counters to output p. Every event is counted, and a count may appear a few
-``clk_div2`` cycles after its event.
+and the transmit counters to output p. Every event is counted.
 
 =  ==================  =================================================================
 k  Counter             Counts
 =  ==================  =================================================================
-0  ``rx_packet``       packets whose first cell enters a queue
+0  ``rx_packet``       packets whose first cell enters a queue, including those cut or
+                       dropped for a down output later
 1  ``rx_drop_filter``  packets dropped whole by the bitmap and zone mask, and stripped
                        one-word packets
 2  ``rx_drop_cap``     packets refused a cell by a cap or the reserved minimum, whether
@@ -240,10 +248,21 @@ k  Counter             Counts
                        each queued cell dropped for a down output
 4  ``rx_link_error``   receive errors (3.4)
 5  ``rx_truncated``    packets cut after their first cell entered a queue, or while they
-                       waited for their lookup
+                       waited for their lookup, once per packet, including a packet whose
+                       queued cells are all dropped for a down output before any crossed
 6  ``tx_packet``       packets sent in full, ending with their own eop
-7  ``tx_truncated``    packets ended early by an unwritten word or a closing word (3.5)
+7  ``tx_truncated``    packets that began on the link and were ended early by an unwritten
+                       word or a closing word (3.5)
 =  ==================  =================================================================
+
+Each counter is a 3-bit low part, which counts its own events, and a 29-bit high part, which takes
+the carry of the low part when a rotation over the eight kinds visits it, one kind per ``clk_div2``
+cycle. A ``COUNTER`` read is answered in the cycle in which the rotation reaches its kind k, 0 to 7
+``clk_div2`` cycles later than another register read. It returns exactly the events that the control
+unit sampled up to the ``clk_div2`` edge two edges before the one that raises ``s_axi_rvalid``.
+Every event sampled before the read address was taken is therefore counted, and a read never
+returns less than an earlier read of the same counter, wraps aside. An event reaches the control
+unit a few ``clk_div2`` cycles after it happens at the port.
 
 5. Registers
 ============
@@ -260,7 +279,11 @@ cases:
 
 - An address outside the map. A read returns 0 and a write is ignored.
 - A write to ``CALENDAR`` or ``STREAM`` with a strobe other than 4'hF. The write is not made.
+- A write whose address and data are both taken when the ``rst_n`` reset takes effect (7.1). The
+  write is not made.
 
+A register access is answered one ``clk_div2`` cycle after it has been taken, or later while another
+access is being served. A ``COUNTER`` read also waits for its kind in the counter rotation (4.2).
 Table and calendar accesses wait for the sweep after reset and then for a free RAM cycle. The table
 serves each requester within 9 ``clk_core`` cycles, and the calendar RAM is free in every
 ``clk_div2`` cycle but the one in which the arbiter reads it.
@@ -279,8 +302,9 @@ Offset             Register                 Access         Reset        Function
                                                                         reservations
 0x000C             ``DOWN_TIMEOUT``         RW             128 decimal  bits 15:0, time without credit, in ``clk_div4`` cycles,
                                                                         after which an output is down (0 disables)
-0x0010             ``STALL_TIMEOUT``        RW             256 decimal  bits 15:0, time without a word, in ``clk_div4`` cycles,
-                                                                        after which an open packet is cut (0 disables)
+0x0010             ``STALL_TIMEOUT``        RW             256 decimal  bits 15:0, time without a word while a credit is
+                                                                        outstanding, in ``clk_div4`` cycles, after which an
+                                                                        open packet is cut (0 disables)
 0x0100 + 4p        ``ZONE_MASK[p]``         RW             FF           bits 7:0, bit o set lets input p reach output o
 0x0200 + 4p        ``QUEUE_CAPS[p]``        RW             0210_1010    caps and reserved minimum of input p (5.4)
 0x1000 + 4s        ``CALENDAR[s]``, s < 32  RW             0, swept     reservations of slot s (5.5)
@@ -350,8 +374,10 @@ their outcome. Where the order is free, either order can occur and both results 
 +----------------------------------------------+--------------------------------------------------------------------------+
 | Requests                                     | Outcome                                                                  |
 +==============================================+==========================================================================+
-| AXI write and read presented in the same     | The write is served first, and the read returns the state after it.      |
-| cycle                                        |                                                                          |
+| AXI write and read presented in the same     | The write is served first, and the read returns the state after it. A    |
+| cycle                                        | ``COUNTER`` read is answered in the cycle in which the rotation reaches  |
+|                                              | its counter (4.2), even ahead of a write held with it. No write changes  |
+|                                              | a counter, so the value is the same in either order.                     |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | AXI write of ``STREAM[i]`` while a port      | Order free. The packet uses the old or the new entry, whole.             |
 | looks up stream i                            |                                                                          |
@@ -365,8 +391,12 @@ their outcome. Where the order is free, either order can occur and both results 
 | AXI write of ``CALENDAR[s]`` while the       | Order free. Slot s uses the old or the new entry in the current period,  |
 | arbiter reads entry s                        | and the new one after it.                                                |
 +----------------------------------------------+--------------------------------------------------------------------------+
-| ``COUNTER`` read in a cycle in which it      | Order free. The read returns the old or the new value, and the event is  |
-| counts                                       | counted.                                                                 |
+| AXI transaction open when the ``rst_n``      | Kept. A write whose address and data are both taken is answered with     |
+| reset takes effect                           | SLVERR and not applied, a read is served after the reset, and a response |
+|                                              | already offered stays offered (7.1).                                     |
++----------------------------------------------+--------------------------------------------------------------------------+
+| ``COUNTER`` read in a cycle in which it      | Order free. An event close to the read is counted in this read or in a   |
+| counts                                       | later one (4.2).                                                         |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | ``ZONE_MASK[p]`` write during a lookup at    | Order free. The packet uses the old or the new mask, and queued cells    |
 | input p                                      | keep their destinations.                                                 |
@@ -376,8 +406,8 @@ their outcome. Where the order is free, either order can occur and both results 
 +----------------------------------------------+--------------------------------------------------------------------------+
 | ``CONTROL`` write while a match is made      | The match uses the old or the new ``calendar_enable``, whole.            |
 +----------------------------------------------+--------------------------------------------------------------------------+
-| ``DOWN_TIMEOUT`` or ``STALL_TIMEOUT`` write  | The running count is compared with the new value from the next           |
-| while a count runs                           | ``clk_div4`` cycle.                                                      |
+| ``DOWN_TIMEOUT`` or ``STALL_TIMEOUT`` write  | The running count is compared with the new value within two ``clk_div4`` |
+| while a count runs                           | cycles of the write response.                                            |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | ``align_mismatch`` cleared in the cycle in   | The bit stays set.                                                       |
 | which a pulse sets it                        |                                                                          |
@@ -386,18 +416,22 @@ their outcome. Where the order is free, either order can occur and both results 
 | one cycle                                    |                                                                          |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | Reservations for one output less than two    | Not checked. Each is served when the output is ready (specification,     |
-| slots apart                                  | 5.7). At ``EGRESS_DEPTH`` 6, a cell granted just before the pair can     |
-|                                              | leave the second reservation unserved, and its cell waits for a later    |
-|                                              | slot. No cell is lost.                                                   |
+| slots apart                                  | 5.7). At an ``EGRESS_DEPTH`` below 9, a cell granted just before the     |
+|                                              | pair can leave the second reservation unserved, and its cell waits for a |
+|                                              | later slot. No cell is lost.                                             |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | Several outputs reserved for one input in    | The input sends one cell (specification, 3.6), and the other outputs go  |
-| one slot                                     | to the token and wavefront stages.                                       |
+| one slot                                     | to the later stages.                                                     |
 +----------------------------------------------+--------------------------------------------------------------------------+
-| Reservation for an input with no reserved    | The output goes to the token and wavefront stages.                       |
+| Reservation for an input with no reserved    | The output goes to the later stages.                                     |
 | cell for that output                         |                                                                          |
 +----------------------------------------------+--------------------------------------------------------------------------+
-| Reservation for an output held by another    | The reservation is not served in that slot, and the holder's next cell   |
-| packet                                       | may use it.                                                              |
+| Reservation for an output held by another    | If the reserved input waits with a new packet for that output, the       |
+| packet                                       | reservation is deferred. It is served at the first match in which the    |
+|                                              | output is free, ahead of the token and wavefront stages, and no other    |
+|                                              | input starts a packet there meanwhile. Each output keeps one deferred    |
+|                                              | reservation, and a later calendar entry for the output replaces it       |
+|                                              | (specification, 3.6).                                                    |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | Reservation and multicast token on one       | The reservation is served first.                                         |
 | output                                       |                                                                          |
@@ -405,8 +439,10 @@ their outcome. Where the order is free, either order can occur and both results 
 | Reserved and best-effort cells of one input  | The reserved cell is taken. A cell of the packet that holds the output   |
 | for one free output                          | always comes first.                                                      |
 +----------------------------------------------+--------------------------------------------------------------------------+
-| Abort and grant of the same queue in one     | The abort is applied first and the queue gets no grant. A cell granted   |
-| match                                        | in an earlier match still crosses, and the closing word follows it.      |
+| Abort and grant of the same queue in one     | The abort is applied first and the queue gets no grant. An abort that    |
+| match                                        | arrives in the cycle of the match takes away every grant of its input in |
+|                                              | that match. A cell granted in an earlier match still crosses, and the    |
+|                                              | closing word follows it.                                                 |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | Close and the first cell of a new packet on  | The closing word is sent before the new packet's sop.                    |
 | one output                                   |                                                                          |
@@ -420,8 +456,11 @@ their outcome. Where the order is free, either order can occur and both results 
 | Word on ``rx<p>`` while the receive link is  | Discarded without an error count.                                        |
 | down                                         |                                                                          |
 +----------------------------------------------+--------------------------------------------------------------------------+
-| Transmit link goes down with cells granted   | The egress discards them and the open packet is abandoned (3.5).         |
-| or buffered                                  |                                                                          |
+| Stray word soon after a packet that is       | Order free. It counts ``rx_link_error`` only if it arrives before the    |
+| dropped whole                                | ingress has decided the drop (3.4).                                      |
++----------------------------------------------+--------------------------------------------------------------------------+
+| Transmit link goes down with cells granted   | The egress discards them, and whatever arrives in the 4 slots after the  |
+| or buffered                                  | link comes up. The open packet is abandoned (3.5).                       |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | Multicast set that contains a down output at | The output is removed, and the others receive the packet.                |
 | lookup                                       |                                                                          |
@@ -438,25 +477,31 @@ their outcome. Where the order is free, either order can occur and both results 
 
 ``rst_n`` is asynchronous and active low. It must stay low for at least 2 ``clk_div4`` cycles while
 ``clk_core`` runs. It resets all three clock domains: registers and counters, queues, link states
-and credit counts, ownership, and through the sweep that follows, the stream table and the calendar,
-and the handshake of the AXI slave. It does not move the clock phase. The internal reset takes
-effect within 2 ``clk_div4`` cycles of ``rst_n`` falling. It ends within 3 ``clk_div4`` cycles of
-``rst_n`` rising. All domains leave reset together, on a ``clk_core`` edge that coincides with a
-``clk_div4`` rising edge. Sweeps then write 0 to the 256 stream entries, which takes 256
+and credit counts, ownership, and through the sweep that follows, the stream table and the calendar.
+It does not move the clock phase, and it does not reset the handshake of the AXI slave. The internal
+reset takes effect within 2 ``clk_div4`` cycles of ``rst_n`` falling. It ends within 3 ``clk_div4``
+cycles of ``rst_n`` rising. All units leave reset together, on a ``clk_core`` edge that coincides
+with a ``clk_div4`` rising edge. Sweeps then write 0 to the 256 stream entries, which takes 256
 ``clk_core`` cycles, and to the 32 calendar entries, which takes 32 ``clk_div2`` cycles.
 ``sweep_busy`` is high until both end.
 
-The internal reset drops any AXI transaction that is open when it takes effect, including a response
-already offered, and no response follows. The control fabric must therefore have no transaction open
-to the block when ``rst_n`` is asserted, or be reset with it.
+An AXI transaction open when the internal reset takes effect is kept and answered. While the reset
+lasts the ready signals are low. A write whose address and data have both been taken is answered
+with SLVERR and is not applied, and one still waiting for its address or data is taken after the
+reset and served normally. A read is served after the reset, and a table or calendar read after the
+sweep. A response already offered stays offered until the master takes it.
 
 7.2 s_axi_aresetn
 -----------------
 
 ``s_axi_aresetn`` is active low and synchronous to ``clk_div2``. It resets only the slave's
-handshake, and registers, tables, counters and traffic carry on. A register write that was taken has
-taken effect. A table or calendar access that has started runs to its end, so a write is made, but
-its response is dropped. No response is given for a transaction open when the reset is asserted.
+handshake, and registers, tables, counters and traffic carry on. A write already applied stays, and
+a transaction taken but not yet started is discarded. A held write can still start, and so be
+applied, in the ``clk_div2`` cycle in which ``s_axi_aresetn`` is first sampled low, because the
+slave starts transfers on a registered copy of the reset to keep the port's late arrival out of the
+register decode. A table or calendar access that has started runs to its end, so a write is made,
+but its response is dropped. No response is given for a transaction open when the reset is
+asserted.
 
 7.3 Ports during reset
 ----------------------
@@ -464,17 +509,17 @@ its response is dropped. No response is given for a transaction open when the re
 The ports behave as listed below while each reset is in effect, so a port never takes a transfer
 while the logic it feeds is held in reset.
 
-======================================================  ==========================  ==============================
-Port                                                    During the ``rst_n`` reset  While ``s_axi_aresetn`` is low
-======================================================  ==========================  ==============================
-``rx<p>_credit``, ``rx<p>_up``                          low                         unaffected
-``tx<p>_valid``, ``tx<p>_up``                           low                         unaffected
-words on ``rx<p>``                                      ignored, the link is down   unaffected
-``tx<p>_credit``                                        ignored, the link is down   unaffected
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``  low                         low
-``s_axi_bvalid``, ``s_axi_rvalid``                      low                         low
-``div_align``                                           honoured                    honoured
-======================================================  ==========================  ==============================
+======================================================  ====================================  ==============================
+Port                                                    During the ``rst_n`` reset            While ``s_axi_aresetn`` is low
+======================================================  ====================================  ==============================
+``rx<p>_credit``, ``rx<p>_up``                          low                                   unaffected
+``tx<p>_valid``, ``tx<p>_up``                           low                                   unaffected
+words on ``rx<p>``                                      ignored, the link is down             unaffected
+``tx<p>_credit``                                        ignored, the link is down             unaffected
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``  low                                   low
+``s_axi_bvalid``, ``s_axi_rvalid``                      held, or a write answered as in 7.1   low
+``div_align``                                           honoured                              honoured
+======================================================  ====================================  ==============================
 
 7.4 First access after a reset
 ------------------------------
@@ -484,8 +529,9 @@ The first accesses after each reset behave as follows:
 - After ``rst_n``, ``rx<p>_up`` and ``tx<p>_up`` rise in the first ``clk_div4`` cycle after the
   internal reset ends, and credits follow as soon as each link is up. An AXI access presented while
   the internal reset is still in effect waits with ready low, and one presented in the first
-  ``clk_div2`` cycle after it is taken and served normally. A register access is answered at once. A
-  table or calendar access is answered after its sweep, and the sweep never overwrites it.
+  ``clk_div2`` cycle after it is taken and served normally. A register access is answered at once,
+  a ``COUNTER`` read as soon as the rotation reaches its kind. A table or calendar access is
+  answered after its sweep, and the sweep never overwrites it.
 - After ``s_axi_aresetn``, an access presented in the first ``clk_div2`` cycle in which
   ``s_axi_aresetn`` is high is taken and served normally.
 
@@ -500,13 +546,17 @@ the ports are listed below.
 +========================================+================================================================================+
 | Pulse that agrees with the phase       | Nothing changes.                                                               |
 +----------------------------------------+--------------------------------------------------------------------------------+
-| Pulse that disagrees, during traffic   | One ``clk_div4`` period, with the ``clk_div2`` periods in it, grows. No        |
-|                                        | transfer inside the block is lost or repeated, and ``align_mismatch`` is set.  |
-|                                        | Transfers on the links and on AXI are valid once the chip's divided clocks and |
-|                                        | the block's agree.                                                             |
+| Pulse that disagrees, during traffic   | One ``clk_div4`` period grows by 1 to 3 ``clk_core`` cycles, and with it the   |
+|                                        | second ``clk_div2`` period inside it. No transfer inside the block is lost or  |
+|                                        | repeated, and ``align_mismatch`` is set. At the ports, the block's edges and   |
+|                                        | those of neighbours that already agreed fall in different periods, so one      |
+|                                        | transfer in each direction may be lost or repeated on every link and on        |
+|                                        | AXI4-Lite. The chip controller should therefore align only while the links and |
+|                                        | the control fabric are idle or in reset.                                       |
 +----------------------------------------+--------------------------------------------------------------------------------+
 | Two pulses                             | Each is handled alone. High on several consecutive ``clk_core`` edges counts   |
-|                                        | as one pulse at the last edge.                                                 |
+|                                        | as one pulse at the last edge, and no ``clk_div4`` edge passes while it is     |
+|                                        | high.                                                                          |
 +----------------------------------------+--------------------------------------------------------------------------------+
 | No pulse                               | The phase is the one taken at power-up. The block works and leaves reset, and  |
 |                                        | its ports are valid only if that phase happens to match the chip's.            |

@@ -46,6 +46,7 @@ SLVT instances                                                          at most 
 Static IR drop on each rail                                             at most 2%
 Scan chains                                                             32, lengths within 5% of each other
 Utilization at the floorplan                                            48%
+Cells of the synthesized netlist, buffers and ties aside                at most 150,000 (section 5.8)
 ======================================================================  =======================================================
 
 2. Clocks and modes
@@ -77,39 +78,53 @@ enable, and the testbench then asserts the enable's timing.
 ------------
 
 A two-bit phase counter P in ``xbar_clkgen`` counts 0, 1, 2, 3 on the root clock. It has no reset.
-The ``clk_core`` cycle that begins at a ``clk_div4`` rising edge has P = 0, and a cycle that begins
-at a ``clk_div2`` rising edge has P = 0 or 2. Two registered enables, one high when P is about to
-become 0 and one when it is about to become 0 or 2, drive integrated clock gates at the root.
-``clk_div4`` and ``clk_div2`` are defined as generated clocks at the gate outputs, with ``-edges``
-{1 2 9} and {1 2 5} of ``clk_core``, so a divided clock is high for half a ``clk_core`` period. The
-``clk_core`` branch passes through a root buffer of matching delay rather than a gate, since OpenSTA
-propagates no clock through an ASAP7 clock gate with a constant-high enable. Each of the three trees
-thus starts at the same ``clk_core`` edge through a single cell, which lets them be balanced as one.
+Registered enables drive one integrated clock gate at the root for each divided clock. The
+``clk_div4`` gate passes the edge at which P becomes 0. The ``clk_div2`` gate passes that edge and
+the one two ``clk_core`` cycles after it. ``clk_div4`` and ``clk_div2`` are defined as generated
+clocks at the gate outputs, with ``-edges`` {1 2 9} and {1 2 5} of ``clk_core``, so a divided clock
+is high for half a ``clk_core`` period. The ``clk_core`` branch passes through a root buffer of
+matching delay rather than a gate, since OpenSTA propagates no clock through an ASAP7 clock gate
+with a constant-high enable. Each of the three trees thus starts at the same ``clk_core`` edge
+through a single cell, which lets them be balanced as one.
 
-Logic on ``clk_core`` receives the phase as ``core_phase`` and a flag ``core_hold``, which is high
-only in the cycles that an alignment adds (2.3). Core schedules do nothing in those cycles. Every
-domain therefore sees two ``clk_div2`` edges and four working ``clk_core`` cycles in each
-``clk_div4`` period.
+Logic on ``clk_core`` works from a phase ``core_phase`` and a flag ``core_hold``. ``core_phase`` is
+0 in the cycle that begins at a ``clk_div4`` edge and 2 in the cycle that begins at the ``clk_div2``
+edge between two ``clk_div4`` edges. It is 1 and 3 in the cycles after those, and it holds at 3
+until the next ``clk_div4`` edge. ``core_hold`` is high in the held cycles, which only an alignment
+adds (2.3), and core schedules do nothing in them. Every domain therefore sees two ``clk_div2``
+edges and four working ``clk_core`` cycles in each ``clk_div4`` period.
+
+No phase signal crosses the strip. Each ingress, each egress and each end of the crossbar rebuilds
+``core_phase`` and ``core_hold`` in its own ``xbar_phase_local``, from two registers that toggle on
+its own ``clk_div2`` and ``clk_div4`` branches and are compared on ``clk_core``. In reset the
+rebuilt phase holds at 3.
 
 2.3 Alignment
 -------------
 
 The chip clock controller marks its ``clk_div4`` rising edges with ``div_align`` so that the divided
 clocks of the block and of its neighbours agree. A high level sampled at ``clk_core`` edge k
-declares k to be a ``clk_div4`` rising edge of the chip. If P reads 0 in the cycle following k, the
-pulse agrees and nothing changes. Otherwise the block masks the gate enables, so that no divided
-edge of the old phase passes, and makes its next ``clk_div4`` edge at k + 4. The ``clk_div4`` period
-in progress then lasts 5, 6 or 7 ``clk_core`` cycles instead of 4, P holds at 3 in the added cycles,
-and the sticky bit ``align_mismatch`` is set. Divided periods therefore only ever lengthen.
+declares k to be a ``clk_div4`` rising edge of the chip. If ``core_phase`` reads 0 in the cycle
+following k, the pulse agrees and nothing changes. Otherwise the block withholds the ``clk_div4``
+edge that the old phase would give, restarts P so that its next ``clk_div4`` edge comes at k + 4,
+and sets the sticky bit ``align_mismatch``. The ``clk_div4`` period in progress then lasts 5, 6 or 7
+``clk_core`` cycles instead of 4. The ``clk_div2`` edge inside it still comes two cycles after its
+start, and ``core_phase`` then holds at 3 until the new edge, so only the second ``clk_div2`` period
+grows. Divided periods therefore never shorten.
 
 The outcomes of the usual cases follow from that rule:
 
-- An align during traffic lengthens one ``clk_div4`` period by one to three ``clk_core`` cycles. No
-  unit loses or repeats a transfer, because every schedule counts working cycles. Latency in
-  nanoseconds grows by the added cycles.
+- Inside the block, an align during traffic loses or repeats no transfer, because every schedule
+  counts working cycles. Latency in nanoseconds grows by the added cycles.
+- At the ports, an align during traffic lengthens a divided period of the block but not the
+  periods of a neighbour that already agreed, so for that period their edges no longer pair up. One
+  transfer in each direction may then be lost or repeated on every link, and likewise on
+  AXI4-Lite. This is a property of the interface and not a fault of the block, and the chip
+  controller should move the phase only while the links and the control fabric are idle or in
+  reset.
 - Two aligns are handled one after the other. A second pulse that agrees with the first changes
   nothing. A level held high over several ``clk_core`` edges acts as one pulse at its last edge, and
-  no divided edge passes while it is high.
+  no ``clk_div4`` edge passes while it is high.
 - With no align the dividers keep the phase that the counter took at power-up. The block works and
   leaves reset, but its ``clk_div4`` matches the chip's only by chance, so link and AXI timing holds
   only after a pulse. A four-state simulation needs one pulse, since P starts unknown.
@@ -133,9 +148,11 @@ repair sees the paths of both modes.
 Of the 350 ps allowed for ``clk_core`` insertion, the root cells take about 40 ps, the trunk along
 the strip about 120 ps and the final distribution about 170 ps. The root cells and every tree buffer
 use SLVT cells. The trunks leave the clock generator, which is placed at the western end of the
-centre line, and run east on M6. Nothing gates ``clk_core`` under its root. Gating is used on the
-divided branches of idle ports and on the egress buffers and counters. The three trees separate at
-the root, so a crossing between them has little common clock path and is padded for hold.
+centre line, and run east on M6. Below the root, clock gates are used only on leaf registers. Each
+word of an egress buffer and each transmit data register is clocked only when a word is written or
+sent, which leaves these registers of an idle port unclocked, and each part of a counter is clocked
+only when it changes. The three trees separate at the root, so a crossing between them has little
+common clock path and is padded for hold.
 
 3. Units and data flow
 ======================
@@ -152,15 +169,18 @@ Module                 Count  Clocks            Function
 =====================  =====  ================  ============================================================
 ``xbar_clkgen``        1      root              root multiplexer, phase counter, root gates and buffer,
                                                 alignment
-``xbar_reset``         1      all               synchronizes ``rst_n`` and releases every domain on one
-                                                ``clk_div4`` edge
+``xbar_reset``         1      root, core        synchronizes ``rst_n`` and drives ``reset_release``
+``xbar_reset_local``   39     core, div4        reset of one unit or register group, taken from
+                                                ``reset_release`` beside its loads
+``xbar_phase_local``   32     all               ``core_phase`` and ``core_hold`` rebuilt from the unit's
+                                                own divided clocks
 ``xbar_ingress``       8      div4, div2, core  receiver, receive credits, lookup request, cell forming, 17
                                                 queues, queue memory port
 ``xbar_stream_table``  1      core              arbitration of the lookups of 8 ports and control, table
                                                 RAM, sweep
-``xbar_arbiter``       1      div2              calendar RAM, match, ownership, readiness and credit counts,
-                                                down outputs
-``xbar_crossbar``      1      core              8 input buses, select registers, output multiplexers and
+``xbar_arbiter``       1      div2              calendar RAM, match, ownership, deferred reservations,
+                                                readiness and credit counts, down outputs
+``xbar_crossbar``      1      core, div2        input registers, select registers, output multiplexers and
                                                 registers
 ``xbar_egress``        8      core, div2, div4  beat packing, buffer, transmit credits, link transmitter
 ``xbar_control``       1      div2              AXI4-Lite slave, registers, counters, table and calendar
@@ -180,16 +200,22 @@ Wrapper                Macro                Count  Clock         Size (um)     C
 A RAM's read data is valid only in the clock cycle after a read with its chip enable high, and no
 logic samples it at any other time.
 
-3.2 Cells and slots
--------------------
+3.2 Cells, slots and reset
+--------------------------
 
 A 64-byte cell holds 8 link words, or 16 crossbar beats of 32 bits. A slot lasts 16 ``clk_core``
 cycles (8 of ``clk_div2``, 4 of ``clk_div4``), and in each slot every input can send one cell across
-the crossbar. Within a slot, cycle c = 4q + P runs from 0 to 15, where the quarter q counts
-``clk_div4`` cycles. Slots are numbered 0 to 31, and the number indexes the calendar. Each unit
-counts slots itself, with a counter reset in its own domain, and every counter is at slot 0 when
-reset ends, so all of them agree. Core counters advance only while ``core_hold`` is low. At full
-rate an output carries a cell every 8 ``clk_div4`` cycles, or one cell in every second slot.
+the crossbar. Within a slot, cycle c = 4q + ``core_phase`` runs from 0 to 15, where the quarter q
+counts ``clk_div4`` cycles. Slots are numbered 0 to 31, and the number indexes the calendar. Each
+unit counts slots itself, and core counters advance only while ``core_hold`` is low. At full rate an
+output carries a cell every 8 ``clk_div4`` cycles, or one cell in every second slot.
+
+Only the ``rst_n`` synchronizer and the register ``reset_release`` behind it are shared. Every unit,
+each end of the crossbar and each large register group of the control unit takes ``reset_release``
+through its own ``xbar_reset_local``, which is two ``clk_core`` registers and a ``clk_div4``
+register placed beside its loads. That register resets the unit's logic in all three domains,
+because it changes only at an edge that the three clocks share. The copies have equal depth, so
+every unit leaves reset on the same ``clk_div4`` edge, and every slot counter is then at slot 0.
 
 3.3 Stream lookup
 -----------------
@@ -203,11 +229,12 @@ section 4.
 
 ``xbar_stream_table`` makes one RAM access per ``clk_core`` cycle. It serves eight port requesters
 and one control requester in turn, so a request waits at most 9 ``clk_core`` cycles. Each requester
-has one request outstanding and drives it from a register of its own domain. The handshake has four
-phases (request up, done up, request down, done down), and the table holds its result stable while
-done is high. A port keeps packets whose lookup has not yet returned on a lookup-pending list, built
-like its queues, so that its link never waits inside its credits. After reset a sweep writes 0 to
-all 256 entries, and lookups and control accesses wait until it ends.
+has one request outstanding and drives it from a register of its own domain, and the table takes
+every request into a register of its own on arrival. The handshake has four phases (request up, done
+up, request down, done down), and the table holds its result stable while done is high. A port keeps
+packets whose lookup has not yet returned on a lookup-pending list, built like its queues, so that
+its link never waits inside its credits. After reset a sweep writes 0 to all 256 entries, and
+lookups and control accesses wait until it ends.
 
 3.4 Queues
 ----------
@@ -249,65 +276,87 @@ Each queue RAM is single-port on ``clk_core`` and serves four accesses per ``clk
 ==============  ================================================
 
 Word w of cell c is at address {c, w}. Word w of the cell granted for a slot is read in slot cycle
-2w + 1, so a cell is read in one slot, twice as fast as it arrives.
+2w + 1, so a cell is read in one slot, twice as fast as it arrives. A read repeats through any held
+cycles, so that its data is still valid in the next working cycle.
 
 Since the read outruns the arrival, a cell can leave before it is complete only if its slot starts
 late enough (Fibre Channel switching, section 11.1.5). A head cell is therefore requested for a slot
 only if, for every sender that keeps the link rule, each word is written before it is read. The
-sender cannot pause inside a link cell, so for words that arrive in the link cell of the cell's
-first word, the condition holds once the slot begins 5 or more ``clk_div4`` cycles after that first
-word was on the pins. Word 7 is then written in cycle 8 and read in slot cycle 15, three
-``clk_core`` cycles later. A sender may pause between link cells, so a word from a later link cell
-counts as written only once it has reached the input register. With header strip, that is the last
-word of every cell but a packet's last.
+request that a match uses is registered in the ``clk_div4`` cycle two before the slot. A sender
+cannot pause inside a link cell, so a head cell that is still being filled is requested only for a
+slot that begins 5 or more ``clk_div4`` cycles after its first word was on the pins. Word 7 is then
+written in cycle 8 and read in slot cycle 15, three ``clk_core`` cycles later. The rule applies to
+every cell of a packet, not only to the first.
+
+With header strip the last word of a crossbar cell is the first word of the next link cell, and a
+sender may pause between link cells for any time. A head cell of a stripped packet is therefore
+requested only once its packet has ended or the first word of its next link cell is being written.
+Stripped cells thus get no cut-through inside a link cell, which costs latency (4).
 
 3.6 Arbiter
 -----------
 
-``xbar_arbiter`` matches inputs to outputs once per slot. The match for slot N + 1 is made in
-``clk_div2`` cycle 6 of slot N, using only registered requests, readiness and ownership, and its
-result is registered at the end of that cycle. A grant stays stable from cycle 7 of slot N through
-cycle 6 of slot N + 1. Each ingress takes the granted head off its queue at the next ``clk_div2``
-edge and reads it in slot N + 1.
+``xbar_arbiter`` matches inputs to outputs once per slot, using only registered requests, readiness
+and ownership. The match for slot N + 1 is prepared in ``clk_div2`` cycle 5 of slot N from the
+requests registered at the end of cycle 4, it is completed in cycle 6, and its result is registered
+at the end of cycle 6. A grant stays stable from cycle 7 of slot N through cycle 6 of slot N + 1.
+Each ingress takes the granted head off its queue at the next ``clk_div2`` edge and reads it in
+slot N + 1.
 
 The calendar entry of a slot gives, for each output, a valid bit and the input reserved for it.
 During slot N the arbiter reads the entry of slot N + 2, so that the match for slot N + 1 knows the
 reservations of that slot and of the one after it. With ``calendar_enable`` at 0 every slot is
-matched round robin. Three stages work in parallel within the one ``clk_div2`` cycle:
+matched round robin. An input gets at most one grant, from the first of the stages below that
+serves it:
 
-1. Reserved. Each input named in the slot's entry picks one cell. This is its multicast head if
-   every output of the set is named for it and free. Otherwise it is the oldest of its reserved
-   unicast heads for the outputs named for it (``oldest_reserved`` if that output is one of them,
-   else the lowest-numbered one). The grant covers the outputs of that cell and no others.
-2. Multicast token. The input that holds a rotating token claims all outputs of its multicast head
-   if every one of them is free. Until it is served, no new packet starts on those outputs from the
-   third stage. The token moves to the next input with a multicast head when its holder is granted,
+1. Drain. A head that continues a packet which no longer holds its output, because the packet was
+   aborted, ended early at the egress or lost a down output, is granted without a select, so the
+   ingress frees the cell.
+2. Reserved. Each input named in the slot's entry, or holding a deferred reservation, picks one
+   cell. This is its multicast head if every output of the set is reserved for it, free and ready.
+   Otherwise it is the oldest of its reserved unicast heads for the outputs reserved for it
+   (``oldest_reserved`` if that output is one of them, else the lowest-numbered one). The grant
+   covers the outputs of that cell and no others.
+3. Continuation. The next cell of a packet that holds its outputs, of either class or multicast, is
+   granted when all of those outputs are ready.
+4. Multicast token. The input that holds a rotating token claims all outputs of its multicast head
+   if every one of them is free and ready. Until it is served, no new packet starts on those
+   outputs. The token moves to the next input with a multicast head when its holder is granted,
    and at once if the holder has none.
-3. Wavefront. A wavefront arbiter over the 8x8 request matrix, wrapped, and with a priority diagonal
-   that moves on at every match, pairs whatever inputs and outputs are left among the unicast heads
-   of both classes. If one input has a reserved and a best-effort head for the same output, the
+5. Wavefront. A wavefront arbiter over the 8x8 matrix of new unicast packets of both classes,
+   wrapped, and with a priority diagonal that moves on at every match, pairs whatever inputs and
+   outputs are left. If one input has a reserved and a best-effort head for the same output, the
    reserved head is taken.
 
-A multicast cell crosses once to its whole set (Fibre Channel switching, section 11.2.3), so its
-outputs are granted together or not at all.
+Stages 1 to 4 and the request matrix of the wavefront are evaluated in cycle 5 and registered, and
+the wavefront runs in cycle 6. An abort that reaches the arbiter in cycle 6 cancels the grant of its
+input, because the requests behind that grant may name cells that the cut has freed. A multicast
+cell crosses once to its whole set (Fibre Channel switching, section 11.2.3), so its outputs are
+granted together or not at all.
 
 An output belongs to one input and queue from the grant of the first cell of a packet until its
 final cell is across, the packet is cut, or the output goes down. A head that starts a packet needs
-free outputs, and any other head needs the outputs its packet holds. A reservation that meets an
-output held by another packet is not served in that slot, and the holder's next cell may use it.
+free outputs, and any other head needs the outputs its packet holds. A reservation whose input
+waits with a new packet for an output that another packet holds is deferred. Each output keeps one
+deferred reservation, which joins the reserved stage at every later match until it is served, its
+cell is gone, the output goes down, ``calendar_enable`` is cleared, or the calendar names the output
+again. It is therefore served first at the first match in which the output is free. To keep the
+output free for it, other inputs start no packet on an output in the slot before one of its
+reservations, or while a deferral is open, whenever the reserved input waits with a new packet for
+that output.
 
-Each grant charges every one of its outputs 8 words and one transmit credit. The egress gives words
-back as they leave its buffer, along with the words a short cell does not fill, and gives credits
-back as they arrive on ``tx<p>_credit``. An output is ready for a slot when these counts meet the
-rule of 5.7.
+Each grant charges every one of its outputs 8 words and one transmit credit, and so does a close,
+because the closing word is a link cell of its own (3.8). The egress gives words back as they leave
+its buffer, along with the words that a short cell or a closing word leaves unused, and it reports
+the credits it holds. An output is ready for a slot when these counts meet the rule of 5.7.
 
 3.7 Crossbar
 ------------
 
-Each input drives its own bus of 32 data bits and 3 tag bits from ``clk_core`` registers. The bus
-carries beat b of the slot's cell during slot cycle b + 3, so beats 13 to 15 fall in cycles 0 to 2
-of the next slot. Beat 2w carries bits 31:0 of word w and beat 2w + 1 carries bits 63:32. The tag
-bits are listed below.
+Each input drives its own bus of 32 data bits and 3 tag bits from ``clk_core`` registers in its
+queue memory port. The bus carries beat b of the slot's cell during slot cycle b + 3, so beats 13 to
+15 fall in cycles 0 to 2 of the next slot. Beat 2w carries bits 31:0 of word w and beat 2w + 1
+carries bits 63:32. The tag bits are listed below.
 
 ====  ============  ============  ============
 Beat  ``tag[2]``    ``tag[1]``    ``tag[0]``
@@ -320,9 +369,13 @@ The written bit is set when the queue RAM held the word at the time of the read.
 rule of 3.5 it is 0 only when a sender broke the link rule. Beats after the eop word of a cell carry
 no meaning, and an idle input drives zeros.
 
-Each output has a select register {valid, input} beside its multiplexer. It is loaded from the
-arbiter as slot cycle 2 ends and covers the beats of cycles 3 to 18. The 8:1 multiplexer feeds an
-output register, so the egress sees beat b in slot cycle b + 4.
+The crossbar registers each bus once more beside its ingress, so beat b leaves the input register in
+slot cycle b + 4. Each output has a select register {valid, input} beside its multiplexer. The
+arbiter's select for slot N + 1 is taken into a ``clk_div2`` register there at the end of
+``clk_div2`` cycle 7 of slot N, and it is loaded into the select register as slot cycle 3 of slot
+N + 1 ends, so that it covers the beats of cycles 4 to 19. The 8:1 multiplexer feeds an output
+register beside the egress, which sees beat b in slot cycle b + 5. Each end of the crossbar has its
+own reset copy and phase, so only the beats run along the strip.
 
 3.8 Egress
 ----------
@@ -330,79 +383,91 @@ output register, so the egress sees beat b in slot cycle b + 4.
 The egress pairs the beats in ``clk_core`` registers and writes word w with its tags into its buffer
 at the ``clk_div2`` edge that ends slot cycle 2w + 7. The buffer is built of flops and holds
 ``EGRESS_DEPTH`` words plus a fixed landing buffer of 4 words. ``EGRESS_DEPTH`` is a parameter of
-the top level, 8 by default, and full rate holds at any value from 6 to 12. The transmit register
-takes one word at each ``clk_div4`` edge while words remain. A word written at a ``clk_div4`` edge
-can leave at the next one, so the first word of a cell is taken at the edge that ends slot cycle 11.
+the top level, and full rate holds at any value from 6 to 12. Its default is 6, the value in that
+range that comes nearest the planned cell count, which gives 10 words of storage per egress. The
+transmit register takes one word at each ``clk_div4`` edge while words remain. A word written at a
+``clk_div4`` edge can leave at the next one, so the first word of a cell is taken at the edge that
+ends slot cycle 11.
 
 Each crossbar cell is sent as one transmit link cell and spends one credit with its first word. The
 egress counts the credits of its output and clears the count while the link is down. A word whose
 written bit is 0 ends the packet. It is sent with eop, data 0 and empty 0, the rest of the packet is
 discarded, and ``tx_truncated`` counts it. When the arbiter asks for a close, the egress ends the
-open packet with a closing word, which has eop set, data 0 and empty 0. If the link cell in progress
-is complete, the closing word starts a new link cell and waits for a credit. The egress sends the
-closing word after the last word of any cell already granted to the packet, and before the next
-packet's first word.
+open packet with a closing word, which has eop set, data 0 and empty 0. Every earlier cell of an
+open packet holds 8 words, so the closing word always starts a link cell of its own and waits for a
+credit. The egress sends it after the last word of any cell already granted to the packet, and
+before the next packet's first word.
+
+When its transmit link comes up, the egress discards whatever arrives for 4 slots (32 ``clk_div2``
+cycles) before it offers the output to the arbiter again, because cells granted before the arbiter
+saw the link fall can still arrive for about 2 slots. Credits that arrive meanwhile are counted.
 
 3.9 Down outputs
 ----------------
 
-An output is down while its transmit link is down, and also once its credit count (credits received
-and not yet spent) has stayed at zero for ``DOWN_TIMEOUT`` ``clk_div4`` cycles, whose reset value is
-one calendar period. It recovers when a credit arrives while its link is up. The arbiter sends
-``output_down`` to every ingress. Each ingress discards and counts the cells queued for a down
-output, removes it from multicast sets at lookup and at the queue head, and discards a multicast
-cell left with no output. The down state changes only at slot boundaries, after the ingresses have
-taken the slot's grants. The arbiter frees the output and has the egress close an open packet.
-Packets that lose a cell this way are cut (3.10).
+An output is down while its transmit link is down and for the 4 slots after it comes up (3.8). It
+is also down once its credit count (credits received and not yet spent) has stayed at zero for
+``DOWN_TIMEOUT`` ``clk_div4`` cycles, whose reset value is one calendar period. It recovers at the
+next slot boundary after a credit arrives while its link is up. The arbiter sends ``output_down`` to
+every ingress, each through a register of its own placed beside that ingress. Each ingress discards
+and counts the cells queued for a down output, removes it from multicast sets at lookup and at the
+queue head, and discards a multicast cell left with no output. The down state changes only at slot
+boundaries, after the ingresses have taken the slot's grants. The arbiter frees the output and has
+the egress close an open packet. Packets that lose a cell this way are cut (3.10).
 
 3.10 Cut packets
 ----------------
 
 Once the first cell of a packet is queued, the packet can no longer be dropped whole, because its
 first cells may already have crossed. It is cut instead when a cap refuses one of its later cells,
-when it loses a cell to a down output, when its receive link goes down, when no word of it arrives
-for ``STALL_TIMEOUT`` ``clk_div4`` cycles, or when a receive link error ends it. The ingress then
-frees the cells of the packet that are still queued, discards whatever words of it arrive before the
-next sop, and counts ``rx_truncated``. It also sends the arbiter an abort that names the queue. The
-arbiter frees every output the packet holds and has each of those egresses close the packet.
+when it loses a cell to a down output, when its receive link goes down, when a receive link error
+ends it, or when no word of it arrives for ``STALL_TIMEOUT`` consecutive ``clk_div4`` cycles in
+which a credit is outstanding. A sender that waits for a credit is therefore never cut. The ingress
+then frees the cells of the packet that are still queued, discards whatever words of it arrive
+before the next sop, and counts ``rx_truncated``. It also sends the arbiter an abort that names the
+queue. The arbiter frees every output the packet holds and has each of those egresses close the
+packet.
 
 4. Latency budget
 =================
 
 The target counts ``clk_div4`` cycles from the cycle in which a reserved packet's first forwarded
-word is on the rx pins (cycle 0) to the cycle in which that word is on the tx pins, with no other
-traffic for the same input or output. With header strip the count starts at the word after the
-header. The path of the first word of an unstripped packet is listed below, where s is the cycle in
-which its slot starts.
+word is on the rx pins to the cycle in which that word is on the tx pins, with no other traffic for
+the same input or output. With header strip the count starts at the word after the header. The path
+of the first word of an unstripped packet is listed below, counted from the cycle in which it is on
+the rx pins (cycle 0), where s is the cycle in which its slot starts.
 
 ======  ========================================================================
 Cycle   Step
 ======  ========================================================================
 0       first word on the rx pins
-1       taken by the input register and written to the queue RAM at
-        ``core_phase`` 0
-1 to 3  lookup, filing and request, hidden under the wait for the write-ahead
-        rule
-5       earliest slot start that the rule of 3.5 allows
-8       latest slot start, after the wait for a slot boundary
-s + 1   read in slot cycle 1, on the bus in cycle 3, at the egress in cycle 4,
-        in the buffer at the end of cycle 7
-s + 3   taken by the transmit register at the end of slot cycle 11 and on the tx
-        pins, cycle 11 at most
+1       taken by the input register, written to the queue RAM at
+        ``core_phase`` 0, lookup requested
+3       lookup result back in the ingress, cell filed in its queue as the
+        cycle ends
+4       request registered for the match of a slot that starts in cycle 6
+6       earliest slot start, one later than the rule of 3.5 alone allows
+9       latest slot start, after the wait for a slot boundary
+s       slot starts, word read in slot cycle 1
+s + 1   at the egress in slot cycle 5, in the buffer as slot cycle 7 ends
+s + 2   taken by the transmit register as slot cycle 11 ends
+s + 3   on the tx pins, cycle 12 at most
 ======  ========================================================================
 
-The lookup returns about 2 ``clk_div4`` cycles after the header word is taken, which is before the
-match for a slot starting in cycle 5, made in the first half of cycle 4. The worst case is therefore
-11 cycles, 1 under the target. A lookup that waits the full 9 ``clk_core`` cycles at the table can
-miss a slot that starts in cycle 5 or 6 and take the next one, which gives up to 13 cycles. The
-target therefore holds only while the other ports leave the table idle.
+The worst case is therefore 12 cycles, which meets the target with no margin. The lookup fits in
+cycles 1 to 3 only while the other ports leave the table idle. A lookup that waits behind those of
+other ports, for at most 9 ``clk_core`` cycles, can delay the slot to the next boundary, so the
+target holds for unstripped streams only while no other port looks up a packet at the same time.
 
-A stripped packet of up to 8 words, header included, lies in one link cell and meets the same
-budget. In a longer stripped packet, the last word of the first crossbar cell is the first word of
-the second link cell, on the rx pins in cycle 7 at the earliest. The cell can be requested only
-after that word has been taken, so its slot starts in cycle 10 to 13 and the first word reaches the
-tx pins in cycle 13 to 16, depending on where the slot boundaries fall. That case exceeds the target
-by up to 4 cycles and is open.
+A head cell of a stripped packet waits until its packet has ended or the first word of its next link
+cell is being written (3.5). Counting from the header on the rx pins as cycle 0, the first forwarded
+word is there in cycle 1. In a packet of more than 8 words, header included, a sender without pauses
+starts the second link cell in cycle 8, and the head cell can be requested from cycle 9. The slot
+then starts in cycle 11 to 14, and the first forwarded word reaches the tx pins in cycle 14 to 17,
+which is 13 to 16 cycles after it was on the rx pins. A packet of 5 to 8 words ends sooner, but
+still late enough to exceed the target in the worst case, and only stripped packets of at most 4
+words always meet it. The 12-cycle target is therefore missed for stripped reserved streams, by up
+to 4 cycles, and this miss is open.
 
 5. Sizes and margins
 ====================
@@ -447,27 +512,29 @@ AXI4-Lite      ``clk_div2``  930            about 650      about 600
 The AXI budget is the tight one, so the control unit's boundary registers sit in the west zone
 beside their pins. The align register sits in the clock generator next to the clock pins.
 
-5.3 One-cycle match
--------------------
+5.3 Match timing
+----------------
 
-The match has about 1420 ps for logic and wire (5.1). LVT cells at SS take about 36 ps per level
-(NAND, NOR and AOI cells at their usual loads in the kit's Liberty), which allows about 39 levels.
-The three-stage match needs about 26: 3 to qualify the requests with ownership and readiness, 4 for
-the reserved and token claims that mask the wavefront, 16 for the 8 wrapped diagonals of the
-wavefront at 2 levels each, and 3 to merge and encode the grants. That leaves about 480 ps for the
-wires from the request registers in the port columns to the centre spine. A greedy match, eight
-chained steps of some 8 levels each, would need about 2.3 ns.
+The match has about 1420 ps for logic and wire in each of its two ``clk_div2`` cycles (5.1). LVT
+cells at SS take about 36 ps per level (NAND, NOR and AOI cells at their usual loads in the kit's
+Liberty), which allows about 39 levels per cycle. Cycle 5 carries about 3 levels to qualify the
+requests with ownership and readiness and about 6 for the drain, reserved, continuation and token
+stages and the masks they put on the wavefront, and it takes the wires from the request registers
+in the port columns to the centre spine. Cycle 6 carries 16 levels for the 8 wrapped diagonals of
+the wavefront at 2 levels each and 3 to merge and encode the grants, about 690 ps, and leaves about
+730 ps for the wires to the grant registers. A greedy match, eight chained steps of some 8 levels
+each, would need about 2.3 ns.
 
 5.4 Crossbar and select paths
 -----------------------------
 
-The crossbar path from an ingress bus register to an output register is one ``clk_core`` period.
-After the 8:1 multiplexer, about 3 levels, some 540 ps remain for the bus wire and its repeaters
-along the macro row. The select registers load only at the end of slot cycle 2, 5 ``clk_core``
-cycles after the arbiter's result registers change, so the path from the arbiter to a select
-register may carry a multicycle path of 5 for setup and 4 for hold, with the load enable as its
-reason. Grants to the ingresses are used at the next ``clk_div2`` edge and have one ``clk_div2``
-period.
+The crossbar path runs from an input register beside its ingress, along the strip and through the
+8:1 multiplexer, to an output register beside the egress, in one ``clk_core`` period. After the
+multiplexer, about 3 levels, some 540 ps remain for the bus wire and its repeaters along the macro
+row. The arbiter's select reaches a ``clk_div2`` register beside each multiplexer in one
+``clk_div2`` period, and the select register loads from it 4 ``clk_core`` cycles later, so neither
+path needs a multicycle exception. Grants to the ingresses are used at the next ``clk_div2`` edge
+and have one ``clk_div2`` period.
 
 5.5 Queue RAM timing
 --------------------
@@ -486,8 +553,9 @@ cell per slot and a packet has at least one cell, so forwarded packets need at m
 slot, half of what the table gives. The rest serves control accesses and bursts, which wait on the
 lookup-pending lists under their credits. A packet dropped at lookup frees its cells without using a
 slot, so ports that send only such packets can ask for more lookups than the table gives, and their
-credits then slow them down. A port's handshake takes about 2 ``clk_div4`` cycles, so a port alone
-can look up a packet every second ``clk_div4`` cycle.
+credits then slow them down. A port's handshake, with the registers on both sides of the strip,
+takes about 3 ``clk_div4`` cycles, so a port alone can look up a packet about every third
+``clk_div4`` cycle.
 
 5.7 Egress depth and readiness
 ------------------------------
@@ -501,11 +569,9 @@ Let W be the words charged to an output and not yet taken by its transmit regist
 match. When the buffer is busy, words leave one per ``clk_div4`` cycle from two ``clk_div2`` cycles
 before the slot, so 7 of the W words leave while the new cell lands and the buffer peaks at W + 1
 words. An output is therefore ready for the slot when W is at most ``EGRESS_DEPTH`` + 3 and it holds
-a credit not yet charged. Between two matches 8 words are charged and 4 leave, so in the slot just
-ahead of one of its reservations, the token and wavefront stages may grant the output only when W is
-at most ``EGRESS_DEPTH`` - 1 and it holds two uncharged credits. A grant in slot N gives W = 8 at
-the match for slot N + 1, and each further grant in consecutive slots adds 4. The cells an output
-can take in consecutive slots, starting empty, are listed below.
+a credit that no earlier grant or close has claimed. A grant in slot N gives W = 8 at the match for
+slot N + 1, and each further grant in consecutive slots adds 4. The cells an output can take in
+consecutive slots, starting empty, are listed below.
 
 ================  ============  ==========================
 ``EGRESS_DEPTH``  Buffer words  Cells in consecutive slots
@@ -517,7 +583,37 @@ can take in consecutive slots, starting empty, are listed below.
 
 Two adjacent cells fit at every depth from 6 to 12, at depth 6 with one word to spare. Full rate
 needs only one cell in every second slot, so an output that has lost a slot can make it up in the
-next one.
+next one. ``tests/depth_sweep`` shows full rate at 6, 8 and 12.
+
+5.8 Logic size
+--------------
+
+The plan estimated about 50,000 cells for the block, and the limits set a ceiling of 100,000 cells,
+twice that estimate. Sign-off allows the synthesized netlist 1.5 times the ceiling, 150,000 cells
+with buffers and ties aside. The first synthesis of the full RTL in the flow gave about 183,500
+cells, 25,700 of them flip-flops. A later synthesis, with ``EGRESS_DEPTH`` at 6 and the counters
+built as two parts (interface specification, 4.2), gave about 169,500 cells, of which about 15,400
+are buffers and ties, so about 154,000 count against the limit. The block therefore exceeds the
+limit, and its size is listed as open. The planned and synthesized cells of each unit are listed
+below. The synthesized figures come from a synthesis of each unit on its own with Yosys and ABC on
+the kit's LVT cells, which counts about three quarters of the cells that the flow gives for the same
+RTL.
+
+=====================  =====  =====================  ===========================================
+Unit                   Count  Planned cells, each    Synthesized cells, each
+=====================  =====  =====================  ===========================================
+``xbar_ingress``       8      2,800                  about 11,200, of which the queue manager
+                                                     about 8,600
+``xbar_egress``        8      1,500                  about 2,500 at ``EGRESS_DEPTH`` 6
+``xbar_arbiter``       1      3,000                  about 9,900
+``xbar_crossbar``      1      4,500                  about 3,700
+``xbar_control``       1      4,000                  about 7,000
+``xbar_stream_table``  1      900                    about 1,400
+=====================  =====  =====================  ===========================================
+
+The queue managers and the counters carry most of the excess. Each queue manager holds 1,138
+flip-flops of list state for 17 queues, read through many 17-way and 32-way multiplexers, and the 64
+counters of 32 bits hold about 2,000 flip-flops.
 
 6. Floorplan
 ============
@@ -626,8 +722,8 @@ Flops have synchronous resets, because the kit's scan flops have no asynchronous
 asynchronous flops are the two of the ``rst_n`` synchronizer. They stay out of the chains, no chain
 ends on the synchronizer's first stage, and their reset is held off while ``scan_mode`` is 1. The
 root gates take ``scan_mode`` as their test enable and so pass every ``scan_clk`` edge. The other
-clock gates, on the egress buffers, the counters and the idle ports, take ``scan_en``. The RAMs are
-not in the chains. Shift runs at 100 MHz.
+clock gates, on the egress buffers, the transmit data registers and the counters, take ``scan_en``.
+The RAMs are not in the chains. Shift runs at 100 MHz.
 
 9. Verification
 ===============
@@ -636,73 +732,90 @@ not in the chains. Shift runs at 100 MHz.
 ----------
 
 A reference model written from this specification takes the input packets, the registers and the
-tables, and gives the packets expected on each output and the counter values. The testbench's
-scoreboard applies the same rules.
+tables, and gives the packets expected on each output, the counter values and the bounds of the
+measured figures. The vector generator runs it for the built ``EGRESS_DEPTH`` and writes the
+testbench vectors, and the testbench's scoreboard applies the same rules.
 
-Two Murphi models check the link and queue protocol before the ingress RTL. ``make model`` runs them
-with Rumur, outside CI, compiling the generated C with -O2 -mcx16. The first has two inputs, two
-outputs and three cells per input, with links that go down and up, aborts and closes. It checks that
-credits never overrun the queue memory, that every cell is freed once after its last output has
-taken it, that a stream's cells keep their order, that no two packets interleave on an output, and
-that nothing deadlocks. The second steps the ingress pipeline one cycle at a time, with its write
-and read schedule and the request rule of 3.5, driven by senders that may pause between link cells.
-It checks that no read overtakes the write of its word. Each counterexample becomes a testbench
-case. A model that takes longer than five minutes is cut down, and what it then leaves out is stated
-with its results.
+Two Murphi models check the link and queue protocol. ``make model`` builds them with Rumur, outside
+CI, compiling the generated C with -O2 -mcx16, and a run fails unless it ends within five minutes
+with no error found. The link model follows credits, cells, ownership, aborts and closes between the
+senders, the fabric and the receivers, with either end entering and leaving reset. It is checked in
+three sizes: one input and two outputs with three cells of two words, the same with down outputs and
+multicast traffic, and two inputs with two cells of one word. It checks that credits on an up link
+are conserved and never exceed the free cells, that every cell is accounted for, that each stream
+uses one queue, that an owned output belongs to a live packet, that every charged cell or closing
+word keeps its transmit credit, and that the fabric drains. The pipeline model steps the ingress one
+cycle at a time, with its write and read schedule, the lookup and the request rule of 3.5, driven by
+senders that may pause between link cells. It checks that no crossbar read precedes the write of its
+word and that every packet leaves or is cut. For each counterexample found while the models were
+written, ``make -C murphi counterexamples`` puts the behaviour back and expects the model to fail
+with the same message.
 
 The models hold the design to these decisions:
 
 - Credits in flight when a link goes down are lost, and the receiver offers its free cells again
   when the link comes up.
 - Each port has one lookup outstanding.
-- An abort frees the outputs of its packet, and the closing word follows the last cell that crossed.
-- Crossbar cells are formed from the forwarded words.
+- An abort frees the outputs of its packet, and the closing word follows the last cell that crossed
+  and is charged a credit of its own.
+- Crossbar cells are formed from the forwarded words, and a stripped cell waits for the first word
+  of the next link cell.
+
+The models have not yet been run on the present design, so no results are recorded for them.
 
 9.2 Testbench runs
 ------------------
 
-The self-checking testbench at the top level runs the cases below, each named by its plusargs. Every
-run checks the framing of each transmit link, the delivered packets against the reference rules and
-the counters, and asserts that no egress buffer overflows and that no divided period is shorter than
-its nominal length.
+The self-checking testbench at the top level has the twelve runs below, each selected by the
+plusarg ``test``. Every run checks the framing of each transmit link against the link rules, the
+delivered packets and their order against the reference rules, every counter wherever the traffic
+fixes its value, and the return of every credit at its end. The RTL assertions stay on, among them
+that no egress buffer overflows, that no read overtakes the write of its word and that no divided
+period is shorter than its nominal length.
 
-====================  ========================================================================
-Run                   Cases
-====================  ========================================================================
-``test=workload``     sustained traffic on all ports at full rate, with the activity for
-                      power, prints ``FIGURE cell_interval``
-``test=latency``      reserved stream without contention, prints ``FIGURE reserved_latency``
-``test=resets``       ``rst_n`` alone and ``s_axi_aresetn`` alone during traffic, each
-                      followed by an access in its first free cycle, neighbours leaving reset
-                      in either order
-``test=credits``      credits withheld on one output while its input sends elsewhere, links
-                      going down and up, credits during link down
-``test=multicast``    multicast and broadcast cells, the token, down outputs in a multicast
-                      set
-``test=config``       every register, table and calendar access during the sweep and during
-                      traffic, responses and strobes
-``test=link_errors``  gaps, words without a packet, sop inside a packet, overruns, stalled
-                      senders
-``test=ownership``    several inputs sending packets of several cells to one output, aborts
-                      with cells in flight
-``test=reserved``     reserved streams next to a best-effort flood entering on the same input,
-                      reservations on odd slots, two outputs reserved for one input in one
-                      slot
-``test=align``        no align, two aligns, an align that disagrees in mid-traffic, an align
-                      during reset
-``test=strip``        header strip on packets of every length, eop inside a cell with nonzero
-                      empty
-``test=caps``         caps and the reserved minimum, a packet refused a later cell
-====================  ========================================================================
+================  ========================================================================
+Run               Cases
+================  ========================================================================
+``workload``      all 8 inputs at full rate with packets of 1 to 4 cells, prints
+                  ``FIGURE cell_interval`` and gives the activity for power
+``latency``       reserved streams on every input without contention, stripped and
+                  unstripped, then a reserved stream beside a best-effort flood of its
+                  output, prints ``FIGURE reserved_latency``
+``reserved_odd``  reservations on odd slots for a stream beside a flood from four inputs
+``contention``    packets of several cells from four inputs for one output with a
+                  reservation, header strip on packets of 1 to 33 words, senders that pause
+                  between the link cells of stripped packets
+``multicast``     multicast sets after the zone masks, two outputs reserved for each of
+                  four inputs in every slot with the oldest cell first, broadcast cells
+                  under full unicast load
+``credits``       input credits exhausted, an output down with cells queued for it,
+                  multicast with a down output and waiting for one, a cap that cuts a
+                  packet after its first cell, the closing word
+``link_errors``   gaps inside link cells, a packet cut short by a sop, a stray word, an
+                  overrun, a stall cut by ``STALL_TIMEOUT``, gaps in packets queued behind
+                  others
+``tables``        register map, strobes and responses, stream, zone mask and calendar
+                  writes during traffic
+``reset_core``    ``rst_n`` alone during traffic and an access in the first cycle after
+                  it, an align during reset
+``reset_axi``     ``s_axi_aresetn`` alone during traffic and an access in the first cycle
+                  after it
+``neighbour``     a sending and a receiving neighbour each resetting alone, an output down
+                  with its link
+``align``         start without a pulse, two agreeing pulses during traffic, stretches of
+                  1, 2 and 3 ``clk_core`` cycles with the links idle
+================  ========================================================================
 
-The project script ``tests/depth_sweep`` builds the testbench with ``EGRESS_DEPTH`` at 6 and at 12
-and repeats the workload and reserved runs, with broadcast cells in the workload at depth 6. It
-records the cell interval at each depth.
+The project script ``tests/depth_sweep`` builds the testbench with ``EGRESS_DEPTH`` at 6, 8 and 12,
+with vectors made for each depth, and repeats the workload, latency, reserved_odd and multicast
+runs. It records the cell interval and the latencies at each depth. ``tests/four_state`` builds the
+RTL with Icarus, gives one ``div_align`` pulse while ``rst_n`` is low, releases both resets and
+fails if any control output is unknown in the 256 ``clk_core`` cycles that follow.
 
 9.3 Coverage and mutants
 ------------------------
 
 Together the runs must catch 26 of 30 drawn mutants over all modules and 14 of 20 in control logic,
-and from RTL freeze they must reach 90% of the lines and branches. A four-state simulation with one
-align pulse checks that reset leaves no control output unknown, and a shift simulation passes data
-through all 32 chains.
+and from RTL freeze they must reach 90% of the lines and branches. CI runs the mutant check on every
+landing, together with the runs themselves. A shift simulation that passes data through all 32
+chains of the stitched netlist is planned and has not yet been written.
