@@ -11,6 +11,8 @@
     "rtl/xbar_queue_ram.sv",
     "rtl/xbar_clkgen.sv",
     "rtl/xbar_reset.sv",
+    "rtl/xbar_reset_local.sv",
+    "rtl/xbar_phase_local.sv",
     "rtl/xbar_stream_table.sv",
     "rtl/xbar_ingress_link.sv",
     "rtl/xbar_ingress_memory.sv",

@@ -174,46 +174,60 @@ module weywot_xbar #(
   // --------------------------------------------------------------------------
   // Clocks and resets
   // --------------------------------------------------------------------------
-  logic       clock_root;
-  logic       clock_core;
-  logic       clock_div2;
-  logic       clock_div4;
-  logic [1:0] core_phase;
-  logic       core_hold;
-  logic       align_mismatch;
-  logic       align_clear;
-  logic       reset_core;
-  logic       reset_div2;
-  logic       reset_div4;
+  logic clock_root;
+  logic clock_core;
+  logic clock_div2;
+  logic clock_div4;
+  logic align_mismatch;
+  logic align_clear;
+  logic reset_release;
+  logic reset_clkgen;
+  logic reset_table;
+  logic reset_arbiter;
 
   xbar_clkgen u_clkgen (
     .clk_core       (clk_core),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .div_align      (div_align),
-    .reset_core     (reset_core),
+    .reset_core     (reset_clkgen),
     .align_clear    (align_clear),
     .clock_root     (clock_root),
     .clock_core     (clock_core),
     .clock_div2     (clock_div2),
     .clock_div4     (clock_div4),
-    .core_phase     (core_phase),
-    .core_hold      (core_hold),
     .align_mismatch (align_mismatch)
   );
 
   xbar_reset u_reset (
-    .clock_root (clock_root),
-    .clock_core (clock_core),
-    .clock_div2 (clock_div2),
-    .clock_div4 (clock_div4),
-    .rst_n      (rst_n),
-    .scan_mode  (scan_mode),
-    .core_phase (core_phase),
-    .core_hold  (core_hold),
-    .reset_core (reset_core),
-    .reset_div2 (reset_div2),
-    .reset_div4 (reset_div4)
+    .clock_root    (clock_root),
+    .clock_core    (clock_core),
+    .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
+    .reset_release (reset_release)
+  );
+
+  // Units with a single reset input take a local copy here. The others make
+  // their own copies.
+  xbar_reset_local u_reset_clkgen (
+    .clock_core    (clock_core),
+    .clock_div4    (clock_div4),
+    .reset_release (reset_release),
+    .reset_local   (reset_clkgen)
+  );
+
+  xbar_reset_local u_reset_table (
+    .clock_core    (clock_core),
+    .clock_div4    (clock_div4),
+    .reset_release (reset_release),
+    .reset_local   (reset_table)
+  );
+
+  xbar_reset_local u_reset_arbiter (
+    .clock_core    (clock_core),
+    .clock_div4    (clock_div4),
+    .reset_release (reset_release),
+    .reset_local   (reset_arbiter)
   );
 
   // Scan chains are stitched after synthesis.
@@ -236,6 +250,7 @@ module weywot_xbar #(
   logic [15:0]      down_timeout;
   logic             calendar_enable;
   logic [7:0]       output_down;
+  logic [7:0][7:0]  ingress_down;
 
   logic [7:0][7:0]  request_reserved;
   logic [7:0][7:0]  request_best_effort;
@@ -302,12 +317,8 @@ module weywot_xbar #(
     .clk_core             (clock_core),
     .clk_div2             (clock_div2),
     .clk_div4             (clock_div4),
-    .reset_core           (reset_core),
-    .reset_div2           (reset_div2),
-    .reset_div4           (reset_div4),
+    .reset_release        (reset_release),
     .scan_en              (scan_en),
-    .core_phase           (core_phase),
-    .core_hold            (core_hold),
     .rx_valid             (rx0_valid),
     .rx_sop               (rx0_sop),
     .rx_eop               (rx0_eop),
@@ -326,7 +337,7 @@ module weywot_xbar #(
     .cap_multicast        (cap_multicast[0]),
     .min_reserved         (min_reserved[0]),
     .stall_timeout        (stall_timeout),
-    .output_down          (output_down),
+    .output_down          (ingress_down[0]),
     .request_reserved     (request_reserved[0]),
     .request_best_effort  (request_best_effort[0]),
     .first_reserved       (first_reserved[0]),
@@ -358,12 +369,8 @@ module weywot_xbar #(
     .clk_core             (clock_core),
     .clk_div2             (clock_div2),
     .clk_div4             (clock_div4),
-    .reset_core           (reset_core),
-    .reset_div2           (reset_div2),
-    .reset_div4           (reset_div4),
+    .reset_release        (reset_release),
     .scan_en              (scan_en),
-    .core_phase           (core_phase),
-    .core_hold            (core_hold),
     .rx_valid             (rx1_valid),
     .rx_sop               (rx1_sop),
     .rx_eop               (rx1_eop),
@@ -382,7 +389,7 @@ module weywot_xbar #(
     .cap_multicast        (cap_multicast[1]),
     .min_reserved         (min_reserved[1]),
     .stall_timeout        (stall_timeout),
-    .output_down          (output_down),
+    .output_down          (ingress_down[1]),
     .request_reserved     (request_reserved[1]),
     .request_best_effort  (request_best_effort[1]),
     .first_reserved       (first_reserved[1]),
@@ -414,12 +421,8 @@ module weywot_xbar #(
     .clk_core             (clock_core),
     .clk_div2             (clock_div2),
     .clk_div4             (clock_div4),
-    .reset_core           (reset_core),
-    .reset_div2           (reset_div2),
-    .reset_div4           (reset_div4),
+    .reset_release        (reset_release),
     .scan_en              (scan_en),
-    .core_phase           (core_phase),
-    .core_hold            (core_hold),
     .rx_valid             (rx2_valid),
     .rx_sop               (rx2_sop),
     .rx_eop               (rx2_eop),
@@ -438,7 +441,7 @@ module weywot_xbar #(
     .cap_multicast        (cap_multicast[2]),
     .min_reserved         (min_reserved[2]),
     .stall_timeout        (stall_timeout),
-    .output_down          (output_down),
+    .output_down          (ingress_down[2]),
     .request_reserved     (request_reserved[2]),
     .request_best_effort  (request_best_effort[2]),
     .first_reserved       (first_reserved[2]),
@@ -470,12 +473,8 @@ module weywot_xbar #(
     .clk_core             (clock_core),
     .clk_div2             (clock_div2),
     .clk_div4             (clock_div4),
-    .reset_core           (reset_core),
-    .reset_div2           (reset_div2),
-    .reset_div4           (reset_div4),
+    .reset_release        (reset_release),
     .scan_en              (scan_en),
-    .core_phase           (core_phase),
-    .core_hold            (core_hold),
     .rx_valid             (rx3_valid),
     .rx_sop               (rx3_sop),
     .rx_eop               (rx3_eop),
@@ -494,7 +493,7 @@ module weywot_xbar #(
     .cap_multicast        (cap_multicast[3]),
     .min_reserved         (min_reserved[3]),
     .stall_timeout        (stall_timeout),
-    .output_down          (output_down),
+    .output_down          (ingress_down[3]),
     .request_reserved     (request_reserved[3]),
     .request_best_effort  (request_best_effort[3]),
     .first_reserved       (first_reserved[3]),
@@ -526,12 +525,8 @@ module weywot_xbar #(
     .clk_core             (clock_core),
     .clk_div2             (clock_div2),
     .clk_div4             (clock_div4),
-    .reset_core           (reset_core),
-    .reset_div2           (reset_div2),
-    .reset_div4           (reset_div4),
+    .reset_release        (reset_release),
     .scan_en              (scan_en),
-    .core_phase           (core_phase),
-    .core_hold            (core_hold),
     .rx_valid             (rx4_valid),
     .rx_sop               (rx4_sop),
     .rx_eop               (rx4_eop),
@@ -550,7 +545,7 @@ module weywot_xbar #(
     .cap_multicast        (cap_multicast[4]),
     .min_reserved         (min_reserved[4]),
     .stall_timeout        (stall_timeout),
-    .output_down          (output_down),
+    .output_down          (ingress_down[4]),
     .request_reserved     (request_reserved[4]),
     .request_best_effort  (request_best_effort[4]),
     .first_reserved       (first_reserved[4]),
@@ -582,12 +577,8 @@ module weywot_xbar #(
     .clk_core             (clock_core),
     .clk_div2             (clock_div2),
     .clk_div4             (clock_div4),
-    .reset_core           (reset_core),
-    .reset_div2           (reset_div2),
-    .reset_div4           (reset_div4),
+    .reset_release        (reset_release),
     .scan_en              (scan_en),
-    .core_phase           (core_phase),
-    .core_hold            (core_hold),
     .rx_valid             (rx5_valid),
     .rx_sop               (rx5_sop),
     .rx_eop               (rx5_eop),
@@ -606,7 +597,7 @@ module weywot_xbar #(
     .cap_multicast        (cap_multicast[5]),
     .min_reserved         (min_reserved[5]),
     .stall_timeout        (stall_timeout),
-    .output_down          (output_down),
+    .output_down          (ingress_down[5]),
     .request_reserved     (request_reserved[5]),
     .request_best_effort  (request_best_effort[5]),
     .first_reserved       (first_reserved[5]),
@@ -638,12 +629,8 @@ module weywot_xbar #(
     .clk_core             (clock_core),
     .clk_div2             (clock_div2),
     .clk_div4             (clock_div4),
-    .reset_core           (reset_core),
-    .reset_div2           (reset_div2),
-    .reset_div4           (reset_div4),
+    .reset_release        (reset_release),
     .scan_en              (scan_en),
-    .core_phase           (core_phase),
-    .core_hold            (core_hold),
     .rx_valid             (rx6_valid),
     .rx_sop               (rx6_sop),
     .rx_eop               (rx6_eop),
@@ -662,7 +649,7 @@ module weywot_xbar #(
     .cap_multicast        (cap_multicast[6]),
     .min_reserved         (min_reserved[6]),
     .stall_timeout        (stall_timeout),
-    .output_down          (output_down),
+    .output_down          (ingress_down[6]),
     .request_reserved     (request_reserved[6]),
     .request_best_effort  (request_best_effort[6]),
     .first_reserved       (first_reserved[6]),
@@ -694,12 +681,8 @@ module weywot_xbar #(
     .clk_core             (clock_core),
     .clk_div2             (clock_div2),
     .clk_div4             (clock_div4),
-    .reset_core           (reset_core),
-    .reset_div2           (reset_div2),
-    .reset_div4           (reset_div4),
+    .reset_release        (reset_release),
     .scan_en              (scan_en),
-    .core_phase           (core_phase),
-    .core_hold            (core_hold),
     .rx_valid             (rx7_valid),
     .rx_sop               (rx7_sop),
     .rx_eop               (rx7_eop),
@@ -718,7 +701,7 @@ module weywot_xbar #(
     .cap_multicast        (cap_multicast[7]),
     .min_reserved         (min_reserved[7]),
     .stall_timeout        (stall_timeout),
-    .output_down          (output_down),
+    .output_down          (ingress_down[7]),
     .request_reserved     (request_reserved[7]),
     .request_best_effort  (request_best_effort[7]),
     .first_reserved       (first_reserved[7]),
@@ -749,7 +732,7 @@ module weywot_xbar #(
   // --------------------------------------------------------------------------
   xbar_stream_table u_table (
     .clk_core         (clock_core),
-    .reset_core       (reset_core),
+    .reset_core       (reset_table),
     .lookup_request   (lookup_request),
     .lookup_stream    (lookup_stream),
     .lookup_done      (lookup_done),
@@ -770,7 +753,7 @@ module weywot_xbar #(
     .EGRESS_DEPTH (EGRESS_DEPTH)
   ) u_arbiter (
     .clk_div2            (clock_div2),
-    .reset_div2          (reset_div2),
+    .reset_div2          (reset_arbiter),
     .scan_en             (scan_en),
     .request_reserved    (request_reserved),
     .request_best_effort (request_best_effort),
@@ -789,6 +772,7 @@ module weywot_xbar #(
     .select_valid        (select_valid),
     .select_input        (select_input),
     .output_down         (output_down),
+    .ingress_down        (ingress_down),
     .calendar_enable     (calendar_enable),
     .down_timeout        (down_timeout),
     .calendar_request    (calendar_request),
@@ -807,17 +791,17 @@ module weywot_xbar #(
   );
 
   xbar_crossbar u_crossbar (
-    .clk_core     (clock_core),
-    .reset_core   (reset_core),
-    .core_phase   (core_phase),
-    .core_hold    (core_hold),
-    .input_data   (input_data),
-    .input_tag    (input_tag),
-    .select_valid (select_valid),
-    .select_input (select_input),
-    .output_data  (output_data),
-    .output_tag   (output_tag),
-    .output_valid (output_valid)
+    .clk_core      (clock_core),
+    .clk_div2      (clock_div2),
+    .clk_div4      (clock_div4),
+    .reset_release (reset_release),
+    .input_data    (input_data),
+    .input_tag     (input_tag),
+    .select_valid  (select_valid),
+    .select_input  (select_input),
+    .output_data   (output_data),
+    .output_tag    (output_tag),
+    .output_valid  (output_valid)
   );
 
   // --------------------------------------------------------------------------
@@ -830,12 +814,8 @@ module weywot_xbar #(
     .clk_core           (clock_core),
     .clk_div2           (clock_div2),
     .clk_div4           (clock_div4),
-    .reset_core         (reset_core),
-    .reset_div2         (reset_div2),
-    .reset_div4         (reset_div4),
+    .reset_release      (reset_release),
     .scan_en            (scan_en),
-    .core_phase         (core_phase),
-    .core_hold          (core_hold),
     .beat_data          (output_data[0]),
     .beat_tag           (output_tag[0]),
     .beat_valid         (output_valid[0]),
@@ -865,12 +845,8 @@ module weywot_xbar #(
     .clk_core           (clock_core),
     .clk_div2           (clock_div2),
     .clk_div4           (clock_div4),
-    .reset_core         (reset_core),
-    .reset_div2         (reset_div2),
-    .reset_div4         (reset_div4),
+    .reset_release      (reset_release),
     .scan_en            (scan_en),
-    .core_phase         (core_phase),
-    .core_hold          (core_hold),
     .beat_data          (output_data[1]),
     .beat_tag           (output_tag[1]),
     .beat_valid         (output_valid[1]),
@@ -900,12 +876,8 @@ module weywot_xbar #(
     .clk_core           (clock_core),
     .clk_div2           (clock_div2),
     .clk_div4           (clock_div4),
-    .reset_core         (reset_core),
-    .reset_div2         (reset_div2),
-    .reset_div4         (reset_div4),
+    .reset_release      (reset_release),
     .scan_en            (scan_en),
-    .core_phase         (core_phase),
-    .core_hold          (core_hold),
     .beat_data          (output_data[2]),
     .beat_tag           (output_tag[2]),
     .beat_valid         (output_valid[2]),
@@ -935,12 +907,8 @@ module weywot_xbar #(
     .clk_core           (clock_core),
     .clk_div2           (clock_div2),
     .clk_div4           (clock_div4),
-    .reset_core         (reset_core),
-    .reset_div2         (reset_div2),
-    .reset_div4         (reset_div4),
+    .reset_release      (reset_release),
     .scan_en            (scan_en),
-    .core_phase         (core_phase),
-    .core_hold          (core_hold),
     .beat_data          (output_data[3]),
     .beat_tag           (output_tag[3]),
     .beat_valid         (output_valid[3]),
@@ -970,12 +938,8 @@ module weywot_xbar #(
     .clk_core           (clock_core),
     .clk_div2           (clock_div2),
     .clk_div4           (clock_div4),
-    .reset_core         (reset_core),
-    .reset_div2         (reset_div2),
-    .reset_div4         (reset_div4),
+    .reset_release      (reset_release),
     .scan_en            (scan_en),
-    .core_phase         (core_phase),
-    .core_hold          (core_hold),
     .beat_data          (output_data[4]),
     .beat_tag           (output_tag[4]),
     .beat_valid         (output_valid[4]),
@@ -1005,12 +969,8 @@ module weywot_xbar #(
     .clk_core           (clock_core),
     .clk_div2           (clock_div2),
     .clk_div4           (clock_div4),
-    .reset_core         (reset_core),
-    .reset_div2         (reset_div2),
-    .reset_div4         (reset_div4),
+    .reset_release      (reset_release),
     .scan_en            (scan_en),
-    .core_phase         (core_phase),
-    .core_hold          (core_hold),
     .beat_data          (output_data[5]),
     .beat_tag           (output_tag[5]),
     .beat_valid         (output_valid[5]),
@@ -1040,12 +1000,8 @@ module weywot_xbar #(
     .clk_core           (clock_core),
     .clk_div2           (clock_div2),
     .clk_div4           (clock_div4),
-    .reset_core         (reset_core),
-    .reset_div2         (reset_div2),
-    .reset_div4         (reset_div4),
+    .reset_release      (reset_release),
     .scan_en            (scan_en),
-    .core_phase         (core_phase),
-    .core_hold          (core_hold),
     .beat_data          (output_data[6]),
     .beat_tag           (output_tag[6]),
     .beat_valid         (output_valid[6]),
@@ -1075,12 +1031,8 @@ module weywot_xbar #(
     .clk_core           (clock_core),
     .clk_div2           (clock_div2),
     .clk_div4           (clock_div4),
-    .reset_core         (reset_core),
-    .reset_div2         (reset_div2),
-    .reset_div4         (reset_div4),
+    .reset_release      (reset_release),
     .scan_en            (scan_en),
-    .core_phase         (core_phase),
-    .core_hold          (core_hold),
     .beat_data          (output_data[7]),
     .beat_tag           (output_tag[7]),
     .beat_valid         (output_valid[7]),
@@ -1107,8 +1059,10 @@ module weywot_xbar #(
   // Registers and counters
   // --------------------------------------------------------------------------
   xbar_control u_control (
+    .clk_core             (clock_core),
     .clk_div2             (clock_div2),
-    .reset_div2           (reset_div2),
+    .clk_div4             (clock_div4),
+    .reset_release        (reset_release),
     .scan_en              (scan_en),
     .s_axi_aresetn        (s_axi_aresetn),
     .s_axi_awvalid        (s_axi_awvalid),

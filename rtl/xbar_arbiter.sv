@@ -32,6 +32,7 @@ module xbar_arbiter
   output logic [7:0]            select_valid,
   output logic [7:0][2:0]       select_input,
   output logic [7:0]            output_down,
+  output logic [7:0][7:0]       ingress_down,
 
   input  logic                  calendar_enable,
   input  logic [15:0]           down_timeout,
@@ -58,6 +59,17 @@ module xbar_arbiter
   localparam logic [5:0] READY_LIMIT     = 6'(EGRESS_DEPTH + LANDING_WORDS - 1);
 
   localparam logic [5:0] WORDS_PER_GRANT = 6'(WORDS_PER_CELL);
+
+  // --------------------------------------------------------------------------
+  // Settings on arrival
+  // --------------------------------------------------------------------------
+  logic        calendar_enabled;
+  logic [15:0] down_limit;
+
+  always_ff @(posedge clk_div2) begin
+    calendar_enabled <= calendar_enable;
+    down_limit       <= down_timeout;
+  end
 
   // --------------------------------------------------------------------------
   // Slot counter
@@ -208,10 +220,10 @@ module xbar_arbiter
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      calendar_named[o] = calendar_enable && calendar_next[4*o+3];
+      calendar_named[o] = calendar_enabled && calendar_next[4*o+3];
       for (int i = 0; i < 8; i++) begin
         reserved_for[i][o]   = calendar_named[o] && calendar_next[4*o +: 3] == 3'(i);
-        reserved_after[i][o] = calendar_enable && calendar_after[4*o+3] && calendar_after[4*o +: 3] == 3'(i);
+        reserved_after[i][o] = calendar_enabled && calendar_after[4*o+3] && calendar_after[4*o +: 3] == 3'(i);
       end
     end
   end
@@ -237,7 +249,7 @@ module xbar_arbiter
       ready[o]           = words_committed[o] <= READY_LIMIT;
       credit_ok[o]       = egress_credits[o] > cells_pending[o];
       charge[o]          = select_valid[o] || egress_close[o];
-      down_next[o]       = !egress_link_up[o] || (down_timeout != 16'd0 && starve_count[o] >= down_timeout);
+      down_next[o]       = !egress_link_up[o] || (down_limit != 16'd0 && starve_count[o] >= down_limit);
     end
   end
 
@@ -292,6 +304,7 @@ module xbar_arbiter
 
   // Down changes only at the slot boundary, after the ingresses have taken
   // the grants of the slot, so no ingress drops a cell that was just granted.
+  (* keep *)
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
       output_down <= '0;
@@ -300,6 +313,23 @@ module xbar_arbiter
       output_down <= down_next;
     end
   end
+
+  // Every ingress gets its own copy, which is placed beside the VOQ logic it
+  // feeds, so the crossing of the block ends at a flop. The keep attribute,
+  // also on output_down, stops synthesis from merging the copies.
+  generate
+    for (genvar i = 0; i < 8; i++) begin : g_ingress_down
+      (* keep *)
+      always_ff @(posedge clk_div2) begin
+        if (reset_div2) begin
+          ingress_down[i] <= '0;
+        end
+        else if (slot_end) begin
+          ingress_down[i] <= down_next;
+        end
+      end
+    end
+  endgenerate
 
   // --------------------------------------------------------------------------
   // Ownership and close requests
@@ -452,7 +482,7 @@ module xbar_arbiter
     for (int i = 0; i < 8; i++) begin
       waiting[i] = first_reserved[i] | (first_multicast[i] ? multicast_set[i] : 8'd0);
       for (int o = 0; o < 8; o++) begin
-        deferred_for[i][o] = calendar_enable && deferred_valid[o] && !calendar_named[o] && deferred_input[o] == 3'(i);
+        deferred_for[i][o] = calendar_enabled && deferred_valid[o] && !calendar_named[o] && deferred_input[o] == 3'(i);
       end
       reserved_now[i] = reserved_for[i] | deferred_for[i];
     end
@@ -883,7 +913,7 @@ module xbar_arbiter
     end
     else if (precompute_cycle) begin
       for (int o = 0; o < 8; o++) begin
-        if (!calendar_enable || output_down[o]) begin
+        if (!calendar_enabled || output_down[o]) begin
           deferred_valid[o] <= 1'b0;
         end
         else if (calendar_named[o]) begin

@@ -12,8 +12,6 @@ module xbar_clkgen (
   output logic       clock_core,
   output logic       clock_div2,
   output logic       clock_div4,
-  output logic [1:0] core_phase,
-  output logic       core_hold,
   output logic       align_mismatch
 );
 
@@ -36,71 +34,50 @@ module xbar_clkgen (
   // Phase counter
   // --------------------------------------------------------------------------
   // The counter is never reset, because a reset must not shorten a divided
-  // period. After a disagreeing align the shown phase (core_phase) waits at its
-  // old value until the counter catches up, and core_hold marks those cycles.
+  // period. An align pulse restarts it at 1 and withholds the div4 edge that
+  // the old count would give next.
   logic [1:0] phase;
-  logic       align_pulse;
-  logic       enable_div2;
-  logic       enable_div4;
   logic [1:0] phase_next;
+  logic       align_pulse;
+  logic       enable_div4;
+  logic       enable_middle;
+  logic       pass_div2;
+  logic       pass_div4;
+
+  assign phase_next = align_pulse ? 2'd1 : phase + 2'd1;
+  assign pass_div4  = enable_div4 && !align_pulse;
+  assign pass_div2  = enable_middle || pass_div4;
+
+  // --------------------------------------------------------------------------
+  // Shown phase
+  // --------------------------------------------------------------------------
+  // The shown phase follows the divided edges alone, so every unit can rebuild
+  // it from its own clocks. It counts up from 0 at a div4 edge and waits at 3
+  // until the next one, and the div2 edge inside a period always comes two
+  // core cycles after the div4 edge.
+  logic [1:0] core_phase;
   logic [1:0] shown_next;
-  logic [1:0] phase_after;
-  logic [1:0] shown_after;
-  logic       hold_next;
 
   always_comb begin
-    if (align_pulse) begin
-      phase_next = 2'd1;
+    if (pass_div2) begin
+      shown_next = pass_div4 ? 2'd0 : 2'd2;
     end
     else begin
-      phase_next = phase + 2'd1;
+      shown_next = {core_phase[1], 1'b1};
     end
-
-    if (phase_next == 2'd0) begin
-      shown_next = 2'd0;
-    end
-    else if (phase_next > core_phase) begin
-      shown_next = phase_next;
-    end
-    else begin
-      shown_next = core_phase;
-    end
-
-    phase_after = phase_next + 2'd1;
-
-    if (phase_after == 2'd0) begin
-      shown_after = 2'd0;
-    end
-    else if (phase_after > shown_next) begin
-      shown_after = phase_after;
-    end
-    else begin
-      shown_after = shown_next;
-    end
-
-    hold_next = (div_align && shown_next != 2'd0) || (phase_next < shown_next);
   end
 
   always_ff @(posedge clock_root) begin
-    align_pulse <= div_align;
-    phase       <= phase_next;
-    core_phase  <= shown_next;
-    core_hold   <= hold_next;
-    enable_div4 <= (phase_next == 2'd3);
-    enable_div2 <= shown_next[0] && shown_after != shown_next;
+    align_pulse   <= div_align;
+    phase         <= phase_next;
+    core_phase    <= shown_next;
+    enable_div4   <= phase_next == 2'd3;
+    enable_middle <= shown_next == 2'd1;
   end
 
   // --------------------------------------------------------------------------
   // Divided clock gates
   // --------------------------------------------------------------------------
-  // An edge that the old phase would give right after an align pulse is
-  // withheld, because the enables were computed before the pulse was seen.
-  logic pass_div2;
-  logic pass_div4;
-
-  assign pass_div2 = enable_div2 && !align_pulse;
-  assign pass_div4 = enable_div4 && !align_pulse;
-
   xbar_clock_gate u_gate_div2 (
     .clock       (clock_root),
     .enable      (pass_div2),
@@ -159,6 +136,7 @@ module xbar_clkgen (
 
     if (!scan_mode && pass_div4 && div4_spacing != 3'd0) begin
       assert (div4_spacing >= 3'd4);
+      assert (core_phase == 2'd3);
     end
   end
 

@@ -4,8 +4,10 @@
 module xbar_control
   import xbar_pkg::*;
 (
+  input  logic             clk_core,
   input  logic             clk_div2,
-  input  logic             reset_div2,
+  input  logic             clk_div4,
+  input  logic             reset_release,
   input  logic             scan_en,
 
   input  logic             s_axi_aresetn,
@@ -67,6 +69,35 @@ module xbar_control
   input  logic             calendar_done,
   input  logic [31:0]      calendar_read_data
 );
+
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+  // Each group of registers has its own copy of the unit reset, so that no
+  // reset flop drives more than a few hundred loads. The copies have the depth
+  // of every other unit and leave reset at the same clk_div4 edge.
+  localparam int GROUP_SETTINGS = 0;
+  localparam int GROUP_CAPS     = 1;
+  localparam int GROUP_COUNTERS = 2;
+  localparam int RESET_GROUPS   = GROUP_COUNTERS + PORTS / 4;
+
+  logic [RESET_GROUPS-1:0] reset_group;
+  logic                    reset_local;
+  logic                    reset_caps;
+
+  generate
+    for (genvar group = 0; group < RESET_GROUPS; group++) begin : g_reset
+      xbar_reset_local u_reset_local (
+        .clock_core    (clk_core),
+        .clock_div4    (clk_div4),
+        .reset_release (reset_release),
+        .reset_local   (reset_group[group])
+      );
+    end
+  endgenerate
+
+  assign reset_local = reset_group[GROUP_SETTINGS];
+  assign reset_caps  = reset_group[GROUP_CAPS];
 
   // --------------------------------------------------------------------------
   // Address decode
@@ -159,10 +190,10 @@ module xbar_control
     end
     else if (write_respond) begin
       write_address_held <= 1'b0;
-      s_axi_awready      <= !reset_div2;
+      s_axi_awready      <= !reset_local;
     end
     else begin
-      s_axi_awready <= !write_address_held && !reset_div2;
+      s_axi_awready <= !write_address_held && !reset_local;
     end
   end
 
@@ -177,10 +208,10 @@ module xbar_control
     end
     else if (write_respond) begin
       write_data_held <= 1'b0;
-      s_axi_wready    <= !reset_div2;
+      s_axi_wready    <= !reset_local;
     end
     else begin
-      s_axi_wready <= !write_data_held && !reset_div2;
+      s_axi_wready <= !write_data_held && !reset_local;
     end
   end
 
@@ -195,10 +226,10 @@ module xbar_control
     end
     else if (read_respond) begin
       read_address_held <= 1'b0;
-      s_axi_arready     <= !reset_div2;
+      s_axi_arready     <= !reset_local;
     end
     else begin
-      s_axi_arready <= !read_address_held && !reset_div2;
+      s_axi_arready <= !read_address_held && !reset_local;
     end
   end
 
@@ -212,6 +243,31 @@ module xbar_control
     end
     if (s_axi_arvalid && s_axi_arready) begin
       read_address <= s_axi_araddr;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Counter rotation
+  // --------------------------------------------------------------------------
+  localparam int KIND_BITS = $clog2(COUNTER_KINDS);
+
+  logic [KIND_BITS-1:0]     visit_kind;
+  logic [COUNTER_KINDS-1:0] visit;
+
+  always_ff @(posedge clk_div2) begin
+    if (reset_local) begin
+      visit_kind <= '0;
+    end
+    else begin
+      visit_kind <= visit_kind + 1'b1;
+    end
+  end
+
+  // No kind is visited in reset, so the shared sums are zero and clear every
+  // high part through its open clock gate.
+  always_comb begin
+    for (int kind = 0; kind < COUNTER_KINDS; kind++) begin
+      visit[kind] = !reset_local && visit_kind == KIND_BITS'(kind);
     end
   end
 
@@ -230,13 +286,29 @@ module xbar_control
   target_t read_target;
   logic    write_ready;
   logic    full_strobe;
+  logic    counter_due;
 
   assign write_target = decode(write_address);
   assign read_target  = decode(read_address);
   assign full_strobe  = write_strobe == 4'hF;
   assign write_ready  = write_address_held && write_data_held;
-  assign start_write  = !reset_div2 && s_axi_aresetn && access_state == ACCESS_IDLE && write_ready && !s_axi_bvalid;
-  assign start_read   = !reset_div2 && s_axi_aresetn && access_state == ACCESS_IDLE && read_address_held && !write_ready && !s_axi_rvalid;
+
+  // A counter read goes ahead of a held write in the cycle in which the
+  // rotation visits its counter, so that a stream of writes cannot hold it off.
+  // No write changes a counter, so the order cannot be seen.
+  assign counter_due = read_address_held && read_target == TARGET_COUNTER && visit_kind == read_address[4:2] && !s_axi_rvalid;
+  // The raw s_axi_aresetn arrives late in the cycle and resets only the
+  // channel flops. A transfer starts on its registered copy, so a held write
+  // can still start in the cycle in which the reset is first sampled; the
+  // reset then drops its response.
+  logic axi_live;
+
+  always_ff @(posedge clk_div2) begin
+    axi_live <= s_axi_aresetn;
+  end
+
+  assign start_write = !reset_local && axi_live && access_state == ACCESS_IDLE && write_ready && !s_axi_bvalid && !counter_due;
+  assign start_read  = !reset_local && axi_live && access_state == ACCESS_IDLE && read_address_held && (!write_ready || counter_due) && !s_axi_rvalid;
 
   // --------------------------------------------------------------------------
   // Table and calendar access
@@ -265,7 +337,7 @@ module xbar_control
   end
 
   always_ff @(posedge clk_div2) begin
-    if (reset_div2) begin
+    if (reset_local) begin
       access_state     <= ACCESS_IDLE;
       access_write     <= 1'b0;
       access_abandoned <= 1'b0;
@@ -332,17 +404,13 @@ module xbar_control
   assign write_port = write_address[4:2];
 
   always_ff @(posedge clk_div2) begin
-    if (reset_div2) begin
+    if (reset_local) begin
       calendar_enable <= 1'b0;
       down_timeout    <= DOWN_TIMEOUT_RESET;
       stall_timeout   <= STALL_TIMEOUT_RESET;
       align_clear     <= 1'b0;
       for (int port = 0; port < PORTS; port++) begin
-        zone_mask[port]       <= ZONE_MASK_RESET;
-        cap_reserved[port]    <= QUEUE_CAPS_RESET[5:0];
-        cap_best_effort[port] <= QUEUE_CAPS_RESET[13:8];
-        cap_multicast[port]   <= QUEUE_CAPS_RESET[21:16];
-        min_reserved[port]    <= QUEUE_CAPS_RESET[29:24];
+        zone_mask[port] <= ZONE_MASK_RESET;
       end
     end
     else begin
@@ -376,20 +444,6 @@ module xbar_control
               zone_mask[write_port] <= write_data[7:0];
             end
           end
-          TARGET_QUEUE_CAPS: begin
-            if (write_strobe[0]) begin
-              cap_reserved[write_port] <= write_data[5:0];
-            end
-            if (write_strobe[1]) begin
-              cap_best_effort[write_port] <= write_data[13:8];
-            end
-            if (write_strobe[2]) begin
-              cap_multicast[write_port] <= write_data[21:16];
-            end
-            if (write_strobe[3]) begin
-              min_reserved[write_port] <= write_data[29:24];
-            end
-          end
           default: begin
           end
         endcase
@@ -397,45 +451,160 @@ module xbar_control
     end
   end
 
+  always_ff @(posedge clk_div2) begin
+    if (reset_caps) begin
+      for (int port = 0; port < PORTS; port++) begin
+        cap_reserved[port]    <= QUEUE_CAPS_RESET[5:0];
+        cap_best_effort[port] <= QUEUE_CAPS_RESET[13:8];
+        cap_multicast[port]   <= QUEUE_CAPS_RESET[21:16];
+        min_reserved[port]    <= QUEUE_CAPS_RESET[29:24];
+      end
+    end
+    else if (start_write && write_target == TARGET_QUEUE_CAPS) begin
+      if (write_strobe[0]) begin
+        cap_reserved[write_port] <= write_data[5:0];
+      end
+      if (write_strobe[1]) begin
+        cap_best_effort[write_port] <= write_data[13:8];
+      end
+      if (write_strobe[2]) begin
+        cap_multicast[write_port] <= write_data[21:16];
+      end
+      if (write_strobe[3]) begin
+        min_reserved[write_port] <= write_data[29:24];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Event capture
+  // --------------------------------------------------------------------------
+  logic [PORTS*COUNTER_KINDS-1:0] events;
+
+  always_ff @(posedge clk_div2) begin
+    for (int port = 0; port < PORTS; port++) begin
+      events[port * COUNTER_KINDS + COUNT_RX_PACKET]      <= event_rx_packet[port];
+      events[port * COUNTER_KINDS + COUNT_RX_DROP_FILTER] <= event_rx_drop_filter[port];
+      events[port * COUNTER_KINDS + COUNT_RX_DROP_CAP]    <= event_rx_drop_cap[port];
+      events[port * COUNTER_KINDS + COUNT_RX_DROP_DOWN]   <= event_rx_drop_down[port];
+      events[port * COUNTER_KINDS + COUNT_RX_LINK_ERROR]  <= event_rx_link_error[port];
+      events[port * COUNTER_KINDS + COUNT_RX_TRUNCATED]   <= event_rx_truncated[port];
+      events[port * COUNTER_KINDS + COUNT_TX_PACKET]      <= event_tx_packet[port];
+      events[port * COUNTER_KINDS + COUNT_TX_TRUNCATED]   <= event_tx_truncated[port];
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Event counters
   // --------------------------------------------------------------------------
-  // Each counter has its own clock gate, opened by its event or by reset.
-  logic [7:0][COUNTER_KINDS-1:0]       events;
-  logic [PORTS*COUNTER_KINDS-1:0][31:0] counters;
+  // A counter is a low part that counts its own events and a high part that
+  // is advanced by the port's one incrementer when the rotation visits it. A
+  // carry out of the low part is taken at the next visit, at most 8 cycles
+  // later, and the low part needs 8 more events to wrap again, so the single
+  // carry_pending bit is enough.
+  localparam int LOW_BITS  = 3;
+  localparam int HIGH_BITS = 32 - LOW_BITS;
+
+  logic [PORTS-1:0][31:0] visited_count;
+  logic                   reset_seen;
+
+  // Checks start after the first reset, because two-state simulation begins
+  // with the reset low and the counters unset.
+  always_ff @(posedge clk_div2) begin
+    if (reset_local) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   generate
     for (genvar port = 0; port < PORTS; port++) begin : g_port
-      assign events[port][COUNT_RX_PACKET]      = event_rx_packet[port];
-      assign events[port][COUNT_RX_DROP_FILTER] = event_rx_drop_filter[port];
-      assign events[port][COUNT_RX_DROP_CAP]    = event_rx_drop_cap[port];
-      assign events[port][COUNT_RX_DROP_DOWN]   = event_rx_drop_down[port];
-      assign events[port][COUNT_RX_LINK_ERROR]  = event_rx_link_error[port];
-      assign events[port][COUNT_RX_TRUNCATED]   = event_rx_truncated[port];
-      assign events[port][COUNT_TX_PACKET]      = event_tx_packet[port];
-      assign events[port][COUNT_TX_TRUNCATED]   = event_tx_truncated[port];
+      logic                                    reset_port;
+      logic [COUNTER_KINDS-1:0][LOW_BITS-1:0]  low;
+      logic [COUNTER_KINDS-1:0][HIGH_BITS-1:0] high;
+      logic [COUNTER_KINDS-1:0]                carry;
+      logic [LOW_BITS-1:0]                     low_selected;
+      logic [HIGH_BITS-1:0]                    high_selected;
+      logic                                    carry_selected;
+      logic [HIGH_BITS-1:0]                    high_sum;
+
+      assign reset_port = reset_group[GROUP_COUNTERS + port / 4];
+
+      // Visited counter
+      always_comb begin
+        low_selected   = '0;
+        high_selected  = '0;
+        carry_selected = 1'b0;
+        for (int kind = 0; kind < COUNTER_KINDS; kind++) begin
+          low_selected   = low_selected | (low[kind] & {LOW_BITS{visit[kind]}});
+          high_selected  = high_selected | (high[kind] & {HIGH_BITS{visit[kind]}});
+          carry_selected = carry_selected | (carry[kind] & visit[kind]);
+        end
+      end
+
+      assign high_sum            = high_selected + HIGH_BITS'(carry_selected);
+      assign visited_count[port] = {high_sum, low_selected};
 
       for (genvar kind = 0; kind < COUNTER_KINDS; kind++) begin : g_kind
-        logic        counter_clock;
-        logic [31:0] count;
+        logic                 event_now;
+        logic                 wrap;
+        logic                 low_clock;
+        logic                 high_clock;
+        logic [LOW_BITS-1:0]  low_count;
+        logic [HIGH_BITS-1:0] high_count;
+        logic                 carry_pending;
 
-        xbar_clock_gate u_gate (
+        assign event_now = events[port * COUNTER_KINDS + kind];
+        assign wrap      = event_now && low_count == '1;
+
+        // Low part
+        xbar_clock_gate u_low_gate (
           .clock       (clk_div2),
-          .enable      (events[port][kind] || reset_div2),
+          .enable      (event_now || reset_port),
           .test_enable (scan_en),
-          .gated_clock (counter_clock)
+          .gated_clock (low_clock)
         );
 
-        always_ff @(posedge counter_clock) begin
-          if (reset_div2) begin
-            count <= 32'd0;
+        always_ff @(posedge low_clock) begin
+          if (reset_port) begin
+            low_count <= '0;
           end
           else begin
-            count <= count + 32'd1;
+            low_count <= low_count + 1'b1;
           end
         end
 
-        assign counters[port * COUNTER_KINDS + kind] = count;
+        // Carry into the high part
+        always_ff @(posedge clk_div2) begin
+          if (reset_port) begin
+            carry_pending <= 1'b0;
+          end
+          else begin
+            carry_pending <= wrap || (carry_pending && !visit[kind]);
+          end
+        end
+
+        // High part
+        xbar_clock_gate u_high_gate (
+          .clock       (clk_div2),
+          .enable      ((visit[kind] && carry_pending) || reset_port),
+          .test_enable (scan_en),
+          .gated_clock (high_clock)
+        );
+
+        always_ff @(posedge high_clock) begin
+          high_count <= high_sum;
+        end
+
+        assign low[kind]   = low_count;
+        assign high[kind]  = high_count;
+        assign carry[kind] = carry_pending;
+
+        // Carry check
+        always_ff @(posedge clk_div2) begin
+          if (!reset_port && reset_seen) begin
+            carry_kept: assert (!(wrap && carry_pending && !visit[kind]));
+          end
+        end
       end
     end
   endgenerate
@@ -443,23 +612,14 @@ module xbar_control
   // --------------------------------------------------------------------------
   // Register read
   // --------------------------------------------------------------------------
+  // A counter read waits for the visit of its kind and returns the visited
+  // count, which holds every event captured before that cycle.
   logic [2:0]  register_port;
-  logic [5:0]  counter_index;
+  logic [2:0]  counter_port;
   logic [31:0] register_value;
 
   assign register_port = read_address[4:2];
-  assign counter_index = read_address[7:2];
-
-  // Counter select as an AND-OR over a decoded index, which maps smaller than
-  // the 64-way index
-  logic [31:0] counter_value;
-
-  always_comb begin
-    counter_value = 32'd0;
-    for (int c = 0; c < PORTS * COUNTER_KINDS; c++) begin
-      counter_value = counter_value | (counters[c] & {32{counter_index == 6'(c)}});
-    end
-  end
+  assign counter_port  = read_address[7:5];
 
   always_comb begin
     case (read_target)
@@ -485,7 +645,7 @@ module xbar_control
         register_value = {2'd0, min_reserved[register_port], 2'd0, cap_multicast[register_port], 2'd0, cap_best_effort[register_port], 2'd0, cap_reserved[register_port]};
       end
       TARGET_COUNTER: begin
-        register_value = counter_value;
+        register_value = visited_count[counter_port];
       end
       default: begin
         register_value = 32'd0;
@@ -503,10 +663,10 @@ module xbar_control
   logic write_lost;
 
   assign write_done_now    = start_write && write_target != TARGET_STREAM && write_target != TARGET_CALENDAR;
-  assign read_done_now     = start_read && read_target != TARGET_STREAM && read_target != TARGET_CALENDAR;
+  assign read_done_now     = start_read && read_target != TARGET_STREAM && read_target != TARGET_CALENDAR && (read_target != TARGET_COUNTER || counter_due);
   assign write_access_done = access_finished && access_write && !access_abandoned;
   assign read_access_done  = access_finished && !access_write && !access_abandoned;
-  assign write_lost        = reset_div2 && write_ready && !s_axi_bvalid;
+  assign write_lost        = reset_local && write_ready && !s_axi_bvalid;
   assign write_respond     = write_done_now || (start_write && !full_strobe) || write_access_done || write_lost;
   assign read_respond      = read_done_now || read_access_done;
 

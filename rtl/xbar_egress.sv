@@ -10,14 +10,8 @@ module xbar_egress
   input  logic                  clk_core,
   input  logic                  clk_div2,
   input  logic                  clk_div4,
-  input  logic                  reset_core,
-  input  logic                  reset_div2,
-  input  logic                  reset_div4,
+  input  logic                  reset_release,
   input  logic                  scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [1:0]            core_phase,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                  core_hold,
 
   input  logic [31:0]           beat_data,
   input  logic [2:0]            beat_tag,
@@ -49,6 +43,38 @@ module xbar_egress
 
   localparam logic [INDEX_BITS-1:0] LAST_INDEX  = INDEX_BITS'(ENTRIES - 1);
   localparam logic [INDEX_BITS:0]   ENTRY_COUNT = (INDEX_BITS + 1)'(ENTRIES);
+
+  // --------------------------------------------------------------------------
+  // Local reset and phase
+  // --------------------------------------------------------------------------
+  logic       reset_local;
+  logic       reset_core;
+  logic       reset_div2;
+  logic       reset_div4;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] core_phase;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       core_hold;
+
+  xbar_reset_local u_reset_local (
+    .clock_core    (clk_core),
+    .clock_div4    (clk_div4),
+    .reset_release (reset_release),
+    .reset_local   (reset_local)
+  );
+
+  assign reset_core = reset_local;
+  assign reset_div2 = reset_local;
+  assign reset_div4 = reset_local;
+
+  xbar_phase_local u_phase_local (
+    .clock_core (clk_core),
+    .clock_div2 (clk_div2),
+    .clock_div4 (clk_div4),
+    .reset      (reset_local),
+    .core_phase (core_phase),
+    .core_hold  (core_hold)
+  );
 
   // --------------------------------------------------------------------------
   // Beat pairing, core clock
@@ -120,26 +146,40 @@ module xbar_egress
   // --------------------------------------------------------------------------
   // Link state
   // --------------------------------------------------------------------------
+  logic       up;
   logic       peer_up;
   logic       credit_in;
   logic       link_up;
   logic [4:0] quarantine;
   logic       accept;
 
+  // tx_up has its own flop, which is placed at the pin, while up stays with
+  // the link logic. Both carry keep so that synthesis does not merge them.
+  (* keep *)
   always_ff @(posedge clk_div4) begin
     if (reset_div4) begin
-      tx_up     <= 1'b0;
+      up        <= 1'b0;
       peer_up   <= 1'b0;
       credit_in <= 1'b0;
     end
     else begin
-      tx_up     <= 1'b1;
+      up        <= 1'b1;
       peer_up   <= tx_peer_up;
       credit_in <= tx_credit;
     end
   end
 
-  assign link_up = tx_up && peer_up;
+  (* keep *)
+  always_ff @(posedge clk_div4) begin
+    if (reset_div4) begin
+      tx_up <= 1'b0;
+    end
+    else begin
+      tx_up <= 1'b1;
+    end
+  end
+
+  assign link_up = up && peer_up;
 
   // Cells granted before the arbiter saw the link fall can still arrive for
   // about two slots, so the link is offered again only after four slots.

@@ -11,13 +11,9 @@ module xbar_ingress #(
   input  logic        clk_core,
   input  logic        clk_div2,
   input  logic        clk_div4,
-  input  logic        reset_core,
-  input  logic        reset_div2,
-  input  logic        reset_div4,
+  input  logic        reset_release,
   input  logic        scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [1:0]  core_phase,
-  input  logic        core_hold,
   /* verilator lint_on UNUSEDPARAM */
 
   input  logic        rx_valid,
@@ -72,6 +68,82 @@ module xbar_ingress #(
 );
 
   // --------------------------------------------------------------------------
+  // Local reset and phase
+  // --------------------------------------------------------------------------
+  logic       reset_link;
+  logic       reset_voq;
+  logic       reset_request;
+  logic       reset_memory;
+  logic [1:0] core_phase;
+  logic       core_hold;
+
+  // Each part of the port has its own copy, placed beside its logic
+  xbar_reset_local u_reset_link (
+    .clock_core    (clk_core),
+    .clock_div4    (clk_div4),
+    .reset_release (reset_release),
+    .reset_local   (reset_link)
+  );
+
+  xbar_reset_local u_reset_voq (
+    .clock_core    (clk_core),
+    .clock_div4    (clk_div4),
+    .reset_release (reset_release),
+    .reset_local   (reset_voq)
+  );
+
+  xbar_reset_local u_reset_request (
+    .clock_core    (clk_core),
+    .clock_div4    (clk_div4),
+    .reset_release (reset_release),
+    .reset_local   (reset_request)
+  );
+
+  xbar_reset_local u_reset_memory (
+    .clock_core    (clk_core),
+    .clock_div4    (clk_div4),
+    .reset_release (reset_release),
+    .reset_local   (reset_memory)
+  );
+
+  xbar_phase_local u_phase_local (
+    .clock_core (clk_core),
+    .clock_div2 (clk_div2),
+    .clock_div4 (clk_div4),
+    .reset      (reset_memory),
+    .core_phase (core_phase),
+    .core_hold  (core_hold)
+  );
+
+  // --------------------------------------------------------------------------
+  // Settings on arrival
+  // --------------------------------------------------------------------------
+  // Settings come from the far end of the block, so they are registered here
+  // before any logic uses them. A change therefore takes effect one cycle
+  // later. The keep attribute stops synthesis from merging the registers of
+  // different ports that hold the same setting.
+  logic [7:0]  zone_mask_q;
+  logic [5:0]  cap_reserved_q;
+  logic [5:0]  cap_best_effort_q;
+  logic [5:0]  cap_multicast_q;
+  logic [5:0]  min_reserved_q;
+  logic [15:0] stall_timeout_q;
+
+  (* keep *)
+  always_ff @(posedge clk_div2) begin
+    zone_mask_q       <= zone_mask;
+    cap_reserved_q    <= cap_reserved;
+    cap_best_effort_q <= cap_best_effort;
+    cap_multicast_q   <= cap_multicast;
+    min_reserved_q    <= min_reserved;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_div4) begin
+    stall_timeout_q <= stall_timeout;
+  end
+
+  // --------------------------------------------------------------------------
   // Link receiver
   // --------------------------------------------------------------------------
   logic [4:0]  spare_cell;
@@ -103,7 +175,7 @@ module xbar_ingress #(
 
   xbar_ingress_link link (
     .clk_div4      (clk_div4),
-    .reset_div4    (reset_div4),
+    .reset_div4    (reset_link),
     .rx_valid      (rx_valid),
     .rx_sop        (rx_sop),
     .rx_eop        (rx_eop),
@@ -116,7 +188,7 @@ module xbar_ingress #(
     .free_count    (free_count),
     .drop_request  (drop_request),
     .drop_tag      (drop_tag),
-    .stall_timeout (stall_timeout),
+    .stall_timeout (stall_timeout_q),
     .voq_ready     (voq_ready),
     .core_ready    (core_ready),
     .word_write    (word_write),
@@ -161,7 +233,7 @@ module xbar_ingress #(
 
   xbar_ingress_voq voq (
     .clk_div2             (clk_div2),
-    .reset_div2           (reset_div2),
+    .reset_div2           (reset_voq),
     .word_cell            (word_cell),
     .word_sop             (word_sop),
     .word_eop             (word_eop),
@@ -181,11 +253,11 @@ module xbar_ingress #(
     .lookup_stream        (lookup_stream),
     .lookup_done          (lookup_done),
     .lookup_entry         (lookup_entry),
-    .zone_mask            (zone_mask),
-    .cap_reserved         (cap_reserved),
-    .cap_best_effort      (cap_best_effort),
-    .cap_multicast        (cap_multicast),
-    .min_reserved         (min_reserved),
+    .zone_mask            (zone_mask_q),
+    .cap_reserved         (cap_reserved_q),
+    .cap_best_effort      (cap_best_effort_q),
+    .cap_multicast        (cap_multicast_q),
+    .min_reserved         (min_reserved_q),
     .output_down          (output_down),
     .grant_valid          (grant_valid),
     .grant_kind           (grant_kind),
@@ -222,7 +294,7 @@ module xbar_ingress #(
   // --------------------------------------------------------------------------
   xbar_ingress_request request (
     .clk_div2            (clk_div2),
-    .reset_div2          (reset_div2),
+    .reset_div2          (reset_request),
     .head_valid          (head_valid),
     .head_cell           (head_cell),
     .head_first          (head_first),
@@ -251,7 +323,7 @@ module xbar_ingress #(
   // --------------------------------------------------------------------------
   xbar_ingress_memory memory (
     .clk_core        (clk_core),
-    .reset_core      (reset_core),
+    .reset_core      (reset_memory),
     .core_phase      (core_phase),
     .core_hold       (core_hold),
     .word_write      (word_write),

@@ -53,8 +53,6 @@ module xbar_ingress_link (
   logic        eop_q;
   logic [2:0]  empty_q;
   logic [63:0] data_q;
-  logic        peer_up_q;
-  logic        up_q;
   logic        credit_q;
 
   always_ff @(posedge clk_div4) begin
@@ -63,15 +61,11 @@ module xbar_ingress_link (
       sop_q     <= 1'b0;
       eop_q     <= 1'b0;
       empty_q   <= 3'd0;
-      peer_up_q <= 1'b0;
-      up_q      <= 1'b0;
     end else begin
       valid_q   <= rx_valid;
       sop_q     <= rx_sop;
       eop_q     <= rx_eop;
       empty_q   <= rx_empty;
-      peer_up_q <= rx_peer_up;
-      up_q      <= voq_ready & core_ready;
     end
   end
 
@@ -79,9 +73,34 @@ module xbar_ingress_link (
     data_q <= rx_data;
   end
 
-  assign rx_up     = up_q;
+  // rx_up has its own flop, which is placed at the pin, while link_up_q
+  // stays with the link logic. Both carry keep so that synthesis does not
+  // merge them.
+  logic port_up_q;
+
+  (* keep *)
+  always_ff @(posedge clk_div4) begin
+    if (reset_div4) begin
+      port_up_q <= 1'b0;
+    end else begin
+      port_up_q <= voq_ready & core_ready;
+    end
+  end
+
+  logic link_up_q;
+
+  (* keep *)
+  always_ff @(posedge clk_div4) begin
+    if (reset_div4) begin
+      link_up_q <= 1'b0;
+    end else begin
+      link_up_q <= voq_ready & core_ready & rx_peer_up;
+    end
+  end
+
+  assign rx_up     = port_up_q;
   assign rx_credit = credit_q;
-  assign link_up   = up_q & peer_up_q;
+  assign link_up   = link_up_q;
 
   // --------------------------------------------------------------------------
   // Packet framing state

@@ -87,14 +87,37 @@ module xbar_ingress_memory (
   logic [31:0] eop_q;
   logic [2:0]  empty_q [32];
 
-  // Only cells that have been allocated are read, and the first word of a
-  // cell rewrites its entry, so the metadata needs no reset. It also keeps
-  // following the writes while the core domain alone is in reset.
+  // The metadata follows the RAM write one cycle later, in P=1, so that the
+  // link logic ends at a few flops instead of the whole array. Captures take
+  // place in P=2 and P=0, which both still see every earlier write.
+  logic       staged_write;
+  logic [4:0] staged_cell;
+  logic [2:0] staged_index;
+  logic       staged_eop;
+  logic [2:0] staged_empty;
+
   always_ff @(posedge clk_core) begin
-    if (write_now) begin
-      count_q[word_cell] <= {1'b0, word_index} + 4'd1;
-      eop_q[word_cell]   <= word_eop;
-      empty_q[word_cell] <= word_empty;
+    if (reset_core) begin
+      staged_write <= 1'b0;
+    end else begin
+      staged_write <= write_now;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    staged_cell  <= word_cell;
+    staged_index <= word_index;
+    staged_eop   <= word_eop;
+    staged_empty <= word_empty;
+  end
+
+  // Only cells that have been allocated are read, and the first word of a
+  // cell rewrites its entry, so the metadata needs no reset.
+  always_ff @(posedge clk_core) begin
+    if (staged_write) begin
+      count_q[staged_cell] <= {1'b0, staged_index} + 4'd1;
+      eop_q[staged_cell]   <= staged_eop;
+      empty_q[staged_cell] <= staged_empty;
     end
   end
 
@@ -120,15 +143,32 @@ module xbar_ingress_memory (
     end
   end
 
+  // The metadata of the cell read is taken with the read, and a metadata
+  // write at the same edge is passed straight through, so the capture sees
+  // the values it would find in the arrays.
+  logic [3:0] read_count_q;
+  logic       read_eop_q;
+  logic [2:0] read_empty_q;
+
+  always_ff @(posedge clk_core) begin
+    if (staged_write & (staged_cell == read_cell)) begin
+      read_count_q <= {1'b0, staged_index} + 4'd1;
+      read_eop_q   <= staged_eop;
+      read_empty_q <= staged_empty;
+    end else begin
+      read_count_q <= count_q[read_cell];
+      read_eop_q   <= eop_q[read_cell];
+      read_empty_q <= empty_q[read_cell];
+    end
+  end
+
   logic       capture;
-  logic [3:0] read_count;
   logic       written;
   logic       word_last;
 
-  assign capture    = read_q & ~core_phase[0] & ~core_hold;
-  assign read_count = count_q[read_cell_q];
-  assign written    = read_count > {1'b0, read_index_q};
-  assign word_last  = eop_q[read_cell_q] & (read_count == {1'b0, read_index_q} + 4'd1);
+  assign capture   = read_q & ~core_phase[0] & ~core_hold;
+  assign written   = read_count_q > {1'b0, read_index_q};
+  assign word_last = read_eop_q & (read_count_q == {1'b0, read_index_q} + 4'd1);
 
   logic [31:0] upper_q;
   logic [2:0]  upper_tag_q;
@@ -146,7 +186,7 @@ module xbar_ingress_memory (
         xbar_data     <= ram_data[31:0];
         xbar_tag      <= {written, read_sop_q, word_last};
         upper_q       <= ram_data[63:32];
-        upper_tag_q   <= empty_q[read_cell_q];
+        upper_tag_q   <= read_empty_q;
         upper_valid_q <= 1'b1;
       end else if (upper_valid_q) begin
         xbar_data     <= upper_q;

@@ -307,11 +307,27 @@ module xbar_ingress_voq
     end
   endfunction
 
-  logic starved;
+  // Every queue is checked against its cap in parallel, so the destination
+  // only selects one bit instead of a count.
+  logic        starved;
+  logic [16:0] full_now;
 
-  assign starved    = {3'd0, free_total_q} < shortfall_q;
-  assign first_full = queue_full(destination_queue, count_q[destination_queue], cap_reserved, cap_best_effort, cap_multicast, starved);
-  assign next_full  = queue_full(packet_queue_q, count_q[packet_queue_q], cap_reserved, cap_best_effort, cap_multicast, starved);
+  assign starved = {3'd0, free_total_q} < shortfall_q;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      full_now[q] = queue_full(5'(q), count_q[q], cap_reserved, cap_best_effort, cap_multicast, starved);
+    end
+  end
+
+  // A single destination is the lowest set bit, as destination_queue takes it
+  logic [7:0] destination_lowest;
+  logic [7:0] unicast_full;
+
+  assign destination_lowest = destination & (~destination + 8'd1);
+  assign unicast_full       = entry_class_q ? full_now[7:0] : full_now[15:8];
+  assign first_full         = destination_many ? full_now[MULTICAST] : (destination_lowest & unicast_full) != 8'd0;
+  assign next_full  = full_now[packet_queue_q];
 
   logic first_marked;
   logic first_header_only;
@@ -468,8 +484,11 @@ module xbar_ingress_voq
     end
   end
 
-  assign free_other = (boundary & slot_valid) | cut_packet | drop_first | drop_next | flush;
-  assign zero_pop   = zero_any & ~boundary & ~free_other & ~enqueue;
+  // A move stands in for the enqueue, cap cut and drops it may end in, which
+  // keeps the pop port free of the admission logic. The zero pop then waits
+  // for a cycle without a move, of which every slot has several.
+  assign free_other = (boundary & slot_valid) | cut_linked | flush;
+  assign zero_pop   = zero_any & ~boundary & ~free_other & ~move;
 
   // --------------------------------------------------------------------------
   // Pop port

@@ -26,55 +26,84 @@ module xbar_stream_table
   localparam int CONTROL    = PORTS;
 
   // --------------------------------------------------------------------------
+  // Requests on arrival
+  // --------------------------------------------------------------------------
+  // The requesters are spread along the block, so their requests are taken
+  // into flops here before the round-robin choice uses them. The four-phase
+  // handshake absorbs the extra cycle.
+  logic [REQUESTERS-1:0] request;
+  logic [7:0]            stream [PORTS];
+  logic                  control_write;
+  logic [7:0]            control_address;
+  logic [31:0]           control_write_data;
+
+  always_ff @(posedge clk_core) begin
+    request            <= {table_request, lookup_request};
+    control_write      <= table_write;
+    control_address    <= table_address;
+    control_write_data <= table_write_data;
+    for (int port = 0; port < PORTS; port++) begin
+      stream[port] <= lookup_stream[port];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Requester state
   // --------------------------------------------------------------------------
-  logic [REQUESTERS-1:0] request;
   logic [REQUESTERS-1:0] done;
   logic [REQUESTERS-1:0] in_flight;
   logic [REQUESTERS-1:0] pending;
 
-  assign request     = {table_request, lookup_request};
-  assign pending     = request & ~done & ~in_flight;
-  assign lookup_done = done[PORTS-1:0];
-  assign table_done  = done[CONTROL];
+  assign pending = request & ~done & ~in_flight;
 
   // --------------------------------------------------------------------------
   // Round-robin choice
   // --------------------------------------------------------------------------
   logic [REQUESTERS-1:0] priority_mask;
-  logic [REQUESTERS-1:0] candidates;
   logic                  grant;
   logic [3:0]            grant_index;
-  logic [2:0]            grant_port;
+  logic [REQUESTERS-1:0] grant_onehot;
   logic [7:0]            grant_address;
 
+  // Both one-hot picks are formed in parallel and the mask only selects one
+  logic [REQUESTERS-1:0] masked;
+  logic [REQUESTERS-1:0] pick_masked;
+  logic [REQUESTERS-1:0] pick_any;
+
   always_comb begin
-    if ((pending & priority_mask) != '0) begin
-      candidates = pending & priority_mask;
-    end
-    else begin
-      candidates = pending;
+    masked = pending & priority_mask;
+    for (int index = 0; index < REQUESTERS; index++) begin
+      pick_masked[index] = masked[index] && (masked & ((REQUESTERS'(1) << index) - REQUESTERS'(1))) == '0;
+      pick_any[index]    = pending[index] && (pending & ((REQUESTERS'(1) << index) - REQUESTERS'(1))) == '0;
     end
 
+    grant_onehot = masked != '0 ? pick_masked : pick_any;
+
     grant_index = 4'd0;
-    for (int index = REQUESTERS - 1; index >= 0; index--) begin
-      if (candidates[index]) begin
-        grant_index = 4'(index);
+    for (int index = 0; index < REQUESTERS; index++) begin
+      if (grant_onehot[index]) begin
+        grant_index = grant_index | 4'(index);
       end
     end
 
     grant = !table_sweep_busy && pending != '0;
   end
 
-  assign grant_port    = grant_index[2:0];
-  assign grant_address = grant_index == 4'(CONTROL) ? table_address : lookup_stream[grant_port];
-
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
       priority_mask <= '1;
     end
     else if (grant) begin
-      priority_mask <= ~((REQUESTERS'(2) << grant_index) - REQUESTERS'(1));
+      priority_mask <= ~(grant_onehot | (grant_onehot - REQUESTERS'(1)));
+    end
+  end
+
+  // The address is taken with the one-hot choice, which is shallower than a
+  // multiplexer behind the encoded index.
+  always_comb begin
+    grant_address = grant_onehot[CONTROL] ? control_address : 8'd0;
+    for (int port = 0; port < PORTS; port++) begin
+      grant_address = grant_address | (grant_onehot[port] ? stream[port] : 8'd0);
     end
   end
 
@@ -120,7 +149,7 @@ module xbar_stream_table
     else if (grant) begin
       access_valid <= 1'b1;
       access_reply <= 1'b1;
-      access_write <= grant_index == 4'(CONTROL) && table_write;
+      access_write <= grant_onehot[CONTROL] && control_write;
     end
     else begin
       access_valid <= 1'b0;
@@ -137,7 +166,7 @@ module xbar_stream_table
     else if (grant) begin
       access_owner   <= grant_index;
       access_address <= grant_address;
-      access_data    <= table_write_data;
+      access_data    <= control_write_data;
     end
   end
 
@@ -173,6 +202,7 @@ module xbar_stream_table
     result_owner <= access_owner;
   end
 
+  (* keep *)
   always_ff @(posedge clk_core) begin
     for (int index = 0; index < REQUESTERS; index++) begin
       if (reset_core) begin
@@ -187,12 +217,32 @@ module xbar_stream_table
         if (!request[index]) begin
           done[index] <= 1'b0;
         end
-        if (grant && grant_index == 4'(index)) begin
+        if (grant && grant_onehot[index]) begin
           in_flight[index] <= 1'b1;
         end
       end
     end
   end
+
+  // The answers to the ports are copies of done, set and cleared with it,
+  // so that the round-robin loop keeps its own flops next to the RAM. Both
+  // sets carry keep, which stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (reset_core) begin
+        lookup_done[port] <= 1'b0;
+      end
+      else if (result_valid && result_owner == 4'(port)) begin
+        lookup_done[port] <= 1'b1;
+      end
+      else if (!request[port]) begin
+        lookup_done[port] <= 1'b0;
+      end
+    end
+  end
+
+  assign table_done = done[CONTROL];
 
   always_ff @(posedge clk_core) begin
     if (result_valid && result_read) begin
