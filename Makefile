@@ -5,10 +5,11 @@
 SHELL   := /bin/bash
 CONFIG  := signoff/weywot_xbar.toml
 SIGNOFF := signoff run $(CONFIG) -j 8
+CI      := $(CURDIR)/build/ci
 
 include flow/Makefile
 
-.PHONY: all test bench mutants model early check signoff
+.PHONY: all test bench mutants model depth four-state ci-place ci-early ci-floorplan early signoff
 
 all: place
 
@@ -21,25 +22,42 @@ bench:
 mutants:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
 
+depth:
+	python3 tests/depth_sweep
+
+four-state:
+	python3 tests/four_state
+
 model:
 	$(MAKE) -C murphi BUILD=$(CURDIR)/build/murphi
 
 # ============================================================================
-# Placed design
+# Placed design for continuous integration
 # ============================================================================
-early: place
-	$(SIGNOFF) --early build/flow/placed.odb --out build/signoff/early
+# Synthesis, floorplan, grid, scan and placement without timing repair, then
+# the constraint, macro and supply checks. A constraint that matches nothing
+# shows as an STA "not found" warning in the check's log.
+ci-place:
+	REPAIR_TIMING=0 $(MAKE) -f flow/Makefile place BUILD=$(CI)
+	BUILD=$(CI) STAGE=placed $(OPENROAD) flow/check.tcl 2>&1 | tee $(CI)/check.log
+	! grep -E "WARNING STA.*not found" $(CI)/check.log
 
-check: place
-	python3 tests/check_floorplan.py build/flow/placed.odb
+ci-early: ci-place
+	$(SIGNOFF) --early $(CI)/placed.odb --out build/signoff/early
+
+ci-floorplan: ci-place
+	$(MAKE) -f flow/Makefile check-floorplan BUILD=$(CI)
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: mutants early check
+test: mutants ci-early ci-floorplan
 
 # ============================================================================
 # Sign-off
 # ============================================================================
+early: place
+	$(SIGNOFF) --early build/flow/placed.odb --out build/signoff/early
+
 signoff: place
-	signoff run $(CONFIG) -j 8
+	$(SIGNOFF)

@@ -27,6 +27,7 @@ global_placement -density 0.60 -routability_driven -pad_left 1 -pad_right 1
 # ============================================================================
 set scan_step stitch
 source flow/scan.tcl
+global_connect
 save_stage global_place
 
 # ============================================================================
@@ -37,7 +38,11 @@ repair_design
 # Repair is bounded to the worst tenth of the failing endpoints and ten
 # passes, because the RTL is still about a nanosecond short and an unbounded
 # repair had not finished its first pass after several minutes.
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 10 -max_passes 10
+# Continuous integration stops short of timing repair, which takes most of
+# this stage's time, and judges only constraints, legality and the floorplan.
+if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
+  repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 10 -max_passes 10
+}
 
 # ============================================================================
 # Detailed placement
@@ -51,4 +56,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+# Repair buffers and lockup latches join the supplies
+global_connect
 save_stage placed
