@@ -20,7 +20,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 depth:
 	python3 tests/depth_sweep
