@@ -18,8 +18,10 @@ refer to the design specification.
 A row is closed when its fix is part of the specification, and open when it still rests on a figure
 that a run has to produce or leaves a target missed. The status column is updated as the covering
 runs pass. Test names are the testbench runs (plusarg ``test=``), ``tests/depth_sweep`` repeats four
-of them at ``EGRESS_DEPTH`` 6, 8 and 12, ``tests/four_state`` is the Icarus run after reset, and the
-run records ``runs/placement.rst`` and ``runs/clock_tree.rst`` are not yet written.
+of them at ``EGRESS_DEPTH`` 6, 8 and 12, and ``tests/four_state`` is the Icarus run after reset.
+CI is the ``signoff run --early`` and grid checks of every landing. The run record
+``runs/placement.rst`` gives the placed runs, and ``runs/clock_tree.rst`` is not yet written, since
+no clock tree exists.
 
 2. Findings
 ===========
@@ -94,14 +96,14 @@ The findings are listed below with their fixes and covering runs.
 |       |          | sender leaves inside a cell forwards   | ingress drops the remainder, and each  |                          |        |             |
 |       |          | an old word of an earlier packet.      | side counts it (3.7, 3.8).             |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-09 | medium   | In shift mode ``scan_en`` was held at  | Shift mode holds ``scan_mode`` alone.  | ``runs/placement.rst``   | closed | not run     |
+| DR-09 | medium   | In shift mode ``scan_en`` was held at  | Shift mode holds ``scan_mode`` alone.  | ``runs/placement.rst``   | closed | pass (CI)   |
 |       |          | 1, which left its fanout untimed. Some | Every port is constrained in both      | (placed timing in both   |        |             |
 |       |          | ports had delays in one mode only, and | modes, the flow leaves ``scan_mode``   | modes)                   |        |             |
 |       |          | clock gates with a held test enable    | and ``scan_en`` free, and the          |                          |        |             |
 |       |          | pass no edge in OpenSTA, so their      | ``clk_core`` root is a buffer rather   |                          |        |             |
 |       |          | flops went untimed in the flow.        | than a gate (2.4).                     |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-10 | high     | Matching greedily, reservations first  | A parallel match from registered       | ``runs/placement.rst``   | open   | not run     |
+| DR-10 | high     | Matching greedily, reservations first  | A parallel match from registered       | ``runs/placement.rst``   | open   | pass (P8)   |
 |       |          | and then round robin input by input,   | requests and readiness over two        | (matcher paths at the    |        |             |
 |       |          | chains 8 steps of about 8 levels each. | ``clk_div2`` cycles. The reserved,     | slow corner)             |        |             |
 |       |          | That is close to 2.3 ns at SS, while a | continuation and token stages and the  |                          |        |             |
@@ -117,7 +119,7 @@ The findings are listed below with their fixes and covering runs.
 |       |          | ps limit.                              | 120 and 170 ps for root, trunk and     |                          |        |             |
 |       |          |                                        | distribution (2.5).                    |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-12 | medium   | With straps only on M5, M6, M8 and M9, | M7 straps connect the M8 and M9 mesh   | ``runs/placement.rst``   | closed | not run     |
+| DR-12 | medium   | With straps only on M5, M6, M8 and M9, | M7 straps connect the M8 and M9 mesh   | ``runs/placement.rst``   | closed | pass (CI)   |
 |       |          | the top mesh never touches the lower   | to the grid below, with via cut        | (grid at placement),     |        |             |
 |       |          | grid, since M6 and M8 share one        | pitches and M8 and M9 resistances that | sign-off grid and drop   |        |             |
 |       |          | direction. Neither the RAMs nor the    | the tools accept (7).                  | checks                   |        |             |

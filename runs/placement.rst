@@ -1,0 +1,103 @@
+.. ---------------------------------------------------------------------------
+.. placement.rst : placed timing runs and the RTL changes they drove
+.. ---------------------------------------------------------------------------
+
+====================================
+Runs P1 to P8: placed timing
+====================================
+
+1. Setting
+==========
+
+Every run below is timed at the slow corner (SS, 0.63 V, 100 C) with the flow's constraints: 5%
+derates early and late, 10% on the SRAMs, the locked setup uncertainties (25.3, 50.5 and 101.0 ps)
+and ideal clocks, with parasitics estimated from placement. Scan flops and clock gates are in from
+P1 on. P1 and P8 are the flow's own ``make place``; P2 to P7 are a shorter script on the same
+floorplan (global placement at density 0.60, ``repair_design``, no timing repair), used to judge
+each RTL change in about 15 minutes.
+
+2. First placement (P1)
+=======================
+
+The first placement of the full RTL missed by more than a nanosecond on two clocks::
+
+   u_ingress1.memory.eop_q[24]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  787.6 1911.9 -1124.3 (VIOLATED)
+   u_ingress3.voq.tag_q[12][6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1598.0 2459.4 -861.4 (VIOLATED)
+
+Grouping the 6,000 worst endpoints by start and end unit showed that almost all of them started at
+one of a few signals that crossed the 490 um strip inside one cycle. The domain resets came from one
+flop each with fanouts in the tens of thousands (up to -2.6 ns), ``core_phase`` and ``core_hold``
+went from the clock generator to every core-domain unit (up to -1.6 ns), ``output_down`` reached all
+eight queue managers ahead of about 30 levels of logic, and the ``_up`` outputs and the stream
+table's arbitration loop each crossed the die. Synthesis had also merged equal registers of
+different ports into one, so one port's link logic fed another port's memory.
+
+3. Changes (P2 to P7)
+=====================
+
+Each unit received its own reset stage of equal depth, so that all units still leave reset on one
+``clk_div4`` edge, and rebuilds ``core_phase`` and ``core_hold`` from its own divided clocks. For
+this the alignment stretch now holds the phase at 3. Fan-out signals are registered or copied at
+their loads and kept apart in synthesis. Every output comes from its own flop, the stream table's
+grant loop stays next to its RAM, the queue memory's metadata follows the RAM write by one cycle,
+and the queue manager checks its caps in parallel. The bench passed all twelve runs after each
+change with unchanged figures.
+
+The table below gives the placed cell count and the worst setup slack (ps) with the number of
+failing endpoints for each run.
+
+=====  ===========  ===================  ===================  ========  =========
+Run    Placed       clk_core             clk_div2             clk_div4  Placed by
+=====  ===========  ===================  ===================  ========  =========
+P1     188,888      -1124.3              -861.4               +204.7    flow
+P2     178,749      -431.6 / 1,430       -188.1 / 1,332       +628.9    script
+P3     177,378      -204.7 / 1,747       -416.5 / 3,650       +552.8    script
+P4     177,983      -314.5 / 1,789       -429.9 / 1,789       +490.0    script
+P5     178,440      -285.7 / 52          -367.1 / 1,914       +440.9    script
+P6     177,618      -208.7 / 52          -301.5 / 608         +483.8    script
+P7     178,794      -221.8 / 36          -305.4 / 1,051       +446.9    script
+P8     174,010      -24.2 / 301 (all)    -74.7                +233.8    flow
+=====  ===========  ===================  ===================  ========  =========
+
+A run between P6 and P7, on RTL that differed from P7 only in the stream table's pick logic, gave
+-176.6 ps on clk_core and -96.0 ps on clk_div2. The placer is not timing-driven at this size, and in some runs it
+places a port's queue manager about 200 um from its link logic at the pins. About 200 ps of the
+remaining clk_div2 figure is that spread.
+
+4. Flow placement of the final RTL (P8)
+=======================================
+
+``make place`` on commit ed16015 synthesized 169,674 cells (run S3), sized the die at 481.68 x
+120.42 um with a core of 479.52 x 118.26 um (56,708 um2, 47.9% utilization at the floorplan), and
+then ran global placement, scan stitching, ``repair_design``, a bounded ``repair_timing`` and
+detailed placement. Timing repair brought the failing endpoints from 1,816 to 301::
+
+   Found 1816 endpoints with setup violations.
+   final |  6 | 692 | 103 | 0 | 67 | +0.1% | -64.422 | -24555.4 | -6589.5 | 301 |
+   u_ingress6.memory.read_eop_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L)           787.5  811.8  -24.2 (VIOLATED)
+   u_ingress6.voq.head_tag_q[1][2]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1610.9 1685.6  -74.7 (VIOLATED)
+   scan_lockup_7_16/D (DLLx1_ASAP7_75t_L)                                319.9   86.1  233.8 (MET)
+
+The worst setup slack is -24.2 ps on ``clk_core`` (2.9% of the period) and -74.7 ps on ``clk_div2``
+(4.4%), with a total of -7.7 ns; ``clk_div4`` has +233.8 ps and ``scan_clk`` +1721.8 ps. Both
+misses lie within 5% of their periods, which is the aim for placement before the clock tree. The
+worst ``clk_core`` path runs from a port's rebuilt ``clk_div2`` phase through the read-cell select
+into the queue memory's read metadata, and the worst ``clk_div2`` path from the link logic at the
+pins into the queue manager's head tags. The placed design holds 174,010 cells (29,965 um2, 53% of
+the core) with 25,894 flops, 21 lockup latches and 13.8% SLVT cells. Hold at the slow corner is
++8.6 ps at worst with ideal clocks. The picture runs/placement.png shows the units by colour.
+
+The constraint, macro and supply check of flow/check.tcl failed on the first run it saw (P1's
+database), and so showed it works: the buffers that ``repair_design`` had added had no supply
+connection (8,116 supply pins). Placement now runs ``global_connect`` before it saves, and the
+check passes.
+
+5. Not checked
+==============
+
+Hold was read at the slow corner only, and no clock tree exists, so crossing arrivals and skew are
+not known. Global routing was not run, so there is no overflow figure. The worst remaining paths
+are the link logic into the queue manager on ``clk_div2`` (about 25 levels after 200 ps of wire)
+and the rebuilt phase into the memory's read metadata on ``clk_core``. Keeping each port's ingress
+in its own column by placement regions, as the floorplan intends, and splitting the queue manager's
+pop chain over its two ``clk_div2`` cycles are the next changes.

@@ -1,0 +1,31 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst : table of the runs that decided something
+.. ---------------------------------------------------------------------------
+
+========================
+Weywot-XBAR run table
+========================
+
+Each run that decided something is listed below. Slack is the worst setup slack at the slow corner
+in ps, with placement parasitics and ideal clocks; hold is the worst hold slack at the slow corner.
+Overflow and DRC count stay empty until global and detailed routing exist. The records are
+runs/synthesis.rst (S runs) and runs/placement.rst (P runs).
+
+=====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
+Run    Stage reached  Cells           clk_core  clk_div2  clk_div4  TNS (ns)   Hold      DRC    Area (um2)
+=====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
+S2     synthesis      183,365         .         .         .         .          .         .      28,151 (cells and SRAMs)
+P1     placement      188,888         -1124.3   -861.4    +204.7    -5,100     +8.6      .      31,436 (53%)
+P2     placement      178,749         -431.6    -188.1    +628.9    -242       .         .      .
+P3     placement      177,378         -204.7    -416.5    +552.8    -576       .         .      .
+P4     placement      177,983         -314.5    -429.9    +490.0    -419       .         .      .
+P5     placement      178,440         -285.7    -367.1    +440.9    -158       .         .      .
+P6     placement      177,618         -208.7    -301.5    +483.8    -51        .         .      .
+P7     placement      178,794         -221.8    -305.4    +446.9    -102       .         .      .
+S3     synthesis      169,674         .         .         .         .          .         .      27,057 (cells and SRAMs)
+P8     placement      174,010         -24.2     -74.7     +233.8    -7.7       +8.6      .      29,965 (53%)
+=====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
+
+P1 placed a later netlist of 186,693 cells than S2. P2 to P7 stop after ``repair_design`` without timing repair or detailed placement, and their hold
+was not read. S3 and P8 come from ``make place`` on commit ed16015. A dot marks a figure that the
+run did not produce.
