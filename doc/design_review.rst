@@ -11,9 +11,9 @@ Weywot-XBAR design review
 
 Before any design work, the first version of this specification (the plan) went to reviewers who had
 taken no part in writing it and who read only the requirements and the plan. Each finding below is a
-case that they worked through step by step and showed to fail. A second review, of the
-micro-architecture that followed, gave the findings DR-15 to DR-19. Section numbers in the table
-refer to the design specification.
+case that they worked through step by step and showed to fail. A second reading of the plan against
+the requirements gave the cases DR-15 to DR-19, each of which was then tested on the design as
+built. Section numbers in the table refer to the design specification.
 
 A row is closed when its fix is part of the specification, and open when it still rests on a figure
 that a run has to produce or leaves a target missed. The status column is updated as the covering

@@ -37,7 +37,7 @@ FLAG_DOWN_FLUSH = 8
 
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Shared routines
 # ----------------------------------------------------------------------------
 def stream_write(stream, bitmap, reserved=False, strip=False):
     return (ADDRESS_STREAM + 4 * stream, entry_word(bitmap, reserved, strip, spare=stream * 0x1357))

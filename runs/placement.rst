@@ -30,7 +30,8 @@ flop each with fanouts in the tens of thousands (up to -2.6 ns), ``core_phase`` 
 went from the clock generator to every core-domain unit (up to -1.6 ns), ``output_down`` reached all
 eight queue managers ahead of about 30 levels of logic, and the ``_up`` outputs and the stream
 table's arbitration loop each crossed the die. Synthesis had also merged equal registers of
-different ports into one, so one port's link logic fed another port's memory.
+different ports into one, so one port's link logic fed another port's memory. The unit map of P1 is
+runs/placement_first.png.
 
 3. Changes (P2 to P7)
 =====================
