@@ -761,7 +761,22 @@ The models hold the design to these decisions:
 - Crossbar cells are formed from the forwarded words, and a stripped cell waits for the first word
   of the next link cell.
 
-The models have not yet been run on the present design, so no results are recorded for them.
+The four runs of ``make model`` end with no error within the limit (1.84, 2.67 and 2.42 million
+states for the three link sizes and 0.26 million for the pipeline, 3 to 148 s each on two threads),
+and murphi/README.rst gives the figures and the fourteen counterexamples with the bench case of
+each. Four of them stand against the design as built and are open:
+
+- A falling up level that rises again within one link round trip (3 ``clk_div4`` cycles) lets the
+  sender count a stale credit as fresh. The interface does not yet require an up level to stay low
+  for a round trip, and no run checks the block's own up levels after a short ``rst_n`` pulse.
+- An abort that names only its queue can release the outputs of an earlier, complete packet of the
+  same queue. The drain stage of 3.6 removes the deadlock that the model found, but that earlier
+  packet then ends on a closing word.
+- A grant whose head cell was dropped in ``clk_div2`` cycle 7 is not covered by the rule that an
+  abort in cycle 6 cancels the grant.
+- The model's storage by forwarded word needs the strip bit before the lookup answers. The RTL
+  stores by link word and shifts the read instead, so this case does not arise in it, but the model
+  does not follow that layout.
 
 9.2 Testbench runs
 ------------------

@@ -64,6 +64,9 @@ Open (each stands in signoff/pending with its figure and cause):
   the ports (stream table `done[2]`, ingress 7 flush count, ingress 0 tail bit, egress 7
   `low_valid`, ingress 5 `head_zero_q`, ingress 3 queue reset, arbiter abort kind), and no stimulus
   that shows them has been found yet.
+- Four of the fourteen Murphi counterexamples stand against the design as built (specification
+  9.1): a short up-level pulse, an abort that names only its queue, a head dropped in the grant
+  cycle, and the model's own cell layout, which differs from the RTL's.
 - Clock trees, routing, GDS, the full sign-off run, the scan shift simulation and the clock script
   are not yet written, so every check that needs the routed database stands open.
 - The alignment stretch is tested with the links idle only; during traffic it can lose or repeat
