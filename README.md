@@ -50,7 +50,7 @@ Closed:
 - Constraints for the `func` and `shift` modes, checked by `signoff run --early` in CI.
 - Floorplan, power grid, taps, scan swap and stitching, and placement by the project's own scripts.
 
-Open (each stands in signoff/pending with its figure and cause):
+Open (signoff/pending lists each with its figure and cause):
 
 - Reserved latency of a header-stripped stream is 16 clk_div4 cycles against 12. A stripped cell
   ends on the first word of the next link cell, which a legal sender may delay, so the cell waits for
