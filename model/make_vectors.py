@@ -180,6 +180,15 @@ def test_contention():
     for k, words in enumerate((9, 17, 2, 26)):
         strip_traffic.append(packet(4, 0x38, words, empty=k))
 
+    # Every input strips for its neighbour output. A packet of 8k + 1 words
+    # ends on a link cell whose only word goes to the cell ahead, and the
+    # packet after it must still leave whole.
+    neighbour_setup = [stream_write(0x28 + i, 1 << ((i + 1) % PORTS), strip=True) for i in range(PORTS)]
+    neighbour_traffic = []
+    for i in range(PORTS):
+        for k, words in enumerate((9, 3, 17, 8, 25, 1, 33, 10)):
+            neighbour_traffic.append(packet(i, 0x28 + i, words, empty=(k + i) % 8 if words > 2 else 1, gap=k % 2))
+
     # A legal sender may drop valid between link cells. With the strip shift
     # the last word of a stored cell is the first word of the next link cell.
     paused = []
@@ -191,6 +200,7 @@ def test_contention():
         Phase("setup", writes=setup, quiet=16),
         Phase("one output", packets=traffic),
         Phase("header strip", writes=strip_setup, packets=strip_traffic),
+        Phase("header strip to the neighbour output", writes=neighbour_setup, packets=neighbour_traffic),
         Phase("header strip, pause between link cells", packets=paused, expect=False),
     ]
 
@@ -283,7 +293,9 @@ def test_credits():
     # Every output goes down while one input has cells queued for it. The
     # held credits let the first two packets and two cells of the third
     # through, so both queues are flushed, one of them from the middle of a
-    # packet. Each packet has arrived whole before that, and no cap refuses one.
+    # packet. The fifth packet has not started and is not the last, so its
+    # two cells leave the queue one at a time, and it is counted truncated
+    # once. Each packet has arrived whole before that, and no cap refuses one.
     flush_setup = [stream_write(0xE0 + o, 1 << o, reserved=True) for o in range(PORTS)]
     flush_setup += [stream_write(0xE8 + o, 1 << o) for o in range(PORTS)]
     flush_setup.append((ADDRESS_DOWN_TIMEOUT, 64))
@@ -292,7 +304,7 @@ def test_credits():
         packets = []
         for inp in range(PORTS):
             streams = [0xE0 + (inp + shift) % PORTS, 0xE8 + (inp + shift) % PORTS]
-            for k, words in enumerate((24, 24 - inp % 2, 24, 16)):
+            for k, words in enumerate((24, 24 - inp % 2, 24, 16, 16, 8)):
                 packets.append(packet(inp, streams[(first + k) % 2], words, empty=(inp + k) % 8,
                                       gap=inp if k == 0 else 0, flags=FLAG_DOWN_FLUSH))
         return packets
@@ -362,6 +374,7 @@ def test_link_errors():
         traffic += [packet(inp, 0xC0 + inp, 8 + 4 * k, empty=k, gap=10 if k == 0 else 0) for k in range(3)]
     overrun = [packet(4, 0xC8, 8) for _ in range(40)]
     overrun.append(packet(4, 0xC8, 8, fault=FAULT_OVERRUN, fault_length=30, flags=FLAG_DROPPABLE))
+    reserved_setup = [stream_write(0xA0 + o, 1 << o, reserved=True) for o in range(PORTS)]
     return [
         Phase("setup", writes=setup, quiet=16),
         Phase("violations", packets=traffic, quiet=120, expect=False),
@@ -369,23 +382,58 @@ def test_link_errors():
         Phase("overrun drained", budgets={7: UNLIMITED}),
         Phase("cuts behind queued cells", budgets=dict.fromkeys(range(PORTS), 0), packets=queued_cuts(), quiet=120),
         Phase("queued cells released", budgets=dict.fromkeys(range(PORTS), UNLIMITED)),
+        Phase("cuts behind queued reserved cells", writes=reserved_setup, budgets=dict.fromkeys(range(PORTS), 0),
+              packets=queued_cuts(0xA0, 5), quiet=120),
+        Phase("queued reserved cells released", budgets=dict.fromkeys(range(PORTS), UNLIMITED)),
+        Phase("cuts behind queued cells, other outputs", budgets=dict.fromkeys(range(PORTS), 0),
+              packets=queued_cuts(0xC0, 6), quiet=120),
+        Phase("other outputs released", budgets=dict.fromkeys(range(PORTS), UNLIMITED)),
+        Phase("best-effort cut beside a held packet", budgets=beside_budgets(0), packets=cut_beside(0, 0xC0),
+              quiet=120),
+        Phase("held best-effort packets released", budgets=dict.fromkeys(range(PORTS), UNLIMITED)),
+        Phase("reserved cut beside a held packet", budgets=beside_budgets(4), packets=cut_beside(4, 0xA0),
+              quiet=120),
+        Phase("held reserved packets released", budgets=dict.fromkeys(range(PORTS), UNLIMITED)),
     ]
 
 
-def queued_cuts():
-    """Input i sends to output i while its credits are withheld, so later
-    packets queue behind the cells that the held credits let through. Gaps
-    then cut six packets whose first cells are queued behind other packets,
-    and the packets after each cut must still leave whole."""
+def beside_budgets(first):
+    """Outputs first to first + 3 keep only the credits they hold."""
+    return {o: 0 if first <= o < first + 4 else UNLIMITED for o in range(PORTS)}
+
+
+def cut_beside(first, first_stream):
+    """Inputs first to first + 3 each send a packet of 12 cells to another
+    output of that group of four, where it stalls when the held credits run
+    out. A second packet of the same class then starts on an output of the
+    other group and is cut by a gap after its first cell has crossed. The
+    abort frees only the cut packet's output, so the stalled packet must
+    leave whole once its credits return."""
+    packets = []
+    for inp in range(first, first + 4):
+        held = first + (inp + 1) % 4
+        other = (inp + 4) % PORTS
+        packets.append(packet(inp, first_stream + held, 96, empty=inp % 8))
+        packets.append(packet(inp, first_stream + other, 24, fault=FAULT_PAUSE, fault_word=12, fault_length=3,
+                              flags=FLAG_DROPPABLE))
+    return packets
+
+
+def queued_cuts(first_stream=0xC0, shift=0):
+    """Input i sends to output i + shift while its credits are withheld, so
+    later packets queue behind the cells that the held credits let through.
+    Gaps then cut six packets whose first cells are queued behind other
+    packets, and the packets after each cut must still leave whole."""
     packets = []
     for inp in range(PORTS):
-        packets += [packet(inp, 0xC0 + inp, 24 - k % 2, empty=k % 8, gap=8 if k == 0 else 0) for k in range(3)]
+        stream = first_stream + (inp + shift) % PORTS
+        packets += [packet(inp, stream, 24 - k % 2, empty=k % 8, gap=8 if k == 0 else 0) for k in range(3)]
         for cut in range(6):
             cells = 1 + (inp + cut) % 2
-            packets.append(packet(inp, 0xC0 + inp, 8 * cells - cut, empty=(inp + cut) % 8))
-            packets.append(packet(inp, 0xC0 + inp, 24, fault=FAULT_PAUSE, fault_word=12, fault_length=3,
+            packets.append(packet(inp, stream, 8 * cells - cut, empty=(inp + cut) % 8))
+            packets.append(packet(inp, stream, 24, fault=FAULT_PAUSE, fault_word=12, fault_length=3,
                                   flags=FLAG_DROPPABLE))
-        packets += [packet(inp, 0xC0 + inp, 16 - 8 * k, empty=k + 1) for k in range(2)]
+        packets += [packet(inp, stream, 16 - 8 * k, empty=k + 1) for k in range(2)]
     return packets
 
 

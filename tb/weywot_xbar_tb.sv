@@ -1338,7 +1338,7 @@ module weywot_xbar_tb;
       TEST_CONTENTION:   return "DR-01 multi-cell packets of four inputs on one output, DR-18 header strip";
       TEST_MULTICAST:    return "multicast sets that change from packet to packet, zone masks, DR-07 calendar pairs oldest first, DR-13 broadcast under load";
       TEST_CREDITS:      return "credits exhausted on an input and an output, DR-05 down outputs and queue flush, caps, DR-17 cap cut with a closing word";
-      TEST_LINK_ERRORS:  return "DR-08 gap inside a cell and eop inside a cell, sop inside a packet, stray word, overrun, stall cut, cuts behind queued cells";
+      TEST_LINK_ERRORS:  return "DR-08 gap inside a cell and eop inside a cell, sop inside a packet, stray word, overrun, stall cut, cuts behind queued cells, a cut beside a stalled packet";
       TEST_TABLES:       return "register map, table, calendar and zone-mask writes in traffic";
       TEST_RESET_CORE:   return "rst_n alone in traffic with an access in the first cycle after, DR-16, DR-06 align inside reset";
       TEST_RESET_AXI:    return "s_axi_aresetn alone in traffic with an access in the first cycle after";
