@@ -799,16 +799,18 @@ Run               Cases
 ``reserved_odd``  reservations on odd slots for a stream beside a flood from four inputs
 ``contention``    packets of several cells from four inputs for one output with a
                   reservation, header strip on packets of 1 to 33 words, senders that pause
-                  between the link cells of stripped packets
+                  between the link cells of stripped packets, header strip from every
+                  input to its neighbour output
 ``multicast``     multicast sets after the zone masks, two outputs reserved for each of
                   four inputs in every slot with the oldest cell first, broadcast cells
                   under full unicast load
 ``credits``       input credits exhausted, an output down with cells queued for it,
                   multicast with a down output and waiting for one, a cap that cuts a
-                  packet after its first cell, the closing word
+                  packet after its first cell, the closing word, a flushed packet that
+                  never started
 ``link_errors``   gaps inside link cells, a packet cut short by a sop, a stray word, an
                   overrun, a stall cut by ``STALL_TIMEOUT``, gaps in packets queued behind
-                  others
+                  others, a cut beside a stalled packet of the same input
 ``tables``        register map, strobes and responses, stream, zone mask and calendar
                   writes during traffic
 ``reset_core``    ``rst_n`` alone during traffic and an access in the first cycle after
@@ -832,5 +834,28 @@ fails if any control output is unknown in the 256 ``clk_core`` cycles that follo
 
 Together the runs must catch 26 of 30 drawn mutants over all modules and 14 of 20 in control logic,
 and from RTL freeze they must reach 90% of the lines and branches. CI runs the mutant check on every
-landing, together with the runs themselves. A shift simulation that passes data through all 32
-chains of the stitched netlist is planned and has not yet been written.
+landing, together with the runs themselves. The runs catch 29 of 30 and 19 of 20, and cover 98.1%
+of the lines and 97.5% of the branches.
+
+Two mutants survive. In the first, the low-word valid flag of egress 7 inverts at the end of each
+even-phase cycle. It is read only at even-phase edges, and in functional mode the cycle after an
+even-phase cycle always rewrites it, because ``clk_div2`` edges are at least two ``clk_core`` cycles
+apart (2.3). The mutant is therefore equivalent in functional mode and differs only with
+``scan_mode`` high. In the second, the stream table repeats one lookup for port 2. The repeat is
+granted only when no other port waits, and the port has taken its entry before the repeat returns,
+so contents, order and counters never change. Only the timing of the next lookup moves by one
+``clk_div2`` cycle, which this specification leaves free within the bounds of 3.3.
+
+9.4 Scan shift
+--------------
+
+``tests/scan_shift`` traces each chain from ``scan_in`` to ``scan_out`` in the stitched database and
+writes the chain description, with the order and inversion of every flop and lockup latch. It then
+simulates the netlist written from the final database in Icarus, with ``scan_mode`` and ``scan_en``
+high, shifts a different phase of an 11-bit LFSR sequence into each chain, and checks every
+``scan_out`` from the chain length on and the state of every chain element against the description.
+The flop and latch models change their outputs 20 ps after the clock edge, so that the zero-delay
+clock tree cannot race. The script fails on an unknown output, a wrong length or polarity and any
+element out of order. A swap of two neighbouring flops and a loop of one flop onto itself, both in
+one chain, were seen to fail it (tests/cases). It checks connectivity, order and polarity, and
+leaves shift timing to static timing analysis.
