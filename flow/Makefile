@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : synthesis and layout stages up to placement
+# Makefile : synthesis and layout stages from RTL to GDS
 # ----------------------------------------------------------------------------
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -8,6 +8,7 @@ SHELL        := /bin/bash
 BUILD        ?= $(PROJECT_ROOT)/build/flow
 FLOW_HOME    ?= /opt/orfs/flow
 OPENROAD     ?= openroad -threads 8 -exit -no_init
+PYTHON_EXE   ?= python3
 PYTHON       ?= python3
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
@@ -24,6 +25,12 @@ RTL         = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 CONSTRAINTS = $(sort $(wildcard $(PROJECT_ROOT)/constraints/*.sdc))
 FLOW_SDC    = $(filter-out %/func.sdc %/shift.sdc,$(CONSTRAINTS))
 STAGE_TCL   = $(PROJECT_ROOT)/flow/common.tcl
+CORNER_TCL  = $(PROJECT_ROOT)/flow/corners.tcl
+
+# Clock tree and routing stages run at a pinned thread count each, so that a
+# rerun gives the same database.
+CTS_THREADS    ?= 8
+DETAIL_THREADS ?= 12
 
 # ============================================================================
 # Content stamps
@@ -40,17 +47,35 @@ define stamp
 	  || mv $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1)
 endef
 
-.PHONY: synth floorplan place clean FORCE
+.PHONY: synth floorplan place clock_tree cts route final gds clean FORCE
 FORCE:
 
+# Synthesis takes its period from config.mk and reads nothing else of the
+# constraints, and the floorplan stages time nothing, so a constraint change
+# starts the flow again at placement.
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,synth,$(RTL) $(FLOW_SDC) $(PROJECT_ROOT)/flow/config.mk)
+	$(call stamp,synth,$(RTL) $(PROJECT_ROOT)/flow/config.mk)
 
 $(BUILD)/stamps/floorplan: FORCE
-	$(call stamp,floorplan,$(STAGE_TCL) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,floorplan.tcl pdn.tcl tapcell.tcl))
+	$(call stamp,floorplan,$(STAGE_TCL) $(addprefix $(PROJECT_ROOT)/flow/,floorplan.tcl pdn.tcl tapcell.tcl))
 
 $(BUILD)/stamps/place: FORCE
 	$(call stamp,place,$(STAGE_TCL) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,scan.tcl clock_gates.tcl place.tcl report.tcl))
+
+$(BUILD)/stamps/clock_tree: FORCE
+	$(call stamp,clock_tree,$(CORNER_TCL) $(FLOW_SDC) $(PROJECT_ROOT)/flow/cts.tcl)
+
+$(BUILD)/stamps/clock_balance: FORCE
+	$(call stamp,clock_balance,$(CORNER_TCL) $(FLOW_SDC) $(PROJECT_ROOT)/flow/clock_balance.tcl)
+
+$(BUILD)/stamps/cts: FORCE
+	$(call stamp,cts,$(CORNER_TCL) $(FLOW_SDC) $(PROJECT_ROOT)/flow/cts_repair.tcl)
+
+$(BUILD)/stamps/route: FORCE
+	$(call stamp,route,$(CORNER_TCL) $(FLOW_SDC) $(PROJECT_ROOT)/flow/route.tcl)
+
+$(BUILD)/stamps/final: FORCE
+	$(call stamp,final,$(CORNER_TCL) $(FLOW_SDC) $(PROJECT_ROOT)/flow/detail.tcl)
 
 # ============================================================================
 # Synthesis
@@ -90,6 +115,48 @@ $(BUILD)/clock_gates.odb: $(BUILD)/scan.odb
 $(BUILD)/placed.odb: $(BUILD)/clock_gates.odb
 	cd $(PROJECT_ROOT) && BUILD=$(BUILD) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place.log
 	cd $(PROJECT_ROOT) && BUILD=$(BUILD) $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/report.log
+
+# ============================================================================
+# Clock trees, routing and GDS
+# ============================================================================
+clock_tree: $(BUILD)/clock_tree.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/clock_tree.odb: $(BUILD)/placed.odb $(BUILD)/stamps/clock_tree
+	cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(CTS_THREADS) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/clock_tree.log
+
+$(BUILD)/clock_balance.odb: $(BUILD)/clock_tree.odb $(BUILD)/stamps/clock_balance
+	cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(CTS_THREADS) $(OPENROAD) flow/clock_balance.tcl 2>&1 | tee $(BUILD)/clock_balance.log
+
+$(BUILD)/cts.odb: $(BUILD)/clock_balance.odb $(BUILD)/stamps/cts
+	cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(CTS_THREADS) $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/cts.log
+
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/stamps/route
+	cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(CTS_THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/stamps/final
+	cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(DETAIL_THREADS) $(OPENROAD) flow/detail.tcl 2>&1 | tee $(BUILD)/detail.log
+
+# The layer map's LEF paths count from the DEF's folder, so the technology
+# file is written beside the DEF.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach ram,fakeram_256x64 fakeram7_256x32 fakeram_32x46,$(PLATFORM_DIR)/lef/$(ram).lef)
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/gds/klayout.lyt \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)/gds
+	cd $(BUILD)/gds && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=weywot_xbar \
+	  -rd in_def=$(BUILD)/gds/final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(BUILD)/final.gds.tmp -rd tech_file=$(BUILD)/gds/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log
+	mv $(BUILD)/final.gds.tmp $@
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# check_floorplan.py : floorplan and scan targets on the placed design
+# check_floorplan.py : floorplan, scan and SLVT targets on a placed design
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -25,6 +25,7 @@ HALO_UM            = 2.0
 CHANNEL_UM         = 10.0
 CHAINS             = 32
 CHAIN_BALANCE      = 0.05
+SLVT_SHARE_PCT     = 28.0
 MACRO_COUNTS       = {"fakeram_256x64": 8, "fakeram7_256x32": 1, "fakeram_32x46": 1}
 MACRO_ORIENTS      = {"R0", "MY"}
 EDGE_LAYERS        = {"north": {"M5", "M7"}, "south": {"M5", "M7"}, "west": {"M4", "M6"}}
@@ -200,6 +201,16 @@ def check_layers(placed, settings, misses):
         misses.append(f"no supply straps on {' and '.join(sorted(SUPPLY_LAYERS))}")
 
 
+def check_flavours(placed, misses):
+    if "logic_cells" not in placed or "slvt_cells" not in placed or placed["logic_cells"] <= 0:
+        misses.append("no cell counts in the placed facts")
+        return None
+    share = 100.0 * placed["slvt_cells"] / placed["logic_cells"]
+    if share > SLVT_SHARE_PCT:
+        misses.append(f"SLVT {share:.1f}% of instances, limit {SLVT_SHARE_PCT}%")
+    return share
+
+
 def check_scan(placed, misses):
     chains = placed["chains"]
     stitched = [chain for chain in chains if chain["flops"] > 0]
@@ -261,11 +272,14 @@ def main():
     check_pins(facts["placed"], misses)
     check_layers(facts["placed"], facts["settings"], misses)
     lengths = check_scan(facts["placed"], misses)
+    share = check_flavours(facts["placed"], misses)
 
     die = facts["floorplan"]["die"]
     print(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, utilization {utilization:.2f}%")
     if lengths:
         print(f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
+    if share is not None:
+        print(f"SLVT {facts['placed']['slvt_cells']} of {facts['placed']['logic_cells']} instances, {share:.1f}%")
     for miss in misses:
         print(f"MISS {miss}")
     print("FLOORPLAN FAIL" if misses else "FLOORPLAN PASS")

@@ -71,6 +71,8 @@ proc dump {odb_file} {
 
   # Cells and macros
   set cell_area 0.0
+  set logic_cells 0
+  set slvt_cells 0
   set macro_area 0.0
   set physical_area 0.0
   set macros {}
@@ -86,8 +88,12 @@ proc dump {odb_file} {
       set physical_area [expr {$physical_area + $area}]
     } else {
       set cell_area [expr {$cell_area + $area}]
+      if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+      incr logic_cells
+      if {[string match *_SL [$master getName]]} { incr slvt_cells }
     }
   }
+  lappend fields "\"logic_cells\": $logic_cells" "\"slvt_cells\": $slvt_cells"
   lappend fields "\"cell_area\": $cell_area" "\"macro_area\": $macro_area" "\"physical_area\": $physical_area"
   lappend fields "\"macros\": [json_list $macros]"
 

@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# route.tcl : global routing with repair on routed estimates
+# ----------------------------------------------------------------------------
+
+source flow/corners.tcl
+
+load_corner_stage cts
+
+# ============================================================================
+# Layers
+# ============================================================================
+# The clock range applies to nets that drive no register, so the trunk and
+# upper branches of each tree run on M6 and M7 while leaves use any layer.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.45
+
+# ============================================================================
+# Global route
+# ============================================================================
+pin_access
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "route: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ============================================================================
+# Repair
+# ============================================================================
+# Slew, capacitance and hold are repaired on the routed estimates. Setup is
+# left to the repair after the tree and to the ECO on the routed database.
+set_placement_padding -global -left 1 -right 1
+if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 5
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+}
+
+global_connect
+estimate_parasitics -global_routing
+puts "route: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+save_corner_stage route

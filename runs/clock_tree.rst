@@ -1,0 +1,100 @@
+.. ---------------------------------------------------------------------------
+.. clock_tree.rst : clock tree runs C1 and C2
+.. ---------------------------------------------------------------------------
+
+==================================
+Runs C1 and C2: clock trees
+==================================
+
+1. Setting
+==========
+
+Both runs start from the placed database of run P8. Latencies are the mean of early and late
+arrival at each register clock pin (the 5% derates cancel), at the slow corner unless the fast one
+is named, with clock wires estimated on M5 and signal wires from placement. Register clock pins of
+the RAMs count with their clock.
+
+2. Stock tree (C1)
+==================
+
+``make clock_tree`` runs ``clock_tree_synthesis`` with SLVT buffers (BUFx4f to BUFx12f, BUFx12f at
+the roots) after the RAM clock pins are set aside, and joins each RAM to the nearest leaf of its
+own tree afterwards (3 to 16 um from the leaf driver). The builder made one tree per clock net, 632
+buffers for ``clk_core`` (8 to 9 in each path), 1,366 for the ``clk_div2`` registers (9 in each
+path) and a small tree under each of the 216 inner clock gates, and then added 180 delay buffers to
+balance latencies::
+
+   [INFO CTS-0033] Balancing latency for clock clk_div4
+   [INFO CTS-0036]  inserted 7 delay buffers
+   [INFO CTS-0033] Balancing latency for clock clk_div2
+   [INFO CTS-0036]  inserted 59 delay buffers
+   [INFO CTS-0033] Balancing latency for clock clk_core
+   [INFO CTS-0036]  inserted 114 delay buffers
+
+The divided clocks came out about 400 to 500 ps later than ``clk_core``:
+
+============  =================================  =========================
+Clock         Slow: min / median / max (ps)      Fast: median (ps)
+============  =================================  =========================
+clk_core      353 / 384 / 456                    269
+clk_div2      832 / 909 / 970                    764
+clk_div4      748 / 767 / 820                    671
+============  =================================  =========================
+
+The clock paths showed the cause. The builder takes the two root gates as sinks of ``clk_core``
+and delays them to the latency of the ``clk_core`` registers, with a chain of 31 delay buffers
+(about 300 ps) between the clock mux and both root gates. Each divided tree then starts that late.
+Inside ``clk_div2`` a further 9 delay buffers (about 130 ps) hold the register tree back to the
+branches under the inner clock gates.
+
+3. Root balance (C2)
+====================
+
+``make clock_balance`` (flow/clock_balance.tcl) puts the three root cells back on the clock mux
+output, removes the 32 buffers left without a load, and moves the ``clk_core`` sinks of the mux
+output (the phase counter's tree) behind the ``clk_core`` root buffer. It then measures the mean
+latency of each clock and puts delay buffers between the mux and the roots of the earlier trees,
+until the means agree within one buffer::
+
+   clock_balance: mean latency at the slow corner clk_core 374.7 clk_div2 514.9 clk_div4 378.6
+   clock_balance: 23 delay buffers added
+   clock_balance: mean latency at the slow corner clk_core 534.6 clk_div2 515.5 clk_div4 503.2
+   clock_balance: 5 delay buffers added
+   clock_balance: final mean latency at the slow corner clk_core 541.4 clk_div2 541.1 clk_div4 546.4
+
+The means now agree within 6 ps, but the insertion delay of every tree is about 540 ps against the
+specification's 350 ps for ``clk_core`` and 420 ps for the divided clocks. The natural latency of
+the ``clk_div2`` tree (515 ps, most of it the 9 levels across the 480 um strip and the hold-back for
+the gated branches) sets the figure, and the other two are delayed to it. C2 ran at 8 threads in
+a scratch folder and its database was taken into the build unchanged.
+
+4. Timing after C2
+==================
+
+With propagated clocks in functional mode (func.sdc) and placement parasitics, before any repair:
+
+==========================  ========================  ========================
+Launch to capture           Setup: failing / worst    Hold: failing / worst
+==========================  ========================  ========================
+clk_core to clk_core        27 / -57 ps               45 / -141 ps
+clk_core to clk_div2        14 / -100 ps              5,562 / -83 ps
+clk_core to clk_div4        0                         79 / -203 ps
+clk_div2 to clk_core        16 / -123 ps              207 / -61 ps
+clk_div2 to clk_div2        239 / -61 ps              57 / -39 ps
+clk_div2 to clk_div4        0                         1,127 / -158 ps
+clk_div4 to clk_core        37 / -122 ps              546 / -130 ps
+clk_div4 to clk_div2        2,563 / -219 ps           206 / -100 ps
+clk_div4 to clk_div4        0                         319 / -38 ps
+==========================  ========================  ========================
+
+The worst setup path is the one that P8 left at -74.7 ps, from the link logic of an ingress on
+``clk_div4`` to its queue manager's head tags on ``clk_div2``. The trees separate at the mux, so
+about 540 ps of clock path on each side carries the 5% derates without a common part, which costs
+about 54 ps on every path between two clocks, and the spread inside each tree adds to it.
+
+Two constraint faults showed up here and were fixed before the repair that follows. The
+``rst_n`` bound of one ``clk_core`` period also counted the clock arrival at the register that the
+port budget is measured against (about 575 ps), and was missed by 99 ps; it is now two periods.
+In functional mode the SDFH cells kept their SI setup arcs under the case analysis on ``scan_en``,
+so shift paths through lockup latches clocked on gated branches were timed and missed by up to
+213 ps; func.sdc now declares every path into SI false, with its reason.
