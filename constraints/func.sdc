@@ -16,5 +16,6 @@ source constraints/reset.sdc
 # scan_en is held at 0, so every scan flop takes D and no SI pin is ever
 # selected. The case analysis does not disable the SI setup and hold arcs of
 # the SDFH cells, so paths into SI, lockup latches included, are false here
-# and are timed in shift mode.
+# and are timed in shift mode. tests/check_scan_enable proves that every SE
+# pin is driven from scan_en through buffers alone.
 set_false_path -to [get_pins */SI]

@@ -154,6 +154,16 @@ sent, which leaves these registers of an idle port unclocked, and each part of a
 only when it changes. The three trees separate at the root, so a crossing between them has little
 common clock path and is padded for hold.
 
+The trees are built in two steps. The tree builder first makes one tree under each root cell and
+under each inner clock gate, with the RAM clock pins joined afterwards to the nearest leaf of their
+own tree. The builder counts the two root gates as sinks of ``clk_core`` and would delay them to the
+``clk_core`` register latency, so the project's balance step puts the three root cells back on the
+clock mux output and then delays the earlier trees at the root until the mean register latencies of
+the three clocks agree within one buffer (about 13 ps). The ``clk_core`` registers on the mux output
+itself (the phase counter) sit behind the same delay as the ``clk_core`` root buffer. In the first
+full pass the three means agree within 6 ps, at about 540 ps, which is above the insertion budget
+above (runs/clock_tree.rst).
+
 3. Units and data flow
 ======================
 

@@ -29,11 +29,17 @@ puts "cts: [expr {[llength $ram_clocks] / 2}] RAM clock pins set aside"
 # ============================================================================
 # SLVT buffers throughout, with the root cells of xbar_clkgen as the roots.
 # Sinks on the mux output (the phase counter) form a small tree of their own.
+# Clusters of up to 30 registers and 16 inner clock gates take one level off
+# each tree; the builder's own choice for clk_div2 was clusters of 10.
 set buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis \
   -buf_list $buffers \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 16 \
+  -macro_clustering_max_diameter 120 \
   -balance_levels \
   -repair_clock_nets
 

@@ -16,12 +16,12 @@ report_tns -digits 1
 # ============================================================================
 # Repair
 # ============================================================================
-# Setup first at the slow corner, bounded to the worst endpoints, then hold
-# at both. The hold margin covers the difference between this estimate and
-# extracted wires.
+# Hold at both corners. The hold margin covers the difference between this
+# estimate and extracted wires. Setup is left to the repair on the routed
+# database, because a setup repair bounded to the worst 5% of endpoints had
+# not finished its first pass after 20 minutes at this size.
 repair_design
 if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
-  repair_timing -setup -repair_tns 5 -max_passes 5
   repair_timing -hold -hold_margin 5
 }
 

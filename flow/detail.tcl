@@ -5,6 +5,7 @@
 source flow/corners.tcl
 
 load_corner_stage route
+file mkdir $build/reports
 
 set_routing_layers -signal M2-M7 -clock M6-M7
 

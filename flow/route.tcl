@@ -5,6 +5,7 @@
 source flow/corners.tcl
 
 load_corner_stage cts
+file mkdir $build/reports
 
 # ============================================================================
 # Layers

@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. clock_tree.rst : clock tree runs C1 and C2
+.. clock_tree.rst : clock tree runs and repair after the tree
 .. ---------------------------------------------------------------------------
 
-==================================
-Runs C1 and C2: clock trees
-==================================
+==========================================
+Runs C1 to C3: clock trees, and repair
+==========================================
 
 1. Setting
 ==========
@@ -98,3 +98,51 @@ port budget is measured against (about 575 ps), and was missed by 99 ps; it is n
 In functional mode the SDFH cells kept their SI setup arcs under the case analysis on ``scan_en``,
 so shift paths through lockup latches clocked on gated branches were timed and missed by up to
 213 ps; func.sdc now declares every path into SI false, with its reason.
+
+5. Repair after the tree (H1)
+=============================
+
+``make cts`` then ran ``repair_design`` and ``repair_timing`` at both corners on the C2 database
+with the flow's constraints. A setup repair bounded to the worst 5% of the 2,663 failing endpoints
+and five passes had not printed the end of its first pass after 20 minutes, and was stopped. The
+stage was changed to repair hold alone, which found 8,551 endpoints::
+
+   [INFO RSZ-0046] Found 8551 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -203.894 | -354415.469 | u_control.g_reset[3].u_reset_local.reset_local$_DFF_P_/D
+
+After 40 minutes it had still not printed a further row, and a stack sample showed it inside
+``journalRestore`` from ``repairEndHold``, that is, taking back buffers that would break setup on
+the same paths. On the crossings both checks fail at once, because the two ends of each path sit
+about 540 ps down trees that share nothing below the mux, so the derates alone cost about 54 ps and
+the spread inside each tree adds to it. The run was stopped. Repair cannot close these paths until
+the trees are shorter, so the next step is the tree itself.
+
+6. Larger clusters (C3)
+=======================
+
+The builder chose clusters of 10 registers for ``clk_div2``, which gave 1,181 clusters and seven
+H-tree levels, and grouped the inner clock gates by 4. C3 sets clusters of up to 30 registers within
+60 um and up to 16 clock gates within 120 um, with the root balance of C2 unchanged::
+
+   clock_balance: mean latency at the slow corner clk_core 371.4 clk_div2 441.5 clk_div4 382.6
+   clock_balance: 11 delay buffers added
+   clock_balance: mean latency at the slow corner clk_core 451.9 clk_div2 442.1 clk_div4 440.2
+   clock_balance: 2 delay buffers added
+   clock_balance: final mean latency at the slow corner clk_core 454.2 clk_div2 455.5 clk_div4 454.8
+
+The natural ``clk_div2`` latency fell by 74 ps and the balanced latency by 86 ps, to about 455 ps.
+The spread at the slow corner, from the earliest to the latest register of each clock, is:
+
+============  ==================  ==================  ===========================================
+Clock         Earliest (ps)       Latest (ps)         Latest registers
+============  ==================  ==================  ===========================================
+clk_core      429                 524 (567)           phase counter and reset synchronizer on the
+                                                      mux output (a lockup latch)
+clk_div2      400                 508                 counter low parts in the control unit
+clk_div4      422                 512                 ingress link and egress control
+============  ==================  ==================  ===========================================
+
+The ``clk_core`` registers on the mux output come 50 ps after the rest of their clock, because the
+builder's own delay buffers on that small tree stay in front of the balance delay. C3 is the
+current database of ``make clock_balance``. Insertion delay stays above the specification's 350 ps
+and 420 ps, and the skew inside each clock above 80 ps.
