@@ -9,7 +9,7 @@ CI      := $(CURDIR)/build/ci
 
 include flow/Makefile
 
-.PHONY: all test bench mutants model depth four-state ci-place ci-early ci-floorplan early signoff
+.PHONY: all test bench mutants model depth four-state scan-shift scan-enable ci-place ci-early ci-floorplan early signoff clocks
 
 all: place
 
@@ -27,6 +27,12 @@ depth:
 
 four-state:
 	python3 tests/four_state
+
+scan-shift:
+	python3 tests/scan_shift --odb build/flow/final.odb --chains-from build/flow/placed.odb
+
+scan-enable:
+	python3 tests/check_scan_enable --odb build/flow/final.odb
 
 model:
 	$(MAKE) -C murphi BUILD=$(CURDIR)/build/murphi
@@ -47,11 +53,20 @@ ci-early: ci-place
 
 ci-floorplan: ci-place
 	$(MAKE) -f flow/Makefile check-floorplan BUILD=$(CI)
+	python3 tests/check_scan_enable --odb $(CI)/placed.odb
+	! python3 tests/check_scan_enable --odb $(CI)/placed.odb --bad-case > $(CI)/bad_scan_enable.txt
+	grep -q "SCAN ENABLE FAIL" $(CI)/bad_scan_enable.txt
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 test: mutants ci-early ci-floorplan
+
+# ============================================================================
+# Clock tree targets
+# ============================================================================
+clocks:
+	python3 tests/check_clocks --odb build/flow/final.odb
 
 # ============================================================================
 # Sign-off
