@@ -20,8 +20,8 @@ that a run has to produce or leaves a target missed. The status column is update
 runs pass. Test names are the testbench runs (plusarg ``test=``), ``tests/depth_sweep`` repeats four
 of them at ``EGRESS_DEPTH`` 6, 8 and 12, and ``tests/four_state`` is the Icarus run after reset.
 CI is the ``signoff run --early`` and grid checks of every landing. The run record
-``runs/placement.rst`` gives the placed runs, and ``runs/clock_tree.rst`` is not yet written, since
-no clock tree exists.
+``runs/placement.rst`` gives the placed runs, ``runs/clock_tree.rst`` the clock tree runs and
+``runs/routing.rst`` the global routing runs, and ``tests/check_clocks`` is the clock script.
 
 2. Findings
 ===========
@@ -112,10 +112,10 @@ The findings are listed below with their fixes and covering runs.
 |       |          |                                        | of about 19 levels with the merge runs |                          |        |             |
 |       |          |                                        | in the second (3.6, 5.3).              |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-11 | medium   | LVT root cells in front of a 300 ps    | SLVT root cells and tree buffers, the  | ``runs/clock_tree.rst``  | open   | not run     |
-|       |          | tree, plus a trunk of 320 um from the  | trunk on M6, no gate under the         | (insertion by segment)   |        |             |
+| DR-11 | medium   | LVT root cells in front of a 300 ps    | SLVT root cells and tree buffers, the  | ``runs/clock_tree.rst``, | open   | fail (C3:   |
+|       |          | tree, plus a trunk of 320 um from the  | trunk on M6, no gate under the         | ``tests/check_clocks``   |        | 560 to 572  |
 |       |          | west edge, add up to some 370 ps of    | ``clk_core`` root, gating only at leaf |                          |        |             |
-|       |          | ``clk_core`` insertion, over the 350   | registers, and a budget of about 40,   |                          |        |             |
+|       |          | ``clk_core`` insertion, over the 350   | registers, and a budget of about 40,   |                          |        | ps)         |
 |       |          | ps limit.                              | 120 and 170 ps for root, trunk and     |                          |        |             |
 |       |          |                                        | distribution (2.5).                    |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
@@ -131,11 +131,11 @@ The findings are listed below with their fixes and covering runs.
 |       |          | the outputs a slot each, and the cell  | slot. The figure at depth 6 is         |                          |        |             |
 |       |          | interval rises above 8.                | recorded (5.7).                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-14 | low      | The trees separate at the root, so     | No change to the architecture. Each    | ``runs/placement.rst``   | open   | not run     |
-|       |          | crossings have almost no common clock  | RAM pin edge has a channel of at least | (hold repair),           |        |             |
-|       |          | path, and some 690 RAM inputs each     | 10 um, and hold padding is planned at  | ``runs/clock_tree.rst``  |        |             |
-|       |          | need about 50 ps of hold. Thousands of | the crossings (5.5, 6.2).              | (crossing arrivals)      |        |             |
-|       |          | hold buffers can result.               |                                        |                          |        |             |
+| DR-14 | low      | The trees separate at the root, so     | No change to the architecture. Each    | ``runs/placement.rst``   | open   | fail (H1:   |
+|       |          | crossings have almost no common clock  | RAM pin edge has a channel of at least | (hold repair),           |        | 8,551 hold  |
+|       |          | path, and some 690 RAM inputs each     | 10 um, and hold padding is planned at  | ``runs/clock_tree.rst``  |        | endpoints,  |
+|       |          | need about 50 ps of hold. Thousands of | the crossings (5.5, 6.2).              | (crossing arrivals)      |        | repair      |
+|       |          | hold buffers can result.               |                                        |                          |        | stalls)     |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
 | DR-15 | high     | An ingress leaves reset and sends its  | Each end drives an up level, and a     | ``test=neighbour``,      | closed | pass        |
 |       |          | 32 credits while the neighbour feeding | link is up only while both are high.   | ``test=reset_core``      |        |             |

@@ -869,3 +869,21 @@ clock tree cannot race. The script fails on an unknown output, a wrong length or
 element out of order. A swap of two neighbouring flops and a loop of one flop onto itself, both in
 one chain, were seen to fail it (tests/cases). It checks connectivity, order and polarity, and
 leaves shift timing to static timing analysis.
+
+9.5 Clock script
+----------------
+
+``tests/check_clocks`` runs ``flow/clock_report.tcl`` once for each corner, in its own OpenROAD
+session, with the functional constraints and propagated clocks, on extracted wires where the
+database is routed and on placement estimates otherwise. For each functional clock it reports the
+skew, from the earliest to the latest register clock pin with the RAM clock pins included, and the
+insertion delay from the ``clk_core`` pin, mean and maximum, split into the clock mux, the root cell
+and the tree below it. For every pair of registers whose data path crosses between two functional
+clocks it reports the difference of the launch and capture arrivals. Arrivals are late arrivals,
+with the 5% derate. The limits are the specification's (1.1): 80 ps of skew, 350 ps of insertion on
+``clk_core`` and 420 ps on the divided clocks, and 80 ps between crossing arrivals. The lockup
+latches, which drive only scan inputs and open on the falling edge, are left out of skew and
+insertion, and crossing endpoints at SI pins, clock gate enables and ports are counted but not
+judged. The script fails on a miss, a missing section, an unparsed line, a crash or a time-out, and
+a copy of a tree database with 16 buffers in front of one register's clock pin was seen to fail it
+(tests/cases).

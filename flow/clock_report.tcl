@@ -216,24 +216,24 @@ proc line {text} {
   puts $report $text
 }
 
-line [format "%-14s %s" corner $corner]
-line [format "%-14s %s" database $database]
-line [format "%-14s %s" parasitics $parasitics]
+line [format "%-17s %s" corner $corner]
+line [format "%-17s %s" database $database]
+line [format "%-17s %s" parasitics $parasitics]
 set buffers 0
 foreach cell [dict values $tree_cells] {
   set library_cell [get_lib_cells */$cell]
   if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} { incr buffers }
 }
-line [format "%-14s %d" tree_cells [dict size $tree_cells]]
-line [format "%-14s %d" tree_buffers $buffers]
-line [format "%-14s %d" bare_tree_nets $bare]
-line [format "%-14s %d" unclocked $unclocked]
-line [format "%-14s %d" lockup_latches $lockups]
-line [format "%-14s %.1f" limit_skew $skew_limit_ps]
+line [format "%-17s %d" tree_cells [dict size $tree_cells]]
+line [format "%-17s %d" tree_buffers $buffers]
+line [format "%-17s %d" bare_tree_nets $bare]
+line [format "%-17s %d" unclocked $unclocked]
+line [format "%-17s %d" lockup_latches $lockups]
+line [format "%-17s %.1f" limit_skew $skew_limit_ps]
 foreach clock $clocks {
-  line [format "%-14s %-9s %.1f" limit_insertion $clock [dict get $insertion_limit_ps $clock]]
+  line [format "%-17s %-9s %.1f" limit_insertion $clock [dict get $insertion_limit_ps $clock]]
 }
-line [format "%-14s %.1f" limit_crossing $crossing_limit_ps]
+line [format "%-17s %.1f" limit_crossing $crossing_limit_ps]
 
 # ============================================================================
 # Skew and insertion by clock
@@ -263,19 +263,19 @@ foreach clock $clocks {
     }
   }
   if {$count == 0} {
-    line [format "%-14s %-9s %d  below_root %d" registers $clock 0 0]
+    line [format "%-17s %-9s %d  below_root %d" registers $clock 0 0]
     continue
   }
   set low  [dict get $latency $earliest]
   set high [dict get $latency $latest]
-  line [format "%-14s %-9s %d  below_root %d" registers $clock $count $below_count]
-  line [format "%-14s %-9s %.1f  earliest %s %.1f  latest %s %.1f" skew $clock [expr {$high - $low}] \
+  line [format "%-17s %-9s %d  below_root %d" registers $clock $count $below_count]
+  line [format "%-17s %-9s %.1f  earliest %s %.1f  latest %s %.1f" skew $clock [expr {$high - $low}] \
     [get_full_name $earliest] $low [get_full_name $latest] $high]
-  line [format "%-14s %-9s mean %.1f  max %.1f" insertion $clock [expr {$sum / $count}] $high]
-  line [format "%-14s %-9s %.1f" port_to_root $clock $root_arrival]
-  line [format "%-14s %-9s %.1f" root_to_gate $clock [expr {$gate_arrival - $root_arrival}]]
+  line [format "%-17s %-9s mean %.1f  max %.1f" insertion $clock [expr {$sum / $count}] $high]
+  line [format "%-17s %-9s %.1f" port_to_root $clock $root_arrival]
+  line [format "%-17s %-9s %.1f" root_to_gate $clock [expr {$gate_arrival - $root_arrival}]]
   if {$below_count > 0} {
-    line [format "%-14s %-9s mean %.1f  max %.1f" gate_to_register $clock [expr {$below_sum / $below_count}] $below_max]
+    line [format "%-17s %-9s mean %.1f  max %.1f" gate_to_register $clock [expr {$below_sum / $below_count}] $below_max]
   }
 }
 
@@ -321,15 +321,15 @@ foreach {first second} $crossings {
     }
   }
   if {$worst eq ""} {
-    line [format "%-14s %-9s %-9s pairs 0  endpoints 0  skipped %d" crossing $first $second $skipped]
+    line [format "%-17s %-9s %-9s pairs 0  endpoints 0  skipped %d" crossing $first $second $skipped]
     continue
   }
   lassign $worst difference start capture_pin
-  line [format "%-14s %-9s %-9s pairs %d  endpoints %d  skipped %d  worst %.1f  launch %s %.1f  capture %s %.1f" \
+  line [format "%-17s %-9s %-9s pairs %d  endpoints %d  skipped %d  worst %.1f  launch %s %.1f  capture %s %.1f" \
     crossing $first $second $pairs $endpoints $skipped [expr {abs($difference)}] \
     [get_full_name $start] [dict get $latency $start] [get_full_name $capture_pin] [dict get $latency $capture_pin]]
 }
 
-line [format "%-14s %d" seconds [expr {[clock seconds] - $started}]]
+line [format "%-17s %d" seconds [expr {[clock seconds] - $started}]]
 line end
 close $report

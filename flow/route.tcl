@@ -8,6 +8,20 @@ load_corner_stage cts
 file mkdir $build/reports
 
 # ============================================================================
+# Clock wire rules
+# ============================================================================
+# The tree builder gives the root net of every tree, the 216 trees under the
+# inner clock gates included, double width and spacing. The 128 counter trees
+# in the west zone then took most of the tracks there, so only the nets
+# under the three root cells and the mux output keep the rule.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {[$net getName] in {clock_root clock_core clock_div2 clock_div4}} continue
+  $net setNonDefaultRule NULL
+}
+
+# ============================================================================
 # Layers
 # ============================================================================
 # The clock range applies to nets that drive no register, so the trunk and

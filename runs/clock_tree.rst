@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 ==========================================
-Runs C1 to C3: clock trees, and repair
+Runs C1 to C4: clock trees, and repair
 ==========================================
 
 1. Setting
@@ -146,3 +146,17 @@ The ``clk_core`` registers on the mux output come 50 ps after the rest of their 
 builder's own delay buffers on that small tree stay in front of the balance delay. C3 is the
 current database of ``make clock_balance``. Insertion delay stays above the specification's 350 ps
 and 420 ps, and the skew inside each clock above 80 ps.
+
+7. Larger clusters and longer buffer spacing (C4)
+=================================================
+
+C4 went further, with clusters of up to 40 registers within 80 um, 32 clock gates within 200 um and
+buffers every 100 um along the tree's wires. ``clk_core`` came down to 350 ps, but ``clk_div2`` rose
+to 466 ps, and the balance settled near 483 ps, worse than C3::
+
+   clock_balance: mean latency at the slow corner clk_core 350.0 clk_div2 465.5 clk_div4 369.6
+
+C4 was not taken into the flow. The insertion delay of the three trees has now been attempted three
+ways (C2, C3, C4), and the best figure, about 455 ps from C3, stands open. A tree that is shallower
+than the builder's H-tree over the 480 um strip, such as a trunk along the centre line with local
+trees hung from it, is the next attempt.

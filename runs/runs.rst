@@ -7,9 +7,11 @@ Weywot-XBAR run table
 ========================
 
 Each run that decided something is listed below. Slack is the worst setup slack at the slow corner
-in ps, with placement parasitics and ideal clocks; hold is the worst hold slack at the slow corner.
-Overflow and DRC count stay empty until global and detailed routing exist. The records are
-runs/synthesis.rst (S runs) and runs/placement.rst (P runs).
+in ps, with placement parasitics; hold is the worst hold slack, at the slow corner for P runs and at
+either corner from C runs on. P runs have ideal clocks, and C runs propagated clocks in functional
+mode (func.sdc) before any repair. Overflow and DRC count stay empty until global and detailed
+routing complete. The records are runs/synthesis.rst (S runs), runs/placement.rst (P runs),
+runs/clock_tree.rst (C and H runs) and runs/routing.rst (R runs).
 
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 Run    Stage reached  Cells           clk_core  clk_div2  clk_div4  TNS (ns)   Hold      DRC    Area (um2)
@@ -24,8 +26,23 @@ P6     placement      177,618         -208.7    -301.5    +483.8    -51        .
 P7     placement      178,794         -221.8    -305.4    +446.9    -102       .         .      .
 S3     synthesis      169,674         .         .         .         .          .         .      27,057 (cells and SRAMs)
 P8     placement      174,010         -24.2     -74.7     +233.8    -7.7       +8.6      .      29,965 (53%)
+C1     clock tree     180,210         .         .         .         .          .         .      .
+C2     root balance   180,207         -123.4    -218.9    .         -217.8     -202.8    .      .
+H1     repair         stopped         .         .         .         .          .         .      .
+C3     root balance   177,054         -134.2    -227.2    .         -184.8     -123.3    .      .
+C4     root balance   176,884         .         .         .         .          .         .      .
+R1     global route   stopped         .         .         .         .          .         .      .
+R2     global route   stopped         .         .         .         .          .         .      .
+R3     global route   7,612 overflow  .         .         .         .          .         .      .
+R4a    global route   5,096 overflow  .         .         .         .          .         .      .
+R4b    global route   4,375 overflow  .         .         .         .          .         .      .
+R5     global route   ROUTE_R5        .         .         .         .          .         .      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
-P1 placed a later netlist of 186,693 cells than S2. P2 to P7 stop after ``repair_design`` without timing repair or detailed placement, and their hold
+Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
+clk_div2 columns give the worst setup slack of paths captured by that clock. H1, R1 and R2 were
+stopped without a result, and C4 was worse than C3 and was not timed. For R3 and R4 the cells
+column gives the overflow of the router's first solution, before its extra iterations. P1 placed a later netlist of 186,693
+cells than S2. P2 to P7 stop after ``repair_design`` without timing repair or detailed placement, and their hold
 was not read. S3 and P8 come from ``make place`` on commit ed16015. A dot marks a figure that the
 run did not produce.
