@@ -160,9 +160,12 @@ own tree. The builder counts the two root gates as sinks of ``clk_core`` and wou
 ``clk_core`` register latency, so the project's balance step puts the three root cells back on the
 clock mux output and then delays the earlier trees at the root until the mean register latencies of
 the three clocks agree within one buffer (about 13 ps). The ``clk_core`` registers on the mux output
-itself (the phase counter) sit behind the same delay as the ``clk_core`` root buffer. In the first
-full pass the three means agree within 6 ps, at about 540 ps, which is above the insertion budget
-above (runs/clock_tree.rst).
+itself (the phase counter) sit behind the same delay as the ``clk_core`` root buffer. With clusters
+of up to 30 registers and 16 clock gates the three means agree within 2 ps, at about 455 ps, which
+is above the insertion budget above (runs/clock_tree.rst). Only the nets under the clock mux and the
+three root cells keep the double-width, double-spacing wire rule, because the rule on the roots of
+the 128 counter trees in the west zone left global routing with overflow that it could not remove
+(runs/routing.rst).
 
 3. Units and data flow
 ======================

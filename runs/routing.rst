@@ -74,12 +74,27 @@ which is 30% used. flow/route.tcl now clears the rule on all clock nets but thos
 4. Full iterations without the double rule (R5)
 ===============================================
 
-R5 is R4a with the router's 50 extra iterations. ROUTE_R5_TEXT
+R5 is R4a with the router's extra iterations allowed. Without the double rule on the gated trees the
+router removed all overflow in six iterations, in under five minutes::
+
+   [INFO GRT-0102] Start extra iteration 6/50
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              911576        572158           62.77%             0 /  0 /  0
+   M4             1380235        593899           43.03%             0 /  0 /  0
+   M6              946470        280935           29.68%             0 /  0 /  0
+   M7              953700         28374            2.98%             0 /  0 /  0
+   Total          7370127       2486756           33.74%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1798763 um
+   [INFO GRT-0303] Global routing runtime = 00:04:44
+
+The routes over the centre RAMs moved to M6 or around the RAMs. R5 wrote no database, since it was
+run to judge the cause.
 
 5. Result
 =========
 
-No run has yet given a global route without overflow, so detailed routing, the GDS and the full
-sign-off run have not been reached. Two floorplan changes follow from R3 and R4: routing blockages
-on M2 and M4 over the centre RAMs, or a channel beside them, so that the router does not plan
-routes over them, and room for the hold buffers that the repair will add.
+The tree database routes globally without overflow once the double rule is kept on the trunks
+alone, which flow/route.tcl now does. The flow's own route stage, with repair, has not yet run on
+it, and detailed routing, the GDS and the full sign-off run have not been reached. The repair after
+the tree (runs/clock_tree.rst) is the step that stands in the way, and the hold buffers it adds
+will take some of the tracks that R5 leaves free (M2 is 63% used).

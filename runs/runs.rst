@@ -36,7 +36,7 @@ R2     global route   stopped         .         .         .         .          .
 R3     global route   7,612 overflow  .         .         .         .          .         .      .
 R4a    global route   5,096 overflow  .         .         .         .          .         .      .
 R4b    global route   4,375 overflow  .         .         .         .          .         .      .
-R5     global route   ROUTE_R5        .         .         .         .          .         .      .
+R5     global route   0 overflow      .         .         .         .          .         .      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and

@@ -16,8 +16,9 @@ It is drawn by flow/picture.py.
 ## Status
 
 The design is not signed off. The RTL, testbench, constraints and the flow through placement are
-closed; the clock tree stages are written and have run, while timing repair after the tree, global
-routing, detailed routing, GDS and the full sign-off run have not yet completed on the full design.
+closed; the clock tree stages are written and have run, and the tree database routes globally
+without overflow, while timing repair after the tree, detailed routing, GDS and the full sign-off
+run have not yet completed on the full design.
 RTL freeze has not been declared. Figures below come from the flow and scripts of the commit that
 carries this README, on the placed database of run P8 (commit `ed16015`), except where a run names
 another; the records are in runs/.
@@ -41,7 +42,7 @@ another; the records are in runs/.
 | Clock insertion delay, slow corner, late arrival | 350 ps clk_core, 420 ps divided | mean 486, 510 and 511 ps, maximum 560, 568 and 572 ps (open) | C3, `tests/check_clocks` |
 | Crossing arrivals, every register pair | within 80 ps | worst 78.4 (clk_core, clk_div2), 89.1 (clk_core, clk_div4) and 89.5 ps (clk_div2, clk_div4) at the slow corner (open) | C3, `tests/check_clocks` |
 | Skew within a clock, slow corner | 80 ps or less | 101.1, 114.6 and 94.8 ps (open) | C3, `tests/check_clocks` |
-| Global route overflow | none | 4,375 to 5,096 units in the first solution, most over the centre RAMs on M4; not removed by the router's iterations so far (open) | R3 to R5 |
+| Global route overflow | none | 0 after 6 iterations, 1,798,763 um of wire, on the tree database before repair, with the double-width clock rule kept on the trunks | R5 |
 | Setup, hold, IR drop, DRC, LVS | see specification 1.1 | not run: no routed database yet | |
 
 ## Closed and open
@@ -71,11 +72,10 @@ Open (signoff/pending lists each with its figure and cause):
 - Timing repair after the tree does not converge at this size: a bounded setup repair had not ended
   its first pass after 20 minutes, and hold repair of the 8,551 failing endpoints spent 40 minutes
   restoring moves that hurt setup (runs/clock_tree.rst). Setup and hold are therefore not closed.
-- Global routing of the tree database has not yet removed its overflow (runs/routing.rst). The
-  double-width rule on the roots of the 128 counter trees crowded the west zone and is now kept only
-  on the trunks; what remains lies over the stream table and calendar RAMs, on M4, where the RAMs
-  leave no track. Detailed routing, GDS and the full sign-off run have not been reached, so every
-  check that needs them stands open.
+- Detailed routing, GDS and the full sign-off run have not been reached, so every check that needs
+  them stands open. The tree database now routes globally without overflow (run R5) once the
+  double-width clock rule, which had crowded the west zone on the roots of the 128 counter trees, is
+  kept on the trunks alone; the flow's route stage with repair has not yet run on it.
 - Reserved latency of a header-stripped stream is 16 clk_div4 cycles against 12. A stripped cell
   ends on the first word of the next link cell, which a legal sender may delay, so the cell waits for
   it (specification 4). Unstripped streams meet 12.
