@@ -19,9 +19,9 @@ The design is not signed off. The RTL, testbench, constraints and the flow throu
 closed; the clock tree stages are written and have run, and the tree database routes globally
 without overflow, while timing repair after the tree, detailed routing, GDS and the full sign-off
 run have not yet completed on the full design.
-RTL freeze has not been declared. Figures below come from the flow and scripts of the commit that
-carries this README, on the placed database of run P8 (commit `ed16015`), except where a run names
-another; the records are in runs/.
+RTL freeze has not been declared. The S and P figures come from commit `ed16015`, whose RTL and
+placement flow are unchanged since; the C, H and R figures come from the clock tree and routing
+scripts of this commit, on the placed database of run P8. The records are in runs/.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -43,7 +43,8 @@ another; the records are in runs/.
 | Crossing arrivals, every register pair | within 80 ps | worst 78.4 (clk_core, clk_div2), 89.1 (clk_core, clk_div4) and 89.5 ps (clk_div2, clk_div4) at the slow corner (open) | C3, `tests/check_clocks` |
 | Skew within a clock, slow corner | 80 ps or less | 101.1, 114.6 and 94.8 ps (open) | C3, `tests/check_clocks` |
 | Global route overflow | none | 0 after 6 iterations, 1,798,763 um of wire, on the tree database before repair, with the double-width clock rule kept on the trunks | R5 |
-| Setup, hold, IR drop, DRC, LVS | see specification 1.1 | not run: no routed database yet | |
+| Setup and hold after the tree, functional mode, placement parasitics | 0 or more | -227.2 ps setup (clk_div4 to clk_div2) and -123.3 ps hold before repair (C3); repair on the C2 tree did not converge (H1) (open) | C3, H1 |
+| Sign-off setup and hold, IR drop, DRC, LVS | see specification 1.1 | not run: no routed database yet | |
 
 ## Closed and open
 
