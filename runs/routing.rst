@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. routing.rst : global routing runs R1 to R5
+.. routing.rst : global routing runs R1 to R6
 .. ---------------------------------------------------------------------------
 
 ====================================
-Runs R1 to R5: global routing
+Runs R1 to R6: global routing
 ====================================
 
 1. Setting
@@ -90,11 +90,23 @@ router removed all overflow in six iterations, in under five minutes::
 The routes over the centre RAMs moved to M6 or around the RAMs. R5 wrote no database, since it was
 run to judge the cause.
 
-5. Result
+5. Flow stage on the tree database (R6)
+=======================================
+
+R6 is flow/route.tcl as committed, on the C3 database with timing repair off (``REPAIR_TIMING=0``)
+at 4 threads. It gave the same routes as R5, with no overflow after six iterations and the same
+1,798,763 um of wire, and saved its database. With global-route parasitics and the flow's
+constraints (both modes at once, both corners) the timing before any repair is::
+
+   route: before repair
+   worst slack max -366.7
+   worst slack min -152.4
+   tns max -339504.7
+
+6. Result
 =========
 
 The tree database routes globally without overflow once the double rule is kept on the trunks
-alone, which flow/route.tcl now does. The flow's own route stage, with repair, has not yet run on
-it, and detailed routing, the GDS and the full sign-off run have not been reached. The repair after
+alone, which flow/route.tcl now does. The flow's route stage has run on it only without repair (R6), and detailed routing, the GDS and the full sign-off run have not been reached. The repair after
 the tree (runs/clock_tree.rst) is the step that stands in the way, and the hold buffers it adds
 will take some of the tracks that R5 leaves free (M2 is 63% used).

@@ -37,12 +37,15 @@ R3     global route   7,612 overflow  .         .         .         .          .
 R4a    global route   5,096 overflow  .         .         .         .          .         .      .
 R4b    global route   4,375 overflow  .         .         .         .          .         .      .
 R5     global route   0 overflow      .         .         .         .          .         .      .
+R6     global route   0 overflow      .         .         .         -339.5     -152.4    .      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
 clk_div2 columns give the worst setup slack of paths captured by that clock. H1, R1 and R2 were
 stopped without a result, and C4 was worse than C3 and was not timed. For R3 and R4 the cells
-column gives the overflow of the router's first solution, before its extra iterations. P1 placed a later netlist of 186,693
+column gives the overflow of the router's first solution, before its extra iterations. R6 is timed
+with global-route parasitics and the flow's constraints, both modes and corners at once; its worst
+setup slack is -366.7 ps and was not split by clock. P1 placed a later netlist of 186,693
 cells than S2. P2 to P7 stop after ``repair_design`` without timing repair or detailed placement, and their hold
 was not read. S3 and P8 come from ``make place`` on commit ed16015. A dot marks a figure that the
 run did not produce.

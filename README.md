@@ -42,7 +42,7 @@ scripts of this commit, on the placed database of run P8. The records are in run
 | Clock insertion delay, slow corner, late arrival | 350 ps clk_core, 420 ps divided | mean 486, 510 and 511 ps, maximum 560, 568 and 572 ps (open) | C3, `tests/check_clocks` |
 | Crossing arrivals, every register pair | within 80 ps | worst 78.4 (clk_core, clk_div2), 89.1 (clk_core, clk_div4) and 89.5 ps (clk_div2, clk_div4) at the slow corner (open) | C3, `tests/check_clocks` |
 | Skew within a clock, slow corner | 80 ps or less | 101.1, 114.6 and 94.8 ps (open) | C3, `tests/check_clocks` |
-| Global route overflow | none | 0 after 6 iterations, 1,798,763 um of wire, on the tree database before repair, with the double-width clock rule kept on the trunks | R5 |
+| Global route overflow | none | 0 after 6 iterations, 1,798,763 um of wire, on the tree database before repair, with the double-width clock rule kept on the trunks; the same from flow/route.tcl without repair | R5, R6 |
 | Setup and hold after the tree, functional mode, placement parasitics | 0 or more | -227.2 ps setup (clk_div4 to clk_div2) and -123.3 ps hold before repair (C3); repair on the C2 tree did not converge (H1) (open) | C3, H1 |
 | Sign-off setup and hold, IR drop, DRC, LVS | see specification 1.1 | not run: no routed database yet | |
 
@@ -76,7 +76,7 @@ Open (signoff/pending lists each with its figure and cause):
 - Detailed routing, GDS and the full sign-off run have not been reached, so every check that needs
   them stands open. The tree database now routes globally without overflow (run R5) once the
   double-width clock rule, which had crowded the west zone on the roots of the 128 counter trees, is
-  kept on the trunks alone; the flow's route stage with repair has not yet run on it.
+  kept on the trunks alone; the flow's route stage has run on it only without repair (R6).
 - Reserved latency of a header-stripped stream is 16 clk_div4 cycles against 12. A stripped cell
   ends on the first word of the next link cell, which a legal sender may delay, so the cell waits for
   it (specification 4). Unstripped streams meet 12.
