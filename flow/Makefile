@@ -84,7 +84,7 @@ $(BUILD)/stamps/cts: FORCE
 	$(call stamp,cts,$(CORNER_TCL) $(FLOW_SDC) $(PROJECT_ROOT)/flow/cts_repair.tcl)
 
 $(BUILD)/stamps/route: FORCE
-	$(call stamp,route,$(CORNER_TCL) $(FLOW_SDC) $(PROJECT_ROOT)/flow/route.tcl)
+	$(call stamp,route,$(CORNER_TCL) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,route.tcl route_repair.tcl))
 
 $(BUILD)/stamps/final: FORCE
 	$(call stamp,final,$(CORNER_TCL) $(FLOW_SDC) $(PROJECT_ROOT)/flow/detail.tcl)
@@ -159,8 +159,21 @@ else
 	  $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/cts.log
 endif
 
+# Global route and slew repair, then timing repair on the routed estimate,
+# one corner to a session: setup at the slow corner, hold at the fast one,
+# then setup and hold at the slow one.
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/stamps/route
-	cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(CTS_THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
+	cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(CTS_THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route_global.log
+ifeq ($(REPAIR_TIMING),0)
+	cp $(BUILD)/route_global.odb $@
+else
+	$(REPAIR) CORNER=slow REPAIR_STEP=setup REPAIR_INPUT=route_global REPAIR_OUTPUT=route_setup \
+	  $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route_setup.log
+	$(REPAIR) CORNER=fast REPAIR_STEP=hold REPAIR_INPUT=route_setup REPAIR_OUTPUT=route_hold \
+	  $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route_hold.log
+	$(REPAIR) CORNER=slow REPAIR_STEP=both REPAIR_INPUT=route_hold REPAIR_OUTPUT=route \
+	  $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route.log
+endif
 
 # Detailed routing of the full design peaked at 47 GB resident with about
 # 32 GB more swapped out (run R7), so the stage stops at once on a machine

@@ -45,9 +45,9 @@ report_tns -digits 1
 # ============================================================================
 # Repair
 # ============================================================================
-# Slew and capacitance are repaired on the routed estimates. Setup and hold
-# are repaired after the tree, one corner to a session, since this stage
-# holds both corners at once.
+# Slew and capacitance are repaired on the routed estimates here. Setup and
+# hold are repaired in route_repair.tcl, one corner to a session, since this
+# stage holds both corners at once.
 set_placement_padding -global -left 1 -right 1
 if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
   repair_design
@@ -63,4 +63,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-save_corner_stage route
+save_corner_stage route_global
