@@ -172,8 +172,28 @@ legalization or an incremental global route, so its figure is an estimate, and t
 repair that must follow it was not run. It shows that the route stage can close setup one corner to
 a session, which flow/route.tcl does not yet do.
 
-9. Result
-=========
+9. Repair at global route, one corner to a session (R10)
+========================================================
+
+R10 runs the route stage of commit 4e376fd on the clock-tree database of R8, at 4 threads. After
+global routing and slew repair (the R8 route database), flow/route_repair.tcl repairs timing on
+global-route parasitics in three sessions of one corner each, each ending with legalization and an
+incremental global route::
+
+   Step                              Before (setup / hold, ps)   After            Changes
+   setup, slow corner                -152.7 / -13.5              -15.8 / -12.3    102 buffers, 338 resized, 3 cloned
+   hold, fast corner                 +190.2 / -28.2              +190.1 / -5.1    1,730 hold buffers
+   setup and hold, slow corner       -54.3 / +13.5               -0.3 / +13.5     27 buffers, 102 resized, 3 cloned
+
+Each repair met its own goal inside the session (+0.1 ps setup, +3.0 ps hold against a 3 ps margin),
+and legalization and the incremental route then took back 5 to 16 ps. The hold buffers at the fast
+corner cost 54 ps of setup at the slow corner, which the last session recovered. At the end, timed
+one corner to a session on global-route parasitics, one setup endpoint misses by 0.3 ps at the slow
+corner and three hold endpoints by up to 5.1 ps at the fast corner (``u_table.control_write_data``
+and two write pins of one queue RAM), and hold at the slow corner has 13.5 ps to spare.
+
+10. Result
+==========
 
 The builder tree of C3 was carried to a detail-routed GDS without timing repair (R7), which the
 full sign-off run judged (runs/signoff.rst). The trunk tree of C5 with repair one corner to a session

@@ -9,18 +9,21 @@ Run R7: full sign-off on the detail-routed GDS
 1. Setting
 ==========
 
-``signoff run signoff/weywot_xbar.toml -j 8 --record`` was started on the final database, netlist and
-GDS of run R7 (runs/routing.rst) in both modes, ``func`` and ``shift``, at the slow, typical and fast
-corners. R7 is the builder tree of run C3 routed without timing repair after the tree, so its timing
-shows the tree and the constraints as they stand, with nothing mended. The configuration is that of
-commit e1b5811: the pending rows of the earlier configuration were still in place, so every check
-that passed also printed a demand to remove its row, and the structure and crossings items that
-the configuration then lacked were judged again afterwards with ``--only structure,crossings``.
+``signoff run signoff/weywot_xbar.toml -j 8 --record`` ran on the final database, netlist and GDS of
+run R7 (runs/routing.rst) in both modes, ``func`` and ``shift``, at the slow, typical and fast
+corners, with the configuration of commit 9476e11. It took 3 hours 26 minutes and ended with
+``SIGNOFF FAIL``. R7 is the builder tree of run C3 routed without timing repair after the tree, so
+its timing shows the tree and the constraints as they stand, with nothing mended. An earlier full run
+on the same layout (configuration of commit e1b5811) was stopped after two hours, before the
+constraint audit had ended; its results agreed with this run wherever both reported.
+
+runs/signoff.csv holds the figures that ``--record`` wrote at the end of the run (a file written by
+the ``signoff`` command, not by the project).
 
 2. Results
 ==========
 
-The checks that passed are listed first:
+The checks that passed are listed first, with what they left out:
 
 =============  ============================================================================
 Check          Result
@@ -33,19 +36,25 @@ mutants        pass (survivors 9 and 95, argued in specification 9.3)
 gatesim        pass on the synthesized and final netlists
 equiv          pass, final netlist equal to the synthesized one (scan_en = 0)
 rtl            pass
-structure      pass once the AXI protection inputs and low response bits are allowed
-crossings      pass once the shift-mode ``rst_n`` entry, which matched nothing, is removed
+structure      pass
+crossings      pass
 placement      pass
 grid           pass
-power          pass
+power          pass, 91.6 mW on the workload, without glitch power
 drc            pass on 128 of the die's 637 windows; 68,932 markers in 16 rules that stock
                blocks break too are not judged
 lvs            pass by metal trace (the kit has no LVS deck; the SRAMs are black boxes)
 parasitics     pass
 corners        pass
+macros         pass
+routing        pass (nets with a non-default rule held to the LEF's spacing)
+sdc            pass
+constrained    pass
+exceptions     pass; the functional-mode false path into SI rests on the project's own proof
+               (tests/check_scan_enable)
 =============  ============================================================================
 
-The checks that failed are these:
+Six checks failed, each on an item that signoff/pending holds open:
 
 =============  ============================================================================
 Check          Result
@@ -58,29 +67,39 @@ electrical     slew over 320 ps at 1,026 pins at the slow corner (worst 563.7 ps
                typical and 1 at the fast; one output at 25.9 fF against 23.04 fF
 ir             static drop 2.12% on VDD (14.9 mV) and 2.41% on VSS (16.8 mV) against 2%, worst at
                the calendar RAM in the centre of the strip
+clocks         the ``div_align`` port register's clock arrives 63.3 ps from the ``clk_core`` mean
+               against 42.1 ps; 621 of 25,915 register clock pins exceed the 60 ps clock slew at
+               the typical corner in both modes (worst 169.4 ps)
+goals          reserved latency 16 ``clk_div4`` cycles against 12 (header-stripped streams)
 =============  ============================================================================
 
-The worst paths are::
+The verdict was FAIL rather than OPEN because six pending rows (macros, routing, sdc, constrained,
+exceptions and record) had been written while those checks had no result, and a row under which
+nothing fails is itself a failure. Those rows were removed after the run. Frozen, antenna, rebuilt,
+levels and faults had nothing to judge.
 
-   func  SS  setup  u_ingress6.link.link_up  -> u_ingress6.voq.head_tag_q[0][4]       -284.6 ps
-   func  SS  hold   div_align                -> u_clkgen.align_pulse                    -121.8 ps
-   func  FF  hold   u_ingress5.link.word_data[48] -> u_ingress5.memory.ram.memory       -98.3 ps
-   shift SS  hold   rx2_data[35]             -> u_ingress2.link.word_data[35]           -147.6 ps
+The worst path of each clock group is listed below (slack in ps)::
+
+   func   SS  setup  clk_core  u_ingress3.link.word_sop -> u_ingress3.memory.ram.memory              -136.6
+   func   SS  setup  clk_div2  u_ingress6.link.link_up -> u_ingress6.voq.head_tag_q[0][4]            -284.6
+   func   SS  setup  clk_div4  u_egress2.departed[3] -> scan_lockup_7_16                             +246.4
+   func   SS  hold   clk_core  div_align -> u_clkgen.align_pulse                                      -121.8
+   func   SS  hold   clk_div2  s_axi_araddr[14] -> u_control.read_address[14]                          -37.1
+   func   SS  hold   clk_div4  rx2_data[35] -> u_ingress2.link.word_data[35]                         -113.2
+   func   FF  hold   clk_core  u_ingress5.link.word_data[48] -> u_ingress5.memory.ram.memory wd_in    -98.3
+   shift  SS  setup  scan_clk  scan_en -> u_ingress2.memory.count_q[1][2]                            +461.5
+   shift  SS  hold   scan_clk  rx2_data[35] -> u_ingress2.link.word_data[35]                         -147.6
 
 The setup path is the ingress link into the queue manager's head tags, from ``clk_div4`` to
 ``clk_div2``, which has been the worst path since placement. The hold misses are input ports whose
 budgets are measured from the mean clock arrival, and RAM write data, which needs the RAMs' own hold
-time. No repair ran after the tree, so neither kind was mended. Slew was not repaired on the routed
-estimates either.
+time. No repair ran after the tree, so neither kind was mended, and slew was not repaired on the
+routed estimates either. The clock slew misses lie on leaf nets of the builder tree; the trunk tree
+that the flow now builds has not been through a full run.
 
-3. Not reported
-===============
+3. Run time
+===========
 
-When these records were written the run had not ended. routing, macros, clocks, sdc,
-constrained, exceptions, goals, faults, record and levels had not reported. The constraint audit
-behind sdc, constrained and exceptions had been in the functional mode at the slow corner for more
-than 40 minutes, at about one port in two seconds, where the same audit on the placed database
-takes six minutes for both modes in CI. The functional-mode false path into every SI pin
-(func.sdc) is the likely cause, since OpenSTA's clock arrival queries were seen to slow down by the
-same order whenever that exception was loaded. No figure of those checks is claimed here, and
-runs/signoff.csv, which ``--record`` writes at the end of the run, does not exist yet.
+The constraint audit behind sdc, constrained and exceptions took 40 to 60 minutes for each mode on
+the routed database, against six minutes for both modes on the placed one in CI, and ran after the
+timing and electrical checks. IR drop, routing and the audit together set the run's length.
