@@ -66,7 +66,7 @@ FORCE:
 # constraints, and the floorplan stages time nothing, so a constraint change
 # starts the flow again at placement.
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,synth,$(RTL) $(PROJECT_ROOT)/flow/config.mk)
+	$(call stamp,synth,$(RTL) $(addprefix $(PROJECT_ROOT)/flow/,config.mk synth.tcl abc_map.script))
 
 $(BUILD)/stamps/floorplan: FORCE
 	$(call stamp,floorplan,$(STAGE_TCL) $(addprefix $(PROJECT_ROOT)/flow/,floorplan.tcl pdn.tcl tapcell.tcl))

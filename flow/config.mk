@@ -44,4 +44,8 @@ export ABC_AREA       = 0
 # The period is given here because flow.sdc takes it from a sourced file.
 export ABC_CLOCK_PERIOD_IN_PS = 841.75
 
+# One mapping pass over structural choices in place of the stock speed script
+# so that the netlist stays inside the specification's size.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+
 export SYNTH_HIERARCHICAL = 0

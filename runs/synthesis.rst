@@ -49,3 +49,43 @@ shared adder per port, which took control from 11,000 to 7,000 cells. Together w
 of runs P2 to P7 the synthesized count fell to 169,674 (run S3), which is still above the limit and
 stands open in signoff/pending. The queue managers hold most of what is left, and no further
 reduction was made without removing function.
+
+4. Mapping script (S4)
+======================
+
+The S3 netlist held 15,129 inverters, 11,629 of them driven straight from the inverted output of a
+``DFFHQNx1``, and about 9,800 of those fed the ``OA211x2`` and ``NAND2x1`` pairs that form the hold
+multiplexer in front of a flop. The flow's ABC speed script maps once and then runs five rounds of
+sum-of-products balancing, resynthesis and remapping for delay. Its period argument is not used by
+that script, so logic on the divided clocks, with two and four times the period, is mapped for the
+shortest delay too. ``-noabc`` only drops the generic ABC pass inside Yosys's ``synth``; the mapping
+to the kit's cells runs either way.
+
+Each candidate below is one full synthesis of the RTL of commit 4e376fd. Counted cells exclude
+the macros, buffers and ties, as the sign-off size check does. Slack is the worst per clock at the
+slow corner, with ideal clocks and no wire load, from OpenSTA on the synthesized netlist with the
+flow's constraints.
+
+===================================================  =======  =======  ========  ========  ========  ==========
+Candidate                                            Counted  Total    clk_core  clk_div2  clk_div4  Area (um2)
+===================================================  =======  =======  ========  ========  ========  ==========
+Stock speed script (S3)                              154,648  169,664  +38.3     +254.8    +586.5    21,147
+``ABC_AREA = 1``                                     157,769  170,860  +130.2    +218.1    +607.1    20,780
+``SYNTH_ARGS`` empty                                 154,144  169,781  +15.3     +230.7    +586.5    21,163
+Speed script with one balancing round                152,190  167,401  +35.5     +253.8    +586.5    20,888
+Flop inversion moved to D, stock script              152,724  165,351  +47.7     +239.2    +630.9    20,667
+One pass of ``&dch`` and ``&nf``, then sizing        137,899  151,246  +76.4     +243.0    +609.6    19,594
+===================================================  =======  =======  ========  ========  ========  ==========
+
+The single mapping pass was taken into the flow (flow/abc_map.script, loaded by flow/synth.tcl). It
+removes 12,579 ``NAND2x1``, 10,061 ``OA211x2`` and 5,224 inverters and adds 12,391 ``AO21x1``, so
+most hold multiplexers become one ``AO21x1`` on the flop's inverted output. Moving the inversion to
+the flop's input would save another 4,400 cells, but the registers would then hold inverted values,
+and it was not taken. The spread of ``clk_core`` endpoints under 200 ps of slack was about the same
+(33 against 38). Sign-off's size check on the candidate netlist gave 1.379e+05 cells against 1.5e+05.
+
+Run S4 is ``make place`` with this script on the RTL of commit 4e376fd (flow/abc_map.script, the
+outline frozen at 481.68 x 120.42 um and the grid of specification 7): 151,246 cells, 137,899 of them
+counted, 25,894 flip-flops and 45.2% of the core at the floorplan. Its placement is run P9 in
+runs/placement.rst. Equivalence of the new mapping with the RTL was not checked outside sign-off,
+whose ``equiv`` and ``rtl`` checks have not yet run on an S4 netlist.
