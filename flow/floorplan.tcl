@@ -16,34 +16,29 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 # Outline
 # ============================================================================
-# The die is 4:1 with its long axis east-west, and its core holds the
-# synthesized cells and the macros at 48% utilization.
-set utilization 0.48
+# The outline was sized from the first full synthesis, 4:1 with its long
+# axis east-west and the core at 48% utilization, and is frozen with the RTL.
+# Later netlists keep it, so utilization is reported rather than set.
 set margin      1.08
-set row_height  0.270
-set site_width  0.054
+set die_width   481.680
+set die_height  120.420
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_target [expr {$cell_area / $utilization}]
-
-# (4H - 2m)(H - 2m) = core area, solved for the die height H
-set height [expr {(10.0 * $margin + sqrt(100.0 * $margin ** 2 - 16.0 * (4.0 * $margin ** 2 - $core_target))) / 8.0}]
-set core_height [expr {round(($height - 2 * $margin) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2 * $margin}]
-set die_width   [expr {round(4.0 * $die_height / $site_width) * $site_width}]
-set core_width  [expr {$die_width - 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um = %.1f um2, cells and macros %.1f um2" \
-  $die_width $die_height $core_width $core_height [expr {$core_width * $core_height}] $cell_area]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um = %.1f um2, cells and macros %.1f um2 (%.1f%%)" \
+  $die_width $die_height $core_width $core_height [expr {$core_width * $core_height}] $cell_area \
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 # ============================================================================
 # Zones along the strip
