@@ -18,7 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 # M6 and M8 both run east-west, so the M7 straps are what join the upper
-# mesh to the lower grid.
+# mesh to the lower grid. M8 carries no signals, so it is laid at the M7
+# pitch. At twice that pitch the narrow calendar RAM, crossed by one M5 strap
+# of each net and no VSS strap above, had the worst static drop of the block.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -26,7 +28,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 9.200 -pitch 21.6 -offset 4.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 9.200 -pitch 21.6 -offset 4.000
 
 # pdngen's default V6 and V8 arrays break the cut spacing rules, so those
