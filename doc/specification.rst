@@ -45,7 +45,7 @@ Clock arrivals at a flop pair crossing between functional clocks        at most 
 SLVT instances                                                          at most 28%
 Static IR drop on each rail                                             at most 2%
 Scan chains                                                             32, lengths within 5% of each other
-Utilization at the floorplan                                            48%
+Utilization at the floorplan                                            48% at sizing, then the outline frozen with the RTL
 Cells of the synthesized netlist, buffers and ties aside                at most 150,000 (section 5.8)
 ======================================================================  =======================================================
 
@@ -606,8 +606,15 @@ twice that estimate. Sign-off allows the synthesized netlist 1.5 times the ceili
 with buffers and ties aside. The first synthesis of the full RTL in the flow gave about 183,500
 cells, 25,700 of them flip-flops. A later synthesis, with ``EGRESS_DEPTH`` at 6 and the counters
 built as two parts (interface specification, 4.2), gave about 169,500 cells, of which about 15,400
-are buffers and ties, so about 154,000 count against the limit. The block therefore exceeds the
-limit, and its size is listed as open. The planned and synthesized cells of each unit are listed
+are buffers and ties, so about 154,600 counted against the limit.
+
+The kit's flip-flop has only an inverted output, so the netlist carried about 11,600 inverters on
+flop outputs, most of them feeding the hold multiplexer in front of another flop. The stock ABC
+script of the flow runs five further rounds of balancing and resynthesis for delay after its first
+mapping, and these kept those inverters and split the multiplexers into more cells. The flow now
+maps once over structural choices (``&dch`` and ``&nf``) and then sizes as before. Run S4 gives
+151,362 cells, 138,112 of them counted against the limit, and 26,028 flip-flops, with the same
+registers and 7% less cell area. The planned and synthesized cells of each unit are listed
 below. The synthesized figures come from a synthesis of each unit on its own with Yosys and ABC on
 the kit's LVT cells, which counts about three quarters of the cells that the flow gives for the same
 RTL.
@@ -624,7 +631,7 @@ Unit                   Count  Planned cells, each    Synthesized cells, each
 ``xbar_stream_table``  1      900                    about 1,400
 =====================  =====  =====================  ===========================================
 
-The queue managers and the counters carry most of the excess. Each queue manager holds 1,138
+The queue managers and the counters carry most of the cells. Each queue manager holds 1,138
 flip-flops of list state for 17 queues, read through many 17-way and 32-way multiplexers, and the 64
 counters of 32 bits hold about 2,000 flip-flops.
 
@@ -634,9 +641,11 @@ counters of 32 bits hold about 2,000 flip-flops.
 6.1 Outline
 -----------
 
-The die is a strip with a 4:1 aspect ratio and its long axis east-west. It is sized for 48%
-utilization from the first synthesis, counting the cell area and the 6037 um2 of the ten macros. The
-outline is frozen together with the RTL. Its dimensions are recorded with the run that sets them.
+The die is a strip with a 4:1 aspect ratio and its long axis east-west. It was sized for 48%
+utilization from the first synthesis, counting the cell area and the 6037 um2 of the ten macros, and
+is frozen together with the RTL at 481.68 x 120.42 um (58,004.9 um2), with a core of 479.52 x
+118.26 um (56,708 um2). Later netlists keep this outline. The netlist of run S4, mapped with a single
+ABC pass (5.8), fills 44.9% of the core at the floorplan.
 The macro row gives a lower bound. Each of the four port columns holds two queue RAMs back to back,
 each with a 10 um channel on its pin edge, which is 53.4 um. With the centre spine and the west zone
 at about 24 um each, the strip is at least 262 um long and so at least 65.5 um high.
@@ -698,12 +707,14 @@ M1, M2  east-west    rails along the cell rows
 M5      north-south  straps, which also cross the M4 supply stripes of the RAMs
 M6      east-west    straps
 M7      north-south  straps of 0.544 um
-M8      east-west    straps of 1.6 um
+M8      east-west    straps of 1.6 um, at the M7 pitch of 10.8 um
 M9      north-south  straps of 1.6 um, and the supply pins of the block
 ======  ===========  ==========================================================
 
 Since M6 and M8 share the east-west direction, the M7 straps are the only link between the M8 and M9
-mesh and the grid below. The vias between straps use cut pitches that meet the kit's via spacing
+mesh and the grid below. M8 carries no signals and is laid at the M7 pitch. At 21.6 um, the narrow
+calendar RAM, which one M5 strap of each net crosses and no VSS strap above, had the worst static
+drop of the block (run R7). The vias between straps use cut pitches that meet the kit's via spacing
 rules. The platform gives M8 and M9 no resistance, so the flow sets it from the extraction rules
 before any drop analysis.
 

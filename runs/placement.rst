@@ -58,6 +58,7 @@ P5     178,440      -285.7 / 52          -367.1 / 1,914       +440.9    script
 P6     177,618      -208.7 / 52          -301.5 / 608         +483.8    script
 P7     178,794      -221.8 / 36          -305.4 / 1,051       +446.9    script
 P8     174,010      -24.2 / 301 (all)    -74.7                +233.8    flow
+P9     155,315      -18.5                -109.6 / 162 (all)   +230.7    flow
 =====  ===========  ===================  ===================  ========  =========
 
 A run between P6 and P7, on RTL that differed from P7 only in the stream table's pick logic, gave
@@ -93,7 +94,20 @@ database), and so showed it works: the buffers that ``repair_design`` had added 
 connection (8,116 supply pins). Placement now runs ``global_connect`` before it saves, and the
 check passes.
 
-5. Not checked
+5. Single-pass mapping (P9)
+==========================
+
+P9 is ``make place`` on the netlist of run S4 (the RTL of P8 mapped with one ABC pass, see
+runs/synthesis.rst), in the frozen outline and with the grid of specification 7. It holds 155,315 cells
+(25,631 um2 of cells and macros, 45.2% of the core at the floorplan) with 25,894 flops and 14.2%
+SLVT. Before timing repair, 1,653 endpoints missed by up to 305.6 ps, against 1,816 and 320.9 ps
+for P8. After repair the worst paths are ``clk_div2`` -109.6 ps (the link logic into the queue
+manager's head flags, 162 endpoints failing in all) and ``clk_core`` -18.5 ps, with 4.2 ns of total
+negative slack against 7.7 ns for P8. The single mapping pass thus leaves placed timing near where
+it was: the worst ``clk_div2`` path is 35 ps worse, the worst ``clk_core`` path 6 ps better, and the
+total negative slack lower.
+
+6. Not checked
 ==============
 
 Hold was read at the slow corner only, and no clock tree exists, so crossing arrivals and skew are
