@@ -59,6 +59,7 @@ P6     177,618      -208.7 / 52          -301.5 / 608         +483.8    script
 P7     178,794      -221.8 / 36          -305.4 / 1,051       +446.9    script
 P8     174,010      -24.2 / 301 (all)    -74.7                +233.8    flow
 P9     155,315      -18.5                -109.6 / 162 (all)   +230.7    flow
+P10    155,705      -148.3               -177.6 / 2,329 (all) +206.5    flow
 =====  ===========  ===================  ===================  ========  =========
 
 A run between P6 and P7, on RTL that differed from P7 only in the stream table's pick logic, gave
@@ -94,8 +95,8 @@ database), and so showed it works: the buffers that ``repair_design`` had added 
 connection (8,116 supply pins). Placement now runs ``global_connect`` before it saves, and the
 check passes.
 
-5. Single-pass mapping (P9)
-==========================
+5. Single-pass mapping (P9) and a one-cycle match (P10)
+=======================================================
 
 P9 is ``make place`` on the netlist of run S4 (the RTL of P8 mapped with one ABC pass, see
 runs/synthesis.rst), in the frozen outline and with the grid of specification 7. It holds 155,315 cells
@@ -106,6 +107,18 @@ manager's head flags, 162 endpoints failing in all) and ``clk_core`` -18.5 ps, w
 negative slack against 7.7 ns for P8. The single mapping pass thus leaves placed timing near where
 it was: the worst ``clk_div2`` path is 35 ps worse, the worst ``clk_core`` path 6 ps better, and the
 total negative slack lower.
+
+P10 adds a one-cycle match of the arbiter to P9 (commit a3ee49d, branch ``one-cycle-match``: the
+requests copied beside the arbiter in cycle 5 and every stage of the match in cycle 6), on a synthesis of
+151,362 cells (138,112 counted, 26,028 flops). Before repair 3,282 endpoints missed by up to 448.6
+ps, and after repair 2,329 still missed, with -177.6 ps on ``clk_div2`` and -148.3 ps on ``clk_core``
+(a queue RAM address) and 159.5 ns of total negative slack. The match itself misses by 153.3 ps
+(``output_ok`` to ``grant_kind``, 40 cells of which 8 are buffers), and 158 paths from the grant
+registers into the ingress head tags miss by up to 174.1 ps. The zero-wire estimate of the match
+on that branch (its specification, 5.3) was made with the flow's former ABC script and gave 29 levels. Setup repair after
+the tree on P10 had not finished after 43 minutes, against 5 minutes for the same step on P8. It was stopped there. The main
+line keeps the match over two cycles (match_cycles in signoff/pending) until the match and the head
+tag paths have the margin that the single pass needs.
 
 6. Not checked
 ==============
