@@ -111,6 +111,9 @@ The findings are listed below with their fixes and covering runs.
 |       |          | ns.                                    | the first, and a wrapped 8x8 wavefront |                          |        |             |
 |       |          |                                        | of about 19 levels with the merge runs |                          |        |             |
 |       |          |                                        | in the second (3.6, 5.3).              |                          |        |             |
+|       |          |                                        | A one-cycle match, kept on the branch  |                          |        | one cycle:  |
+|       |          |                                        | ``one-cycle-match``, misses by 153.3   |                          |        | fail (P10)  |
+|       |          |                                        | ps after placement (P10).              |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
 | DR-11 | medium   | LVT root cells in front of a 300 ps    | SLVT root cells and tree buffers, the  | ``runs/clock_tree.rst``, | open   | fail (C3:   |
 |       |          | tree, plus a trunk of 320 um from the  | trunk on M6, no gate under the         | ``tests/check_clocks``   |        | 560 to 572  |
