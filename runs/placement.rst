@@ -47,20 +47,20 @@ change with unchanged figures.
 The table below gives the placed cell count and the worst setup slack (ps) with the number of
 failing endpoints for each run.
 
-=====  ===========  ===================  ===================  ========  =========
-Run    Placed       clk_core             clk_div2             clk_div4  Placed by
-=====  ===========  ===================  ===================  ========  =========
-P1     188,888      -1124.3              -861.4               +204.7    flow
-P2     178,749      -431.6 / 1,430       -188.1 / 1,332       +628.9    script
-P3     177,378      -204.7 / 1,747       -416.5 / 3,650       +552.8    script
-P4     177,983      -314.5 / 1,789       -429.9 / 1,789       +490.0    script
-P5     178,440      -285.7 / 52          -367.1 / 1,914       +440.9    script
-P6     177,618      -208.7 / 52          -301.5 / 608         +483.8    script
-P7     178,794      -221.8 / 36          -305.4 / 1,051       +446.9    script
-P8     174,010      -24.2 / 301 (all)    -74.7                +233.8    flow
-P9     155,315      -18.5                -109.6 / 162 (all)   +230.7    flow
-P10    155,705      -148.3               -177.6 / 2,329 (all) +206.5    flow
-=====  ===========  ===================  ===================  ========  =========
+=====  ===========  ===================  =====================  ========  =========
+Run    Placed       clk_core             clk_div2               clk_div4  Placed by
+=====  ===========  ===================  =====================  ========  =========
+P1     188,888      -1124.3              -861.4                 +204.7    flow
+P2     178,749      -431.6 / 1,430       -188.1 / 1,332         +628.9    script
+P3     177,378      -204.7 / 1,747       -416.5 / 3,650         +552.8    script
+P4     177,983      -314.5 / 1,789       -429.9 / 1,789         +490.0    script
+P5     178,440      -285.7 / 52          -367.1 / 1,914         +440.9    script
+P6     177,618      -208.7 / 52          -301.5 / 608           +483.8    script
+P7     178,794      -221.8 / 36          -305.4 / 1,051         +446.9    script
+P8     174,010      -24.2 / 301 (all)    -74.7                  +233.8    flow
+P9     155,315      -18.5                -109.6 / 162 (all)     +230.7    flow
+P10    155,705      -148.3               -177.6 / 2,329 (all)   +206.5    flow
+=====  ===========  ===================  =====================  ========  =========
 
 A run between P6 and P7, on RTL that differed from P7 only in the stream table's pick logic, gave
 -176.6 ps on clk_core and -96.0 ps on clk_div2. The placer is not timing-driven at this size, and in some runs it

@@ -172,8 +172,8 @@ legalization or an incremental global route, so its figure is an estimate, and t
 repair that must follow it was not run. It shows that the route stage can close setup one corner to
 a session, which flow/route.tcl does not yet do.
 
-9. Repair at global route, one corner to a session (R10)
-========================================================
+9. Repair at global route, one corner to a session, and detailed route (R10)
+============================================================================
 
 R10 runs the route stage of commit 4e376fd on the clock-tree database of R8, at 4 threads. After
 global routing and slew repair (the R8 route database), flow/route_repair.tcl repairs timing on
@@ -192,7 +192,75 @@ one corner to a session on global-route parasitics, one setup endpoint misses by
 corner and three hold endpoints by up to 5.1 ps at the fast corner (``u_table.control_write_data``
 and two write pins of one queue RAM), and hold at the slow corner has 13.5 ps to spare.
 
-10. Result
+R10 was then detail-routed with ``make final`` at 8 threads, beside other runs and with swap in use.
+The router converged in six passes (39,464, 7,184, 4,853, 110, 2 and 0 violations) in 3 hours 5
+minutes, with a peak of 44.1 GB resident, 1,445,449 um of wire and 2,121,557 vias. Fillers (845,223)
+followed, and the GDS was streamed with the flow's ``make gds`` commands (runs/routed_r10.png).
+
+The routed database was extracted with the kit's rules (``tests/check_clocks``) and timed with
+func.sdc one corner to a session, in OpenROAD. These are the project's own figures, not sign-off's:
+
+=======  ====================================  ====================================  ==============
+Corner   Setup: worst (ps), endpoints          Hold: worst (ps), endpoints           Clock pins
+                                                                                     over 60 ps
+=======  ====================================  ====================================  ==============
+slow     -29.2, 68 (0.64 ns in all)            +4.7, 0                               118
+typical  +149.7, 0                             -0.4, 2                               17
+fast     +194.7, 0                             -20.1, 83                             10
+=======  ====================================  ====================================  ==============
+
+The worst setup paths end at the arbiter's staged selects (``clk_div2``, -29.2 ps) and one queue
+memory tag (``clk_core``, -1.4 ps), about 30 ps worse than the global-route estimate. The worst hold
+paths are queue RAM write data at the fast corner (-20.1 ps) and link data at the input registers
+(-6.8 ps). Against R7 (setup -284.6 ps, hold -147.6 ps, 621 clock pins over 60 ps at the typical
+corner, all from sign-off) the trunk tree and the repair one corner to a session remove nearly all
+of the miss; what is left needs an ECO stage on the routed database.
+
+The clock script on the extracted database gives the figures below (ps, slow corner, fast corner
+in parentheses). Skew and crossing arrivals meet their limits of 80 ps, and insertion delay does
+not:
+
+==========  ===============  ==============  ===================  ==========================
+Clock       Registers        Skew            Insertion, mean/max  Crossing arrivals, worst
+==========  ===============  ==============  ===================  ==========================
+clk_core    4,917            76.7 (63.0)     443.9 / 487.5        59.8 to clk_div2,
+                                             (321.5 / 356.4)      73.3 to clk_div4
+clk_div2    19,068           56.1 (55.4)     434.7 / 460.1        44.3 to clk_div4
+                                             (307.6 / 330.7)
+clk_div4    1,919            45.3 (36.9)     429.3 / 454.3
+                                             (309.1 / 329.7)
+==========  ===============  ==============  ===================  ==========================
+
+The largest insertion on ``clk_core`` is the table RAM's clock pin (487.5 ps), and the root cells
+and mux take 37 ps before the gates. The scan shift simulation passes on the final database (32
+chains, 809 to 810 flops, 21 lockup latches, 850 cycles), and the floorplan check passes with 14.7%
+SLVT (27,294 of 185,617 instances).
+
+10. Current flow from synthesis to global route (R11)
+=====================================================
+
+R11 carries the placed S4 netlist of P9 (one ABC mapping pass, frozen outline, M8 at the M7 pitch)
+through the trunk tree, the repair after the tree and the route stage of commit 3cd7b7c, at 4
+threads for the tree and repair stages. The three trees balanced to mean latencies of 442.7, 455.0
+and 443.6 ps at the slow corner with 101 tap delay buffers. The repair after the tree took setup at
+the slow corner from -166.8 to -1.3 ps (146 buffers, 423 resized) and fast-corner hold from -67.3 to
++5.0 ps (5,160 and 66 hold buffers). Global routing then left no overflow with 1,664,800 um of wire
+(M2 61% used, M3 44%, M4 40%), and slew repair mended 96 nets with 163 buffers.
+
+The route-stage repair, one corner to a session on global-route parasitics, gave::
+
+   Step                              Before (setup / hold, ps)   After            Changes
+   setup, slow corner                -107.4 / +7.0               -8.0 / +7.0      107 buffers, 263 resized
+   hold, fast corner                 +278.1 / -17.4              +278.0 / +2.0    633 hold buffers
+   setup and hold, slow corner       -8.0 / +13.0                -14.4 / +13.0    30 buffers, 77 resized
+
+At the end 17 setup endpoints miss by up to 14.4 ps (135 ps in all) at the slow corner, and hold is
+met at both corners in that estimate, with the fast corner read before the last session. As in R10,
+each repair reached its goal inside its session, and legalization with the incremental route took
+part of it back. R11 has not been detail-routed: the machine's memory was held by R10's detailed
+route.
+
+11. Result
 ==========
 
 The builder tree of C3 was carried to a detail-routed GDS without timing repair (R7), which the

@@ -44,10 +44,11 @@ H3     repair         73 buffers      .         0.0       .         0.0        .
 R7     detail route   0 overflow      .         -284.6    .         -163.8     -147.6    0      .
 R8     global route   0 overflow      -56.0     -152.7    +255.7    -47.0      -28.5     .      .
 R9     repair         102 buffers     .         +0.1      .         0.0        .         .      .
-R10    repair         1,859 buffers   .         -0.3      .         0.0        -5.1      .      +0.4%
+R10    detail route   1,859 buffers   -1.4      -29.2     +258.2    -0.6       -20.1     0      +0.4%
 S4     synthesis      151,246         .         .         .         .          .         .      25,631 (cells and SRAMs)
 P9     placement      155,315         -18.5     -109.6    +230.7    -4.2       +8.5      .      28,391 (50%)
 P10    placement      155,705         -148.3    -177.6    +206.5    -159.5     +8.4      .      28,289 (50%)
+R11    global route   0 overflow      .         -14.4     .         -0.1       +2.0      .      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -68,10 +69,12 @@ of those paths, its hold the
 worst of both modes and all corners, and its DRC count the router's. A dot marks a figure that the
 run did not produce.
 
-R10 is the route stage's repair one corner to a session on the R8 database, read on global-route
-parasitics; its cells column counts the buffers added by the three repair sessions (102 setup, 1,730
+R10 is the route stage's repair one corner to a session on the R8 database, detail-routed and timed
+on extracted parasitics with the project's own scripts (hold at the fast corner); its cells column counts the buffers added by the three repair sessions (102 setup, 1,730
 hold, 27 setup) and the slew repair's 380 are not in it. S4 and P9 map the RTL of P8 with one ABC
 pass and place it in the frozen outline with the denser M8 grid (synthesis and placement flow of
 commit 3cd7b7c); P10 adds the one-cycle match of the branch ``one-cycle-match`` (commit a3ee49d).
 Their hold is the worst at the slow corner with ideal clocks, and their area the legalizer's with
 the utilization that the placer reports.
+R11 carries P9 through the tree, the repair after it and the route stage (commit 3cd7b7c); its
+figures are global-route estimates one corner to a session, with setup captured on ``clk_div2``.

@@ -7,10 +7,11 @@ identifier, cut into 64-byte cells, held in 17 virtual output queues per input a
 reserves crossbar slots for video streams. The block divides its clock by 2 and 4 internally, holds
 10 SRAM macros, and sits in a 4:1 strip between the north and south link-port clusters.
 
-![Routed design, M2 to M7](runs/routed.png)
+![Routed design, M2 to M7](runs/routed_r10.png)
 
-The picture shows M2 to M7 of the routed GDS of run R7, drawn by flow/layout_picture.py. The light
-blocks are the SRAMs, and the regular vertical bars are supply straps.
+The picture shows M2 to M7 of the routed GDS of run R10, drawn by flow/layout_picture.py. The light
+blocks are the SRAMs, and the regular vertical bars are supply straps. runs/routed.png shows R7, the
+layout that the full sign-off run judged.
 
 ## Status
 
@@ -24,11 +25,14 @@ pending rows had been written before their checks reported; they have since been
 
 R7 is the builder tree routed without timing repair after the tree, and its figures are those of
 the flow at commit `f988156`. The flow has since changed in four ways, none of them yet judged by a
-full run: a trunk clock tree with timing repair one corner to a session after the tree and at global
-route (R8, R10), which leaves setup at -0.3 ps and hold at -5.1 ps on global-route parasitics; one
-ABC mapping pass, which brings the netlist to 137,899 cells against the size limit of 150,000 (S4);
-M8 straps at the M7 pitch against the IR drop at the calendar RAM; and a floorplan that keeps the
-frozen outline rather than resizing the die from the netlist.
+full run. A trunk clock tree with timing repair one corner to a session after the tree and at
+global route was detail-routed without violations (R10). On its extracted parasitics the project's
+own timing gives -29.2 ps of setup at the slow corner (68 endpoints) and -20.1 ps of hold at the fast
+corner (83 endpoints), against -284.6 and -147.6 ps for R7, and its clock skew and crossing arrivals
+meet their limits. One ABC mapping pass brings the netlist to 137,899 cells against the size limit
+of 150,000 (S4). M8 straps at the M7 pitch answer the IR drop at the calendar RAM. The floorplan keeps
+the frozen outline rather than resizing the die from the netlist. The last three are carried to
+global route without overflow in R11.
 
 RTL freeze is declared at commit `420f6fe` (rtl/ has not changed since). The die is 481.68 x 120.42
 um (58,004.9 um2), the core 479.52 x 118.26 um (56,708 um2), at 47.9% utilization at the floorplan
@@ -40,8 +44,8 @@ placement (P10).
 The S2, S3 and P8 figures come from commit `ed16015`. R7 was built by `make gds` at commit
 `f988156` and judged by `signoff run` with the configuration of commit `9476e11`. C5, H2, H3 and R8
 come from the flow of commit `99a164a`, R9 from a repair session on the database of R8, and R10 from
-the route stage of commit `4e376fd` on the database of R8. S4 and P9 come from the synthesis and
-placement flow of commit `3cd7b7c`, and P10 from the same flow on commit `a3ee49d` of the branch.
+the route and final stages of commit `4e376fd` on the database of R8. S4, P9 and R11 come from the
+flow of commit `3cd7b7c`, and P10 from the same flow on commit `a3ee49d` of the branch.
 The records are in runs/.
 
 | Target | Required | Measured | Run |
@@ -59,18 +63,19 @@ The records are in runs/.
 | Die and core | 4:1, 48% utilization when sized, outline frozen with the RTL | die 481.68 x 120.42 um, core 479.52 x 118.26 um (56,708 um2); 47.9% (P8), 45.2% (P9) | P8, P9 |
 | Placed cells | about 50,000 planned | 155,315 (45.2% of the core at the floorplan) | P9 |
 | Scan chains | 32, within 5% | 32 of 809 to 810 flops, 21 lockup latches | P8 |
-| Scan shift through every chain | passes | pass on the final database (850 shift cycles) | R7, `tests/scan_shift` |
+| Scan shift through every chain | passes | pass on the final database (850 shift cycles) | R7, R10, `tests/scan_shift` |
 | SLVT share | 28% or less | 15.0% on the final database (26,507 of 177,060 cells), 14.2% after placement | R7, P9, `tests/check_floorplan.py` |
 | Clock insertion delay, slow corner | 350 ps clk_core, 420 ps divided | 469, 476 and 454 ps at most (open) | C5, `tests/check_clocks` |
 | Skew within a clock, slow corner | 80 ps or less | 40, 48 and 36 ps | C5, `tests/check_clocks` |
 | Crossing arrivals, every register pair | within 80 ps | 50.8 ps at most | C5, `tests/check_clocks` |
 | Clock script on the routed builder tree, slow corner | as above | insertion 569.3, 544.8 and 570.0 ps, skew 113.4, 119.5 and 102.7 ps, crossings up to 115.7 ps (open) | R7, `tests/check_clocks` |
-| Clock slew and port-register skew (sign-off `clocks`) | 60 ps; 42.1 ps from the mean on clk_core | 621 clock pins over at the typical corner (worst 169.4 ps); `div_align` register 63.3 ps (open) | R7 sign-off |
-| Global route overflow | none | 0 (R7: 1,766,820 um; R8: 1,779,039 um) | R7, R8 |
-| Detailed route | no violation | 0 after seven passes, 1,430,577 um, 2,050,459 vias | R7 |
+| Clock script on the routed trunk tree, slow corner | as above | insertion 487.5, 460.1 and 454.3 ps at most (open), skew 76.7, 56.1 and 45.3 ps, crossings 73.3 ps at most | R10, `tests/check_clocks` |
+| Clock slew and port-register skew (sign-off `clocks`) | 60 ps; 42.1 ps from the mean on clk_core | 621 clock pins over at the typical corner (worst 169.4 ps); `div_align` register 63.3 ps (open); 17 pins over at the typical corner by the project's own timing (R10) | R7 sign-off, R10 |
+| Global route overflow | none | 0 (R7: 1,766,820 um; R8: 1,779,039 um; R11: 1,664,800 um) | R7, R8, R11 |
+| Detailed route | no violation | 0 after seven passes, 1,430,577 um, 2,050,459 vias (R7); 0 after six passes, 1,445,449 um, 2,121,557 vias (R10) | R7, R10 |
 | DRC and LVS of the GDS | clean | pass (DRC on 128 of 637 windows; LVS by metal trace) | R7 sign-off |
-| Setup, functional mode, slow corner | 0 or more | -284.6 ps, 1,904 endpoints (R7, open); -0.3 ps, 1 endpoint on global-route parasitics (R10) | R7 sign-off, R10 |
-| Hold, both modes, every corner | 0 or more | -147.6 ps worst, shift mode (R7, open); -5.1 ps, 3 endpoints at the fast corner on global-route parasitics (R10) | R7 sign-off, R10 |
+| Setup, functional mode, slow corner | 0 or more | -284.6 ps, 1,904 endpoints (R7, open); -29.2 ps, 68 endpoints on extracted parasitics by the project's own timing (R10, open) | R7 sign-off, R10 |
+| Hold, both modes, every corner | 0 or more | -147.6 ps worst, shift mode (R7, open); -20.1 ps, 83 endpoints at the fast corner, functional mode, on extracted parasitics by the project's own timing (R10, open) | R7 sign-off, R10 |
 | Slew | Liberty's and the SDC's limits | 1,026 pins over at the slow corner (R7, open) | R7 sign-off |
 | Static IR drop | 2% of the supply | 2.12% on VDD, 2.41% on VSS, worst at the calendar RAM (R7, open) | R7 sign-off |
 
@@ -93,26 +98,27 @@ Closed:
 - Floorplan, power grid, taps, scan swap and stitching, and placement by the project's own scripts.
 - Clock tree stages, the trunk tree that meets the skew and crossing limits at both corners (C5), and
   timing repair one corner to a session after the tree and at global route (H2, H3, R8, R10).
-- Global routing without overflow, detailed routing without violations, fillers and the GDS (R7),
-  and the full sign-off run on it in both modes (runs/signoff.rst, runs/signoff.csv).
+- Global routing without overflow, detailed routing without violations, fillers and the GDS (R7,
+  R10), and the full sign-off run on R7 in both modes (runs/signoff.rst, runs/signoff.csv).
 - Synthesized size within the limit (S4, 137,899 cells).
 
 Open (signoff/pending lists each with its figure and cause):
 
 - Setup and hold on a routed design. R7 misses setup by 284.6 ps and hold by up to 147.6 ps, since
-  it had no timing repair after the tree. With the current flow the estimate at global route leaves
-  one setup endpoint at -0.3 ps and three hold endpoints at up to -5.1 ps (R10); the last few need
-  an ECO stage on the routed database, which the flow does not have yet, and no design built this way
-  has been through a full run.
+  it had no timing repair after the tree. R10, built with the current tree and repair, misses setup
+  by 29.2 ps (68 endpoints) and hold by 20.1 ps (83 endpoints, mostly queue RAM write data) on
+  extracted parasitics by the project's own timing. Those last endpoints need an ECO stage on the
+  routed database, which the flow does not have yet, and R10 has not been through a full run.
 - Slew: 1,026 pins over the limit at the slow corner in R7, whose route stage ran no slew repair. The
   route stage now repairs slew (191 nets in R8).
 - Static IR drop on R7 is 2.12% on VDD and 2.41% on VSS against 2%, worst at the calendar RAM, which
   only one M5 strap of each net and no VSS M8 strap crossed. M8 now runs at the M7 pitch, which about
   halves the drop in a grid analysis of the placed design; no routed design with it has been judged.
-- Clocks: the trunk tree misses the insertion limits at the slow corner by 34 to 119 ps (C5); with
-  clock wires estimated on M5 the trunk across the strip alone costs about 260 ps. In R7 the
-  `div_align` register's clock is 63.3 ps from the mean against 42.1 ps, and 621 clock pins exceed
-  the 60 ps clock slew at the typical corner.
+- Clocks: the routed trunk tree (R10) meets skew and crossing limits but misses insertion at the
+  slow corner (487.5, 460.1 and 454.3 ps against 350, 420 and 420) and on clk_core at the fast corner
+  (356.4 ps, the table RAM's clock pin). In R7 the `div_align` register's clock is 63.3 ps from the
+  mean against 42.1 ps, and 621 clock pins exceed the 60 ps clock slew at the typical corner; R10
+  leaves 17 by the project's own timing.
 - Placed setup after the single mapping pass is -109.6 ps on clk_div2 (6.5% of the period, P9),
   outside the 5% aim before the tree; repair after the tree closes it at placement parasitics, as for
   P8.
