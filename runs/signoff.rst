@@ -103,3 +103,31 @@ that the flow now builds has not been through a full run.
 The constraint audit behind sdc, constrained and exceptions took 40 to 60 minutes for each mode on
 the routed database, against six minutes for both modes on the placed one in CI, and ran after the
 timing and electrical checks. IR drop, routing and the audit together set the run's length.
+
+4. Timing checks on R10
+=======================
+
+``signoff run --only slack,clocks,electrical`` ran on the final database and GDS of run R10 (the
+trunk tree with repair one corner to a session after the tree and at global route, detail-routed
+without violations; runs/routing.rst), with the configuration of commit f37c998 and its own output
+folder. It is not a full run. Slack and electrical reported as follows:
+
+=============  ============================================================================
+Check          Result
+=============  ============================================================================
+slack          setup -29.2 ps in ``func`` at the slow corner, 68 of 26,805 endpoints (0.64 ns
+               in all), at the arbiter's staged selects; hold -20.1 ps in ``func`` at the fast
+               corner, 77 endpoints, at queue RAM write data; hold in ``shift`` -78.0, -50.9
+               and -38.2 ps at the slow, typical and fast corners (112, 187 and 721
+               endpoints), worst from the scan inputs into the first flop of each chain;
+               setup in ``shift`` and hold in ``func`` at the slow and typical corners pass
+electrical     slew over 320 ps at 315 pins at the slow corner (worst 491.6 ps), 14 at the
+               typical and 1 at the fast; capacitance passes
+=============  ============================================================================
+
+Against R7 the functional misses fall from -284.6 ps to -29.2 ps in setup and from -121.8 ps to
+-20.1 ps in hold, in line with the project's own timing of R10. The shift-mode hold misses are new
+in kind: the flow repairs hold with its own constraints, in which the scan inputs are timed against
+their chains' functional clocks, so the shift-mode budgets against ``scan_clk`` at the scan inputs
+were never repaired. The clocks check waits for the constraint audit, which had not ended when
+these records were written, and has no result for R10.

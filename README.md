@@ -27,9 +27,9 @@ R7 is the builder tree routed without timing repair after the tree, and its figu
 the flow at commit `f988156`. The flow has since changed in four ways, none of them yet judged by a
 full run. A trunk clock tree with timing repair one corner to a session after the tree and at
 global route was detail-routed without violations (R10). On its extracted parasitics the project's
-own timing gives -29.2 ps of setup at the slow corner (68 endpoints) and -20.1 ps of hold at the fast
-corner (83 endpoints), against -284.6 and -147.6 ps for R7, and its clock skew and crossing arrivals
-meet their limits. One ABC mapping pass brings the netlist to 137,899 cells against the size limit
+own timing and sign-off's slack check both give -29.2 ps of setup at the slow corner (68 endpoints)
+and -20.1 ps of functional hold at the fast corner, against -284.6 and -121.8 ps for R7, and its
+clock skew and crossing arrivals meet their limits. One ABC mapping pass brings the netlist to 137,899 cells against the size limit
 of 150,000 (S4). M8 straps at the M7 pitch answer the IR drop at the calendar RAM. The floorplan keeps
 the frozen outline rather than resizing the die from the netlist. The last three are carried to
 global route without overflow in R11.
@@ -74,9 +74,9 @@ The records are in runs/.
 | Global route overflow | none | 0 (R7: 1,766,820 um; R8: 1,779,039 um; R11: 1,664,800 um) | R7, R8, R11 |
 | Detailed route | no violation | 0 after seven passes, 1,430,577 um, 2,050,459 vias (R7); 0 after six passes, 1,445,449 um, 2,121,557 vias (R10) | R7, R10 |
 | DRC and LVS of the GDS | clean | pass (DRC on 128 of 637 windows; LVS by metal trace) | R7 sign-off |
-| Setup, functional mode, slow corner | 0 or more | -284.6 ps, 1,904 endpoints (R7, open); -29.2 ps, 68 endpoints on extracted parasitics by the project's own timing (R10, open) | R7 sign-off, R10 |
-| Hold, both modes, every corner | 0 or more | -147.6 ps worst, shift mode (R7, open); -20.1 ps, 83 endpoints at the fast corner, functional mode, on extracted parasitics by the project's own timing (R10, open) | R7 sign-off, R10 |
-| Slew | Liberty's and the SDC's limits | 1,026 pins over at the slow corner (R7, open) | R7 sign-off |
+| Setup, functional mode, slow corner | 0 or more | -284.6 ps, 1,904 endpoints (R7, open); -29.2 ps, 68 endpoints (R10, open) | R7 sign-off, R10 sign-off slack check |
+| Hold, both modes, every corner | 0 or more | -147.6 ps worst, shift mode (R7, open); -20.1 ps functional at the fast corner (77 endpoints) and -78.0 ps in shift mode at the scan inputs (R10, open) | R7 sign-off, R10 sign-off slack check |
+| Slew | Liberty's and the SDC's limits | 1,026 pins over at the slow corner (R7, open); 315 (R10, open) | R7 sign-off, R10 sign-off electrical check |
 | Static IR drop | 2% of the supply | 2.12% on VDD, 2.41% on VSS, worst at the calendar RAM (R7, open) | R7 sign-off |
 
 ## Closed and open
@@ -106,11 +106,12 @@ Open (signoff/pending lists each with its figure and cause):
 
 - Setup and hold on a routed design. R7 misses setup by 284.6 ps and hold by up to 147.6 ps, since
   it had no timing repair after the tree. R10, built with the current tree and repair, misses setup
-  by 29.2 ps (68 endpoints) and hold by 20.1 ps (83 endpoints, mostly queue RAM write data) on
-  extracted parasitics by the project's own timing. Those last endpoints need an ECO stage on the
-  routed database, which the flow does not have yet, and R10 has not been through a full run.
-- Slew: 1,026 pins over the limit at the slow corner in R7, whose route stage ran no slew repair. The
-  route stage now repairs slew (191 nets in R8).
+  by 29.2 ps (68 endpoints) and functional hold by 20.1 ps (77 endpoints, mostly queue RAM write
+  data) in sign-off's slack check, and shift-mode hold by up to 78.0 ps at the scan inputs, whose
+  shift budgets the flow's constraints never repair. The functional endpoints need an ECO stage on
+  the routed database, which the flow does not have yet, and R10 has not been through a full run.
+- Slew: 1,026 pins over the limit at the slow corner in R7, and 315 in R10 after slew repair on
+  global-route estimates (worst 491.6 ps).
 - Static IR drop on R7 is 2.12% on VDD and 2.41% on VSS against 2%, worst at the calendar RAM, which
   only one M5 strap of each net and no VSS M8 strap crossed. M8 now runs at the M7 pitch, which about
   halves the drop in a grid analysis of the placed design; no routed design with it has been judged.
