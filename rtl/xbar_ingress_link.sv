@@ -112,6 +112,7 @@ module xbar_ingress_link (
   logic [2:0]  link_word_q;
   logic [5:0]  outstanding_q;
   logic [15:0] stall_q;
+  logic        stall_due_q;
   logic        fill_active_q;
   logic [4:0]  fill_cell_q;
   logic [2:0]  fill_age_q;
@@ -126,6 +127,7 @@ module xbar_ingress_link (
   logic        gap;
   logic        stalled;
   logic        stall_cut;
+  logic [15:0] stall_next;
   logic        cell_full;
   logic        issue;
   logic [5:0]  outstanding_spent;
@@ -140,7 +142,7 @@ module xbar_ingress_link (
   assign overrun  = spend & (outstanding_q == 6'd0);
   assign gap      = live & ~valid_q & open_q & (link_word_q != 3'd0);
   assign stalled  = live & ~valid_q & open_q & ~drop_now & (outstanding_q != 6'd0);
-  assign stall_cut = stalled & (stall_timeout != 16'd0) & ({1'b0, stall_q} + 17'd1 >= {1'b0, stall_timeout});
+  assign stall_cut = stalled & stall_due_q;
   assign cell_full = word_index == 3'd7;
 
   // Word into the queue RAM
@@ -181,6 +183,24 @@ module xbar_ingress_link (
 
   assign link_error = (word & sop_q & open_q) | stray | overrun | (gap & ~gap_q);
   assign link_gap   = gap | gap_q | ~live;
+
+  // Stall count
+  logic stall_counting;
+  logic stall_due_next;
+  logic stall_due_first;
+
+  assign stall_counting = stalled & ~stall_cut;
+  assign stall_next     = stall_counting ? stall_q + 16'd1 : 16'd0;
+
+  // The timeout is compared one cycle ahead, on the next count, so the cut
+  // that reaches the queue manager starts from a flop. A new timeout is
+  // therefore compared one cycle after it arrives.
+  assign stall_due_next  = {1'b0, stall_q} + 17'd2 >= {1'b0, stall_timeout};
+  assign stall_due_first = stall_timeout == 16'd1;
+
+  always_ff @(posedge clk_div4) begin
+    stall_due_q <= (stall_timeout != 16'd0) & (stall_counting ? stall_due_next : stall_due_first);
+  end
 
   // Credits
   assign outstanding_spent = outstanding_q - {5'd0, spend & ~overrun};
@@ -234,11 +254,7 @@ module xbar_ingress_link (
         gap_q <= 1'b1;
       end
 
-      if (stalled & ~stall_cut) begin
-        stall_q <= stall_q + 16'd1;
-      end else begin
-        stall_q <= 16'd0;
-      end
+      stall_q <= stall_next;
 
       // Cell being filled
       if (cell_start) begin

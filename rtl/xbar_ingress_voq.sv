@@ -399,6 +399,7 @@ module xbar_ingress_voq
   // Flush of queues behind down outputs
   // --------------------------------------------------------------------------
   logic [16:0] flush_candidate;
+  logic       flush_slot;
   logic       flush;
   logic [4:0] flush_queue;
 
@@ -412,7 +413,8 @@ module xbar_ingress_voq
     end
   end
 
-  assign flush = flush_cycle & ~event_cut & (flush_candidate != 17'd0);
+  assign flush_slot = flush_cycle & (flush_candidate != 17'd0);
+  assign flush      = flush_slot & ~event_cut;
 
   always_comb begin
     flush_queue = 5'd0;
@@ -486,8 +488,10 @@ module xbar_ingress_voq
 
   // A move stands in for the enqueue, cap cut and drops it may end in, which
   // keeps the pop port free of the admission logic. The zero pop then waits
-  // for a cycle without a move, of which every slot has several.
-  assign free_other = (boundary & slot_valid) | cut_linked | flush;
+  // for a cycle without a move, of which every slot has several. It also
+  // gives way to a flush cycle that a cut has taken, so that the cut only
+  // enables the pop and never selects its queue.
+  assign free_other = (boundary & slot_valid) | cut_linked | flush_slot;
   assign zero_pop   = zero_any & ~boundary & ~free_other & ~move;
 
   // --------------------------------------------------------------------------
@@ -500,10 +504,14 @@ module xbar_ingress_voq
 
   assign pop = dequeue | flush_pop | zero_pop;
 
+  // The queue is chosen by the cycle alone, because a dequeue comes only at
+  // the boundary and a zero pop never in a cycle that can flush. The grant,
+  // the cut and the move then only enable the pop, and the head lookup
+  // starts from flops.
   always_comb begin
-    if (dequeue) begin
+    if (boundary) begin
       pop_queue = grant_queue;
-    end else if (flush_pop) begin
+    end else if (flush_slot) begin
       pop_queue = flush_queue;
     end else begin
       pop_queue = zero_queue;
@@ -581,18 +589,16 @@ module xbar_ingress_voq
     end
   end
 
-  // Queues. A pop, an enqueue and a splice never meet in one cycle, so a
-  // single adder updates the count of the one queue that changes.
+  // Queues. A pop, an enqueue and a splice never meet in one cycle. The pop
+  // has its own decrement, so the cut that enables it only picks the result.
   logic       count_change;
   logic [4:0] count_queue;
   logic [5:0] count_step;
   logic [5:0] count_new;
+  logic [5:0] count_popped;
 
   always_comb begin
-    if (pop) begin
-      count_queue = pop_queue;
-      count_step  = 6'h3F;
-    end else if (enqueue) begin
+    if (enqueue) begin
       count_queue = enqueue_queue;
       count_step  = 6'd1;
     end else begin
@@ -601,8 +607,9 @@ module xbar_ingress_voq
     end
   end
 
-  assign count_change = pop | enqueue | cut_splice;
+  assign count_change = enqueue | cut_splice;
   assign count_new    = count_q[count_queue] + count_step;
+  assign count_popped = count_q[pop_queue] - 6'd1;
 
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
@@ -623,7 +630,9 @@ module xbar_ingress_voq
         end else if (cut_splice & (packet_queue_q == 5'(q))) begin
           tail_q[q] <= packet_prior_q;
         end
-        if (count_change & (count_queue == 5'(q))) begin
+        if (pop & (pop_queue == 5'(q))) begin
+          count_q[q] <= count_popped;
+        end else if (count_change & (count_queue == 5'(q))) begin
           count_q[q] <= count_new;
         end
       end
