@@ -60,6 +60,7 @@ P7     178,794      -221.8 / 36          -305.4 / 1,051         +446.9    script
 P8     174,010      -24.2 / 301 (all)    -74.7                  +233.8    flow
 P9     155,315      -18.5                -109.6 / 162 (all)     +230.7    flow
 P10    155,705      -148.3               -177.6 / 2,329 (all)   +206.5    flow
+P11    157,761      -3.3 / 9 (all)       +25.0                  +236.1    flow
 =====  ===========  ===================  =====================  ========  =========
 
 A run between P6 and P7, on RTL that differed from P7 only in the stream table's pick logic, gave
@@ -120,12 +121,46 @@ the tree on P10 had not finished after 43 minutes, against 5 minutes for the sam
 line keeps the match over two cycles (match_cycles in signoff/pending) until the match and the head
 tag paths have the margin that the single pass needs.
 
-6. Not checked
+6. Registered stall timeout and the queue manager's pop (P11)
+=============================================================
+
+The worst ``clk_div2`` path of P9 ran from the link's stall counter (``clk_div4``) through the
+timeout compare, the cut, the choice of the popped queue and the head lookup into the queue
+manager's head flags, 40 cells with about 200 ps of wire::
+
+   u_ingress6.link.stall_q[0]$_SDFF_PP0_ (clk_div4)
+   u_ingress6.voq.head_zero[4]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)   1719.0   -109.6 (VIOLATED)
+
+Two changes take the cut off that path. The link compares the stall count with
+``STALL_TIMEOUT`` one ``clk_div4`` cycle ahead, into a flop, so the cut that reaches the queue
+manager starts from a register. A newly written timeout is therefore compared one cycle later than
+before, still within the two ``clk_div4`` cycles that the interface specification allows. The queue
+manager picks the popped queue by the cycle alone (the grant's queue at the slot boundary, else
+the flushed queue, else a zero-length head), and the pop has its own count decrement, so the grant,
+the cut and a move only enable the pop. The bench, the mutant check, the depth sweep and the
+four-state run pass on the change (commit 70ef129).
+
+P11 is ``make place`` on that RTL with the synthesis and placement flow of P9. Timing repair
+started from 65 failing endpoints instead of 1,653, and the placed result is below.
+
+========  ===========  ======================  =========================================
+Clock     P9           P11                     Worst path of P11
+========  ===========  ======================  =========================================
+clk_core  -18.5        -3.3 (9 endpoints)      stream table request to its RAM address
+clk_div2  -109.6       +25.0                   arbiter readiness into its staged requests
+clk_div4  +230.7       +236.1                  stall count into a lockup latch
+TNS       -4.2 ns      -0.016 ns
+========  ===========  ======================  =========================================
+
+The link into the queue heads now has +301.6 ps and the grants into the queue manager +201.6 ps.
+The netlist counts 139,771 cells by the size rule (137,899 for S4), with one more flop per port,
+and 17.4% of the placed cells are SLVT (14.2% in P9), the rise coming from synthesis. Hold at the
+slow corner with ideal clocks is +8.5 ps. Both clocks are now within 5% of their periods.
+
+7. Not checked
 ==============
 
 Hold was read at the slow corner only, and no clock tree exists, so crossing arrivals and skew are
-not known. Global routing was not run, so there is no overflow figure. The worst remaining paths
-are the link logic into the queue manager on ``clk_div2`` (about 25 levels after 200 ps of wire)
-and the rebuilt phase into the memory's read metadata on ``clk_core``. Keeping each port's ingress
-in its own column by placement regions, as the floorplan intends, and splitting the queue manager's
-pop chain over its two ``clk_div2`` cycles are the next changes.
+not known. Global routing was not run, so there is no overflow figure. A mutant drawn in the new
+pop logic (the cut no longer blocking a flush in the same cycle) survived the bench, because no run
+cuts a receive link while the same input flushes a queue for a down output (specification 9.3).
