@@ -169,6 +169,16 @@ cycles) after its link comes up, while it discards cells granted before the link
 the credits that arrive meanwhile. The ends may leave and enter reset in either order and at any
 time.
 
+An up level that falls must stay low for at least 3 ``clk_div4`` cycles, one round trip of the link
+through the output register of one end and the boundary register of the other. Every word and
+credit sent before the other end saw the fall then arrives while the link is down and is discarded.
+The fabric holds its own ``rx<p>_up`` and ``tx<p>_up`` to this after every reset, the shortest
+``rst_n`` pulse included (7.4), and a neighbour must do the same with ``rx<p>_peer_up`` and
+``tx<p>_peer_up``. If a neighbour's level rises sooner, a credit that was on its way when the level
+fell can be counted as fresh. A sender then holds one credit more than the fabric has promised, and
+the link cell that spends it is an overrun (3.4), which counts ``rx_link_error`` and drops or cuts
+its packet. A receiver that does so lets the fabric send a link cell for which it has no cell.
+
 3.4 Receive errors
 ------------------
 
@@ -526,12 +536,13 @@ words on ``rx<p>``                                      ignored, the link is dow
 
 The first accesses after each reset behave as follows:
 
-- After ``rst_n``, ``rx<p>_up`` and ``tx<p>_up`` rise in the first ``clk_div4`` cycle after the
-  internal reset ends, and credits follow as soon as each link is up. An AXI access presented while
-  the internal reset is still in effect waits with ready low, and one presented in the first
-  ``clk_div2`` cycle after it is taken and served normally. A register access is answered at once,
-  a ``COUNTER`` read as soon as the rotation reaches its kind. A table or calendar access is
-  answered after its sweep, and the sweep never overwrites it.
+- After ``rst_n``, ``rx<p>_up`` and ``tx<p>_up`` rise in the third ``clk_div4`` cycle after the
+  internal reset ends, so they are low for at least 3 cycles (3.3), and credits follow as soon as
+  each link is up. An AXI access presented while the internal reset is still in effect waits with
+  ready low, and one presented in the first ``clk_div2`` cycle after it is taken and served
+  normally. A register access is answered at once, a ``COUNTER`` read as soon as the rotation
+  reaches its kind. A table or calendar access is answered after its sweep, and the sweep never
+  overwrites it.
 - After ``s_axi_aresetn``, an access presented in the first ``clk_div2`` cycle in which
   ``s_axi_aresetn`` is high is taken and served normally.
 

@@ -347,6 +347,22 @@ input, because the requests behind that grant may name cells that the cut has fr
 cell crosses once to its whole set (Fibre Channel switching, section 11.2.3), so its outputs are
 granted together or not at all.
 
+A head dropped after the match would not be covered by that rule, and the ingress drops none. From
+the request that the match uses, registered at the end of cycle 4, to the dequeue at the end of
+cycle 7, it removes no head that the request names, so every grant finds its cell. A cut that
+empties a queue in cycle 4 withholds that queue from the request, a cut seen in cycle 6 is applied
+in cycle 0 of the next slot, a head is flushed only in even cycles other than 6 and only when none
+of its outputs is up, which leaves it out of the request, and a later cell that a cap would refuse
+in cycle 5 waits for cycle 1 of the next slot. A grant whose head had gone would leave its outputs
+owned by a packet that never uses them, so the ingress asserts at every dequeue that the granted
+head is there.
+
+Each queue of each input has a packet bit. The arbiter toggles it when it grants a first cell of
+the queue, and the ingress when it takes that grant, which carries a first flag for this. The bit of
+the packet that holds an output is kept with the output, and an abort carries the bit of the packet
+it ends. An abort therefore frees only the outputs of its own packet, never those of an earlier
+packet of the same queue that still holds outputs.
+
 An output belongs to one input and queue from the grant of the first cell of a packet until its
 final cell is across, the packet is cut, or the output goes down. A head that starts a packet needs
 free outputs, and any other head needs the outputs its packet holds. A reservation whose input
@@ -437,9 +453,11 @@ when it loses a cell to a down output, when its receive link goes down, when a r
 ends it, or when no word of it arrives for ``STALL_TIMEOUT`` consecutive ``clk_div4`` cycles in
 which a credit is outstanding. A sender that waits for a credit is therefore never cut. The ingress
 then frees the cells of the packet that are still queued, discards whatever words of it arrive
-before the next sop, and counts ``rx_truncated``. It also sends the arbiter an abort that names the
-queue. The arbiter frees every output the packet holds and has each of those egresses close the
-packet.
+before the next sop, and counts ``rx_truncated``. If a grant has already taken the packet's first
+cell off its queue, the ingress also sends the arbiter an abort that names the queue and carries the
+packet's bit (3.6). The arbiter frees every output the packet holds and has each of those egresses
+close the packet. A packet whose first cell is still queued holds no output, so its cut sends no
+abort, and a packet ahead of it in the same queue keeps its outputs and leaves whole.
 
 4. Latency budget
 =================
@@ -764,43 +782,45 @@ Two Murphi models check the link and queue protocol. ``make model`` builds them 
 CI, compiling the generated C with -O2 -mcx16, and a run fails unless it ends within five minutes
 with no error found. The link model follows credits, cells, ownership, aborts and closes between the
 senders, the fabric and the receivers, with either end entering and leaving reset. It is checked in
-three sizes: one input and two outputs with three cells of two words, the same with down outputs and
-multicast traffic, and two inputs with two cells of one word. It checks that credits on an up link
-are conserved and never exceed the free cells, that every cell is accounted for, that each stream
-uses one queue, that an owned output belongs to a live packet, that every charged cell or closing
-word keeps its transmit credit, and that the fabric drains. The pipeline model steps the ingress one
-cycle at a time, with its write and read schedule, the lookup and the request rule of 3.5, driven by
-senders that may pause between link cells. It checks that no crossbar read precedes the write of its
-word and that every packet leaves or is cut. For each counterexample found while the models were
-written, ``make -C murphi counterexamples`` puts the behaviour back and expects the model to fail
-with the same message.
+four sizes, each with one input, two outputs and three cells of two words unless stated: with
+resets, with header strip, with down outputs and multicast traffic, and with two inputs and two
+cells of one word. It checks that credits on an up link are conserved and never exceed the free
+cells, that every cell is accounted for, that each stream uses one queue, that an owned output
+belongs to a live packet, that every charged cell or closing word keeps its transmit credit, that
+every transmit link cell but the last of a packet is full, and that the fabric drains. The pipeline
+model steps the ingress one cycle at a time, with its write and read schedule, the lookup and the
+request rule, driven by senders that may pause between link cells. It checks that no crossbar read
+precedes the write of its word and that every packet leaves or is cut. For each counterexample
+found while the models were written, ``make -C murphi counterexamples`` puts the behaviour back and
+expects the model to fail with the same message.
 
-The models hold the design to these decisions:
+Both models follow the cell layout in which every storage and crossbar cell is exactly one received
+link cell, stripped or not, and the first cell of a stripped packet keeps the unforwarded header in
+word 0. They hold the design to these decisions:
 
 - Credits in flight when a link goes down are lost, and the receiver offers its free cells again
-  when the link comes up.
+  when the link comes up. An up level that falls stays low for at least one round trip of the link,
+  3 ``clk_div4`` cycles, also after the shortest ``rst_n`` pulse.
 - Each port has one lookup outstanding.
-- An abort frees the outputs of its packet, and the closing word follows the last cell that crossed
-  and is charged a credit of its own.
-- Crossbar cells are formed from the forwarded words, and a stripped cell waits for the first word
-  of the next link cell.
+- Words are written at the address of their link word, so no write waits for the strip bit. Every
+  cell, stripped or not, is requested for a slot that begins 5 or more ``clk_div4`` cycles after its
+  first word was on the pins, so no cell waits for the next link cell.
+- Transmit link cells are counted in forwarded words from sop. The transmit credit charged to a
+  crossbar cell of a stripped packet is spent on its word 1, and it is given back when the cell has
+  no word 1, or when a closing or truncation word falls inside an open transmit link cell.
+- An abort frees only the outputs of its own packet, which it names by the queue and the packet bit
+  (3.6). It is sent only for a packet that has started, and the closing word it asks for follows
+  the last cell that crossed and is charged a credit of its own.
+- No head that the request of a match names leaves its queue before the dequeue of its grant (3.6).
+  The model allows such a drop, and then requires the grant to cross as an idle cell and, for a
+  first cell, the packet to be aborted.
 
-The four runs of ``make model`` end with no error within the limit (1.84, 2.67 and 2.42 million
-states for the three link sizes and 0.26 million for the pipeline, 3 to 148 s each on two threads),
-and murphi/README.rst gives the figures and the fourteen counterexamples with the bench case of
-each. Four of them stand against the design as built and are open:
-
-- A falling up level that rises again within one link round trip (3 ``clk_div4`` cycles) lets the
-  sender count a stale credit as fresh. The interface does not yet require an up level to stay low
-  for a round trip, and no run checks the block's own up levels after a short ``rst_n`` pulse.
-- An abort that names only its queue can release the outputs of an earlier, complete packet of the
-  same queue. The drain stage of 3.6 removes the deadlock that the model found, but that earlier
-  packet then ends on a closing word.
-- A grant whose head cell was dropped in ``clk_div2`` cycle 7 is not covered by the rule that an
-  abort in cycle 6 cancels the grant.
-- The model's storage by forwarded word needs the strip bit before the lookup answers. The RTL
-  stores by link word and shifts the read instead, so this case does not arise in it, but the model
-  does not follow that layout.
+The five runs of ``make model`` end with no error within the limit (2.26, 1.10, 3.59 and 2.42
+million states for the four link sizes and 0.54 million for the pipeline, 9 to 166 s each on two
+threads). *Weywot-XBAR protocol models* gives the figures and the fourteen counterexamples with the
+bench case of each, and none of them stands against the design. In the model, a receiver behind an
+output that takes stripped packets needs two cells, because a stripped packet holds its transmit
+link cell open until its next crossbar cell arrives, and that cell is charged a credit of its own.
 
 9.2 Testbench runs
 ------------------
@@ -808,7 +828,8 @@ each. Four of them stand against the design as built and are open:
 The self-checking testbench at the top level has the twelve runs below, each selected by the
 plusarg ``test``. Every run checks the framing of each transmit link against the link rules, the
 delivered packets and their order against the reference rules, every counter wherever the traffic
-fixes its value, and the return of every credit at its end. The RTL assertions stay on, among them
+fixes its value, the return of every credit at its end, and that every up level of the block stays
+low for at least 3 ``clk_div4`` cycles after it falls. The RTL assertions stay on, among them
 that no egress buffer overflows, that no read overtakes the write of its word and that no divided
 period is shorter than its nominal length.
 
@@ -837,8 +858,9 @@ Run               Cases
                   others, a cut beside a stalled packet of the same input
 ``tables``        register map, strobes and responses, stream, zone mask and calendar
                   writes during traffic
-``reset_core``    ``rst_n`` alone during traffic and an access in the first cycle after
-                  it, an align during reset
+``reset_core``    the shortest ``rst_n`` pulse with the links idle, ``rst_n`` alone during
+                  traffic and an access in the first cycle after it, an align during
+                  reset
 ``reset_axi``     ``s_axi_aresetn`` alone during traffic and an access in the first cycle
                   after it
 ``neighbour``     a sending and a receiving neighbour each resetting alone, an output down
@@ -859,7 +881,7 @@ fails if any control output is unknown in the 256 ``clk_core`` cycles that follo
 Together the runs must catch 26 of 30 drawn mutants over all modules and 14 of 20 in control logic,
 and from RTL freeze they must reach 90% of the lines and branches. CI runs the mutant check on every
 landing, together with the runs themselves. The runs catch 29 of 30 and 19 of 20, and cover 98.1%
-of the lines and 97.5% of the branches.
+of the lines and 97.6% of the branches.
 
 Two mutants survive. In the first, the low-word valid flag of egress 7 inverts at the end of each
 even-phase cycle. It is read only at even-phase edges, and in functional mode the cycle after an

@@ -24,10 +24,12 @@ module xbar_arbiter
   output logic [7:0]            grant_valid,
   output logic [7:0][1:0]       grant_kind,
   output logic [7:0][2:0]       grant_output,
+  output logic [7:0]            grant_first,
 
   input  logic [7:0]            abort_valid,
   input  logic [7:0][1:0]       abort_kind,
   input  logic [7:0][2:0]       abort_output,
+  input  logic [7:0]            abort_packet,
 
   output logic [7:0]            select_valid,
   output logic [7:0][2:0]       select_input,
@@ -340,7 +342,7 @@ module xbar_arbiter
   logic [7:0]      close_pending;
   logic [7:0]      free;
   logic [7:0]      abort_release;
-  logic [7:0]      grant_first;
+  logic [7:0]      owner_packet;
   logic [7:0]      select_first;
   logic [7:0][1:0] select_kind;
 
@@ -351,10 +353,36 @@ module xbar_arbiter
       select_first[o]  = grant_first[select_input[o]];
       select_kind[o]   = grant_kind[select_input[o]];
       for (int i = 0; i < 8; i++) begin
-        if (abort_valid[i] && owner_valid[o] && owner_input[o] == 3'(i) && owner_kind[o] == abort_kind[i]) begin
+        if (abort_valid[i] && owner_valid[o] && owner_input[o] == 3'(i) && owner_kind[o] == abort_kind[i]
+            && owner_packet[o] == abort_packet[i]) begin
           if (abort_kind[i] == KIND_MULTICAST || abort_output[i] == 3'(o)) begin
             abort_release[o] = 1'b1;
           end
+        end
+      end
+    end
+  end
+
+  // Packet bits. Each queue of each input toggles its bit with every grant
+  // of a first cell, as its ingress does when it takes the grant, so that an
+  // abort names the packet that holds the outputs and not only its queue.
+  logic [7:0][16:0] packet_bit;
+  logic [7:0][4:0]  granted_queue;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      granted_queue[i] = grant_kind[i] == KIND_MULTICAST ? 5'd16 : {1'b0, grant_kind[i] == KIND_BEST_EFFORT, grant_output[i]};
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (reset_div2) begin
+      packet_bit <= '0;
+    end
+    else if (slot_end) begin
+      for (int i = 0; i < 8; i++) begin
+        if (grant_valid[i] && grant_first[i]) begin
+          packet_bit[i] <= packet_bit[i] ^ (17'd1 << granted_queue[i]);
         end
       end
     end
@@ -365,6 +393,7 @@ module xbar_arbiter
       owner_valid <= '0;
       owner_input <= '0;
       owner_kind  <= '0;
+      owner_packet <= '0;
     end
     else begin
       for (int o = 0; o < 8; o++) begin
@@ -378,6 +407,8 @@ module xbar_arbiter
           owner_valid[o] <= 1'b1;
           owner_input[o] <= select_input[o];
           owner_kind[o]  <= select_kind[o];
+          // The packet bit as toggled at this edge
+          owner_packet[o] <= (packet_bit[select_input[o]] & (17'd1 << granted_queue[select_input[o]])) == 17'd0;
         end
       end
     end

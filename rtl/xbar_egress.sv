@@ -153,6 +153,23 @@ module xbar_egress
   logic [4:0] quarantine;
   logic       accept;
 
+  // After a fall, the up level stays low for one round trip of the link (3
+  // clk_div4 cycles), so that a credit sent before the receiver saw the fall
+  // is never taken as fresh.
+  logic [1:0] quiet;
+  logic       quiet_done;
+
+  always_ff @(posedge clk_div4) begin
+    if (reset_div4) begin
+      quiet <= 2'd0;
+    end
+    else if (!quiet_done) begin
+      quiet <= quiet + 2'd1;
+    end
+  end
+
+  assign quiet_done = quiet == 2'd2;
+
   // tx_up has its own flop, which is placed at the pin, while up stays with
   // the link logic. Both carry keep so that synthesis does not merge them.
   (* keep *)
@@ -163,7 +180,7 @@ module xbar_egress
       credit_in <= 1'b0;
     end
     else begin
-      up        <= 1'b1;
+      up        <= quiet_done;
       peer_up   <= tx_peer_up;
       credit_in <= tx_credit;
     end
@@ -175,7 +192,7 @@ module xbar_egress
       tx_up <= 1'b0;
     end
     else begin
-      tx_up <= 1'b1;
+      tx_up <= quiet_done;
     end
   end
 

@@ -73,6 +73,23 @@ module xbar_ingress_link (
     data_q <= rx_data;
   end
 
+  // After a fall, the up level stays low for one round trip of the link (3
+  // clk_div4 cycles), so that a credit sent before the sender saw the fall is
+  // never taken as fresh. Reset is the only cause of a fall, and it lasts at
+  // least one cycle.
+  logic [1:0] quiet_q;
+  logic       quiet_done;
+
+  always_ff @(posedge clk_div4) begin
+    if (reset_div4) begin
+      quiet_q <= 2'd0;
+    end else if (~quiet_done) begin
+      quiet_q <= quiet_q + 2'd1;
+    end
+  end
+
+  assign quiet_done = quiet_q == 2'd2;
+
   // rx_up has its own flop, which is placed at the pin, while link_up_q
   // stays with the link logic. Both carry keep so that synthesis does not
   // merge them.
@@ -83,7 +100,7 @@ module xbar_ingress_link (
     if (reset_div4) begin
       port_up_q <= 1'b0;
     end else begin
-      port_up_q <= voq_ready & core_ready;
+      port_up_q <= voq_ready & core_ready & quiet_done;
     end
   end
 
@@ -94,7 +111,7 @@ module xbar_ingress_link (
     if (reset_div4) begin
       link_up_q <= 1'b0;
     end else begin
-      link_up_q <= voq_ready & core_ready & rx_peer_up;
+      link_up_q <= voq_ready & core_ready & quiet_done & rx_peer_up;
     end
   end
 

@@ -39,10 +39,12 @@ module xbar_ingress_voq
   input  logic        grant_valid,
   input  logic [1:0]  grant_kind,
   input  logic [2:0]  grant_output,
+  input  logic        grant_first,
 
   output logic        abort_valid,
   output logic [1:0]  abort_kind,
   output logic [2:0]  abort_output,
+  output logic        abort_packet,
 
   output logic [16:0] head_valid,
   output logic [4:0]  head_cell [17],
@@ -936,6 +938,19 @@ module xbar_ingress_voq
     end
   end
 
+  // Packet bits, toggled with every grant of a first cell as the arbiter
+  // toggles its copy. The packet that holds a queue's outputs is always the
+  // last one started in it.
+  logic [16:0] packet_bit_q;
+
+  always_ff @(posedge clk_div2) begin
+    if (reset_div2) begin
+      packet_bit_q <= 17'd0;
+    end else if (boundary & grant_valid & grant_first) begin
+      packet_bit_q[grant_queue] <= ~packet_bit_q[grant_queue];
+    end
+  end
+
   logic [4:0] abort_queue;
 
   assign abort_queue = cut_abort ? packet_queue_q : flush_queue;
@@ -968,6 +983,7 @@ module xbar_ingress_voq
       abort_valid          <= 1'b0;
       abort_kind           <= 2'd0;
       abort_output         <= 3'd0;
+      abort_packet         <= 1'b0;
       event_rx_packet      <= 1'b0;
       event_rx_drop_filter <= 1'b0;
       event_rx_drop_cap    <= 1'b0;
@@ -978,6 +994,7 @@ module xbar_ingress_voq
     end else begin
       abort_valid          <= cut_abort | flush_abort;
       abort_output         <= abort_queue[2:0];
+      abort_packet         <= packet_bit_q[abort_queue];
       if (abort_queue == 5'(MULTICAST)) begin
         abort_kind <= KIND_MULTICAST;
       end else if (abort_queue[3]) begin
@@ -1076,6 +1093,11 @@ module xbar_ingress_voq
       lists_disjoint: assert (lists_apart);
       spare_ready: assert (~event_alloc | (spare_valid_q & ~spare_taken_q & (word_cell == spare_q)));
       counts_apart: assert ({1'b0, pop} + {1'b0, enqueue} + {1'b0, cut_splice} <= 2'd1);
+      // No head named by the request of cycle 4 leaves before the dequeue,
+      // since cuts of cycle 6 wait for cycle 0, flushes skip cycle 6, only
+      // unrequested heads are flushed and a refused later cell waits in
+      // cycle 5. A lost head would leave its outputs owned.
+      granted_head_kept: assert (~(boundary & grant_valid) | dequeue);
     end
   end
 

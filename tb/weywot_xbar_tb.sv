@@ -19,6 +19,7 @@ module weywot_xbar_tb;
   localparam int DOWN_MARGIN    = 12;
   localparam int LOOKUP_WORDS   = 6;
   localparam int FLUSH_MARGIN   = 24;
+  localparam int UP_LOW_CYCLES  = 3;
   localparam int AXI_TIMEOUT    = 2000;
   localparam int PHASE_LIMIT    = 30000;
   localparam int WATCHDOG_DIV4  = 80000;
@@ -437,6 +438,11 @@ module weywot_xbar_tb;
   bit          axi_in_reset = 0;
   bit          axi_quiet_check = 0;
   bit          reset_check_on = 0;
+  bit          up_watch = 0;
+  int          rx_up_low [PORTS];
+  int          tx_up_low [PORTS];
+  longint      rx_up_fall [PORTS];
+  longint      rx_up_rise [PORTS];
   bit          action_done = 1;
   int          pending_action;
   int          pending_argument;
@@ -508,6 +514,37 @@ module weywot_xbar_tb;
             s_axi_bresp, s_axi_rresp, s_axi_rdata[31:0], 21'h0};
   endfunction
 
+  // Every up level stays low for one link round trip after it falls. The
+  // levels are watched from the first reset on, since they start unknown.
+  function automatic void up_level_check();
+    if (!up_watch) begin
+      if (rst_n || rx_up != 0 || tx_up != 0) return;
+      up_watch = 1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_up[p]) begin
+        if (rx_up_low[p] > 0 && rx_up_low[p] < UP_LOW_CYCLES) begin
+          error($sformatf("rx%0d_up low for %0d clk_div4 cycles, fewer than a round trip", p, rx_up_low[p]));
+        end
+        if (rx_up_low[p] > 0) rx_up_rise[p] = div4_cycle;
+        rx_up_low[p] = 0;
+      end
+      else begin
+        if (rx_up_low[p] == 0) rx_up_fall[p] = div4_cycle;
+        rx_up_low[p]++;
+      end
+      if (tx_up[p]) begin
+        if (tx_up_low[p] > 0 && tx_up_low[p] < UP_LOW_CYCLES) begin
+          error($sformatf("tx%0d_up low for %0d clk_div4 cycles, fewer than a round trip", p, tx_up_low[p]));
+        end
+        tx_up_low[p] = 0;
+      end
+      else begin
+        tx_up_low[p]++;
+      end
+    end
+  endfunction
+
   always @(negedge clk_core) begin
     logic [255:0] link_now;
     logic [63:0] axi_now;
@@ -557,6 +594,7 @@ module weywot_xbar_tb;
       sampled_tx_empty = tx_empty;
       sampled_tx_data = tx_data;
       sampled_tx_up = tx_up;
+      up_level_check();
       if (reset_check_on) begin
         if (rx_credit != 0 || rx_up != 0 || tx_up != 0 || tx_valid != 0) begin
           error($sformatf("a link port is active in reset: rx_credit %02h rx_up %02h tx_up %02h tx_valid %02h",
@@ -767,6 +805,35 @@ module weywot_xbar_tb;
     end
     mirror_write(ADDRESS_STREAM + 4 * 245, 32'h0000_0421);
     status_expect(0, 32'h0000_0001, "align_mismatch after an align inside rst_n");
+  endtask
+
+  // The shortest rst_n the interface allows, with the links idle. The up
+  // levels fall and must stay low for a round trip, and the block comes up
+  // as after any reset.
+  task automatic short_core_reset();
+    longint pulse_cycle;
+    longint release_cycle;
+    int waited;
+    do @(negedge clk_core); while (phase != 1);
+    rst_n = 0;
+    pulse_cycle = div4_cycle;
+    wait_div4(2);
+    do @(negedge clk_core); while (phase != 1);
+    rst_n = 1;
+    release_cycle = div4_cycle;
+    mirror_reset();
+    clear_tallies();
+
+    waited = 0;
+    while (!(rx_up == 8'hFF && tx_up == 8'hFF && rx_up_fall[0] > pulse_cycle && rx_up_rise[0] > rx_up_fall[0])) begin
+      wait_div4(1);
+      waited++;
+      if (waited > 100) fatal("up levels did not fall and rise again after a short rst_n pulse");
+    end
+    $display("NOTE short rst_n pulse from clk_div4 cycle %0d to %0d: rx0_up low from %0d to %0d",
+             pulse_cycle, release_cycle, rx_up_fall[0], rx_up_rise[0]);
+    wait_sweep();
+    status_expect({8'hFF, 8'hFF, 8'h00, 8'h00}, 32'hFFFF_FF03, "STATUS after a short rst_n pulse");
   endtask
 
   task automatic axi_reset_in_traffic();
@@ -1340,7 +1407,7 @@ module weywot_xbar_tb;
       TEST_CREDITS:      return "credits exhausted on an input and an output, DR-05 down outputs and queue flush, caps, DR-17 cap cut with a closing word";
       TEST_LINK_ERRORS:  return "DR-08 gap inside a cell and eop inside a cell, sop inside a packet, stray word, overrun, stall cut, cuts behind queued cells, a cut beside a stalled packet";
       TEST_TABLES:       return "register map, table, calendar and zone-mask writes in traffic";
-      TEST_RESET_CORE:   return "rst_n alone in traffic with an access in the first cycle after, DR-16, DR-06 align inside reset";
+      TEST_RESET_CORE:   return "shortest rst_n pulse with the up levels low for a round trip, rst_n alone in traffic with an access in the first cycle after, DR-16, DR-06 align inside reset";
       TEST_RESET_AXI:    return "s_axi_aresetn alone in traffic with an access in the first cycle after";
       TEST_NEIGHBOUR:    return "DR-15 sender and receiver resets alone with the up levels, DR-05 down by link";
       TEST_ALIGN:        return "DR-06 no align pulse, two agreeing pulses in traffic, stretches of 1, 2 and 3 core cycles between packets";
@@ -1368,6 +1435,7 @@ module weywot_xbar_tb;
 
     bring_up(test != TEST_ALIGN);
     if (test == TEST_TABLES) register_map_checks();
+    if (test == TEST_RESET_CORE) short_core_reset();
     for (int k = 0; k < TEST_PHASES[test]; k++) begin
       run_phase(TEST_FIRST_PHASE[test] + k, k);
     end
