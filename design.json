@@ -23,6 +23,7 @@
     "rtl/xbar_arbiter.sv",
     "rtl/xbar_crossbar.sv",
     "rtl/xbar_egress.sv",
+    "rtl/xbar_port_idle.sv",
     "rtl/xbar_control.sv",
     "rtl/weywot_xbar.sv"
   ],

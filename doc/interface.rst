@@ -169,6 +169,13 @@ cycles) after its link comes up, while it discards cells granted before the link
 the credits that arrive meanwhile. The ends may leave and enter reset in either order and at any
 time.
 
+A port whose links are both down and which holds nothing becomes idle, and its clocks stop
+(specification, 2.6). Its own up levels stay high. When either peer level rises, the port wakes at
+the next slot boundary, so its receive link comes up, and ``rx<p>_credit`` starts, 1 to 4
+``clk_div4`` cycles later than at a port that was not idle. Credits on ``tx<p>_credit`` are counted
+from the first cycle in which the transmit link is up, and the transmitter's 4 slots without sending
+may begin up to 4 ``clk_div4`` cycles late.
+
 3.4 Receive errors
 ------------------
 

@@ -148,11 +148,12 @@ repair sees the paths of both modes.
 Of the 350 ps allowed for ``clk_core`` insertion, the root cells take about 40 ps, the trunk along
 the strip about 120 ps and the final distribution about 170 ps. The root cells and every tree buffer
 use SLVT cells. The trunks leave the clock generator, which is placed at the western end of the
-centre line, and run east on M6. Below the root, clock gates are used only on leaf registers. Each
-word of an egress buffer and each transmit data register is clocked only when a word is written or
-sent, which leaves these registers of an idle port unclocked, and each part of a counter is clocked
-only when it changes. The three trees separate at the root, so a crossing between them has little
-common clock path and is padded for hold.
+centre line, and run east on M6. ``clk_core`` carries no gate below the root. Each port has a gate
+on its own branch of ``clk_div2`` and of ``clk_div4``, which stops the branch while the port is idle
+(2.6). Below the port gates, each word of an egress buffer and each transmit data register is
+clocked only when a word is written or sent, and on the ``clk_div2`` root each part of a counter is
+clocked only when it changes. The three trees separate at the root, so a crossing between them has
+little common clock path and is padded for hold.
 
 The trees are built in two steps. The tree builder first makes one tree under each root cell and
 under each inner clock gate, with the RAM clock pins joined afterwards to the nearest leaf of their
@@ -166,6 +167,72 @@ is above the insertion budget above (runs/clock_tree.rst). Only the nets under t
 three root cells keep the double-width, double-spacing wire rule, because the rule on the roots of
 the 128 counter trees in the west zone left global routing with overflow that it could not remove
 (runs/routing.rst).
+
+The registers behind a port gate spread over two or three 60 um columns, too wide for one local
+tree. The trunk flow therefore hangs each port gate on a quarter buffer of its trunk, where an
+ungated register has its column buffer, and gives the gate one branch buffer for each region of its
+registers, where an ungated register has its tap. The builder makes a local tree under each branch
+buffer, and the padding step treats branch buffers as taps. The port gates are five-fold gates
+(ICGx5), since each drives the wires to its branch buffers.
+
+2.6 Idle ports
+--------------
+
+Each port has two clock gates in its ``xbar_port_idle``, one on its branch of ``clk_div2`` and one on
+its branch of ``clk_div4``, 16 port gates in all. The ingress and egress of the port run on the
+gated branches, and the egress buffer and transmit data gates sit below them. A port is quiet in a
+``clk_div4`` cycle when all of the conditions below hold.
+
+========  ========================================================================================
+Part      Condition
+========  ========================================================================================
+Links     ``rx<p>_peer_up`` and ``tx<p>_peer_up`` low, both links down at the port, and its own up
+          levels high, so the port is out of reset
+Ingress   all 32 cells free, no lookup outstanding or answered, no request to the arbiter, no
+          abort, no cell being filled and no counter event
+Output    output p down (3.9), so no packet owns it and the arbiter grants it nothing
+Egress    buffer empty, no packet or cell open, transmitter idle, credit count 0, no discard
+          period running (3.8) and no counter event
+========  ========================================================================================
+
+A port that has been quiet for 8 consecutive ``clk_div4`` cycles (two slots) at the last
+``clk_div4`` edge of a slot is idle from the next slot boundary, and both of its gates are closed
+from that boundary on. It stays idle until a slot ends in which either peer level was sampled high
+in any cycle, and both gates open again at the boundary that follows. The gates change only at slot
+boundaries, so the gated logic misses a whole number of slots, and the slot counters behind the
+gates are still aligned with the arbiter and the crossbar when they open. The local reset of the
+port opens both gates in the cycle it rises, so the gated registers see a reset at the same edges as
+the rest of the block.
+
+The registers below stay on the ungated branches.
+
+=====================================  ===============================================================
+Registers                              Reason
+=====================================  ===============================================================
+idle decision (``xbar_port_idle``)     samples the peer levels and closes and opens the gates
+local resets (``xbar_reset_local``)    must reach the gated registers
+phase rebuild (``xbar_phase_local``)   the port's ``clk_core`` logic needs its phase in every cycle
+settings on arrival                    a register write while the port is idle takes effect as usual
+transmit up levels and credits         credits that the receiver sends as the link comes up are
+                                       counted while the port wakes
+=====================================  ===============================================================
+
+While a port is idle nothing reaches its gated logic. Its receiver sends no credit, so a sender has
+nothing to send, and a word sent without a credit is discarded as on any link that is down. Its
+transmit credits are counted on the ungated branch. The arbiter grants nothing to an input without
+requests or to an output that is down, so no select, beat or close reaches the port, and the stream
+table answers no lookup because none is outstanding. The counters belong to the control unit, which
+is not gated, and the port's counter events are all low when its gates close. ``STATUS`` shows both
+links down and the output down, as for any port whose links are down. An assertion in the top level
+checks in every run that no grant, select, beat, close or lookup answer reaches an idle port.
+
+An idle port wakes with a delay. Its receiver first samples the sender's level at the boundary at
+which the gates open, so ``rx<p>_credit`` starts 1 to 4 ``clk_div4`` cycles later than at a port
+that was not idle. The transmitter's discard period of 3.8 and the ``tx_link_up`` bit of ``STATUS``
+likewise start up to 4 ``clk_div4`` cycles later, so the output is offered to the arbiter again up
+to one slot later than 3.8 gives. A peer level that is sampled high in only one cycle still wakes
+the port, and the port then becomes idle again two to three slots after the level has fallen. In shift mode
+``scan_en`` opens every port gate.
 
 3. Units and data flow
 ======================
@@ -183,7 +250,7 @@ Module                 Count  Clocks            Function
 ``xbar_clkgen``        1      root              root multiplexer, phase counter, root gates and buffer,
                                                 alignment
 ``xbar_reset``         1      root, core        synchronizes ``rst_n`` and drives ``reset_release``
-``xbar_reset_local``   39     core, div4        reset of one unit or register group, taken from
+``xbar_reset_local``   47     core, div4        reset of one unit or register group, taken from
                                                 ``reset_release`` beside its loads
 ``xbar_phase_local``   32     all               ``core_phase`` and ``core_hold`` rebuilt from the unit's
                                                 own divided clocks
@@ -198,6 +265,7 @@ Module                 Count  Clocks            Function
 ``xbar_egress``        8      core, div2, div4  beat packing, buffer, transmit credits, link transmitter
 ``xbar_control``       1      div2              AXI4-Lite slave, registers, counters, table and calendar
                                                 access
+``xbar_port_idle``     8      div4, div2, core  idle decision and the two clock gates of one port
 =====================  =====  ================  ============================================================
 
 The memories are listed below, with the sizes of the kit's abstracts.
@@ -746,7 +814,8 @@ Flops have synchronous resets, because the kit's scan flops have no asynchronous
 asynchronous flops are the two of the ``rst_n`` synchronizer. They stay out of the chains, no chain
 ends on the synchronizer's first stage, and their reset is held off while ``scan_mode`` is 1. The
 root gates take ``scan_mode`` as their test enable and so pass every ``scan_clk`` edge. The other
-clock gates, on the egress buffers, the transmit data registers and the counters, take ``scan_en``.
+clock gates, on the idle ports, the egress buffers, the transmit data registers and the counters,
+take ``scan_en``.
 The RAMs are not in the chains. Shift runs at 100 MHz.
 
 9. Verification
@@ -809,8 +878,8 @@ The self-checking testbench at the top level has the twelve runs below, each sel
 plusarg ``test``. Every run checks the framing of each transmit link against the link rules, the
 delivered packets and their order against the reference rules, every counter wherever the traffic
 fixes its value, and the return of every credit at its end. The RTL assertions stay on, among them
-that no egress buffer overflows, that no read overtakes the write of its word and that no divided
-period is shorter than its nominal length.
+that no egress buffer overflows, that no read overtakes the write of its word, that no divided
+period is shorter than its nominal length and that nothing reaches an idle port (2.6).
 
 ================  ========================================================================
 Run               Cases
@@ -842,7 +911,10 @@ Run               Cases
 ``reset_axi``     ``s_axi_aresetn`` alone during traffic and an access in the first cycle
                   after it
 ``neighbour``     a sending and a receiving neighbour each resetting alone, an output down
-                  with its link
+                  with its link, both links of port 6 down in traffic until the port is
+                  idle and then up, and every port idle at once after the traffic, each
+                  woken with its first receive credit 1 to 4 cycles later than after the
+                  sender reset alone
 ``align``         start without a pulse, two agreeing pulses during traffic, stretches of
                   1, 2 and 3 ``clk_core`` cycles with the links idle
 ================  ========================================================================

@@ -47,7 +47,8 @@ proc clock_path {pin edge} {
 }
 
 # Latency of every register, keyed by the branch it hangs on: the inner
-# clock gate if there is one, otherwise the tap.
+# clock gate if there is one, otherwise the tap. A port gate feeds several
+# branch buffers, each a tap of its own, so it does not count as a branch.
 proc branch_latencies {} {
   global icg_tap
   estimate_parasitics -placement
@@ -67,7 +68,7 @@ proc branch_latencies {} {
       if {$inst eq "NULL"} continue
       set name [get_full_name $inst]
       if {[string match clktap_* $name]} { set tap $name; dict set ::db_inst $name [sta::sta_to_db_inst $inst] }
-      if {[string match ICG* [get_property $inst ref_name]] && ![string match u_clkgen.* $name] && $gate eq ""} { set gate $name; dict set ::db_inst $name [sta::sta_to_db_inst $inst] }
+      if {[string match ICG* [get_property $inst ref_name]] && ![regexp {^(u_clkgen|u_idle)} $name] && $gate eq ""} { set gate $name; dict set ::db_inst $name [sta::sta_to_db_inst $inst] }
     }
     if {$tap eq ""} continue
     if {$gate ne ""} {

@@ -64,6 +64,25 @@ foreach inst [$block getInsts] {
 puts "clock_gates: $gates gates, $moved test enables moved to scan_en"
 
 # ============================================================================
+# Port gates
+# ============================================================================
+# Each port has one gate on each divided branch, fed straight from its root
+# gate, and every other gate of the port's ingress and egress sits below it.
+set port_gates 0
+foreach port {0 1 2 3 4 5 6 7} {
+  foreach branch {div2 div4} {
+    set inst [$block findInst u_idle$port.u_gate_$branch.u_icg]
+    if {$inst eq "NULL"} { error "clock_gates: no $branch gate for port $port" }
+    set root [$block findInst u_clkgen.u_gate_$branch.u_icg]
+    if {[[$inst findITerm CLK] getNet] ne [[$root findITerm GCLK] getNet]} {
+      error "clock_gates: port $port $branch gate is not on the clk_$branch root"
+    }
+    incr port_gates
+  }
+}
+puts "clock_gates: $port_gates port gates on the divided roots"
+
+# ============================================================================
 # Root placement
 # ============================================================================
 # The root cells sit side by side at the west end of the centre line, beside

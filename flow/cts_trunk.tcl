@@ -97,12 +97,26 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+set columns 8
+set column_um 60.0
+set middle_um 60.21
+
+proc region_of {x y} {
+  global columns column_um middle_um
+  return [list [expr {min($columns - 1, int($x / $column_um))}] [expr {$y < $middle_um ? 0 : 1}]]
+}
+
 # Each inner clock gate is moved to the centre of its registers, next to
 # the root of its own tree. Legalization follows the tree.
 set gated_nets {}
+set port_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   if {$inst in [list $div2_cell $div4_cell]} continue
+  if {[string match u_idle* [$inst getName]]} {
+    lappend port_gates $inst
+    continue
+  }
   set gated [[$inst findITerm GCLK] getNet]
   lappend gated_nets [$gated getName]
   set sx 0.0
@@ -119,9 +133,56 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {$px - [[$inst getMaster] getWidth] / 2}] $py
 }
 
-set columns 8
-set column_um 60.0
-set middle_um 60.21
+# ============================================================================
+# Port gate branches
+# ============================================================================
+# The gated registers of a port spread over two or three columns, too wide
+# for one local tree. A port gate drives one BUFx16f for each region that
+# its registers and inner gates occupy, and stands at the centre of these
+# branch buffers. The branch buffers are named as taps, so the padding step
+# delays each of them to the others like any tap.
+set branch_nets {}
+foreach inst $port_gates {
+  regexp {u_gate_(div[24])} [$inst getName] -> tag
+  set gated [[$inst findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [inst_center [$iterm getInst]] x y
+    dict lappend groups [region_of $x $y] [list $iterm $x $y]
+  }
+  set name [string map {. _} [$inst getName]]
+  set gx 0.0
+  set gy 0.0
+  dict for {region sinks} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach sink $sinks {
+      set sx [expr {$sx + [lindex $sink 1]}]
+      set sy [expr {$sy + [lindex $sink 2]}]
+    }
+    set bx [expr {$sx / [llength $sinks]}]
+    set by [expr {$sy / [llength $sinks]}]
+    set branch [add_buffer clktap_${tag}_${name}_[join $region _] $bx $by $gated]
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lappend branch_nets [$branch getName]
+    set gx [expr {$gx + $bx}]
+    set gy [expr {$gy + $by}]
+  }
+  set count [dict size $groups]
+  lassign [free_point [expr {$gx / $count}] [expr {$gy / $count}]] px py
+
+  # The gate drives the wires to its branch buffers as a trunk buffer does,
+  # so the RTL's two-fold gate is swapped for the five-fold one.
+  $inst swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
+  $inst setLocation [expr {$px - [[$inst getMaster] getWidth] / 2}] $py
+}
+puts "cts: [llength $port_gates] port gates, [llength $branch_nets] branch buffers"
+
 set tap_nets {}
 dict for {clock net} $roots {
   set tag [string map {clk_ ""} $clock]
@@ -131,9 +192,7 @@ dict for {clock net} $roots {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [inst_center [$iterm getInst]] x y
-    set column [expr {min($columns - 1, int($x / $column_um))}]
-    set row [expr {$y < $middle_um ? 0 : 1}]
-    dict lappend regions "$column $row" [list $iterm $x $y]
+    dict lappend regions [region_of $x $y] [list $iterm $x $y]
   }
 
   # Trunk: repeaters every 78 um to the centre, then one buffer for each
@@ -141,7 +200,9 @@ dict for {clock net} $roots {
   # The west column holds the control unit's 128 counter gates, whose
   # branches are two levels deeper than the registers beside them. They get
   # taps of their own on the trunk root, and the padding after the tree
-  # delays them to the rest.
+  # delays them to the rest. The port gates hang on the quarter buffers, one
+  # trunk level up, so that gate and branch buffer stand where the column
+  # buffer and tap of an ungated register stand.
   set root_x [lindex [inst_center [[$net getFirstOutput] getInst]] 0]
   set driver [add_buffer clktrunk_${tag}_root [expr {$root_x + 3}] 60.2 $net]
   set trunk_root $driver
@@ -159,16 +220,25 @@ dict for {clock net} $roots {
           if {![dict exists $regions "$column $row"]} continue
           set registers {}
           set gates {}
+          set region_gates {}
           foreach sink [dict get $regions "$column $row"] {
-            if {[string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
-              lappend gates $sink
-            } else {
+            set sink_inst [[lindex $sink 0] getInst]
+            if {![string match ICG* [[$sink_inst getMaster] getName]]} {
               lappend registers $sink
+            } elseif {[string match u_idle* [$sink_inst getName]]} {
+              lappend region_gates $sink
+            } else {
+              lappend gates $sink
             }
           }
           if {$column > 0} {
             set registers [concat $registers $gates]
             set gates {}
+          }
+          foreach sink $region_gates {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $quarter
           }
           foreach {suffix sinks feed} [list "" $registers $column_net g $gates $trunk_root] {
             if {![llength $sinks]} continue
@@ -197,13 +267,13 @@ puts "cts: [llength $tap_nets] taps"
 # ============================================================================
 # Local trees
 # ============================================================================
-# The builder gets the tap nets and every gated net below them, because with
-# a net list it builds nothing that is not named.
+# The builder gets the tap nets, the port branch nets and every gated net
+# below them, because with a net list it builds nothing that is not named.
 puts "cts: [llength $gated_nets] gated nets"
 
 set buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis \
-  -clk_nets [join [concat $tap_nets $gated_nets] " "] \
+  -clk_nets [join [concat $tap_nets $branch_nets $gated_nets] " "] \
   -buf_list $buffers \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable \
@@ -218,8 +288,9 @@ clock_tree_synthesis \
 # ============================================================================
 # The builder starts each local tree with a root buffer beside the tap, which
 # drives only the next level. Its loads move onto the tap net and it goes.
+# Branch buffers are folded in the same way.
 set folded 0
-foreach name $tap_nets {
+foreach name [concat $tap_nets $branch_nets] {
   set net [$block findNet $name]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue

@@ -293,6 +293,12 @@ module weywot_xbar #(
   logic [7:0]       rx_link_up;
   logic [7:0]       tx_link_up;
 
+  logic [7:0]       port_div2;
+  logic [7:0]       port_div4;
+  logic [7:0]       ingress_quiet;
+  logic [7:0]       egress_quiet;
+  logic [7:0]       port_idle;
+
   logic             table_request;
   logic             table_write;
   logic [7:0]       table_address;
@@ -309,14 +315,150 @@ module weywot_xbar #(
   logic             calendar_sweep_busy;
 
   // --------------------------------------------------------------------------
+  // Idle port gates
+  // --------------------------------------------------------------------------
+  // Each port's ingress and egress run on their own gated branches of
+  // clk_div2 and clk_div4, which stop while both links of the port are down
+  // and it holds nothing.
+  xbar_port_idle u_idle0 (
+    .clk_core      (clock_core),
+    .clk_div2      (clock_div2),
+    .clk_div4      (clock_div4),
+    .reset_release (reset_release),
+    .scan_en       (scan_en),
+    .rx_peer_up    (rx0_peer_up),
+    .tx_peer_up    (tx0_peer_up),
+    .ingress_quiet (ingress_quiet[0]),
+    .egress_quiet  (egress_quiet[0]),
+    .output_down   (output_down[0]),
+    .gated_div2    (port_div2[0]),
+    .gated_div4    (port_div4[0]),
+    .port_idle     (port_idle[0])
+  );
+
+  xbar_port_idle u_idle1 (
+    .clk_core      (clock_core),
+    .clk_div2      (clock_div2),
+    .clk_div4      (clock_div4),
+    .reset_release (reset_release),
+    .scan_en       (scan_en),
+    .rx_peer_up    (rx1_peer_up),
+    .tx_peer_up    (tx1_peer_up),
+    .ingress_quiet (ingress_quiet[1]),
+    .egress_quiet  (egress_quiet[1]),
+    .output_down   (output_down[1]),
+    .gated_div2    (port_div2[1]),
+    .gated_div4    (port_div4[1]),
+    .port_idle     (port_idle[1])
+  );
+
+  xbar_port_idle u_idle2 (
+    .clk_core      (clock_core),
+    .clk_div2      (clock_div2),
+    .clk_div4      (clock_div4),
+    .reset_release (reset_release),
+    .scan_en       (scan_en),
+    .rx_peer_up    (rx2_peer_up),
+    .tx_peer_up    (tx2_peer_up),
+    .ingress_quiet (ingress_quiet[2]),
+    .egress_quiet  (egress_quiet[2]),
+    .output_down   (output_down[2]),
+    .gated_div2    (port_div2[2]),
+    .gated_div4    (port_div4[2]),
+    .port_idle     (port_idle[2])
+  );
+
+  xbar_port_idle u_idle3 (
+    .clk_core      (clock_core),
+    .clk_div2      (clock_div2),
+    .clk_div4      (clock_div4),
+    .reset_release (reset_release),
+    .scan_en       (scan_en),
+    .rx_peer_up    (rx3_peer_up),
+    .tx_peer_up    (tx3_peer_up),
+    .ingress_quiet (ingress_quiet[3]),
+    .egress_quiet  (egress_quiet[3]),
+    .output_down   (output_down[3]),
+    .gated_div2    (port_div2[3]),
+    .gated_div4    (port_div4[3]),
+    .port_idle     (port_idle[3])
+  );
+
+  xbar_port_idle u_idle4 (
+    .clk_core      (clock_core),
+    .clk_div2      (clock_div2),
+    .clk_div4      (clock_div4),
+    .reset_release (reset_release),
+    .scan_en       (scan_en),
+    .rx_peer_up    (rx4_peer_up),
+    .tx_peer_up    (tx4_peer_up),
+    .ingress_quiet (ingress_quiet[4]),
+    .egress_quiet  (egress_quiet[4]),
+    .output_down   (output_down[4]),
+    .gated_div2    (port_div2[4]),
+    .gated_div4    (port_div4[4]),
+    .port_idle     (port_idle[4])
+  );
+
+  xbar_port_idle u_idle5 (
+    .clk_core      (clock_core),
+    .clk_div2      (clock_div2),
+    .clk_div4      (clock_div4),
+    .reset_release (reset_release),
+    .scan_en       (scan_en),
+    .rx_peer_up    (rx5_peer_up),
+    .tx_peer_up    (tx5_peer_up),
+    .ingress_quiet (ingress_quiet[5]),
+    .egress_quiet  (egress_quiet[5]),
+    .output_down   (output_down[5]),
+    .gated_div2    (port_div2[5]),
+    .gated_div4    (port_div4[5]),
+    .port_idle     (port_idle[5])
+  );
+
+  xbar_port_idle u_idle6 (
+    .clk_core      (clock_core),
+    .clk_div2      (clock_div2),
+    .clk_div4      (clock_div4),
+    .reset_release (reset_release),
+    .scan_en       (scan_en),
+    .rx_peer_up    (rx6_peer_up),
+    .tx_peer_up    (tx6_peer_up),
+    .ingress_quiet (ingress_quiet[6]),
+    .egress_quiet  (egress_quiet[6]),
+    .output_down   (output_down[6]),
+    .gated_div2    (port_div2[6]),
+    .gated_div4    (port_div4[6]),
+    .port_idle     (port_idle[6])
+  );
+
+  xbar_port_idle u_idle7 (
+    .clk_core      (clock_core),
+    .clk_div2      (clock_div2),
+    .clk_div4      (clock_div4),
+    .reset_release (reset_release),
+    .scan_en       (scan_en),
+    .rx_peer_up    (rx7_peer_up),
+    .tx_peer_up    (tx7_peer_up),
+    .ingress_quiet (ingress_quiet[7]),
+    .egress_quiet  (egress_quiet[7]),
+    .output_down   (output_down[7]),
+    .gated_div2    (port_div2[7]),
+    .gated_div4    (port_div4[7]),
+    .port_idle     (port_idle[7])
+  );
+
+  // --------------------------------------------------------------------------
   // Ingress ports
   // --------------------------------------------------------------------------
   xbar_ingress #(
     .PORT (0)
   ) u_ingress0 (
     .clk_core             (clock_core),
-    .clk_div2             (clock_div2),
-    .clk_div4             (clock_div4),
+    .clk_div2             (port_div2[0]),
+    .clk_div4             (port_div4[0]),
+    .ungated_div2         (clock_div2),
+    .ungated_div4         (clock_div4),
     .reset_release        (reset_release),
     .scan_en              (scan_en),
     .rx_valid             (rx0_valid),
@@ -360,15 +502,18 @@ module weywot_xbar #(
     .event_rx_drop_down   (event_rx_drop_down[0]),
     .event_rx_link_error  (event_rx_link_error[0]),
     .event_rx_truncated   (event_rx_truncated[0]),
-    .rx_link_up           (rx_link_up[0])
+    .rx_link_up           (rx_link_up[0]),
+    .port_quiet           (ingress_quiet[0])
   );
 
   xbar_ingress #(
     .PORT (1)
   ) u_ingress1 (
     .clk_core             (clock_core),
-    .clk_div2             (clock_div2),
-    .clk_div4             (clock_div4),
+    .clk_div2             (port_div2[1]),
+    .clk_div4             (port_div4[1]),
+    .ungated_div2         (clock_div2),
+    .ungated_div4         (clock_div4),
     .reset_release        (reset_release),
     .scan_en              (scan_en),
     .rx_valid             (rx1_valid),
@@ -412,15 +557,18 @@ module weywot_xbar #(
     .event_rx_drop_down   (event_rx_drop_down[1]),
     .event_rx_link_error  (event_rx_link_error[1]),
     .event_rx_truncated   (event_rx_truncated[1]),
-    .rx_link_up           (rx_link_up[1])
+    .rx_link_up           (rx_link_up[1]),
+    .port_quiet           (ingress_quiet[1])
   );
 
   xbar_ingress #(
     .PORT (2)
   ) u_ingress2 (
     .clk_core             (clock_core),
-    .clk_div2             (clock_div2),
-    .clk_div4             (clock_div4),
+    .clk_div2             (port_div2[2]),
+    .clk_div4             (port_div4[2]),
+    .ungated_div2         (clock_div2),
+    .ungated_div4         (clock_div4),
     .reset_release        (reset_release),
     .scan_en              (scan_en),
     .rx_valid             (rx2_valid),
@@ -464,15 +612,18 @@ module weywot_xbar #(
     .event_rx_drop_down   (event_rx_drop_down[2]),
     .event_rx_link_error  (event_rx_link_error[2]),
     .event_rx_truncated   (event_rx_truncated[2]),
-    .rx_link_up           (rx_link_up[2])
+    .rx_link_up           (rx_link_up[2]),
+    .port_quiet           (ingress_quiet[2])
   );
 
   xbar_ingress #(
     .PORT (3)
   ) u_ingress3 (
     .clk_core             (clock_core),
-    .clk_div2             (clock_div2),
-    .clk_div4             (clock_div4),
+    .clk_div2             (port_div2[3]),
+    .clk_div4             (port_div4[3]),
+    .ungated_div2         (clock_div2),
+    .ungated_div4         (clock_div4),
     .reset_release        (reset_release),
     .scan_en              (scan_en),
     .rx_valid             (rx3_valid),
@@ -516,15 +667,18 @@ module weywot_xbar #(
     .event_rx_drop_down   (event_rx_drop_down[3]),
     .event_rx_link_error  (event_rx_link_error[3]),
     .event_rx_truncated   (event_rx_truncated[3]),
-    .rx_link_up           (rx_link_up[3])
+    .rx_link_up           (rx_link_up[3]),
+    .port_quiet           (ingress_quiet[3])
   );
 
   xbar_ingress #(
     .PORT (4)
   ) u_ingress4 (
     .clk_core             (clock_core),
-    .clk_div2             (clock_div2),
-    .clk_div4             (clock_div4),
+    .clk_div2             (port_div2[4]),
+    .clk_div4             (port_div4[4]),
+    .ungated_div2         (clock_div2),
+    .ungated_div4         (clock_div4),
     .reset_release        (reset_release),
     .scan_en              (scan_en),
     .rx_valid             (rx4_valid),
@@ -568,15 +722,18 @@ module weywot_xbar #(
     .event_rx_drop_down   (event_rx_drop_down[4]),
     .event_rx_link_error  (event_rx_link_error[4]),
     .event_rx_truncated   (event_rx_truncated[4]),
-    .rx_link_up           (rx_link_up[4])
+    .rx_link_up           (rx_link_up[4]),
+    .port_quiet           (ingress_quiet[4])
   );
 
   xbar_ingress #(
     .PORT (5)
   ) u_ingress5 (
     .clk_core             (clock_core),
-    .clk_div2             (clock_div2),
-    .clk_div4             (clock_div4),
+    .clk_div2             (port_div2[5]),
+    .clk_div4             (port_div4[5]),
+    .ungated_div2         (clock_div2),
+    .ungated_div4         (clock_div4),
     .reset_release        (reset_release),
     .scan_en              (scan_en),
     .rx_valid             (rx5_valid),
@@ -620,15 +777,18 @@ module weywot_xbar #(
     .event_rx_drop_down   (event_rx_drop_down[5]),
     .event_rx_link_error  (event_rx_link_error[5]),
     .event_rx_truncated   (event_rx_truncated[5]),
-    .rx_link_up           (rx_link_up[5])
+    .rx_link_up           (rx_link_up[5]),
+    .port_quiet           (ingress_quiet[5])
   );
 
   xbar_ingress #(
     .PORT (6)
   ) u_ingress6 (
     .clk_core             (clock_core),
-    .clk_div2             (clock_div2),
-    .clk_div4             (clock_div4),
+    .clk_div2             (port_div2[6]),
+    .clk_div4             (port_div4[6]),
+    .ungated_div2         (clock_div2),
+    .ungated_div4         (clock_div4),
     .reset_release        (reset_release),
     .scan_en              (scan_en),
     .rx_valid             (rx6_valid),
@@ -672,15 +832,18 @@ module weywot_xbar #(
     .event_rx_drop_down   (event_rx_drop_down[6]),
     .event_rx_link_error  (event_rx_link_error[6]),
     .event_rx_truncated   (event_rx_truncated[6]),
-    .rx_link_up           (rx_link_up[6])
+    .rx_link_up           (rx_link_up[6]),
+    .port_quiet           (ingress_quiet[6])
   );
 
   xbar_ingress #(
     .PORT (7)
   ) u_ingress7 (
     .clk_core             (clock_core),
-    .clk_div2             (clock_div2),
-    .clk_div4             (clock_div4),
+    .clk_div2             (port_div2[7]),
+    .clk_div4             (port_div4[7]),
+    .ungated_div2         (clock_div2),
+    .ungated_div4         (clock_div4),
     .reset_release        (reset_release),
     .scan_en              (scan_en),
     .rx_valid             (rx7_valid),
@@ -724,7 +887,8 @@ module weywot_xbar #(
     .event_rx_drop_down   (event_rx_drop_down[7]),
     .event_rx_link_error  (event_rx_link_error[7]),
     .event_rx_truncated   (event_rx_truncated[7]),
-    .rx_link_up           (rx_link_up[7])
+    .rx_link_up           (rx_link_up[7]),
+    .port_quiet           (ingress_quiet[7])
   );
 
   // --------------------------------------------------------------------------
@@ -812,8 +976,10 @@ module weywot_xbar #(
     .EGRESS_DEPTH (EGRESS_DEPTH)
   ) u_egress0 (
     .clk_core           (clock_core),
-    .clk_div2           (clock_div2),
-    .clk_div4           (clock_div4),
+    .clk_div2           (port_div2[0]),
+    .clk_div4           (port_div4[0]),
+    .ungated_div2       (clock_div2),
+    .ungated_div4       (clock_div4),
     .reset_release      (reset_release),
     .scan_en            (scan_en),
     .beat_data          (output_data[0]),
@@ -835,7 +1001,8 @@ module weywot_xbar #(
     .egress_link_up     (egress_link_up[0]),
     .event_tx_packet    (event_tx_packet[0]),
     .event_tx_truncated (event_tx_truncated[0]),
-    .tx_link_up         (tx_link_up[0])
+    .tx_link_up         (tx_link_up[0]),
+    .port_quiet         (egress_quiet[0])
   );
 
   xbar_egress #(
@@ -843,8 +1010,10 @@ module weywot_xbar #(
     .EGRESS_DEPTH (EGRESS_DEPTH)
   ) u_egress1 (
     .clk_core           (clock_core),
-    .clk_div2           (clock_div2),
-    .clk_div4           (clock_div4),
+    .clk_div2           (port_div2[1]),
+    .clk_div4           (port_div4[1]),
+    .ungated_div2       (clock_div2),
+    .ungated_div4       (clock_div4),
     .reset_release      (reset_release),
     .scan_en            (scan_en),
     .beat_data          (output_data[1]),
@@ -866,7 +1035,8 @@ module weywot_xbar #(
     .egress_link_up     (egress_link_up[1]),
     .event_tx_packet    (event_tx_packet[1]),
     .event_tx_truncated (event_tx_truncated[1]),
-    .tx_link_up         (tx_link_up[1])
+    .tx_link_up         (tx_link_up[1]),
+    .port_quiet         (egress_quiet[1])
   );
 
   xbar_egress #(
@@ -874,8 +1044,10 @@ module weywot_xbar #(
     .EGRESS_DEPTH (EGRESS_DEPTH)
   ) u_egress2 (
     .clk_core           (clock_core),
-    .clk_div2           (clock_div2),
-    .clk_div4           (clock_div4),
+    .clk_div2           (port_div2[2]),
+    .clk_div4           (port_div4[2]),
+    .ungated_div2       (clock_div2),
+    .ungated_div4       (clock_div4),
     .reset_release      (reset_release),
     .scan_en            (scan_en),
     .beat_data          (output_data[2]),
@@ -897,7 +1069,8 @@ module weywot_xbar #(
     .egress_link_up     (egress_link_up[2]),
     .event_tx_packet    (event_tx_packet[2]),
     .event_tx_truncated (event_tx_truncated[2]),
-    .tx_link_up         (tx_link_up[2])
+    .tx_link_up         (tx_link_up[2]),
+    .port_quiet         (egress_quiet[2])
   );
 
   xbar_egress #(
@@ -905,8 +1078,10 @@ module weywot_xbar #(
     .EGRESS_DEPTH (EGRESS_DEPTH)
   ) u_egress3 (
     .clk_core           (clock_core),
-    .clk_div2           (clock_div2),
-    .clk_div4           (clock_div4),
+    .clk_div2           (port_div2[3]),
+    .clk_div4           (port_div4[3]),
+    .ungated_div2       (clock_div2),
+    .ungated_div4       (clock_div4),
     .reset_release      (reset_release),
     .scan_en            (scan_en),
     .beat_data          (output_data[3]),
@@ -928,7 +1103,8 @@ module weywot_xbar #(
     .egress_link_up     (egress_link_up[3]),
     .event_tx_packet    (event_tx_packet[3]),
     .event_tx_truncated (event_tx_truncated[3]),
-    .tx_link_up         (tx_link_up[3])
+    .tx_link_up         (tx_link_up[3]),
+    .port_quiet         (egress_quiet[3])
   );
 
   xbar_egress #(
@@ -936,8 +1112,10 @@ module weywot_xbar #(
     .EGRESS_DEPTH (EGRESS_DEPTH)
   ) u_egress4 (
     .clk_core           (clock_core),
-    .clk_div2           (clock_div2),
-    .clk_div4           (clock_div4),
+    .clk_div2           (port_div2[4]),
+    .clk_div4           (port_div4[4]),
+    .ungated_div2       (clock_div2),
+    .ungated_div4       (clock_div4),
     .reset_release      (reset_release),
     .scan_en            (scan_en),
     .beat_data          (output_data[4]),
@@ -959,7 +1137,8 @@ module weywot_xbar #(
     .egress_link_up     (egress_link_up[4]),
     .event_tx_packet    (event_tx_packet[4]),
     .event_tx_truncated (event_tx_truncated[4]),
-    .tx_link_up         (tx_link_up[4])
+    .tx_link_up         (tx_link_up[4]),
+    .port_quiet         (egress_quiet[4])
   );
 
   xbar_egress #(
@@ -967,8 +1146,10 @@ module weywot_xbar #(
     .EGRESS_DEPTH (EGRESS_DEPTH)
   ) u_egress5 (
     .clk_core           (clock_core),
-    .clk_div2           (clock_div2),
-    .clk_div4           (clock_div4),
+    .clk_div2           (port_div2[5]),
+    .clk_div4           (port_div4[5]),
+    .ungated_div2       (clock_div2),
+    .ungated_div4       (clock_div4),
     .reset_release      (reset_release),
     .scan_en            (scan_en),
     .beat_data          (output_data[5]),
@@ -990,7 +1171,8 @@ module weywot_xbar #(
     .egress_link_up     (egress_link_up[5]),
     .event_tx_packet    (event_tx_packet[5]),
     .event_tx_truncated (event_tx_truncated[5]),
-    .tx_link_up         (tx_link_up[5])
+    .tx_link_up         (tx_link_up[5]),
+    .port_quiet         (egress_quiet[5])
   );
 
   xbar_egress #(
@@ -998,8 +1180,10 @@ module weywot_xbar #(
     .EGRESS_DEPTH (EGRESS_DEPTH)
   ) u_egress6 (
     .clk_core           (clock_core),
-    .clk_div2           (clock_div2),
-    .clk_div4           (clock_div4),
+    .clk_div2           (port_div2[6]),
+    .clk_div4           (port_div4[6]),
+    .ungated_div2       (clock_div2),
+    .ungated_div4       (clock_div4),
     .reset_release      (reset_release),
     .scan_en            (scan_en),
     .beat_data          (output_data[6]),
@@ -1021,7 +1205,8 @@ module weywot_xbar #(
     .egress_link_up     (egress_link_up[6]),
     .event_tx_packet    (event_tx_packet[6]),
     .event_tx_truncated (event_tx_truncated[6]),
-    .tx_link_up         (tx_link_up[6])
+    .tx_link_up         (tx_link_up[6]),
+    .port_quiet         (egress_quiet[6])
   );
 
   xbar_egress #(
@@ -1029,8 +1214,10 @@ module weywot_xbar #(
     .EGRESS_DEPTH (EGRESS_DEPTH)
   ) u_egress7 (
     .clk_core           (clock_core),
-    .clk_div2           (clock_div2),
-    .clk_div4           (clock_div4),
+    .clk_div2           (port_div2[7]),
+    .clk_div4           (port_div4[7]),
+    .ungated_div2       (clock_div2),
+    .ungated_div4       (clock_div4),
     .reset_release      (reset_release),
     .scan_en            (scan_en),
     .beat_data          (output_data[7]),
@@ -1052,7 +1239,8 @@ module weywot_xbar #(
     .egress_link_up     (egress_link_up[7]),
     .event_tx_packet    (event_tx_packet[7]),
     .event_tx_truncated (event_tx_truncated[7]),
-    .tx_link_up         (tx_link_up[7])
+    .tx_link_up         (tx_link_up[7]),
+    .port_quiet         (egress_quiet[7])
   );
 
   // --------------------------------------------------------------------------
@@ -1118,5 +1306,18 @@ module weywot_xbar #(
     .calendar_done        (calendar_done),
     .calendar_read_data   (calendar_read_data)
   );
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  // An idle-gated port is offered nothing that only its gated logic could take
+  always_ff @(posedge clock_div2) begin
+    for (int p = 0; p < 8; p++) begin
+      if (port_idle[p]) begin
+        assert (!grant_valid[p] && !select_valid[p] && !output_valid[p] && !egress_close[p] && !lookup_done[p])
+          else $error("port %0d offered a transfer while its clocks are gated", p);
+      end
+    end
+  end
 
 endmodule

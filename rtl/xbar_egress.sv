@@ -10,6 +10,8 @@ module xbar_egress
   input  logic                  clk_core,
   input  logic                  clk_div2,
   input  logic                  clk_div4,
+  input  logic                  ungated_div2,
+  input  logic                  ungated_div4,
   input  logic                  reset_release,
   input  logic                  scan_en,
 
@@ -35,7 +37,8 @@ module xbar_egress
 
   output logic                  event_tx_packet,
   output logic                  event_tx_truncated,
-  output logic                  tx_link_up
+  output logic                  tx_link_up,
+  output logic                  port_quiet
 );
 
   localparam int ENTRIES    = EGRESS_DEPTH + LANDING_WORDS;
@@ -58,7 +61,7 @@ module xbar_egress
 
   xbar_reset_local u_reset_local (
     .clock_core    (clk_core),
-    .clock_div4    (clk_div4),
+    .clock_div4    (ungated_div4),
     .reset_release (reset_release),
     .reset_local   (reset_local)
   );
@@ -69,8 +72,8 @@ module xbar_egress
 
   xbar_phase_local u_phase_local (
     .clock_core (clk_core),
-    .clock_div2 (clk_div2),
-    .clock_div4 (clk_div4),
+    .clock_div2 (ungated_div2),
+    .clock_div4 (ungated_div4),
     .reset      (reset_local),
     .core_phase (core_phase),
     .core_hold  (core_hold)
@@ -155,8 +158,10 @@ module xbar_egress
 
   // tx_up has its own flop, which is placed at the pin, while up stays with
   // the link logic. Both carry keep so that synthesis does not merge them.
+  // The up levels and credits run on the ungated branch, so an idle-gated
+  // port counts the credits that its receiver sends as soon as it comes up.
   (* keep *)
-  always_ff @(posedge clk_div4) begin
+  always_ff @(posedge ungated_div4) begin
     if (reset_div4) begin
       up        <= 1'b0;
       peer_up   <= 1'b0;
@@ -463,7 +468,7 @@ module xbar_egress
     end
   end
 
-  always_ff @(posedge clk_div4) begin
+  always_ff @(posedge ungated_div4) begin
     if (reset_div4 || !link_up) begin
       credits <= 6'd0;
     end
@@ -502,6 +507,14 @@ module xbar_egress
       egress_credits     <= credits;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Idle status
+  // --------------------------------------------------------------------------
+  // Link down and settled, buffer empty, no credit, cell or event
+  assign port_quiet = up && !link_up && !accept && quarantine == 5'd0 && !tx_link_up && buffer_empty
+                      && !in_cell && !tx_valid && credits == 6'd0 && !packet_open && !cell_active
+                      && !egress_packet_end && !event_tx_packet && !event_tx_truncated;
 
   // --------------------------------------------------------------------------
   // Checks

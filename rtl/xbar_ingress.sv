@@ -11,6 +11,8 @@ module xbar_ingress #(
   input  logic        clk_core,
   input  logic        clk_div2,
   input  logic        clk_div4,
+  input  logic        ungated_div2,
+  input  logic        ungated_div4,
   input  logic        reset_release,
   input  logic        scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -64,7 +66,8 @@ module xbar_ingress #(
   output logic        event_rx_drop_down,
   output logic        event_rx_link_error,
   output logic        event_rx_truncated,
-  output logic        rx_link_up
+  output logic        rx_link_up,
+  output logic        port_quiet
 );
 
   // --------------------------------------------------------------------------
@@ -80,36 +83,36 @@ module xbar_ingress #(
   // Each part of the port has its own copy, placed beside its logic
   xbar_reset_local u_reset_link (
     .clock_core    (clk_core),
-    .clock_div4    (clk_div4),
+    .clock_div4    (ungated_div4),
     .reset_release (reset_release),
     .reset_local   (reset_link)
   );
 
   xbar_reset_local u_reset_voq (
     .clock_core    (clk_core),
-    .clock_div4    (clk_div4),
+    .clock_div4    (ungated_div4),
     .reset_release (reset_release),
     .reset_local   (reset_voq)
   );
 
   xbar_reset_local u_reset_request (
     .clock_core    (clk_core),
-    .clock_div4    (clk_div4),
+    .clock_div4    (ungated_div4),
     .reset_release (reset_release),
     .reset_local   (reset_request)
   );
 
   xbar_reset_local u_reset_memory (
     .clock_core    (clk_core),
-    .clock_div4    (clk_div4),
+    .clock_div4    (ungated_div4),
     .reset_release (reset_release),
     .reset_local   (reset_memory)
   );
 
   xbar_phase_local u_phase_local (
     .clock_core (clk_core),
-    .clock_div2 (clk_div2),
-    .clock_div4 (clk_div4),
+    .clock_div2 (ungated_div2),
+    .clock_div4 (ungated_div4),
     .reset      (reset_memory),
     .core_phase (core_phase),
     .core_hold  (core_hold)
@@ -130,7 +133,7 @@ module xbar_ingress #(
   logic [15:0] stall_timeout_q;
 
   (* keep *)
-  always_ff @(posedge clk_div2) begin
+  always_ff @(posedge ungated_div2) begin
     zone_mask_q       <= zone_mask;
     cap_reserved_q    <= cap_reserved;
     cap_best_effort_q <= cap_best_effort;
@@ -139,7 +142,7 @@ module xbar_ingress #(
   end
 
   (* keep *)
-  always_ff @(posedge clk_div4) begin
+  always_ff @(posedge ungated_div4) begin
     stall_timeout_q <= stall_timeout;
   end
 
@@ -346,5 +349,15 @@ module xbar_ingress #(
     .xbar_tag        (xbar_tag),
     .core_ready      (core_ready)
   );
+
+  // --------------------------------------------------------------------------
+  // Idle status
+  // --------------------------------------------------------------------------
+  // Every cell free, no lookup, request, abort or event, and the link down
+  assign port_quiet = rx_up & ~link_up & ~rx_credit & ~rx_link_up & (free_count == 6'd32) & ~fill_active
+                    & ~slot_valid & ~lookup_request & ~lookup_done & ~abort_valid & ~request_multicast
+                    & (request_reserved == 8'd0) & (request_best_effort == 8'd0)
+                    & ~event_rx_packet & ~event_rx_drop_filter & ~event_rx_drop_cap & ~event_rx_drop_down
+                    & ~event_rx_link_error & ~event_rx_truncated;
 
 endmodule

@@ -19,6 +19,9 @@ module weywot_xbar_tb;
   localparam int DOWN_MARGIN    = 12;
   localparam int LOOKUP_WORDS   = 6;
   localparam int FLUSH_MARGIN   = 24;
+  localparam int IDLE_PORT      = 6;
+  localparam int IDLE_START     = 20;
+  localparam int IDLE_HOLD      = 120;
   localparam int AXI_TIMEOUT    = 2000;
   localparam int PHASE_LIMIT    = 30000;
   localparam int WATCHDOG_DIV4  = 80000;
@@ -438,6 +441,9 @@ module weywot_xbar_tb;
   bit          axi_quiet_check = 0;
   bit          reset_check_on = 0;
   bit          action_done = 1;
+  bit          idle_done = 1;
+  int          credit_latency_ungated = -1;
+  int          credit_latency_idle = -1;
   int          pending_action;
   int          pending_argument;
   int          pending_time;
@@ -849,7 +855,107 @@ module weywot_xbar_tb;
     if (!rx_up[port]) error($sformatf("rx%0d_up dropped while only the sender was in reset", port));
     rx_credit_forbidden[port] = 0;
     rx_peer_up[port] = 1;
+    fork
+      credit_latency_wait(port, 0);
+    join_none
     wait_div4(4);
+  endtask
+
+  // Cycles from a sender's up level to the first credit on its link
+  task automatic credit_latency_wait(input int port, input bit idle);
+    longint since;
+    since = div4_cycle;
+    while (!sampled_rx_credit[port]) begin
+      wait_div4(1);
+      if (div4_cycle - since > 40) begin
+        error($sformatf("rx%0d gave no credit within 40 clk_div4 cycles of its sender coming up", port));
+        break;
+      end
+    end
+    if (idle) credit_latency_idle = int'(div4_cycle - since);
+    else credit_latency_ungated = int'(div4_cycle - since);
+  endtask
+
+  // Both links of a port go down while the others carry traffic. The port
+  // idles and its divided branches are gated, so its receive link comes up
+  // 1 to 4 clk_div4 cycles later than that of a port that was not gated.
+  task automatic port_idle_visit(input int port);
+    int waited;
+
+    // Each link drops inside a packet, the receive link past the lookup. The
+    // egress counts tx_packet as it stores the eop word, up to 10 words ahead
+    // of the link, so the transmit link drops more than 12 words before the end.
+    waited = 0;
+    while (!(sender_record[port] >= 0 && sender_word[port] >= LOOKUP_WORDS)) begin
+      wait_div4(1);
+      waited++;
+      if (waited > 400) fatal($sformatf("rx%0d never mid-packet for the idle port", port));
+    end
+    rx_peer_up[port] = 0;
+    waited = 0;
+    while (!(receiver_open[port] && receiver_record[port] >= 0
+             && records[receiver_record[port]].forwarded - receiver_word[port] > 12)) begin
+      wait_div4(1);
+      waited++;
+      if (waited > 400) fatal($sformatf("tx%0d never mid-packet for the idle port", port));
+    end
+    phase_optional[port] = 1;
+    tx_peer_up[port] = 0;
+    wait_div4(3);
+    rx_credit_forbidden[port] = 1;
+    wait_div4(IDLE_HOLD);
+    status_expect(32'h1 << (8 + port), (32'h1 << (24 + port)) | (32'h1 << (16 + port)) | (32'h1 << (8 + port)),
+                  "link up and output_down bits of an idle port");
+    if (!rx_up[port] || !tx_up[port]) error($sformatf("port %0d up levels dropped while it was idle", port));
+    rx_credit_forbidden[port] = 0;
+    rx_peer_up[port] = 1;
+    tx_peer_up[port] = 1;
+    credit_latency_wait(port, 1);
+    wait_div4(DOWN_MARGIN + LOOKUP_MARGIN + 16);
+    phase_optional[port] = 0;
+    status_expect((32'h1 << (24 + port)) | (32'h1 << (16 + port)),
+                  (32'h1 << (24 + port)) | (32'h1 << (16 + port)) | (32'h1 << (8 + port)),
+                  "link up and output_down bits after an idle port came back");
+  endtask
+
+  // Every port idle at once after the traffic, and every one woken with the
+  // delay of a gated port
+  task automatic all_ports_idle();
+    longint since;
+    logic [7:0] seen;
+    phase_optional = '1;
+    rx_peer_up = '0;
+    tx_peer_up = '0;
+    wait_div4(3);
+    rx_credit_forbidden = '1;
+    wait_div4(IDLE_HOLD / 2);
+    status_expect(32'h0000_FF00, 32'hFFFF_FF00, "link up and output_down bits with every port idle");
+    rx_credit_forbidden = '0;
+    rx_peer_up = '1;
+    tx_peer_up = '1;
+    since = div4_cycle;
+    seen = '0;
+    while (seen != '1) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int latency;
+        if (seen[p] || !sampled_rx_credit[p]) continue;
+        seen[p] = 1;
+        latency = int'(div4_cycle - since);
+        if (latency < credit_latency_ungated + 1 || latency > credit_latency_ungated + 4) begin
+          error($sformatf("idle port %0d gave its first credit after %0d clk_div4 cycles, not 1 to 4 more than the %0d of a port that was not gated",
+                          p, latency, credit_latency_ungated));
+        end
+      end
+      if (seen == '1) break;
+      wait_div4(1);
+      if (div4_cycle - since > 40) begin
+        error($sformatf("idle ports %02h gave no credit within 40 clk_div4 cycles of waking", ~seen));
+        break;
+      end
+    end
+    wait_div4(DOWN_MARGIN + LOOKUP_MARGIN + 16);
+    phase_optional = '0;
+    status_expect(32'hFFFF_0000, 32'hFFFF_FF00, "link up and output_down bits after every port woke");
   endtask
 
   task automatic tx_peer_reset(input int port);
@@ -1030,9 +1136,19 @@ module weywot_xbar_tb;
         end
       join_none
     end
+    idle_done = !(test == TEST_NEIGHBOUR && action == ACTION_RX_PEER_DOWN);
+    if (!idle_done) begin
+      fork
+        begin
+          wait_div4(IDLE_START);
+          port_idle_visit(IDLE_PORT);
+          idle_done = 1;
+        end
+      join_none
+    end
 
     waited = 0;
-    while (!(action_done && div4_cycle - last_activity >= quiet && senders_settled())) begin
+    while (!(action_done && idle_done && div4_cycle - last_activity >= quiet && senders_settled())) begin
       wait_div4(1);
       waited++;
       if (waited > PHASE_LIMIT) fatal($sformatf("phase %0d did not settle", local_phase));
@@ -1146,6 +1262,18 @@ module weywot_xbar_tb;
       TEST_LINK_ERRORS: begin
         if (local_phase == 2 && sender_credits[4] != 0) begin
           error($sformatf("rx4 holds %0d credits before the overrun", sender_credits[4]));
+        end
+      end
+      TEST_NEIGHBOUR: begin
+        if (local_phase == TEST_PHASES[test] - 1) all_ports_idle();
+        if (local_phase == 1) begin
+          $display("rx credit after the sender came up: %0d clk_div4 cycles, %0d at the idle port %0d",
+                   credit_latency_ungated, credit_latency_idle, IDLE_PORT);
+          if (credit_latency_ungated < 0 || credit_latency_idle < credit_latency_ungated + 1
+              || credit_latency_idle > credit_latency_ungated + 4) begin
+            error($sformatf("idle port %0d gave its first credit after %0d clk_div4 cycles, not 1 to 4 more than the %0d of a port that was not gated",
+                            IDLE_PORT, credit_latency_idle, credit_latency_ungated));
+          end
         end
       end
       TEST_ALIGN: begin
@@ -1342,7 +1470,7 @@ module weywot_xbar_tb;
       TEST_TABLES:       return "register map, table, calendar and zone-mask writes in traffic";
       TEST_RESET_CORE:   return "rst_n alone in traffic with an access in the first cycle after, DR-16, DR-06 align inside reset";
       TEST_RESET_AXI:    return "s_axi_aresetn alone in traffic with an access in the first cycle after";
-      TEST_NEIGHBOUR:    return "DR-15 sender and receiver resets alone with the up levels, DR-05 down by link";
+      TEST_NEIGHBOUR:    return "DR-15 sender and receiver resets alone with the up levels, DR-05 down by link, an idle port gated and woken in traffic";
       TEST_ALIGN:        return "DR-06 no align pulse, two agreeing pulses in traffic, stretches of 1, 2 and 3 core cycles between packets";
       default:           return "";
     endcase
