@@ -179,6 +179,13 @@ fell can be counted as fresh. A sender then holds one credit more than the fabri
 the link cell that spends it is an overrun (3.4), which counts ``rx_link_error`` and drops or cuts
 its packet. A receiver that does so lets the fabric send a link cell for which it has no cell.
 
+A port whose links are both down and which holds nothing becomes idle, and its clocks stop
+(specification, 2.6). Its own up levels stay high. When either peer level rises, the port wakes at
+the next slot boundary, so its receive link comes up, and ``rx<p>_credit`` starts, 1 to 4
+``clk_div4`` cycles later than at a port that was not idle. Credits on ``tx<p>_credit`` are counted
+from the first cycle in which the transmit link is up, and the transmitter's 4 slots without sending
+may begin up to 4 ``clk_div4`` cycles late.
+
 3.4 Receive errors
 ------------------
 
