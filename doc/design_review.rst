@@ -103,17 +103,14 @@ The findings are listed below with their fixes and covering runs.
 |       |          | pass no edge in OpenSTA, so their      | ``clk_core`` root is a buffer rather   |                          |        |             |
 |       |          | flops went untimed in the flow.        | than a gate (2.4).                     |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-10 | high     | Matching greedily, reservations first  | A parallel match from registered       | ``runs/placement.rst``   | open   | pass (P8)   |
-|       |          | and then round robin input by input,   | requests and readiness over two        | (matcher paths at the    |        |             |
-|       |          | chains 8 steps of about 8 levels each. | ``clk_div2`` cycles. The reserved,     | slow corner)             |        |             |
-|       |          | That is close to 2.3 ns at SS, while a | continuation and token stages and the  |                          |        |             |
-|       |          | ``clk_div2`` period leaves about 1.55  | wavefront requests are registered in   |                          |        |             |
-|       |          | ns.                                    | the first, and a wrapped 8x8 wavefront |                          |        |             |
-|       |          |                                        | of about 19 levels with the merge runs |                          |        |             |
-|       |          |                                        | in the second (3.6, 5.3).              |                          |        |             |
-|       |          |                                        | A one-cycle match, kept on the branch  |                          |        | one cycle:  |
-|       |          |                                        | ``one-cycle-match``, misses by 153.3   |                          |        | fail (P10)  |
-|       |          |                                        | ps after placement (P10).              |                          |        |             |
+| DR-10 | high     | Matching greedily, reservations first  | A parallel match in one ``clk_div2``   | ``runs/placement.rst``   | open   | pass (P11)  |
+|       |          | and then round robin input by input,   | cycle. The requests are qualified with | (matcher paths at the    |        |             |
+|       |          | chains 8 steps of about 8 levels each. | ownership and readiness and registered | slow corner)             |        |             |
+|       |          | That is close to 2.3 ns at SS, while a | in the cycle before, the stages pick   |                          |        |             |
+|       |          | ``clk_div2`` period leaves about 1.55  | side by side, and a wrapped 8x8        |                          |        |             |
+|       |          | ns.                                    | wavefront pairs the rest. Each grant   |                          |        |             |
+|       |          |                                        | and select register has a copy of its  |                          |        |             |
+|       |          |                                        | own for its port (3.6, 5.3).           |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
 | DR-11 | medium   | LVT root cells in front of a 300 ps    | SLVT root cells and tree buffers, the  | ``runs/clock_tree.rst``, | open   | fail (C3:   |
 |       |          | tree, plus a trunk of 320 um from the  | trunk on M6, no gate under the         | ``tests/check_clocks``   |        | 560 to 572  |

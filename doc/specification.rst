@@ -309,12 +309,23 @@ Stripped cells thus get no cut-through inside a link cell, which costs latency (
 3.6 Arbiter
 -----------
 
-``xbar_arbiter`` matches inputs to outputs once per slot, using only registered requests, readiness
-and ownership. The match for slot N + 1 is prepared in ``clk_div2`` cycle 5 of slot N from the
-requests registered at the end of cycle 4, it is completed in cycle 6, and its result is registered
+``xbar_arbiter`` matches inputs to outputs once per slot, in a single ``clk_div2`` cycle and from
+registered inputs only. Each ingress registers its requests at the end of ``clk_div2`` cycle 4 of
+slot N. In cycle 5 the arbiter qualifies them with the ownership and readiness that its registers
+will hold in cycle 6, and with the calendar entries, deferred reservations, token and priority
+diagonal, none of which changes at that edge, and registers the qualified requests beside the match.
+The match for slot N + 1 is computed from these registers in cycle 6, and its result is registered
 at the end of cycle 6. A grant stays stable from cycle 7 of slot N through cycle 6 of slot N + 1.
 Each ingress takes the granted head off its queue at the next ``clk_div2`` edge and reads it in
 slot N + 1.
+
+Cycle 6 is the last cycle that can hold the match, because the ingresses dequeue and the crossbar
+takes its selects at the end of cycle 7. A match in cycle 5 would not shorten the latency of 4. It
+would read the same requests, which the request rule of 3.5 takes in the ``clk_div4`` cycle two
+before the slot, and its grants would wait one cycle longer for the boundary. An abort that arrives
+in cycle 6 would then need a cancel of its own after the match. With the match in cycle 6, the
+request wires across the strip and the qualification get a cycle of their own, and every later step
+keeps its timing.
 
 The calendar entry of a slot gives, for each output, a valid bit and the input reserved for it.
 During slot N the arbiter reads the entry of slot N + 2, so that the match for slot N + 1 knows the
@@ -341,11 +352,12 @@ serves it:
    outputs are left. If one input has a reserved and a best-effort head for the same output, the
    reserved head is taken.
 
-Stages 1 to 4 and the request matrix of the wavefront are evaluated in cycle 5 and registered, and
-the wavefront runs in cycle 6. An abort that reaches the arbiter in cycle 6 cancels the grant of its
-input, because the requests behind that grant may name cells that the cut has freed. A multicast
-cell crosses once to its whole set (Fibre Channel switching, section 11.2.3), so its outputs are
-granted together or not at all.
+All five stages are evaluated in cycle 6, and their order is one of priority only. An abort that
+reaches the arbiter in cycle 6 cancels the grant of its input and the selects of that grant, because
+the registered requests may name cells that the cut has freed. An abort that arrives earlier has
+already released its outputs in the ownership that the qualification reads. A multicast cell
+crosses once to its whole set (Fibre Channel switching, section 11.2.3), so its outputs are granted
+together or not at all.
 
 An output belongs to one input and queue from the grant of the first cell of a packet until its
 final cell is across, the packet is cut, or the output goes down. A head that starts a packet needs
@@ -458,7 +470,10 @@ Cycle   Step
         ``core_phase`` 0, lookup requested
 3       lookup result back in the ingress, cell filed in its queue as the
         cycle ends
-4       request registered for the match of a slot that starts in cycle 6
+4       request registered in the ingress, and copied beside the arbiter as the
+        cycle ends
+5       match for the slot that starts in cycle 6, grant registered halfway
+        through the cycle
 6       earliest slot start, one later than the rule of 3.5 alone allows
 9       latest slot start, after the wait for a slot boundary
 s       slot starts, word read in slot cycle 1
@@ -528,15 +543,48 @@ beside their pins. The align register sits in the clock generator next to the cl
 5.3 Match timing
 ----------------
 
-The match has about 1420 ps for logic and wire in each of its two ``clk_div2`` cycles (5.1). LVT
-cells at SS take about 36 ps per level (NAND, NOR and AOI cells at their usual loads in the kit's
-Liberty), which allows about 39 levels per cycle. Cycle 5 carries about 3 levels to qualify the
-requests with ownership and readiness and about 6 for the drain, reserved, continuation and token
-stages and the masks they put on the wavefront, and it takes the wires from the request registers
-in the port columns to the centre spine. Cycle 6 carries 16 levels for the 8 wrapped diagonals of
-the wavefront at 2 levels each and 3 to merge and encode the grants, about 690 ps, and leaves about
-730 ps for the wires to the grant registers. A greedy match, eight chained steps of some 8 levels
-each, would need about 2.3 ns.
+The match has one ``clk_div2`` period, about 1420 ps of logic and wire (5.1). Its paths start at the
+registers of 3.6 in the centre spine and at the abort registers of the ingresses, and they end at
+the grant, select and close registers and at the deferred, token and diagonal state. The
+qualification in cycle 5 takes every step out of the match that does not choose between requests:
+the wires from the port columns, the ownership decode, the readiness and ownership masks and their
+fanout, and the flags that tell whether the drain, reserved or continuation stage or the token could
+serve an input. Each row of the wavefront then starts from a registered busy flag, and each column
+from a registered mask that already holds readiness, ownership, closes and the token's outputs.
+
+In cycle 6 the reserved stage finds the oldest reserved head and the lowest reserved candidate side
+by side and takes one output per input. The outputs it takes are ORed over the inputs and close
+their columns of the wavefront. The drain, continuation and token stages only gate their registered
+flags with the reserved take, so they settle beside it, and the merge of the stages is a priority
+choice between flags that are already known. Only the row of the token holder waits for the claim.
+The wavefront rotates its rows rather than its columns to move the priority diagonal, so the column
+masks, which settle last, need no rotation, and the masks seed its free flags instead of gating
+every request. The rows are rotated when they are registered in cycle 5.
+
+Each grant and select register has two copies. The arbiter's own copy holds the result for the slot
+and feeds the ownership. The copy that drives an ingress or the crossbar loads the match in cycle 6
+and the arbiter's copy in every other cycle, so it connects to the spine through its input alone
+and can be placed near the logic that it drives.
+
+The worst paths of the netlist of the flow's synthesis are listed below, timed with the flow's
+constraints, an ideal clock and no wire. Levels count the cells between the two flops, buffers
+included.
+
+=============================  ==============================================  ============  ======
+Path                           Worst path                                      Arrival (ps)  Levels
+=============================  ==============================================  ============  ======
+match, cycle 6                 ``reserved_candidates`` to ``grant_output``     1125          30
+qualification, cycle 5         ``owner_input`` to ``row_busy``                 923           24
+grant to the ingress, cycle 7  ``grant_kind`` to the ingress's ``head_tag_q``  1098          34
+=============================  ==============================================  ============  ======
+
+The match thus takes 28 logic levels and 2 buffers, about 1050 ps after the flop's 75 ps from clock
+to output, which leaves some 370 ps for wire. After placement (run P11, slow corner, before the
+clock tree) the match meets with 45.3 ps to spare (``drain`` to ``grant_output``, 27 cells of which
+3 are buffers), the qualification with 45.7 ps, and an abort that crosses the strip into the
+qualification with 71.5 ps. The grant registers reach the head flags of the ingresses with -34.2 ps
+at worst (34 cells, 10 buffers), so the ingress side of the grant register is the tighter one. A
+greedy match, eight chained steps of some 8 levels each, would need about 2.3 ns.
 
 5.4 Crossbar and select paths
 -----------------------------
@@ -858,10 +906,10 @@ fails if any control output is unknown in the 256 ``clk_core`` cycles that follo
 
 Together the runs must catch 26 of 30 drawn mutants over all modules and 14 of 20 in control logic,
 and from RTL freeze they must reach 90% of the lines and branches. CI runs the mutant check on every
-landing, together with the runs themselves. The runs catch 29 of 30 and 19 of 20, and cover 98.1%
+landing, together with the runs themselves. The runs catch 28 of 30 and 19 of 20, and cover 98.0%
 of the lines and 97.5% of the branches.
 
-Two mutants survive. In the first, the low-word valid flag of egress 7 inverts at the end of each
+Three mutants survive. In the first, the low-word valid flag of egress 7 inverts at the end of each
 even-phase cycle. It is read only at even-phase edges, and in functional mode the cycle after an
 even-phase cycle always rewrites it, because ``clk_div2`` edges are at least two ``clk_core`` cycles
 apart (2.3). The mutant is therefore equivalent in functional mode and differs only with
@@ -869,6 +917,11 @@ apart (2.3). The mutant is therefore equivalent in functional mode and differs o
 granted only when no other port waits, and the port has taken its entry before the repeat returns,
 so contents, order and counters never change. Only the timing of the next lookup moves by one
 ``clk_div2`` cycle, which this specification leaves free within the bounds of 3.3.
+In the third, bit 5 of one output's count of charged cells is inverted at every load, so while the
+link is up it flips in every ``clk_div2`` cycle. The count reaches the match only through the
+readiness registered at the end of cycle 5, and ``egress_link_up`` rises a fixed number of cycles
+after a ``clk_div4`` edge, so that register always takes the true count. The mutant is therefore
+equivalent in functional mode.
 
 9.4 Scan shift
 --------------

@@ -77,7 +77,6 @@ module xbar_arbiter
   logic [2:0] slot_cycle;
   logic [4:0] slot_number;
   logic       calendar_cycle;
-  logic       precompute_cycle;
   logic       match_cycle;
   logic       slot_end;
 
@@ -94,10 +93,9 @@ module xbar_arbiter
     end
   end
 
-  assign calendar_cycle   = slot_cycle == 3'd1;
-  assign precompute_cycle = slot_cycle == 3'd5;
-  assign match_cycle      = slot_cycle == 3'd6;
-  assign slot_end         = slot_cycle == 3'd7;
+  assign calendar_cycle = slot_cycle == 3'd1;
+  assign match_cycle    = slot_cycle == 3'd6;
+  assign slot_end       = slot_cycle == 3'd7;
 
   // --------------------------------------------------------------------------
   // Calendar memory
@@ -340,7 +338,10 @@ module xbar_arbiter
   logic [7:0]      close_pending;
   logic [7:0]      free;
   logic [7:0]      abort_release;
-  logic [7:0]      grant_first;
+  logic [7:0]      slot_select_valid;
+  logic [7:0][2:0] slot_select_input;
+  logic [7:0]      slot_grant_first;
+  logic [7:0][1:0] slot_grant_kind;
   logic [7:0]      select_first;
   logic [7:0][1:0] select_kind;
 
@@ -348,8 +349,8 @@ module xbar_arbiter
     for (int o = 0; o < 8; o++) begin
       free[o]          = !owner_valid[o] && !close_pending[o];
       abort_release[o] = 1'b0;
-      select_first[o]  = grant_first[select_input[o]];
-      select_kind[o]   = grant_kind[select_input[o]];
+      select_first[o]  = slot_grant_first[slot_select_input[o]];
+      select_kind[o]   = slot_grant_kind[slot_select_input[o]];
       for (int i = 0; i < 8; i++) begin
         if (abort_valid[i] && owner_valid[o] && owner_input[o] == 3'(i) && owner_kind[o] == abort_kind[i]) begin
           if (abort_kind[i] == KIND_MULTICAST || abort_output[i] == 3'(o)) begin
@@ -374,9 +375,9 @@ module xbar_arbiter
         else if (abort_release[o] || egress_packet_end[o]) begin
           owner_valid[o] <= 1'b0;
         end
-        else if (slot_end && select_valid[o] && select_first[o]) begin
+        else if (slot_end && slot_select_valid[o] && select_first[o]) begin
           owner_valid[o] <= 1'b1;
-          owner_input[o] <= select_input[o];
+          owner_input[o] <= slot_select_input[o];
           owner_kind[o]  <= select_kind[o];
         end
       end
@@ -406,66 +407,6 @@ module xbar_arbiter
   end
 
   // --------------------------------------------------------------------------
-  // Head cells
-  // --------------------------------------------------------------------------
-  logic [7:0]      own_reserved [8];
-  logic [7:0]      own_best_effort [8];
-  logic [7:0]      own_multicast [8];
-  logic [7:0][7:0] reserved_ok;
-  logic [7:0]      reserved_orphan [8];
-  logic [7:0]      best_effort_orphan [8];
-  logic [7:0][7:0] multicast_live;
-  logic [7:0][7:0] multicast_target;
-  logic [7:0]      multicast_first;
-  logic [7:0]      multicast_next;
-  logic [7:0]      multicast_orphan;
-  logic [7:0]      drain;
-  logic [7:0][1:0] drain_kind;
-  logic [7:0][2:0] drain_output;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      for (int o = 0; o < 8; o++) begin
-        own_reserved[i][o]       = owner_valid[o] && owner_input[o] == 3'(i) && owner_kind[o] == KIND_RESERVED;
-        own_best_effort[i][o]    = owner_valid[o] && owner_input[o] == 3'(i) && owner_kind[o] == KIND_BEST_EFFORT;
-        own_multicast[i][o]      = owner_valid[o] && owner_input[o] == 3'(i) && owner_kind[o] == KIND_MULTICAST;
-      end
-
-      reserved_ok[i]        = request_reserved[i] & ((first_reserved[i] & free) | (~first_reserved[i] & own_reserved[i])) & output_ok;
-      reserved_orphan[i]    = request_reserved[i] & ~first_reserved[i] & ~own_reserved[i] & ~output_down;
-      best_effort_orphan[i] = request_best_effort[i] & ~first_best_effort[i] & ~own_best_effort[i] & ~output_down;
-
-      multicast_live[i]   = multicast_set[i] & ~output_down;
-      multicast_target[i] = multicast_live[i] & own_multicast[i];
-      multicast_first[i]  = request_multicast[i] && first_multicast[i] && multicast_live[i] != 8'd0;
-      multicast_next[i]   = request_multicast[i] && !first_multicast[i] && multicast_target[i] != 8'd0;
-      multicast_orphan[i] = request_multicast[i] && !first_multicast[i] && multicast_live[i] != 8'd0 && multicast_target[i] == 8'd0;
-    end
-  end
-
-  // A continuation cell whose packet no longer owns the output (abort,
-  // truncation or down) is granted without a select, so the ingress frees it.
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      drain[i]        = (reserved_orphan[i] | best_effort_orphan[i]) != 8'd0 || multicast_orphan[i];
-      drain_kind[i]   = KIND_MULTICAST;
-      drain_output[i] = 3'd0;
-      for (int o = 7; o >= 0; o--) begin
-        if (best_effort_orphan[i][o]) begin
-          drain_kind[i]   = KIND_BEST_EFFORT;
-          drain_output[i] = 3'(o);
-        end
-      end
-      for (int o = 7; o >= 0; o--) begin
-        if (reserved_orphan[i][o]) begin
-          drain_kind[i]   = KIND_RESERVED;
-          drain_output[i] = 3'(o);
-        end
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Deferred reservations
   // --------------------------------------------------------------------------
   // A reservation whose input waits with a new packet for an output that
@@ -475,81 +416,295 @@ module xbar_arbiter
   logic [7:0]      deferred_valid;
   logic [7:0][2:0] deferred_input;
   logic [7:0]      deferred_for [8];
-  logic [7:0][7:0] waiting;
-  logic [7:0][7:0] reserved_now;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      waiting[i] = first_reserved[i] | (first_multicast[i] ? multicast_set[i] : 8'd0);
       for (int o = 0; o < 8; o++) begin
         deferred_for[i][o] = calendar_enabled && deferred_valid[o] && !calendar_named[o] && deferred_input[o] == 3'(i);
       end
-      reserved_now[i] = reserved_for[i] | deferred_for[i];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Reserved stage
+  // Requests qualified in cycle 5
   // --------------------------------------------------------------------------
+  // Each ingress registers its requests at the end of cycle 4, in its own
+  // column. The arbiter qualifies them in cycle 5 with the ownership and
+  // readiness that its registers will hold in cycle 6, and registers the
+  // result beside the match, so the wires across the strip and every fanout of
+  // ownership and readiness get a cycle of their own. The stages themselves
+  // all run in cycle 6. These registers load in every cycle and are read only
+  // in cycle 6.
+  //
+  // Outside the slot boundary an owner is only released (abort or packet
+  // end), and a close only raised by an abort. A close that the link clears
+  // needs no care, because the output is then not ready in cycle 6 anyway.
+  // The calendar enable is read at its input, which is what its register
+  // holds in cycle 6.
+  logic [2:0]      priority_diagonal;
+  logic [2:0]      token;
+  logic [7:0]      ready_next;
+  logic [7:0]      owner_kept;
+  logic [7:0]      available_next;
+  logic [7:0]      owned_ready_next;
+  logic [7:0]      plan_named;
+  logic [7:0]      plan_reserved_now [8];
+  logic [7:0]      plan_holder [8];
+  logic [7:0]      plan_waiting [8];
+  logic [7:0]      plan_held;
+  logic [7:0]      plan_holdoff [8];
+  logic [7:0]      plan_owned_reserved [8];
+  logic [7:0]      plan_owned_best_effort [8];
+  logic [7:0]      plan_owned_multicast [8];
+  logic [7:0]      plan_new_reserved [8];
+  logic [7:0]      plan_new_best_effort [8];
+  logic [7:0]      plan_tail_reserved [8];
+  logic [7:0]      plan_tail_best_effort [8];
+  logic [7:0]      plan_wave [8];
+  logic [7:0]      plan_live [8];
+  logic [7:0]      plan_candidates [8];
+  logic [7:0]      plan_continue_reserved [8];
+  logic [7:0]      plan_continue_best_effort [8];
+  logic [7:0]      plan_orphan_reserved [8];
+  logic [7:0]      plan_orphan_best_effort [8];
+  logic [7:0]      plan_target [8];
+  logic [7:0]      plan_multicast_head;
+  logic [7:0]      plan_multicast_tail;
+  logic [7:0]      plan_multicast_whole;
+  logic [7:0]      plan_multicast_reserved;
+  logic [7:0]      plan_continue_multicast;
+  logic [7:0]      plan_continue_any;
+  logic [7:0]      plan_drain;
+  logic [7:0]      plan_busy;
+  logic            plan_token_ready;
+  logic            plan_token_block;
+
+  always_comb begin
+    ready_next       = ready & credit_ok & ~output_down & egress_link_up;
+    owner_kept       = owner_valid & ~abort_release & ~egress_packet_end;
+    available_next   = ~owner_kept & ~close_pending & ~abort_release & ready_next;
+    owned_ready_next = owner_kept & ready_next;
+
+    plan_held = '0;
+    for (int o = 0; o < 8; o++) begin
+      plan_named[o] = calendar_enable && calendar_next[4*o+3];
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      for (int o = 0; o < 8; o++) begin
+        plan_reserved_now[i][o]      = (plan_named[o] && calendar_next[4*o +: 3] == 3'(i))
+                                    || (calendar_enable && deferred_valid[o] && !plan_named[o] && deferred_input[o] == 3'(i));
+        plan_holder[i][o]            = (calendar_enable && calendar_after[4*o+3] && calendar_after[4*o +: 3] == 3'(i))
+                                    || (calendar_enable && deferred_valid[o] && !plan_named[o] && deferred_input[o] == 3'(i));
+        plan_owned_reserved[i][o]    = owner_input[o] == 3'(i) && owner_kind[o] == KIND_RESERVED;
+        plan_owned_best_effort[i][o] = owner_input[o] == 3'(i) && owner_kind[o] == KIND_BEST_EFFORT;
+        plan_owned_multicast[i][o]   = owner_input[o] == 3'(i) && owner_kind[o] == KIND_MULTICAST;
+      end
+
+      plan_waiting[i]          = first_reserved[i] | (first_multicast[i] ? multicast_set[i] : 8'd0);
+      plan_held                = plan_held | (plan_holder[i] & plan_waiting[i]);
+      plan_new_reserved[i]     = request_reserved[i] & first_reserved[i];
+      plan_new_best_effort[i]  = request_best_effort[i] & first_best_effort[i];
+      plan_tail_reserved[i]    = request_reserved[i] & ~first_reserved[i];
+      plan_tail_best_effort[i] = request_best_effort[i] & ~first_best_effort[i];
+      plan_live[i]             = multicast_set[i] & ~output_down;
+
+      // Stage qualifications
+      plan_candidates[i]           = (plan_new_reserved[i] & plan_reserved_now[i] & available_next)
+                                   | (plan_tail_reserved[i] & plan_reserved_now[i] & plan_owned_reserved[i] & owned_ready_next);
+      plan_continue_reserved[i]    = plan_tail_reserved[i] & plan_owned_reserved[i] & owned_ready_next;
+      plan_continue_best_effort[i] = plan_tail_best_effort[i] & plan_owned_best_effort[i] & owned_ready_next;
+      plan_orphan_reserved[i]      = plan_tail_reserved[i] & ~(plan_owned_reserved[i] & owner_kept) & ~output_down;
+      plan_orphan_best_effort[i]   = plan_tail_best_effort[i] & ~(plan_owned_best_effort[i] & owner_kept) & ~output_down;
+      plan_target[i]               = plan_live[i] & plan_owned_multicast[i] & owner_kept;
+
+      plan_multicast_head[i]     = request_multicast[i] && first_multicast[i] && plan_live[i] != 8'd0;
+      plan_multicast_tail[i]     = request_multicast[i] && !first_multicast[i] && plan_live[i] != 8'd0;
+      plan_multicast_whole[i]    = plan_multicast_head[i] && (plan_live[i] & ~plan_reserved_now[i]) == 8'd0;
+      plan_multicast_reserved[i] = plan_multicast_whole[i] && (plan_live[i] & ~available_next) == 8'd0;
+      plan_continue_multicast[i] = plan_multicast_tail[i] && plan_target[i] != 8'd0 && (plan_target[i] & ~ready_next) == 8'd0;
+      plan_continue_any[i]       = plan_continue_multicast[i] || (plan_continue_reserved[i] | plan_continue_best_effort[i]) != 8'd0;
+      plan_drain[i]              = (plan_orphan_reserved[i] | plan_orphan_best_effort[i]) != 8'd0
+                                || (plan_multicast_tail[i] && plan_target[i] == 8'd0);
+      plan_busy[i]               = plan_drain[i] || plan_multicast_reserved[i] || plan_candidates[i] != 8'd0 || plan_continue_any[i];
+    end
+
+    // While a reserved input waits with a new packet for an output, other
+    // inputs start no packet there: in the slot before its reservation,
+    // because the new packet would still own the output at the reserved
+    // match, and while its deferred reservation is open.
+    for (int i = 0; i < 8; i++) begin
+      plan_holdoff[i] = plan_held & ~plan_holder[i];
+      plan_wave[i]    = (plan_new_reserved[i] | plan_new_best_effort[i]) & ~plan_holdoff[i];
+    end
+
+    plan_token_ready = plan_multicast_head[token] && !plan_busy[token]
+                    && (plan_live[token] & (plan_holdoff[token] | ~available_next)) == 8'd0;
+    plan_token_block = plan_multicast_head[token] && !plan_multicast_reserved[token];
+  end
+
+  // Stage inputs
   logic [7:0]      reserved_candidates [8];
-  logic [7:0][2:0] reserved_pick;
+  logic [7:0]      reserved_new [8];
+  logic [7:0]      oldest_mask [8];
+  logic [7:0]      continue_reserved [8];
+  logic [7:0]      continue_best_effort [8];
+  logic [7:0]      orphan_reserved [8];
+  logic [7:0]      orphan_best_effort [8];
+  logic [7:0]      waiting [8];
+  logic [7:0][7:0] multicast_live;
+  logic [7:0][7:0] multicast_target;
+  logic [7:0]      multicast_first;
   logic [7:0]      reserved_multicast;
+  logic [7:0]      continue_multicast;
+  logic [7:0]      continue_any;
+  logic [7:0]      drain;
+  logic [7:0]      column_open;
+
+  always_ff @(posedge clk_div2) begin
+    for (int i = 0; i < 8; i++) begin
+      reserved_candidates[i]  <= plan_candidates[i];
+      reserved_new[i]         <= plan_new_reserved[i] & plan_reserved_now[i];
+      oldest_mask[i]          <= 8'd1 << oldest_reserved[i];
+      continue_reserved[i]    <= plan_continue_reserved[i];
+      continue_best_effort[i] <= plan_continue_best_effort[i];
+      orphan_reserved[i]      <= plan_orphan_reserved[i];
+      orphan_best_effort[i]   <= plan_orphan_best_effort[i];
+      waiting[i]              <= plan_waiting[i];
+      multicast_live[i]       <= plan_live[i];
+      multicast_target[i]     <= plan_target[i];
+    end
+    multicast_first    <= plan_multicast_head;
+    reserved_multicast <= plan_multicast_reserved;
+    continue_multicast <= plan_continue_multicast;
+    continue_any       <= plan_continue_any;
+    drain              <= plan_drain;
+    column_open        <= available_next & ~(plan_token_block ? plan_live[token] : 8'd0);
+  end
+
+  // Wavefront rows, token and rotation. Row r holds input r plus the priority
+  // diagonal, so the diagonal moves by rotating rows, and the output masks,
+  // which settle last, need no rotation.
+  logic [7:0]      row_request [8];
+  logic [7:0]      row_reserved_request [8];
+  logic [7:0]      row_of [8];
+  logic [7:0][2:0] row_input;
+  logic [7:0]      row_token;
+  logic [7:0]      row_busy;
+  logic [7:0]      token_of;
+  logic            token_head;
+  logic            token_ready;
+  logic            token_block;
+  logic [7:0]      token_outputs;
+
+  always_ff @(posedge clk_div2) begin
+    for (int r = 0; r < 8; r++) begin
+      row_request[r]          <= plan_wave[3'(r) + priority_diagonal];
+      row_reserved_request[r] <= plan_new_reserved[3'(r) + priority_diagonal];
+      row_busy[r]             <= plan_busy[3'(r) + priority_diagonal];
+      row_input[r]            <= 3'(r) + priority_diagonal;
+      row_token[r]            <= token == 3'(r) + priority_diagonal;
+      for (int i = 0; i < 8; i++) begin
+        row_of[r][i] <= 3'(i) == 3'(r) + priority_diagonal;
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      token_of[i] <= token == 3'(i);
+    end
+    token_head    <= plan_multicast_head[token];
+    token_ready   <= plan_token_ready;
+    token_block   <= plan_token_block;
+    token_outputs <= plan_live[token];
+  end
+
+  // --------------------------------------------------------------------------
+  // Match, cycle 6
+  // --------------------------------------------------------------------------
+  // Drain, reserved, continuation and token stages are evaluated side by side
+  // from the registers above. Owned outputs are never free, so a stage that
+  // serves a new packet cannot collide with a continuation, and an input is
+  // busy as soon as any earlier stage could serve it.
+
+  // Drain. A continuation cell whose packet no longer owns the output (abort,
+  // truncation or down) is granted without a select, so the ingress frees it.
+  logic [7:0][1:0] drain_kind;
+  logic [7:0][2:0] drain_output;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      drain_kind[i]   = KIND_MULTICAST;
+      drain_output[i] = 3'd0;
+      for (int o = 7; o >= 0; o--) begin
+        if (orphan_best_effort[i][o]) begin
+          drain_kind[i]   = KIND_BEST_EFFORT;
+          drain_output[i] = 3'(o);
+        end
+      end
+      for (int o = 7; o >= 0; o--) begin
+        if (orphan_reserved[i][o]) begin
+          drain_kind[i]   = KIND_RESERVED;
+          drain_output[i] = 3'(o);
+        end
+      end
+    end
+  end
+
+  // Reserved. The pick is one-hot, because the outputs it takes mask the
+  // wavefront and the index is only needed for the grant.
+  logic [7:0]      oldest_hit;
+  logic [7:0]      lower_found [8];
+  logic [7:0]      reserved_single [8];
   logic [7:0]      reserved_take;
   logic [7:0][7:0] reserved_outputs;
+  logic [7:0][2:0] reserved_pick;
+  logic [7:0]      reserved_first;
   logic [7:0]      reserved_taken;
 
   always_comb begin
     reserved_taken = '0;
     for (int i = 0; i < 8; i++) begin
-      reserved_candidates[i] = reserved_now[i] & reserved_ok[i];
-      reserved_multicast[i]  = multicast_first[i] && (multicast_live[i] & ~reserved_now[i]) == 8'd0 && (multicast_live[i] & ~(free & output_ok)) == 8'd0;
-      reserved_take[i]       = !drain[i] && (reserved_multicast[i] || reserved_candidates[i] != 8'd0);
+      reserved_take[i] = !drain[i] && (reserved_multicast[i] || reserved_candidates[i] != 8'd0);
 
-      reserved_pick[i] = 3'd0;
-      for (int o = 7; o >= 0; o--) begin
-        if (reserved_candidates[i][o]) begin
-          reserved_pick[i] = 3'(o);
-        end
+      // Oldest reserved head if it can go, else the lowest-numbered output
+      oldest_hit[i]     = (reserved_candidates[i] & oldest_mask[i]) != 8'd0;
+      lower_found[i][0] = 1'b0;
+      for (int o = 1; o < 8; o++) begin
+        lower_found[i][o] = lower_found[i][o-1] || reserved_candidates[i][o-1];
       end
-      if (reserved_candidates[i][oldest_reserved[i]]) begin
-        reserved_pick[i] = oldest_reserved[i];
-      end
+      reserved_single[i] = reserved_candidates[i] & (oldest_mask[i] | (oldest_hit[i] ? 8'd0 : ~lower_found[i]));
 
-      if (!reserved_take[i]) begin
+      if (drain[i]) begin
         reserved_outputs[i] = 8'd0;
       end
       else if (reserved_multicast[i]) begin
         reserved_outputs[i] = multicast_live[i];
       end
       else begin
-        reserved_outputs[i] = 8'd1 << reserved_pick[i];
+        reserved_outputs[i] = reserved_single[i];
       end
       reserved_taken = reserved_taken | reserved_outputs[i];
+
+      reserved_pick[i] = 3'd0;
+      for (int o = 0; o < 8; o++) begin
+        if (reserved_single[i][o]) begin
+          reserved_pick[i] = reserved_pick[i] | 3'(o);
+        end
+      end
+      reserved_first[i] = (reserved_single[i] & reserved_new[i]) != 8'd0;
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Continuation stage
-  // --------------------------------------------------------------------------
-  // The next cell of a packet that owns its outputs goes ahead of every new
-  // packet, because nothing else may use those outputs. Owned outputs of two
-  // inputs never overlap, and the picks cannot collide.
-  logic [7:0]      continue_reserved [8];
-  logic [7:0]      continue_best_effort [8];
-  logic [7:0]      continue_multicast;
+  // Continuation. The next cell of a packet that owns its outputs goes ahead
+  // of every new packet, because nothing else may use those outputs. Owned
+  // outputs of two inputs never overlap, so the picks cannot collide.
   logic [7:0]      continue_go;
   logic [7:0][1:0] continue_kind;
   logic [7:0][2:0] continue_output;
   logic [7:0][7:0] continue_outputs;
-  logic [7:0]      continue_taken;
 
   always_comb begin
-    continue_taken = '0;
     for (int i = 0; i < 8; i++) begin
-      continue_reserved[i]    = request_reserved[i] & ~first_reserved[i] & own_reserved[i] & output_ok;
-      continue_best_effort[i] = request_best_effort[i] & ~first_best_effort[i] & own_best_effort[i] & output_ok;
-      continue_multicast[i]   = multicast_next[i] && (multicast_target[i] & ~output_ok) == 8'd0;
-      continue_go[i]          = !drain[i] && !reserved_take[i] && (continue_multicast[i] || (continue_reserved[i] | continue_best_effort[i]) != 8'd0);
+      continue_go[i] = !drain[i] && !reserved_take[i] && continue_any[i];
 
       continue_kind[i]   = KIND_MULTICAST;
       continue_output[i] = 3'd0;
@@ -577,58 +732,23 @@ module xbar_arbiter
       else begin
         continue_outputs[i] = 8'd1 << continue_output[i];
       end
-      continue_taken = continue_taken | continue_outputs[i];
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Hold for waiting reservations
-  // --------------------------------------------------------------------------
-  // While a reserved input waits with a new packet for an output, other inputs
-  // start no packet there: in the slot before its reservation, because the new
-  // packet would still own the output at the reserved match, and while its
-  // deferred reservation is open.
-  logic [7:0][7:0] holder;
-  logic [7:0]      held;
-  logic [7:0][7:0] holdoff;
-
-  always_comb begin
-    held = '0;
-    for (int i = 0; i < 8; i++) begin
-      holder[i] = reserved_after[i] | deferred_for[i];
-      held      = held | (holder[i] & waiting[i]);
-    end
-    for (int i = 0; i < 8; i++) begin
-      holdoff[i] = held & ~holder[i];
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Multicast token stage
-  // --------------------------------------------------------------------------
-  logic [2:0] token;
+  // Multicast token. Its outputs are closed to new packets both when it
+  // claims them and when it waits for them, which is whenever its head is a
+  // new multicast packet that does not qualify for the reserved stage. That
+  // mask is therefore known in cycle 5, and only the claim waits for the
+  // reserved stage.
+  logic       token_claim;
+  logic       token_advance;
   logic [2:0] token_next;
   logic       token_found;
   logic [2:0] token_probe;
-  logic [7:0] token_holdoff;
-  logic [7:0] token_outputs;
-  logic       token_claim;
-  logic       token_wait;
-  logic       token_advance;
-  logic [7:0] block_new;
 
   always_comb begin
-    token_holdoff = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (token == 3'(i)) begin
-        token_holdoff = holdoff[i];
-      end
-    end
-    token_outputs = multicast_live[token];
-    token_claim   = multicast_first[token] && !drain[token] && !reserved_take[token] && !continue_go[token] && (token_outputs & ~(free & output_ok & ~reserved_taken & ~token_holdoff)) == 8'd0;
-    token_wait    = multicast_first[token] && !token_claim && !reserved_multicast[token];
-    block_new     = token_wait ? token_outputs : 8'd0;
-    token_advance = !multicast_first[token] || token_claim || (reserved_take[token] && reserved_multicast[token]);
+    token_claim   = token_ready && (token_outputs & reserved_taken) == 8'd0;
+    token_advance = !token_head || token_claim || ((reserved_take & reserved_multicast & token_of) != 8'd0);
 
     token_next  = token + 3'd1;
     token_found = 1'b0;
@@ -642,152 +762,138 @@ module xbar_arbiter
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Wavefront requests
-  // --------------------------------------------------------------------------
-  // Only new packets are left for the wavefront.
-  logic [2:0]      priority_diagonal;
-  logic [7:0]      close_now;
-  logic [7:0]      input_free;
-  logic [7:0]      output_free;
-  logic [7:0]      new_packet_ok;
-  logic [7:0]      wave_reserved [8];
-  logic [7:0]      wave_best_effort [8];
-  logic [7:0]      wave_request [8];
-  logic [7:0]      rotated_request [8];
+  // Wavefront over new unicast packets
+  logic [7:0] close_now;
+  logic [7:0] column_enable;
+  logic [7:0] row_enable;
+  logic [7:0] row_abort;
+  logic [7:0] wave_grant [8];
+  logic [7:0] row_granted;
+  logic [7:0] column_granted;
 
   always_comb begin
     close_now     = close_pending & output_ok;
-    output_free   = output_ok & ~reserved_taken & ~continue_taken & ~(token_claim ? token_outputs : 8'd0) & ~close_now;
-    new_packet_ok = free & output_free & ~block_new;
-
-    for (int i = 0; i < 8; i++) begin
-      input_free[i]       = !drain[i] && !reserved_take[i] && !continue_go[i] && !(token_claim && token == 3'(i));
-      wave_reserved[i]    = request_reserved[i] & first_reserved[i] & new_packet_ok & ~holdoff[i];
-      wave_best_effort[i] = request_best_effort[i] & first_best_effort[i] & new_packet_ok & ~holdoff[i];
-      wave_request[i]     = input_free[i] ? (wave_reserved[i] | wave_best_effort[i]) : 8'd0;
-    end
-
-    // Column j of the rotated matrix is output j + priority_diagonal.
-    for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        rotated_request[i][j]  = wave_request[i][3'(j) + priority_diagonal];
-      end
+    column_enable = column_open & ~reserved_taken;
+    for (int r = 0; r < 8; r++) begin
+      row_abort[r]  = (abort_valid & row_of[r]) != 8'd0;
+      row_enable[r] = !row_busy[r] && !(token_claim && row_token[r]);
     end
   end
+  xbar_matcher_wavefront u_wavefront (
+    .request        (row_request),
+    .row_enable     (row_enable),
+    .column_enable  (column_enable),
+    .grant          (wave_grant),
+    .row_granted    (row_granted),
+    .column_granted (column_granted)
+  );
 
   // --------------------------------------------------------------------------
-  // Staged results, cycle 5
+  // Grant merge
   // --------------------------------------------------------------------------
-  logic [7:0]      staged_grant_valid;
-  logic [7:0][1:0] staged_grant_kind;
-  logic [7:0][2:0] staged_grant_output;
-  logic [7:0]      staged_grant_first;
-  logic [7:0]      staged_select_valid;
-  logic [7:0][2:0] staged_select_input;
-  logic [7:0]      staged_close;
-  logic [7:0]      staged_request [8];
-  logic [7:0]      staged_reserved [8];
-
-  logic [7:0]      early_grant_valid;
-  logic [7:0][1:0] early_grant_kind;
-  logic [7:0][2:0] early_grant_output;
-  logic [7:0]      early_grant_first;
-  logic [7:0]      early_outputs [8];
-  logic [7:0]      early_select_valid;
-  logic [7:0][2:0] early_select_input;
+  // The stages and the wavefront serve disjoint inputs and outputs, so their
+  // selects are merged with an OR. An abort seen in the match cycle cancels
+  // the input's grant and selects, because its requests were registered
+  // before the cut and may name the freed cells.
+  logic [7:0]      stage_grant_valid;
+  logic [7:0][1:0] stage_grant_kind;
+  logic [7:0][2:0] stage_grant_output;
+  logic [7:0]      stage_grant_first;
+  logic [7:0]      stage_outputs [8];
+  logic [7:0]      stage_select_valid;
+  logic [7:0][2:0] stage_select_input;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      early_grant_valid[i]  = 1'b1;
-      early_grant_kind[i]   = KIND_MULTICAST;
-      early_grant_output[i] = 3'd0;
-      early_grant_first[i]  = 1'b0;
-      early_outputs[i]      = 8'd0;
+      stage_grant_valid[i]  = 1'b1;
+      stage_grant_kind[i]   = KIND_MULTICAST;
+      stage_grant_output[i] = 3'd0;
+      stage_grant_first[i]  = 1'b0;
+      stage_outputs[i]      = reserved_outputs[i] | continue_outputs[i] | (token_claim && token_of[i] ? token_outputs : 8'd0);
 
       if (drain[i]) begin
-        early_grant_kind[i]   = drain_kind[i];
-        early_grant_output[i] = drain_output[i];
+        stage_grant_kind[i]   = drain_kind[i];
+        stage_grant_output[i] = drain_output[i];
       end
       else if (reserved_take[i]) begin
-        early_outputs[i] = reserved_outputs[i];
         if (reserved_multicast[i]) begin
-          early_grant_first[i] = 1'b1;
+          stage_grant_first[i] = 1'b1;
         end
         else begin
-          early_grant_kind[i]   = KIND_RESERVED;
-          early_grant_output[i] = reserved_pick[i];
-          early_grant_first[i]  = (first_reserved[i] & reserved_outputs[i]) != 8'd0;
+          stage_grant_kind[i]   = KIND_RESERVED;
+          stage_grant_output[i] = reserved_pick[i];
+          stage_grant_first[i]  = reserved_first[i];
         end
       end
       else if (continue_go[i]) begin
-        early_outputs[i]      = continue_outputs[i];
-        early_grant_kind[i]   = continue_kind[i];
-        early_grant_output[i] = continue_output[i];
+        stage_grant_kind[i]   = continue_kind[i];
+        stage_grant_output[i] = continue_output[i];
       end
-      else if (token_claim && token == 3'(i)) begin
-        early_outputs[i]     = token_outputs;
-        early_grant_first[i] = 1'b1;
+      else if (token_claim && token_of[i]) begin
+        stage_grant_first[i] = 1'b1;
       end
       else begin
-        early_grant_valid[i] = 1'b0;
+        stage_grant_valid[i] = 1'b0;
       end
     end
 
     for (int o = 0; o < 8; o++) begin
-      early_select_valid[o] = 1'b0;
-      early_select_input[o] = 3'd0;
+      stage_select_valid[o] = 1'b0;
+      stage_select_input[o] = 3'd0;
       for (int i = 0; i < 8; i++) begin
-        if (early_outputs[i][o]) begin
-          early_select_valid[o] = 1'b1;
-          early_select_input[o] = early_select_input[o] | 3'(i);
+        if (stage_outputs[i][o] && !abort_valid[i]) begin
+          stage_select_valid[o] = 1'b1;
+        end
+        if (stage_outputs[i][o]) begin
+          stage_select_input[o] = stage_select_input[o] | 3'(i);
         end
       end
     end
   end
 
-  always_ff @(posedge clk_div2) begin
-    if (reset_div2) begin
-      staged_grant_valid  <= '0;
-      staged_select_valid <= '0;
-      staged_close        <= '0;
-      for (int i = 0; i < 8; i++) begin
-        staged_request[i] <= 8'd0;
-      end
-    end
-    else if (precompute_cycle) begin
-      staged_grant_valid  <= early_grant_valid;
-      staged_select_valid <= early_select_valid;
-      staged_close        <= close_now;
-      for (int i = 0; i < 8; i++) begin
-        staged_request[i] <= rotated_request[i];
-      end
-    end
-  end
-
-  always_ff @(posedge clk_div2) begin
-    if (precompute_cycle) begin
-      staged_grant_kind   <= early_grant_kind;
-      staged_grant_output <= early_grant_output;
-      staged_grant_first  <= early_grant_first;
-      staged_select_input <= early_select_input;
-      for (int i = 0; i < 8; i++) begin
-        staged_reserved[i] <= wave_reserved[i];
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Match, cycle 6
-  // --------------------------------------------------------------------------
-  logic [7:0]      wave_grant [8];
-  logic [7:0]      row_valid;
-  logic [7:0][2:0] row_column;
+  logic [7:0]      wave_valid;
+  logic [7:0]      wave_reserved;
+  logic [7:0][2:0] wave_output;
+  logic [7:0][2:0] row_output;
   logic [7:0]      row_reserved;
-  logic [7:0]      column_grant [8];
-  logic [7:0]      column_valid;
-  logic [7:0][2:0] column_input;
   logic [7:0]      column_abort;
+  logic [7:0][2:0] column_input;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      row_reserved[r] = (wave_grant[r] & row_reserved_request[r]) != 8'd0;
+      row_output[r]   = 3'd0;
+      for (int o = 0; o < 8; o++) begin
+        if (wave_grant[r][o]) begin
+          row_output[r] = row_output[r] | 3'(o);
+        end
+      end
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      wave_valid[i]    = 1'b0;
+      wave_reserved[i] = 1'b0;
+      wave_output[i]   = 3'd0;
+      for (int r = 0; r < 8; r++) begin
+        if (row_of[r][i]) begin
+          wave_valid[i]    = wave_valid[i] | row_granted[r];
+          wave_reserved[i] = wave_reserved[i] | row_reserved[r];
+          wave_output[i]   = wave_output[i] | row_output[r];
+        end
+      end
+    end
+
+    for (int o = 0; o < 8; o++) begin
+      column_abort[o] = 1'b0;
+      column_input[o] = 3'd0;
+      for (int r = 0; r < 8; r++) begin
+        if (wave_grant[r][o]) begin
+          column_abort[o] = column_abort[o] | row_abort[r];
+          column_input[o] = column_input[o] | row_input[r];
+        end
+      end
+    end
+  end
 
   logic [7:0]      match_grant_valid;
   logic [7:0][1:0] match_grant_kind;
@@ -796,101 +902,80 @@ module xbar_arbiter
   logic [7:0]      match_select_valid;
   logic [7:0][2:0] match_select_input;
 
-  xbar_matcher_wavefront u_wavefront (
-    .request (staged_request),
-    .grant   (wave_grant)
-  );
-
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      row_valid[i]    = wave_grant[i] != 8'd0;
-      row_column[i]   = 3'd0;
-      for (int j = 0; j < 8; j++) begin
-        if (wave_grant[i][j]) begin
-          row_column[i] = row_column[i] | 3'(j);
-        end
-      end
-    end
-
-    for (int o = 0; o < 8; o++) begin
-      column_input[o] = 3'd0;
-      for (int i = 0; i < 8; i++) begin
-        column_grant[o][i] = wave_grant[i][3'(o) - priority_diagonal];
-        if (column_grant[o][i]) begin
-          column_input[o] = column_input[o] | 3'(i);
-        end
-      end
-      column_valid[o] = column_grant[o] != 8'd0;
-      column_abort[o] = (column_grant[o] & abort_valid) != 8'd0;
-    end
-
-    // The reserved flags stay in output order, so they meet the columns
-    for (int i = 0; i < 8; i++) begin
-      row_reserved[i] = 1'b0;
-      for (int o = 0; o < 8; o++) begin
-        row_reserved[i] = row_reserved[i] | (column_grant[o][i] & staged_reserved[i][o]);
-      end
-    end
-  end
-
-  // An abort seen in this cycle cancels the input's grant, because its
-  // requests were read a cycle earlier and may name the dropped cells.
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      match_grant_valid[i] = (staged_grant_valid[i] || row_valid[i]) && !abort_valid[i];
-      if (staged_grant_valid[i]) begin
-        match_grant_kind[i]   = staged_grant_kind[i];
-        match_grant_output[i] = staged_grant_output[i];
-        match_grant_first[i]  = staged_grant_first[i];
+      match_grant_valid[i] = (stage_grant_valid[i] || wave_valid[i]) && !abort_valid[i];
+      if (stage_grant_valid[i]) begin
+        match_grant_kind[i]   = stage_grant_kind[i];
+        match_grant_output[i] = stage_grant_output[i];
+        match_grant_first[i]  = stage_grant_first[i];
       end
       else begin
-        match_grant_kind[i]   = row_reserved[i] ? KIND_RESERVED : KIND_BEST_EFFORT;
-        match_grant_output[i] = row_column[i] + priority_diagonal;
+        match_grant_kind[i]   = wave_reserved[i] ? KIND_RESERVED : KIND_BEST_EFFORT;
+        match_grant_output[i] = wave_output[i];
         match_grant_first[i]  = 1'b1;
       end
     end
 
-    for (int o = 0; o < 8; o++) begin
-      if (staged_select_valid[o]) begin
-        match_select_valid[o] = !abort_valid[staged_select_input[o]];
-        match_select_input[o] = staged_select_input[o];
-      end
-      else begin
-        match_select_valid[o] = column_valid[o] && !column_abort[o];
-        match_select_input[o] = column_input[o];
-      end
+    match_select_valid = stage_select_valid | (column_granted & ~column_abort);
+    match_select_input = stage_select_input | column_input;
+  end
+
+  // --------------------------------------------------------------------------
+  // Grant and select registers
+  // --------------------------------------------------------------------------
+  // The arbiter's own copies hold the result for the slot. The port copies
+  // load it in the match cycle and reload the own copy otherwise, rather than
+  // hold through their own output. A port flop then connects to the spine only
+  // through its input, and the placer can move it toward the ingress or the
+  // crossbar that it drives. Both copies have the same next state, so the keep
+  // attribute stops synthesis from merging them.
+  logic [7:0]      slot_grant_valid;
+  logic [7:0][2:0] slot_grant_output;
+
+  (* keep *)
+  always_ff @(posedge clk_div2) begin
+    if (reset_div2) begin
+      slot_grant_valid  <= '0;
+      slot_grant_kind   <= '0;
+      slot_grant_output <= '0;
+      slot_grant_first  <= '0;
+      slot_select_valid <= '0;
+      slot_select_input <= '0;
+      egress_close      <= '0;
+    end
+    else if (match_cycle) begin
+      slot_grant_valid  <= match_grant_valid;
+      slot_grant_kind   <= match_grant_kind;
+      slot_grant_output <= match_grant_output;
+      slot_grant_first  <= match_grant_first;
+      slot_select_valid <= match_select_valid;
+      slot_select_input <= match_select_input;
+      egress_close      <= close_now;
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
       grant_valid  <= '0;
-      select_valid <= '0;
-      egress_close <= '0;
-    end
-    else if (match_cycle) begin
-      grant_valid  <= match_grant_valid;
-      select_valid <= match_select_valid;
-      egress_close <= staged_close;
-    end
-  end
-
-  always_ff @(posedge clk_div2) begin
-    if (reset_div2) begin
       grant_kind   <= '0;
       grant_output <= '0;
-      grant_first  <= '0;
+      select_valid <= '0;
       select_input <= '0;
     end
-    else if (match_cycle) begin
-      grant_kind   <= match_grant_kind;
-      grant_output <= match_grant_output;
-      grant_first  <= match_grant_first;
-      select_input <= match_select_input;
+    else begin
+      grant_valid  <= match_cycle ? match_grant_valid : slot_grant_valid;
+      grant_kind   <= match_cycle ? match_grant_kind : slot_grant_kind;
+      grant_output <= match_cycle ? match_grant_output : slot_grant_output;
+      select_valid <= match_cycle ? match_select_valid : slot_select_valid;
+      select_input <= match_cycle ? match_select_input : slot_select_input;
     end
   end
 
-  // Deferred reservations, updated with the match inputs of cycle 5
+  // --------------------------------------------------------------------------
+  // State moved by the match
+  // --------------------------------------------------------------------------
   logic [7:0] named_waiting;
   logic [7:0] deferred_waiting;
   logic [7:0] deferred_served;
@@ -911,7 +996,7 @@ module xbar_arbiter
       deferred_valid <= '0;
       deferred_input <= '0;
     end
-    else if (precompute_cycle) begin
+    else if (match_cycle) begin
       for (int o = 0; o < 8; o++) begin
         if (!calendar_enabled || output_down[o]) begin
           deferred_valid[o] <= 1'b0;
@@ -927,22 +1012,18 @@ module xbar_arbiter
     end
   end
 
-  // Priority diagonal and multicast token
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
       priority_diagonal <= 3'd0;
       token             <= 3'd0;
     end
-    else begin
-      if (match_cycle) begin
-        priority_diagonal <= priority_diagonal + 3'd1;
-      end
-      if (precompute_cycle && token_advance) begin
+    else if (match_cycle) begin
+      priority_diagonal <= priority_diagonal + 3'd1;
+      if (token_advance) begin
         token <= token_next;
       end
     end
   end
-
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
