@@ -272,6 +272,11 @@ k  Counter             Counts
                        word or a closing word (3.5)
 =  ==================  =================================================================
 
+The transmit counters count a packet when its eop word, or the word that ends it early, enters the
+egress buffer, not when it leaves on the link. A packet whose transmit link falls after that word
+was stored, and before it was sent, is therefore still counted in ``tx_packet`` or
+``tx_truncated``. The testbench does not make this case.
+
 Each counter is a 3-bit low part, which counts its own events, and a 29-bit high part, which takes
 the carry of the low part when a rotation over the eight kinds visits it, one kind per ``clk_div2``
 cycle. A ``COUNTER`` read is answered in the cycle in which the rotation reaches its kind k, 0 to 7

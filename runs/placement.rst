@@ -61,6 +61,7 @@ P8     174,010      -24.2 / 301 (all)    -74.7                  +233.8    flow
 P9     155,315      -18.5                -109.6 / 162 (all)     +230.7    flow
 P10    155,705      -148.3               -177.6 / 2,329 (all)   +206.5    flow
 P11    157,761      -3.3 / 9 (all)       +25.0                  +236.1    flow
+P12    156,812      -50.6 / 21           -77.8 / 438            +252.5    flow
 =====  ===========  ===================  =====================  ========  =========
 
 A run between P6 and P7, on RTL that differed from P7 only in the stream table's pick logic, gave
@@ -157,7 +158,38 @@ The netlist counts 139,771 cells by the size rule (137,899 for S4), with one mor
 and 17.4% of the placed cells are SLVT (14.2% in P9), the rise coming from synthesis. Hold at the
 slow corner with ideal clocks is +8.5 ps. Both clocks are now within 5% of their periods.
 
-7. Not checked
+7. One-cycle match from qualified requests (P12)
+================================================
+
+P10 showed where the trial's 40 levels came from: about 230 ps of buffer tree on the readiness and
+ownership flops, some 10 levels to qualify the reserved candidates and mask the columns, the 16
+levels of the wavefront, and 6 more to rotate, encode and merge the grants. Its failing paths into
+the ingress heads had a second cause. Each port grant flop held its value through its own output,
+which tied it to the hold gate in the spine, so the whole wire from the spine to the ingress lay on
+the ingress path.
+
+The match now qualifies the requests with the ownership and readiness of the match cycle and
+registers them in cycle 5, together with the stage flags, the rotated wavefront rows and the column
+masks. In cycle 6 the stages settle side by side and their merge is a priority choice between
+flags that are already known (specification 5.3). Each grant and select register has a port copy
+that reloads from the arbiter's own copy between matches. P12 is ``make place`` on that RTL, on the
+main line before the change of P11, with the flow of P9. Before repair 1,354 endpoints missed by up
+to 441.8 ps.
+
+=============================  ==============================  ========================================
+Path                           P10                             P12
+=============================  ==============================  ========================================
+match, into the grant flops    -153.3 (40 cells, 8 buffers)    +45.3 (27 cells, 3 buffers)
+grants into the ingress heads  -174.1 (158 endpoints)          -34.2 (34 cells, 10 buffers, 33 endpoints)
+clk_core                       -148.3                          -50.6 (queue memory tag)
+clk_div2                       -177.6 / 2,329                  -77.8 / 438 (link into the head flags)
+=============================  ==============================  ========================================
+
+The match itself now meets, and the remaining ``clk_div2`` misses are the link-to-head paths that
+P11 removes. The queue memory tag path on ``clk_core`` moved between -50.6 and -77.3 ps over three
+placements of the same logic, which points at placement spread rather than depth.
+
+8. Not checked
 ==============
 
 Hold was read at the slow corner only, and no clock tree exists, so crossing arrivals and skew are

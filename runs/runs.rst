@@ -50,6 +50,7 @@ P9     placement      155,315         -18.5     -109.6    +230.7    -4.2       +
 P10    placement      155,705         -148.3    -177.6    +206.5    -159.5     +8.4      .      28,289 (50%)
 R11    global route   0 overflow      .         -14.4     .         -0.1       +2.0      .      .
 P11    placement      157,761         -3.3      +25.0     +236.1    -0.016     +8.5      .      28,655 (51%)
+P12    placement      156,812         -50.6     -77.8     +252.5    -10.2      +8.6      .      28,787 (51%)
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -80,4 +81,4 @@ the utilization that the placer reports.
 R11 carries P9 through the tree, the repair after it and the route stage (commit 3cd7b7c); its
 figures are global-route estimates one corner to a session, with setup captured on ``clk_div2``.
 P11 places the RTL of commit 70ef129 (registered stall timeout, queue manager pop) with the flow of
-P9.
+P9. P12 places the one-cycle match (specification 5.3) on the RTL before P11, with the same flow.
