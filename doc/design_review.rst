@@ -103,7 +103,7 @@ The findings are listed below with their fixes and covering runs.
 |       |          | pass no edge in OpenSTA, so their      | ``clk_core`` root is a buffer rather   |                          |        |             |
 |       |          | flops went untimed in the flow.        | than a gate (2.4).                     |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-10 | high     | Matching greedily, reservations first  | A parallel match in one ``clk_div2``   | ``runs/placement.rst``   | open   | pass (P12)  |
+| DR-10 | high     | Matching greedily, reservations first  | A parallel match in one ``clk_div2``   | ``runs/placement.rst``   | open   | pass (P13)  |
 |       |          | and then round robin input by input,   | cycle. The requests are qualified with | (matcher paths at the    |        |             |
 |       |          | chains 8 steps of about 8 levels each. | ownership and readiness and registered | slow corner)             |        |             |
 |       |          | That is close to 2.3 ns at SS, while a | in the cycle before, the stages pick   |                          |        |             |

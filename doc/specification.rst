@@ -665,12 +665,11 @@ grant to the ingress, cycle 7  ``grant_kind`` to the ingress's ``head_tag_q``  1
 =============================  ==============================================  ============  ======
 
 The match thus takes 28 logic levels and 2 buffers, about 1050 ps after the flop's 75 ps from clock
-to output, which leaves some 370 ps for wire. After placement (run P12, slow corner, before the
-clock tree) the match meets with 45.3 ps to spare (``drain`` to ``grant_output``, 27 cells of which
-3 are buffers), the qualification with 45.7 ps, and an abort that crosses the strip into the
-qualification with 71.5 ps. The grant registers reach the head flags of the ingresses with -34.2 ps
-at worst (34 cells, 10 buffers), so the ingress side of the grant register is the tighter one. A
-greedy match, eight chained steps of some 8 levels each, would need about 2.3 ns.
+to output, which leaves some 370 ps for wire. After placement of the whole RTL (run P13, slow
+corner, before the clock tree) the match meets with 79.1 ps to spare, the qualification in cycle 5
+with 36.8 ps (the row flags, fed from the ingress requests across the strip), and the grant
+registers reach the ingresses with 130.7 ps. A greedy match, eight chained steps of some 8 levels
+each, would need about 2.3 ns.
 
 5.4 Crossbar and select paths
 -----------------------------
