@@ -257,8 +257,10 @@ The route-stage repair, one corner to a session on global-route parasitics, gave
 At the end 17 setup endpoints miss by up to 14.4 ps (135 ps in all) at the slow corner, and hold is
 met at both corners in that estimate, with the fast corner read before the last session. As in R10,
 each repair reached its goal inside its session, and legalization with the incremental route took
-part of it back. R11 has not been detail-routed: the machine's memory was held by R10's detailed
-route.
+part of it back. Detailed routing of R11 was started later at 8 threads (the final stage of the
+same flow) and stopped in its second pass, at 43 GB resident with 40 GB swapped out, to free memory
+for the placement runs P11 to P13, whose RTL replaces that of R11. R11 therefore stays at global
+route, and the grid with M8 at the M7 pitch has still not been judged on a routed design.
 
 11. Result
 ==========
