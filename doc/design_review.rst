@@ -13,7 +13,9 @@ Before any design work, the first version of this specification (the plan) went 
 taken no part in writing it and who read only the requirements and the plan. Each finding below is a
 case that they worked through step by step and showed to fail. A second reading of the plan against
 the requirements gave the cases DR-15 to DR-19, each of which was then tested on the design as
-built. Section numbers in the table refer to the design specification.
+built. The clock gates of idle ports, the hold of the up levels and the packet bit of aborts were
+later read in the same way, which gave DR-20 to DR-24. Section numbers in the table refer to the
+design specification.
 
 A row is closed when its fix is part of the specification, and open when it still rests on a figure
 that a run has to produce or leaves a target missed. The status column is updated as the covering
@@ -170,8 +172,15 @@ The findings are listed below with their fixes and covering runs.
 |       |          | forwarded sop, so its first link cell  | until its packet ends or its next link |                          |        |             |
 |       |          | needs a word of the second crossbar    | cell begins, which brings stripped     |                          |        |             |
 |       |          | cell, which may come slots later, and  | reserved latency to 16 cycles, over    |                          |        |             |
-|       |          | valid drops inside a transmit link     | the target of 12 (4).                  |                          |        |             |
-|       |          | cell.                                  |                                        |                          |        |             |
+|       |          | valid drops inside a transmit link     | the target of 12 (4). A layout with    |                          |        |             |
+|       |          | cell.                                  | one crossbar cell per link cell and a  |                          |        |             |
+|       |          |                                        | hold at the egress reached 11 cycles   |                          |        |             |
+|       |          |                                        | in the bench, but its own review found |                          |        |             |
+|       |          |                                        | that it lets an output without credit  |                          |        |             |
+|       |          |                                        | stall its input, overruns a receiver   |                          |        |             |
+|       |          |                                        | that offers one credit, and still      |                          |        |             |
+|       |          |                                        | misses for stripped multicast, so it   |                          |        |             |
+|       |          |                                        | is not in the design.                  |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
 | DR-19 | medium   | At depth 6 two cells in adjacent slots | A fixed landing buffer of 4 words      | ``tests/depth_sweep``,   | closed | pass        |
 |       |          | need more words than the buffer holds. | beyond ``EGRESS_DEPTH``. A lone cell   | ``test=reserved_odd``    |        |             |
@@ -179,4 +188,41 @@ The findings are listed below with their fixes and covering runs.
 |       |          | cannot take its reservation in the     | cells at 9, within the 10 words at     |                          |        |             |
 |       |          | next slot, and after any lost slot it  | depth 6 (3.8, 5.7).                    |                          |        |             |
 |       |          | cannot catch up.                       |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-20 | medium   | Output p has timed out for want of     | The count of cycles without a credit   | ``test=neighbour`` (idle | closed | pass; no    |
+|       |          | credits when both neighbours reset, so | and the down state are kept in the     | and wake of port 6 and   |        | case times  |
+|       |          | the port goes idle. Its receiver then  | arbiter, which is not gated, from the  | of every port)           |        | out before  |
+|       |          | comes up and sends its only credits    | egress's ungated credit count. The     |                          |        | idling      |
+|       |          | while the gates are still closed. If   | count restarts while the link is down, |                          |        |             |
+|       |          | recovery were an event seen by gated   | so the output is live again once its   |                          |        |             |
+|       |          | logic, output p would stay down for    | discard period ends (2.6, 3.9).        |                          |        |             |
+|       |          | good.                                  |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-21 | medium   | An abort reaches the arbiter in cycle  | The packet bit and the ownership       | ``test=link_errors``     | open   | no run      |
+|       |          | 6 while a first cell of another queue  | follow the grants and selects that     | (cut beside a held       |        | makes this  |
+|       |          | of the same input is granted. If the   | remain after the cancel (3.6).         | packet)                  |        | exact case  |
+|       |          | cancelled grant still toggled the      |                                        |                          |        |             |
+|       |          | arbiter's packet bit or took its       |                                        |                          |        |             |
+|       |          | output, the two copies of the bit      |                                        |                          |        |             |
+|       |          | would disagree and the output would    |                                        |                          |        |             |
+|       |          | stay owned by a packet that never      |                                        |                          |        |             |
+|       |          | started.                               |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-22 | low      | A peer level is high only at the edge  | The peer levels at the deciding edge   | ``test=neighbour``       | closed | pass        |
+|       |          | that decides the close. If that sample | count toward quiet, so such a level    |                          |        |             |
+|       |          | were ignored, the port would go idle   | keeps the gates open (2.6).            |                          |        |             |
+|       |          | with its receiver holding a stale up   |                                        |                          |        |             |
+|       |          | level and never wake.                  |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-23 | low      | At a port that wakes, credits are      | The lag is stated with the field       | none: no run reads       | closed | not run     |
+|       |          | counted from the first cycle in which  | (interface specification, 5.3).        | ``STATUS`` during a wake |        |             |
+|       |          | the link is up, but                    |                                        |                          |        |             |
+|       |          | ``STATUS.tx_link_up`` rises up to 4    |                                        |                          |        |             |
+|       |          | ``clk_div4`` cycles later, which the   |                                        |                          |        |             |
+|       |          | register description did not say.      |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-24 | low      | A gated unit that kept a slot number   | Units behind the port gates keep only  | ``test=neighbour``       | closed | pass        |
+|       |          | would come back behind the arbiter by  | the cycle within a slot, and the slot  |                          |        |             |
+|       |          | the number of slots it missed.         | number is kept by the arbiter, which   |                          |        |             |
+|       |          |                                        | is never gated (2.6).                  |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+

@@ -345,7 +345,9 @@ Bits   Field               Access  Meaning
 0      ``align_mismatch``  W1C     an align pulse disagreed with the phase (sticky)
 1      ``sweep_busy``      RO      the table or calendar sweep after reset is running
 15:8   ``output_down``     RO      bit 8 + o, output o is down
-23:16  ``tx_link_up``      RO      bit 16 + p, transmit link p is up
+23:16  ``tx_link_up``      RO      bit 16 + p, transmit link p is up (up to 4
+                                   ``clk_div4`` cycles late at a port that wakes
+                                   from idle, specification 2.6)
 31:24  ``rx_link_up``      RO      bit 24 + p, receive link p is up
 =====  ==================  ======  ==================================================
 

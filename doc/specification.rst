@@ -200,7 +200,10 @@ A port that has been quiet for 8 consecutive ``clk_div4`` cycles (two slots) at 
 from that boundary on. It stays idle until a slot ends in which either peer level was sampled high
 in any cycle, and both gates open again at the boundary that follows. The gates change only at slot
 boundaries, so the gated logic misses a whole number of slots, and the slot counters behind the
-gates are still aligned with the arbiter and the crossbar when they open. The local reset of the
+gates are still aligned with the arbiter and the crossbar when they open. These counters hold only
+the cycle within a slot. The slot number, which names the calendar entry, is kept by the arbiter,
+which is never gated. The peer levels at the deciding edge count as well, so a level sampled high
+at that edge keeps the gates open. The local reset of the
 port opens both gates in the cycle it rises, so the gated registers see a reset at the same edges as
 the rest of the block.
 
@@ -422,7 +425,9 @@ serves it:
 
 All five stages are evaluated in cycle 6, and their order is one of priority only. An abort that
 reaches the arbiter in cycle 6 cancels the grant of its input and the selects of that grant, because
-the registered requests may name cells that the cut has freed. An abort that arrives earlier has
+the registered requests may name cells that the cut has freed. A grant cancelled this way neither
+toggles the packet bit of its queue nor takes ownership of its outputs, because both follow the
+grants and selects that remain after the cancel. An abort that arrives earlier has
 already released its outputs in the ownership that the qualification reads. A multicast cell
 crosses once to its whole set (Fibre Channel switching, section 11.2.3), so its outputs are granted
 together or not at all.
@@ -517,7 +522,9 @@ saw the link fall can still arrive for about 2 slots. Credits that arrive meanwh
 An output is down while its transmit link is down and for the 4 slots after it comes up (3.8). It
 is also down once its credit count (credits received and not yet spent) has stayed at zero for
 ``DOWN_TIMEOUT`` ``clk_div4`` cycles, whose reset value is one calendar period. It recovers at the
-next slot boundary after a credit arrives while its link is up. The arbiter sends ``output_down`` to
+next slot boundary after a credit arrives while its link is up. The count of cycles without a credit
+restarts whenever the transmit link is down, so an output whose link falls and comes back, an idle
+port's included (2.6), starts again as a live output once its discard period ends. The arbiter sends ``output_down`` to
 every ingress, each through a register of its own placed beside that ingress. Each ingress discards
 and counts the cells queued for a down output, removes it from multicast sets at lookup and at the
 queue head, and discards a multicast cell left with no output. The down state changes only at slot
