@@ -174,13 +174,18 @@ The findings are listed below with their fixes and covering runs.
 |       |          | cell, which may come slots later, and  | reserved latency to 16 cycles, over    |                          |        |             |
 |       |          | valid drops inside a transmit link     | the target of 12 (4). A layout with    |                          |        |             |
 |       |          | cell.                                  | one crossbar cell per link cell and a  |                          |        |             |
-|       |          |                                        | hold at the egress reached 11 cycles   |                          |        |             |
-|       |          |                                        | in the bench, but its own review found |                          |        |             |
-|       |          |                                        | that it lets an output without credit  |                          |        |             |
-|       |          |                                        | stall its input, overruns a receiver   |                          |        |             |
-|       |          |                                        | that offers one credit, and still      |                          |        |             |
-|       |          |                                        | misses for stripped multicast, so it   |                          |        |             |
-|       |          |                                        | is not in the design.                  |                          |        |             |
+|       |          |                                        | hold at the egress reached 12 cycles,  |                          |        |             |
+|       |          |                                        | counted from the header, in the bench. |                          |        |             |
+|       |          |                                        | Its review found that it let an output |                          |        |             |
+|       |          |                                        | without credit stall its input and     |                          |        |             |
+|       |          |                                        | could overrun a receiver that offers   |                          |        |             |
+|       |          |                                        | one credit, which a later version      |                          |        |             |
+|       |          |                                        | answers with a priority stage in the   |                          |        |             |
+|       |          |                                        | match, and that stripped multicast     |                          |        |             |
+|       |          |                                        | still misses. That version is not      |                          |        |             |
+|       |          |                                        | merged with the one-cycle match,       |                          |        |             |
+|       |          |                                        | reviewed again or placed, so it is not |                          |        |             |
+|       |          |                                        | in the design.                         |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
 | DR-19 | medium   | At depth 6 two cells in adjacent slots | A fixed landing buffer of 4 words      | ``tests/depth_sweep``,   | closed | pass        |
 |       |          | need more words than the buffer holds. | beyond ``EGRESS_DEPTH``. A lone cell   | ``test=reserved_odd``    |        |             |
