@@ -971,14 +971,15 @@ Run               Cases
                   input to its neighbour output
 ``multicast``     multicast sets after the zone masks, two outputs reserved for each of
                   four inputs in every slot with the oldest cell first, broadcast cells
-                  under full unicast load
+                  under full unicast load, a reserved multicast set beside a busy output
 ``credits``       input credits exhausted, an output down with cells queued for it,
                   multicast with a down output and waiting for one, a cap that cuts a
                   packet after its first cell, the closing word, a flushed packet that
-                  never started
+                  never started, a cut on an input while it flushes a down output
 ``link_errors``   gaps inside link cells, a packet cut short by a sop, a stray word, an
                   overrun, a stall cut by ``STALL_TIMEOUT``, gaps in packets queued behind
-                  others, a cut beside a stalled packet of the same input
+                  others, a cut beside a stalled packet of the same input, a stall cut
+                  after a continuation cell
 ``tables``        register map, strobes and responses, stream, zone mask and calendar
                   writes during traffic
 ``reset_core``    the shortest ``rst_n`` pulse with the links idle, ``rst_n`` alone during
@@ -1006,10 +1007,17 @@ fails if any control output is unknown in the 256 ``clk_core`` cycles that follo
 
 Together the runs must catch 26 of 30 drawn mutants over all modules and 14 of 20 in control logic,
 and from RTL freeze they must reach 90% of the lines and branches. CI runs the mutant check on every
-landing, together with the runs themselves. The runs catch 29 of 30 and 19 of 20, and cover 98.1%
-of the lines and 97.6% of the branches.
+landing, together with the runs themselves. The runs catch 29 of 30 and 19 of 20, and cover 98.2%
+of the lines and 97.8% of the branches.
 
-Three mutants survive. In the first, the low-word valid flag of egress 7 inverts at the end of each
+Three cases answer mutants that earlier runs let through. A cut on input 2 in the cycle in which
+its queue manager flushes a cell for a down output (credits) catches a flush that ignores the cut.
+A reserved multicast set of input 5 that leaves out a busy output 4 (multicast) catches a grant
+that covers an output outside the set. A stall cut after a continuation cell at output 7
+(link_errors) catches an output select that marks every cell as a first cell, because the abort
+then no longer matches the packet bit that the output keeps.
+
+Two mutants survive. In the first, the low-word valid flag of egress 7 inverts at the end of each
 even-phase cycle. It is read only at even-phase edges, and in functional mode the cycle after an
 even-phase cycle always rewrites it, because ``clk_div2`` edges are at least two ``clk_core`` cycles
 apart (2.3). The mutant is therefore equivalent in functional mode and differs only with
@@ -1017,11 +1025,6 @@ apart (2.3). The mutant is therefore equivalent in functional mode and differs o
 granted only when no other port waits, and the port has taken its entry before the repeat returns,
 so contents, order and counters never change. Only the timing of the next lookup moves by one
 ``clk_div2`` cycle, which this specification leaves free within the bounds of 3.3.
-In the third, bit 5 of one output's count of charged cells is inverted at every load, so while the
-link is up it flips in every ``clk_div2`` cycle. The count reaches the match only through the
-readiness registered at the end of cycle 5, and ``egress_link_up`` rises a fixed number of cycles
-after a ``clk_div4`` edge, so that register always takes the true count. The mutant is therefore
-equivalent in functional mode.
 
 9.4 Scan shift
 --------------

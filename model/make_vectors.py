@@ -255,6 +255,13 @@ def test_multicast():
     broadcast_setup += [stream_write(0xA0, ALL_OUTPUTS)]
     broadcast_setup += unicast_streams()
     broadcast = permutation_rounds(40, [1], broadcast_every=4, broadcast_stream=0xA0)
+    # Outputs 6 and 7 are reserved for input 5 in every slot, and it sends a
+    # reserved stream to both while input 1 keeps output 4 busy. The reserved
+    # grant must cover exactly the set, so output 4 sees only input 1 cells.
+    reserved_set_setup = [stream_write(0xA8, 0xC0, reserved=True), (ADDRESS_CONTROL, 1)]
+    reserved_set_setup += calendar(lambda s: {6: 5, 7: 5})
+    reserved_set = [packet(5, 0xA8, 8 * (1 + k % 2) - k % 3, empty=k % 8, gap=k % 3) for k in range(12)]
+    reserved_set += [packet(1, 8 * 4 + 1, 8 * (1 + k % 3), empty=(k + 2) % 8) for k in range(10)]
     return [
         Phase("setup", writes=setup, quiet=16),
         Phase("sets", packets=traffic),
@@ -262,6 +269,7 @@ def test_multicast():
               packets=fill + held, quiet=80),
         Phase("calendar pairs released", budgets=dict.fromkeys(range(PORTS), UNLIMITED)),
         Phase("broadcast under load", writes=broadcast_setup, packets=broadcast, measure=MEASURE_BROADCAST),
+        Phase("reserved multicast set", writes=reserved_set_setup, packets=reserved_set),
     ]
 
 
@@ -323,6 +331,23 @@ def test_credits():
     cap_cut = [packet(1, 0xB3, 8) for _ in range(7)]
     cap_cut.append(packet(1, 0xB3, 20 * WORDS_PER_CELL, gap=30, close_after=WORDS_PER_CELL, flags=FLAG_CAP_CUT))
     after = [packet(1, 0xB3, 8 * (k + 1), gap=40 if k == 0 else 0) for k in range(2)]
+    # Input 2 fills its whole pool with cells for output 0, whose credits are
+    # withheld, and waits for credits with two packets for output 5 behind
+    # them. Output 5 is held meanwhile by a long packet from input 6, so the
+    # first cell of each packet stays queued. Once output 0 is down, the
+    # flush frees the pool three cells a slot, the first packet starts on the
+    # returned credits, and its gap inside a link cell cuts it while the
+    # flush still runs.
+    flush_cut_setup = [
+        (ADDRESS_QUEUE_CAPS + 4 * 2, caps_word(best_effort=32, minimum=0)),
+        (ADDRESS_DOWN_TIMEOUT, 300),
+    ]
+    flush_cut = [packet(2, 0xE8, 64, empty=k, flags=FLAG_DOWN_FLUSH) for k in range(5)]
+    flush_cut += [packet(2, 0xED, 24, fault=FAULT_PAUSE, fault_word=12, fault_length=3, flags=FLAG_DROPPABLE)
+                  for _ in range(2)]
+    flush_cut.append(packet(2, 0xED, 16, empty=5))
+    flush_cut.append(packet(6, 0xED, 640, empty=2))
+    flush_cut_restore = [(ADDRESS_QUEUE_CAPS + 4 * 2, caps_word()), (ADDRESS_DOWN_TIMEOUT, 128)]
     return [
         Phase("setup", writes=setup, quiet=16),
         Phase("input credits exhausted", budgets={3: 0}, packets=exhaust, quiet=120),
@@ -344,6 +369,10 @@ def test_credits():
         Phase("closing word", writes=[(ADDRESS_DOWN_TIMEOUT, 128)], budgets={6: UNLIMITED}, packets=after),
         Phase("odd caps held", writes=caps_setup, budgets=dict.fromkeys(range(PORTS), 0), packets=capped, quiet=120),
         Phase("odd caps released", writes=caps_restore, budgets=dict.fromkeys(range(PORTS), UNLIMITED)),
+        Phase("cut during a flush", writes=flush_cut_setup, budgets={0: 0}, packets=flush_cut, quiet=240,
+              expect=False),
+        Phase("output 0 back after the cut", writes=flush_cut_restore, budgets={0: UNLIMITED},
+              packets=[packet(2, 0xE8, 16, gap=40)], expect=False),
     ]
 
 
@@ -394,7 +423,20 @@ def test_link_errors():
         Phase("reserved cut beside a held packet", budgets=beside_budgets(4), packets=cut_beside(4, 0xA0),
               quiet=120),
         Phase("held reserved packets released", budgets=dict.fromkeys(range(PORTS), UNLIMITED)),
+        Phase("cut after a continuation cell", packets=continuation_cut(), quiet=120),
     ]
+
+
+def continuation_cut():
+    """Input 3 stalls between the second and third link cells of a packet
+    for output 7 until STALL_TIMEOUT cuts it, after its first and second
+    cells have crossed. The abort must free output 7 and close the packet
+    after 16 words, and packets from inputs 4 and 6 must then follow."""
+    packets = [packet(3, 0xC7, 32, fault=FAULT_PAUSE, fault_word=16, fault_length=60, close_after=16)]
+    packets.append(packet(3, 0xC7, 12, empty=4))
+    packets.append(packet(4, 0xC7, 16, empty=1, gap=90))
+    packets.append(packet(6, 0xC7, 24, empty=6, gap=100))
+    return packets
 
 
 def beside_budgets(first):
