@@ -239,3 +239,29 @@ area), and left hold at +16.8 ps at the slow corner with setup unchanged. H3 the
 corner alone and repaired setup, which took five minutes, 73 buffers and 225 resized cells to reach
 0.0 ps with no failing endpoint. The flow's repair after the tree now runs these steps in three
 sessions (fast hold, slow setup, fast hold again); run R8 in runs/routing.rst reproduced them.
+
+10. Trees of the whole RTL with idle-port gates (C6)
+===================================================
+
+C6 builds the trunk tree and the balance of the three trees on the placed database of P13, whose
+RTL adds a clock gate on the ``clk_div2`` and ``clk_div4`` branch of every port (specification 2.6).
+The tree script hangs each port gate on the trunk's quarter buffer and gives it one buffer for each
+region that its registers occupy. The balance reached a target of 494.0 ps with 577 tap delay
+buffers, and padded 277 early registers with 984 buffers. The project's clock script on the balanced
+database, with placement estimates, gave the figures below in ps::
+
+   slow  clk_core  skew 60.9  insertion mean 503.7  max 534.0
+         clk_div2  skew 54.2  insertion mean 499.1  max 531.1
+         clk_div4  skew 59.6  insertion mean 498.3  max 529.6
+         crossings worst 44.8 (core-div2), 47.1 (core-div4), 45.2 (div2-div4)
+   fast  clk_core  skew 39.0  insertion max 381.7
+         crossings worst 43.9
+   MISS slow clk_core: insertion 534.0 ps over 350.0
+   CLOCKS FAIL
+
+Skew and crossing arrivals meet their limits at both corners, and insertion misses at the slow
+corner on every clock and at the fast corner on ``clk_core``, as in C5 and R10. The port gates add
+one gate and its buffers to the divided branches, and the balance then holds ``clk_core`` to the
+same mean, so every tree is about 50 ps later than the 442.7 to 455.0 ps means of R11. The root
+cells and mux take 58.6 ps, and the trunk and local trees the rest. Timing repair after the tree
+was not run on C6.
