@@ -241,7 +241,7 @@ corner alone and repaired setup, which took five minutes, 73 buffers and 225 res
 sessions (fast hold, slow setup, fast hold again); run R8 in runs/routing.rst reproduced them.
 
 10. Trees of the whole RTL with idle-port gates (C6)
-===================================================
+====================================================
 
 C6 builds the trunk tree and the balance of the three trees on the placed database of P13, whose
 RTL adds a clock gate on the ``clk_div2`` and ``clk_div4`` branch of every port (specification 2.6).
