@@ -215,7 +215,10 @@ Three ``clk_core`` endpoints fail, with -34.5 ps of total negative slack, and ev
 5% of its period (42 ps on ``clk_core``). The design holds 163,828 placed cells (29,557 um2, 52% of
 the core), 16.8% of them SLVT, and hold at the slow corner with ideal clocks is +8.5 ps. The new
 ``clk_div4`` path crosses from ``clk_core`` into the idle logic's settle count and is timed over one
-``clk_core`` period, as every crossing is.
+``clk_core`` period, as every crossing is. The floorplan check passes on P13 (47.08% utilization at
+the floorplan, 32 chains of 846 to 847 flops, 16.8% SLVT). The picture runs/placement_p13.png
+shows the units by colour; the placer has put the control unit between the first two RAM columns
+rather than in the west zone, and its AXI paths still meet.
 
 9. Not checked
 ==============
