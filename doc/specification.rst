@@ -753,8 +753,10 @@ flop outputs, most of them feeding the hold multiplexer in front of another flop
 script of the flow runs five further rounds of balancing and resynthesis for delay after its first
 mapping, and these kept those inverters and split the multiplexers into more cells. The flow now
 maps once over structural choices (``&dch`` and ``&nf``) and then sizes as before. Run S4 gives
-151,362 cells, 138,112 of them counted against the limit, and 26,028 flip-flops, with the same
-registers and 7% less cell area. The planned and synthesized cells of each unit are listed
+151,246 cells, 137,899 of them counted against the limit, and 25,894 flip-flops, with the same
+registers and 7% less cell area. The RTL with the one-cycle match, the protocol fixes and the
+idle-port gates gives 159,612 cells, 145,000 of them counted, and 27,094 flip-flops (the synthesis
+of run P13). The planned and synthesized cells of each unit are listed
 below. The synthesized figures come from a synthesis of each unit on its own with Yosys and ABC on
 the kit's LVT cells, which counts about three quarters of the cells that the flow gives for the same
 RTL.
@@ -785,7 +787,7 @@ The die is a strip with a 4:1 aspect ratio and its long axis east-west. It was s
 utilization from the first synthesis, counting the cell area and the 6037 um2 of the ten macros, and
 is frozen together with the RTL at 481.68 x 120.42 um (58,004.9 um2), with a core of 479.52 x
 118.26 um (56,708 um2). Later netlists keep this outline. The netlist of run S4, mapped with a single
-ABC pass (5.8), fills 44.9% of the core at the floorplan.
+ABC pass (5.8), fills 44.9% of the core at the floorplan, and that of run P13 47.1%.
 The macro row gives a lower bound. Each of the four port columns holds two queue RAMs back to back,
 each with a 10 um channel on its pin edge, which is 53.4 um. With the centre spine and the west zone
 at about 24 um each, the strip is at least 262 um long and so at least 65.5 um high.
