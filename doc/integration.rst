@@ -47,7 +47,11 @@ specification, section 2.1) assumes that the neighbours abut the block.
 The block and each neighbour may enter and leave reset in any order and at any time. A link carries
 traffic only while both up levels are high, and credits start again by themselves when it comes up.
 A neighbour that resets during traffic ends the packets in progress on its link, and the block
-counts them.
+counts them. An up level that falls must stay low for at least 3 ``clk_div4`` cycles, as the block's
+own levels do (interface specification, section 3.3). A port whose two neighbours are both down
+stops the clocks of its own logic after two quiet slots and wakes at the next slot boundary after
+either up level rises, so its first credit comes up to 4 ``clk_div4`` cycles later than at a port
+that was running.
 
 4. Control
 ==========
