@@ -588,7 +588,9 @@ then starts in cycle 11 to 14, and the first forwarded word reaches the tx pins 
 which is 13 to 16 cycles after it was on the rx pins. A packet of 5 to 8 words ends sooner, but
 still late enough to exceed the target in the worst case, and only stripped packets of at most 4
 words always meet it. The 12-cycle target is therefore missed for stripped reserved streams, by up
-to 4 cycles, and this miss is open.
+to 4 cycles, and this miss is open. The slot bounds of the pipeline model (9.1) give a stripped
+packet of 5 words exactly 12 cycles in the worst case, one word more than the count above allows,
+and the two counts have not yet been reconciled.
 
 5. Sizes and margins
 ====================
@@ -907,45 +909,52 @@ Two Murphi models check the link and queue protocol. ``make model`` builds them 
 CI, compiling the generated C with -O2 -mcx16, and a run fails unless it ends within five minutes
 with no error found. The link model follows credits, cells, ownership, aborts and closes between the
 senders, the fabric and the receivers, with either end entering and leaving reset. It is checked in
-four sizes, each with one input, two outputs and three cells of two words unless stated: with
-resets, with header strip, with down outputs and multicast traffic, and with two inputs and two
-cells of one word. It checks that credits on an up link are conserved and never exceed the free
-cells, that every cell is accounted for, that each stream uses one queue, that an owned output
-belongs to a live packet, that every charged cell or closing word keeps its transmit credit, that
-every transmit link cell but the last of a packet is full, and that the fabric drains. The pipeline
-model steps the ingress one cycle at a time, with its write and read schedule, the lookup and the
-request rule, driven by senders that may pause between link cells. It checks that no crossbar read
-precedes the write of its word and that every packet leaves or is cut. For each counterexample
-found while the models were written, ``make -C murphi counterexamples`` puts the behaviour back and
-expects the model to fail with the same message.
+three sizes: one input and two outputs with three cells of two words, resets and header strip, the
+same with down outputs and multicast traffic, and two inputs with two cells of one word. The second
+size is run once with the model's own answer to a down output, which cuts a started multicast
+packet, and once with the block's, which frees the output in the arbiter and drains the heads whose
+packet then holds no output (3.6, 3.9). The link model checks that credits on an up link are
+conserved and never exceed the free cells, that every cell is accounted for, that each stream uses
+one queue, that an owned output belongs to a live packet, that every charged cell or closing word
+keeps its transmit credit, that every transmit link cell but the last of a packet is full, and that
+the fabric drains. The pipeline model steps the ingress one cycle at a time, with its write and read
+schedule, the lookup and the request rule of 3.5, driven by senders that may pause between link
+cells. It checks that no crossbar read precedes the write of its word and that every packet leaves
+or is cut. For each counterexample found while the models were written,
+``make -C murphi counterexamples`` puts the behaviour back and expects the model to fail with the
+same message.
 
-Both models follow the cell layout in which every storage and crossbar cell is exactly one received
-link cell, stripped or not, and the first cell of a stripped packet keeps the unforwarded header in
-word 0. They hold the design to these decisions:
+Both models form crossbar cells from the forwarded words, as 3.4 does, so every transmit link cell
+is one crossbar cell. They hold the design to these decisions:
 
 - Credits in flight when a link goes down are lost, and the receiver offers its free cells again
   when the link comes up. An up level that falls stays low for at least one round trip of the link,
   3 ``clk_div4`` cycles, also after the shortest ``rst_n`` pulse.
 - Each port has one lookup outstanding.
-- Words are written at the address of their link word, so no write waits for the strip bit. Every
-  cell, stripped or not, is requested for a slot that begins 5 or more ``clk_div4`` cycles after its
-  first word was on the pins, so no cell waits for the next link cell.
-- Transmit link cells are counted in forwarded words from sop. The transmit credit charged to a
-  crossbar cell of a stripped packet is spent on its word 1, and it is given back when the cell has
-  no word 1, or when a closing or truncation word falls inside an open transmit link cell.
+- Each crossbar cell is sent as one transmit link cell and spends one credit. A stripped head cell
+  is granted only once its packet has ended or the first word of its next link cell has arrived,
+  and the pipeline model requests it under the rule of 3.5.
 - An abort frees only the outputs of its own packet, which it names by the queue and the packet bit
   (3.6). It is sent only for a packet that has started, and the closing word it asks for follows
   the last cell that crossed and is charged a credit of its own.
 - No head that the request of a match names leaves its queue before the dequeue of its grant (3.6).
-  The model allows such a drop, and then requires the grant to cross as an idle cell and, for a
+  The link model allows such a drop, and then requires the grant to cross as an idle cell and, for a
   first cell, the packet to be aborted.
 
-The five runs of ``make model`` end with no error within the limit (2.26, 1.10, 3.59 and 2.42
-million states for the four link sizes and 0.54 million for the pipeline, 9 to 166 s each on two
-threads). *Weywot-XBAR protocol models* gives the figures and the fourteen counterexamples with the
-bench case of each, and none of them stands against the design. In the model, a receiver behind an
-output that takes stripped packets needs two cells, because a stripped packet holds its transmit
-link cell open until its next crossbar cell arrives, and that cell is charged a credit of its own.
+The five runs of ``make model`` end with no error within the limit (1.84, 2.67, 2.42 and 3.45
+million states for the link runs and 0.26 million for the pipeline, 3 to 156 s each on two threads),
+and *Weywot-XBAR protocol models* gives the figures and the fourteen counterexamples with the bench
+case of each. The block answers twelve of them as the models do, and one, a down output left owned
+by a finished multicast packet, with the release and drain of the fourth run. One stands against the
+design as built:
+
+- The pipeline model stores a cell by forwarded word, which needs the strip bit before the lookup
+  answers, and it holds the words that arrive earlier in a staging buffer. The block stores every
+  word at the address of its link word and reads a stripped crossbar cell shifted by one word,
+  taking word 0 from the next link cell's storage cell (3.4, 3.5), so this case does not arise in
+  it, but neither model follows that layout. The link model likewise counts one storage cell per
+  crossbar cell, so it does not check that the next storage cell is still held when its word 0 is
+  read.
 
 9.2 Testbench runs
 ------------------

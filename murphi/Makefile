@@ -13,28 +13,28 @@ LIMIT   ?= 300
 # Configurations
 # ----------------------------------------------------------------------------
 # Each run is one model file with some of its constants replaced. The
-# credit link model is checked in four sizes, each within the time limit.
-RUNS   := links strip outputs inputs pipeline
+# credit link model is checked in three sizes, each within the time limit,
+# and once more in the outputs size with the block's drain and release.
+RUNS   := links outputs inputs drain pipeline
 CHECKS := link_levels link_levels_fabric quiet_down cut_on_loss \
           forwarded_cells charge_close abort_started_only void_stale_grant \
-          queue_from_bitmap cut_multicast_down ownership link_word_address \
-          link_cell_read margin
+          queue_from_bitmap cut_multicast_down ownership staging \
+          whole_link_cells margin
 
 links_MODEL        := credit_link
-links_SETTINGS     := STRIP_TRAFFIC=false DOWNSTREAM_STRIP=1
-
-strip_MODEL        := credit_link
-strip_SETTINGS     := SENDER_RESETS=false FABRIC_RESETS=false
+links_SETTINGS     :=
 
 outputs_MODEL      := credit_link
 outputs_SETTINGS   := PACKET_WORDS=3 SENDER_RESETS=false FABRIC_RESETS=false \
-                      STALL_TIMEOUT=false OUTPUT_DOWN=true MULTICAST_TRAFFIC=true \
-                      STRIP_TRAFFIC=false DOWNSTREAM_STRIP=1
+                      STALL_TIMEOUT=false OUTPUT_DOWN=true MULTICAST_TRAFFIC=true
 
 inputs_MODEL       := credit_link
 inputs_SETTINGS    := INPUTS=2 CELLS=2 CELL_WORDS=1 PACKET_WORDS=2 \
-                      SENDER_RESETS=false FABRIC_RESETS=false MULTICAST_TRAFFIC=true \
-                      STRIP_TRAFFIC=false DOWNSTREAM_STRIP=1
+                      SENDER_RESETS=false FABRIC_RESETS=false MULTICAST_TRAFFIC=true
+
+drain_MODEL        := credit_link
+drain_SETTINGS     := $(outputs_SETTINGS) DRAIN_STAGE=true RELEASE_DOWN=true \
+                      CUT_MULTICAST_DOWN=false
 
 pipeline_MODEL     := ingress_pipeline
 pipeline_SETTINGS  :=
@@ -65,11 +65,12 @@ forwarded_cells_SETTINGS    := FORWARDED_CELLS=false
 forwarded_cells_EXPECT      := short link cell inside a packet
 
 charge_close_MODEL          := credit_link
-charge_close_SETTINGS       := $(links_SETTINGS) CHARGE_CLOSE=false
+charge_close_SETTINGS       := CHARGE_CLOSE=false
 charge_close_EXPECT         := every charged item keeps its tx credit
 
 abort_started_only_MODEL    := credit_link
-abort_started_only_SETTINGS := $(strip_SETTINGS) ABORT_STARTED_ONLY=false PACKET_BIT=false
+abort_started_only_SETTINGS := SENDER_RESETS=false FABRIC_RESETS=false \
+                               ABORT_STARTED_ONLY=false PACKET_BIT=false
 abort_started_only_EXPECT   := deadlock
 
 void_stale_grant_MODEL      := credit_link
@@ -88,13 +89,13 @@ ownership_MODEL             := credit_link
 ownership_SETTINGS          := $(inputs_SETTINGS) OWNERSHIP=false
 ownership_EXPECT            := sop while a packet is open on the tx link
 
-link_word_address_MODEL     := ingress_pipeline
-link_word_address_SETTINGS  := LINK_WORD_ADDRESS=false
-link_word_address_EXPECT    := needs the strip bit before the lookup returns
+staging_MODEL               := ingress_pipeline
+staging_SETTINGS            := STAGING=false
+staging_EXPECT              := needs the strip bit before the lookup returns
 
-link_cell_read_MODEL        := ingress_pipeline
-link_cell_read_SETTINGS     := LINK_CELL_READ=false
-link_cell_read_EXPECT       := crossbar read of a word precedes its write
+whole_link_cells_MODEL      := ingress_pipeline
+whole_link_cells_SETTINGS   := WHOLE_LINK_CELLS=false
+whole_link_cells_EXPECT     := crossbar read of a word precedes its write
 
 margin_MODEL                := ingress_pipeline
 margin_SETTINGS             := MARGIN=4

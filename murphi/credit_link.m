@@ -6,9 +6,7 @@
 -- Sizes
 -- ----------------------------------------------------------------------------
 -- Cells of two words stand for the block's eight, so that a stripped header
--- still moves every transmit link cell boundary against the crossbar cells.
--- The receiver behind output 1 has DOWNSTREAM_STRIP cells, every other one
--- DOWNSTREAM_CELLS.
+-- still moves every storage cell boundary against the link cells.
 const
   INPUTS            : 1;
   OUTPUTS           : 2;
@@ -21,7 +19,6 @@ const
   WIRE_DEPTH        : 2;
   EGRESS_ITEMS      : 2;
   DOWNSTREAM_CELLS  : 1;
-  DOWNSTREAM_STRIP  : 2;
   MULTICAST         : OUTPUTS;
 
 -- ----------------------------------------------------------------------------
@@ -32,7 +29,6 @@ const
   OUTPUT_DOWN       : false;
   STALL_TIMEOUT     : true;
   MULTICAST_TRAFFIC : false;
-  STRIP_TRAFFIC     : true;
 
 -- ----------------------------------------------------------------------------
 -- Design choices
@@ -165,17 +161,15 @@ type
   egress_t : record
     items      : array [0..EGRESS_ITEMS-1] of item_t;
     count      : 0..EGRESS_ITEMS;
-    credits    : 0..DOWNSTREAM_STRIP;
-    committed  : 0..DOWNSTREAM_STRIP;
+    credits    : 0..DOWNSTREAM_CELLS;
+    committed  : 0..DOWNSTREAM_CELLS;
     down       : boolean;
     open       : boolean;
-    fill       : 0..CELL_WORDS - 1;
     close_wait : boolean;
   end;
 
   downstream_t : record
-    cells  : 0..DOWNSTREAM_STRIP;
-    fill   : 0..CELL_WORDS - 1;
+    cells  : 0..DOWNSTREAM_CELLS;
     open   : boolean;
     input  : input_t;
     stream : stream_t;
@@ -200,7 +194,7 @@ var
 -- Stream table
 -- ----------------------------------------------------------------------------
 -- Stream 0 goes to output 0, stream 1 to output 1 with its header stripped,
--- stream 2 to both outputs. Without strip traffic stream 1 keeps its header.
+-- stream 2 to both outputs.
 function table_bitmap(stream: stream_t; output: output_t): boolean;
 begin
   return stream = 2 | stream = output;
@@ -208,7 +202,7 @@ end;
 
 function table_strip(stream: stream_t): boolean;
 begin
-  return STRIP_TRAFFIC & stream = 1;
+  return stream = 1;
 end;
 
 -- With two inputs, input 0 sends stream 0 and the multicast stream, input 1
@@ -219,18 +213,6 @@ begin
     return MULTICAST_TRAFFIC;
   else
     return INPUTS = 1 | (i = 0 & stream = 0);
-  end;
-end;
-
--- A stripped packet holds its tx link cell open until its next crossbar cell,
--- which is charged a credit of its own, so the receiver behind output 1 needs
--- a second cell.
-function downstream_size(o: output_t): 1..DOWNSTREAM_STRIP;
-begin
-  if o = 1 then
-    return DOWNSTREAM_STRIP;
-  else
-    return DOWNSTREAM_CELLS;
   end;
 end;
 
@@ -346,70 +328,21 @@ end;
 procedure close_downstream(o: output_t);
 begin
   downstream[o].open := false;
-  downstream[o].fill := 0;
   undefine downstream[o].input;
   undefine downstream[o].stream;
   undefine downstream[o].index;
 end;
 
--- Transmit link cells are counted in forwarded words from sop. A word that
--- finds no open link cell starts one, which takes a credit, and a link cell
--- ends when it is full or at eop. A closing word is a word with eop.
-function forwarded_words(cell: cell_t): 0..CELL_WORDS;
-begin
-  if cell.first & table_strip(cell.stream) then
-    return cell.words - 1;
-  else
-    return cell.words;
-  end;
-end;
-
--- A cell, or a closing or truncation word (words 1), that needs a new tx
--- link cell
-function starts_link_cell(o: output_t; words: 0..CELL_WORDS): boolean;
-begin
-  if words = 0 then
-    return false;
-  elsif !FORWARDED_CELLS | egress[o].fill = 0 then
-    return true;
-  else
-    return words > CELL_WORDS - egress[o].fill;
-  end;
-end;
-
-function item_words(o: output_t; item: item_t): 0..CELL_WORDS;
-begin
-  if item.kind = CELL_ITEM then
-    return forwarded_words(item.cell);
-  elsif egress[o].open then
-    return 1;
-  else
-    return 0;
-  end;
-end;
-
-procedure deliver_word(o: output_t; eop: boolean);
-begin
-  alias d: downstream[o] do
-    if d.fill = 0 then
-      assert d.cells < downstream_size(o) "tx link cell sent without a credit";
-      d.cells := d.cells + 1;
-    end;
-    if eop | d.fill + 1 = CELL_WORDS then
-      d.fill := 0;
-    else
-      d.fill := d.fill + 1;
-    end;
-  end;
-end;
-
+-- One tx link cell reaches the receiver behind output o. A closing word is a
+-- one-word cell with eop and no sop.
 procedure deliver(o: output_t; item: item_t; closing: boolean);
-var words: 0..CELL_WORDS;
 begin
   alias d: downstream[o] do
+    assert d.cells < DOWNSTREAM_CELLS "tx link cell sent without a credit";
+    d.cells := d.cells + 1;
+
     if closing then
       assert d.open "closing word outside a packet";
-      deliver_word(o, true);
       close_downstream(o);
       return;
     end;
@@ -427,20 +360,10 @@ begin
         assert cell.index = d.index + 1 "cells of a packet out of order";
       end;
 
-      -- Each crossbar cell as a link cell of its own
-      words := forwarded_words(cell);
-      if !FORWARDED_CELLS & words > 0 & d.fill != 0 then
-        error "short link cell inside a packet";
-      end;
-      for k := 1 to CELL_WORDS do
-        if k <= words then
-          deliver_word(o, cell.last & k = words);
-        end;
-      end;
-
       if cell.last then
         close_downstream(o);
       else
+        assert cell.words = CELL_WORDS "short link cell inside a packet";
         d.open := true;
         d.index := cell.index;
       end;
@@ -668,16 +591,26 @@ begin
   end;
 end;
 
--- Storage cells follow the received link cells, and a stripped header stays
--- in word 0 of the first cell.
-procedure store_word(i: input_t; position: word_t; eop: boolean);
+procedure forward_word(i: input_t; position: word_t; eop: boolean);
+var forwarded: word_t;
 var new_cell: boolean;
+var link_cell_end: boolean;
 var cap: count_t;
 var cell: cell_t;
 begin
   alias r: ingress[i].receiver do
   alias queue: ingress[i].queues[r.queue] do
-    new_cell := position % CELL_WORDS = 0;
+    if r.strip then
+      forwarded := position - 1;
+    else
+      forwarded := position;
+    end;
+    link_cell_end := (position + 1) % CELL_WORDS = 0;
+    if FORWARDED_CELLS then
+      new_cell := forwarded % CELL_WORDS = 0;
+    else
+      new_cell := position % CELL_WORDS = 0 | (r.strip & position = 1);
+    end;
 
     -- Cap check and allocation
     if new_cell then
@@ -726,7 +659,7 @@ begin
         tail.last := true;
         tail.complete := true;
         r.filling := false;
-      elsif tail.words = CELL_WORDS then
+      elsif tail.words = CELL_WORDS | (!FORWARDED_CELLS & link_cell_end) then
         tail.complete := true;
         r.filling := false;
       end;
@@ -765,8 +698,8 @@ begin
     if message.sop then
       start_packet(i, message.stream, message.eop);
     end;
-    if r.mode = OPEN then
-      store_word(i, position, message.eop);
+    if r.mode = OPEN & !(r.strip & position = 0) then
+      forward_word(i, position, message.eop);
     end;
 
     if r.mode = DISCARD | message.eop | r.words % CELL_WORDS = 0 then
@@ -872,7 +805,6 @@ begin
   egress[o].committed := 0;
   egress[o].down := false;
   egress[o].open := false;
-  egress[o].fill := 0;
   egress[o].close_wait := false;
 end;
 
@@ -895,7 +827,7 @@ begin
   end;
   for o: output_t do
     reset_output(o);
-    egress[o].credits := downstream_size(o);
+    egress[o].credits := DOWNSTREAM_CELLS;
     downstream[o].cells := 0;
     close_downstream(o);
   end;
@@ -1210,39 +1142,24 @@ ruleset o: output_t do
     issue_close(o);
   end;
 
-  -- An idle cell ends an open packet with a truncation word. A charged item
-  -- that starts no tx link cell gives its credit back: a cell with no word
-  -- after the one that ends the open link cell, a closing or truncation word
-  -- inside an open link cell, an idle cell outside a packet.
   rule "egress sends"
     egress[o].count > 0
     & (egress[o].credits > 0
-       | !starts_link_cell(o, item_words(o, egress[o].items[0])))
+       | (egress[o].items[0].kind != CELL_ITEM & !egress[o].open))
   ==>
   var item: item_t;
-  var words: 0..CELL_WORDS;
   begin
     item := egress[o].items[0];
     pop_item(o);
-    words := item_words(o, item);
     alias e: egress[o] do
-      if starts_link_cell(o, words) then
-        e.credits := e.credits - 1;
-      end;
       if item.kind = CELL_ITEM then
         deliver(o, item, false);
+        e.credits := e.credits - 1;
         e.open := !item.cell.last;
-        if item.cell.last then
-          e.fill := 0;
-        elsif FORWARDED_CELLS then
-          e.fill := (e.fill + words) % CELL_WORDS;
-        else
-          e.fill := words % CELL_WORDS;
-        end;
       elsif e.open then
         deliver(o, item, true);
+        e.credits := e.credits - 1;
         e.open := false;
-        e.fill := 0;
       end;
       if item.charged then
         e.committed := e.committed - 1;
@@ -1253,7 +1170,6 @@ ruleset o: output_t do
   -- The credit for a drained cell is lost while the fabric is in reset.
   rule "downstream drains cell"
     downstream[o].cells > 0
-    & !(downstream[o].cells = 1 & downstream[o].fill != 0)
   ==>
   begin
     downstream[o].cells := downstream[o].cells - 1;
@@ -1313,7 +1229,7 @@ begin
     end;
   end;
   for o: output_t do
-    egress[o].credits := downstream_size(o) - downstream[o].cells;
+    egress[o].credits := DOWNSTREAM_CELLS - downstream[o].cells;
   end;
 end;
 

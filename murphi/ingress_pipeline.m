@@ -7,24 +7,27 @@
 -- ----------------------------------------------------------------------------
 const
   CELL_WORDS    : 8;
-  CELLS         : 3;
+  CELLS         : 2;
   LINK_CELLS    : 3;
   MAX_WORDS     : 17;
   TABLE_WAIT    : 8;
   AGE_LIMIT     : 15;
+  STAGING_DEPTH : 4;
   STALE         : MAX_WORDS;
   NO_CELL       : CELLS;
 
--- Cut-through margin in div4 cycles from the first word of a link cell to
--- the start of the slot that reads its cell, stripped or not.
+-- Cut-through margin in div4 cycles from the first word of the link cell
+-- that opens a storage cell to the start of the slot that reads it. The strip
+-- margin never binds while a stripped cell waits for its next link cell.
   MARGIN        : 5;
+  MARGIN_STRIP  : 6;
 
 -- Bounds for an uncontended packet, in div4 cycles from its first forwarded
 -- word on the pins to the start of the slot that reads its first cell.
   EARLIEST_SLOT          : 6;
   EARLIEST_SLOT_STRIPPED : 5;
   LATEST_SLOT            : 9;
-  LATEST_SLOT_STRIPPED   : 8;
+  LATEST_SLOT_STRIPPED   : 13;
 
 -- The sender may drop valid once inside a cell, which breaks the link rule,
 -- so that the written tag is seen to report the missing word.
@@ -35,12 +38,8 @@ const
 -- ----------------------------------------------------------------------------
 -- Each one is true in the checked design. Setting one to false gives the
 -- behaviour of the matching counterexample in README.rst.
--- LINK_WORD_ADDRESS: a word is written at the address of its link word, so
--- the write needs no strip bit.
--- LINK_CELL_READ: a crossbar cell is read as exactly one link cell, also
--- when the header is stripped.
-  LINK_WORD_ADDRESS : true;
-  LINK_CELL_READ    : true;
+  STAGING          : true;
+  WHOLE_LINK_CELLS : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -53,6 +52,7 @@ type
   pointer_t  : 0..CELLS;
   position_t : 0..CELL_WORDS - 1;
   link_t     : 0..LINK_CELLS - 1;
+  index_t    : 0..1;
   age_t      : 0..AGE_LIMIT;
 
   word_flop_t : record
@@ -65,7 +65,7 @@ type
 
   metadata_t : record
     allocated : boolean;
-    index     : link_t;
+    index     : index_t;
     queued    : boolean;
   end;
 
@@ -89,7 +89,10 @@ var
   captured       : word_t;
   eop_captured   : boolean;
   link_started   : array [link_t] of boolean;
+  link_captured  : array [link_t] of boolean;
   link_age       : array [link_t] of age_t;
+  staging        : array [0..STAGING_DEPTH - 1] of word_t;
+  staged         : 0..STAGING_DEPTH;
 
   -- Stream table and requester
   lookup_request : boolean;
@@ -110,13 +113,13 @@ var
   free_head      : pointer_t;
   queue_head     : pointer_t;
   queue_tail     : pointer_t;
-  packet_cell    : array [link_t] of pointer_t;
+  packet_cell    : array [index_t] of pointer_t;
 
   -- Request, grant, slot
   request        : boolean;
   grant          : boolean;
   slot_cell      : pointer_t;
-  cells_read     : 0..LINK_CELLS;
+  cells_read     : 0..CELLS;
 
   -- Observations
   contended      : boolean;
@@ -126,28 +129,18 @@ var
 -- ----------------------------------------------------------------------------
 -- Procedures
 -- ----------------------------------------------------------------------------
--- Link words between the start of the packet and word 0 of crossbar cell 0
-function read_shift(): 0..1;
-begin
-  if strip_entry & !LINK_CELL_READ then
-    return 1;
-  else
-    return 0;
-  end;
-end;
-
-function packet_cells(): 0..LINK_CELLS;
-begin
-  return (length - read_shift() + CELL_WORDS - 1) / CELL_WORDS;
-end;
-
-function forwarded_offset(): 0..1;
+function strip_offset(): 0..1;
 begin
   if strip_entry then
     return 1;
   else
     return 0;
   end;
+end;
+
+function packet_cells(): 0..CELLS;
+begin
+  return (length - strip_offset() + CELL_WORDS - 1) / CELL_WORDS;
 end;
 
 function saturate(age: age_t): age_t;
@@ -179,7 +172,7 @@ end;
 -- ----------------------------------------------------------------------------
 -- Queue RAM write port
 -- ----------------------------------------------------------------------------
-procedure allocate(index: link_t);
+procedure allocate(index: index_t);
 var cell: cell_t;
 begin
   assert free_head != NO_CELL "free list empty";
@@ -195,45 +188,80 @@ begin
   packet_cell[index] := cell;
 end;
 
--- Word w of link cell k goes to word w of the storage cell of k, header
--- included. An address by forwarded word would need the strip bit.
 procedure write_word(word: word_t);
+var stored: word_t;
 var cell: cell_t;
 begin
-  if !LINK_WORD_ADDRESS & word > 0 & !strip_known() then
-    error "write address of a word needs the strip bit before the lookup returns";
+  if strip_entry & word = 0 then
+    return;
   end;
-  if word % CELL_WORDS = 0 then
-    allocate(word / CELL_WORDS);
+  stored := word - strip_offset();
+  if stored % CELL_WORDS = 0 then
+    allocate(stored / CELL_WORDS);
   end;
-  cell := packet_cell[word / CELL_WORDS];
-  ram[cell][word % CELL_WORDS] := word;
-  written[cell][word % CELL_WORDS] := true;
+  cell := packet_cell[stored / CELL_WORDS];
+  ram[cell][stored % CELL_WORDS] := word;
+  written[cell][stored % CELL_WORDS] := true;
+end;
+
+procedure unstage();
+begin
+  for k := 0 to STAGING_DEPTH - 2 do
+    if k + 1 < staged then
+      staging[k] := staging[k + 1];
+    end;
+  end;
+  staged := staged - 1;
+  undefine staging[staged];
+end;
+
+-- A stripped header leaves the staging buffer without taking a write slot.
+procedure write_port(known: boolean);
+begin
+  if STAGING then
+    if staged > 0 & known & strip_entry & staging[0] = 0 then
+      unstage();
+    end;
+    if staged > 0 & known then
+      write_word(staging[0]);
+      unstage();
+    end;
+  elsif cycle % 4 = 0 & input.valid & mode = RX_OPEN then
+    if input.word > 0 & !known then
+      error "write address of a word needs the strip bit before the lookup returns";
+    end;
+    write_word(input.word);
+  end;
+end;
+
+procedure stage_input();
+begin
+  if input.valid & mode = RX_OPEN then
+    assert staged < STAGING_DEPTH "staging buffer overflow";
+    staging[staged] := input.word;
+    staged := staged + 1;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Crossbar read
 -- ----------------------------------------------------------------------------
 -- Word w of the slot's cell is read in slot cycle 2w+1. The written tag is
--- sampled with the read, so it describes the data that leaves the RAM. A
--- shifted read takes its last word from the storage cell of the next link
--- cell.
+-- sampled with the read, so it describes the data that leaves the RAM.
 procedure crossbar_read();
 var w: position_t;
-var word: 0..LINK_CELLS * CELL_WORDS;
-var cell: pointer_t;
+var word: word_t;
 begin
   if cycle % 2 = 0 | slot_cell = NO_CELL then
     return;
   end;
   w := (cycle - 1) / 2;
-  word := metadata[slot_cell].index * CELL_WORDS + w + read_shift();
+  word := metadata[slot_cell].index * CELL_WORDS + w + strip_offset();
   if word >= length then
     return;
   end;
-  cell := packet_cell[word / CELL_WORDS];
-  if cell != NO_CELL & metadata[cell].allocated & written[cell][word % CELL_WORDS] then
-    assert ram[cell][word % CELL_WORDS] = word "read returns stale data with the written tag set";
+  if written[slot_cell][w] then
+    assert ram[slot_cell][w] = word "read returns stale data with the written tag set";
   else
     assert gapped "crossbar read of a word precedes its write";
     cover "sender gap read as an unwritten word" true;
@@ -244,19 +272,34 @@ end;
 -- Cut-through request
 -- ----------------------------------------------------------------------------
 -- Requests are registered at the end of div2 cycle 4 for the match that ends
--- in div2 cycle 6. The slot being matched starts two div4 edges later. Every
--- cell is requested by the margin alone, stripped or not.
+-- in div2 cycle 6. The slot being matched starts two div4 edges later.
 function eligible(): boolean;
-var index: link_t;
+var index: index_t;
+var age: 0..AGE_LIMIT + 2;
+var margin: 0..AGE_LIMIT;
 begin
   if queue_head = NO_CELL | mode = RX_CUT then
     return false;
   end;
   index := metadata[queue_head].index;
-  if index * CELL_WORDS + read_shift() >= length then
+  age := link_age[index] + 2;
+  if strip_entry then
+    margin := MARGIN_STRIP;
+  else
+    margin := MARGIN;
+  end;
+  if age < margin then
     return false;
   end;
-  return link_age[index] + 2 >= MARGIN;
+
+  -- A stripped cell ends with the first word of the next link cell, which
+  -- a legal sender may hold back.
+  if WHOLE_LINK_CELLS & strip_entry & index + 1 < LINK_CELLS then
+    if !link_captured[index + 1] & !eop_captured then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -268,6 +311,7 @@ end;
 procedure tick(send: boolean; wait: 0..TABLE_WAIT; refuse: boolean);
 var div2_edge: boolean;
 var div4_edge: boolean;
+var known: boolean;
 var requested: boolean;
 var done: boolean;
 var near: boolean;
@@ -275,6 +319,7 @@ var cell: cell_t;
 begin
   div2_edge := cycle % 2 = 1;
   div4_edge := cycle % 4 = 3;
+  known := strip_known();
   requested := table_request;
   done := table_done;
   near := done_near;
@@ -301,7 +346,7 @@ begin
         queue_tail := NO_CELL;
       end;
       if metadata[slot_cell].index = 0 then
-        first_slot := link_age[0] + 1 - forwarded_offset();
+        first_slot := link_age[0] + 1 - strip_offset();
       end;
     end;
   end;
@@ -321,7 +366,7 @@ begin
 
   -- VOQ manager: cells join the queue one clk_div2 cycle after the answer
   if div2_edge & result_filed then
-    for index: link_t do
+    for index := 0 to CELLS - 1 do
       if packet_cell[index] != NO_CELL then
         cell := packet_cell[index];
         if metadata[cell].allocated & !metadata[cell].queued
@@ -379,26 +424,32 @@ begin
     table_state := TABLE_IDLE;
   end;
 
-  -- Queue RAM write at P=0, of the word taken at the div4 edge before
-  if cycle % 4 = 0 & input.valid & mode = RX_OPEN then
-    write_word(input.word);
+  -- Queue RAM write: P=0, and P=2 while words are staged
+  if STAGING & cycle % 4 = 0 then
+    stage_input();
+  end;
+  if !STAGING | cycle % 2 = 0 then
+    write_port(known);
   end;
 
-  -- Link receiver: the input register holds one word per div4 cycle. A gap
-  -- inside a link cell cuts the packet and frees its queued cells.
+  -- Link receiver: the input register holds one word per div4 cycle
   if div4_edge then
-    if mode = RX_OPEN & !pins.valid & !eop_captured & captured % CELL_WORDS != 0 then
-      mode := RX_CUT;
-      if queue_head != NO_CELL then
-        for index: link_t do
-          if packet_cell[index] != NO_CELL then
-            if metadata[packet_cell[index]].queued then
-              metadata[packet_cell[index]].allocated := false;
+    if mode = RX_OPEN & !pins.valid & !eop_captured then
+      if captured % CELL_WORDS != 0 then
+        mode := RX_CUT;
+        staged := 0;
+        undefine staging;
+        if queue_head != NO_CELL then
+          for index := 0 to CELLS - 1 do
+            if packet_cell[index] != NO_CELL then
+              if metadata[packet_cell[index]].queued then
+                metadata[packet_cell[index]].allocated := false;
+              end;
             end;
           end;
+          queue_head := NO_CELL;
+          queue_tail := NO_CELL;
         end;
-        queue_head := NO_CELL;
-        queue_tail := NO_CELL;
       end;
     end;
     input := pins;
@@ -407,6 +458,9 @@ begin
         mode := RX_OPEN;
       end;
       captured := captured + 1;
+      if pins.word % CELL_WORDS = 0 then
+        link_captured[pins.word / CELL_WORDS] := true;
+      end;
       if pins.word = length - 1 then
         eop_captured := true;
       end;
@@ -453,8 +507,11 @@ ruleset packet_length: length_t; strip: boolean do
   startstate "idle link"
   begin
     cycle := 0;
-    -- A stripped packet forwards a word
+    -- Two storage cells at most, and a stripped packet forwards a word
     length := packet_length;
+    if !strip & length = MAX_WORDS then
+      length := MAX_WORDS - 1;
+    end;
     if strip & length = 1 then
       length := 2;
     end;
@@ -472,8 +529,11 @@ ruleset packet_length: length_t; strip: boolean do
     eop_captured := false;
     for m: link_t do
       link_started[m] := false;
+      link_captured[m] := false;
       link_age[m] := 0;
     end;
+    undefine staging;
+    staged := 0;
 
     lookup_request := false;
     lookup_sent := false;
@@ -493,16 +553,13 @@ ruleset packet_length: length_t; strip: boolean do
       metadata[c].allocated := false;
       metadata[c].index := 0;
       metadata[c].queued := false;
-      if c + 1 < CELLS then
-        next[c] := c + 1;
-      else
-        next[c] := NO_CELL;
-      end;
     end;
+    next[0] := 1;
+    next[1] := NO_CELL;
     free_head := 0;
     queue_head := NO_CELL;
     queue_tail := NO_CELL;
-    for index: link_t do
+    for index: index_t do
       packet_cell[index] := NO_CELL;
     end;
 

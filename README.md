@@ -136,8 +136,9 @@ Open (signoff/pending lists each with its figure and cause):
   it (specification 4). Unstripped streams meet 12. The layout on the branch `header-strip-cut-through`
   reaches 12 in the bench but is not in the design (DR-18).
 - One Murphi counterexample still stands against the design as built: the pipeline model stores
-  cells by forwarded word, while the RTL stores by link word and shifts the read (specification
-  9.1).
+  cells by forwarded word, while the RTL stores by link word and shifts the read, and the link model
+  therefore does not check that the storage cell a stripped cell borrows its last word from is still
+  held when it is read (specification 9.1).
 - An abort that meets a first-cell grant of another queue of the same input in the match cycle is
   specified (DR-21) but no run makes that exact case. The transmit counters count a packet when its
   last word enters the egress buffer, so a packet whose link falls before it is sent is still counted
