@@ -263,5 +263,17 @@ Skew and crossing arrivals meet their limits at both corners, and insertion miss
 corner on every clock and at the fast corner on ``clk_core``, as in C5 and R10. The port gates add
 one gate and its buffers to the divided branches, and the balance then holds ``clk_core`` to the
 same mean, so every tree is about 50 ps later than the 442.7 to 455.0 ps means of R11. The root
-cells and mux take 58.6 ps, and the trunk and local trees the rest. Timing repair after the tree
-was not run on C6.
+cells and mux take 58.6 ps, and the trunk and local trees the rest.
+
+H4 is the flow's repair after the tree on C6, one corner to a session with placement parasitics::
+
+   Session             Before                            After                  Changes
+   hold, fast corner   -87.8 ps, 1,953 endpoints         +5.0 ps                6,264 hold buffers (+1.5% area)
+   setup, slow corner  -118.6 ps, 75 endpoints           0.0 ps, none failing   27 buffers, 111 resized
+   hold, fast corner   -4.9 ps, 63 endpoints             +0.6 ps                66 hold buffers
+
+The worst hold endpoints before repair were queue RAM write data, and the worst setup endpoints
+the queue memory's read metadata, as in H2 and H3. With the trees of the current RTL, setup at the
+slow corner and hold at the fast corner are therefore met at placement parasitics. The last
+session first failed to save its database because the disk was full, and it was run again alone
+on the saved setup database with the same result.

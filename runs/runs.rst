@@ -53,6 +53,7 @@ P11    placement      157,761         -3.3      +25.0     +236.1    -0.016     +
 P12    placement      156,812         -50.6     -77.8     +252.5    -10.2      +8.6      .      28,787 (51%)
 P13    placement      163,828         -25.2     0.0       +40.7     -0.035     +8.5      .      29,557 (52%)
 C6     root balance   .               .         .         .         .          .         .      .
+H4     repair         6,357 buffers   .         0.0       .         0.0        +0.6      .      +1.5%
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -86,4 +87,6 @@ P11 places the RTL of commit 70ef129 (registered stall timeout, queue manager po
 P9. P12 places the one-cycle match (specification 5.3) on the RTL before P11, with the same flow.
 P13 places the whole RTL of commit d7ad38b (P11, P12, the protocol fixes and the idle-port gates)
 with the same flow.
-C6 builds and balances the trees on P13 (runs/clock_tree.rst) and was not timed.
+C6 builds and balances the trees on P13 (runs/clock_tree.rst) and was not timed before repair. H4 is
+the repair after the tree on C6, one corner to a session (setup at the slow corner, hold at the
+fast one, placement parasitics).

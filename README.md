@@ -22,7 +22,9 @@ the port is idle, each end holds its up level low for a link round trip after a 
 names its packet as well as its queue. The RTL placed with the flow within 5% of every period at
 the slow corner (run P13: -25.2 ps on clk_core, 0.0 ps on clk_div2, +40.7 ps on clk_div4), and its
 synthesized netlist counts 145,000 cells against the size limit of 150,000. Its trees (C6) meet the
-skew and crossing limits and miss insertion. No routed design of this RTL exists yet.
+skew and crossing limits and miss insertion, and the repair after the tree meets setup at the slow
+corner and hold at the fast corner at placement parasitics (H4: 0.0 and +0.6 ps). No routed design
+of this RTL exists yet.
 
 The full sign-off run has completed on a detail-routed GDS of the earlier RTL of commit `420f6fe`, in
 both modes at the slow, typical and fast corners (run R7, runs/signoff.rst), and ended with SIGNOFF
@@ -50,7 +52,7 @@ come from the flow of commit `99a164a`, R9 from a repair session on the database
 the route and final stages of commit `4e376fd` on the database of R8. S4, P9 and R11 come from the
 flow of commit `3cd7b7c`, and P10 from the same flow on commit `a3ee49d`. P11, P12 and P13 place
 the RTL of commits `70ef129`, `01410b5` and `d7ad38b` with the flow of P9, and C6 builds the trees on
-P13 with the flow of the same commit. Bench, mutant and coverage figures come from commit
+P13 with the flow of the same commit, and H4 repairs C6 after the tree. Bench, mutant and coverage figures come from commit
 `5d25346`. The records are in runs/.
 
 | Target | Required | Measured | Run |
@@ -107,7 +109,7 @@ Closed:
 - Floorplan, power grid, taps, scan swap and stitching, and placement by the project's own scripts.
 - Clock tree stages, the trunk tree that meets the skew and crossing limits at both corners (C5,
   C6), and timing repair one corner to a session after the tree and at global route (H2, H3, R8,
-  R10).
+  R10), which meets setup and hold after the tree on the current RTL (H4).
 - Global routing without overflow, detailed routing without violations, fillers and the GDS (R7,
   R10), and the full sign-off run on R7 in both modes (runs/signoff.rst, runs/signoff.csv).
 
