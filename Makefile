@@ -150,7 +150,6 @@ TIMED  = $(PYTHON) flow/timed.py build/flow/stage_times.csv
 RECORD ?= 0
 
 CHECKS = "views|$(MAKE) views" \
-  "signoff|$(SIGNOFF) $(if $(filter 1,$(RECORD)),--record)" \
   "check-views|$(MAKE) check-views" \
   "clocks|$(MAKE) clocks" \
   "scan-shift|$(MAKE) scan-shift" \
@@ -161,14 +160,19 @@ CHECKS = "views|$(MAKE) views" \
   "late-abort|$(PYTHON) tests/late_abort" \
   "model|$(MAKE) model"
 
-# The layout stages stop at the first failure. The checks all run, and the
-# target fails at the end if any of them failed.
+# The layout stages stop at the first failure. The sign-off run reads only
+# the netlist, the final database and the GDS, so it starts once the GDS is
+# written and the views and the project's checks run beside it, one at a
+# time. The target fails at the end if any of them failed.
 signoff:
 	mkdir -p build/flow
 	for stage in $(STAGES); do $(TIMED) $$stage "$(MAKE) -f flow/Makefile $$stage" || exit 1; done
+	$(TIMED) signoff "$(SIGNOFF) $(if $(filter 1,$(RECORD)),--record)" > build/flow/signoff_run.log 2>&1 & run=$$!; \
 	failed=""; \
 	for check in $(CHECKS); do \
 	  $(TIMED) "$${check%%|*}" "$${check#*|}" || failed="$$failed $${check%%|*}"; \
 	done; \
+	wait $$run || failed="$$failed signoff"; \
+	tail -n 40 build/flow/signoff_run.log; \
 	cat build/flow/stage_times.csv; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi

@@ -81,10 +81,10 @@ $(BUILD)/stamps/route: FORCE
 	$(call stamp,route,$(CORNER_TCL) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,route.tcl route_repair.tcl))
 
 $(BUILD)/stamps/final: FORCE
-	$(call stamp,final,$(CORNER_TCL) $(FLOW_SDC) $(PROJECT_ROOT)/flow/detail.tcl)
+	$(call stamp,final,$(CORNER_TCL) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,detail.tcl drt_passes.tcl))
 
 $(BUILD)/stamps/eco: FORCE
-	$(call stamp,eco,$(CONSTRAINTS) $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl eco_route.py eco_extract.tcl))
+	$(call stamp,eco,$(CONSTRAINTS) $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl eco_route.py eco_extract.tcl drt_passes.tcl))
 
 # ============================================================================
 # Synthesis

@@ -125,8 +125,11 @@ foreach net [$block getNets] {
 # ============================================================================
 # Repair
 # ============================================================================
-# New nets carry no parasitics until they are routed and extracted, so the
-# hold margin covers their wire.
+# New nets carry no parasitics, and a net that a new buffer splits keeps
+# those of the whole routed net, until both are routed and extracted again.
+# A trial round on a routed design read +5.0 ps of hold in the session and
+# -3.5 ps once routed and extracted (queue RAM write data), so the hold
+# margin is 10 ps.
 set_placement_padding -global -left 1 -right 1
 switch -- $repair {
   hold {
@@ -134,12 +137,12 @@ switch -- $repair {
     # keeps the buffers inserted until then.
     if {[info exists ::env(ECO_HOLD_BUFFERS)]} {
       set percent [expr {100.0 * $::env(ECO_HOLD_BUFFERS) / [llength [$block getInsts]]}]
-      if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $percent} message]} {
+      if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent $percent} message]} {
         if {$message ne "RSZ-0060"} { error $message }
         puts "eco: hold repair stopped at $::env(ECO_HOLD_BUFFERS) buffers"
       }
     } else {
-      repair_timing -hold -hold_margin 5
+      repair_timing -hold -hold_margin 10
     }
   }
   setup {
@@ -149,7 +152,7 @@ switch -- $repair {
   both {
     repair_design
     repair_timing -setup
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 10
   }
   default { error "eco: unknown repair $repair" }
 }
@@ -216,6 +219,9 @@ dict for {id net} $changed {
     incr destroyed
   }
 }
+set file [open $build/${output}_moved.txt w]
+foreach inst $moved { puts $file [$inst getName] }
+close $file
 puts "eco: $added cells added, [llength $moved] cells new, resized or moved"
 puts "eco: [dict size $changed] nets changed, $destroyed wires removed"
 

@@ -32,6 +32,82 @@ def tcl(script):
 tcl(f"set_thread_count {threads}")
 
 # ============================================================================
+# Wires over new pins
+# ============================================================================
+# A wire kept on M1 or M2 across a new, resized or moved cell can block its
+# pins, and the router then leaves a short against a net that it may not
+# move (E1). Such nets lose their wires and get new guides from an
+# incremental global route, so they are routed again with the changed nets.
+# Each is disconnected from one pin and connected again, which marks it for
+# the global router. Clock nets keep their balanced wires.
+with open(f"{build}/{output}_moved.txt") as file:
+    moved = [block.findInst(name.strip()) for name in file if name.strip()]
+unit = block.getDbUnitsPerMicron()
+bin_size = 5 * unit
+bins = {}
+for instance in moved:
+    box = instance.getBBox()
+    rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    for x in range(rect[0] // bin_size, rect[2] // bin_size + 1):
+        for y in range(rect[1] // bin_size, rect[3] // bin_size + 1):
+            bins.setdefault((x, y), []).append(rect)
+
+
+def over_moved(left, bottom, right, top):
+    for x in range(left // bin_size, right // bin_size + 1):
+        for y in range(bottom // bin_size, top // bin_size + 1):
+            for rect in bins.get((x, y), ()):
+                if left < rect[2] and right > rect[0] and bottom < rect[3] and top > rect[1]:
+                    return True
+    return False
+
+
+low_layers = {"M1", "M2"}
+crossing = []
+paths = odb.dbWirePathItr()
+path = odb.dbWirePath()
+shape = odb.dbWirePathShape()
+for net in block.getNets():
+    wire = net.getWire()
+    if net.isSpecial() or wire is None or net.isDoNotTouch() or net.getSigType() != "SIGNAL":
+        continue
+    paths.begin(wire)
+    found = False
+    while not found and paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia()
+                if via.getBottomLayer().getName() not in low_layers:
+                    continue
+            elif box.getTechLayer().getName() not in low_layers:
+                continue
+            if over_moved(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+                found = True
+                break
+    if found:
+        crossing.append(net)
+
+tcl("""
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.45
+global_route -start_incremental
+""")
+for net in crossing:
+    odb.dbWire_destroy(net.getWire())
+    iterms = list(net.getITerms())
+    if iterms:
+        iterms[0].disconnect()
+        iterms[0].connect(net)
+    else:
+        bterm = next(iter(net.getBTerms()))
+        bterm.disconnect()
+        bterm.connect(net)
+tcl(f"global_route -end_incremental -congestion_report_file {build}/reports/congestion_{output}_pins.rpt")
+print(f"eco_route: {len(crossing)} nets over {len(moved)} moved cells rerouted after {time.time() - started:.0f} s")
+
+# ============================================================================
 # Held nets
 # ============================================================================
 # The detailed router works through every region of the die, whatever it
@@ -126,18 +202,20 @@ if -1 in indexes and max(indexes) >= 0:
 # ============================================================================
 # Detailed route
 # ============================================================================
-# The router's passes after the third work only around faults, so 16 of
-# them are enough. A held wire can block a new pin, and the router then
-# leaves a short or spacing fault against a net that it may not move. Such
-# faults are counted here and stand in the report. Giving the held net back
-# to the router as an ordinary net did not serve, because its guides no
-# longer reach the recomputed access points (DRT-0218).
+# The first pass of the full route's schedule routes the changed nets, and
+# its next two, which reroute every net again, are left out. The passes
+# after them work only around faults, so 16 of them are enough. A held wire that still blocks a new pin leaves a short
+# or spacing fault against a net that the router may not move. Such faults
+# are counted here and stand in the report.
 report = f"{build}/reports/detail_drc_{output}.rpt"
 tcl(f"""
-detailed_route \\
-  -output_drc {report} \\
-  -droute_end_iter 16 \\
-  -verbose 1
+detailed_route -single_step_dr -output_drc {report} -verbose 1
+source flow/drt_passes.tcl
+foreach pass [concat [lrange $drt_passes 0 0] [lrange $drt_passes 3 18]] {{
+  drt::detailed_route_step_drt {{*}}$pass
+  if {{[drt::detailed_route_num_drvs] == 0}} break
+}}
+drt::step_end
 """)
 with open(report) as file:
     text = file.read()
