@@ -20,7 +20,7 @@ from xbar_model import (  # noqa: E402
     ACTION_MID_WRITES, ACTION_RX_PEER_DOWN, ACTION_TX_PEER_DOWN,
     ADDRESS_CALENDAR, ADDRESS_CONTROL, ADDRESS_DOWN_TIMEOUT, ADDRESS_QUEUE_CAPS,
     ADDRESS_STALL_TIMEOUT, ADDRESS_STREAM, ADDRESS_ZONE_MASK,
-    FAULT_CUT, FAULT_OVERRUN, FAULT_PAUSE, FAULT_STALL, FAULT_STRAY,
+    FAULT_CUT, FAULT_DOWN, FAULT_OVERRUN, FAULT_PAUSE, FAULT_STALL, FAULT_STRAY,
     MEASURE_BROADCAST, MEASURE_FLOOD, MEASURE_INTERVAL, MEASURE_LATENCY,
     PORTS, RESERVED_LATENCY_LIMIT, SLOTS, WORDS_PER_CELL,
     Model, Packet, Phase, caps_word, cell_interval, entry_word, reserved_latency_bound,
@@ -34,6 +34,7 @@ FLAG_DROPPABLE = 1
 FLAG_CAP_CUT = 2
 FLAG_BEFORE_NEXT = 4
 FLAG_DOWN_FLUSH = 8
+FLAG_WHOLE_ALLOWED = 16
 
 
 # ----------------------------------------------------------------------------
@@ -485,7 +486,20 @@ def test_link_errors():
         Phase("credit edge", packets=credit_edge(), quiet=120, expect=False),
         Phase("gap after a lent word, pool drained", writes=lent_cell_caps(32, 0),
               packets=lent_cell_cut(), quiet=120, expect=False),
-        Phase("credit edge released", writes=lent_cell_caps(16, 2), budgets={6: UNLIMITED}),
+        Phase("sender down after a lent word, pool drained", packets=lent_cell_down(), quiet=120, expect=False),
+        Phase("sender down in the slot of a delayed head", packets=lent_cell_down_delayed(40, 37), quiet=120,
+              expect=False),
+        Phase("pools held for the lending cases", writes=lending_hold_setup(), budgets=lending_hold_budgets(0),
+              packets=lending_hold(), quiet=120),
+        Phase("reserved minimum refuses a lending cell, pool drained",
+              writes=[(ADDRESS_QUEUE_CAPS, caps_word(best_effort=32, minimum=1))], packets=lent_cell_refused(40),
+              quiet=120, expect=False),
+        Phase("reserved minimum refuses a lending cell, three cells free", budgets={7: 1},
+              packets=lent_cell_refused(40, split=True), quiet=120, expect=False),
+        Phase("stall timeout after a lent word, pool drained", writes=[(ADDRESS_STALL_TIMEOUT, LENT_STALL_TIMEOUT)],
+              packets=lent_cell_stall(), quiet=120, expect=False),
+        Phase("credit edge released", writes=lent_cell_caps(16, 2) + lending_release_setup(),
+              budgets=lending_hold_budgets(UNLIMITED)),
         Phase("abort beside a first cell of another queue", packets=abort_beside_first(20), quiet=120),
     ]
 
@@ -564,6 +578,120 @@ def lent_cell_cut():
         packets.append(packet(2, 0xC5, 8, empty=k % 8))
     packets += [packet(3, 0xC5, 24 + k % 9, empty=k % 8, gap=6 + k % 5) for k in range(64)]
     return packets
+
+
+def lent_cell_down():
+    """Inputs 1 and 2 keep their drained pools and send stripped packets to
+    output 5 whose senders go down once the fabric has taken the first word of
+    a link cell that lends a head its last word. Each is followed by an
+    unstripped packet that waits for the credits of the cut. Input 3 holds
+    output 5, so the heads are granted at varying slots, at times in the slot
+    of the cut."""
+    packets = []
+    for k in range(64):
+        packets.append(packet(1, 0xCB, 16, gap=24 + k % 11, fault=FAULT_DOWN, fault_word=10 + k % 4 // 3,
+                              fault_length=3 + k % 3))
+        packets.append(packet(1, 0xC5, 8, empty=k % 8))
+    for k in range(64):
+        packets.append(packet(2, 0xCB, 8 * (2 + k % 3 // 2), gap=20 + k % 13, fault=FAULT_DOWN,
+                              fault_word=10 if k % 3 else 18, fault_length=3 + k % 2))
+        packets.append(packet(2, 0xC5, 8 * (1 + k % 2), empty=k % 8))
+    packets += contention_on_output_5(64)
+    return packets
+
+
+def lent_cell_down_delayed(rounds, period):
+    """Input 2 sends stripped packets of 16 words whose sender goes down one
+    cycle after the fabric took word 8, each followed by an unstripped
+    packet. Input 6 sends a cell to output 5 five cycles before each stripped
+    packet, which delays the head's grant by a slot. The rounds repeat every
+    period cycles, an odd number, so the slot phase turns through all four
+    values, and in one of them the head is granted while the lending cell is
+    still the pending head and the cut comes before that cell moves."""
+    packets = []
+    for k in range(rounds):
+        packets.append(packet(2, 0xCB, 16, gap=14, fault=FAULT_DOWN, fault_word=10, fault_length=3))
+        packets.append(packet(2, 0xC5, 8, empty=k % 8))
+        packets.append(packet(6, 0xC5, 8, empty=k % 8, gap=9 if k == 0 else period - 8))
+    return packets
+
+
+def lending_hold_budgets(budget):
+    return {o: budget for o in (0, 1, 2, 3, 4, 6, 7)}
+
+
+def lending_hold_setup():
+    return [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(best_effort=32, minimum=0)) for p in (0, 4)]
+
+
+def lending_release_setup():
+    return [
+        (ADDRESS_QUEUE_CAPS + 4 * 0, caps_word()),
+        (ADDRESS_QUEUE_CAPS + 4 * 4, caps_word(best_effort=32, minimum=0)),
+        (ADDRESS_STALL_TIMEOUT, 40),
+    ]
+
+
+def lending_hold():
+    """Every output but 5 keeps the credits it holds. Input 0 spends them on
+    outputs 0 to 4 and 7, then leaves one reserved cell queued for each output
+    but 5 and fills its pool to 2 free cells behind output 6. Input 4 fills
+    its pool to 3 free cells behind output 6."""
+    packets = [packet(0, 0xC0 + o, 8, empty=k % 8) for k in range(8) for o in (0, 1, 2, 3, 4, 7)]
+    packets += [packet(0, 0xA0 + o, 8, empty=o, gap=60 if o == 0 else 0) for o in (0, 1, 2, 3, 4, 6, 7)]
+    packets += [packet(0, 0xCA, 8, empty=k % 8) for k in range(23)]
+    packets += [packet(4, 0xCA, 8, empty=k % 8) for k in range(29)]
+    return packets
+
+
+def contention_on_output_5(count):
+    return [packet(3, 0xC5, 16 + k % 25, empty=k % 8, gap=6 + k % 5) for k in range(count)]
+
+
+def lent_cell_refused(rounds, split=False):
+    """With a reserved minimum of 1 and seven reserved queues holding a cell,
+    input 0 lacks one cell for the empty reserved queue of output 5, so a
+    best-effort cell is admitted only while another cell stays free. Each
+    stripped packet then has its first cell admitted and the cell that lends
+    that head its last word refused. Input 6 sends a cell to output 5 five
+    cycles before each stripped packet, which delays the head's grant by a
+    slot. The rounds repeat every 39 cycles, so the slot phase of the packets
+    turns through all four values, and in one of them the lending cell is
+    refused in cycle 5 of the slot before the head's grant.
+
+    With split, every other unstripped packet has two cells and its second
+    cell is refused as well. Three free cells then leave the free list in
+    changing order, so a lending cell that is still the pending head can
+    follow a head whose next pointer names another cell."""
+    packets = []
+    for k in range(rounds):
+        packets.append(packet(0, 0xCB, 16, gap=12, close_after=WORDS_PER_CELL,
+                              flags=FLAG_CAP_CUT | FLAG_DROPPABLE | FLAG_WHOLE_ALLOWED))
+        if split and k % 2:
+            packets.append(packet(0, 0xC5, 16, empty=k % 8, gap=3, close_after=WORDS_PER_CELL,
+                                  flags=FLAG_CAP_CUT | FLAG_DROPPABLE | FLAG_WHOLE_ALLOWED))
+        else:
+            packets.append(packet(0, 0xC5, 8, empty=k % 8, gap=3))
+        packets.append(packet(6, 0xC5, 8, empty=k % 8, gap=7 if k == 0 else 31))
+    return packets
+
+
+LENT_STALL_TIMEOUT = 4
+
+
+def lent_cell_stall():
+    """Input 4 has 3 free cells. It sends an unstripped packet and then a
+    stripped packet of 17 words, whose two full link cells take the other 2
+    cells. The sender then waits for the credit that the unstripped packet
+    returns when it leaves, and keeps valid low until STALL_TIMEOUT cuts the
+    packet. Input 3 holds output 5, so the stripped head waits behind the
+    unstripped packet and is at times read in the slot of the cut."""
+    packets = []
+    for k in range(80):
+        packets.append(packet(4, 0xC5, 8, empty=k % 8, gap=4 + k % 7))
+        packets.append(packet(4, 0xCB, 17, fault=FAULT_STALL, fault_length=LENT_STALL_TIMEOUT + 2 + k % 3,
+                              flags=FLAG_DROPPABLE))
+    return packets + contention_on_output_5(96)
 
 
 def stall_without_credit():
@@ -801,9 +929,10 @@ def packet_word(p):
         (p.fault_word, 39, 10),
         (p.fault_length, 49, 8),
         (int(p.measure), 57, 1),
-        (p.flags, 58, 4),
+        (p.flags & 15, 58, 4),
         (p.close_after // WORDS_PER_CELL, 62, 4),
         (int(p.late_lookup), 66, 1),
+        (p.flags >> 4, 67, 1),
     ]
     word = 0
     for value, low, width in fields:
@@ -921,8 +1050,8 @@ def write_vectors(path, depth, report):
         array("PHASE_CELLS", 128, cells_words, 2),
         array("PHASE_DELIVERED", 128, packets_words, 2),
         "",
-        "// Packets: {close after, flags, measure, fault length, fault word, fault, gap,",
-        "// empty, words, stream, input}",
+        "// Packets: {whole allowed, late lookup, close after, flags, measure, fault length,",
+        "// fault word, fault, gap, empty, words, stream, input}",
         array("PACKET_TABLE", 72, packet_words or [0], 4),
         "",
         "// Register writes: {address, data}",

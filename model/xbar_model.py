@@ -53,6 +53,9 @@ FAULT_STRAY = 3      # one word without sop and without credit before the sop
 FAULT_OVERRUN = 4    # first link cell sent without a credit
 FAULT_STALL = 5      # after its first wait for a credit between link cells, valid
                      # stays low for fault_length cycles once the credit is there
+FAULT_DOWN = 6       # up level low for fault_length cycles from the cycle of word
+                     # fault_word, which the fabric sees with word fault_word - 1,
+                     # and the packet abandoned
 
 # Pipeline figures in clk_div4 cycles, from the latency budget. A cell may
 # use a slot that starts ELIGIBLE_DELAY cycles after its first word was on the
@@ -223,6 +226,7 @@ class Sender:
         self.credit_wait = 0
         self.longest_credit_wait = 0
         self.blocked = False
+        self.down = 0
 
     def busy(self):
         return (self.packet is not None or bool(self.queue)) and not self.blocked
@@ -245,6 +249,11 @@ class Sender:
             self.overrun_wait = 0
             self.follow_at_once = False
         packet = self.packet
+        if packet.fault == FAULT_DOWN and self.word == packet.fault_word:
+            self.down = packet.fault_length
+            self.packet = None
+            self.idle = 0
+            return None
         if packet.fault == FAULT_STRAY and not self.stray_done:
             self.stray_done = True
             return (packet, -1, True)
@@ -444,6 +453,13 @@ class Ingress:
         self.flow = None
         self.building = None
         self.dropping = True
+
+    def link_down(self):
+        """The receiver forgets its credits and cuts an open packet."""
+        if self.flow is not None:
+            self.cut()
+        self.outstanding = 0
+        self.dropping = False
 
     def pause_check(self, time):
         """A pause after a link cell is a gap for a bound sender of a stripped
@@ -839,7 +855,16 @@ class Model:
         for port in range(PORTS):
             sender = self.senders[port]
             ingress = self.ingresses[port]
+            if sender.down:
+                sender.down -= 1
+                sender.credits = 0
+                sender.pending_credit = 0
+                ingress.link_down()
+                continue
             item = sender.step()
+            if sender.down:
+                ingress.link_down()
+                continue
             if item is not None:
                 self.activity = now
                 ingress.receive(now, item)

@@ -14,7 +14,7 @@ module weywot_xbar_tb;
   localparam int WORDS          = 8;
   localparam int CELLS          = 32;
   localparam int RECEIVER_CELLS = 8;
-  localparam int MAX_RECORDS    = 2048;
+  localparam int MAX_RECORDS    = 4096;
   localparam int LOOKUP_MARGIN  = 24;
   localparam int DOWN_MARGIN    = 12;
   localparam int LOOKUP_WORDS   = 6;
@@ -60,6 +60,7 @@ module weywot_xbar_tb;
   localparam int FAULT_STRAY   = 3;
   localparam int FAULT_OVERRUN = 4;
   localparam int FAULT_STALL   = 5;
+  localparam int FAULT_DOWN    = 6;
 
   localparam int FATE_FLUSHED  = 1;
   localparam int FATE_DOWN_CUT = 2;
@@ -313,6 +314,7 @@ module weywot_xbar_tb;
     bit          measure;
     bit          droppable;
     bit          cap_cut;
+    bit          whole_allowed;
     bit          before_next;
     bit          down_flush;
     bit          late_lookup;
@@ -387,6 +389,7 @@ module weywot_xbar_tb;
   bit          sender_stray_done [PORTS];
   bit          sender_follow [PORTS];
   int          sender_overrun_wait [PORTS];
+  int          sender_down_left [PORTS];
   int          sender_credits [PORTS];
   logic [3:0]  sender_recent [PORTS];
   longint      sender_credit_cycle [PORTS];
@@ -1202,6 +1205,7 @@ module weywot_xbar_tb;
       records[record].down_flush = word[61];
       records[record].close_after = WORDS * int'(word[65:62]);
       records[record].late_lookup = word[66];
+      records[record].whole_allowed = word[67];
       records[record].phase = index;
       records[record].cut_limit = -1;
       record_total++;
@@ -1404,6 +1408,22 @@ module weywot_xbar_tb;
             error("the credit edge case put no credit in cycle t - 4 or none in t - 3");
           end
         end
+
+        // A stripped packet closed after its head crossed had its lending
+        // cell refused while the head was read, because a refusal after
+        // that slot finds the head's cell free and admits the cell.
+        if (local_phase == 25 || local_phase == 26) begin
+          int closed;
+          closed = 0;
+          for (int record = 0; record < record_total; record++) begin
+            if (records[record].phase == TEST_FIRST_PHASE[test] + local_phase && records[record].strip
+                && records[record].cap_cut && records[record].cut != 0) begin
+              closed++;
+            end
+          end
+          $display("lending cells refused while their head was read: %0d", closed);
+          if (closed == 0) error("no lending cell was refused while its head was read");
+        end
       end
       TEST_NEIGHBOUR: begin
         if (local_phase == TEST_PHASES[test] - 1) all_ports_idle();
@@ -1475,6 +1495,7 @@ module weywot_xbar_tb;
         bit any_empty;
         bit all_empty;
         bit exposed;
+        bit capped_here;
         if (!records[record].launched || records[record].epoch != epoch || records[record].source != p) continue;
         if (records[record].overrun) continue;
         any_empty = 0;
@@ -1506,10 +1527,12 @@ module weywot_xbar_tb;
           exposed_cells += (records[record].forwarded + WORDS - 1) / WORDS;
           if (records[record].forwarded > WORDS) exposed_multicell = 1;
         end
-        if (records[record].started != 0 || records[record].rx_cut || records[record].cap_cut) begin
+        capped_here = records[record].cap_cut
+                      && !(records[record].whole_allowed && records[record].complete != 0 && records[record].cut == 0);
+        if (records[record].started != 0 || records[record].rx_cut || capped_here) begin
           queued++;
-          if (records[record].rx_cut || records[record].cap_cut) truncated++;
-          if (records[record].cap_cut) capped++;
+          if (records[record].rx_cut || capped_here) truncated++;
+          if (capped_here) capped++;
           else if (exposed && !records[record].rx_cut) exposed_started++;
         end
         else if (exposed) begin
@@ -1607,7 +1630,7 @@ module weywot_xbar_tb;
       TEST_CONTENTION:   return "DR-01 multi-cell packets of four inputs on one output, DR-18 header strip and stripped senders that pause between link cells with a credit";
       TEST_MULTICAST:    return "multicast sets that change from packet to packet, zone masks, DR-07 calendar pairs oldest first, DR-13 broadcast under load, a reserved multicast set beside a busy output, the token shared by two inputs";
       TEST_CREDITS:      return "credits exhausted on an input (inside stripped packets) and an output, DR-05 down outputs and queue flush, caps, DR-17 cap cut with a closing word, a cut during a flush";
-      TEST_LINK_ERRORS:  return "DR-08 gap inside a cell and eop inside a cell, sop inside a packet, stray word, overrun, stall cut, cuts behind queued cells, a cut beside a stalled packet, a stall cut after a continuation cell, pauses between link cells with a credit, a stall cut after a wait for a credit, a gap after the cell that lends a stripped head its last word, DR-21 aborts beside a first cell of another queue";
+      TEST_LINK_ERRORS:  return "DR-08 gap inside a cell and eop inside a cell, sop inside a packet, stray word, overrun, stall cut, cuts behind queued cells, a cut beside a stalled packet, a stall cut after a continuation cell, pauses between link cells with a credit, a stall cut after a wait for a credit, cuts by a gap, a sender going down, the reserved minimum and STALL_TIMEOUT while a stripped head reads its last word from a lending cell, DR-21 aborts beside a first cell of another queue";
       TEST_TABLES:       return "register map, table, calendar and zone-mask writes in traffic";
       TEST_RESET_CORE:   return "shortest rst_n pulse with the up levels low for a round trip, rst_n alone in traffic with an access in the first cycle after, DR-16, DR-06 align inside reset";
       TEST_RESET_AXI:    return "s_axi_aresetn alone in traffic with an access in the first cycle after";

@@ -114,7 +114,7 @@ task automatic launch(input int record, input longint cycle);
     if (state == 2) records[record].excluded[o] = 1;
   end
   if (records[record].close_after > 0) begin
-    records[record].cut_limit = records[record].close_after;
+    records[record].cut_limit = records[record].whole_allowed ? records[record].forwarded : records[record].close_after;
     if (!records[record].cap_cut) records[record].rx_cut = 1;
   end
   if (mid_write_open) mid_write_records.push_back(record);
@@ -198,6 +198,12 @@ task automatic sender_step(input int port, input longint cycle);
   next_rx_eop[port] = 0;
   next_rx_empty[port] = 0;
   next_rx_data[port] = 0;
+
+  // A sender that went down inside a packet comes back up
+  if (sender_down_left[port] > 0) begin
+    sender_down_left[port]--;
+    if (sender_down_left[port] == 0) rx_peer_up[port] = 1;
+  end
   link_up = sampled_rx_up[port] && rx_peer_up[port];
 
   if (garbage_on[port]) begin
@@ -257,6 +263,16 @@ task automatic sender_step(input int port, input longint cycle);
     next_rx_valid[port] = 1;
     next_rx_data[port] = garbage_word(port * 977 + word);
     link_errors_expected[port]++;
+    last_activity = cycle;
+    return;
+  end
+
+  // Up level falls in place of a word. The fabric registers the level with
+  // the word before, which it then discards, and the sender abandons the
+  // packet in the next cycle, when it sees its link down.
+  if (records[record].fault == FAULT_DOWN && word == records[record].fault_word) begin
+    rx_peer_up[port] = 0;
+    sender_down_left[port] = records[record].fault_length;
     last_activity = cycle;
     return;
   end
@@ -501,7 +517,7 @@ task automatic take_word(input int port, input longint cycle);
 
   receiver_open[port] = 0;
   phase_packets[port]++;
-  if (index == records[record].forwarded - 1 && records[record].close_after == 0
+  if (index == records[record].forwarded - 1 && (records[record].close_after == 0 || records[record].whole_allowed)
       && sampled_tx_empty[port] == records[record].empty[2:0] && (data & mask) == (expected & mask)) begin
     records[record].complete[port] = 1;
     complete_packets[port]++;
