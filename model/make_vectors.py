@@ -489,6 +489,8 @@ def test_link_errors():
         Phase("sender down after a lent word, pool drained", packets=lent_cell_down(), quiet=120, expect=False),
         Phase("sender down in the slot of a delayed head", packets=lent_cell_down_delayed(40, 37), quiet=120,
               expect=False),
+        Phase("gap behind a short stripped packet, pool drained", packets=first_cell_behind_strip(), quiet=120,
+              expect=False),
         Phase("pools held for the lending cases", writes=lending_hold_setup(), budgets=lending_hold_budgets(0),
               packets=lending_hold(), quiet=120),
         Phase("reserved minimum refuses a lending cell, pool drained",
@@ -614,6 +616,20 @@ def lent_cell_down_delayed(rounds, period):
         packets.append(packet(2, 0xC5, 8, empty=k % 8))
         packets.append(packet(6, 0xC5, 8, empty=k % 8, gap=9 if k == 0 else period - 8))
     return packets
+
+
+def first_cell_behind_strip():
+    """Input 1 keeps its 2 free cells and sends a stripped packet of 5 words,
+    which ends in its first storage cell and borrows no word, and then an
+    unstripped packet that a gap cuts after its first cell is filed. Input 3
+    holds output 5, so the short head is at times read in the slot in which
+    the cut frees the first cell queued behind it."""
+    packets = []
+    for k in range(48):
+        packets.append(packet(1, 0xCB, 5, empty=k % 8, gap=12 + k % 7))
+        packets.append(packet(1, 0xC5, 8, fault=FAULT_PAUSE, fault_word=6 + k % 2, fault_length=1,
+                              flags=FLAG_DROPPABLE))
+    return packets + contention_on_output_5(40)
 
 
 def lending_hold_budgets(budget):

@@ -1411,18 +1411,24 @@ module weywot_xbar_tb;
 
         // A stripped packet closed after its head crossed had its lending
         // cell refused while the head was read, because a refusal after
-        // that slot finds the head's cell free and admits the cell.
-        if (local_phase == 25 || local_phase == 26) begin
+        // that slot finds the head's cell free and admits the cell. Every
+        // phase with such packets must close some.
+        begin
+          int refusable;
           int closed;
+          refusable = 0;
           closed = 0;
           for (int record = 0; record < record_total; record++) begin
             if (records[record].phase == TEST_FIRST_PHASE[test] + local_phase && records[record].strip
-                && records[record].cap_cut && records[record].cut != 0) begin
-              closed++;
+                && records[record].cap_cut && records[record].whole_allowed) begin
+              refusable++;
+              if (records[record].cut != 0) closed++;
             end
           end
-          $display("lending cells refused while their head was read: %0d", closed);
-          if (closed == 0) error("no lending cell was refused while its head was read");
+          if (refusable > 0) begin
+            $display("lending cells refused while their head was read: %0d of %0d packets", closed, refusable);
+            if (closed == 0) error("no lending cell was refused while its head was read");
+          end
         end
       end
       TEST_NEIGHBOUR: begin
