@@ -392,13 +392,13 @@ The findings are listed below with their fixes and covering runs.
 |       |          | the holder and serves no multicast in  | change.                                |                          |        |             |
 |       |          | that match.                            |                                        |                          |        |             |
 | DR-41 | medium   | A stripped head is granted at a slot   | Inside the slot, a cut, a refused cell | ``test=link_errors``     | closed | pass        |
-|       |          | boundary while its next storage cell,  | or a flush leaves the lending cell out | (gaps in the last link   |        |             |
-|       |          | which lends it word 0, is still        | of its free, and the boundary frees it | cell with 2 and 4 free   |        |             |
-|       |          | pending or queued. A gap in that       | behind the slot cell after the read.   | cells)                   |        |             |
-|       |          | cell's link cell cuts the packet in    | The cut packet forwards the whole      |                          |        |             |
-|       |          | clk_div2 cycle 0 of the slot, and the  | crossbar cell and is then closed       |                          |        |             |
-|       |          | cut freed the cell at once. With the   | (3.10). The assertion                  |                          |        |             |
-|       |          | input's pool drained, the next packet  | ``lent_cell_kept`` checks that no such |                          |        |             |
+|       |          | boundary while its next storage cell,  | or a flush leaves the lending cell out | (cuts in the head's slot |        |             |
+|       |          | which lends it word 0, is still        | of its free, and the boundary frees it | by a gap, a sender going |        |             |
+|       |          | pending or queued. A gap in that       | behind the slot cell after the read.   | down, the reserved       |        |             |
+|       |          | cell's link cell cuts the packet in    | The cut packet forwards the whole      | minimum and              |        |             |
+|       |          | clk_div2 cycle 0 of the slot, and the  | crossbar cell and is then closed       | ``STALL_TIMEOUT``, on    |        |             |
+|       |          | cut freed the cell at once. With the   | (3.10). The assertion                  | inputs with 2 to 4 free  |        |             |
+|       |          | input's pool drained, the next packet  | ``lent_cell_kept`` checks that no such | cells)                   |        |             |
 |       |          | took it on the returned credit before  | cell is freed earlier.                 |                          |        |             |
 |       |          | the read in slot cycle 15, and tx5     |                                        |                          |        |             |
 |       |          | sent that packet's header as the       |                                        |                          |        |             |

@@ -1126,9 +1126,9 @@ and drain of the fourth run. The last one stood against the block until the fix 
   free list held no other cell, a link cell that started within the slot could take the freed cell,
   and the stripped cell then crossed with another packet's first word as its last word. The block
   now holds the lending cell until the slot ends (3.10), as the link model does (check
-  ``lent_cell_kept`` puts back the old behaviour), and the ``link_errors`` run makes the case with
-  a gap cut. Cuts by a link that goes down, by ``STALL_TIMEOUT`` and by the reserved minimum are
-  not made in that slot by any run.
+  ``lent_cell_kept`` puts back the old behaviour). The ``link_errors`` run cuts a stripped packet
+  in that slot by a gap, by a sender that goes down, by the reserved minimum and by
+  ``STALL_TIMEOUT`` (9.3).
 
 The models check the gap rule of bound senders as it stood before the strip bit decided it, so they
 judge every pause of a bound sender, where the block judges only those of stripped packets
@@ -1181,8 +1181,11 @@ Run               Cases
                   same input, unstripped packets that pause after a link cell while bound
                   and leave whole, a stripped pause before the packet's lookup has
                   returned, stripped pauses whose only spare credit came in cycle t - 4
-                  (cut) and in t - 3 (whole), gaps in the last link cell of stripped
-                  packets from inputs with 2 and 4 free cells while their heads are read
+                  (cut) and in t - 3 (whole), cuts of stripped packets while their head
+                  reads the last word from the next storage cell, by a gap, by a sender
+                  that goes down, by the reserved minimum and by ``STALL_TIMEOUT``, on
+                  inputs with 2 to 4 free cells (9.3), a gap in a packet queued behind a
+                  short stripped head
 ``tables``        register map, strobes and responses, stream, zone mask and calendar
                   writes during traffic
 ``reset_core``    the shortest ``rst_n`` pulse with the links idle, ``rst_n`` alone during
@@ -1249,14 +1252,56 @@ after reset, while its up level is held low (interface specification, 3.3), and 
 while the link is down, so the first cycle after reset rewrites it. No packet is open before then,
 so no pause is judged on the inverted value, and the mutant is equivalent.
 
-No drawn mutant falls in the hold of the lending cell (3.10), so five changes to it were also made
-by hand and run with the link_errors, contention and credits runs. Three are caught, by the
-assertions on the lists and on the cell count. Two pass. The first leaves out the link from the slot
-cell to the held cell at the boundary. Every hold in the runs comes from a splice behind the slot
-cell, where that link already exists, and the link is only new when the held cell was the pending
-head, which no run reaches. The second also holds a lending cell that begins a new packet. That
-only delays its free by less than one slot, which no run can tell apart. The branch that resumes a
-spliced segment at the pending head, for a later cell refused inside the slot, is not covered.
+No drawn mutant falls in the hold of the lending cell (3.10), so the hold has cases of its own in
+the link_errors run and changes made to it by hand. Each case cuts stripped packets to output 5 in
+the slot in which the head reads its last word from the next storage cell, on an input whose pool
+is held down to a few free cells, and each cut packet is followed at once by another packet that
+waits for the cut's credits. The table below lists them with the holds that one run made, as
+counted by a copy of ``xbar_ingress_voq`` that prints each hold and is not kept in the repository
+(link_errors on commit 7974e3f). A hold whose lending cell is still the pending head is the one
+that needs the link written at the boundary.
+
+==============================================================  ============  =====  =======
+Cause of the cut in the slot of the head's read                 Input         Holds  Pending
+                                                                (free cells)         head
+==============================================================  ============  =====  =======
+gap in the lending cell's link cell                             1 (2), 2 (4)  13     0
+sender down once the fabric took the lending cell's first word  1 (2), 2 (4)  11     3
+sender down, head delayed one slot by a cell of input 6         2 (4)         30     10
+reserved minimum, lending cell refused in cycle 1 or 3          0 (2)         20     20
+reserved minimum, refused in cycle 5 and moved in cycle 1       0 (2)         10     10
+reserved minimum, three free cells in changing order            0 (3)         21     21
+``STALL_TIMEOUT`` of 4 cycles, head delayed by contention       4 (3)         6      0
+==============================================================  ============  =====  =======
+
+The delayed link-down case and the refusal cases run in rounds of 37 and 39 cycles, with a cell of
+input 6 sent five cycles ahead of each stripped packet, so the slot phase of the packets turns
+through all four values. The
+testbench itself sees only the refusals, as stripped packets closed after their head crossed (30
+and 21 of 40), and it fails a refusal phase that closes none. With the hold taken out (a copy that
+frees the lending cell at once), ``lent_cell_kept`` fires in every phase of the table. The
+scoreboard alone finds a wrong last word only in the gap case (2 packets). A link that is down
+takes no word, and the credit that ``STALL_TIMEOUT`` needs keeps another free cell ahead of the
+lending one. In the refusal cases the next packet's first word came after slot cycle 15 in that
+run.
+
+Five changes to the hold were also made by hand in a copy of the RTL and run. Three are caught by
+the assertions on the lists and on the cell count. The fourth leaves out the link from the slot
+cell to the held cell at the boundary. That link is new only when the held cell is the pending
+head and the head's cell left the free list with no cell linked behind it. Two free cells soon
+point at each other, so it takes three or more free cells in changing order. The refusal case with
+3 free cells makes it, and link_errors then fails with ``lists_consistent`` on input 0. The fifth
+also holds a first cell of a new packet that is queued behind a stripped slot cell whose packet
+ends in that cell, when a cut inside the slot frees it. A gap in a packet queued behind a short
+stripped head makes this case (twice in the same run), and the change passes every run. It moves
+the free of that cell, and so its credit, to the slot boundary, less than one slot later, and it
+changes no word, counter or credit count. It is not equivalent, because the interface
+specification (3.2) has a credit sent in a cycle in which a cell is available, but the testbench
+cannot see the free cells of the fabric and holds no bound on the cycle of that credit. The check
+that would catch it compares the rx credits of a drained input with the cells that a cut frees,
+cycle by cycle, and it does not exist yet. The branch that resumes a spliced segment at the pending
+head, for a later cell refused inside the slot while the lending cell is still queued, is not
+covered.
 
 9.4 Scan shift
 --------------

@@ -676,9 +676,10 @@ def lent_cell_refused(rounds, split=False):
     refused in cycle 5 of the slot before the head's grant.
 
     With split, every other unstripped packet has two cells and its second
-    cell is refused as well. Three free cells then leave the free list in
-    changing order, so a lending cell that is still the pending head can
-    follow a head whose next pointer names another cell."""
+    cell is refused as well, so the rounds no longer keep step with input 6.
+    Three free cells then leave the free list in changing order, and a
+    lending cell that is still the pending head can follow a head whose next
+    pointer names another cell."""
     packets = []
     for k in range(rounds):
         packets.append(packet(0, 0xCB, 16, gap=12, close_after=WORDS_PER_CELL,
