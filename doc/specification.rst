@@ -1224,9 +1224,9 @@ that follow.
 
 Together the runs must catch 26 of 30 drawn mutants over all modules and 14 of 20 in control logic,
 and from RTL freeze they must reach 90% of the lines and branches. CI runs the mutant check on every
-landing, together with the runs themselves. The runs catch 28 of 30 and 19 of 20, one more of the
-20 being proved equivalent, and cover 98.4% of the lines (1824 of 1854) and 97.8% of the branches
-(717 of 733), by the sign-off mutant and coverage checks on commit c2c1606.
+landing, together with the runs themselves. The runs catch 29 of 30 and 19 of 20, one more of the
+20 being proved equivalent, and cover 98.4% of the lines (1820 of 1850) and 97.8% of the branches
+(715 of 731), by the sign-off mutant and coverage checks on commit 7974e3f.
 
 Three cases answer mutants that earlier runs let through. A cut on input 2 in the cycle in which
 its queue manager flushes a cell for a down output (credits) catches a flush that ignores the cut.
@@ -1237,7 +1237,8 @@ then no longer matches the packet bit that the output keeps. The packet keeps it
 pause of 60 cycles while bound is not a gap, and ``STALL_TIMEOUT`` (40 cycles) cuts it. That mutant
 is not in the current draw, so this catch has not been checked again.
 
-Three mutants survive. In the first, the low-word valid flag of egress 7 inverts at the end of each
+Two mutants of this draw survive, the first and the third below, and the second survived an
+earlier draw. In the first, the low-word valid flag of egress 7 inverts at the end of each
 even-phase cycle. It is read only at even-phase edges, and in functional mode the cycle after an
 even-phase cycle always rewrites it, because ``clk_div2`` edges are at least two ``clk_core`` cycles
 apart (2.3). The mutant is therefore equivalent in functional mode and differs only with
