@@ -500,6 +500,11 @@ def test_link_errors():
               packets=lent_cell_refused(40, split=True), quiet=120, expect=False),
         Phase("stall timeout after a lent word, pool drained", writes=[(ADDRESS_STALL_TIMEOUT, LENT_STALL_TIMEOUT)],
               packets=lent_cell_stall(), quiet=120, expect=False),
+        Phase("pool held for a later refusal", writes=[(ADDRESS_QUEUE_CAPS + 4 * 5, caps_word(best_effort=32, minimum=0))],
+              packets=later_refusal_hold(), quiet=120),
+        Phase("reserved minimum refuses a later cell behind a lending cell",
+              writes=[(ADDRESS_QUEUE_CAPS + 4 * 5, caps_word(best_effort=32, minimum=1))],
+              packets=later_cell_refused(40, 47), quiet=120, expect=False),
         Phase("credit edge released", writes=lent_cell_caps(16, 2) + lending_release_setup(),
               budgets=lending_hold_budgets(UNLIMITED)),
         Phase("abort beside a first cell of another queue", packets=abort_beside_first(20), quiet=120),
@@ -644,6 +649,7 @@ def lending_release_setup():
     return [
         (ADDRESS_QUEUE_CAPS + 4 * 0, caps_word()),
         (ADDRESS_QUEUE_CAPS + 4 * 4, caps_word(best_effort=32, minimum=0)),
+        (ADDRESS_QUEUE_CAPS + 4 * 5, caps_word()),
         (ADDRESS_STALL_TIMEOUT, 40),
     ]
 
@@ -694,6 +700,31 @@ def lent_cell_refused(rounds, split=False):
 
 
 LENT_STALL_TIMEOUT = 4
+
+
+def later_refusal_hold():
+    """Input 5 leaves one reserved cell queued for each output but 5 and fills
+    its pool to 3 free cells behind output 6."""
+    packets = [packet(5, 0xA0 + o, 8, empty=o) for o in (0, 1, 2, 3, 4, 6, 7)]
+    return packets + [packet(5, 0xCA, 8, empty=k % 8) for k in range(22)]
+
+
+def later_cell_refused(rounds, period):
+    """Input 5 lacks one cell for the reserved minimum of 1 and has 3 free
+    cells, so a stripped packet of three link cells has its third cell
+    refused unless the head has left by then. Input 6 holds output 5 with a
+    packet of two cells that starts seven cycles before each stripped packet,
+    so the head is at times read while the third cell is refused and the
+    second, which lends the head its last word, is still queued. The packet
+    is then closed after 8 words, or after 16 when the second cell was read
+    instead."""
+    packets = []
+    for k in range(rounds):
+        packets.append(packet(5, 0xCB, 24, gap=12, close_after=WORDS_PER_CELL,
+                              flags=FLAG_CAP_CUT | FLAG_DROPPABLE | FLAG_WHOLE_ALLOWED))
+        packets.append(packet(5, 0xC5, 8, empty=k % 8, gap=3))
+        packets.append(packet(6, 0xC5, 16, empty=k % 8, gap=5 if k == 0 else period - 16))
+    return packets
 
 
 def lent_cell_stall():

@@ -525,7 +525,9 @@ task automatic take_word(input int port, input longint cycle);
   end
   if (records[record].cut_limit >= 0 && index >= 1 && index <= records[record].cut_limit) begin
     if (records[record].close_after > 0) begin
-      if (index != records[record].close_after || data != 0 || sampled_tx_empty[port] != 0) begin
+      if (!(index == records[record].close_after
+            || (records[record].whole_allowed && index > records[record].close_after && index % WORDS == 0))
+          || data != 0 || sampled_tx_empty[port] != 0) begin
         error($sformatf("tx%0d packet %0d: expected a closing word after %0d words, saw word %0d = %016h empty %0d",
                         port, record, records[record].close_after, index, data, sampled_tx_empty[port]));
       end
