@@ -1183,9 +1183,9 @@ Run               Cases
                   returned, stripped pauses whose only spare credit came in cycle t - 4
                   (cut) and in t - 3 (whole), cuts of stripped packets while their head
                   reads the last word from the next storage cell, by a gap, by a sender
-                  that goes down, by the reserved minimum and by ``STALL_TIMEOUT``, on
-                  inputs with 2 to 4 free cells (9.3), a gap in a packet queued behind a
-                  short stripped head
+                  that goes down, by the reserved minimum (refusing the lending cell or
+                  a later one) and by ``STALL_TIMEOUT``, on inputs with 2 to 4 free
+                  cells (9.3), a gap in a packet queued behind a short stripped head
 ``tables``        register map, strobes and responses, stream, zone mask and calendar
                   writes during traffic
 ``reset_core``    the shortest ``rst_n`` pulse with the links idle, ``rst_n`` alone during
@@ -1225,8 +1225,8 @@ that follow.
 Together the runs must catch 26 of 30 drawn mutants over all modules and 14 of 20 in control logic,
 and from RTL freeze they must reach 90% of the lines and branches. CI runs the mutant check on every
 landing, together with the runs themselves. The runs catch 29 of 30 and 19 of 20, one more of the
-20 being proved equivalent, and cover 98.4% of the lines (1820 of 1850) and 97.8% of the branches
-(715 of 731), by the sign-off mutant and coverage checks on commit 7974e3f.
+20 being proved equivalent, and cover 98.4% of the lines (1820 of 1850) and 97.9% of the branches
+(716 of 731), by the sign-off mutant and coverage checks on commit c0b5651.
 
 Three cases answer mutants that earlier runs let through. A cut on input 2 in the cycle in which
 its queue manager flushes a cell for a down output (credits) catches a flush that ignores the cut.
@@ -1259,7 +1259,7 @@ the slot in which the head reads its last word from the next storage cell, on an
 is held down to a few free cells, and each cut packet is followed at once by another packet that
 waits for the cut's credits. The table below lists them with the holds that one run made, as
 counted by a copy of ``xbar_ingress_voq`` that prints each hold and is not kept in the repository
-(link_errors on commit 7974e3f). A hold whose lending cell is still the pending head is the one
+(link_errors on commit c0b5651). A hold whose lending cell is still the pending head is the one
 that needs the link written at the boundary.
 
 ==============================================================  ============  =====  =======
@@ -1272,19 +1272,19 @@ sender down, head delayed one slot by a cell of input 6         2 (4)         30
 reserved minimum, lending cell refused in cycle 1 or 3          0 (2)         20     20
 reserved minimum, refused in cycle 5 and moved in cycle 1       0 (2)         10     10
 reserved minimum, three free cells in changing order            0 (3)         21     21
+reserved minimum, later cell refused, lending cell queued       5 (3)         20     0
 ``STALL_TIMEOUT`` of 4 cycles, head delayed by contention       4 (3)         6      0
 ==============================================================  ============  =====  =======
 
-The delayed link-down case and the refusal cases run in rounds of 37 and 39 cycles, with a cell of
-input 6 sent five cycles ahead of each stripped packet, so the slot phase of the packets turns
-through all four values. The
-testbench itself sees only the refusals, as stripped packets closed after their head crossed (30
-and 21 of 40), and it fails a refusal phase that closes none. With the hold taken out (a copy that
-frees the lending cell at once), ``lent_cell_kept`` fires in every phase of the table. The
-scoreboard alone finds a wrong last word only in the gap case (2 packets). A link that is down
-takes no word, and the credit that ``STALL_TIMEOUT`` needs keeps another free cell ahead of the
-lending one. In the refusal cases the next packet's first word came after slot cycle 15 in that
-run.
+The delayed link-down case and the refusal cases run in rounds of 37, 39 and 47 cycles, each behind
+a packet of input 6 that holds output 5 for one or two cells, so the slot phase of the packets turns
+through all four values. The testbench itself sees only the refusals, as stripped packets closed
+after their head crossed (30, 21 and 20 of 40), and it fails a refusal phase that closes none. With
+the hold taken out (a copy that frees the lending cell at once), ``lent_cell_kept`` fires in every
+phase of the table. The scoreboard alone finds a wrong last word only in the gap case (2 packets). A
+link that is down takes no word, and the credit that ``STALL_TIMEOUT`` needs keeps another free cell
+ahead of the lending one. In the refusal cases the next packet's first word came after slot cycle 15
+in that run.
 
 Five changes to the hold were also made by hand in a copy of the RTL and run. Three are caught by
 the assertions on the lists and on the cell count. The fourth leaves out the link from the slot
@@ -1300,9 +1300,8 @@ changes no word, counter or credit count. It is not equivalent, because the inte
 specification (3.2) has a credit sent in a cycle in which a cell is available, but the testbench
 cannot see the free cells of the fabric and holds no bound on the cycle of that credit. The check
 that would catch it compares the rx credits of a drained input with the cells that a cut frees,
-cycle by cycle, and it does not exist yet. The branch that resumes a spliced segment at the pending
-head, for a later cell refused inside the slot while the lending cell is still queued, is not
-covered.
+cycle by cycle, and it does not exist yet. The refusal of a later cell while the lending cell is
+still queued covers the free that resumes a spliced segment at the pending head.
 
 9.4 Scan shift
 --------------

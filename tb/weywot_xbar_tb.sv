@@ -1409,10 +1409,10 @@ module weywot_xbar_tb;
           end
         end
 
-        // A stripped packet closed after its head crossed had its lending
-        // cell refused while the head was read, because a refusal after
-        // that slot finds the head's cell free and admits the cell. Every
-        // phase with such packets must close some.
+        // A stripped packet closed after its head crossed had a cell refused
+        // while the head was read, because a refusal after that slot finds
+        // the head's cell free and admits the cell. Every phase with such
+        // packets must close some.
         begin
           int refusable;
           int closed;
@@ -1426,8 +1426,8 @@ module weywot_xbar_tb;
             end
           end
           if (refusable > 0) begin
-            $display("lending cells refused while their head was read: %0d of %0d packets", closed, refusable);
-            if (closed == 0) error("no lending cell was refused while its head was read");
+            $display("cells refused while their head was read: %0d of %0d packets", closed, refusable);
+            if (closed == 0) error("no cell was refused while its head was read");
           end
         end
       end
