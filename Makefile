@@ -85,7 +85,7 @@ $(VIEWS)/weywot_xbar.gds: $(BUILD)/final.gds
 	mkdir -p $(VIEWS)
 	ln -sfn ../final.gds $@
 
-$(VIEWS)/weywot_xbar.lef $(VIEWS)/weywot_xbar.v $(VIEWS)/weywot_xbar.spef &: $(BUILD)/final.odb flow/views_layout.tcl
+$(VIEWS)/weywot_xbar.lef $(VIEWS)/weywot_xbar.v $(VIEWS)/weywot_xbar.spef &: $(BUILD)/eco.odb flow/views_layout.tcl
 	mkdir -p $(VIEWS)
 	$(VIEW_SESSION) $(OPENROAD) flow/views_layout.tcl 2>&1 | tee $(VIEWS)/layout.log
 
@@ -125,9 +125,9 @@ $(VIEWS)/weywot_xbar_%.sdc: $(VIEWS)/weywot_xbar.spef $(CONSTRAINTS) flow/views_
 # The stored bad case must fail, or the check itself is broken. It reuses the
 # block timing that the first run measured.
 check-views: views $(VIEW_SDC)/undriven.sdc
-	$(PYTHON) tests/check_views --views $(VIEWS) --odb $(BUILD)/final.odb --sdc $(VIEW_SDC)/undriven.sdc \
+	$(PYTHON) tests/check_views --views $(VIEWS) --odb $(BUILD)/eco.odb --sdc $(VIEW_SDC)/undriven.sdc \
 	  --work $(BUILD)/check_views 2>&1 | tee $(BUILD)/check_views.txt
-	! $(PYTHON) tests/check_views --views $(VIEWS) --odb $(BUILD)/final.odb --sdc $(VIEW_SDC)/undriven.sdc \
+	! $(PYTHON) tests/check_views --views $(VIEWS) --odb $(BUILD)/eco.odb --sdc $(VIEW_SDC)/undriven.sdc \
 	  --work $(BUILD)/check_views --measured --case tests/cases/bad_views.json > $(BUILD)/bad_views.txt
 	grep -q "VIEWS FAIL" $(BUILD)/bad_views.txt
 	grep -q "MISS lef: pin rx2_valid on the east edge" $(BUILD)/bad_views.txt

@@ -601,3 +601,55 @@ threads in E1), the views (about 20 min at 2 threads), the full sign-off run, wh
 3.5 h on R7, and the project's own checks (about 40 min). It therefore needs about 9 to 10 h, over
 the 7 h that one session allows: the ECO rounds and the sign-off run set the length, and neither has
 been shortened yet. ``make signoff`` has not been run from an empty build.
+
+16. ECO trials on R13 (E2, E3)
+==============================
+
+Two trial rounds ran the ECO stage of commit b615067 on a copy of R13's final database and its
+extracted SPEF, at 4 threads on a machine shared with the flow run of section 17. E2 was hold repair in
+shift mode at the fast corner, E3 hold repair in functional mode at the fast corner::
+
+   BUILD=$B CORNER=fast ECO_MODE=shift ECO_REPAIR=hold ECO_INPUT=final ECO_OUTPUT=eco_t1 \
+     openroad -exit -no_init flow/eco.tcl
+   BUILD=$B ECO_OUTPUT=eco_t1 openroad -exit -no_init -python flow/eco_route.py
+
+The route session now treats the held nets in two ways. A net whose M1 or M2 wire, or a V1 or V2
+via, lies over a new, resized or moved cell loses its wire and gets new guides from an incremental
+global route in the same session, so it is routed again with the changed nets; clock nets and
+nets under dont_touch keep their wires. Every other net keeps its wire as special wiring, as in E1.
+The router is driven one pass at a time with the full route's schedule (flow/drt_passes.tcl), whose
+first pass works on 14-gcell workers; the trial first ran the two rip-up-all passes after it as
+well, which the stage now leaves out.
+
+================================  =========================  =========================
+Figure                            E2 (shift, fast)           E3 (functional, fast)
+================================  =========================  =========================
+Endpoints under the 5 ps margin   4,234 (worst -39.7 ps)     82 (worst -15.6 ps)       
+Hold buffers inserted             4,178                      84
+Changed nets, held nets rerouted  8,724, 5,402               180, 183
+Repair session                    8 min 39 s                 4 min 53 s
+First routing pass                stopped at 90%, 26.4 GB    531 violations, 7 min 30 s
+Route session                     stopped                    24 min 8 s, 0 violations
+Peak resident memory              27.3 GB when stopped       16.5 GB
+Hold after the round (fast)       .                          -3.5 ps, 4 endpoints
+================================  =========================  =========================
+
+E3 ended with no router violation, where E1 left four M2 shorts against held wires, and
+check_antennas found nothing. E2 was stopped by a memory guard at 90% of its first pass, when the
+route stage of section 17 started beside it; its first pass had held 25.5 to 27.3 GB for 20 minutes,
+so a round of that size fits the machine only when it runs alone, as it does in ``make eco``. The
+repair session of E3 read +5.0 ps of hold with the 5 ps margin and the extracted round -3.5 ps at
+four queue RAM write data pins of ingress 7: new nets are timed without wire, and a net that a new
+buffer splits keeps the parasitics of the whole routed net until it is extracted again. The hold
+margin of the ECO rounds is now 10 ps.
+
+What was not run: no trial round repaired setup or slew, E2 has no routed result, and neither trial
+was streamed to a GDS or judged by sign-off.
+
+The sign-off run's timing checks were also timed on R13 (``signoff run ... --only exceptions``,
+4 jobs, stopped once the figures below were seen). Each corner's extraction took about 2 minutes,
+the six timing sessions (two modes at three corners) 5 to 7 minutes each, one after another, and
+the constraint audit of the functional mode 50 minutes on one core, after which the audit of
+shift mode ran for over 30 minutes before the run was stopped. The two audits, which run one after
+the other, therefore take over an hour and a half of any full run on this design, and R7's full
+run ended its constraint checks 2 h 50 min in.
