@@ -1133,6 +1133,8 @@ and drain of the fourth run. The last one stood against the block until the fix 
 The models check the gap rule of bound senders as it stood before the strip bit decided it, so they
 judge every pause of a bound sender, where the block judges only those of stripped packets
 (interface specification, 3.4), and they do not model a pending head that is a first cell (3.5).
+The link model issues a credit at any step once a cell is available, and the pipeline model in any
+cycle, so neither bounds the cycle of a credit after a cell is freed (9.3).
 
 9.2 Testbench runs
 ------------------
@@ -1140,10 +1142,13 @@ judge every pause of a bound sender, where the block judges only those of stripp
 The self-checking testbench at the top level has the twelve runs below, each selected by the
 plusarg ``test``. Every run checks the framing of each transmit link against the link rules, the
 delivered packets and their order against the reference rules, every counter wherever the traffic
-fixes its value, the return of every credit at its end, and that every up level of the block stays
-low for at least 3 ``clk_div4`` cycles after it falls. The RTL assertions stay on, among them
-that no egress buffer overflows, that no read overtakes the write of its word, that no divided
-period is shorter than its nominal length and that nothing reaches an idle port (2.6).
+fixes its value, the credits of every receive link, and that every up level of the block stays low
+for at least 3 ``clk_div4`` cycles after it falls. A sender fails the run once it holds more credits
+than the 32 cells of its input, and at the end every sender must hold exactly 32 again within 400
+``clk_div4`` cycles, so a credit that is lost or sent twice fails the run (9.3). The RTL assertions
+stay on, among them that no egress buffer overflows, that no read overtakes the write of its word,
+that no divided period is shorter than its nominal length and that nothing reaches an idle port
+(2.6).
 
 ================  ========================================================================
 Run               Cases
@@ -1291,17 +1296,38 @@ the assertions on the lists and on the cell count. The fourth leaves out the lin
 cell to the held cell at the boundary. That link is new only when the held cell is the pending
 head and the head's cell left the free list with no cell linked behind it. Two free cells soon
 point at each other, so it takes three or more free cells in changing order. The refusal case with
-3 free cells makes it, and link_errors then fails with ``lists_consistent`` on input 0. The fifth
-also holds a first cell of a new packet that is queued behind a stripped slot cell whose packet
-ends in that cell, when a cut inside the slot frees it. A gap in a packet queued behind a short
-stripped head makes this case (twice in the same run), and the change passes every run. It moves
-the free of that cell, and so its credit, to the slot boundary, less than one slot later, and it
-changes no word, counter or credit count. It is not equivalent, because the interface
-specification (3.2) has a credit sent in a cycle in which a cell is available, but the testbench
-cannot see the free cells of the fabric and holds no bound on the cycle of that credit. The check
-that would catch it compares the rx credits of a drained input with the cells that a cut frees,
-cycle by cycle, and it does not exist yet. The refusal of a later cell while the lending cell is
-still queued covers the free that resumes a spliced segment at the pending head.
+3 free cells makes it, and link_errors then fails with ``lists_consistent`` on input 0. The refusal
+of a later cell while the lending cell is still queued covers the free that resumes a spliced
+segment at the pending head.
+
+The fifth change also holds a first cell of a new packet that is queued behind a stripped slot cell
+whose packet ends in that cell, when a cut inside the slot frees it. Such a cell lends no word, and
+3.10 frees it at the cut. A gap in a packet queued behind a short stripped head makes this case
+twice in link_errors, and the change passes every run. It changes no word, counter or credit count,
+and only moves the free of that cell, and with it one credit, to the slot boundary. Copies of the
+block and of the change that print each credit of input 1 (link_errors on commit 4105340, not kept)
+show the credit after each of the two frees coming 3 and 2 ``clk_div4`` cycles later with the change,
+and the credit behind it one cycle later.
+
+The change therefore breaks no rule that can be seen at the pins. The interface specification (3.2)
+has the receiver send a credit in a cycle in which it has an available cell, and section 4 repeats
+this, but neither document gives the cycle in which a cut frees its cells, counted from the word or
+pause at the pins that causes it, nor the cycles from a free to ``rx<p>_credit``. A credit that
+comes within the same slot is thus left free, by the models too (9.1), and the testbench holds no
+bound that the documents do not give. To catch the change, the interface would need a rule of this
+kind: a cell that a cut frees and that lends no word is credited within a stated number of
+``clk_div4`` cycles of the event at the pins that causes the cut (the missing word of a gap, for
+example), tight enough to tell a free at the cut from one at the next slot boundary. The testbench
+could then follow the cells that a cut frees on a drained input and fail a credit that comes later.
+
+What the testbench does check is the count of every receive link's credits (9.2). Two bad copies of
+the receive link, each changing only input 1, were seen to fail it. A copy that leaves out the 41st
+credit pulse while still counting it outstanding fails workload with ``rx1 ends with 31 of 32
+credits``, and link_errors already where input 1 must hold 2 credits behind its held pool. A copy
+that sends one extra pulse after the 41st fails both runs with ``rx1 holds 33 credits, more than its
+32 cells`` (commit 4105340). A credit lost or sent twice shortly before a receive link goes down is
+not seen, because both ends forget their credits when the link falls (interface specification,
+3.3).
 
 9.4 Scan shift
 --------------
