@@ -1231,7 +1231,8 @@ Together the runs must catch 26 of 30 drawn mutants over all modules and 14 of 2
 and from RTL freeze they must reach 90% of the lines and branches. CI runs the mutant check on every
 landing, together with the runs themselves. The runs catch 29 of 30 and 19 of 20, one more of the
 20 being proved equivalent, and cover 98.4% of the lines (1820 of 1850) and 97.9% of the branches
-(716 of 731), by the sign-off mutant and coverage checks on commit c0b5651.
+(716 of 731), by the sign-off mutant and coverage checks on commit c0b5651 and again, with the same
+figures, on commit 4fe277b.
 
 Three cases answer mutants that earlier runs let through. A cut on input 2 in the cycle in which
 its queue manager flushes a cell for a down output (credits) catches a flush that ignores the cut.
@@ -1306,8 +1307,8 @@ whose packet ends in that cell, when a cut inside the slot frees it. Such a cell
 twice in link_errors, and the change passes every run. It changes no word, counter or credit count,
 and only moves the free of that cell, and with it one credit, to the slot boundary. Copies of the
 block and of the change that print each credit of input 1 (link_errors on commit 4105340, not kept)
-show the credit after each of the two frees coming 3 and 2 ``clk_div4`` cycles later with the change,
-and the credit behind it one cycle later.
+show the credit after each of the two frees coming 3 and 2 ``clk_div4`` cycles later with the
+change, and the credit behind it one cycle later.
 
 The change therefore breaks no rule that can be seen at the pins. The interface specification (3.2)
 has the receiver send a credit in a cycle in which it has an available cell, and section 4 repeats
