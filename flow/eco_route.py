@@ -94,18 +94,23 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.45
 global_route -start_incremental
 """)
+kept = 0
 for net in crossing:
+    iterms = [iterm for iterm in net.getITerms() if not iterm.getInst().isDoNotTouch()]
+    bterms = list(net.getBTerms())
+    if not iterms and not bterms:
+        kept += 1
+        continue
     odb.dbWire_destroy(net.getWire())
-    iterms = list(net.getITerms())
     if iterms:
         iterms[0].disconnect()
         iterms[0].connect(net)
     else:
-        bterm = next(iter(net.getBTerms()))
-        bterm.disconnect()
-        bterm.connect(net)
+        bterms[0].disconnect()
+        bterms[0].connect(net)
 tcl(f"global_route -end_incremental -congestion_report_file {build}/reports/congestion_{output}_pins.rpt")
-print(f"eco_route: {len(crossing)} nets over {len(moved)} moved cells rerouted after {time.time() - started:.0f} s")
+print(f"eco_route: {len(crossing) - kept} nets over {len(moved)} moved cells rerouted, {kept} kept "
+      f"(only cells under dont_touch), after {time.time() - started:.0f} s")
 
 # ============================================================================
 # Held nets
