@@ -64,6 +64,11 @@ read_spef -corner $corner $build/$input.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+
+# The resizer estimates the wire of the nets that it buffers with the
+# platform's values, and clock wires as in the tree stages.
+source $platform/setRC.tcl
+set_wire_rc -clock -resistance 1.18619E-02 -capacitance 1.03E-01
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL*}
