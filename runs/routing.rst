@@ -653,3 +653,74 @@ the constraint audit of the functional mode 50 minutes on one core, after which 
 shift mode ran for over 30 minutes before the run was stopped. The two audits, which run one after
 the other, therefore take over an hour and a half of any full run on this design, and R7's full
 run ended its constraint checks 2 h 50 min in.
+
+17. make signoff from an empty build (R14)
+==========================================
+
+R14 is ``make signoff RECORD=1`` from an empty build/ on a clean clone. It started at commit 532403f
+and was moved to later commits while it ran, each time only between stages and only with files that
+no finished stage reads; every stage that ran used the files of commit 84dcc50 (the RTL of the
+current line, with the ingress fixes of DR-27 to DR-30 and DR-41). The ECO stage stopped in its
+first round at RSZ-0089, since its sessions set no wire resistance for the resizer's buffering;
+the fix is in commit 84dcc50 and the target was started again, which took every finished stage as
+up to date. The flow ran beside the trials of section 16 and a sign-off probe until the detailed
+route, which ran alone.
+
+==========================================  =======  ===========  =============
+Stage                                       Threads  Wall time    Peak memory
+==========================================  =======  ===========  =============
+synthesis                                   1        3 min 38 s   0.9 GB
+floorplan, grid, taps                       8        2 min 55 s   2.2 GB
+scan swap, gates, placement with repair     8        7 min 23 s   2.4 GB
+clock tree                                  8        1 min 28 s   2.0 GB
+padding of the branches                     8        3 min 15 s   2.3 GB
+repair after the tree, three sessions       8        40 min 42 s  2.7 GB
+global route and its repair sessions        8        1 h 13 min   14.0 GB
+detailed route, antennas, fillers           12       1 h 36 min   40.7 GB
+==========================================  =======  ===========  =============
+
+The repair after the tree and at global route took twice as long as on R13 (20 and 34 minutes),
+partly because they shared the machine with the trials and the probe, and partly because setup
+repair after the tree did not converge (below). The detailed route took five passes, 91 minutes
+of routing: the three passes on 14-gcell workers took 27.9, 26.7 and 24.5 minutes and left 42,773,
+7,913 and 7,458 violations, and the first marker pass 11.3 minutes for 264. The router's peak was
+41.7 GB (40.7 GB by flow/timed.py), with no swap, and the route laid 1,479,126 um of wire and
+2,053,632 vias with no antenna violation.
+
+Synthesis gave 163,614 cells, 148,466 without buffers and ties (27,160 flops), against 145,159 on
+P15's netlist; the ingress fixes account for the difference. The global route had no overflow
+(1,804,793 um, M2 at 62.5% of its resource).
+
+Setup after the tree is not met. The clock gate checks at the region gates of the divided clocks
+miss, and repair after the tree stopped at -97.7 ps (RSZ-0062), where R13 reached -3.7 ps. At
+global route the worst is -125.6 ps (slow corner, 94 endpoints, -1.61 ns in all), and 80 of the 94
+are the enable pins of phase, port and unit gates::
+
+   u_idle7.u_gate_div4.u_icg_r3_1/ENA      1099.8  1225.4  -125.6 (VIOLATED)
+   u_idle0.u_gate_div2.u_icg_r3_1/ENA      1096.3  1180.1   -83.8 (VIOLATED)
+   u_idle4.u_gate_div2.u_icg_r3_0/ENA      1104.4  1182.3   -77.8 (VIOLATED)
+   u_clkgen.u_gate_div4.u_icg_r3_0/ENA     1109.8  1171.9   -62.0 (VIOLATED)
+
+Two causes add up on these paths. A gate's clock pin sits above its local tree, about 180 ps
+ahead of the registers, while the phase enables start at ``align_pulse``, a register of the west
+column whose branch is the latest of the trunk (481.1 ps on the global-route estimate against
+302.1 ps at the centre gate ``u_clkgen.u_gate_div4.u_icg_r3_0``). And the phase net is one chain of
+repeaters from the west edge eastward, from which the gate copies branch near its far end: the
+path to ``u_clkgen.u_gate_div4.u_icg_r3_0`` at x = 230 um runs east to x = 394 um and back, 607 ps
+from ``align_pulse`` to the pin. Where a port's enable gate combines the phase with the port's own
+enable, that gate sits at the port (``_293748_`` for port 7 at x = 450 um), so its copy at the
+centre gets the phase after a second crossing (315 ps slew at its pin, 79.7 ps of setup time).
+``align_pulse`` is the port register of ``div_align`` and must stay near the mean arrival, so it
+cannot move to an early branch. The fix needs the phase enables to reach each region from a
+register of that region, one ``clk_core`` cycle after the west counter sets them, or a phase
+distribution with its own repeaters on the upper layers and one combining gate per region copy;
+both change the tree stage or the RTL, and neither has been made.
+
+On extracted parasitics of the final database, the ECO stage's first session read::
+
+   eco: final, extracted
+   worst slack max -140.9
+   worst slack min 10.4
+   tns max -873.1
+   setup violators 44
+   slew violators 580
