@@ -207,16 +207,18 @@ if -1 in indexes and max(indexes) >= 0:
 # ============================================================================
 # Detailed route
 # ============================================================================
-# The first pass of the full route's schedule routes the changed nets, and
-# its next two, which reroute every net again, are left out. The passes
-# after them work only around faults, so 16 of them are enough. A held wire that still blocks a new pin leaves a short
+# The first three passes of the full route's schedule reroute the changed
+# nets on 14-gcell workers. Without the second and third, the first marker
+# pass on 7-gcell workers met 1,589 faults spread over the die and grew past
+# the machine's memory (R14). The passes after them work only around
+# faults, so 17 passes in all are enough. A held wire that still blocks a new pin leaves a short
 # or spacing fault against a net that the router may not move. Such faults
 # are counted here and stand in the report.
 report = f"{build}/reports/detail_drc_{output}.rpt"
 tcl(f"""
 detailed_route -single_step_dr -output_drc {report} -verbose 1
 source flow/drt_passes.tcl
-foreach pass [concat [lrange $drt_passes 0 0] [lrange $drt_passes 3 18]] {{
+foreach pass [lrange $drt_passes 0 16] {{
   drt::detailed_route_step_drt {{*}}$pass
   if {{[drt::detailed_route_num_drvs] == 0}} break
 }}

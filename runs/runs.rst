@@ -70,6 +70,12 @@ R13    detail route   1,450,727 um    .         .         .         .          -
 E1     ECO round      201 buffers     .         -284.6    .         -163.8     -96.7     4      .
 D6     detail route   stopped         .         .         .         .          .         .      .
 D8     detail route   stopped         .         .         .         .          .         .      .
+E2     ECO round      stopped         .         .         .         .          .         .      .
+E3     ECO round      84 buffers      .         .         .         .          -3.5      0      .
+P16    placement      .               -12.1     -5.3      +49.6     -0.052     +8.5      .      31,110
+H7     repair         .               -97.7     .         .         -3.04      +4.9      .      .
+R14    global route   0 overflow      -125.6    .         .         -1.61      +8.9      .      .
+R14    detail route   1,479,126 um    -140.9    .         .         -0.873     +10.4     0      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -124,3 +130,12 @@ figures are global-route estimates one corner to a session, the setup slack that
 The detail-routed R13 is timed on extracted parasitics by the ECO stage's report sessions: setup
 -34.1 ps at the slow corner (12 endpoints, worst of the three clocks, not split), functional hold
 -15.6 ps at the fast corner, and shift-mode hold -47.2 ps (runs/routing.rst, section 14).
+E2 and E3 are trial rounds of the ECO stage on copies of R13's final database (runs/routing.rst,
+section 16): E2, hold in shift mode at the fast corner, was stopped inside its route, and E3, hold in
+functional mode at the fast corner, gives the fast-corner hold after the round and the router's
+count. P16, H7 and R14 are the stages of ``make signoff`` from an empty build on the RTL and flow of
+commit 84dcc50 (runs/routing.rst, section 17). Their worst setup slack is a clock gate check on
+``clk_core`` (the enable of a region gate of a divided clock), so it stands in the ``clk_core``
+column; P16's area is the placer's, H7's hold is that of the last repair session at the fast corner,
+and R14's detail-route figures are the ECO stage's first session on extracted parasitics (slow
+corner, functional mode).
