@@ -115,6 +115,15 @@ tree reaches about 100 ps earlier, so at the slow corner about 640 ps remain for
 clock-to-output, the phase decode, some 440 um of wire and the enable's AND, less the gate's setup.
 Repair after the tree buffers these paths like any other.
 
+The routed R14 does not keep this budget. The counter's column is the latest branch of the trunk,
+and a gate's clock pin lies about 180 ps ahead of the registers below it, where about 100 ps were
+allowed. The phase net is also repaired as one chain of repeaters eastward, from which the centre
+gates branch near the east end, and a port gate's AND sits at the port, far from its copies in
+other regions. The gate enables then miss their checks by up to 125.6 ps on the global route's
+estimate and 140.9 ps once extracted (runs/routing.rst, section 17). The budget needs either a
+register of the phase enables in each region, one ``clk_core`` cycle after the counter, or a
+phase distribution with its own repeaters and one AND for each gate copy.
+
 Logic on ``clk_core`` works from a phase ``core_phase`` and a flag ``core_hold``. ``core_phase`` is
 0 in the cycle that begins at a ``clk_div4`` edge and 2 in the cycle that begins at the ``clk_div2``
 edge between two ``clk_div4`` edges. It is 1 and 3 in the cycles after those, and it holds at 3

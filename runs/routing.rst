@@ -724,3 +724,22 @@ On extracted parasitics of the final database, the ECO stage's first session rea
    tns max -873.1
    setup violators 44
    slew violators 580
+
+The first setup round then repaired 142 slew faults (143 buffers) and resized 22 cells, and read
+-56.0 ps at 20 endpoints in its session (RSZ-0062 again, on the same gate enables). Its route
+rerouted the 336 changed nets and 333 held nets over the moved cells; the first pass left 1,589
+faults at a peak of 22.5 GB, but the stage then ran the first marker pass on 7-gcell workers
+directly, as E3 had not, and that pass grew to 46.9 GB in under three minutes and was killed by
+the kernel. The round has not been completed. The stage now keeps the full route's two rip-up-all
+passes on 14-gcell workers ahead of the marker passes, as in E3, and ``make signoff`` was started
+again from the ECO stage; no ECO round of R14 has finished at the time of writing, so R14 has no
+GDS after the ECO stage and no full sign-off run.
+
+A sign-off probe judged R14's final database before the ECO stage, with a GDS streamed from its
+DEF as the gds stage does (``signoff run ... -j 2 --only lock,drc,lvs,...``, on commit 9ed9b8e).
+LVS passed (7 of 7, metal and vias traced to the cells' pins, since the kit has no LVS deck) and
+power passed (3 of 3). A memory guard stopped the probe when the ECO route above took the machine's
+memory, before its DRC, routing, IR drop and timing checks had reported.
+
+runs/routed_r14.png shows M2 to M7 of R14's detail-routed GDS before the ECO stage (the probe's GDS,
+streamed from the final DEF), drawn by flow/layout_picture.py.
