@@ -210,15 +210,20 @@ if -1 in indexes and max(indexes) >= 0:
 # The first three passes of the full route's schedule reroute the changed
 # nets on 14-gcell workers. Without the second and third, the first marker
 # pass on 7-gcell workers met 1,589 faults spread over the die and grew past
-# the machine's memory (R14). The passes after them work only around
-# faults, so 17 passes in all are enough. A held wire that still blocks a new pin leaves a short
+# the machine's memory (R14). The schedule's later passes that reroute every
+# net are left out, and the marker passes run until no fault is left or the
+# schedule ends; R14's first round stopped at 11 M2 faults after 17 passes. A held wire that still blocks a new pin leaves a short
 # or spacing fault against a net that the router may not move. Such faults
 # are counted here and stand in the report.
 report = f"{build}/reports/detail_drc_{output}.rpt"
 tcl(f"""
 detailed_route -single_step_dr -output_drc {report} -verbose 1
 source flow/drt_passes.tcl
-foreach pass [lrange $drt_passes 0 16] {{
+set passes [lrange $drt_passes 0 2]
+foreach pass [lrange $drt_passes 3 end] {{
+  if {{[lindex $pass 7] != 1}} {{ lappend passes $pass }}
+}}
+foreach pass $passes {{
   drt::detailed_route_step_drt {{*}}$pass
   if {{[drt::detailed_route_num_drvs] == 0}} break
 }}
