@@ -30,9 +30,10 @@ swap), and a sign-off probe passed LVS on its GDS. R14 misses setup by 140.9 ps 
 parasitics, at the enables of the region gates of the divided clocks (runs/routing.rst, section 17):
 the gates' clock pins sit about 180 ps ahead of the registers while the phase enables start at the
 latest branch and reach the centre over a repeater chain that turns back from the east. The ECO
-stage now routes its rounds without faults (trial E3 on R13), but its first round on R14 outgrew
-the machine's memory in a pass that the trials had not used and has not finished, so R14 has no GDS
-after the ECO stage and no full sign-off run.
+stage routed its trial round on R13 without faults (E3). On R14 its first round outgrew the
+machine's memory in a pass that the trials had not used; run again, the setup and functional hold
+rounds finished with 11 and 1 router faults left, and the shift-mode rounds were still running
+when this was written, so R14 has no GDS after the ECO stage and no full sign-off run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -77,18 +78,18 @@ Closed:
   crossings and the divided clocks' insertion on the routed, extracted R13.
 - Detailed routing within the machine: R14 routed the current RTL without a violation in 1 h 36 min
   at a peak of 41.7 GB, with no swap, and its GDS passed LVS in a sign-off probe.
-- ECO routing without faults: wires of other nets that cross a new cell are rerouted with new
-  guides (E3, 0 violations, where E1 left four M2 shorts).
+- ECO routing within the machine: wires of other nets that cross a new cell are rerouted with new
+  guides (trial E3 on R13 routed clean, where E1 left four M2 shorts).
 
 Open (signoff/pending lists each with its figure and cause):
 
 - Setup on the current RTL: R14 misses by 140.9 ps before the ECO stage, at the enables of the
   region gates of the divided clocks, which repair after the tree leaves at -97.7 ps. The fix needs
   a register or a repeated phase distribution in each region (runs/routing.rst, section 17).
-- No ECO round of R14 has finished (its first setup round outgrew the memory in a marker pass and
-  the stage now keeps the rip-up passes of the trials), so R14 has no final GDS, and DRC, IR drop,
-  slew, hold, the clock checks and the full sign-off run have not judged the current RTL. Slack,
-  electrical, clocks and IR drop stand as R7 left them in sign-off.
+- The ECO stage of R14 has finished two of its five rounds (11 and 1 router faults left), so R14
+  has no final GDS, and DRC, IR drop, slew, hold, the clock checks and the full sign-off run have
+  not judged the current RTL. Slack, electrical, clocks and IR drop stand as R7 left them in
+  sign-off.
 - Clock insertion on `clk_core`: 366.1 ps against 350 on R13, routed and extracted, with the third
   clock structure (one trunk); skew, crossings and the divided clocks meet their limits.
 - One hand-made change of the lending-cell fix (DR-41) passes every run: it moves a freed cell's
