@@ -47,9 +47,9 @@ when this was written, so R14 has no GDS after the ECO stage and no full sign-of
 | Scan chains | 32, within 5% | 32 of 848 to 849 flops | P16 |
 | SLVT share | 28% or less | 17.1% after placement | P16 |
 | Placed setup slack, slow corner | within about 5% before the tree | -12.1 ps clk_core (a gate enable), -5.3 ps clk_div2, +49.6 ps clk_div4 | P16 |
-| Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 366.1, 376.7 and 363.3 ps routed and extracted (clk_core open) | R13 |
-| Skew within a clock | 80 ps or less | 45.7 to 59.0 ps routed, both corners | R13 |
-| Crossing arrivals | within 80 ps | 49.0 ps at most routed, both corners | R13 |
+| Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 411.1, 429.5 and 423.5 ps routed and extracted before the ECO stage (open); best 366.1, 376.7 and 363.3 ps on R13 | R14, R13 |
+| Skew within a clock | 80 ps or less | 58.6 to 76.6 ps routed, both corners | R14 |
+| Crossing arrivals | within 80 ps | 76.9 ps at most routed, both corners | R14 |
 | Global route | no overflow | 0 overflow, 1,804,793 um | R14 |
 | Setup, extracted, before any ECO round | 0 or more | -140.9 ps (slow, 44 endpoints, gate enables) (open) | R14 |
 | Detailed route | no violation | 0 after five passes, 1,479,126 um, 2,053,632 vias, peak 41.7 GB | R14 |
@@ -74,8 +74,8 @@ Closed:
 - Flow stages from synthesis to the GDS, the ECO stage (`make eco`), the hand-off views and their
   check (`make views`, `make check-views`), and `make signoff`, which runs the sign-off beside the
   views and the project's checks and logs each stage's time and memory.
-- The clock structure of one trunk and one gate above every divided register, which meets skew,
-  crossings and the divided clocks' insertion on the routed, extracted R13.
+- The clock structure of one trunk and one gate above every divided register, which meets skew and
+  crossings on the routed, extracted R13 and R14.
 - Detailed routing within the machine: R14 routed the current RTL without a violation in 1 h 36 min
   at a peak of 41.7 GB, with no swap, and its GDS passed LVS in a sign-off probe.
 - ECO routing within the machine: wires of other nets that cross a new cell are rerouted with new
@@ -90,8 +90,9 @@ Open (signoff/pending lists each with its figure and cause):
   has no final GDS, and DRC, IR drop, slew, hold, the clock checks and the full sign-off run have
   not judged the current RTL. Slack, electrical, clocks and IR drop stand as R7 left them in
   sign-off.
-- Clock insertion on `clk_core`: 366.1 ps against 350 on R13, routed and extracted, with the third
-  clock structure (one trunk); skew, crossings and the divided clocks meet their limits.
+- Clock insertion: R14 misses on all three clocks at the slow corner (411.1 ps against 350, 429.5
+  and 423.5 against 420), routed and extracted; R13 missed on `clk_core` alone (366.1 ps). Skew and
+  crossings meet 80 ps on both.
 - One hand-made change of the lending-cell fix (DR-41) passes every run: it moves a freed cell's
   credit within a slot, which the interface does not bound (specification 9.3).
 - Multicast flows from three inputs to disjoint outputs reach one cell per 12 `clk_div4` cycles,
