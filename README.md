@@ -54,7 +54,8 @@ when this was written, so R14 has no GDS after the ECO stage and no full sign-of
 | Setup, extracted, before any ECO round | 0 or more | -140.9 ps (slow, 44 endpoints, gate enables) (open) | R14 |
 | Detailed route | no violation | 0 after five passes, 1,479,126 um, 2,053,632 vias, peak 41.7 GB | R14 |
 | Slew | Liberty's and the SDC's limits | 580 pins over at the slow corner before the ECO stage (open) | R14 |
-| LVS | every pin and port on its net | pass (sign-off probe, before the ECO stage) | R14 |
+| Hold, extracted, before any ECO round | 0 or more | -7.7 ps functional (fast, 10 endpoints), -80.0 ps shift (slow, 253) (open) | R14 |
+| LVS, placement, grid, power (sign-off checks) | pass | pass in a sign-off probe before the ECO stage | R14 |
 | DRC, IR drop, full sign-off | clean, met | not run on the current RTL; R7's full run failed slack, electrical, clocks and IR drop | R7 |
 
 ## Closed and open
