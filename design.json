@@ -9,6 +9,7 @@
     "rtl/xbar_table_ram.sv",
     "rtl/xbar_calendar_ram.sv",
     "rtl/xbar_queue_ram.sv",
+    "rtl/xbar_phase_enable.sv",
     "rtl/xbar_clkgen.sv",
     "rtl/xbar_reset.sv",
     "rtl/xbar_reset_local.sv",

@@ -19,7 +19,8 @@ DR-18 rests on, which gave DR-25 and DR-26. The request rule of stripped heads f
 read again in the same way, which gave DR-27 to DR-30, and the protocol models that keep one storage
 cell per received link cell gave DR-41. The clock structure of one trunk with one gate above every
 divided register replaced the plan's root gates and was read in the same way (DR-31 to DR-34), and
-so was the change of the multicast token (DR-35 to DR-40). Section numbers in the table refer to the
+so was the change of the multicast token (DR-35 to DR-40) and the phase registers that each group
+of clock gates holds since R15 (DR-42 to DR-49). Section numbers in the table refer to the
 design specification.
 
 A row is closed when its fix is part of the specification, and open when it still rests on a figure
@@ -404,4 +405,53 @@ The findings are listed below with their fixes and covering runs.
 |       |          | sent that packet's header as the       |                                        |                          |        |             |
 |       |          | eighth word of the cut packet (2 of    |                                        |                          |        |             |
 |       |          | 104 stripped packets).                 |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-42 | high     | The clock generator's own align_pulse, | keep on the clock generator's          | synthesis netlist:       | closed | present     |
+|       |          | enable_div4 and enable_middle carried  | registers (2.2).                       | u_clkgen.align_pulse,    |        |             |
+|       |          | no keep, so synthesis merged them into |                                        | enable_div4 and          |        |             |
+|       |          | kept copies of the gate groups, and    |                                        | enable_middle are        |        |             |
+|       |          | the counter took align_pulse from port |                                        | present beside the ten   |        |             |
+|       |          | 7's copy at the east end, a path       |                                        | sets                     |        |             |
+|       |          | across the strip and back in one       |                                        |                          |        |             |
+|       |          | clk_core period.                       |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-43 | high     | The clock generator's two phase gates  | The tree stage places the set and its  | flow/cts_trunk.tcl;      | open   | R15 tree:   |
+|       |          | are copied along the whole strip, and  | logic at the centre of the strip, so   | setup after the tree     |        | met         |
+|       |          | all copies take their enable from one  | the enables run at most half of it     | (run R15)                |        |             |
+|       |          | set, so its enables still cross up to  | (2.2).                                 |                          |        |             |
+|       |          | the whole strip into gate clock pins   |                                        |                          |        |             |
+|       |          | about 180 ps ahead of the registers.   |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-44 | medium   | div_align reaches ten port registers   | The budget of 5.2 is stated to cover   | setup and hold of the    | open   | routed R15  |
+|       |          | across the strip, where before it      | the wire; the paths are timed at both  | paths into the sets      |        |             |
+|       |          | reached one beside the pin. Its budget | corners and the clocks check judges    | after the tree and on    |        |             |
+|       |          | must cover about 450 um, all ten fall  | the registers.                         | the routed design (R15)  |        |             |
+|       |          | under the clocks check, and a miss at  |                                        |                          |        |             |
+|       |          | one copy would put that group out of   |                                        |                          |        |             |
+|       |          | phase with no flag.                    |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-45 | medium   | The counter's decode reaches the ten   | None in the RTL: the decode cannot     | setup and hold of the    | open   | routed R15  |
+|       |          | sets over the strip in one clk_core    | move a cycle earlier without sampling  | paths into the sets      |        |             |
+|       |          | period, and repair has built such nets | div_align earlier, which 2.3 does not  | after the tree and on    |        |             |
+|       |          | as one chain.                          | allow. The paths are timed.            | the routed design (R15)  |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-46 | medium   | Specification 2.2 and 5.2, the         | Texts corrected.                       | reading                  | closed | fixed       |
+|       |          | integration notes and the module's     |                                        |                          |        |             |
+|       |          | comment described one align register   |                                        |                          |        |             |
+|       |          | beside the pins and enables that stay  |                                        |                          |        |             |
+|       |          | inside a group's regions.              |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-47 | low      | The sets have no reset and power up    | 2.3 states it; the reset after power-  | a comparison of the old  | closed | stated      |
+|       |          | independently, so before the first     | up clears the gated registers.         | and new clock generator  |        |             |
+|       |          | clk_core edge two groups may pass      |                                        | with nine copies, with   |        |             |
+|       |          | different edges.                       |                                        | random power-up states,  |        |             |
+|       |          |                                        |                                        | matched from the second  |        |             |
+|       |          |                                        |                                        | edge on                  |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-48 | low      | The control unit's set drove an unused | The output is left unconnected.        | lint                     | closed | fixed       |
+|       |          | clk_div4 phase.                        |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-49 | low      | scan_mode forces every phase enable    | Accepted and stated in 2.2.            | none                     | open   | not covered |
+|       |          | high, so the sets cannot be observed   |                                        |                          |        |             |
+|       |          | in capture.                            |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+

@@ -71,8 +71,8 @@ The chip's clock tree takes the block's insertion delay from the clock script on
 
 The clock controller drives ``div_align`` from a ``clk_core`` register, high for one ``clk_core``
 cycle, so that the block samples it high at the ``clk_core`` edge that is a ``clk_div4`` rising edge
-of the chip. The block samples it in the clock generator beside the clock pins, within the budget of
-1.2. At least one pulse should be sent while ``rst_n`` is low, so that the block leaves reset in
+of the chip. The block samples it in the clock generator beside the clock pins and in the phase
+registers of each group of clock gates along the strip, all within the budget of 1.2. At least one pulse should be sent while ``rst_n`` is low, so that the block leaves reset in
 phase and ``align_mismatch`` reports only later slips. Further pulses may come later, and one that
 agrees has no effect. One that disagrees withholds enables, so a single ``clk_div4`` period of the
 block lasts 5, 6 or 7 ``clk_core`` cycles (specification, section 2.3), while the periods of
@@ -80,8 +80,8 @@ neighbours that already agreed stay as they were. One transfer in each direction
 link and on AXI4-Lite, so the clock controller should move the phase only while the links and the
 control fabric are idle or in reset.
 
-The ``div_align`` register is a port register on ``clk_core``, and sign-off holds its clock arrival
-to within 42.1 ps of the ``clk_core`` mean. On R7, with the builder tree of the earlier RTL, it
+The ``div_align`` registers are port registers on ``clk_core``, and sign-off holds their clock
+arrival to within 42.1 ps of the ``clk_core`` mean. On R7, with the builder tree of the earlier RTL, it
 arrived 63.3 ps from the mean. This stays open until a routed design of the one-trunk tree has been
 judged.
 

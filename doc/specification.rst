@@ -109,20 +109,24 @@ the two ends of a crossing differ only in their gate or buffer and their local t
 A gate samples its enable at every ``clk_core`` edge, so each enable has one ``clk_core`` period,
 even where it comes from ``clk_div2`` or ``clk_div4`` logic. The enable is used only at the edges that
 the phase passes, and there it equals the enable that a gate on the divided clock would have taken.
-The phase enables cross the strip from the counter in the west zone to the gates at the east end in
-that period. The counter is clocked at a leaf of the tree and a gate at its branch input, which the
-tree reaches about 100 ps earlier, so at the slow corner about 640 ps remain for the counter's
-clock-to-output, the phase decode, some 440 um of wire and the enable's AND, less the gate's setup.
-Repair after the tree buffers these paths like any other.
 
-The routed R14 does not keep this budget. The counter's column is the latest branch of the trunk,
-and a gate's clock pin lies about 180 ps ahead of the registers below it, where about 100 ps were
-allowed. The phase net is also repaired as one chain of repeaters eastward, from which the centre
-gates branch near the east end, and a port gate's AND sits at the port, far from its copies in
-other regions. The gate enables then miss their checks by up to 125.6 ps on the global route's
-estimate and 140.9 ps once extracted (runs/routing.rst, section 17). The budget needs either a
-register of the phase enables in each region, one ``clk_core`` cycle after the counter, or a
-phase distribution with its own repeaters and one AND for each gate copy.
+Each group of gates takes the phase from registers of its own (``xbar_phase_enable``): one set for
+the two phase gates of ``xbar_clkgen``, one in each ``xbar_port_idle`` for that port's gates and the
+unit gates behind them, and one for the counter gates of ``xbar_control``. Every set samples
+``div_align`` and the counter's decode of P at the same ``clk_core`` edges as the counter's own
+registers, so all sets hold the same values and give the same enables. The copies carry a keep
+attribute, because synthesis would otherwise merge them. The paths into a set are register to
+register in one period, or from ``div_align`` within its port budget, and may cross the strip. The
+path from a set to its gates stays near the group, so a gate whose clock pin lies ahead of the
+registers below it still has most of a period for it. The phase gates of ``xbar_clkgen`` serve
+registers along the whole strip, so the layout places their set at the centre of the strip, and
+its enables run at most half the strip to the gate copies. In test, ``scan_mode`` forces every
+enable high, so the sets cannot be observed in capture and their faults are not covered.
+
+The routed R14 had one set in ``xbar_clkgen`` at the west edge, whose clock branch was the latest of
+the trunk, and its enables crossed the strip to the gates at the east end in the period. A gate's
+clock pin lay about 180 ps ahead of the registers, and the gate enables missed their checks by up to
+140.9 ps once extracted (runs/routing.rst, section 17).
 
 Logic on ``clk_core`` works from a phase ``core_phase`` and a flag ``core_hold``. ``core_phase`` is
 0 in the cycle that begins at a ``clk_div4`` edge and 2 in the cycle that begins at the ``clk_div2``
@@ -131,7 +135,8 @@ until the next ``clk_div4`` edge. ``core_hold`` is high in the held cycles, whic
 adds (2.3), and core schedules do nothing in them. Every domain therefore sees two ``clk_div2``
 edges and four working ``clk_core`` cycles in each ``clk_div4`` period.
 
-Apart from the phase enables of the gates, no phase signal crosses the strip. Each ingress, each egress and each end of the crossbar rebuilds
+Apart from ``div_align`` and the counter's decode on their way to the gate groups, no phase signal
+crosses the strip. Each ingress, each egress and each end of the crossbar rebuilds
 ``core_phase`` and ``core_hold`` in its own ``xbar_phase_local``, from two registers that toggle on
 its own ``clk_div2`` and ``clk_div4`` branches and are compared on ``clk_core``. In reset the
 rebuilt phase holds at 3.
@@ -167,6 +172,9 @@ The outcomes of the usual cases follow from that rule:
   only after a pulse. A four-state simulation needs one pulse, since P starts unknown.
 - An align during reset moves the phase in the same way, and the reset then ends on a ``clk_div4``
   edge of the new phase. The reset holds ``align_mismatch`` at 0.
+- The phase registers of the gate groups (2.2) have no reset and power up independently, so before
+  the first ``clk_core`` edge two groups may pass different edges. From the first edge on they agree,
+  and the reset that follows power-up clears whatever the gated registers took in between.
 
 2.4 Modes
 ---------
@@ -320,6 +328,8 @@ Module                 Count  Clocks            Function
 ``xbar_reset``         1      root, core        synchronizes ``rst_n`` and drives ``reset_release``
 ``xbar_reset_local``   47     core, div4        reset of one unit or register group, taken from
                                                 ``reset_release`` beside its loads
+``xbar_phase_enable``  10     core              phase enables of one group of clock gates, sampled beside
+                                                the group
 ``xbar_phase_local``   32     all               ``core_phase`` and ``core_hold`` rebuilt from the unit's
                                                 own divided clocks
 ``xbar_ingress``       8      div4, div2, core  receiver, receive credits, lookup request, cell forming, 17
@@ -772,7 +782,9 @@ AXI4-Lite      ``clk_div2``  930            about 650      about 600
 =============  ============  =============  =============  ==============
 
 The AXI budget is the tight one, so the control unit's boundary registers sit in the west zone
-beside their pins. The align register sits in the clock generator next to the clock pins.
+beside their pins. ``div_align`` is sampled by the clock generator next to the clock pins and by the
+phase registers of each gate group (2.2), the farthest about 450 um east of the pin, so its
+input budget must also cover that wire.
 
 5.3 Match timing
 ----------------

@@ -178,8 +178,8 @@ module weywot_xbar #(
   logic clock_core;
   logic clock_div2;
   logic clock_div4;
-  logic phase_div2;
-  logic phase_div4;
+  logic due_div4;
+  logic due_middle;
   logic align_mismatch;
   logic align_clear;
   logic reset_release;
@@ -199,8 +199,8 @@ module weywot_xbar #(
     .clock_core     (clock_core),
     .clock_div2     (clock_div2),
     .clock_div4     (clock_div4),
-    .phase_div2     (phase_div2),
-    .phase_div4     (phase_div4),
+    .due_div4       (due_div4),
+    .due_middle     (due_middle),
     .align_mismatch (align_mismatch)
   );
 
@@ -333,9 +333,11 @@ module weywot_xbar #(
     .clk_core        (clock_core),
     .clk_div2        (clock_div2),
     .clk_div4        (clock_div4),
-    .phase_div2      (phase_div2),
-    .phase_div4      (phase_div4),
+    .div_align       (div_align),
+    .due_div4        (due_div4),
+    .due_middle      (due_middle),
     .reset_release   (reset_release),
+    .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .rx_peer_up      (rx0_peer_up),
     .tx_peer_up      (tx0_peer_up),
@@ -353,9 +355,11 @@ module weywot_xbar #(
     .clk_core        (clock_core),
     .clk_div2        (clock_div2),
     .clk_div4        (clock_div4),
-    .phase_div2      (phase_div2),
-    .phase_div4      (phase_div4),
+    .div_align       (div_align),
+    .due_div4        (due_div4),
+    .due_middle      (due_middle),
     .reset_release   (reset_release),
+    .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .rx_peer_up      (rx1_peer_up),
     .tx_peer_up      (tx1_peer_up),
@@ -373,9 +377,11 @@ module weywot_xbar #(
     .clk_core        (clock_core),
     .clk_div2        (clock_div2),
     .clk_div4        (clock_div4),
-    .phase_div2      (phase_div2),
-    .phase_div4      (phase_div4),
+    .div_align       (div_align),
+    .due_div4        (due_div4),
+    .due_middle      (due_middle),
     .reset_release   (reset_release),
+    .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .rx_peer_up      (rx2_peer_up),
     .tx_peer_up      (tx2_peer_up),
@@ -393,9 +399,11 @@ module weywot_xbar #(
     .clk_core        (clock_core),
     .clk_div2        (clock_div2),
     .clk_div4        (clock_div4),
-    .phase_div2      (phase_div2),
-    .phase_div4      (phase_div4),
+    .div_align       (div_align),
+    .due_div4        (due_div4),
+    .due_middle      (due_middle),
     .reset_release   (reset_release),
+    .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .rx_peer_up      (rx3_peer_up),
     .tx_peer_up      (tx3_peer_up),
@@ -413,9 +421,11 @@ module weywot_xbar #(
     .clk_core        (clock_core),
     .clk_div2        (clock_div2),
     .clk_div4        (clock_div4),
-    .phase_div2      (phase_div2),
-    .phase_div4      (phase_div4),
+    .div_align       (div_align),
+    .due_div4        (due_div4),
+    .due_middle      (due_middle),
     .reset_release   (reset_release),
+    .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .rx_peer_up      (rx4_peer_up),
     .tx_peer_up      (tx4_peer_up),
@@ -433,9 +443,11 @@ module weywot_xbar #(
     .clk_core        (clock_core),
     .clk_div2        (clock_div2),
     .clk_div4        (clock_div4),
-    .phase_div2      (phase_div2),
-    .phase_div4      (phase_div4),
+    .div_align       (div_align),
+    .due_div4        (due_div4),
+    .due_middle      (due_middle),
     .reset_release   (reset_release),
+    .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .rx_peer_up      (rx5_peer_up),
     .tx_peer_up      (tx5_peer_up),
@@ -453,9 +465,11 @@ module weywot_xbar #(
     .clk_core        (clock_core),
     .clk_div2        (clock_div2),
     .clk_div4        (clock_div4),
-    .phase_div2      (phase_div2),
-    .phase_div4      (phase_div4),
+    .div_align       (div_align),
+    .due_div4        (due_div4),
+    .due_middle      (due_middle),
     .reset_release   (reset_release),
+    .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .rx_peer_up      (rx6_peer_up),
     .tx_peer_up      (tx6_peer_up),
@@ -473,9 +487,11 @@ module weywot_xbar #(
     .clk_core        (clock_core),
     .clk_div2        (clock_div2),
     .clk_div4        (clock_div4),
-    .phase_div2      (phase_div2),
-    .phase_div4      (phase_div4),
+    .div_align       (div_align),
+    .due_div4        (due_div4),
+    .due_middle      (due_middle),
     .reset_release   (reset_release),
+    .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .rx_peer_up      (rx7_peer_up),
     .tx_peer_up      (tx7_peer_up),
@@ -1321,11 +1337,23 @@ module weywot_xbar #(
   // --------------------------------------------------------------------------
   // Registers and counters
   // --------------------------------------------------------------------------
+  logic control_phase_div2;
+
+  xbar_phase_enable u_phase_control (
+    .clock_core (clock_core),
+    .div_align  (div_align),
+    .due_div4   (due_div4),
+    .due_middle (due_middle),
+    .scan_mode  (scan_mode),
+    .phase_div2 (control_phase_div2),
+    .phase_div4 ()
+  );
+
   xbar_control u_control (
     .clk_core             (clock_core),
     .clk_div2             (clock_div2),
     .clk_div4             (clock_div4),
-    .phase_div2           (phase_div2),
+    .phase_div2           (control_phase_div2),
     .reset_release        (reset_release),
     .scan_en              (scan_en),
     .s_axi_aresetn        (s_axi_aresetn),

@@ -13,8 +13,8 @@ module xbar_clkgen (
   output logic       clock_core,
   output logic       clock_div2,
   output logic       clock_div4,
-  output logic       phase_div2,
-  output logic       phase_div4,
+  output logic       due_div4,
+  output logic       due_middle,
   output logic       align_mismatch
 );
 
@@ -70,24 +70,42 @@ module xbar_clkgen (
     end
   end
 
+  // The gate groups hold copies of align_pulse and the two enables, so keep
+  // stops synthesis from taking these from a copy at the far end.
+  (* keep *)
   always_ff @(posedge clock_core) begin
     align_pulse   <= div_align;
     phase         <= phase_next;
     core_phase    <= shown_next;
-    enable_div4   <= phase_next == 2'd3;
-    enable_middle <= shown_next == 2'd1;
+    enable_div4   <= due_div4;
+    enable_middle <= due_middle;
   end
 
   // --------------------------------------------------------------------------
   // Phase enables and divided clock gates
   // --------------------------------------------------------------------------
   // Every divided register sits behind exactly one gate on the clk_core tree,
-  // whose enable carries the phase below. The layout copies these two gates
-  // into each clock region, and the port and unit gates take the same phase
-  // into their own enables. scan_mode opens every phase, so the dividers are
-  // bypassed in test.
-  assign phase_div2 = pass_div2 || scan_mode;
-  assign phase_div4 = pass_div4 || scan_mode;
+  // whose enable carries the phase. The gates take it from registers of
+  // their own group, which sample the decode below and div_align at the same
+  // edges as enable_div4, enable_middle and align_pulse. The layout copies
+  // these two gates into each clock region, and each port's gates take the
+  // phase from registers of the port. scan_mode opens every phase, so the
+  // dividers are bypassed in test.
+  logic phase_div2;
+  logic phase_div4;
+
+  assign due_div4   = phase_next == 2'd3;
+  assign due_middle = shown_next == 2'd1;
+
+  xbar_phase_enable u_phase (
+    .clock_core (clock_core),
+    .div_align  (div_align),
+    .due_div4   (due_div4),
+    .due_middle (due_middle),
+    .scan_mode  (scan_mode),
+    .phase_div2 (phase_div2),
+    .phase_div4 (phase_div4)
+  );
 
   xbar_clock_gate u_gate_div2 (
     .clock       (clock_core),

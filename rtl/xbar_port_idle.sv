@@ -5,9 +5,11 @@ module xbar_port_idle (
   input  logic clk_core,
   input  logic clk_div2,
   input  logic clk_div4,
-  input  logic phase_div2,
-  input  logic phase_div4,
+  input  logic div_align,
+  input  logic due_div4,
+  input  logic due_middle,
   input  logic reset_release,
+  input  logic scan_mode,
   input  logic scan_en,
 
   input  logic rx_peer_up,
@@ -93,6 +95,19 @@ module xbar_port_idle (
   // The unit gates of the port's egress take the same enables. The local
   // reset opens both gates in the cycle it rises, so the gated flops see the
   // reset at the same edges as the rest of the block.
+  logic phase_div2;
+  logic phase_div4;
+
+  xbar_phase_enable u_phase (
+    .clock_core (clk_core),
+    .div_align  (div_align),
+    .due_div4   (due_div4),
+    .due_middle (due_middle),
+    .scan_mode  (scan_mode),
+    .phase_div2 (phase_div2),
+    .phase_div4 (phase_div4)
+  );
+
   assign port_phase_div2 = phase_div2 && (enable_div2 || reset_local);
   assign port_phase_div4 = phase_div4 && (enable_div4 || reset_local);
 
