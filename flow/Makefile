@@ -24,6 +24,7 @@ SYNTH_NETLIST = $(BUILD)/orfs/results/asap7/weywot_xbar/base/1_2_yosys.v
 RTL         = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 CONSTRAINTS = $(sort $(wildcard $(PROJECT_ROOT)/constraints/*.sdc))
 FLOW_SDC    = $(filter-out %/func.sdc %/shift.sdc %/clocks_model.sdc,$(CONSTRAINTS))
+SHIFT_SDC   = $(PROJECT_ROOT)/constraints/shift.sdc
 STAGE_TCL   = $(PROJECT_ROOT)/flow/common.tcl
 CORNER_TCL  = $(PROJECT_ROOT)/flow/corners.tcl
 
@@ -75,10 +76,10 @@ $(BUILD)/stamps/clock_balance: FORCE
 	$(call stamp,clock_balance,$(CORNER_TCL) $(FLOW_SDC) $(PROJECT_ROOT)/$(BALANCE_TCL))
 
 $(BUILD)/stamps/cts: FORCE
-	$(call stamp,cts,$(CORNER_TCL) $(FLOW_SDC) $(PROJECT_ROOT)/flow/cts_repair.tcl)
+	$(call stamp,cts,$(CORNER_TCL) $(FLOW_SDC) $(SHIFT_SDC) $(PROJECT_ROOT)/flow/cts_repair.tcl)
 
 $(BUILD)/stamps/route: FORCE
-	$(call stamp,route,$(CORNER_TCL) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,route.tcl route_repair.tcl))
+	$(call stamp,route,$(CORNER_TCL) $(FLOW_SDC) $(SHIFT_SDC) $(addprefix $(PROJECT_ROOT)/flow/,route.tcl route_repair.tcl))
 
 $(BUILD)/stamps/final: FORCE
 	$(call stamp,final,$(CORNER_TCL) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,detail.tcl drt_passes.tcl))
@@ -142,8 +143,9 @@ $(BUILD)/clock_tree.odb: $(BUILD)/placed.odb $(BUILD)/stamps/clock_tree
 $(BUILD)/clock_balance.odb: $(BUILD)/clock_tree.odb $(BUILD)/stamps/clock_balance
 	cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(CTS_THREADS) $(OPENROAD) $(BALANCE_TCL) 2>&1 | tee $(BUILD)/clock_balance.log
 
-# Repair runs one corner to a session: hold at the fast corner, setup at the
-# slow one, and hold again for what the setup moves took back.
+# Repair runs one corner to a session: hold at the fast corner, shift-mode
+# hold at both corners in sessions of that mode, setup at the slow corner,
+# and hold again for what the setup moves took back.
 REPAIR = cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(CTS_THREADS)
 
 $(BUILD)/cts.odb: $(BUILD)/clock_balance.odb $(BUILD)/stamps/cts
@@ -152,7 +154,11 @@ ifeq ($(REPAIR_TIMING),0)
 else
 	$(REPAIR) CORNER=fast REPAIR_STEP=hold REPAIR_INPUT=clock_balance REPAIR_OUTPUT=cts_hold \
 	  $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/cts_hold.log
-	$(REPAIR) CORNER=slow REPAIR_STEP=setup REPAIR_INPUT=cts_hold REPAIR_OUTPUT=cts_setup \
+	$(REPAIR) CORNER=fast REPAIR_MODE=shift REPAIR_STEP=shift_hold REPAIR_INPUT=cts_hold \
+	  REPAIR_OUTPUT=cts_shift_fast $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/cts_shift_fast.log
+	$(REPAIR) CORNER=slow REPAIR_MODE=shift REPAIR_STEP=shift_hold REPAIR_INPUT=cts_shift_fast \
+	  REPAIR_OUTPUT=cts_shift_slow $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/cts_shift_slow.log
+	$(REPAIR) CORNER=slow REPAIR_STEP=setup REPAIR_INPUT=cts_shift_slow REPAIR_OUTPUT=cts_setup \
 	  $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/cts_setup.log
 	$(REPAIR) CORNER=fast REPAIR_STEP=hold REPAIR_INPUT=cts_setup REPAIR_OUTPUT=cts \
 	  $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/cts.log
@@ -160,7 +166,7 @@ endif
 
 # Global route and slew repair, then timing repair on the routed estimate,
 # one corner to a session: setup at the slow corner, hold at the fast one,
-# then setup and hold at the slow one.
+# shift-mode hold at both, then setup and hold at the slow one.
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/stamps/route
 	cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(CTS_THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route_global.log
 ifeq ($(REPAIR_TIMING),0)
@@ -170,7 +176,11 @@ else
 	  $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route_setup.log
 	$(REPAIR) CORNER=fast REPAIR_STEP=hold REPAIR_INPUT=route_setup REPAIR_OUTPUT=route_hold \
 	  $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route_hold.log
-	$(REPAIR) CORNER=slow REPAIR_STEP=both REPAIR_INPUT=route_hold REPAIR_OUTPUT=route \
+	$(REPAIR) CORNER=fast REPAIR_MODE=shift REPAIR_STEP=shift_hold REPAIR_INPUT=route_hold \
+	  REPAIR_OUTPUT=route_shift_fast $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route_shift_fast.log
+	$(REPAIR) CORNER=slow REPAIR_MODE=shift REPAIR_STEP=shift_hold REPAIR_INPUT=route_shift_fast \
+	  REPAIR_OUTPUT=route_shift_slow $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route_shift_slow.log
+	$(REPAIR) CORNER=slow REPAIR_STEP=both REPAIR_INPUT=route_shift_slow REPAIR_OUTPUT=route \
 	  $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route.log
 endif
 

@@ -17,13 +17,17 @@ report_tns -digits 1
 # Repair
 # ============================================================================
 # Hold is repaired at the fast corner and setup at the slow one, each in a
-# session with that corner alone. The hold margin covers the difference
-# between this estimate and extracted wires.
-if {$step eq "hold"} {
-  repair_design
-  repair_timing -hold -hold_margin 5
-} else {
-  repair_timing -setup
+# session with that corner alone, and shift-mode hold at both corners in
+# sessions of that mode. The hold margin covers the difference between this
+# estimate and extracted wires.
+switch -- $step {
+  hold {
+    repair_design
+    repair_timing -hold -hold_margin 5
+  }
+  shift_hold { repair_timing -hold -hold_margin 5 }
+  setup      { repair_timing -setup }
+  default    { error "cts_repair: unknown step $step" }
 }
 
 set_placement_padding -global -left 1 -right 1

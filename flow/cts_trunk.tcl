@@ -154,6 +154,39 @@ proc move_sinks {sinks net} {
 }
 
 # ============================================================================
+# Clock generator phase set
+# ============================================================================
+# The clock generator's two phase gates are copied along the whole strip, so
+# their phase registers and the logic up to the gates' enables stand at the
+# centre of the strip, and no enable runs more than half its length. The
+# cone stops at registers and at nets of more than four loads, such as
+# scan_mode.
+set phase_cells {}
+foreach name {u_clkgen.u_gate_div2.u_icg u_clkgen.u_gate_div4.u_icg} {
+  set pending [list [[[$block findInst $name] findITerm ENA] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 5} continue
+    set inst [$driver getInst]
+    if {$inst in $phase_cells} continue
+    lappend phase_cells $inst
+    if {[[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+    }
+  }
+}
+set registers 0
+foreach inst $phase_cells {
+  place_at $inst 240.84 57.0
+  if {[[$inst getMaster] isSequential]} { incr registers }
+}
+puts "cts: [llength $phase_cells] cells of the clock generator's phase set at the centre, $registers registers"
+if {$registers != 3} { error "cts: expected the three phase registers of u_clkgen.u_phase" }
+
+# ============================================================================
 # Region gates
 # ============================================================================
 # The two phase gates of the clock generator serve every divided register

@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # route_repair.tcl : one repair step on global-route parasitics, at one corner
 # ----------------------------------------------------------------------------
-# Environment: CORNER (slow or fast), REPAIR_STEP (setup, hold or both),
+# Environment: CORNER (slow or fast), REPAIR_STEP (setup, hold, shift_hold
+# or both), REPAIR_MODE (shift for a shift-mode session),
 # REPAIR_INPUT and REPAIR_OUTPUT (stage names in BUILD).
 
 source flow/corners.tcl
@@ -29,6 +30,7 @@ set_placement_padding -global -left 1 -right 1
 switch -- $step {
   setup { repair_timing -setup }
   hold  { repair_timing -hold -hold_margin 3 }
+  shift_hold { repair_timing -hold -hold_margin 3 }
   both  {
     repair_timing -setup
     repair_timing -hold -hold_margin 0
