@@ -193,9 +193,10 @@ $(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/stamps/final
 # Each round is one session at one corner and in one mode, timed on the
 # extracted parasitics of its input, and ends with an incremental route of
 # the changed nets and new fillers. Slew, capacitance and setup are repaired
-# at the slow corner, hold at the fast corner in both modes and at the slow
-# corner in shift mode, and a last slow round takes back what the hold
-# buffers cost in setup. The report sessions time the result in every mode
+# at the slow corner, hold at the fast corner in both modes, setup and hold
+# at the slow corner in shift mode, whose hold buffers can cost setup on the
+# paths from the input ports, and a last slow round takes back what the hold
+# buffers cost in functional setup. The report sessions time the result in every mode
 # at both corners.
 ECO_THREADS ?= 8
 ECO = cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(ECO_THREADS)
@@ -222,7 +223,7 @@ $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/stamps/eco
 	$(call eco_round,slow,func,setup,final,eco_setup)
 	$(call eco_round,fast,func,hold,eco_setup,eco_hold)
 	$(call eco_round,fast,shift,hold,eco_hold,eco_shift_fast)
-	$(call eco_round,slow,shift,hold,eco_shift_fast,eco_shift_slow)
+	$(call eco_round,slow,shift,both,eco_shift_fast,eco_shift_slow)
 	$(call eco_round,slow,func,both,eco_shift_slow,eco_last)
 	cp $(BUILD)/eco_last.spef $(BUILD)/eco.spef
 	cp $(BUILD)/gds/eco_last.def $(BUILD)/gds/eco.def
