@@ -178,9 +178,13 @@ foreach name {u_clkgen.u_gate_div2.u_icg u_clkgen.u_gate_div4.u_icg} {
     }
   }
 }
+# Each cell gets a spot of its own, because the tree builder dropped one of
+# two registers that stood on the same spot from its tree (R15).
 set registers 0
+set step 0
 foreach inst $phase_cells {
-  place_at $inst 240.84 57.0
+  place_at $inst [expr {236.0 + 1.2 * $step}] 57.0
+  incr step
   if {[[$inst getMaster] isSequential]} { incr registers }
 }
 puts "cts: [llength $phase_cells] cells of the clock generator's phase set at the centre, $registers registers"
@@ -441,6 +445,20 @@ foreach {inst driver} $ram_clocks {
   puts [format "cts: %s clock on %s, %.1f um from its driver" [$inst getName] [$best getName] \
     [expr {$distance / double($dbu)}]]
 }
+
+# ============================================================================
+# Register clock pins
+# ============================================================================
+set bare {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] eq "NULL"} { lappend bare [$inst getName] }
+  }
+}
+if {[llength $bare]} { error "cts: [llength $bare] registers without a clock: [lrange $bare 0 9]" }
+puts "cts: every register clock pin on a net"
 
 # ============================================================================
 # Legalization
