@@ -76,6 +76,11 @@ P16    placement      .               -12.1     -5.3      +49.6     -0.052     +
 H7     repair         .               -97.7     .         .         -3.04      +4.9      .      .
 R14    global route   0 overflow      -125.6    .         .         -1.61      +8.9      .      .
 R14    detail route   1,479,126 um    -140.9    .         .         -0.873     +10.4     0      .
+P17    placement      .               -5.4      +26.3     +11.9     -0.010     +8.5      .      29,920
+C9     clock tree     .               -1275.5   -6.5      -23.0     -40.41     -49.6     .      .
+H8     repair         .               +0.2      .         .         0.0        +5.0      .      .
+R15    global route   0 overflow      0.0       .         .         0.0        +19.9     .      .
+R15    detail route   1,472,009 um    -11.9     -34.9     -1.9      -0.357     +11.8     0      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -139,3 +144,10 @@ commit 84dcc50 (runs/routing.rst, section 17). Their worst setup slack is a cloc
 column; P16's area is the placer's, H7's hold is that of the last repair session at the fast corner,
 and R14's detail-route figures are the ECO stage's first session on extracted parasitics (slow
 corner, functional mode).
+P17, C9, H8 and R15 carry the RTL of commit ab141d9 (phase registers in each gate group) through
+the flow of commit 496b34d (runs/routing.rst, section 18). C9 is timed with the flow's constraints
+rather than func.sdc, before any repair, and its ``clk_core`` slack is that of the clock
+generator's gate enables on their unbuffered net. R15's detail-route figures are extracted, one
+corner to a session, split by clock. R15 left one register off the clock tree and is not a valid
+layout; R16 repeats its stages from the tree on with the fix.
+
