@@ -211,11 +211,25 @@ if -1 in indexes and max(indexes) >= 0:
 # nets on 14-gcell workers. Without the second and third, the first marker
 # pass on 7-gcell workers met 1,589 faults spread over the die and grew past
 # the machine's memory (R14). The schedule's later passes that reroute every
-# net are left out, and the marker passes run until no fault is left or the
-# schedule ends; R14's first round stopped at 11 M2 faults after 17 passes. A held wire that still blocks a new pin leaves a short
+# net are left out, and the marker passes run until no fault is left, the
+# schedule ends, or ten passes have not lowered the count; R14's first round
+# stopped at 11 M2 faults after 17 passes, and R15's second kept 8 from its
+# fifth pass on. A held wire that still blocks a new pin leaves a short
 # or spacing fault against a net that the router may not move. Such faults
 # are counted here and stand in the report.
 report = f"{build}/reports/detail_drc_{output}.rpt"
+tcl("""
+proc marker_passes {passes} {
+  set counts {}
+  foreach pass $passes {
+    drt::detailed_route_step_drt {*}$pass
+    set count [drt::detailed_route_num_drvs]
+    if {$count == 0} break
+    lappend counts $count
+    if {[llength $counts] > 10 && [lindex $counts end-10] <= $count} break
+  }
+}
+""")
 tcl(f"""
 detailed_route -single_step_dr -output_drc {report} -verbose 1
 source flow/drt_passes.tcl
@@ -223,17 +237,15 @@ set passes [lrange $drt_passes 0 2]
 foreach pass [lrange $drt_passes 3 end] {{
   if {{[lindex $pass 7] != 1}} {{ lappend passes $pass }}
 }}
-foreach pass $passes {{
-  drt::detailed_route_step_drt {{*}}$pass
-  if {{[drt::detailed_route_num_drvs] == 0}} break
-}}
+marker_passes $passes
 drt::step_end
 """)
-with open(report) as file:
-    text = file.read()
-violations = text.count("violation type")
-blocking = sorted(set(re.findall(r"net:(\S+)", text)) & held.keys())
-print(f"eco_route: {violations} violations left, {len(blocking)} of the nets in them held")
+
+
+def read_report():
+    with open(report) as file:
+        text = file.read()
+    return text.count("violation type"), sorted(set(re.findall(r"net:(\S+)", text)) & held.keys())
 
 
 def restore(net, wire, guides):
@@ -245,6 +257,9 @@ def restore(net, wire, guides):
         guide.setIsConnectedToTerm(connected)
         guide.setIsJumper(jumper)
 
+
+violations, blocking = read_report()
+print(f"eco_route: {violations} violations left, {len(blocking)} of the nets in them held")
 
 # ============================================================================
 # Held nets restored
