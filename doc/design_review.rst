@@ -415,25 +415,25 @@ The findings are listed below with their fixes and covering runs.
 |       |          | across the strip and back in one       |                                        |                          |        |             |
 |       |          | clk_core period.                       |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-43 | high     | The clock generator's two phase gates  | The tree stage places the set and its  | flow/cts_trunk.tcl;      | open   | R15 tree:   |
-|       |          | are copied along the whole strip, and  | logic at the centre of the strip, so   | setup after the tree     |        | met         |
-|       |          | all copies take their enable from one  | the enables run at most half of it     | (run R15)                |        |             |
-|       |          | set, so its enables still cross up to  | (2.2).                                 |                          |        |             |
-|       |          | the whole strip into gate clock pins   |                                        |                          |        |             |
+| DR-43 | high     | The clock generator's two phase gates  | The tree stage places the set and its  | flow/cts_trunk.tcl;      | closed | met; worst  |
+|       |          | are copied along the whole strip, and  | logic at the centre of the strip, so   | setup after the tree     |        | gate enable |
+|       |          | all copies take their enable from one  | the enables run at most half of it     | (R15, R16) and extracted |        | a counter   |
+|       |          | set, so its enables still cross up to  | (2.2).                                 | before the ECO stage     |        | gate, -11.9 |
+|       |          | the whole strip into gate clock pins   |                                        | (R15, R16)               |        | and -8.1 ps |
 |       |          | about 180 ps ahead of the registers.   |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-44 | medium   | div_align reaches ten port registers   | The budget of 5.2 is stated to cover   | setup and hold of the    | open   | routed R15  |
-|       |          | across the strip, where before it      | the wire; the paths are timed at both  | paths into the sets      |        |             |
-|       |          | reached one beside the pin. Its budget | corners and the clocks check judges    | after the tree and on    |        |             |
-|       |          | must cover about 450 um, all ten fall  | the registers.                         | the routed design (R15)  |        |             |
+| DR-44 | medium   | div_align reaches ten port registers   | The budget of 5.2 is stated to cover   | extracted setup of the   | open   | -12.2 ps at |
+|       |          | across the strip, where before it      | the wire; the paths are timed at both  | div_align samples before |        | port 6's    |
+|       |          | reached one beside the pin. Its budget | corners and the clocks check judges    | the ECO stage (R15, R16) |        | set (R16)   |
+|       |          | must cover about 450 um, all ten fall  | the registers.                         |                          |        |             |
 |       |          | under the clocks check, and a miss at  |                                        |                          |        |             |
 |       |          | one copy would put that group out of   |                                        |                          |        |             |
 |       |          | phase with no flag.                    |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-45 | medium   | The counter's decode reaches the ten   | None in the RTL: the decode cannot     | setup and hold of the    | open   | routed R15  |
-|       |          | sets over the strip in one clk_core    | move a cycle earlier without sampling  | paths into the sets      |        |             |
-|       |          | period, and repair has built such nets | div_align earlier, which 2.3 does not  | after the tree and on    |        |             |
-|       |          | as one chain.                          | allow. The paths are timed.            | the routed design (R15)  |        |             |
+| DR-45 | medium   | The counter's decode reaches the ten   | None in the RTL: the decode cannot     | extracted setup into the | closed | not among   |
+|       |          | sets over the strip in one clk_core    | move a cycle earlier without sampling  | sets before the ECO      |        | the failing |
+|       |          | period, and repair has built such nets | div_align earlier, which 2.3 does not  | stage (R15, R16)         |        | paths       |
+|       |          | as one chain.                          | allow. The paths are timed.            |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
 | DR-46 | medium   | Specification 2.2 and 5.2, the         | Texts corrected.                       | reading                  | closed | fixed       |
 |       |          | integration notes and the module's     |                                        |                          |        |             |

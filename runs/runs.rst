@@ -81,6 +81,8 @@ C9     clock tree     .               -1275.5   -6.5      -23.0     -40.41     -
 H8     repair         .               +0.2      .         .         0.0        +5.0      .      .
 R15    global route   0 overflow      0.0       .         .         0.0        +19.9     .      .
 R15    detail route   1,472,009 um    -11.9     -34.9     -1.9      -0.357     +11.8     0      .
+R16    global route   0 overflow      +0.1      .         .         0.0        +19.7     .      .
+R16    detail route   1,481,558 um    -12.2     -38.2     +58.8     -0.203     +13.3     0      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -150,4 +152,6 @@ rather than func.sdc, before any repair, and its ``clk_core`` slack is that of t
 generator's gate enables on their unbuffered net. R15's detail-route figures are extracted, one
 corner to a session, split by clock. R15 left one register off the clock tree and is not a valid
 layout; R16 repeats its stages from the tree on with the fix.
+R16 repeats R15 from the tree on with the fix (runs/routing.rst, section 19); its detail-route
+figures are extracted like R15's.
 
