@@ -202,6 +202,9 @@ $(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/stamps/final
 # at both corners.
 ECO_THREADS ?= 8
 ECO = cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(ECO_THREADS)
+# The ECO route visits every region with every net regular, as the full
+# route does, so it takes the full route's 12 threads and the machine alone.
+ECO_ROUTE = cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(DETAIL_THREADS)
 
 define eco_extract
 	$(ECO) ECO_STAGE=$(1) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/$(1)_extract.log
@@ -210,7 +213,7 @@ endef
 define eco_round
 	$(ECO) CORNER=$(1) ECO_MODE=$(2) ECO_REPAIR=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(5) \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/$(5).log
-	$(ECO) ECO_OUTPUT=$(5) $(OPENROAD) -python flow/eco_route.py 2>&1 | tee $(BUILD)/$(5)_route.log
+	$(ECO_ROUTE) ECO_OUTPUT=$(5) $(OPENROAD) -python flow/eco_route.py 2>&1 | tee $(BUILD)/$(5)_route.log
 	rm $(BUILD)/$(5)_edit.odb
 	$(call eco_extract,$(5))
 endef

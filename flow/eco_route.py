@@ -113,21 +113,24 @@ print(f"eco_route: {len(crossing) - kept} nets over {len(moved)} moved cells rer
       f"(only cells under dont_touch), after {time.time() - started:.0f} s")
 
 # ============================================================================
-# Held nets
+# Held nets (ECO_HOLD=1 only)
 # ============================================================================
-# The detailed router works through every region of the die, whatever it
-# has to route, and on this block it took over 40 GB even when only a few
-# hundred nets had no wire. Every net that keeps its wire is therefore made
-# special for the route, with a copy of its shapes as special wiring, so the
-# router sees it only as an obstruction. Its own wire and route guides are
-# taken off meanwhile and put back afterwards, unchanged.
+# With ECO_HOLD=1 every net that keeps its wire is made special for the
+# route, with a copy of its shapes as special wiring, so the router sees it
+# only as an obstruction and its memory stays at 10 to 19 GB. Its own wire
+# and route guides are taken off meanwhile and put back afterwards,
+# unchanged. The router then cannot move a held wire, and it measures no
+# corner-to-corner spacing between a rerouted wire and a held one: R16's
+# held rounds left 68 such faults and one short in the GDS. The default,
+# ECO_HOLD=0, routes with every net regular (see the detailed route below).
+hold = os.environ.get("ECO_HOLD", "0") == "1"
 RECT_OPCODE = 14
 held = {}
 boxes = 0
 decoder = odb.dbWireDecoder()
 for net in block.getNets():
     wire = net.getWire()
-    if net.isSpecial() or wire is None:
+    if not hold or net.isSpecial() or wire is None:
         continue
     special = odb.dbSWire_create(net, "ROUTED")
 
@@ -207,16 +210,22 @@ if -1 in indexes and max(indexes) >= 0:
 # ============================================================================
 # Detailed route
 # ============================================================================
-# The first three passes of the full route's schedule reroute the changed
-# nets on 14-gcell workers. Without the second and third, the first marker
-# pass on 7-gcell workers met 1,589 faults spread over the die and grew past
-# the machine's memory (R14). The schedule's later passes that reroute every
-# net are left out, and the marker passes run until no fault is left, the
-# schedule ends, or ten passes have not lowered the count; R14's first round
-# stopped at 11 M2 faults after 17 passes, and R15's second kept 8 from its
-# fifth pass on. A held wire that still blocks a new pin leaves a short
-# or spacing fault against a net that the router may not move. Such faults
-# are counted here and stand in the report.
+# Without held nets (the default) every wire of the first route stays a
+# regular wire that the router may move. The router's first pass runs in its
+# incremental mode (rip-up code 3) on 14-gcell workers over the whole die: it
+# routes only the nets without a wire and checks every region, so faults of
+# the changed wires against kept ones, corner-to-corner spacing included,
+# become markers. The marker passes of the full route's schedule then repair
+# them, with the kept wires free to move, until no fault is left, the
+# schedule ends, or ten passes have not lowered the count. This pass visits
+# every region as the full route's first pass does, so it needs the machine
+# to itself (R18's full route peaked at 41.3 GB).
+#
+# With held nets (ECO_HOLD=1) the first three passes of the full route's
+# schedule reroute the changed nets on 14-gcell workers, and the marker passes
+# follow as above. A held wire that still blocks a new pin leaves a short or
+# spacing fault against a net that the router may not move; such faults are
+# counted here and stand in the report.
 report = f"{build}/reports/detail_drc_{output}.rpt"
 tcl("""
 proc marker_passes {passes} {
@@ -224,6 +233,7 @@ proc marker_passes {passes} {
   foreach pass $passes {
     drt::detailed_route_step_drt {*}$pass
     set count [drt::detailed_route_num_drvs]
+    puts "eco_route: pass [llength $counts] ($pass) leaves $count violations"
     if {$count == 0} break
     lappend counts $count
     if {[llength $counts] > 10 && [lindex $counts end-10] <= $count} break
@@ -233,7 +243,11 @@ proc marker_passes {passes} {
 tcl(f"""
 detailed_route -single_step_dr -output_drc {report} -verbose 1
 source flow/drt_passes.tcl
-set passes [lrange $drt_passes 0 2]
+if {{{int(hold)}}} {{
+  set passes [lrange $drt_passes 0 2]
+}} else {{
+  set passes [list [lreplace [lindex $drt_passes 0] 7 7 3]]
+}}
 foreach pass [lrange $drt_passes 3 end] {{
   if {{[lindex $pass 7] != 1}} {{ lappend passes $pass }}
 }}

@@ -41,9 +41,24 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ============================================================================
-# RAM grid
+# RAM grids
 # ============================================================================
 # The RAM supply pins are M4 bars, reached by the M5 straps above them.
+# The calendar RAM is 6.08 um wide and draws 1 mW: the core grid's M5 pitch
+# leaves it one M5 strap of each net, joined to the M6 straps by two vias,
+# and no M7 strap of VSS crosses it, so its VSS bars had the block's worst
+# static drop (R16's full run: 2.056% against 2%). Its own grid lays M5
+# straps of each net at a fifth of the core pitch across it and joins them
+# to M6: over the RAM that gives six M5 straps of each net, 90 vias on its
+# VSS bars instead of 15, and 12 vias up to M6 instead of 2. The other RAMs are wider
+# and keep the core grid's M5, which leaves the M5 tracks over them to
+# signals.
+define_pdn_grid -name calendar -voltage_domains CORE -macro \
+  -instances u_arbiter.u_calendar_ram.u_macro -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid calendar -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300
+add_pdn_connect -grid calendar -layers {M4 M5}
+add_pdn_connect -grid calendar -layers {M5 M6}
+
 define_pdn_grid -name rams -voltage_domains CORE -macro -default \
   -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid rams -layers {M4 M5}
