@@ -192,14 +192,19 @@ $(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/stamps/final
 # ============================================================================
 # ECO on the routed database
 # ============================================================================
-# Each round is one session at one corner and in one mode, timed on the
-# extracted parasitics of its input, and ends with an incremental route of
-# the changed nets and new fillers. Slew, capacitance and setup are repaired
-# at the slow corner, hold at the fast corner in both modes, setup and hold
-# at the slow corner in shift mode, whose hold buffers can cost setup on the
-# paths from the input ports, and a last slow round takes back what the hold
-# buffers cost in functional setup. The report sessions time the result in every mode
-# at both corners.
+# Each repair is one session at one corner and in one mode. The first, setup
+# and slew at the slow corner, is timed on the extracted parasitics of the
+# detail-routed database and routed and extracted at once. The next four
+# sessions follow one another on the edited database, each timed on the
+# parasitics of the setup round, where nets that a session changed keep those
+# of the routed net or, if new, carry none: hold at the fast corner in both
+# modes, setup and hold at the slow corner in shift mode, whose hold buffers
+# can cost setup on the paths from the input ports, and a last slow session
+# that takes back what the hold buffers cost in functional setup. Their
+# changes are then routed in one incremental route. Each route visits the
+# whole die (flow/eco_route.py) and took about 40 minutes in R19, so a route
+# after every session would take the ECO stage past three hours. The report
+# sessions time the result in every mode at both corners.
 ECO_THREADS ?= 8
 ECO = cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(ECO_THREADS)
 # The ECO route visits every region with every net regular, as the full
@@ -210,12 +215,16 @@ define eco_extract
 	$(ECO) ECO_STAGE=$(1) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/$(1)_extract.log
 endef
 
-define eco_round
-	$(ECO) CORNER=$(1) ECO_MODE=$(2) ECO_REPAIR=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(5) \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/$(5).log
-	$(ECO_ROUTE) ECO_OUTPUT=$(5) $(OPENROAD) -python flow/eco_route.py 2>&1 | tee $(BUILD)/$(5)_route.log
-	rm $(BUILD)/$(5)_edit.odb
-	$(call eco_extract,$(5))
+# Arguments: corner, mode, repair, input database, parasitics, output.
+define eco_edit
+	$(ECO) CORNER=$(1) ECO_MODE=$(2) ECO_REPAIR=$(3) ECO_INPUT=$(4) ECO_SPEF=$(5) ECO_OUTPUT=$(6) \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/$(6).log
+endef
+
+define eco_route_extract
+	$(ECO_ROUTE) ECO_OUTPUT=$(1) $(OPENROAD) -python flow/eco_route.py 2>&1 | tee $(BUILD)/$(1)_route.log
+	rm $(BUILD)/$(1)_edit.odb
+	$(call eco_extract,$(1))
 endef
 
 define eco_report
@@ -223,13 +232,20 @@ define eco_report
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco_report_$(2)_$(1).log
 endef
 
+ECO_CHAIN = eco_hold eco_shift_fast eco_shift_slow eco_last
+
 $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/stamps/eco
 	$(call eco_extract,final)
-	$(call eco_round,slow,func,setup,final,eco_setup)
-	$(call eco_round,fast,func,hold,eco_setup,eco_hold)
-	$(call eco_round,fast,shift,hold,eco_hold,eco_shift_fast)
-	$(call eco_round,slow,shift,both,eco_shift_fast,eco_shift_slow)
-	$(call eco_round,slow,func,both,eco_shift_slow,eco_last)
+	$(call eco_edit,slow,func,setup,final,final,eco_setup)
+	$(call eco_route_extract,eco_setup)
+	$(call eco_edit,fast,func,hold,eco_setup,eco_setup,eco_hold)
+	$(call eco_edit,fast,shift,hold,eco_hold_edit,eco_setup,eco_shift_fast)
+	$(call eco_edit,slow,shift,both,eco_shift_fast_edit,eco_setup,eco_shift_slow)
+	$(call eco_edit,slow,func,both,eco_shift_slow_edit,eco_setup,eco_last)
+	sort -u $(foreach stage,$(ECO_CHAIN),$(BUILD)/$(stage)_moved.txt) > $(BUILD)/eco_chain_moved.txt
+	mv $(BUILD)/eco_chain_moved.txt $(BUILD)/eco_last_moved.txt
+	$(call eco_route_extract,eco_last)
+	rm -f $(foreach stage,$(filter-out eco_last,$(ECO_CHAIN)),$(BUILD)/$(stage)_edit.odb)
 	cp $(BUILD)/eco_last.spef $(BUILD)/eco.spef
 	cp $(BUILD)/gds/eco_last.def $(BUILD)/gds/eco.def
 	cp $(BUILD)/eco_last.odb $@

@@ -59,8 +59,14 @@ foreach ram {fakeram_256x64 fakeram7_256x32 fakeram_32x46} {
 # ============================================================================
 # The SPEF is read ahead of the constraints, because the port budgets take
 # the mean clock arrival at the registers when the SDC is read.
+# ECO_SPEF names the stage whose parasitics are read, where the input is an
+# edited database that has not been routed again.
 read_db $build/$input.odb
-read_spef -corner $corner $build/$input.spef
+if {[info exists ::env(ECO_SPEF)]} {
+  read_spef -corner $corner $build/$::env(ECO_SPEF).spef
+} else {
+  read_spef -corner $corner $build/$input.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]

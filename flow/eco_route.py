@@ -40,8 +40,13 @@ tcl(f"set_thread_count {threads}")
 # incremental global route, so they are routed again with the changed nets.
 # Each is disconnected from one pin and connected again, which marks it for
 # the global router. Clock nets keep their balanced wires.
+# The list may name cells of earlier repair sessions that a later one took
+# out again; those are skipped.
 with open(f"{build}/{output}_moved.txt") as file:
-    moved = [block.findInst(name.strip()) for name in file if name.strip()]
+    names = sorted({name.strip() for name in file if name.strip()})
+moved = [block.findInst(name) for name in names]
+print(f"eco_route: {moved.count(None)} of {len(names)} listed cells no longer in the design")
+moved = [instance for instance in moved if instance is not None]
 unit = block.getDbUnitsPerMicron()
 bin_size = 5 * unit
 bins = {}
@@ -215,11 +220,19 @@ if -1 in indexes and max(indexes) >= 0:
 # incremental mode (rip-up code 3) on 14-gcell workers over the whole die: it
 # routes only the nets without a wire and checks every region, so faults of
 # the changed wires against kept ones, corner-to-corner spacing included,
-# become markers. The marker passes of the full route's schedule then repair
-# them, with the kept wires free to move, until no fault is left, the
-# schedule ends, or ten passes have not lowered the count. This pass visits
-# every region as the full route's first pass does, so it needs the machine
-# to itself (R18's full route peaked at 41.3 GB).
+# become markers. It runs with the marker and fixed-shape costs of the
+# schedule's marker passes: with the first pass's costs (no marker cost) it
+# left 2,255 faults in R19's setup round, shorts on M2 to M6 among them. The
+# marker passes of the full route's schedule then repair them, with the kept
+# wires free to move, until no fault is left, the schedule ends, or ten
+# passes have not lowered the count. While more than 400 faults are left
+# they run on 14-gcell workers: on 7-gcell workers, with 2,255 faults all over
+# the die, the first of them passed the machine's 48 GB within two minutes
+# (R19), since the router keeps every finished worker of a quarter of the
+# die until the quarter is written back. On 14-gcell workers R19's setup
+# round held 36 GB and went from 2,120 faults to 946 in one pass of nine
+# minutes. These passes visit every region as the full route's do, so they
+# need the machine to itself (R19's full route peaked at 40.5 GB).
 #
 # With held nets (ECO_HOLD=1) the first three passes of the full route's
 # schedule reroute the changed nets on 14-gcell workers, and the marker passes
@@ -228,9 +241,12 @@ if -1 in indexes and max(indexes) >= 0:
 # counted here and stand in the report.
 report = f"{build}/reports/detail_drc_{output}.rpt"
 tcl("""
-proc marker_passes {passes} {
+proc marker_passes {passes wide} {
   set counts {}
   foreach pass $passes {
+    if {$wide > 0 && [drt::detailed_route_num_drvs] > $wide} {
+      set pass [lreplace $pass 0 0 14]
+    }
     drt::detailed_route_step_drt {*}$pass
     set count [drt::detailed_route_num_drvs]
     puts "eco_route: pass [llength $counts] ($pass) leaves $count violations"
@@ -245,13 +261,16 @@ detailed_route -single_step_dr -output_drc {report} -verbose 1
 source flow/drt_passes.tcl
 if {{{int(hold)}}} {{
   set passes [lrange $drt_passes 0 2]
+  foreach pass [lrange $drt_passes 3 end] {{
+    if {{[lindex $pass 7] != 1}} {{ lappend passes $pass }}
+  }}
 }} else {{
-  set passes [list [lreplace [lindex $drt_passes 0] 7 7 3]]
+  set passes [list {{14 0 8 32 32 32 0.950 3 1}}]
+  foreach pass [lrange $drt_passes 3 end] {{
+    if {{[lindex $pass 7] != 1}} {{ lappend passes $pass }}
+  }}
 }}
-foreach pass [lrange $drt_passes 3 end] {{
-  if {{[lindex $pass 7] != 1}} {{ lappend passes $pass }}
-}}
-marker_passes $passes
+marker_passes $passes {0 if hold else 400}
 drt::step_end
 """)
 
