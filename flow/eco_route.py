@@ -243,8 +243,9 @@ report = f"{build}/reports/detail_drc_{output}.rpt"
 tcl("""
 proc marker_passes {passes wide} {
   set counts {}
+  set count 0
   foreach pass $passes {
-    if {$wide > 0 && [drt::detailed_route_num_drvs] > $wide} {
+    if {$wide > 0 && $count > $wide} {
       set pass [lreplace $pass 0 0 14]
     }
     drt::detailed_route_step_drt {*}$pass
