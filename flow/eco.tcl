@@ -140,7 +140,13 @@ foreach net [$block getNets] {
 # those of the whole routed net, until both are routed and extracted again.
 # A trial round on a routed design read +5.0 ps of hold in the session and
 # -3.5 ps once routed and extracted (queue RAM write data), so the hold
-# margin is 10 ps.
+# margin is 10 ps in functional mode. In shift mode nearly every scan input
+# is a short path from the flop before it, and a margin of 10 ps gave 7,116
+# hold buffers where 7 endpoints missed by 2.5 ps at most (R19), whose
+# 14,218 changed nets took the ECO route past the session's time. Shift
+# mode therefore takes a margin of 3 ps: the buffers sit at the scan inputs
+# on short new wires.
+set hold_margin [expr {$mode eq "shift" ? 3 : 10}]
 set_placement_padding -global -left 1 -right 1
 switch -- $repair {
   hold {
@@ -148,12 +154,12 @@ switch -- $repair {
     # keeps the buffers inserted until then.
     if {[info exists ::env(ECO_HOLD_BUFFERS)]} {
       set percent [expr {100.0 * $::env(ECO_HOLD_BUFFERS) / [llength [$block getInsts]]}]
-      if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent $percent} message]} {
+      if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $percent} message]} {
         if {$message ne "RSZ-0060"} { error $message }
         puts "eco: hold repair stopped at $::env(ECO_HOLD_BUFFERS) buffers"
       }
     } else {
-      repair_timing -hold -hold_margin 10
+      repair_timing -hold -hold_margin $hold_margin
     }
   }
   setup {
@@ -163,7 +169,7 @@ switch -- $repair {
   both {
     repair_design
     repair_timing -setup
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin $hold_margin
   }
   default { error "eco: unknown repair $repair" }
 }
