@@ -268,8 +268,11 @@ The check has passed, and failed on its bad case, on a copy of the final databas
 has the builder tree of the earlier RTL. On R16's database after two ECO rounds (current RTL) it
 fails at one output, ``s_axi_rdata[15]``, whose model differs from the block by 7.1 ps at the slow
 corner and 9.8 ps at the fast one, because its port buffer stood 198 um from the pin; its bad case
-fails as it must. The placement now moves every port buffer to its pin, and the views of R18 have
-not yet been written or read back.
+fails as it must. The placement now moves every port buffer to its pin, and on R19's database after
+its ECO stage (the routing runs record, section 23) the check passes: 1,359 signal pins of the
+abstract agree with the GDS and the netlist, and the 162 port arcs compared agree with the block
+within 0.5 ps at both corners, while its bad case fails as it must. R19 is not signed off, so these
+views are not yet a release.
 
 The run records in ``runs/`` give the clock arrivals at the crossings, and the latency account
 (Weywot-XBAR latency and throughput) gives the measured latency.

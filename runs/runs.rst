@@ -87,6 +87,8 @@ R17    global route   0 overflow      -2.0      .         .         -0.002     -
 P18    placement      168,257         -7.1      +26.3     +11.9     -0.013     +8.7      .      29,933 (53%)
 R18    global route   0 overflow      0.0       .         .         0.0        -3.0      .      .
 R18    detail route   1,466,187 um    -6.9      -47.3     -1.0      -0.456     -9.3      0      .
+R19    detail route   1,467,557 um    .         .         .         -0.211     .         0      .
+R19    ECO            1,466,745 um    +1.5      +1.8      +9.1      0.0        +4.1      0      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -167,3 +169,8 @@ route stages; R18's hold is the fast corner's, in a session of its own.
 R18's detail route was built again from an empty build on a new machine (runs/routing.rst,
 section 22); its figures are extracted, one corner and mode to a session, before the ECO stage, split
 by clock at the slow corner, with the fast corner's functional hold.
+R19 is R18's flow with the calendar RAM's own grid, built from an empty build by ``make signoff``
+from a clean clone (runs/routing.rst, section 23). Its detail-route row is the ECO stage's first
+session on the extracted database, setup -36.9 ps at the slow corner, not split by clock; its ECO
+row is the report sessions' on the extracted result of the stage, split by clock at the slow
+corner, with the fast corner's functional hold; the router's own count is in the DRC column.

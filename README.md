@@ -7,24 +7,24 @@ identifier, cut into 64-byte cells, held in 17 virtual output queues per input a
 reserves crossbar slots for video streams. The block divides its clock by 2 and 4 internally, holds
 10 SRAM macros, and sits in a 4:1 strip between the north and south link-port clusters.
 
-![Routed design of run R18, M2 to M7](runs/routed_r18.png)
+![Routed design of run R19, M2 to M7](runs/routed_r19.png)
 
-The picture shows M2 to M7 of run R18, the current RTL of commit `ab141d9` through the flow of
-commit `73cfe2e`, detail-routed before the ECO stage, streamed from its final DEF and drawn by
+The picture shows M2 to M7 of run R19, the current RTL of commit `ab141d9` through the flow of
+commit `d49b830`, after its ECO stage, streamed from the ECO stage's DEF and drawn by
 flow/layout_picture.py; the light blocks are the SRAMs, the regular vertical bars the supply straps.
 
 ## Status
 
-The design is not signed off. The last full sign-off run judged R16 (the current RTL of commit
-`ab141d9`, the one-trunk clock tree, detail-routed) after two of its ECO rounds, with the
-configuration of commit `e6a0954`, and ended with SIGNOFF FAIL in 2 h 34 min (runs/signoff.rst,
-section 5): setup missed by 0.9 ps and shift-mode hold by 24.8 ps, 36 pins over the slew limit, 68
-corner-spacing markers and one short left by the ECO stage's router, and 2.056% static drop on VSS.
-R18, the flow of commit `73cfe2e` (clock trunk routed first, port buffers at their pins), was built
-again from an empty build to the detailed route in 1 h 49 min with no routing violation, and the
-project's clock script passes on it, routed and extracted, at both corners (runs/routing.rst,
-section 22); its ECO stage was started in the background and had not finished when this was written, and no sign-off run has judged it. Testbench, mutant and coverage
-figures come from the CI run of commit `a8668cf`.
+The design is not signed off. The last full sign-off run that has ended judged R16 (the current RTL
+of commit `ab141d9`, the one-trunk clock tree) after two of its ECO rounds, with the configuration
+of commit `e6a0954`, and ended with SIGNOFF FAIL in 2 h 34 min (runs/signoff.rst, section 5). R19,
+the flow of commit `d49b830` (the calendar RAM's own supply grid, and an ECO stage whose router
+keeps every net regular), was built by `make signoff` from an empty build in a clean clone, through
+its ECO stage with no routing fault (runs/routing.rst, section 23); on its extracted result the
+project's timing reads setup +1.5 ps and functional hold +4.1 ps, shift-mode hold -1.1 ps at two
+scan inputs, the hand-off views pass their check, and the clock script misses `clk_core` insertion
+by 3.4 ps at one queue RAM. Its sign-off run had started and not ended when this was written.
+Testbench, mutant and coverage figures come from the CI run of commit `a8668cf`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -36,16 +36,16 @@ figures come from the CI run of commit `a8668cf`.
 | Synthesized cells (sign-off `size`) | 150,000 or fewer | passes; 164,103 in all | R16 full run |
 | Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 53% utilization after placement | R16 full run, P18 |
 | Scan chains | 32, within 5% | 32 chains of 27,188 flops, 19 lockup latches | R18 |
-| Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 348.3, 359.9 and 354.8 ps | R18 routed, before ECO |
-| Skew within a clock | 80 ps or less | 34.8 to 48.5 ps | R18 routed, before ECO |
-| Crossing arrivals | within 80 ps | 40.0 ps at most | R18 routed, before ECO |
-| Global route | no overflow | 0 overflow | R18 |
-| Detailed route | no violation | 0 after six passes, 1,466,187 um, 2,048,881 vias, peak 41.3 GB | R18 |
-| Setup, sign-off | 0 or more | -0.9 ps (func, slow, 3 endpoints) (open); R18 before ECO -47.3 ps | R16 full run, R18 |
-| Hold, sign-off | 0 or more | functional passes; shift -24.8 ps (fast, 13 endpoints) (open); R18 before ECO -9.3 ps | R16 full run, R18 |
+| Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 353.4 ps (open, one queue RAM clock pin), 359.1 and 353.2 ps | R19 after ECO, clock script |
+| Skew within a clock | 80 ps or less | 33.6 to 43.6 ps | R19 after ECO, clock script |
+| Crossing arrivals | within 80 ps | 40.6 ps at most | R19 after ECO, clock script |
+| Global route | no overflow | 0 overflow | R19 |
+| Detailed route | no violation | 0 after six passes, 1,467,557 um, peak 40.5 GB; 0 after the ECO route, 1,466,745 um | R19 |
+| Setup, sign-off | 0 or more | -0.9 ps (func, slow, 3 endpoints) (open); R19 after ECO +1.5 ps in the project's timing | R16 full run, R19 |
+| Hold, sign-off | 0 or more | functional passes; shift -24.8 ps (fast, 13 endpoints) (open); R19 after ECO +4.1 ps functional, -1.1 ps shift (2 endpoints) in the project's timing | R16 full run, R19 |
 | Slew and capacitance | Liberty's and the SDC's limits | 36 pins over 320 ps at the slow corner (open); capacitance passes | R16 full run |
-| DRC, LVS | clean | 68 corner-spacing markers, one short, both from the ECO rounds' router (open) | R16 full run |
-| Static IR drop | 2% or less | VSS 2.056% (open), VDD passes | R16 full run |
+| DRC, LVS | clean | 68 corner-spacing markers, one short, both from the ECO rounds' router (open); R19's ECO router ends with no fault, not yet judged by sign-off | R16 full run, R19 |
+| Static IR drop | 2% or less | VSS 2.056% (open), VDD passes; R19 adds the calendar RAM's grid, not yet judged | R16 full run |
 | Power | reported | 111.2 mW on the workload | R16 full run |
 
 ## Closed and open
@@ -53,7 +53,7 @@ figures come from the CI run of commit `a8668cf`.
 Closed:
 
 - Specification, interface, integration notes, the latency account (doc/latency.rst), the crossing
-  account on the routed R13 (doc/crossings.rst) and the review table (doc/), with the reviews of the
+  account on R19 after its ECO stage (doc/crossings.rst) and the review table (doc/), with the reviews of the
   one-trunk clock structure (DR-31 to DR-34), the link rule for stripped cells (DR-25 to DR-30), the
   multicast token (DR-35 to DR-40) and the phase registers of each gate group (DR-42 to DR-49).
 - Full-size RTL of every unit with the 10 macros. The testbench passes all twelve runs, and mutants
@@ -62,33 +62,33 @@ Closed:
   `link_errors` cuts stripped packets inside the lending slot by every legal cause (DR-41).
 - The reference model and the Murphi models (`make model`), which store cells as the block does
   and model the bound sender; 18 counterexamples fail as put back.
-- Flow stages from synthesis to the GDS, the ECO stage (`make eco`), the hand-off views and their
-  check (`make views`, `make check-views`), and `make signoff`, which runs the sign-off beside the
-  views and the project's checks and logs each stage's time and memory.
+- Flow stages from synthesis to the GDS, the ECO stage (`make eco`), whose router keeps every net
+  regular and ended R19's two routes with no fault, the hand-off views and their check (`make
+  views`, `make check-views`, passed on R19 with every port arc within 0.5 ps), and `make signoff`,
+  which runs the sign-off beside the views and the project's checks and logs each stage's time and
+  memory.
 - The clock structure: one `clk_core` trunk, routed first on rows of its own, and one gate above
-  every divided register; on the routed, extracted R18 the clock script meets insertion, skew and
-  crossings at both corners (tests/check_clocks, before the ECO stage).
-- Detailed routing within the machine: R18 routed the current RTL without a violation in 56 minutes
-  at a router peak of 41.3 GB, with no swap.
+  every divided register; it meets skew, crossings and the divided clocks' insertion on R18 and
+  R19 (tests/check_clocks), and `clk_core` insertion on R18 only (see below).
+- Detailed routing within the machine: R19 routed the current RTL without a violation in 65 minutes
+  at a peak of 40.5 GB, with no swap, and its ECO routes peaked at 36 GB.
 
 Open (signoff/pending lists each with its figure and cause):
 
-- The ECO stage's router holds every unchanged net as special wiring; in R16 its rerouted nets broke
-  corner-to-corner spacing at 66 places and one leftover fault became a short, so DRC and LVS fail
-  after the ECO stage. Its shift-mode hold round ran out of memory in R16, so shift hold misses by
-  24.8 ps.
-- Slew at 36 pins (clock gates' test-enable pins behind two repeaters, output ports whose buffers
-  R18 now places at their pins, one trunk buffer), static drop on VSS at the calendar RAM (2.056%),
-  and the routing and clocks items of sign-off, which no run has judged on R18.
+- Sign-off of R19: its full run had not ended when this was written. The last ended run (R16)
+  failed on setup (-0.9 ps), shift hold (-24.8 ps), slew (36 pins), DRC and LVS (from R16's
+  held-net ECO router, since replaced), VSS drop at the calendar RAM (2.056%, which R19's own grid
+  for that RAM addresses), and its routing and clocks items. On R19 after the ECO stage the
+  project's timing reads shift-mode hold -1.1 ps at two scan inputs, and the clock script reads
+  `clk_core` insertion 353.4 ps against 350 at one queue RAM clock pin (R18 read 348.3 ps).
 - One hand-made change of the lending-cell fix (DR-41) passes every run: it moves a freed cell's
   credit within a slot, which the interface does not bound (specification 9.3).
 - Multicast flows from three inputs to disjoint outputs reach one cell per 12 `clk_div4` cycles,
   because one new multicast packet starts per match (DR-37), and outputs on alternate slots lose a
   slot to a broadcast cell (DR-38).
-- The views check fails on R16 at one output whose port buffer stood 198 um from its pin; the
-  views have not been built on R18.
-- `make signoff` has not run from an empty build on the current RTL in one run; by stage it needs
-  about 6 h 10 min or more (runs/routing.rst, section 22).
+- `make signoff` has not gone from an empty build to the verdict in one run: R19's run stopped in
+  the ECO stage, which was then changed, and the rest ran again in the same clone; by its parts it
+  takes about 6 h 10 min, over the 6 h aim (runs/routing.rst, section 23).
 - Senders of stripped streams must keep the bound-sender rule, which the block's own transmitters
   do not keep (DR-26), and the alignment stretch can lose a link transfer during traffic
   (integration notes).
@@ -111,8 +111,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, GNU make, and `rum
 | `make model` | The Murphi models (outside CI). |
 | `make place` | Synthesis, floorplan, grid, taps, scan, clock gates and placement with timing repair, each stage saved as a database under build/flow. |
 | `make clock_tree`, `make clock_balance`, `make cts` | The one-trunk clock tree with its region gates and local trees, the padding of its branches, and repair after the tree one corner to a session (`REPAIR_TIMING=0` skips it). |
-| `make route`, `make final`, `make gds` | Global routing with slew repair and timing repair one corner to a session, detailed routing and fillers (peak 41.3 GB in R18), and the GDS streamed from the ECO stage's DEF. |
-| `make eco` | Repair of the final database on extracted parasitics, one corner and mode to a session (setup and slew at the slow corner, hold at the fast corner, setup and hold in shift mode), each round routing only the changed nets, then timing of the result in both modes at both corners. Writes build/flow/eco.odb. |
+| `make route`, `make final`, `make gds` | Global routing with slew repair and timing repair one corner to a session, detailed routing and fillers (peak 40.5 GB in R19), and the GDS streamed from the ECO stage's DEF. |
+| `make eco` | Repair of the final database on extracted parasitics, one corner and mode to a session: setup and slew at the slow corner, routed and extracted at once, then hold at the fast corner in both modes and setup and hold at the slow corner in shift and functional mode on the edited database, routed in one incremental route with every net regular; then timing of the result in both modes at both corners. Writes build/flow/eco.odb. |
 | `make views`, `make check-views` | The hand-off views from the ECO stage's database (abstract, netlist, SPEF, a Liberty model per corner, the SDC of each mode, and a link to the GDS) under build/flow/views, and their read-back against the GDS, the floorplan rules and the block's own port timing, with its stored bad case (doc/integration.rst, section 7). |
 | `make scan-shift` | The shift simulation through every chain of the ECO database. |
 | `openroad -python flow/congestion_picture.py DB REPORT PNG` | The congestion map of a global route report, as in runs/congestion.png. |
