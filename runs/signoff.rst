@@ -180,3 +180,39 @@ hold misses are those that the third round was repairing when it was killed (run
 section 21), and the project's own timing of ``eco_hold`` read the same -24.816 ps at the same 13
 endpoints. The drc and lvs faults come from the ECO rounds' router, which sees every net that keeps
 its wire as special wiring; R7's layout, routed once with no ECO round, had neither.
+
+6. Full run on R19 after its ECO stage
+======================================
+
+``signoff run signoff/weywot_xbar.toml -j 8 --record`` ran inside ``make signoff RECORD=1`` on R19
+(the current RTL through the flow of commit d49b830; runs/routing.rst, section 23), with the ECO
+stage's database, the GDS streamed from its DEF, and the configuration and open list of commit
+d49b830, from 22:34 UTC. The figures below were read from the run's log while it ran; the run had
+not ended when they were written, and the checks not listed had no result yet.
+
+=============  ============================================================================
+Check          Result
+=============  ============================================================================
+slack          38 of 39 items pass: setup passes in both modes at every corner, and
+               functional hold at every corner; shift-mode hold at the fast corner misses
+               by 1.1 ps at 2 of 82,982 endpoints, the scan inputs of
+               ``u_ingress4.memory.count_q[16][3]`` and ``[28][3]``, as the project's own
+               timing of the same database read
+electrical     11 of 13 items pass: one pin over the 320 ps slew limit at the slow corner in
+               both modes, ``_213227_/A2`` at 320.6 ps; capacitance passes
+drc            every rule passes in the 128 windows that the deck judges; the check fails
+               only on its own item that the open list's ``weywot_xbar:drc`` row, written
+               for R16's markers, has nothing left under it
+lvs            every item passes but the same one: the open list's ``weywot_xbar:lvs`` row,
+               written for R16's short, has nothing left under it
+gatesim,       pass on the current RTL's netlists
+equiv, rtl
+grid,          pass
+placement,
+parasitics,
+corners,
+power
+=============  ============================================================================
+
+R16's held-net ECO router left 68 corner-spacing markers and a short; R19's ECO routes, which keep
+every net regular, leave none that the deck or the trace finds.
