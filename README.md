@@ -15,16 +15,17 @@ flow/layout_picture.py; the light blocks are the SRAMs, the regular vertical bar
 
 ## Status
 
-The design is not signed off. The last full sign-off run that has ended judged R16 (the current RTL
-of commit `ab141d9`, the one-trunk clock tree) after two of its ECO rounds, with the configuration
-of commit `e6a0954`, and ended with SIGNOFF FAIL in 2 h 34 min (runs/signoff.rst, section 5). R19,
-the flow of commit `d49b830` (the calendar RAM's own supply grid, and an ECO stage whose router
-keeps every net regular), was built by `make signoff` from an empty build in a clean clone, through
-its ECO stage with no routing fault (runs/routing.rst, section 23); on its extracted result the
-project's timing reads setup +1.5 ps and functional hold +4.1 ps, shift-mode hold -1.1 ps at two
-scan inputs, the hand-off views pass their check, and the clock script misses `clk_core` insertion
-by 3.4 ps at one queue RAM. Its sign-off run had started and not ended when this was written.
-Testbench, mutant and coverage figures come from the CI run of commit `a8668cf`.
+The design is not signed off. R19, the current RTL of commit `ab141d9` through the flow of commit
+`d49b830` (the calendar RAM's own supply grid, and an ECO stage whose router keeps every net
+regular), was built by `make signoff` from an empty build in a clean clone (runs/routing.rst,
+section 23), and its full sign-off run had these results when this was written, read from its log
+while it ran (runs/signoff.rst, section 6): setup passes everywhere, functional hold passes,
+shift-mode hold misses by 1.1 ps at two scan inputs, one pin is 0.6 ps over the slew limit, and DRC,
+LVS, gate-level simulation, equivalence and the rtl check pass. Its clocks, IR-drop and routing
+checks had no result yet; those rows stand from R16's full run, which ended with SIGNOFF FAIL
+(section 5). The project's clock script misses `clk_core` insertion on R19 by 3.4 ps at one queue
+RAM, and the hand-off views pass their check. Testbench, mutant and coverage figures come from the
+CI run of commit `a8668cf`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -41,10 +42,10 @@ Testbench, mutant and coverage figures come from the CI run of commit `a8668cf`.
 | Crossing arrivals | within 80 ps | 40.6 ps at most | R19 after ECO, clock script |
 | Global route | no overflow | 0 overflow | R19 |
 | Detailed route | no violation | 0 after six passes, 1,467,557 um, peak 40.5 GB; 0 after the ECO route, 1,466,745 um | R19 |
-| Setup, sign-off | 0 or more | -0.9 ps (func, slow, 3 endpoints) (open); R19 after ECO +1.5 ps in the project's timing | R16 full run, R19 |
-| Hold, sign-off | 0 or more | functional passes; shift -24.8 ps (fast, 13 endpoints) (open); R19 after ECO +4.1 ps functional, -1.1 ps shift (2 endpoints) in the project's timing | R16 full run, R19 |
-| Slew and capacitance | Liberty's and the SDC's limits | 36 pins over 320 ps at the slow corner (open); capacitance passes | R16 full run |
-| DRC, LVS | clean | 68 corner-spacing markers, one short, both from the ECO rounds' router (open); R19's ECO router ends with no fault, not yet judged by sign-off | R16 full run, R19 |
+| Setup, sign-off | 0 or more | passes in both modes at every corner | R19 full run |
+| Hold, sign-off | 0 or more | functional passes at every corner; shift -1.1 ps (fast, 2 of 82,982 endpoints) (open) | R19 full run |
+| Slew and capacitance | Liberty's and the SDC's limits | one pin at 320.6 ps against 320 at the slow corner (open); capacitance passes | R19 full run |
+| DRC, LVS | clean | clean (R16 had 68 corner-spacing markers and a short from its held-net ECO router) | R19 full run |
 | Static IR drop | 2% or less | VSS 2.056% (open), VDD passes; R19 adds the calendar RAM's grid, not yet judged | R16 full run |
 | Power | reported | 111.2 mW on the workload | R16 full run |
 
@@ -75,12 +76,11 @@ Closed:
 
 Open (signoff/pending lists each with its figure and cause):
 
-- Sign-off of R19: its full run had not ended when this was written. The last ended run (R16)
-  failed on setup (-0.9 ps), shift hold (-24.8 ps), slew (36 pins), DRC and LVS (from R16's
-  held-net ECO router, since replaced), VSS drop at the calendar RAM (2.056%, which R19's own grid
-  for that RAM addresses), and its routing and clocks items. On R19 after the ECO stage the
-  project's timing reads shift-mode hold -1.1 ps at two scan inputs, and the clock script reads
-  `clk_core` insertion 353.4 ps against 350 at one queue RAM clock pin (R18 read 348.3 ps).
+- Sign-off of R19: shift-mode hold misses by 1.1 ps at two scan inputs that the ECO stage's last
+  route moved, one pin is 0.6 ps over the slew limit, and the clocks, IR-drop and routing checks had
+  not reported when this was written (R16 failed all three; R19's own grid for the calendar RAM
+  addresses R16's 2.056% VSS drop there). The project's clock script reads `clk_core` insertion
+  353.4 ps against 350 at one queue RAM clock pin on R19 (R18 read 348.3 ps).
 - One hand-made change of the lending-cell fix (DR-41) passes every run: it moves a freed cell's
   credit within a slot, which the interface does not bound (specification 9.3).
 - Multicast flows from three inputs to disjoint outputs reach one cell per 12 `clk_div4` cycles,
