@@ -134,8 +134,9 @@ section 5.7).
 
 The items below were not measured by these runs:
 
-- The figures are from RTL simulation only. The gate-level bench was not run on the current RTL, and
-  no routed design of it exists.
+- The figures are from RTL simulation only. Sign-off's gate-level simulation check passed on the
+  netlists of run R19 (Weywot-XBAR sign-off record, section 6), but the latency figures above are not
+  taken from it.
 - No run measures a stripped packet whose sender is not bound, for which the specification, section
   4, gives up to 16 cycles.
 - Unstripped packets of 4 to 7 words are not in the latency run, and stripped packets of 1 and 2
