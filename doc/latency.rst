@@ -135,7 +135,7 @@ section 5.7).
 The items below were not measured by these runs:
 
 - The figures are from RTL simulation only. Sign-off's gate-level simulation check passed on the
-  netlists of run R19 (Weywot-XBAR sign-off record, section 6), but the latency figures above are not
+  netlists of run R19 (runs/signoff.rst, section 6), but the latency figures above are not
   taken from it.
 - No run measures a stripped packet whose sender is not bound, for which the specification, section
   4, gives up to 16 cycles.
