@@ -187,8 +187,13 @@ its wire as special wiring; R7's layout, routed once with no ECO round, had neit
 ``signoff run signoff/weywot_xbar.toml -j 8 --record`` ran inside ``make signoff RECORD=1`` on R19
 (the current RTL through the flow of commit d49b830; runs/routing.rst, section 23), with the ECO
 stage's database, the GDS streamed from its DEF, and the configuration and open list of commit
-d49b830, from 22:34 UTC. The figures below were read from the run's log while it ran; the run had
-not ended when they were written, and the checks not listed had no result yet.
+d49b830, from 22:34 UTC. It took 2 hours 10 minutes (7,803 s) and ended with ``SIGNOFF FAIL``: 20
+checks passed, slack, clocks and electrical stayed open under their rows of the open list, and
+routing, ir, drc and lvs failed only on the item that an open-list row with nothing left under it
+is itself a failure. Those four rows had been written for R16's faults (section 5), which R19 no
+longer has, and were removed after the run. runs/signoff.csv holds the figures that ``--record``
+wrote at the end of this run (a file written by the ``signoff`` command, not by the project); it
+replaces those of R16. Levels, faults and record had nothing to judge.
 
 =============  ============================================================================
 Check          Result
@@ -205,6 +210,25 @@ drc            every rule passes in the 128 windows that the deck judges; the ch
                for R16's markers, has nothing left under it
 lvs            every item passes but the same one: the open list's ``weywot_xbar:lvs`` row,
                written for R16's short, has nothing left under it
+clocks         14 of 16 items pass; clock slew at the typical corner is over 60 ps at 22 of
+               27,209 register clock pins in both modes, worst 85.9 ps at
+               ``u_arbiter.orphan_reserved[0][22]``, on the leaf net
+               ``clknet_3_3_0_clock_div2_r4_1_0`` (a BUFx12f driving 15 registers of the
+               arbiter at the north-east corner of the calendar RAM, whose own grid now covers
+               M5 over the RAM and its halo)
+ir             static drop 1.33% on VDD (9.32 mV) and 1.31% on VSS (9.18 mV) against 2%: the
+               check fails only on its own item that the open list's ``weywot_xbar:ir`` row,
+               written for R16's 2.056%, has nothing left under it
+routing        every item of the router's checker and the trace passes (opens, shorts, wires
+               inside the die); the check fails only on the open list's ``weywot_xbar:routing``
+               row, written for R16, which has nothing left under it
+goals          pass: reserved latency 12 ``clk_div4`` cycles (11 stripped, 12 unstripped),
+               cell interval 8 and broadcast cell interval 8
+power          111.4 mW on the workload, without glitch power
+sdc,           pass; the constraint audit took about 75 minutes of the run's length; the
+constrained,   exceptions check lists the multicycle paths of the functional constraints
+exceptions,    for the project's proof or assertion, as in earlier runs
+macros
 gatesim,       pass on the current RTL's netlists
 equiv, rtl
 grid,          pass
@@ -215,4 +239,8 @@ power
 =============  ============================================================================
 
 R16's held-net ECO router left 68 corner-spacing markers and a short; R19's ECO routes, which keep
-every net regular, leave none that the deck or the trace finds.
+every net regular, leave none that the deck or the trace finds, and the calendar RAM's own grid
+takes the worst static drop from 2.056% to 1.33%. Cell area was 25,567 um2 in a die of 58,003.9
+um2, wire length 1,466,750 um, setup slack +1.5 ps and hold slack -1.1 ps in the figures that
+``--record`` wrote. What remains open is 1.1 ps of shift-mode hold at two scan inputs, one pin 0.6
+ps over the slew limit, and 22 register clock pins over the 60 ps clock slew at the typical corner.

@@ -15,17 +15,18 @@ flow/layout_picture.py; the light blocks are the SRAMs, the regular vertical bar
 
 ## Status
 
-The design is not signed off. R19, the current RTL of commit `ab141d9` through the flow of commit
-`d49b830` (the calendar RAM's own supply grid, and an ECO stage whose router keeps every net
-regular), was built by `make signoff` from an empty build in a clean clone (runs/routing.rst,
-section 23), and its full sign-off run had these results when this was written, read from its log
-while it ran (runs/signoff.rst, section 6): setup passes everywhere, functional hold passes,
-shift-mode hold misses by 1.1 ps at two scan inputs, one pin is 0.6 ps over the slew limit, and DRC,
-LVS, gate-level simulation, equivalence and the rtl check pass. Its clocks, IR-drop and routing
-checks had no result yet; those rows stand from R16's full run, which ended with SIGNOFF FAIL
-(section 5). The project's clock script misses `clk_core` insertion on R19 by 3.4 ps at one queue
-RAM, and the hand-off views pass their check. Testbench, mutant and coverage figures come from the
-CI run of commit `a8668cf`.
+The design is not signed off. The last full sign-off run judged R19, the current RTL of commit
+`ab141d9` through the flow of commit `d49b830` (the calendar RAM's own supply grid, and an ECO stage
+whose router keeps every net regular), built by `make signoff` from an empty build in a clean clone
+(runs/routing.rst, section 23). It took 2 h 10 min and ended with SIGNOFF FAIL (runs/signoff.rst,
+section 6): 20 checks passed, among them DRC, LVS, IR drop, routing, gate-level simulation,
+equivalence, the constraint audit and the goals; three stay open, shift-mode hold by 1.1 ps at two
+scan inputs, one pin 0.6 ps over the slew limit, and 22 register clock pins over the 60 ps clock
+slew at the typical corner; and routing, IR, DRC and LVS failed only on open-list rows written for
+R16's faults, which R19 no longer has and which are now removed. The project's clock script misses
+`clk_core` insertion on R19 by 3.4 ps at one queue RAM, and the hand-off views pass their check.
+Testbench, mutant and coverage figures come from the CI run of commit `a8668cf`; the sign-off run
+drew 2 surviving mutants as well.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -46,8 +47,8 @@ CI run of commit `a8668cf`.
 | Hold, sign-off | 0 or more | functional passes at every corner; shift -1.1 ps (fast, 2 of 82,982 endpoints) (open) | R19 full run |
 | Slew and capacitance | Liberty's and the SDC's limits | one pin at 320.6 ps against 320 at the slow corner (open); capacitance passes | R19 full run |
 | DRC, LVS | clean | clean (R16 had 68 corner-spacing markers and a short from its held-net ECO router) | R19 full run |
-| Static IR drop | 2% or less | VSS 2.056% (open), VDD passes; R19 adds the calendar RAM's grid, not yet judged | R16 full run |
-| Power | reported | 111.2 mW on the workload | R16 full run |
+| Static IR drop | 2% or less | VDD 1.33%, VSS 1.31% | R19 full run |
+| Power | reported | 111.4 mW on the workload | R19 full run |
 
 ## Closed and open
 
@@ -77,10 +78,10 @@ Closed:
 Open (signoff/pending lists each with its figure and cause):
 
 - Sign-off of R19: shift-mode hold misses by 1.1 ps at two scan inputs that the ECO stage's last
-  route moved, one pin is 0.6 ps over the slew limit, and the clocks, IR-drop and routing checks had
-  not reported when this was written (R16 failed all three; R19's own grid for the calendar RAM
-  addresses R16's 2.056% VSS drop there). The project's clock script reads `clk_core` insertion
-  353.4 ps against 350 at one queue RAM clock pin on R19 (R18 read 348.3 ps).
+  route moved, one pin is 0.6 ps over the slew limit (an INVx1 driving about 70 um), and 22 register
+  clock pins are over the 60 ps clock slew at the typical corner, worst 85.9 ps on an arbiter leaf
+  net beside the calendar RAM. The project's clock script reads `clk_core` insertion 353.4 ps
+  against 350 at one queue RAM clock pin on R19 (R18 read 348.3 ps).
 - One hand-made change of the lending-cell fix (DR-41) passes every run: it moves a freed cell's
   credit within a slot, which the interface does not bound (specification 9.3).
 - Multicast flows from three inputs to disjoint outputs reach one cell per 12 `clk_div4` cycles,
@@ -88,7 +89,7 @@ Open (signoff/pending lists each with its figure and cause):
   slot to a broadcast cell (DR-38).
 - `make signoff` has not gone from an empty build to the verdict in one run: R19's run stopped in
   the ECO stage, which was then changed, and the rest ran again in the same clone; by its parts it
-  takes about 6 h 10 min, over the 6 h aim (runs/routing.rst, section 23).
+  takes about 5 h 45 min (runs/routing.rst, section 23).
 - Senders of stripped streams must keep the bound-sender rule, which the block's own transmitters
   do not keep (DR-26), and the alignment stretch can lose a link transfer during traffic
   (integration notes).
