@@ -72,6 +72,7 @@ Closed:
 - The clock structure: one `clk_core` trunk, routed first on rows of its own, and one gate above
   every divided register; it meets skew, crossings and the divided clocks' insertion on R18 and
   R19 (tests/check_clocks), and `clk_core` insertion on R18 only (see below).
+- DRC, LVS, routing and static IR drop on R19 (sign-off's own checks, runs/signoff.rst, section 6).
 - Detailed routing within the machine: R19 routed the current RTL without a violation in 65 minutes
   at a peak of 40.5 GB, with no swap, and its ECO routes peaked at 36 GB.
 
