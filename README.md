@@ -30,17 +30,18 @@ drew 2 surviving mutants as well.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | R16 full run, bench `test=workload`, `test=multicast` |
-| Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12 (unstripped 12, stripped 11) | R16 full run, bench `test=latency` |
+| Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | R19 full run, bench `test=workload`, `test=multicast` |
+| Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12 (unstripped 12, stripped 11) | R19 full run, bench `test=latency` |
 | Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` |
 | Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20, both survivors argued (specification 9.3) | CI on `a8668cf` |
 | Coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | CI on `a8668cf` |
-| Synthesized cells (sign-off `size`) | 150,000 or fewer | passes; 164,103 in all | R16 full run |
-| Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 53% utilization after placement | R16 full run, P18 |
+| Synthesized cells (sign-off `size`) | 150,000 or fewer | passes; 164,103 in all | R19 full run |
+| Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 53% utilization after placement | R19 full run, P18 |
 | Scan chains | 32, within 5% | 32 chains of 27,188 flops, 19 lockup latches | R18 |
 | Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 353.4 ps (open, one queue RAM clock pin), 359.1 and 353.2 ps | R19 after ECO, clock script |
 | Skew within a clock | 80 ps or less | 33.6 to 43.6 ps | R19 after ECO, clock script |
 | Crossing arrivals | within 80 ps | 40.6 ps at most | R19 after ECO, clock script |
+| Clock slew, typical corner | 60 ps at every register clock pin | 22 of 27,209 pins over, worst 85.9 ps (open) | R19 full run |
 | Global route | no overflow | 0 overflow | R19 |
 | Detailed route | no violation | 0 after six passes, 1,467,557 um, peak 40.5 GB; 0 after the ECO route, 1,466,745 um | R19 |
 | Setup, sign-off | 0 or more | passes in both modes at every corner | R19 full run |
