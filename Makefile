@@ -29,10 +29,10 @@ four-state:
 	python3 tests/four_state
 
 scan-shift:
-	python3 tests/scan_shift --odb build/flow/eco.odb --chains-from build/flow/placed.odb
+	python3 tests/scan_shift --odb build/flow/trim.odb --chains-from build/flow/placed.odb
 
 scan-enable:
-	python3 tests/check_scan_enable --odb build/flow/eco.odb
+	python3 tests/check_scan_enable --odb build/flow/trim.odb
 
 model:
 	$(MAKE) -C murphi BUILD=$(CURDIR)/build/murphi
@@ -71,7 +71,7 @@ test: mutants ci-early ci-floorplan
 # Clock tree targets
 # ============================================================================
 clocks:
-	python3 tests/check_clocks --odb build/flow/eco.odb
+	python3 tests/check_clocks --odb build/flow/trim.odb
 
 # ============================================================================
 # Hand-off views
@@ -90,7 +90,7 @@ $(VIEWS)/weywot_xbar.gds: $(BUILD)/final.gds
 	mkdir -p $(VIEWS)
 	ln -sfn ../final.gds $@
 
-$(VIEWS)/weywot_xbar.lef $(VIEWS)/weywot_xbar.v $(VIEWS)/weywot_xbar.spef &: $(BUILD)/eco.odb flow/views_layout.tcl
+$(VIEWS)/weywot_xbar.lef $(VIEWS)/weywot_xbar.v $(VIEWS)/weywot_xbar.spef &: $(BUILD)/trim.odb flow/views_layout.tcl
 	mkdir -p $(VIEWS)
 	$(VIEW_SESSION) $(OPENROAD) flow/views_layout.tcl 2>&1 | tee $(VIEWS)/layout.log
 
@@ -130,9 +130,9 @@ $(VIEWS)/weywot_xbar_%.sdc: $(VIEWS)/weywot_xbar.spef $(CONSTRAINTS) flow/views_
 # The stored bad case must fail, or the check itself is broken. It reuses the
 # block timing that the first run measured.
 check-views: views $(VIEW_SDC)/undriven.sdc
-	$(PYTHON) tests/check_views --views $(VIEWS) --odb $(BUILD)/eco.odb --sdc $(VIEW_SDC)/undriven.sdc \
+	$(PYTHON) tests/check_views --views $(VIEWS) --odb $(BUILD)/trim.odb --sdc $(VIEW_SDC)/undriven.sdc \
 	  --work $(BUILD)/check_views 2>&1 | tee $(BUILD)/check_views.txt
-	! $(PYTHON) tests/check_views --views $(VIEWS) --odb $(BUILD)/eco.odb --sdc $(VIEW_SDC)/undriven.sdc \
+	! $(PYTHON) tests/check_views --views $(VIEWS) --odb $(BUILD)/trim.odb --sdc $(VIEW_SDC)/undriven.sdc \
 	  --work $(BUILD)/check_views --measured --case tests/cases/bad_views.json > $(BUILD)/bad_views.txt
 	grep -q "VIEWS FAIL" $(BUILD)/bad_views.txt
 	grep -q "MISS lef: pin rx2_valid on the east edge" $(BUILD)/bad_views.txt
@@ -150,7 +150,7 @@ early: place
 # peak memory in build/flow/stage_times.csv. Every stage runs at its pinned
 # thread count (flow/Makefile), and sign-off at 8 jobs. RECORD=1 renews
 # runs/signoff.csv from the run.
-STAGES = synth floorplan place clock_tree clock_balance cts route final eco gds
+STAGES = synth floorplan place clock_tree clock_balance cts route final eco trim gds
 TIMED  = $(PYTHON) flow/timed.py build/flow/stage_times.csv
 RECORD ?= 0
 

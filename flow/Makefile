@@ -54,7 +54,7 @@ define stamp
 	  || mv $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1)
 endef
 
-.PHONY: synth floorplan place clock_tree clock_balance cts route final eco gds clean FORCE
+.PHONY: synth floorplan place clock_tree clock_balance cts route final eco trim gds clean FORCE
 FORCE:
 
 # Synthesis takes its period from config.mk and reads nothing else of the
@@ -86,6 +86,9 @@ $(BUILD)/stamps/final: FORCE
 
 $(BUILD)/stamps/eco: FORCE
 	$(call stamp,eco,$(CONSTRAINTS) $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl eco_route.py eco_extract.tcl drt_passes.tcl))
+
+$(BUILD)/stamps/trim: FORCE
+	$(call stamp,trim,$(CONSTRAINTS) $(addprefix $(PROJECT_ROOT)/flow/,trim.tcl eco.tcl eco_route.py eco_extract.tcl drt_passes.tcl))
 
 # ============================================================================
 # Synthesis
@@ -135,6 +138,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
 eco: $(BUILD)/eco.odb
+trim: $(BUILD)/trim.odb
 gds: $(BUILD)/final.gds
 
 $(BUILD)/clock_tree.odb: $(BUILD)/placed.odb $(BUILD)/stamps/clock_tree
@@ -227,9 +231,10 @@ define eco_route_extract
 	$(call eco_extract,$(1))
 endef
 
+# Arguments: corner, mode, stage.
 define eco_report
-	$(ECO) CORNER=$(1) ECO_MODE=$(2) ECO_REPAIR=none ECO_INPUT=eco \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco_report_$(2)_$(1).log
+	$(ECO) CORNER=$(1) ECO_MODE=$(2) ECO_REPAIR=none ECO_INPUT=$(3) \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/$(3)_report_$(2)_$(1).log
 endef
 
 ECO_CHAIN = eco_hold eco_shift_fast eco_shift_slow eco_last
@@ -249,10 +254,49 @@ $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/stamps/eco
 	cp $(BUILD)/eco_last.spef $(BUILD)/eco.spef
 	cp $(BUILD)/gds/eco_last.def $(BUILD)/gds/eco.def
 	cp $(BUILD)/eco_last.odb $@
-	$(call eco_report,slow,func)
-	$(call eco_report,fast,func)
-	$(call eco_report,slow,shift)
-	$(call eco_report,fast,shift)
+	$(call eco_report,slow,func,eco)
+	$(call eco_report,fast,func,eco)
+	$(call eco_report,slow,shift,eco)
+	$(call eco_report,fast,shift,eco)
+
+# ============================================================================
+# Trim: the last ECO round, on the ECO stage's own parasitics
+# ============================================================================
+# The ECO stage's sessions are timed on the parasitics of its setup round,
+# and its last route moves repaired paths by a few picoseconds (R19: shift-
+# mode hold -1.1 ps at two scan inputs repaired to +3.0, one pin 0.6 ps over
+# the slew limit). Its tree is also judged here, at the corners where the
+# specification bounds it. Two sessions of flow/trim.tcl re-drive register
+# clock pins, over 50 ps of clock slew at the typical corner and within
+# 8 ps of the insertion limit at the slow corner, from new buffers beside
+# them; then the ECO stage's sessions repair setup and slew at the slow
+# corner and hold at the fast corner in both modes, all timed on the ECO
+# stage's extracted parasitics, and one incremental route takes every change.
+TRIM_CHAIN = trim_slew trim_insertion trim_setup trim_hold trim_shift
+
+# Arguments: corner, input database, output.
+define trim_clock
+	$(ECO) CORNER=$(1) ECO_INPUT=$(2) ECO_SPEF=eco ECO_OUTPUT=$(3) \
+	  $(OPENROAD) flow/trim.tcl 2>&1 | tee $(BUILD)/$(3).log
+endef
+
+$(BUILD)/trim.odb: $(BUILD)/eco.odb $(BUILD)/stamps/trim
+	$(call trim_clock,typical,eco,trim_slew)
+	$(call trim_clock,slow,trim_slew_edit,trim_insertion)
+	$(call eco_edit,slow,func,setup,trim_insertion_edit,eco,trim_setup)
+	$(call eco_edit,fast,func,hold,trim_setup_edit,eco,trim_hold)
+	$(call eco_edit,fast,shift,hold,trim_hold_edit,eco,trim_shift)
+	sort -u $(foreach stage,$(TRIM_CHAIN),$(BUILD)/$(stage)_moved.txt) > $(BUILD)/trim_chain_moved.txt
+	mv $(BUILD)/trim_chain_moved.txt $(BUILD)/trim_shift_moved.txt
+	$(call eco_route_extract,trim_shift)
+	rm -f $(foreach stage,$(filter-out trim_shift,$(TRIM_CHAIN)),$(BUILD)/$(stage)_edit.odb)
+	cp $(BUILD)/trim_shift.spef $(BUILD)/trim.spef
+	cp $(BUILD)/gds/trim_shift.def $(BUILD)/gds/trim.def
+	cp $(BUILD)/trim_shift.odb $@
+	$(call eco_report,slow,func,trim)
+	$(call eco_report,fast,func,trim)
+	$(call eco_report,slow,shift,trim)
+	$(call eco_report,fast,shift,trim)
 
 # The layer map's LEF paths count from the DEF's folder, so the technology
 # file is written beside the DEF.
@@ -262,12 +306,12 @@ KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach ram,fakeram_256x64 fakeram7_256x32 fakeram_32x46,$(PLATFORM_DIR)/lef/$(ram).lef)
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/final.gds: $(BUILD)/eco.odb
+$(BUILD)/final.gds: $(BUILD)/trim.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/gds/klayout.lyt \
 	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)/gds
 	cd $(BUILD)/gds && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=weywot_xbar \
-	  -rd in_def=$(BUILD)/gds/eco.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd in_def=$(BUILD)/gds/trim.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 	  -rd out_file=$(BUILD)/final.tmp.gds -rd tech_file=$(BUILD)/gds/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log
 	mv $(BUILD)/final.tmp.gds $@

@@ -11,7 +11,7 @@ if {$mode ni {func shift}} { error "views_constraints: MODE must be func or shif
 # The port budgets take a reference pin at the register nearest the mean
 # clock arrival, so they are read on the extracted tree of the slow corner.
 read_corner_libraries
-read_db $build/eco.odb
+read_db $build/trim.odb
 read_spef $views/weywot_xbar.spef
 
 set ::clock_tree_built 1

@@ -10,7 +10,7 @@ if {[info exists ::env(FLOW_THREADS)]} {
   set_thread_count $::env(FLOW_THREADS)
 }
 
-read_db $build/eco.odb
+read_db $build/trim.odb
 set block [ord::get_db_block]
 file mkdir $views
 

@@ -13,7 +13,7 @@ set corner $::env(CORNER)
 # One corner only. With both loaded, the fast model took the slow corner's
 # clock-to-output delays, which hides hold misses at the chip level.
 read_corner_libraries
-read_db $build/eco.odb
+read_db $build/trim.odb
 read_spef $views/weywot_xbar.spef
 
 # The model constraints have every clock on the clk_core port, no driving

@@ -10,7 +10,7 @@ patience = 4
 # ============================================================================
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/eco.odb"
+odb   = "build/flow/trim.odb"
 gds   = "build/flow/final.gds"
 
 # ============================================================================
