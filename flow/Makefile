@@ -260,19 +260,24 @@ $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/stamps/eco
 	$(call eco_report,fast,shift,eco)
 
 # ============================================================================
-# Trim: the last ECO round, on the ECO stage's own parasitics
+# Trim: the last ECO rounds, on the ECO stage's own parasitics
 # ============================================================================
 # The ECO stage's sessions are timed on the parasitics of its setup round,
 # and its last route moves repaired paths by a few picoseconds (R19: shift-
 # mode hold -1.1 ps at two scan inputs repaired to +3.0, one pin 0.6 ps over
 # the slew limit). Its tree is also judged here, at the corners where the
-# specification bounds it. Two sessions of flow/trim.tcl re-drive register
-# clock pins, over 50 ps of clock slew at the typical corner and within
-# 8 ps of the insertion limit at the slow corner, from new buffers beside
-# them; then the ECO stage's sessions repair setup and slew at the slow
-# corner and hold at the fast corner in both modes, all timed on the ECO
-# stage's extracted parasitics, and one incremental route takes every change.
-TRIM_CHAIN = trim_slew trim_insertion trim_setup trim_hold trim_shift
+# specification bounds it. In the first round, two sessions of
+# flow/trim.tcl re-drive register clock pins, over 50 ps of clock slew at
+# the typical corner and within 3 ps of the insertion limit at the slow
+# corner; the ECO stage's sessions then repair setup and slew at the slow
+# corner and hold at the fast corner in both modes, timed on the ECO
+# stage's parasitics, and one incremental route takes every change. Those
+# sessions time the clock nets that the first two rewired without wire, so
+# R19's first round read shift-mode hold -5.5 ps at 10 scan inputs and
+# setup -1.7 ps once routed. The second round repeats the three repair
+# sessions on the first round's own extracted parasitics and routes again.
+TRIM_FIRST  = trim_slew trim_insertion trim_setup trim_hold trim_shift
+TRIM_SECOND = trim_second_setup trim_second_hold trim_second
 
 # Arguments: corner, input database, output.
 define trim_clock
@@ -280,19 +285,29 @@ define trim_clock
 	  $(OPENROAD) flow/trim.tcl 2>&1 | tee $(BUILD)/$(3).log
 endef
 
-$(BUILD)/trim.odb: $(BUILD)/eco.odb $(BUILD)/stamps/trim
+$(BUILD)/trim_first.odb: $(BUILD)/eco.odb $(BUILD)/stamps/trim
 	$(call trim_clock,typical,eco,trim_slew)
 	$(call trim_clock,slow,trim_slew_edit,trim_insertion)
 	$(call eco_edit,slow,func,setup,trim_insertion_edit,eco,trim_setup)
 	$(call eco_edit,fast,func,hold,trim_setup_edit,eco,trim_hold)
 	$(call eco_edit,fast,shift,hold,trim_hold_edit,eco,trim_shift)
-	sort -u $(foreach stage,$(TRIM_CHAIN),$(BUILD)/$(stage)_moved.txt) > $(BUILD)/trim_chain_moved.txt
+	sort -u $(foreach stage,$(TRIM_FIRST),$(BUILD)/$(stage)_moved.txt) > $(BUILD)/trim_chain_moved.txt
 	mv $(BUILD)/trim_chain_moved.txt $(BUILD)/trim_shift_moved.txt
 	$(call eco_route_extract,trim_shift)
-	rm -f $(foreach stage,$(filter-out trim_shift,$(TRIM_CHAIN)),$(BUILD)/$(stage)_edit.odb)
-	cp $(BUILD)/trim_shift.spef $(BUILD)/trim.spef
-	cp $(BUILD)/gds/trim_shift.def $(BUILD)/gds/trim.def
+	rm -f $(foreach stage,$(filter-out trim_shift,$(TRIM_FIRST)),$(BUILD)/$(stage)_edit.odb)
 	cp $(BUILD)/trim_shift.odb $@
+
+$(BUILD)/trim.odb: $(BUILD)/trim_first.odb
+	$(call eco_edit,slow,func,setup,trim_shift,trim_shift,trim_second_setup)
+	$(call eco_edit,fast,func,hold,trim_second_setup_edit,trim_shift,trim_second_hold)
+	$(call eco_edit,fast,shift,hold,trim_second_hold_edit,trim_shift,trim_second)
+	sort -u $(foreach stage,$(TRIM_SECOND),$(BUILD)/$(stage)_moved.txt) > $(BUILD)/trim_chain_moved.txt
+	mv $(BUILD)/trim_chain_moved.txt $(BUILD)/trim_second_moved.txt
+	$(call eco_route_extract,trim_second)
+	rm -f $(foreach stage,$(filter-out trim_second,$(TRIM_SECOND)),$(BUILD)/$(stage)_edit.odb)
+	cp $(BUILD)/trim_second.spef $(BUILD)/trim.spef
+	cp $(BUILD)/gds/trim_second.def $(BUILD)/gds/trim.def
+	cp $(BUILD)/trim_second.odb $@
 	$(call eco_report,slow,func,trim)
 	$(call eco_report,fast,func,trim)
 	$(call eco_report,slow,shift,trim)
