@@ -149,10 +149,12 @@ early: place
 # sign-off and the project's own checks, and logs each stage's wall time and
 # peak memory in build/flow/stage_times.csv. Every stage runs at its pinned
 # thread count (flow/Makefile), and sign-off at 8 jobs. RECORD=1 renews
-# runs/signoff.csv from the run.
+# runs/signoff.csv from the run; RELEASE=1 applies the release bars, under
+# which an open item fails.
 STAGES = synth floorplan place clock_tree clock_balance cts route final eco trim gds
 TIMED  = $(PYTHON) flow/timed.py build/flow/stage_times.csv
 RECORD ?= 0
+RELEASE ?= 0
 
 CHECKS = "views|$(MAKE) views" \
   "check-views|$(MAKE) check-views" \
@@ -172,7 +174,7 @@ CHECKS = "views|$(MAKE) views" \
 signoff:
 	mkdir -p build/flow
 	for stage in $(STAGES); do $(TIMED) $$stage "$(MAKE) -f flow/Makefile $$stage" || exit 1; done
-	$(TIMED) signoff "$(SIGNOFF) $(if $(filter 1,$(RECORD)),--record)" > build/flow/signoff_run.log 2>&1 & run=$$!; \
+	$(TIMED) signoff "$(SIGNOFF) $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)" > build/flow/signoff_run.log 2>&1 & run=$$!; \
 	failed=""; \
 	for check in $(CHECKS); do \
 	  $(TIMED) "$${check%%|*}" "$${check#*|}" || failed="$$failed $${check%%|*}"; \

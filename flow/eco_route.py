@@ -225,13 +225,14 @@ if -1 in indexes and max(indexes) >= 0:
 # left 2,255 faults in R19's setup round, shorts on M2 to M6 among them. The
 # marker passes of the full route's schedule then repair them, with the kept
 # wires free to move, until no fault is left, the schedule ends, or ten
-# passes have not lowered the count. While more than 400 faults are left
-# they run on 14-gcell workers: on 7-gcell workers, with 2,255 faults all over
-# the die, the first of them passed the machine's 48 GB within two minutes
-# (R19), since the router keeps every finished worker of a quarter of the
-# die until the quarter is written back. On 14-gcell workers R19's setup
-# round held 36 GB and went from 2,120 faults to 946 in one pass of nine
-# minutes. These passes visit every region as the full route's do, so they
+# passes have not lowered the count. They all run on 14-gcell workers: on
+# 7-gcell workers, with 2,255 faults all over the die, the first of them
+# passed the machine's 48 GB within two minutes (R19), since the router keeps
+# every finished worker of a quarter of the die until the quarter is written
+# back, and with 261 faults left the first 7-gcell pass of R19's second trim
+# round passed it too (46.5 GB at a fifth of the pass), where 188 faults of
+# the first round had held 33 GB. On 14-gcell workers R19's setup round held
+# 36 GB and went from 2,120 faults to 946 in one pass of nine minutes. These passes visit every region as the full route's do, so they
 # need the machine to itself (R19's full route peaked at 40.5 GB).
 #
 # With held nets (ECO_HOLD=1) the first three passes of the full route's
@@ -245,7 +246,7 @@ proc marker_passes {passes wide} {
   set counts {}
   set count 0
   foreach pass $passes {
-    if {$wide > 0 && $count > $wide} {
+    if {$wide >= 0 && $count > $wide} {
       set pass [lreplace $pass 0 0 14]
     }
     drt::detailed_route_step_drt {*}$pass
@@ -271,7 +272,7 @@ if {{{int(hold)}}} {{
     if {{[lindex $pass 7] != 1}} {{ lappend passes $pass }}
   }}
 }}
-marker_passes $passes {0 if hold else 400}
+marker_passes $passes {-1 if hold else 0}
 drt::step_end
 """)
 

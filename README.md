@@ -114,15 +114,16 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, GNU make, and `rum
 | `make model` | The Murphi models (outside CI). |
 | `make place` | Synthesis, floorplan, grid, taps, scan, clock gates and placement with timing repair, each stage saved as a database under build/flow. |
 | `make clock_tree`, `make clock_balance`, `make cts` | The one-trunk clock tree with its region gates and local trees, the padding of its branches, and repair after the tree one corner to a session (`REPAIR_TIMING=0` skips it). |
-| `make route`, `make final`, `make gds` | Global routing with slew repair and timing repair one corner to a session, detailed routing and fillers (peak 40.5 GB in R19), and the GDS streamed from the ECO stage's DEF. |
+| `make route`, `make final`, `make gds` | Global routing with slew repair and timing repair one corner to a session, detailed routing and fillers (peak 40.5 GB in R19), and the GDS streamed from the trim stage's DEF. |
 | `make eco` | Repair of the final database on extracted parasitics, one corner and mode to a session: setup and slew at the slow corner, routed and extracted at once, then hold at the fast corner in both modes and setup and hold at the slow corner in shift and functional mode on the edited database, routed in one incremental route with every net regular; then timing of the result in both modes at both corners. Writes build/flow/eco.odb. |
-| `make views`, `make check-views` | The hand-off views from the ECO stage's database (abstract, netlist, SPEF, a Liberty model per corner, the SDC of each mode, and a link to the GDS) under build/flow/views, and their read-back against the GDS, the floorplan rules and the block's own port timing, with its stored bad case (doc/integration.rst, section 7). |
-| `make scan-shift` | The shift simulation through every chain of the ECO database. |
+| `make trim` | The last ECO round, timed on the ECO stage's own extracted parasitics: register clock pins over 50 ps of clock slew at the typical corner get sibling leaf buffers beside them, a leaf within 3 ps of its insertion limit at the slow corner is fed one buffer higher, then slew and setup are repaired at the slow corner and hold at the fast corner in both modes, and every change is routed in one incremental route; then timing of the result in both modes at both corners. Writes build/flow/trim.odb, the final database. |
+| `make views`, `make check-views` | The hand-off views from the final database (abstract, netlist, SPEF, a Liberty model per corner, the SDC of each mode, and a link to the GDS) under build/flow/views, and their read-back against the GDS, the floorplan rules and the block's own port timing, with its stored bad case (doc/integration.rst, section 7). |
+| `make scan-shift` | The shift simulation through every chain of the final database. |
 | `openroad -python flow/congestion_picture.py DB REPORT PNG` | The congestion map of a global route report, as in runs/congestion.png. |
 | `$PYTHON_EXE flow/layout_picture.py GDS PNG` | M2 to M7 of a GDS, as in runs/routed.png. |
 | `make scan-enable` | The check that every scan flop's SE follows `scan_en`. |
 | `make clocks` | The clock script: skew, insertion delay and crossing arrivals per clock and corner. |
-| `make signoff` | Every stage from an empty build/ to the GDS with the ECO stage, then the full `signoff run` beside the views and the project's own checks, with each stage's wall time and peak memory in build/flow/stage_times.csv (`RECORD=1` renews runs/signoff.csv). |
+| `make signoff` | Every stage from an empty build/ to the GDS with the ECO and trim stages, then the full `signoff run` beside the views and the project's own checks, with each stage's wall time and peak memory in build/flow/stage_times.csv (`RECORD=1` renews runs/signoff.csv, `RELEASE=1` applies the release bars). |
 | `python3 tests/late_abort` | The link_errors run on copies whose arbiter sees the aborts of cycle 5 in the match cycle (DR-21). |
 
 build/ is a working folder and is never committed.
