@@ -147,6 +147,14 @@ foreach net [$block getNets] {
 # mode therefore takes a margin of 3 ps: the buffers sit at the scan inputs
 # on short new wires.
 set hold_margin [expr {$mode eq "shift" ? 3 : 10}]
+# The cells' input pins load a net more at the fast corner than at the slow
+# one (R19 after the trim stage: sign-off read 23.09 fF at the fast corner
+# against a limit of 23.04 on a net that it reads at 22.25 fF at the slow
+# corner), so every repair_design keeps a capacitance margin of 6%. The hold
+# sessions at the fast corner cannot repair it themselves: repair_design
+# after their buffers stops with RSZ-0074 on the incremental global routes,
+# and their timer counted no capacitance pin over the limit on that net.
+set cap_margin 6
 set_placement_padding -global -left 1 -right 1
 switch -- $repair {
   hold {
@@ -163,11 +171,11 @@ switch -- $repair {
     }
   }
   setup {
-    repair_design
+    repair_design -cap_margin $cap_margin
     repair_timing -setup
   }
   both {
-    repair_design
+    repair_design -cap_margin $cap_margin
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
   }
