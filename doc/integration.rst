@@ -162,10 +162,10 @@ strip. The chip grid connects to them from above. The block is flat, so the whol
 of 2% per rail (14 mV at 0.7 V) is used inside the block and is measured from these pins. The drop
 of the chip grid up to the pins comes on top and must be budgeted at the chip level.
 
-The latest measured drop is that of the full sign-off run on R19 (current RTL, M8 at the M7
+The latest measured drop is that of the full sign-off run on R19 after its trim stage (current RTL, M8 at the M7
 pitch, and a grid of its own over the calendar RAM with M5 straps at a fifth of the core pitch):
-1.33% on VDD (9.32 mV) and 1.31% on VSS (9.18 mV), static, with ideal supplies at the M9 pins. The
-block therefore uses about two thirds of the 2% share, and 0.67 points (about 4.7 mV) per rail are
+1.31% on VDD (9.15 mV) and 1.31% on VSS (9.18 mV), static, with ideal supplies at the M9 pins. The
+block therefore uses about two thirds of the 2% share, and 0.69 points (about 4.8 mV) per rail are
 left for the chip grid above the pins if the chip holds the block to the same 2%. R16, without the
 calendar RAM's grid, read 2.056% on VSS at that RAM. The R19 run gave 111.4 mW on the workload,
 without glitch power.

@@ -85,6 +85,7 @@ puts "trim: $input loaded at the $corner corner after [expr {[clock seconds] - $
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+file mkdir $build/reports
 
 # ============================================================================
 # Helpers

@@ -89,6 +89,7 @@ R18    global route   0 overflow      0.0       .         .         0.0        -
 R18    detail route   1,466,187 um    -6.9      -47.3     -1.0      -0.456     -9.3      0      .
 R19    detail route   1,467,557 um    .         .         .         -0.211     .         0      .
 R19    ECO            1,466,745 um    +1.5      +1.8      +9.1      0.0        +4.1      0      .
+R19    trim           1,466,900 um    +1.5      +1.0      +9.3      0.0        +7.6      0      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -174,3 +175,6 @@ from a clean clone (runs/routing.rst, section 23). Its detail-route row is the E
 session on the extracted database, setup -36.9 ps at the slow corner, not split by clock; its ECO
 row is the report sessions' on the extracted result of the stage, split by clock at the slow
 corner, with the fast corner's functional hold; the router's own count is in the DRC column.
+R19's trim row is the trim stage's result (runs/routing.rst, section 24) as sign-off timed it in its
+full run (runs/signoff.rst, section 7): setup at the slow corner split by clock, the fast corner's
+functional hold, and the sign-off record's wire length.

@@ -244,3 +244,48 @@ takes the worst static drop from 2.056% to 1.33%. Cell area was 25,567 um2 in a 
 um2, wire length 1,466,750 um, setup slack +1.5 ps and hold slack -1.1 ps in the figures that
 ``--record`` wrote. What remains open is 1.1 ps of shift-mode hold at two scan inputs, one pin 0.6
 ps over the slew limit, and 22 register clock pins over the 60 ps clock slew at the typical corner.
+
+7. Full runs on R19 after its trim stage
+========================================
+
+``signoff run signoff/weywot_xbar.toml -j 8 --record`` ran inside ``make signoff RECORD=1`` on R19
+after the trim stage (runs/routing.rst, section 24), with the trim stage's database, the GDS
+streamed from its DEF and the configuration and open list of commit 4d07d79, from 04:28 UTC. Beside
+it, ``signoff run signoff/weywot_xbar.toml -j 6 --release --out build/signoff_release`` judged the
+same files under the release bars. Each took 2 hours 20 minutes (8,387 s and 8,416 s, the second at
+a peak of 18.1 GB).
+
+The recorded run ended with ``SIGNOFF FAIL``: 24 checks passed, electrical stayed open under its
+row, and slack and clocks failed only on the item that an open-list row with nothing left under it
+is itself a failure; those rows, written for R19 before the trim stage (section 6), were removed
+after the run. The release run ended with ``SIGNOFF FAIL`` on the same three checks, electrical as a
+failure, since an open item fails under the release bars; every other check, mutants and bench
+included, passed under them.
+
+=============  ============================================================================
+Check          Result
+=============  ============================================================================
+electrical     capacitance at the fast corner in both modes: one pin over, ``_271563_/Y`` at
+               23.09 fF against 23.04 (the same net reads 22.25 fF at the slow corner, where
+               the flow repaired slew and capacitance); slew passes at every corner, where
+               section 6 had one pin at 320.6 ps
+slack          every item passes: setup +1.0 ps (slow, functional), hold +3.0 ps (fast, shift
+               mode); section 6 had shift-mode hold -1.1 ps at two scan inputs
+clocks         every item passes: clock slew at the typical corner at every register clock
+               pin within 60 ps (section 6: 22 pins over, worst 85.9 ps), port skew and tree
+ir             static drop 1.31% on VDD (9.15 mV) and 1.31% on VSS (9.18 mV) against 2%
+drc, lvs,      pass
+routing
+goals          pass: reserved latency 12 ``clk_div4`` cycles (11 stripped, 12 unstripped),
+               cell interval 8 and broadcast cell interval 8
+power          111.4 mW on the workload
+other checks   design, size, bench, structure, coverage, placement, gatesim, equiv, mutants,
+               rtl, crossings, grid, parasitics, corners, macros, exceptions, constrained and
+               sdc pass
+=============  ============================================================================
+
+Cell area was 25,577 um2 in a die of 58,003.9 um2, wire length 1,466,900 um, setup slack +1.0 ps
+and hold slack +3.0 ps in the figures that ``--record`` wrote to runs/signoff.csv (a file written
+by the ``signoff`` command, not by the project), which replace those of section 6. What remains
+open is 0.05 fF of capacitance at one pin at the fast corner, which the ECO sessions' capacitance
+margin of commit 53068fb targets and no full run has yet judged.

@@ -7,49 +7,50 @@ identifier, cut into 64-byte cells, held in 17 virtual output queues per input a
 reserves crossbar slots for video streams. The block divides its clock by 2 and 4 internally, holds
 10 SRAM macros, and sits in a 4:1 strip between the north and south link-port clusters.
 
-![Routed design of run R19, M2 to M7](runs/routed_r19.png)
+![Routed design of run R19 after the trim stage, M2 to M7](runs/routed_r19_trim.png)
 
 The picture shows M2 to M7 of run R19, the current RTL of commit `ab141d9` through the flow of
-commit `d49b830`, after its ECO stage, streamed from the ECO stage's DEF and drawn by
-flow/layout_picture.py; the light blocks are the SRAMs, the regular vertical bars the supply straps.
+commit `d49b830` and the trim stage of commit `4d07d79`, streamed from the trim stage's DEF and
+drawn by flow/layout_picture.py; the light blocks are the SRAMs, the regular vertical bars the
+supply straps.
 
 ## Status
 
-The design is not signed off. The last full sign-off run judged R19, the current RTL of commit
-`ab141d9` through the flow of commit `d49b830` (the calendar RAM's own supply grid, and an ECO stage
-whose router keeps every net regular), built by `make signoff` from an empty build in a clean clone
-(runs/routing.rst, section 23). It took 2 h 10 min and ended with SIGNOFF FAIL (runs/signoff.rst,
-section 6): 20 checks passed, among them DRC, LVS, IR drop, routing, gate-level simulation,
-equivalence, the constraint audit and the goals; three stay open, shift-mode hold by 1.1 ps at two
-scan inputs, one pin 0.6 ps over the slew limit, and 22 register clock pins over the 60 ps clock
-slew at the typical corner; and routing, IR, DRC and LVS failed only on open-list rows written for
-R16's faults, which R19 no longer has and which are now removed. The project's clock script misses
-`clk_core` insertion on R19 by 3.4 ps at one queue RAM, and the hand-off views pass their check.
-Testbench, mutant and coverage figures come from the CI run of commit `a8668cf`; the sign-off run
-drew 2 surviving mutants as well.
+The design is not signed off. The last full sign-off runs judged R19, the current RTL of commit
+`ab141d9` through the flow of commit `d49b830` and the trim stage of commit `4d07d79` (a last ECO
+round on the ECO stage's own parasitics, with clock leaves re-driven for slew and insertion), whose
+second route ran by hand with the router settings of commit `8508b97` (runs/routing.rst, section
+24). Both runs took 2 h 20 min and ended with SIGNOFF FAIL (runs/signoff.rst, section 7): 24 checks
+passed in the recorded run, among them slack in both modes at every corner, the clock checks, DRC,
+LVS, IR drop, routing, gate-level simulation, equivalence, the constraint audit and the goals; one
+pin is 0.05 fF over the capacitance limit at the fast corner (open), and slack and clocks failed only
+on open-list rows that had nothing left under them, now removed. The release run failed on the same
+items, with every other check passing under the release bars. The project's clock script and the
+hand-off views' check pass on that database. Testbench, mutant and coverage figures come from the CI
+run of commit `a8668cf`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | R19 full run, bench `test=workload`, `test=multicast` |
-| Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12 (unstripped 12, stripped 11) | R19 full run, bench `test=latency` |
+| Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | R19 trim full run, bench `test=workload`, `test=multicast` |
+| Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12 (unstripped 12, stripped 11) | R19 trim full run, bench `test=latency` |
 | Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` |
 | Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20, both survivors argued (specification 9.3) | CI on `a8668cf` |
 | Coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | CI on `a8668cf` |
-| Synthesized cells (sign-off `size`) | 150,000 or fewer | passes; 164,103 in all | R19 full run |
-| Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 53% utilization after placement | R19 full run, P18 |
+| Synthesized cells (sign-off `size`) | 150,000 or fewer | passes; 164,103 in all | R19 trim full run |
+| Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 53% utilization after placement | R19 trim full run, P18 |
 | Scan chains | 32, within 5% | 32 chains of 27,188 flops, 19 lockup latches | R18 |
-| Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 353.4 ps (open, one queue RAM clock pin), 359.1 and 353.2 ps | R19 after ECO, clock script |
-| Skew within a clock | 80 ps or less | 33.6 to 43.6 ps | R19 after ECO, clock script |
-| Crossing arrivals | within 80 ps | 40.6 ps at most | R19 after ECO, clock script |
-| Clock slew, typical corner | 60 ps at every register clock pin | 22 of 27,209 pins over, worst 85.9 ps (open) | R19 full run |
+| Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 347.7, 359.4 and 353.3 ps | R19 after trim, clock script |
+| Skew within a clock | 80 ps or less | 30.6 to 43.6 ps | R19 after trim, clock script |
+| Crossing arrivals | within 80 ps | 40.6 ps at most | R19 after trim, clock script |
+| Clock slew, typical corner | 60 ps at every register clock pin | passes at every pin (R19 before trim: 22 over, worst 85.9 ps) | R19 trim full run |
 | Global route | no overflow | 0 overflow | R19 |
-| Detailed route | no violation | 0 after six passes, 1,467,557 um, peak 40.5 GB; 0 after the ECO route, 1,466,745 um | R19 |
-| Setup, sign-off | 0 or more | passes in both modes at every corner | R19 full run |
-| Hold, sign-off | 0 or more | functional passes at every corner; shift -1.1 ps (fast, 2 of 82,982 endpoints) (open) | R19 full run |
-| Slew and capacitance | Liberty's and the SDC's limits | one pin at 320.6 ps against 320 at the slow corner (open); capacitance passes | R19 full run |
-| DRC, LVS | clean | clean (R16 had 68 corner-spacing markers and a short from its held-net ECO router) | R19 full run |
-| Static IR drop | 2% or less | VDD 1.33%, VSS 1.31% | R19 full run |
-| Power | reported | 111.4 mW on the workload | R19 full run |
+| Detailed route | no violation | 0 after six passes, 1,467,557 um, peak 40.5 GB; 0 after each ECO and trim route, 1,466,900 um | R19 |
+| Setup, sign-off | 0 or more | passes in both modes at every corner, worst +1.0 ps | R19 trim full run |
+| Hold, sign-off | 0 or more | passes in both modes at every corner, worst +3.0 ps (shift, fast) | R19 trim full run |
+| Slew and capacitance | Liberty's and the SDC's limits | slew passes; one pin at 23.09 fF against 23.04 at the fast corner (open) | R19 trim full run |
+| DRC, LVS | clean | clean | R19 trim full run |
+| Static IR drop | 2% or less | VDD 1.31%, VSS 1.31% | R19 trim full run |
+| Power | reported | 111.4 mW on the workload | R19 trim full run |
 
 ## Closed and open
 
@@ -65,33 +66,35 @@ Closed:
   `link_errors` cuts stripped packets inside the lending slot by every legal cause (DR-41).
 - The reference model and the Murphi models (`make model`), which store cells as the block does
   and model the bound sender; 18 counterexamples fail as put back.
-- Flow stages from synthesis to the GDS, the ECO stage (`make eco`), whose router keeps every net
-  regular and ended R19's two routes with no fault, the hand-off views and their check (`make
-  views`, `make check-views`, passed on R19 with every port arc within 0.5 ps), and `make signoff`,
+- Flow stages from synthesis to the GDS, the ECO stage (`make eco`) and the trim stage (`make
+  trim`), whose routers keep every net regular and ended each of R19's routes with no fault, the
+  hand-off views and their check (`make
+  views`, `make check-views`, passed on R19 after the trim stage), and `make signoff`,
   which runs the sign-off beside the views and the project's checks and logs each stage's time and
   memory.
 - The clock structure: one `clk_core` trunk, routed first on rows of its own, and one gate above
-  every divided register; it meets skew, crossings and the divided clocks' insertion on R18 and
-  R19 (tests/check_clocks), and `clk_core` insertion on R18 only (see below).
-- DRC, LVS, routing and static IR drop on R19 (sign-off's own checks, runs/signoff.rst, section 6).
+  every divided register; it meets insertion, skew and crossings on R19 after the trim stage
+  (tests/check_clocks), and sign-off's clock checks, clock slew at the typical corner included.
+- Setup and hold in both modes at every corner, slew, DRC, LVS, routing and static IR drop on R19
+  after the trim stage (sign-off's own checks, runs/signoff.rst, section 7).
 - Detailed routing within the machine: R19 routed the current RTL without a violation in 65 minutes
-  at a peak of 40.5 GB, with no swap, and its ECO routes peaked at 36 GB.
+  at a peak of 40.5 GB, with no swap, and its ECO and trim routes peaked at 36 GB.
 
 Open (signoff/pending lists each with its figure and cause):
 
-- Sign-off of R19: shift-mode hold misses by 1.1 ps at two scan inputs that the ECO stage's last
-  route moved, one pin is 0.6 ps over the slew limit (an INVx1 driving about 70 um), and 22 register
-  clock pins are over the 60 ps clock slew at the typical corner, worst 85.9 ps on an arbiter leaf
-  net beside the calendar RAM. The project's clock script reads `clk_core` insertion 353.4 ps
-  against 350 at one queue RAM clock pin on R19 (R18 read 348.3 ps).
+- Sign-off of R19 after the trim stage: one pin is 0.05 fF over the capacitance limit at the fast
+  corner (23.09 fF against 23.04), on a net that the flow repaired at the slow corner only; the ECO
+  sessions now keep a 6% capacitance margin (commit `53068fb`), which no full run has judged yet.
 - One hand-made change of the lending-cell fix (DR-41) passes every run: it moves a freed cell's
   credit within a slot, which the interface does not bound (specification 9.3).
 - Multicast flows from three inputs to disjoint outputs reach one cell per 12 `clk_div4` cycles,
   because one new multicast packet starts per match (DR-37), and outputs on alternate slots lose a
   slot to a broadcast cell (DR-38).
-- `make signoff` has not gone from an empty build to the verdict in one run: R19's run stopped in
-  the ECO stage, which was then changed, and the rest ran again in the same clone; by its parts it
-  takes about 5 h 45 min (runs/routing.rst, section 23).
+- `make signoff` has not gone from an empty build to the verdict in one run: R19's ECO and trim
+  stages were changed while it waited and ran partly by hand in the same clone; by its parts it
+  takes about 7 h, over the 6 h aim (runs/routing.rst, section 24).
+- Release 1.0: no run of `make signoff` from a clean checkout of a release commit yet, and no
+  release run without an open item.
 - Senders of stripped streams must keep the bound-sender rule, which the block's own transmitters
   do not keep (DR-26), and the alignment stretch can lose a link transfer during traffic
   (integration notes).
