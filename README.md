@@ -119,7 +119,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, GNU make, and `rum
 | `make clock_tree`, `make clock_balance`, `make cts` | The one-trunk clock tree with its region gates and local trees, the padding of its branches, and repair after the tree one corner to a session (`REPAIR_TIMING=0` skips it). |
 | `make route`, `make final`, `make gds` | Global routing with slew repair and timing repair one corner to a session, detailed routing and fillers (peak 40.5 GB in R19), and the GDS streamed from the trim stage's DEF. |
 | `make eco` | Repair of the final database on extracted parasitics, one corner and mode to a session: setup and slew at the slow corner, routed and extracted at once, then hold at the fast corner in both modes and setup and hold at the slow corner in shift and functional mode on the edited database, routed in one incremental route with every net regular; then timing of the result in both modes at both corners. Writes build/flow/eco.odb. |
-| `make trim` | The last ECO round, timed on the ECO stage's own extracted parasitics: register clock pins over 50 ps of clock slew at the typical corner get sibling leaf buffers beside them, a leaf within 3 ps of its insertion limit at the slow corner is fed one buffer higher, then slew and setup are repaired at the slow corner and hold at the fast corner in both modes, and every change is routed in one incremental route; then timing of the result in both modes at both corners. Writes build/flow/trim.odb, the final database. |
+| `make trim` | The last ECO round, timed on the ECO stage's own extracted parasitics: register clock pins over 50 ps of clock slew at the typical corner get sibling leaf buffers beside them, a leaf within 3 ps of its insertion limit at the slow corner is fed one buffer higher, then slew and setup are repaired at the slow corner and hold at the fast corner in both modes, and every change is routed in one incremental route; the three repair sessions then run again on that route's own parasitics and are routed once more; then timing of the result in both modes at both corners. Writes build/flow/trim.odb, the final database. |
 | `make views`, `make check-views` | The hand-off views from the final database (abstract, netlist, SPEF, a Liberty model per corner, the SDC of each mode, and a link to the GDS) under build/flow/views, and their read-back against the GDS, the floorplan rules and the block's own port timing, with its stored bad case (doc/integration.rst, section 7). |
 | `make scan-shift` | The shift simulation through every chain of the final database. |
 | `openroad -python flow/congestion_picture.py DB REPORT PNG` | The congestion map of a global route report, as in runs/congestion.png. |
