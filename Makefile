@@ -61,6 +61,8 @@ ci-floorplan: ci-place
 	grep -q "TRUNK ROUTE FAIL" $(CI)/bad_trunk_route.txt
 	! python3 tests/check_trunk_route tests/cases/bad_trunk_pins.json > $(CI)/bad_trunk_pins.txt
 	grep -q "MISS clktrunk_r0_y: pin clktrunk_c0/A is 0.84 um from its guides" $(CI)/bad_trunk_pins.txt
+	! $(PYTHON) flow/eco_clean.py tests/cases/eco_round bad > $(CI)/bad_eco_round.txt
+	grep -q "eco_clean: bad VIOLATORS: shift fast hold 2" $(CI)/bad_eco_round.txt
 
 # ============================================================================
 # Continuous integration

@@ -196,19 +196,22 @@ $(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/stamps/final
 # ============================================================================
 # ECO on the routed database
 # ============================================================================
-# Each repair is one session at one corner and in one mode. The first, setup
-# and slew at the slow corner, is timed on the extracted parasitics of the
-# detail-routed database and routed and extracted at once. The next four
-# sessions follow one another on the edited database, each timed on the
-# parasitics of the setup round, where nets that a session changed keep those
-# of the routed net or, if new, carry none: hold at the fast corner in both
-# modes, setup and hold at the slow corner in shift mode, whose hold buffers
-# can cost setup on the paths from the input ports, and a last slow session
-# that takes back what the hold buffers cost in functional setup. Their
-# changes are then routed in one incremental route. Each route visits the
-# whole die (flow/eco_route.py) and took about 40 minutes in R19, so a route
-# after every session would take the ECO stage past three hours. The report
-# sessions time the result in every mode at both corners.
+# Each repair is one session at one corner and in one mode, and each session
+# edits the database that the one before it wrote. Every whole-die route
+# takes 15 to 35 minutes (flow/eco_route.py), so the sessions of a round are
+# chained and one incremental route takes all their changes.
+#
+# The ECO stage's round is timed on the extracted parasitics of the
+# detail-routed database, where a net that an earlier session of the round
+# changed keeps those of its routed net or, if new, carries none. Two
+# sessions of flow/trim.tcl first re-drive register clock pins, over 50 ps
+# of clock slew at the typical corner or within 3 ps of the insertion limit
+# at the slow corner (R19: 22 pins over 60 ps on leaf nets routed around a
+# RAM, and a queue RAM's clock pin at 353.4 ps against 350). Then come setup
+# and slew at the slow corner, hold at the fast corner in both modes, setup
+# and hold at the slow corner in shift mode, whose hold buffers can cost
+# setup on the paths from the input ports, and a last slow session that
+# takes back what the hold buffers cost in functional setup.
 ECO_THREADS ?= 8
 ECO = cd $(PROJECT_ROOT) && BUILD=$(BUILD) FLOW_THREADS=$(ECO_THREADS)
 # The ECO route visits every region with every net regular, as the full
@@ -219,15 +222,41 @@ define eco_extract
 	$(ECO) ECO_STAGE=$(1) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/$(1)_extract.log
 endef
 
-# Arguments: corner, mode, repair, input database, parasitics, output.
-define eco_edit
-	$(ECO) CORNER=$(1) ECO_MODE=$(2) ECO_REPAIR=$(3) ECO_INPUT=$(4) ECO_SPEF=$(5) ECO_OUTPUT=$(6) \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/$(6).log
+# Arguments: corner, input database, parasitics, output.
+define eco_clock
+	$(ECO) CORNER=$(1) ECO_INPUT=$(2) ECO_SPEF=$(3) ECO_OUTPUT=$(4) \
+	  $(OPENROAD) flow/trim.tcl 2>&1 | tee $(BUILD)/$(4).log
 endef
 
+# Arguments: corner, mode, repair, input database, parasitics, output, and
+# the setup margin in ps (0 if left out).
+define eco_edit
+	$(ECO) CORNER=$(1) ECO_MODE=$(2) ECO_REPAIR=$(3) ECO_INPUT=$(4) ECO_SPEF=$(5) ECO_OUTPUT=$(6) \
+	  ECO_SETUP_MARGIN=$(if $(7),$(7),0) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/$(6).log
+endef
+
+# Arguments: the last session of a round, and the sessions before it.
+# The route takes every cell that the round's sessions added, resized or
+# moved. It can stop with DRT-1231, a pin without access point, on a net
+# that no session touched (a trial on R19: a scan enable pin beside new
+# hold buffers); the route then starts again from the edited database with
+# that pin's net unrouted too, up to three times, and stops on any other
+# error or on a pin that was already named.
 define eco_route_extract
-	$(ECO_ROUTE) ECO_OUTPUT=$(1) $(OPENROAD) -python flow/eco_route.py 2>&1 | tee $(BUILD)/$(1)_route.log
-	rm $(BUILD)/$(1)_edit.odb
+	sort -u $(foreach stage,$(2) $(1),$(BUILD)/$(stage)_moved.txt) > $(BUILD)/$(1)_round_moved.txt
+	mv $(BUILD)/$(1)_round_moved.txt $(BUILD)/$(1)_moved.txt
+	rm -f $(BUILD)/$(1)_no_access.txt $(BUILD)/$(1)_route_attempt*.log
+	for attempt in 1 2 3 4; do \
+	  if $(ECO_ROUTE) ECO_OUTPUT=$(1) $(OPENROAD) -python flow/eco_route.py 2>&1 | tee $(BUILD)/$(1)_route.log; then break; fi; \
+	  cp $(BUILD)/$(1)_route.log $(BUILD)/$(1)_route_attempt$$attempt.log; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(BUILD)/$(1)_route.log | head -n 1); \
+	  if [ $$attempt = 4 ] || [ -z "$$pin" ] || grep -qxF "$$pin" $(BUILD)/$(1)_no_access.txt 2>/dev/null; then \
+	    echo "eco route $(1): stopped (attempt $$attempt, pin without access: '$$pin')" >&2; exit 1; \
+	  fi; \
+	  echo "$$pin" >> $(BUILD)/$(1)_no_access.txt; \
+	  echo "eco route $(1): DRT-1231 at $$pin; its net is unrouted too and the route starts again"; \
+	done
+	rm $(BUILD)/$(1)_edit.odb $(foreach stage,$(2),$(BUILD)/$(stage)_edit.odb)
 	$(call eco_extract,$(1))
 endef
 
@@ -237,81 +266,75 @@ define eco_report
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/$(3)_report_$(2)_$(1).log
 endef
 
-ECO_CHAIN = eco_hold eco_shift_fast eco_shift_slow eco_last
+define eco_reports
+	$(call eco_report,slow,func,$(1))
+	$(call eco_report,fast,func,$(1))
+	$(call eco_report,slow,shift,$(1))
+	$(call eco_report,fast,shift,$(1))
+endef
+
+ECO_ROUND = eco_slew eco_insertion eco_setup eco_hold eco_shift_fast eco_shift_slow
 
 $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/stamps/eco
 	$(call eco_extract,final)
-	$(call eco_edit,slow,func,setup,final,final,eco_setup)
-	$(call eco_route_extract,eco_setup)
-	$(call eco_edit,fast,func,hold,eco_setup,eco_setup,eco_hold)
-	$(call eco_edit,fast,shift,hold,eco_hold_edit,eco_setup,eco_shift_fast)
-	$(call eco_edit,slow,shift,both,eco_shift_fast_edit,eco_setup,eco_shift_slow)
-	$(call eco_edit,slow,func,both,eco_shift_slow_edit,eco_setup,eco_last)
-	sort -u $(foreach stage,$(ECO_CHAIN),$(BUILD)/$(stage)_moved.txt) > $(BUILD)/eco_chain_moved.txt
-	mv $(BUILD)/eco_chain_moved.txt $(BUILD)/eco_last_moved.txt
-	$(call eco_route_extract,eco_last)
-	rm -f $(foreach stage,$(filter-out eco_last,$(ECO_CHAIN)),$(BUILD)/$(stage)_edit.odb)
+	$(call eco_clock,typical,final,final,eco_slew)
+	$(call eco_clock,slow,eco_slew_edit,final,eco_insertion)
+	$(call eco_edit,slow,func,setup,eco_insertion_edit,final,eco_setup)
+	$(call eco_edit,fast,func,hold,eco_setup_edit,final,eco_hold)
+	$(call eco_edit,fast,shift,hold,eco_hold_edit,final,eco_shift_fast)
+	$(call eco_edit,slow,shift,both,eco_shift_fast_edit,final,eco_shift_slow)
+	$(call eco_edit,slow,func,both,eco_shift_slow_edit,final,eco_last)
+	$(call eco_route_extract,eco_last,$(ECO_ROUND))
 	cp $(BUILD)/eco_last.spef $(BUILD)/eco.spef
 	cp $(BUILD)/gds/eco_last.def $(BUILD)/gds/eco.def
 	cp $(BUILD)/eco_last.odb $@
-	$(call eco_report,slow,func,eco)
-	$(call eco_report,fast,func,eco)
-	$(call eco_report,slow,shift,eco)
-	$(call eco_report,fast,shift,eco)
 
 # ============================================================================
 # Trim: the last ECO rounds, on the ECO stage's own parasitics
 # ============================================================================
-# The ECO stage's sessions are timed on the parasitics of its setup round,
-# and its last route moves repaired paths by a few picoseconds (R19: shift-
-# mode hold -1.1 ps at two scan inputs repaired to +3.0, one pin 0.6 ps over
-# the slew limit). Its tree is also judged here, at the corners where the
-# specification bounds it. In the first round, two sessions of
-# flow/trim.tcl re-drive register clock pins, over 50 ps of clock slew at
-# the typical corner and within 3 ps of the insertion limit at the slow
-# corner; the ECO stage's sessions then repair setup and slew at the slow
-# corner and hold at the fast corner in both modes, timed on the ECO
-# stage's parasitics, and one incremental route takes every change. Those
-# sessions time the clock nets that the first two rewired without wire, so
-# R19's first round read shift-mode hold -5.5 ps at 10 scan inputs and
-# setup -1.7 ps once routed. The second round repeats the three repair
-# sessions on the first round's own extracted parasitics and routes again.
-TRIM_FIRST  = trim_slew trim_insertion trim_setup trim_hold trim_shift
-TRIM_SECOND = trim_second_setup trim_second_hold trim_second
+# The ECO stage's sessions time new nets without wire and split nets on the
+# wire of the whole, and its route moves repaired paths by a few
+# picoseconds, so the trim stage repeats the round on the ECO stage's own
+# extracted parasitics: the two clock sessions, setup and slew at the slow
+# corner, and hold at the fast corner in both modes, then one route (R19's
+# last round of these three repair sessions: 58 cells, every report session
+# passing after its route). Setup is repaired with a margin of 3 ps here,
+# the most that a route of such a round moved a repaired setup path in R19
+# (+1.5 ps in the session, -1.7 ps once routed). The four report sessions
+# then time the result in both modes at both corners, and flow/eco_clean.py
+# reads them: if any counts a setup, hold, slew or capacitance violator,
+# the round runs once more on the first round's own parasitics.
+TRIM_FIRST  = trim_slew trim_insertion trim_setup trim_hold
+TRIM_SECOND = trim_second_setup trim_second_hold
 
-# Arguments: corner, input database, output.
-define trim_clock
-	$(ECO) CORNER=$(1) ECO_INPUT=$(2) ECO_SPEF=eco ECO_OUTPUT=$(3) \
-	  $(OPENROAD) flow/trim.tcl 2>&1 | tee $(BUILD)/$(3).log
-endef
-
-$(BUILD)/trim_first.odb: $(BUILD)/eco.odb $(BUILD)/stamps/trim
-	$(call trim_clock,typical,eco,trim_slew)
-	$(call trim_clock,slow,trim_slew_edit,trim_insertion)
-	$(call eco_edit,slow,func,setup,trim_insertion_edit,eco,trim_setup)
+$(BUILD)/trim.odb: $(BUILD)/eco.odb $(BUILD)/stamps/trim
+	$(call eco_clock,typical,eco,eco,trim_slew)
+	$(call eco_clock,slow,trim_slew_edit,eco,trim_insertion)
+	$(call eco_edit,slow,func,setup,trim_insertion_edit,eco,trim_setup,3)
 	$(call eco_edit,fast,func,hold,trim_setup_edit,eco,trim_hold)
 	$(call eco_edit,fast,shift,hold,trim_hold_edit,eco,trim_shift)
-	sort -u $(foreach stage,$(TRIM_FIRST),$(BUILD)/$(stage)_moved.txt) > $(BUILD)/trim_chain_moved.txt
-	mv $(BUILD)/trim_chain_moved.txt $(BUILD)/trim_shift_moved.txt
-	$(call eco_route_extract,trim_shift)
-	rm -f $(foreach stage,$(filter-out trim_shift,$(TRIM_FIRST)),$(BUILD)/$(stage)_edit.odb)
-	cp $(BUILD)/trim_shift.odb $@
+	$(call eco_route_extract,trim_shift,$(TRIM_FIRST))
+	$(call eco_reports,trim_shift)
+	if $(PYTHON) flow/eco_clean.py $(BUILD) trim_shift; then \
+	  cp $(BUILD)/trim_shift.spef $(BUILD)/trim.spef && \
+	  cp $(BUILD)/gds/trim_shift.def $(BUILD)/gds/trim.def && \
+	  cp $(BUILD)/trim_shift.odb $@; \
+	else \
+	  $(MAKE) -f $(PROJECT_ROOT)/flow/Makefile BUILD=$(BUILD) trim-second; \
+	fi
 
-$(BUILD)/trim.odb: $(BUILD)/trim_first.odb
-	$(call eco_edit,slow,func,setup,trim_shift,trim_shift,trim_second_setup)
+# The second round, run only from the recipe above.
+.PHONY: trim-second
+trim-second:
+	$(call eco_edit,slow,func,setup,trim_shift,trim_shift,trim_second_setup,3)
 	$(call eco_edit,fast,func,hold,trim_second_setup_edit,trim_shift,trim_second_hold)
 	$(call eco_edit,fast,shift,hold,trim_second_hold_edit,trim_shift,trim_second)
-	sort -u $(foreach stage,$(TRIM_SECOND),$(BUILD)/$(stage)_moved.txt) > $(BUILD)/trim_chain_moved.txt
-	mv $(BUILD)/trim_chain_moved.txt $(BUILD)/trim_second_moved.txt
-	$(call eco_route_extract,trim_second)
-	rm -f $(foreach stage,$(filter-out trim_second,$(TRIM_SECOND)),$(BUILD)/$(stage)_edit.odb)
+	$(call eco_route_extract,trim_second,$(TRIM_SECOND))
+	$(call eco_reports,trim_second)
+	$(PYTHON) flow/eco_clean.py $(BUILD) trim_second || echo "trim: the second round leaves the violators above; sign-off judges them"
 	cp $(BUILD)/trim_second.spef $(BUILD)/trim.spef
 	cp $(BUILD)/gds/trim_second.def $(BUILD)/gds/trim.def
-	cp $(BUILD)/trim_second.odb $@
-	$(call eco_report,slow,func,trim)
-	$(call eco_report,fast,func,trim)
-	$(call eco_report,slow,shift,trim)
-	$(call eco_report,fast,shift,trim)
+	cp $(BUILD)/trim_second.odb $(BUILD)/trim.odb
 
 # The layer map's LEF paths count from the DEF's folder, so the technology
 # file is written beside the DEF.

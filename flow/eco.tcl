@@ -155,6 +155,9 @@ set hold_margin [expr {$mode eq "shift" ? 3 : 10}]
 # after their buffers stops with RSZ-0074 on the incremental global routes,
 # and their timer counted no capacitance pin over the limit on that net.
 set cap_margin 6
+# ECO_SETUP_MARGIN (ps) is 0 but in the last rounds, which repair setup with
+# a margin for the move of their own route (flow/Makefile).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set_placement_padding -global -left 1 -right 1
 switch -- $repair {
   hold {
@@ -172,11 +175,11 @@ switch -- $repair {
   }
   setup {
     repair_design -cap_margin $cap_margin
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
   }
   both {
     repair_design -cap_margin $cap_margin
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
   }
   default { error "eco: unknown repair $repair" }

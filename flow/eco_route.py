@@ -93,6 +93,33 @@ for net in block.getNets():
     if found:
         crossing.append(net)
 
+# ============================================================================
+# Pins without access point (a route started again)
+# ============================================================================
+# The router can stop with DRT-1231 on a pin without access point whose net
+# no session touched (a trial on R19: a scan enable pin beside new hold
+# buffers). flow/Makefile then names the pin in OUTPUT_no_access.txt and
+# starts the route again, and the pin's net loses its wire and is routed
+# with the changed nets. A name that is not found stops the route.
+no_access = f"{build}/{output}_no_access.txt"
+if os.path.exists(no_access):
+    with open(no_access) as file:
+        pins = [line.strip() for line in file if line.strip()]
+    listed = {net.getId() for net in crossing}
+    for pin in pins:
+        # The router prints the name as the database holds it, brackets
+        # escaped or not.
+        name, _, terminal = pin.rpartition("/")
+        instance = block.findInst(name) or block.findInst(name.replace("\\", ""))
+        iterm = instance.findITerm(terminal) if instance is not None else None
+        net = iterm.getNet() if iterm is not None else None
+        if net is None:
+            raise RuntimeError(f"eco_route: pin {pin} without access point not found on a net")
+        if net.getId() not in listed and not net.isSpecial() and net.getWire() is not None:
+            crossing.append(net)
+            listed.add(net.getId())
+        print(f"eco_route: {pin} had no access point; its net {net.getName()} is routed again")
+
 tcl("""
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
