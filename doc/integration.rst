@@ -162,13 +162,13 @@ strip. The chip grid connects to them from above. The block is flat, so the whol
 of 2% per rail (14 mV at 0.7 V) is used inside the block and is measured from these pins. The drop
 of the chip grid up to the pins comes on top and must be budgeted at the chip level.
 
-The latest measured drop is that of the full sign-off run on R19 after its trim stage (current RTL, M8 at the M7
-pitch, and a grid of its own over the calendar RAM with M5 straps at a fifth of the core pitch):
-1.31% on VDD (9.15 mV) and 1.31% on VSS (9.18 mV), static, with ideal supplies at the M9 pins. The
-block therefore uses about two thirds of the 2% share, and 0.69 points (about 4.8 mV) per rail are
-left for the chip grid above the pins if the chip holds the block to the same 2%. R16, without the
-calendar RAM's grid, read 2.056% on VSS at that RAM. The R19 run gave 111.4 mW on the workload,
-without glitch power.
+The latest measured drop is that of the full sign-off run on R20 (current RTL, M8 at the M7 pitch,
+and a grid of its own over the calendar RAM with M5 straps at a fifth of the core pitch; the
+sign-off runs record, section 8): 1.31% on VDD (9.16 mV) and 1.31% on VSS (9.18 mV), static, with
+ideal supplies at the M9 pins. The block therefore uses about two thirds of the 2% share, and 0.69
+points (about 4.8 mV) per rail are left for the chip grid above the pins if the chip holds the block
+to the same 2%. R16, without the calendar RAM's grid, read 2.056% on VSS at that RAM. The R20 run
+gave 111.4 mW on the workload, without glitch power.
 
 6. Scan
 =======
@@ -274,8 +274,10 @@ corner and 9.8 ps at the fast one, because its port buffer stood 198 um from the
 fails as it must. The placement now moves every port buffer to its pin, and on R19's database after
 its ECO stage (the routing runs record, section 23) the check passes: 1,359 signal pins of the
 abstract agree with the GDS and the netlist, and the 162 port arcs compared agree with the block
-within 0.5 ps at both corners, while its bad case fails as it must. R19 is not signed off, so these
-views are not yet a release.
+within 0.5 ps at both corners, while its bad case fails as it must. On R20, whose full sign-off
+run ended with SIGNOFF PASS, the views were written again from its final database and the check
+passed (``VIEWS PASS``). They become a release only with ``make signoff`` from a clean checkout of
+the release commit.
 
 The run records in ``runs/`` give the clock arrivals at the crossings, and the latency account
 (Weywot-XBAR latency and throughput) gives the measured latency.

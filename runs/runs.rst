@@ -90,6 +90,8 @@ R18    detail route   1,466,187 um    -6.9      -47.3     -1.0      -0.456     -
 R19    detail route   1,467,557 um    .         .         .         -0.211     .         0      .
 R19    ECO            1,466,745 um    +1.5      +1.8      +9.1      0.0        +4.1      0      .
 R19    trim           1,466,900 um    +1.5      +1.0      +9.3      0.0        +7.6      0      .
+R20    ECO            .               -21.5     .         .         .          +2.5      0      .
+R20    trim           1,466,647 um    +3.7      +5.6      +9.1      0.0        +8.2      0      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -178,3 +180,8 @@ corner, with the fast corner's functional hold; the router's own count is in the
 R19's trim row is the trim stage's result (runs/routing.rst, section 24) as sign-off timed it in its
 full run (runs/signoff.rst, section 7): setup at the slow corner split by clock, the fast corner's
 functional hold, and the sign-off record's wire length.
+R20 is R19's detail-routed database through the ECO and trim stages of commit 317c2a3, two
+whole-die routes in place of four (runs/routing.rst, section 25). Its ECO row is the trim stage's
+first session on the ECO database's extracted parasitics, setup at the slow corner not split by
+clock and the fast corner's functional hold; its trim row is sign-off's full run (runs/signoff.rst,
+section 8), which ended with SIGNOFF PASS.

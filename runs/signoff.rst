@@ -289,3 +289,46 @@ and hold slack +3.0 ps in the figures that ``--record`` wrote to runs/signoff.cs
 by the ``signoff`` command, not by the project), which replace those of section 6. What remains
 open is 0.05 fF of capacitance at one pin at the fast corner, which the ECO sessions' capacitance
 margin of commit 53068fb targets and no full run has yet judged.
+
+8. Full run on R20: SIGNOFF PASS
+================================
+
+R20 is R19's detail-routed database (runs/routing.rst, section 23) through the ECO and trim stages
+of commit 317c2a3, two whole-die routes in place of four (runs/routing.rst, section 25).
+``signoff run signoff/weywot_xbar.toml -j 8 --record`` ran inside ``make signoff RECORD=1`` at
+commit a0db6b3, with the trim stage's database, the GDS streamed from its DEF and that commit's
+configuration and open list, from 14:02 UTC, alone on the machine but for the project's checks
+beside it. It took 2 hours 2 minutes (7,348 s, peak 17.5 GB) and ended with
+``SIGNOFF PASS weywot_xbar: 27 passed``; lock, frozen, antenna, rebuilt, levels, faults and record
+had nothing to judge (lock: the clone had no locked copy beside it to compare; ``signoff lock``
+passes in the project).
+
+=============  ============================================================================
+Check          Result
+=============  ============================================================================
+slack          39 of 39 items: setup +3.7 ps (slow, functional, ``clk_core``; ``clk_div2``
+               +5.6, ``clk_div4`` +9.1), hold +1.3 ps (fast, shift mode, a scan input) and
+               +8.2 ps in functional mode (fast, the calendar RAM's write data)
+electrical     13 of 13: no slew or capacitance pin over at any corner; worst capacitance
+               21.24 fF against 23.04 at the fast corner, where section 7 had 23.09 fF at
+               one pin; worst slew 318.6 ps against 320 at the slow corner
+clocks         16 of 16: clock slew at the typical corner 45.5 ps at worst against 60 at
+               27,209 register clock pins; port skew 12.3, 13.7 and 23.8 ps at the slow
+               corner against 42.1, 84.2 and 168.4 (``clk_core``, ``clk_div2``, ``clk_div4``)
+ir             static drop 1.308% on VDD (9.16 mV) and 1.312% on VSS (9.18 mV) against 2%
+drc, lvs,      pass; the router's checker and the trace find no fault
+routing
+goals          reserved latency 12 ``clk_div4`` cycles (11 stripped, 12 unstripped), cell
+               interval 8 and broadcast cell interval 8
+power          111.4 mW on the workload, without glitch power
+other checks   design, size, bench, structure, coverage, placement, gatesim, equiv, mutants,
+               rtl, crossings, grid, parasitics, corners, macros, exceptions, constrained and
+               sdc pass
+=============  ============================================================================
+
+Cell area was 25,580 um2 in a die of 58,003.9 um2 and wire length 1,466,647 um in the figures that
+``--record`` wrote to runs/signoff.csv (a file written by the ``signoff`` command, not by the
+project), which replace those of section 7. The constraint audit took 35 minutes for each mode,
+one after the other, and IR drop ran beside it in this run, where in section 7, beside a second
+sign-off run, it waited for the audit. No release run (``--release``) was made on R20: the release
+run belongs to ``make signoff`` from a clean checkout of the release commit, from an empty build.

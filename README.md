@@ -7,58 +7,58 @@ identifier, cut into 64-byte cells, held in 17 virtual output queues per input a
 reserves crossbar slots for video streams. The block divides its clock by 2 and 4 internally, holds
 10 SRAM macros, and sits in a 4:1 strip between the north and south link-port clusters.
 
-![Routed design of run R19 after the trim stage, M2 to M7](runs/routed_r19_trim.png)
+![Routed design of run R20, M2 to M7](runs/routed_r20.png)
 
-The picture shows M2 to M7 of run R19, the current RTL of commit `ab141d9` through the flow of
-commit `d49b830` and the trim stage of commit `4d07d79`, streamed from the trim stage's DEF and
-drawn by flow/layout_picture.py; the light blocks are the SRAMs, the regular vertical bars the
-supply straps.
+The picture shows M2 to M7 of run R20, the current RTL of commit `ab141d9` through the flow of
+commit `d49b830` to its detailed route and the ECO and trim stages of commit `317c2a3`, streamed
+from the trim stage's DEF and drawn by flow/layout_picture.py; the light blocks are the SRAMs, the
+regular vertical bars the supply straps.
 
 ## Status
 
-The design is not signed off. The last full sign-off runs judged R19, the current RTL of commit
-`ab141d9` through the flow of commit `d49b830` and the trim stage of commit `4d07d79` (a last ECO
-round on the ECO stage's own parasitics, with clock leaves re-driven for slew and insertion), whose
-second route ran by hand with the router settings of commit `8508b97` (runs/routing.rst, section
-24). Both runs took 2 h 20 min and ended with SIGNOFF FAIL (runs/signoff.rst, section 7): 24 checks
-passed in the recorded run, among them slack in both modes at every corner, the clock checks, DRC,
-LVS, IR drop, routing, gate-level simulation, equivalence, the constraint audit and the goals; one
-pin is 0.05 fF over the capacitance limit at the fast corner (open), and slack and clocks failed only
-on open-list rows that had nothing left under them, now removed. The release run failed on the same
-items, with every other check passing under the release bars. The project's clock script and the
-hand-off views' check pass on that database. Testbench, mutant and coverage figures come from the CI
-run of commit `a8668cf`.
+The full sign-off run on R20 ended with **SIGNOFF PASS** (27 checks passed, none open; runs/signoff.rst,
+section 8). R20 is the current RTL of commit `ab141d9`, built from an empty build by `make signoff`
+at commit `d49b830` to its detailed route (run R19), and taken on by `make signoff RECORD=1` at commit
+`a0db6b3` in the same build folder through the ECO and trim stages of commit `317c2a3`, the GDS, the
+sign-off run and the project's own checks, which all passed (runs/routing.rst, sections 23 and 25).
+The figures below come from that run unless the Run column says otherwise. Release 1.0 is not
+made: `make signoff` has not yet run in one go from a clean checkout and an empty build, and no
+release run (`--release`) has judged R20. Testbench, mutant and coverage figures are those of the
+sign-off run's own bench, coverage and mutant checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | R19 trim full run, bench `test=workload`, `test=multicast` |
-| Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12 (unstripped 12, stripped 11) | R19 trim full run, bench `test=latency` |
-| Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20, both survivors argued (specification 9.3) | CI on `a8668cf` |
-| Coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | CI on `a8668cf` |
-| Synthesized cells (sign-off `size`) | 150,000 or fewer | passes; 164,103 in all | R19 trim full run |
-| Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 53% utilization after placement | R19 trim full run, P18 |
-| Scan chains | 32, within 5% | 32 chains of 27,188 flops, 19 lockup latches | R18 |
-| Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 347.7, 359.4 and 353.3 ps | R19 after trim, clock script |
-| Skew within a clock | 80 ps or less | 30.6 to 43.6 ps | R19 after trim, clock script |
-| Crossing arrivals | within 80 ps | 40.6 ps at most | R19 after trim, clock script |
-| Clock slew, typical corner | 60 ps at every register clock pin | passes at every pin (R19 before trim: 22 over, worst 85.9 ps) | R19 trim full run |
+| Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | R20 full run, bench `test=workload`, `test=multicast` |
+| Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12 (unstripped 12, stripped 11) | R20 full run, bench `test=latency` |
+| Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` in R20's `make signoff` |
+| Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control (29 of 30, 19 of 20), both survivors argued (specification 9.3) | R20 full run |
+| Coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | R20 full run |
+| Synthesized cells (sign-off `size`) | 150,000 or fewer | passes; 164,103 in all | R20 full run |
+| Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 53% utilization after placement | R20 full run, P18 |
+| Scan chains | 32, within 5% | 32 chains of 849 to 850 flops, 19 lockup latches, shift passes | R20, `tests/scan_shift` |
+| Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 349.9, 363.2 and 355.2 ps | R20, clock script |
+| Skew within a clock | 80 ps or less | 29.9 to 46.6 ps | R20, clock script |
+| Crossing arrivals | within 80 ps | 40.6 ps at most | R20, clock script |
+| Clock slew, typical corner | 60 ps at every register clock pin | 45.5 ps at worst | R20 full run |
 | Global route | no overflow | 0 overflow | R19 |
-| Detailed route | no violation | 0 after six passes, 1,467,557 um, peak 40.5 GB; 0 after each ECO and trim route, 1,466,900 um | R19 |
-| Setup, sign-off | 0 or more | passes in both modes at every corner, worst +1.0 ps | R19 trim full run |
-| Hold, sign-off | 0 or more | passes in both modes at every corner, worst +3.0 ps (shift, fast) | R19 trim full run |
-| Slew and capacitance | Liberty's and the SDC's limits | slew passes; one pin at 23.09 fF against 23.04 at the fast corner (open) | R19 trim full run |
-| DRC, LVS | clean | clean | R19 trim full run |
-| Static IR drop | 2% or less | VDD 1.31%, VSS 1.31% | R19 trim full run |
-| Power | reported | 111.4 mW on the workload | R19 trim full run |
+| Detailed route | no violation | 0 after six passes, 1,467,557 um, peak 40.5 GB; 0 after each ECO and trim route, 1,466,647 um | R19, R20 |
+| Setup, sign-off | 0 or more | passes in both modes at every corner, worst +3.7 ps | R20 full run |
+| Hold, sign-off | 0 or more | passes in both modes at every corner, worst +1.3 ps (shift, fast) | R20 full run |
+| Slew and capacitance | Liberty's and the SDC's limits | pass at every corner (worst 318.6 ps, 21.24 fF) | R20 full run |
+| DRC, LVS | clean | clean | R20 full run |
+| Static IR drop | 2% or less | VDD 1.31%, VSS 1.31% | R20 full run |
+| Power | reported | 111.4 mW on the workload | R20 full run |
+| `make signoff` wall time | one session, 7 h at most, 6 h aim | 6 h 10 min by its stages, in two invocations on one build folder | R19, R20 |
 
 ## Closed and open
 
 Closed:
 
+- Sign-off of the current RTL: the full sign-off run on R20's routed GDS ended with SIGNOFF PASS in
+  both modes at every corner (runs/signoff.rst, section 8).
 - Specification, interface, integration notes, the latency account (doc/latency.rst), the crossing
-  account on R19 after its ECO stage (doc/crossings.rst) and the review table (doc/), with the reviews of the
-  one-trunk clock structure (DR-31 to DR-34), the link rule for stripped cells (DR-25 to DR-30), the
+  account on R20 (doc/crossings.rst) and the review table (doc/), with the reviews of the one-trunk
+  clock structure (DR-31 to DR-34), the link rule for stripped cells (DR-25 to DR-30), the
   multicast token (DR-35 to DR-40) and the phase registers of each gate group (DR-42 to DR-49).
 - Full-size RTL of every unit with the 10 macros. The testbench passes all twelve runs, and mutants
   and coverage pass their bars. The reserved latency holds with header strip (DR-18), the broadcast
@@ -67,34 +67,30 @@ Closed:
 - The reference model and the Murphi models (`make model`), which store cells as the block does
   and model the bound sender; 18 counterexamples fail as put back.
 - Flow stages from synthesis to the GDS, the ECO stage (`make eco`) and the trim stage (`make
-  trim`), whose routers keep every net regular and ended each of R19's routes with no fault, the
-  hand-off views and their check (`make
-  views`, `make check-views`, passed on R19 after the trim stage), and `make signoff`,
-  which runs the sign-off beside the views and the project's checks and logs each stage's time and
-  memory.
+  trim`), two whole-die incremental routes with every net regular and a third only when the trim
+  stage's report sessions count a violator; the hand-off views and their check (`make views`,
+  `make check-views`, passed on R20), and `make signoff`, which runs the sign-off beside the views
+  and the project's checks and logs each stage's time and memory.
 - The clock structure: one `clk_core` trunk, routed first on rows of its own, and one gate above
-  every divided register; it meets insertion, skew and crossings on R19 after the trim stage
-  (tests/check_clocks), and sign-off's clock checks, clock slew at the typical corner included.
-- Setup and hold in both modes at every corner, slew, DRC, LVS, routing and static IR drop on R19
-  after the trim stage (sign-off's own checks, runs/signoff.rst, section 7).
+  every divided register; it meets insertion, skew and crossings on R20 (tests/check_clocks) and
+  sign-off's clock checks.
 - Detailed routing within the machine: R19 routed the current RTL without a violation in 65 minutes
-  at a peak of 40.5 GB, with no swap, and its ECO and trim routes peaked at 36 GB.
+  at a peak of 40.5 GB, with no swap, and R20's ECO and trim routes peaked at 36.6 GB.
 
 Open (signoff/pending lists each with its figure and cause):
 
-- Sign-off of R19 after the trim stage: one pin is 0.05 fF over the capacitance limit at the fast
-  corner (23.09 fF against 23.04), on a net that the flow repaired at the slow corner only; the ECO
-  sessions now keep a 6% capacitance margin (commit `53068fb`), which no full run has judged yet.
+- Release 1.0: `make signoff` from a clean checkout of a release commit and an empty build, in one
+  run, and a release run (`--release`); by its stages `make signoff` takes 6 h 10 min, within the
+  7 h bound and over the 6 h aim.
+- `clk_core` reaches its latest register at 349.9 ps against 350 at the slow corner on R20: met,
+  with 0.1 ps to spare, so a change of the tree's leaves can pass it.
+- The ECO route's restart after DRT-1231 (a pin without access point) has not been seen to finish
+  a route: no route of the committed flow has stopped so.
 - One hand-made change of the lending-cell fix (DR-41) passes every run: it moves a freed cell's
   credit within a slot, which the interface does not bound (specification 9.3).
 - Multicast flows from three inputs to disjoint outputs reach one cell per 12 `clk_div4` cycles,
   because one new multicast packet starts per match (DR-37), and outputs on alternate slots lose a
   slot to a broadcast cell (DR-38).
-- `make signoff` has not gone from an empty build to the verdict in one run: R19's ECO and trim
-  stages were changed while it waited and ran partly by hand in the same clone; by its parts it
-  takes about 7 h, over the 6 h aim (runs/routing.rst, section 24).
-- Release 1.0: no run of `make signoff` from a clean checkout of a release commit yet, and no
-  release run without an open item.
 - Senders of stripped streams must keep the bound-sender rule, which the block's own transmitters
   do not keep (DR-26), and the alignment stretch can lose a link transfer during traffic
   (integration notes).
@@ -118,8 +114,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, GNU make, and `rum
 | `make place` | Synthesis, floorplan, grid, taps, scan, clock gates and placement with timing repair, each stage saved as a database under build/flow. |
 | `make clock_tree`, `make clock_balance`, `make cts` | The one-trunk clock tree with its region gates and local trees, the padding of its branches, and repair after the tree one corner to a session (`REPAIR_TIMING=0` skips it). |
 | `make route`, `make final`, `make gds` | Global routing with slew repair and timing repair one corner to a session, detailed routing and fillers (peak 40.5 GB in R19), and the GDS streamed from the trim stage's DEF. |
-| `make eco` | Repair of the final database on extracted parasitics, one corner and mode to a session: setup and slew at the slow corner, routed and extracted at once, then hold at the fast corner in both modes and setup and hold at the slow corner in shift and functional mode on the edited database, routed in one incremental route with every net regular; then timing of the result in both modes at both corners. Writes build/flow/eco.odb. |
-| `make trim` | The last ECO round, timed on the ECO stage's own extracted parasitics: register clock pins over 50 ps of clock slew at the typical corner get sibling leaf buffers beside them, a leaf within 3 ps of its insertion limit at the slow corner is fed one buffer higher, then slew and setup are repaired at the slow corner and hold at the fast corner in both modes, and every change is routed in one incremental route; the three repair sessions then run again on that route's own parasitics and are routed once more; then timing of the result in both modes at both corners. Writes build/flow/trim.odb, the final database. |
+| `make eco` | Repair of the final database on its extracted parasitics, one corner and mode to a session, the sessions chained on one database: register clock pins over 50 ps of clock slew at the typical corner get sibling leaf buffers, a leaf within 3 ps of its insertion limit at the slow corner is fed one buffer higher, then setup and slew at the slow corner, hold at the fast corner in both modes, and setup and hold at the slow corner in shift and functional mode; every change is routed in one incremental route with every net regular (started again with the net unrouted if the router stops on a pin without access point). Writes build/flow/eco.odb. |
+| `make trim` | The same round on the ECO stage's own extracted parasitics, setup with a 3 ps margin, routed once, then timed in both modes at both corners; if a report session counts any setup, hold, slew or capacitance violator (flow/eco_clean.py), the three repair sessions run again on that route's parasitics and are routed once more. Writes build/flow/trim.odb, the final database. |
 | `make views`, `make check-views` | The hand-off views from the final database (abstract, netlist, SPEF, a Liberty model per corner, the SDC of each mode, and a link to the GDS) under build/flow/views, and their read-back against the GDS, the floorplan rules and the block's own port timing, with its stored bad case (doc/integration.rst, section 7). |
 | `make scan-shift` | The shift simulation through every chain of the final database. |
 | `openroad -python flow/congestion_picture.py DB REPORT PNG` | The congestion map of a global route report, as in runs/congestion.png. |
