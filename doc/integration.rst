@@ -43,9 +43,8 @@ AXI4-Lite ``s_axi_*``                          ``clk_div2``  930 ps in and out  
 =============================================  ============  ===================  ==============
 
 The minimum delay is 0 on every port, so the block must meet hold at its inputs with no delay
-outside. In the last full sign-off run (R16 after two ECO rounds, current RTL) functional hold passes
-at every corner and shift-mode hold misses by up to 24.8 ps at 13 endpoints at the fast corner, which
-is open. In shift mode every data port is timed against ``scan_clk``. ``rst_n`` is
+outside. In the last full sign-off run, on R20 (the sign-off record, section 8), hold passes in both
+modes at every corner, at worst by 1.3 ps in shift mode at the fast corner. In shift mode every data port is timed against ``scan_clk``. ``rst_n`` is
 asynchronous, and only its wire to the reset synchronizer is bounded, by two ``clk_core`` periods.
 
 2. Clocks and alignment
@@ -81,10 +80,9 @@ link and on AXI4-Lite, so the clock controller should move the phase only while 
 control fabric are idle or in reset.
 
 The ``div_align`` registers are port registers on ``clk_core``, and sign-off holds their clock
-arrival to within 42.1 ps of the ``clk_core`` mean. On R7, with the builder tree of the earlier RTL, it
-arrived 63.3 ps from the mean. The routed, extracted R18 has a ``clk_core`` skew of 35.3 ps
-at the slow corner in the clock script, but no sign-off clocks check has judged the one-trunk tree
-on R18, so this stays open.
+arrival to within 42.1 ps of the ``clk_core`` mean. On R20, whose full sign-off run passed, the
+clocks check gives a ``clk_core`` port skew of 12.3 ps at the slow corner (the sign-off record,
+section 8).
 
 3. Links and reset order
 ========================

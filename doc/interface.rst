@@ -162,7 +162,8 @@ available cells are the free cells less the credits outstanding and less the cel
 cells in progress. Its outstanding count falls by one when each link cell's first word arrives, so
 no more than 32 credits are ever outstanding. After reset, and whenever the link comes up, the
 receiver sends one credit per cycle until every free cell is promised, which is 32 credits after
-reset.
+reset. At a port that is not idle, the first of them is on the pins two ``clk_div4`` cycles after the
+first cycle in which ``rx<p>_peer_up`` is high there (level in cycle t, credit in cycle t + 2).
 
 3.3 Up levels
 -------------
@@ -316,8 +317,10 @@ cycle. A ``COUNTER`` read is answered in the cycle in which the rotation reaches
 ``clk_div2`` cycles later than another register read. It returns exactly the events that the control
 unit sampled up to the ``clk_div2`` edge two edges before the one that raises ``s_axi_rvalid``.
 Every event sampled before the read address was taken is therefore counted, and a read never
-returns less than an earlier read of the same counter, wraps aside. An event reaches the control
-unit a few ``clk_div2`` cycles after it happens at the port.
+returns less than an earlier read of the same counter, wraps aside. The control unit samples a
+receive error (3.4) at the fourth ``clk_div2`` edge after the start of the ``clk_div4`` cycle in which
+the word or pause that causes it is on the rx pins. A read therefore counts every receive error whose
+cycle on the pins began at least 6 ``clk_div2`` edges before the edge that raises ``s_axi_rvalid``.
 
 5. Registers
 ============
@@ -337,11 +340,13 @@ cases:
 - A write whose address and data are both taken when the ``rst_n`` reset takes effect (7.1). The
   write is not made.
 
-A register access is answered one ``clk_div2`` cycle after it has been taken, or later while another
-access is being served. A ``COUNTER`` read also waits for its kind in the counter rotation (4.2).
+The response to a register access is valid from the second ``clk_div2`` cycle after the cycle of its
+handshake (handshake in cycle n, ``s_axi_rvalid`` or ``s_axi_bvalid`` first high in cycle n + 2), or
+later while another access is being served. A ``COUNTER`` read also waits for its kind in the counter rotation (4.2).
 Table and calendar accesses wait for the sweep after reset and then for a free RAM cycle. The table
 serves each requester within 9 ``clk_core`` cycles, and the calendar RAM is free in every
-``clk_div2`` cycle but the one in which the arbiter reads it.
+``clk_div2`` cycle but the one in which the arbiter reads it. A ``CALENDAR`` access is therefore
+answered at most 5 ``clk_div2`` cycles later than a register access (reads 4 or 5, writes 3 or 4).
 
 5.2 Map
 -------
@@ -449,8 +454,8 @@ their outcome. Where the order is free, either order can occur and both results 
 | arbiter reads entry s                        | and the new one after it.                                                |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | AXI transaction open when the ``rst_n``      | Kept. A write whose address and data are both taken is answered with     |
-| reset takes effect                           | SLVERR and not applied, a read is served after the reset, and a response |
-|                                              | already offered stays offered (7.1).                                     |
+| reset takes effect                           | SLVERR and not applied, a read returns the value from before or after    |
+|                                              | the reset, and a response already offered stays offered (7.1).           |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | ``COUNTER`` read in a cycle in which it      | Order free. An event close to the read is counted in this read or in a   |
 | counts                                       | later one (4.2).                                                         |
@@ -545,8 +550,9 @@ with a ``clk_div4`` rising edge. Sweeps then write 0 to the 256 stream entries, 
 An AXI transaction open when the internal reset takes effect is kept and answered. While the reset
 lasts the ready signals are low. A write whose address and data have both been taken is answered
 with SLVERR and is not applied, and one still waiting for its address or data is taken after the
-reset and served normally. A read is served after the reset, and a table or calendar read after the
-sweep. A response already offered stays offered until the master takes it.
+reset and served normally. A read taken before the reset takes effect returns the value from before
+the reset or the one after it, and a table or calendar read waits for the sweep. A response already
+offered stays offered until the master takes it.
 
 7.2 s_axi_aresetn
 -----------------
@@ -583,9 +589,10 @@ words on ``rx<p>``                                      ignored, the link is dow
 
 The first accesses after each reset behave as follows:
 
-- After ``rst_n``, ``rx<p>_up`` and ``tx<p>_up`` rise in the third ``clk_div4`` cycle after the
-  internal reset ends, so they are low for at least 3 cycles (3.3), and credits follow as soon as
-  each link is up. An AXI access presented while the internal reset is still in effect waits with
+- After ``rst_n``, ``rx<p>_up`` and ``tx<p>_up`` are first high in the ``clk_div4`` cycle that
+  begins three ``clk_div4`` edges after the edge at which the internal reset ends. That cycle is
+  quarter 3 of slot 0 (specification, 3.2), so slot 0 can be found from the pins. The levels are
+  therefore low for at least 3 cycles (3.3), and credits follow as soon as each link is up. An AXI access presented while the internal reset is still in effect waits with
   ready low, and one presented in the first ``clk_div2`` cycle after it is taken and served
   normally. A register access is answered at once, a ``COUNTER`` read as soon as the rotation
   reaches its kind. A table or calendar access is answered after its sweep, and the sweep never
@@ -613,8 +620,8 @@ the ports are listed below.
 |                                        | the control fabric are idle or in reset.                                       |
 +----------------------------------------+--------------------------------------------------------------------------------+
 | Two pulses                             | Each is handled alone. High on several consecutive ``clk_core`` edges counts   |
-|                                        | as one pulse at the last edge, and no ``clk_div4`` edge passes while it is     |
-|                                        | high.                                                                          |
+|                                        | as one pulse at the last edge, and no ``clk_div4`` edge passes after the first |
+|                                        | edge at which it is high, until 4 ``clk_core`` cycles after the last.          |
 +----------------------------------------+--------------------------------------------------------------------------------+
 | No pulse                               | The phase is the one taken at power-up. The block works and leaves reset, and  |
 |                                        | its ports are valid only if that phase happens to match the chip's.            |

@@ -166,7 +166,8 @@ The outcomes of the usual cases follow from that rule:
   reset.
 - Two aligns are handled one after the other. A second pulse that agrees with the first changes
   nothing. A level held high over several ``clk_core`` edges acts as one pulse at its last edge, and
-  no ``clk_div4`` edge passes while it is high.
+  no ``clk_div4`` edge passes after the first edge at which it is high, until 4 ``clk_core`` cycles
+  after the last.
 - With no align the dividers keep the phase that the counter took at power-up. The block works and
   leaves reset, but its ``clk_div4`` matches the chip's only by chance, so link and AXI timing holds
   only after a pulse. A four-state simulation needs one pulse, since P starts unknown.
@@ -423,8 +424,8 @@ and the first word of the next.
 
 The 32 cells of an input form one pool, limited per queue by the input's ``QUEUE_CAPS`` register. A
 cell enters a queue only if the queue holds fewer cells than the cap of its kind. A best-effort or
-multicast cell also needs more free cells than the reserved queues still lack to reach their
-minimum, summed over the 8 of them as max(0, ``min_reserved`` - count). A packet whose first cell is
+multicast cell also needs at least as many free cells, besides itself, as the reserved queues still
+lack to reach their minimum, summed over the 8 of them as max(0, ``min_reserved`` - count). A packet whose first cell is
 refused is dropped whole, and one refused a later cell is cut (3.10). Caps of 32 or more never bind.
 With ``min_reserved`` at 4 or more the minimum claims all 32 cells, and no best-effort or multicast
 cell enters while the reserved queues are empty.

@@ -42,8 +42,8 @@ sign-off run's own bench, coverage and mutant checks.
 | Clock slew, typical corner | 60 ps at every register clock pin | 45.5 ps at worst | R20 full run |
 | Global route | no overflow | 0 overflow | R19 |
 | Detailed route | no violation | 0 after six passes, 1,467,557 um, peak 40.5 GB; 0 after each ECO and trim route, 1,466,647 um | R19, R20 |
-| Setup, sign-off | 0 or more | passes in both modes at every corner, worst +3.7 ps | R20 full run |
-| Hold, sign-off | 0 or more | passes in both modes at every corner, worst +1.3 ps (shift, fast) | R20 full run |
+| Setup, sign-off | 0 or more | passes in both modes at every corner, worst +3.7 ps; an estimate on every path through an SRAM, whose only view is typical, derated by 10% (specification, 5.5) | R20 full run |
+| Hold, sign-off | 0 or more | passes in both modes at every corner, worst +1.3 ps (shift, fast); an estimate on every path through an SRAM, as for setup | R20 full run |
 | Slew and capacitance | Liberty's and the SDC's limits | pass at every corner (worst 318.6 ps, 21.24 fF) | R20 full run |
 | DRC, LVS | clean | clean | R20 full run |
 | Static IR drop | 2% or less | VDD 1.31%, VSS 1.31% | R20 full run |
