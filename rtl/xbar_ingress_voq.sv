@@ -166,34 +166,32 @@ module xbar_ingress_voq
   logic event_alloc;
   logic event_cut;
   logic event_error;
+  logic link_cut;
+  logic link_linked;
   logic cut_hold;
   logic cut_late;
+  logic cut_linked;
+  logic cut_pending;
 
-  // A cut seen in cycle 6 is applied in cycle 0 of the next slot. Its abort
-  // would otherwise reach the arbiter in the grant cycle, and its cells would
-  // leave the queue between the match and the dequeue of the granted head.
-  logic       cut_held_q;
-  logic       held_valid_q;
-  logic       held_moved_q;
-  logic [4:0] held_cell_q;
-  logic       held_tag_q;
+  // A cut of a queued packet seen in cycle 6 is applied in cycle 0 of the
+  // next slot. Its abort would otherwise reach the arbiter in the grant cycle,
+  // and its cells would leave the queue between the match and the dequeue of
+  // the granted head. A cut of a packet whose first cell is still pending only
+  // marks that cell, so it is applied in the cycle it is seen. A new cut in
+  // cycle 0 is always of this kind, because its packet began one div4 cycle
+  // earlier, and it is applied beside the held one.
+  logic cut_held_q;
+  logic held_tag_q;
 
-  assign cut_hold    = packet_cut & (cycle_q == 3'd6);
-  assign cut_late    = cut_held_q & (cycle_q == 3'd0);
   assign event_alloc = even & cell_start;
-  assign event_cut   = (even & packet_cut & ~cut_hold) | cut_late;
   assign event_error = even & link_error;
-
-  // The packet on the link as the cut saw it, since a sop in cycle 6 replaces it
-  logic       cut_valid;
-  logic       cut_moved;
-  logic [4:0] cut_cell;
-  logic       cut_tag;
-
-  assign cut_valid = cut_held_q ? held_valid_q : link_packet_valid_q;
-  assign cut_moved = cut_held_q ? held_moved_q : link_packet_moved_q;
-  assign cut_cell  = cut_held_q ? held_cell_q : link_packet_cell_q;
-  assign cut_tag   = cut_held_q ? held_tag_q : link_packet_tag_q;
+  assign link_cut    = even & packet_cut & link_packet_valid_q;
+  assign link_linked = link_cut & link_packet_moved_q & ~packet_drop_q;
+  assign cut_pending = link_cut & ~link_packet_moved_q;
+  assign cut_hold    = link_linked & (cycle_q == 3'd6);
+  assign cut_late    = cut_held_q & (cycle_q == 3'd0);
+  assign cut_linked  = (link_linked & ~cut_hold) | cut_late;
+  assign event_cut   = cut_linked | cut_pending;
 
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
@@ -205,12 +203,16 @@ module xbar_ingress_voq
 
   always_ff @(posedge clk_div2) begin
     if (cut_hold) begin
-      held_valid_q <= link_packet_valid_q;
-      held_moved_q <= link_packet_moved_q;
-      held_cell_q  <= link_packet_cell_q;
-      held_tag_q   <= link_packet_tag_q;
+      held_tag_q <= link_packet_tag_q;
     end
   end
+
+  // A sop in cycle 6 replaces the link packet that the held cut belongs to
+  logic cut_moved;
+  logic cut_tag;
+
+  assign cut_moved = cut_held_q | link_packet_moved_q;
+  assign cut_tag   = cut_held_q ? held_tag_q : link_packet_tag_q;
 
   // --------------------------------------------------------------------------
   // Queue heads
@@ -438,8 +440,6 @@ module xbar_ingress_voq
   logic flush_packet;
   logic flush_pop;
   logic flush_abort;
-  logic cut_linked;
-  logic cut_pending;
   logic cut_packet;
   logic cut_splice;
   logic cut_abort;
@@ -452,8 +452,6 @@ module xbar_ingress_voq
   assign flush_pop    = flush & ~flush_packet;
   assign flush_abort  = flush_pop & ~head_first_q[flush_queue] & granted_q[flush_queue];
 
-  assign cut_linked  = event_cut & cut_valid & cut_moved & ~packet_drop_q;
-  assign cut_pending = event_cut & cut_valid & ~cut_moved;
   assign cut_packet  = cut_linked | cap_next | flush_packet;
   assign cut_splice  = cut_packet & (packet_count_q != 6'd0);
   assign cut_abort   = cut_packet & packet_sent_q & granted_q[packet_queue_q];
@@ -819,7 +817,7 @@ module xbar_ingress_voq
         mark_q[word_cell]       <= 1'b0;
       end
       if (cut_pending) begin
-        mark_q[cut_cell] <= 1'b1;
+        mark_q[link_packet_cell_q] <= 1'b1;
       end
       if (enqueue) begin
         strip_q[pending_head] <= enqueue_strip;
@@ -1022,6 +1020,24 @@ module xbar_ingress_voq
 
   assign down_pulse = down_total != 7'd0;
 
+  // A held cut and a pending cut in cycle 0 are two packets, so the second
+  // is counted in a later cycle. Cycle 7 has no cut or flush, so one such
+  // count at most is waiting.
+  logic truncated_now;
+  logic truncated_pair;
+  logic truncated_extra_q;
+
+  assign truncated_now  = cut_packet | cut_pending | flush_abort | (flush_pop & head_first_q[flush_queue]);
+  assign truncated_pair = cut_linked & cut_pending;
+
+  always_ff @(posedge clk_div2) begin
+    if (reset_div2) begin
+      truncated_extra_q <= 1'b0;
+    end else begin
+      truncated_extra_q <= truncated_pair | (truncated_extra_q & truncated_now);
+    end
+  end
+
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
       down_backlog_q <= 6'd0;
@@ -1059,7 +1075,7 @@ module xbar_ingress_voq
       event_rx_drop_cap    <= drop_cap | cap_next;
       event_rx_drop_down   <= down_pulse;
       event_rx_link_error  <= event_error;
-      event_rx_truncated   <= cut_packet | cut_pending | flush_abort | (flush_pop & head_first_q[flush_queue]);
+      event_rx_truncated   <= truncated_now | truncated_extra_q;
       rx_link_up           <= link_up;
     end
   end
@@ -1150,10 +1166,13 @@ module xbar_ingress_voq
       lists_disjoint: assert (lists_apart);
       spare_ready: assert (~event_alloc | (spare_valid_q & ~spare_taken_q & (word_cell == spare_q)));
       counts_apart: assert ({1'b0, pop} + {1'b0, enqueue} + {1'b0, cut_splice} <= 2'd1);
+      cut_late_alone: assert (~(cut_late & link_linked));
+      truncated_counted: assert (~(truncated_pair & truncated_extra_q));
       // No head named by the request of cycle 4 leaves before the dequeue,
-      // since cuts of cycle 6 wait for cycle 0, flushes skip cycle 6, only
-      // unrequested heads are flushed and a refused later cell waits in
-      // cycle 5. A lost head would leave its outputs owned.
+      // since cuts of queued packets seen in cycle 6 wait for cycle 0,
+      // flushes skip cycle 6, only unrequested heads are flushed and a
+      // refused later cell waits in cycle 5. A lost head would leave its
+      // outputs owned.
       granted_head_kept: assert (~(boundary & grant_valid) | dequeue);
       // A lending cell freed before slot cycle 15 can be taken by a link
       // cell, whose first word then replaces the slot cell's last word.
