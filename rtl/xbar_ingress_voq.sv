@@ -1092,9 +1092,16 @@ module xbar_ingress_voq
   // packet of the slot cell has ended or was cut by that sop. The tail is then
   // left unread and crosses unwritten, because a stripped head can be granted
   // before its next link cell and the sender may open a new packet instead.
+  //
+  // A later cell at the pending head belongs to the packet being moved. It
+  // lends its word only if that packet is the slot cell's, which then has the
+  // slot cell as its one queued cell. Otherwise the slot cell's packet ended
+  // in it and the pending head continues a packet filed in another queue.
   logic grant_last;
+  logic grant_moving;
 
-  assign grant_last = count_q[grant_queue] == 6'd1;
+  assign grant_last   = count_q[grant_queue] == 6'd1;
+  assign grant_moving = (packet_queue_q == grant_queue) & (packet_count_q == 6'd1);
 
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
@@ -1111,7 +1118,7 @@ module xbar_ingress_voq
         slot_first      <= head_first_q[grant_queue];
         slot_strip      <= head_strip_q[grant_queue];
         slot_next       <= grant_last ? pending_head : next_q[grant_cell];
-        slot_next_valid <= ~grant_last | (pending_any & ~first_q[pending_head]);
+        slot_next_valid <= ~grant_last | (grant_moving & pending_any & ~first_q[pending_head]);
       end
     end else if (event_alloc & prior_valid & (prior_cell == slot_cell)) begin
       slot_next       <= word_cell;
