@@ -466,8 +466,11 @@ their outcome. Where the order is free, either order can occur and both results 
 | ``DOWN_TIMEOUT`` or ``STALL_TIMEOUT`` write  | The running count is compared with the new value within two ``clk_div4`` |
 | while a count runs                           | cycles of the write response.                                            |
 +----------------------------------------------+--------------------------------------------------------------------------+
-| ``align_mismatch`` cleared in the cycle in   | The bit stays set.                                                       |
-| which a pulse sets it                        |                                                                          |
+| ``align_mismatch`` cleared in the cycle in   | The clear of a ``STATUS`` write acts at one ``clk_core`` edge, the first |
+| which a pulse sets it                        | after the ``clk_div2`` edge that raises ``s_axi_bvalid`` for the write.  |
+|                                              | A pulse that disagrees and is sampled at that ``clk_div2`` edge or later |
+|                                              | sets the bit at the edge of the clear or later, and the bit stays set. A |
+|                                              | pulse sampled earlier is cleared by the write.                           |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | Lookups from several ports and control in    | They are served in turn, each within the bound of section 5.1.           |
 | one cycle                                    |                                                                          |

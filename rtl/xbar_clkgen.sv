@@ -124,6 +124,13 @@ module xbar_clkgen (
   // --------------------------------------------------------------------------
   // Align mismatch flag
   // --------------------------------------------------------------------------
+  // align_clear is a clk_div2 register and stays high for two or more core
+  // edges. The clear acts only at the first of them, where core_phase still
+  // reads even, so a set at that edge or a later one is kept.
+  logic clear_now;
+
+  assign clear_now = align_clear && !core_phase[0];
+
   always_ff @(posedge clock_core) begin
     if (reset_core) begin
       align_mismatch <= 1'b0;
@@ -131,7 +138,7 @@ module xbar_clkgen (
     else if (align_pulse && core_phase != 2'd0) begin
       align_mismatch <= 1'b1;
     end
-    else if (align_clear) begin
+    else if (clear_now) begin
       align_mismatch <= 1'b0;
     end
   end
