@@ -182,6 +182,13 @@ begin
   return exists c: cell_t do metadata[c].allocated end;
 end;
 
+-- The packet's first cell has left the lookup-pending list
+function packet_moved(): boolean;
+begin
+  return slot_cell != NO_CELL | cells_read > 0
+       | exists c: cell_t do metadata[c].allocated & metadata[c].queued end;
+end;
+
 function finished(): boolean;
 begin
   return sender_done & !grant & slot_cell = NO_CELL & !cells_held()
@@ -408,9 +415,10 @@ begin
     end;
   end;
 
-  -- Cut seen at the last div4 edge, applied in an even div2 cycle other
-  -- than 6 (xbar_ingress_voq, cut_hold)
-  if div2_edge & cut_due & cycle % 4 = 1 & cycle != 13 then
+  -- Cut seen at the last div4 edge, applied in the even div2 cycle that
+  -- follows. Once a cell of the packet has been queued, a cut in cycle 6
+  -- waits for cycle 0 (xbar_ingress_voq, cut_hold).
+  if div2_edge & cut_due & cycle % 4 = 1 & (cycle != 13 | !packet_moved()) then
     apply_cut();
     cut_due := false;
   end;
