@@ -173,10 +173,10 @@ module xbar_ingress_voq
   logic cut_linked;
   logic cut_pending;
 
-  // A cut of a queued packet seen in cycle 6 is applied in cycle 0 of the
-  // next slot. Its abort would otherwise reach the arbiter in the grant cycle,
-  // and its cells would leave the queue between the match and the dequeue of
-  // the granted head. A cut of a packet whose first cell is still pending only
+  // A cut of a moved packet seen in cycle 6 is applied in cycle 0 of the next
+  // slot. Its abort would otherwise reach the arbiter in the grant cycle, and
+  // its cells would leave the queue between the match and the dequeue of the
+  // granted head. A cut of a packet whose first cell is still pending only
   // marks that cell, so it is applied in the cycle it is seen. A new cut in
   // cycle 0 is always of this kind, because its packet began one div4 cycle
   // earlier, and it is applied beside the held one.
@@ -1176,7 +1176,7 @@ module xbar_ingress_voq
       cut_late_alone: assert (~(cut_late & link_linked));
       truncated_counted: assert (~(truncated_pair & truncated_extra_q));
       // No head named by the request of cycle 4 leaves before the dequeue,
-      // since cuts of queued packets seen in cycle 6 wait for cycle 0,
+      // since cuts of moved packets seen in cycle 6 wait for cycle 0,
       // flushes skip cycle 6, only unrequested heads are flushed and a
       // refused later cell waits in cycle 5. A lost head would leave its
       // outputs owned.
