@@ -621,9 +621,9 @@ at the ``clk_div2`` edge that ends slot cycle 2w + 7. The buffer is built of flo
 ``EGRESS_DEPTH`` words plus a fixed landing buffer of 4 words. ``EGRESS_DEPTH`` is a parameter of
 the top level, and full rate holds at any value from 6 to 12. Its default is 6, the value in that
 range that comes nearest the planned cell count, which gives 10 words of storage per egress. The
-transmit register takes one word at each ``clk_div4`` edge while words remain. A word written at a
-``clk_div4`` edge can leave at the next one, so the first word of a cell is taken at the edge that
-ends slot cycle 11.
+transmit register takes one word at each ``clk_div4`` edge while words remain. While the buffer is
+empty, a word stored at a ``clk_div4`` edge is taken at that edge, so the first word of a cell is
+taken at the edge that ends slot cycle 7.
 
 Each crossbar cell is sent as one transmit link cell and spends one credit with its first word. The
 egress counts the credits of its output and clears the count while the link is down. A word whose

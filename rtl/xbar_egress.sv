@@ -427,6 +427,8 @@ module xbar_egress
   logic [INDEX_BITS-1:0] read_index;
   logic                  read_lap;
   logic                  buffer_empty;
+  logic                  through;
+  logic                  available;
   logic                  in_cell;
   logic [2:0]            cell_words;
   logic [2:0]            position;
@@ -437,10 +439,15 @@ module xbar_egress
   logic [5:0]            departed;
   logic [5:0]            spent;
 
+  // A word stored on a clk_div4 edge while the buffer is empty is taken by
+  // the transmit register at that edge, so word 0 of a cell leaves on the
+  // edge that lands it. Its entry is written and passed over.
   assign buffer_empty = write_index == read_index && write_lap == read_lap;
-  assign head         = entry[read_index];
-  assign start        = accept && !in_cell && !buffer_empty && credits != 6'd0;
-  assign send         = start || (accept && in_cell && !buffer_empty);
+  assign through      = buffer_empty && store;
+  assign available    = !buffer_empty || store;
+  assign head         = through ? store_word : entry[read_index];
+  assign start        = accept && !in_cell && available && credits != 6'd0;
+  assign send         = start || (accept && in_cell && available);
   assign position     = start ? 3'd0 : cell_words;
 
   // While the link is unusable the buffer is emptied every cycle and its
@@ -570,7 +577,7 @@ module xbar_egress
 
   always_ff @(posedge clk_div4) begin
     if (!reset_div4 && reset_seen_div4) begin
-      assert (!(accept && in_cell && buffer_empty))
+      assert (!(accept && in_cell && !available))
         else $error("egress %0d valid low inside a tx link cell", PORT);
       assert (!(link_up && credit_in && credits == 6'd63))
         else $error("egress %0d tx credit count overflow", PORT);
