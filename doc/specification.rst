@@ -396,14 +396,18 @@ The zone mask of the input then limits the outputs it may reach (Fibre Channel s
 11.2.4). The interface specification gives the entry fields in section 5 and the forwarding rules in
 section 4.
 
-``xbar_stream_table`` makes one RAM access per ``clk_core`` cycle. It serves eight port requesters
-and one control requester in turn, so a request waits at most 9 ``clk_core`` cycles. Each requester
-has one request outstanding and drives it from a register of its own domain, and the table takes
-every request into a register of its own on arrival. The handshake has four phases (request up, done
-up, request down, done down), and the table holds its result stable while done is high. A port keeps
-packets whose lookup has not yet returned on a lookup-pending list, built like its queues, so that
-its link never waits inside its credits. After reset a sweep writes 0 to all 256 entries, and
-lookups and control accesses wait until it ends.
+``xbar_stream_table`` makes one RAM access per ``clk_core`` cycle. It serves the eight port
+requesters round robin, and the control requester only in a cycle in which no port request is
+pending. A port request therefore waits behind the other seven ports at most, and it is granted
+within 8 ``clk_core`` cycles of its arrival. The four-phase handshake through the ``clk_div2``
+registers of an ingress brings a port's next request to the table no sooner than 9 ``clk_core``
+cycles after its grant, so the ports take at most 8 of any 9 consecutive cycles, and a control
+request is granted within 9. Each requester has one request outstanding and drives it from a
+register of its own domain, and the table takes every request into a register of its own on arrival.
+The handshake has four phases (request up, done up, request down, done down), and the table holds
+its result stable while done is high. A port keeps packets whose lookup has not yet returned on a
+lookup-pending list, built like its queues, so that its link never waits inside its credits. After
+reset a sweep writes 0 to all 256 entries, and lookups and control accesses wait until it ends.
 
 3.4 Queues
 ----------
@@ -692,44 +696,60 @@ Cycle   Step
 1       taken by the input register, written to the queue RAM at
         ``core_phase`` 0, lookup requested
 3       lookup result back in the ingress, cell filed in its queue as the
-        cycle ends
+        cycle ends, when the table serves the lookup at once
 4       request registered in the ingress, and copied beside the arbiter as the
         cycle ends
 5       match for the slot that starts in cycle 6, grant registered halfway
         through the cycle
 6       earliest slot start, one later than the rule of 3.5 alone allows
-9       latest slot start, after the wait for a slot boundary
 s       slot starts, word read in slot cycle 1
-s + 1   at the egress in slot cycle 5, in the buffer as slot cycle 7 ends
-s + 2   taken by the transmit register as slot cycle 11 ends
-s + 3   on the tx pins, cycle 12 at most
+s + 1   at the egress in slot cycle 5, stored and taken by the transmit
+        register as slot cycle 7 ends
+s + 2   on the tx pins
 ======  ========================================================================
 
-The worst case is therefore 12 cycles, which meets the target with no margin. The lookup fits in
-cycles 1 to 3 only while the other ports leave the table idle. A lookup that waits behind those of
-other ports, for at most 9 ``clk_core`` cycles, can delay the slot to the next boundary, so the
-target holds for unstripped streams only while no other port looks up a packet at the same time.
+The transmit register takes a word on the edge that stores it when the egress buffer is empty (3.8),
+so the first word of a cell leaves two cycles after its slot starts. A lookup that waits behind
+those of the seven other ports (3.3) is granted up to 7 ``clk_core`` cycles later than one served at
+once, and its cell is then filed as cycle 4 or 5 ends. Which slot the cell takes depends on the slot
+quarter of cycle 0, as listed below.
+
+==================  ==========  =======================  ===============================
+Quarter of cycle 0  Slot start  Latency, lookup at once  Latency, lookup that waits
+==================  ==========  =======================  ===============================
+0                   8           10                       10
+1                   7           9                        9
+2                   6 or 10     8                        12 when it waits 4 cycles or more
+3                   9           11                       11
+==================  ==========  =======================  ===============================
+
+In quarter 1 a cell whose lookup waits 7 cycles is filed as cycle 4 ends, just in time for the
+request of the slot in cycle 7, which is registered in cycle 5. In quarter 2 only the first 4
+lookups return in time for the slot in cycle 6, so when more than four ports start a packet in that
+cycle, the others use the slot in cycle 10. The worst case is therefore 12 cycles, which meets the
+target with no margin.
 
 A stripped packet is counted from its first forwarded word, which is on the rx pins in cycle 1 when
 the header is there in cycle 0. While its sender is bound by a credit (3.5), a stripped head cell is
 requested for a slot that begins 6 or more cycles after the first word of its link cell, and the
 first cell also waits for its lookup as above. Both limits allow a slot from cycle 6, so the slot
-starts in cycle 6 to 9 and the first forwarded word reaches the tx pins in cycle 9 to 12. That is 8
-to 11 cycles after it was on the rx pins, for a packet of any length, which meets the target with
-one cycle to spare. A stripped multicast packet whose outputs are all reserved for its input in the
-slot is counted in the same way (3.6).
+starts in cycle 6 to 10 and the first forwarded word reaches the tx pins in cycle 8 to 12. That is
+7 to 11 cycles after it was on the rx pins, for a packet of any length, and at most 10 when the
+lookup is served at once. A stripped multicast packet whose outputs are all reserved for its input
+in the slot is counted in the same way (3.6).
 
 A sender that is not bound may pause before the next link cell, so the head then waits for the end
 of its packet or for the first word of that cell. The worst latency of each length of stripped
-packet, counted from the first forwarded word, is listed below. L is the length in words, header
-included, and the last column assumes that the next link cell follows at once.
+packet, counted from the first forwarded word with the lookup served at once, is listed below. L is
+the length in words, header included, and the last column assumes that the next link cell follows
+at once.
 
 ==============  =============  ====================================
 Length L        Sender bound   Sender not bound
 ==============  =============  ====================================
-2 to 3          11             11
-4 to 8          11             L + 8, so 12 to 16
-9 or more       11             16, more if the sender pauses
+2 to 3          10             10
+4 to 8          10             L + 7, so 11 to 15
+9 or more       10             15, more if the sender pauses
 ==============  =============  ====================================
 
 A sender is not bound only if the receiver has sent it no credit for the next link cell by the
@@ -740,13 +760,19 @@ output without credits, and the target does not apply then. A stripped packet wh
 after its first link cell before the packet's lookup has returned (3.5) is handled as one whose
 sender is not bound.
 
-The latency run gives 12 cycles for unstripped and 11 for stripped reserved streams, the stripped
-ones including packets of 4 to 9 words and reserved multicast packets (bench ``test=latency``,
-commit cf37141). The run fails a stripped packet above 11 cycles and an unstripped one above 12.
-With the earlier request rule, under which every stripped head waited as a head of a sender that is
-not bound does now, the same probes on the RTL of commit 0ff11b3 gave 13, 14, 15 and 16 cycles for
-packets of 5, 6, 7 and 8 words, as the last column gives. The slot bounds of the pipeline model
-(9.1) had given 12 cycles for 5 words under that rule, one cycle short of the block.
+The figures of the latency budget were measured as listed below. The latency run of the testbench
+sends one packet at a time and fails a stripped packet above 11 cycles and an unstripped one above
+12. A probe outside the testbench starts a reserved packet of 1 to 24 words (2 to 24 stripped) at
+all eight inputs in the same cycle, each to its own output, which the calendar reserves for it in
+every second slot, over 640 rounds that cover every quarter. Each probe run was repeated with a
+table read from the control interface swept across the cycles of the lookups.
+
+=========================================  ==========  ========  ====================================
+Case                                       Unstripped  Stripped  Source
+=========================================  ==========  ========  ====================================
+one packet at a time                       11          10        bench ``test=latency``
+eight inputs in one cycle, depth 6 and 12  12          11        probe
+=========================================  ==========  ========  ====================================
 
 5. Sizes and margins
 ====================

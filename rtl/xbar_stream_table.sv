@@ -57,27 +57,34 @@ module xbar_stream_table
   assign pending = request & ~done & ~in_flight;
 
   // --------------------------------------------------------------------------
-  // Round-robin choice
+  // Choice, ports round robin ahead of control
   // --------------------------------------------------------------------------
-  logic [REQUESTERS-1:0] priority_mask;
+  // Control is served only in a cycle without a port request, so that a port
+  // waits behind the other seven ports at most. Its wait stays within 9
+  // cycles, because a port's handshake brings its next request to the table
+  // no sooner than 9 cycles after its grant.
+  logic [PORTS-1:0]      port_pending;
+  logic [PORTS-1:0]      priority_mask;
   logic                  grant;
   logic [3:0]            grant_index;
   logic [REQUESTERS-1:0] grant_onehot;
   logic [7:0]            grant_address;
 
   // Both one-hot picks are formed in parallel and the mask only selects one
-  logic [REQUESTERS-1:0] masked;
-  logic [REQUESTERS-1:0] pick_masked;
-  logic [REQUESTERS-1:0] pick_any;
+  logic [PORTS-1:0] masked;
+  logic [PORTS-1:0] pick_masked;
+  logic [PORTS-1:0] pick_any;
 
   always_comb begin
-    masked = pending & priority_mask;
-    for (int index = 0; index < REQUESTERS; index++) begin
-      pick_masked[index] = masked[index] && (masked & ((REQUESTERS'(1) << index) - REQUESTERS'(1))) == '0;
-      pick_any[index]    = pending[index] && (pending & ((REQUESTERS'(1) << index) - REQUESTERS'(1))) == '0;
+    port_pending = pending[PORTS-1:0];
+    masked       = port_pending & priority_mask;
+    for (int index = 0; index < PORTS; index++) begin
+      pick_masked[index] = masked[index] && (masked & ((PORTS'(1) << index) - PORTS'(1))) == '0;
+      pick_any[index]    = port_pending[index] && (port_pending & ((PORTS'(1) << index) - PORTS'(1))) == '0;
     end
 
-    grant_onehot = masked != '0 ? pick_masked : pick_any;
+    grant_onehot[PORTS-1:0] = masked != '0 ? pick_masked : pick_any;
+    grant_onehot[CONTROL]   = pending[CONTROL] && port_pending == '0;
 
     grant_index = 4'd0;
     for (int index = 0; index < REQUESTERS; index++) begin
@@ -93,8 +100,8 @@ module xbar_stream_table
     if (reset_core) begin
       priority_mask <= '1;
     end
-    else if (grant) begin
-      priority_mask <= ~(grant_onehot | (grant_onehot - REQUESTERS'(1)));
+    else if (grant && port_pending != '0) begin
+      priority_mask <= ~(grant_onehot[PORTS-1:0] | (grant_onehot[PORTS-1:0] - PORTS'(1)));
     end
   end
 
