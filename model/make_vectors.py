@@ -22,7 +22,7 @@ from xbar_model import (  # noqa: E402
     ADDRESS_STALL_TIMEOUT, ADDRESS_STREAM, ADDRESS_ZONE_MASK,
     FAULT_CUT, FAULT_DOWN, FAULT_OVERRUN, FAULT_PAUSE, FAULT_STALL, FAULT_STRAY,
     MEASURE_BROADCAST, MEASURE_FLOOD, MEASURE_INTERVAL, MEASURE_LATENCY,
-    PORTS, RESERVED_LATENCY_LIMIT, SLOTS, WORDS_PER_CELL,
+    PORTS, RESERVED_LATENCY_LIMIT, SLOT_CYCLES, SLOTS, WORDS_PER_CELL,
     Model, Packet, Phase, caps_word, cell_interval, entry_word, reserved_latency_bound,
 )
 
@@ -35,6 +35,25 @@ FLAG_CAP_CUT = 2
 FLAG_BEFORE_NEXT = 4
 FLAG_DOWN_FLUSH = 8
 FLAG_WHOLE_ALLOWED = 16
+FLAG_DEADLINE = 32
+
+# The tx neighbour holds its up level low for fault_length cycles, from
+# fault_word cycles after the packet's first word was on its tx pins
+FAULT_RECEIVER_DOWN = 7
+
+# Three multicast packets of up to 3 cells that share outputs pairwise: the
+# 12-cycle pipeline of the latency budget, then all 9 cells at the rate of one
+# per 12 clk_div4 cycles that three multicast flows reach through the token
+MULTICAST_DEADLINE = RESERVED_LATENCY_LIMIT + 9 * 12
+
+# Worst reserved latency of the last quarter of a stream over that of the
+# first quarter, one slot
+TREND_SLACK = SLOT_CYCLES
+
+# STATUS write of 1 to align_mismatch with a disagreeing pulse, sampled 1 to
+# ALIGN_CLEAR_OFFSETS clk_core edges after the write was taken
+ALIGN_CLEAR_OFFSETS = 6
+ACTION_ALIGN_CLEAR = 8
 
 
 # ----------------------------------------------------------------------------
@@ -59,6 +78,18 @@ def calendar(rule):
 def unicast_streams():
     """Stream 8*o + i carries input i to output o, best effort."""
     return [stream_write(8 * o + i, 1 << o) for o in range(PORTS) for i in range(PORTS)]
+
+
+class TrafficPhase(Phase):
+    """delivered: every packet that must leave has left by the phase's end.
+    trend: the reserved latency of the phase's measured packets stays flat.
+    turns: each input waiting for an output is served once before any twice."""
+
+    def __init__(self, *args, delivered=False, trend=False, turns=False, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.delivered = delivered
+        self.trend = trend
+        self.turns = turns
 
 
 class TrafficPacket(Packet):
@@ -153,8 +184,30 @@ def test_latency():
         Phase("setup", writes=setup, quiet=16),
         Phase("probes", packets=probes, measure=MEASURE_LATENCY),
         Phase("stripped multicast probes", writes=multicast_setup, packets=multicast, measure=MEASURE_LATENCY),
+        Phase("every input at once", writes=together_setup(), packets=together_probes(), measure=MEASURE_LATENCY),
         Phase("flood", writes=flood_setup, packets=flood, measure=MEASURE_FLOOD, expect=False, quiet=96),
     ]
+
+
+def together_setup():
+    """Input i reaches its own output on a reserved stream, and every output
+    is reserved for its input in every second slot."""
+    setup = [stream_write(0x68 + i, 1 << i, reserved=True) for i in range(PORTS)]
+    return setup + calendar(lambda s: {o: o for o in range(PORTS) if (s + o) % 2 == 0})
+
+
+def together_probes(rounds=48):
+    """All eight senders put the sop of an unstripped reserved packet on their
+    rx pins in the same cycle, so eight lookups reach the stream table at
+    once. The packets of a round have one length, and the periods of the
+    rounds turn the sop through every slot phase."""
+    lengths = (8, 1, 16, 4, 24, 2, 9, 5, 12, 3, 17, 6, 7, 20, 10, 11)
+    packets = []
+    for k in range(rounds):
+        words = lengths[k % len(lengths)]
+        gap = 20 + (5 * k) % 7
+        packets += [packet(i, 0x68 + i, words, empty=(k + i) % 8, gap=gap, measure=True) for i in range(PORTS)]
+    return packets
 
 
 def test_reserved_odd():
@@ -170,7 +223,29 @@ def test_reserved_odd():
     return [
         Phase("setup", writes=setup, quiet=16),
         Phase("odd slots", packets=traffic, measure=MEASURE_FLOOD, expect=False, quiet=96),
+        TrafficPhase("every fourth slot beside packets of 1 to 4 cells", writes=trend_setup(), packets=trend_traffic(),
+                     trend=True, expect=False, quiet=96),
     ]
+
+
+def trend_setup():
+    setup = [stream_write(0x78, 1 << 3, reserved=True)]
+    setup += [stream_write(0x79 + k, 1 << 3) for k in range(3)]
+    setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(best_effort=32, minimum=0)) for p in (0, 1, 4)]
+    return setup + calendar(lambda s: {3: 2} if s % 4 == 0 else {})
+
+
+def trend_traffic(reserved=160, best_effort=36):
+    """Output 3 is reserved for input 2 in every fourth slot, and input 2
+    sends one 8-word reserved packet every 16 cycles, one cell for each
+    reservation. Inputs 0, 1 and 4 keep best-effort packets of 1 to 4 cells
+    waiting for output 3 from before the first reserved packet to after the
+    last. Their caps are open, so their senders wait for credits and no
+    packet is lost."""
+    packets = [packet(2, 0x78, 8, empty=k % 8, gap=300 if k == 0 else 8, measure=True) for k in range(reserved)]
+    for k, inp in enumerate((0, 1, 4)):
+        packets += [packet(inp, 0x79 + k, 8 * (1 + (n + k) % 4) - n % 3, empty=(n + k) % 8) for n in range(best_effort)]
+    return packets
 
 
 def test_contention():
@@ -235,7 +310,7 @@ def test_contention():
         abandoned.append(packet(0, 0x3A, 24, gap=10 + k % 13, fault=FAULT_CUT, fault_word=8, flags=FLAG_DROPPABLE))
         abandoned.append(packet(0, 0x3B, 16, empty=k % 8))
     abandoned += [packet(1, 0x3C, 8, gap=14 + k % 7) for k in range(60)]
-    return [
+    phases = [
         Phase("setup", writes=setup, quiet=16),
         Phase("one output", packets=traffic),
         Phase("header strip", writes=strip_setup, packets=strip_traffic),
@@ -244,6 +319,24 @@ def test_contention():
         Phase("header strip, sop after a link cell while bound", writes=abandoned_setup, packets=abandoned,
               quiet=120, expect=False),
     ]
+    return phases + turn_phases()
+
+
+def turn_phases(rounds=12):
+    """With the calendar off and caps open, k inputs keep single-cell packets
+    waiting for one output, a set at a time. While every one of them still
+    waits, each must be served once before any is served twice."""
+    sets = (((1, 3), 5), ((0, 1, 3, 5, 6, 7), 1), ((0, 2, 4, 5, 7), 6), ((2, 4, 6), 0), ((0, 3, 4, 7), 2))
+    phases = []
+    for n, (inputs, output) in enumerate(sets):
+        writes = [stream_write(0x60 + i, 1 << output) for i in inputs]
+        if n == 0:
+            writes.append((ADDRESS_CONTROL, 0))
+            writes += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(best_effort=32, minimum=0)) for p in range(PORTS)]
+        packets = [packet(i, 0x60 + i, 8, empty=(k + i) % 8) for k in range(rounds) for i in inputs]
+        phases.append(TrafficPhase(f"round robin of {len(inputs)} inputs for output {output}", writes=writes,
+                                   packets=packets, turns=True))
+    return phases
 
 
 def test_multicast():
@@ -316,7 +409,43 @@ def test_multicast():
         Phase("broadcast under load", writes=broadcast_setup, packets=broadcast, measure=MEASURE_BROADCAST),
         Phase("reserved multicast set", writes=reserved_set_setup, packets=reserved_set),
         Phase("token shared by two inputs", writes=[(ADDRESS_CONTROL, 0)], packets=shared),
+        TrafficPhase("three multicast heads beside a calendar", writes=heads_setup(), packets=heads_traffic(),
+                     delivered=True, expect=False, quiet=MULTICAST_DEADLINE + 40),
+        TrafficPhase("calendar off after the three heads", writes=[(ADDRESS_CONTROL, 0)], expect=False),
     ]
+
+
+def heads_setup():
+    """Inputs 0, 1 and 2 (X, Y and Z) multicast to outputs {4, 5}, {4, 6}
+    and {5, 7}. Even slots reserve output 4 for input 1, odd slots output 5
+    for input 2, and nothing else is reserved."""
+    setup = [stream_write(0xB8, 0x30), stream_write(0xB9, 0x50), stream_write(0xBA, 0xA0), stream_write(0xBB, 0x06)]
+    setup += calendar(lambda s: {4: 1} if s % 2 == 0 else {5: 2})
+    return setup + [(ADDRESS_CONTROL, 1)]
+
+
+def heads_traffic(rounds=12, period=201):
+    """Each round sends one packet from each of X, Y and Z, in one of six
+    orders and 0 to 2 cycles apart, and the period turns the round through
+    every slot phase. A multicast packet of input 7 to outputs 1 and 2 ahead
+    of each round leaves the token at X. All three must leave within
+    MULTICAST_DEADLINE of their sops."""
+    orders = ((0, 1, 2), (1, 2, 0), (2, 0, 1), (0, 2, 1), (2, 1, 0), (1, 0, 2))
+    lengths = ((24, 9, 17), (1, 24, 8), (16, 2, 24), (12, 20, 5), (24, 24, 24), (3, 11, 7))
+    streams = {0: 0xB8, 1: 0xB9, 2: 0xBA}
+    free_at = {0: 0, 1: 0, 2: 0, 7: 0}
+    packets = []
+    for r in range(rounds):
+        start = 80 + period * r
+        packets.append(packet(7, 0xBB, 8, empty=r % 8, gap=start - 40 - free_at[7]))
+        free_at[7] = start - 40 + 8
+        for n, inp in enumerate(orders[r % 6]):
+            sop = start + (r // 6 + r % 2) * n
+            words = lengths[r % 6][n]
+            packets.append(packet(inp, streams[inp], words, empty=(r + n) % 8, gap=sop - free_at[inp],
+                                  flags=FLAG_DEADLINE))
+            free_at[inp] = sop + words
+    return packets
 
 
 def test_credits():
@@ -508,7 +637,67 @@ def test_link_errors():
         Phase("credit edge released", writes=lent_cell_caps(16, 2) + lending_release_setup(),
               budgets=lending_hold_budgets(UNLIMITED)),
         Phase("abort beside a first cell of another queue", packets=abort_beside_first(20), quiet=120),
+        TrafficPhase("two sops in consecutive cycles", writes=double_cut_setup(), packets=double_cut(16),
+                     delivered=True, quiet=120, expect=False),
+        Phase("cap refusal of a later packet behind a short stripped cell", writes=short_lender_setup(), budgets={3: 0},
+              packets=short_lender(48), quiet=120, expect=False),
+        Phase("output 3 released after the refusals", budgets={3: UNLIMITED}, expect=False),
     ]
+
+
+def short_lender_setup():
+    return [
+        stream_write(0xCF, 1 << 3, reserved=True, strip=True),
+        (ADDRESS_QUEUE_CAPS + 4 * 0, caps_word(reserved=1, best_effort=20, multicast=8, minimum=0)),
+    ]
+
+
+def short_lender(rounds):
+    """Input 0 sends a stripped packet P of 5 to 7 words to output 5, which
+    ends in its first storage cell S, and then a stripped reserved packet Q of
+    three link cells to output 3. Input 7 first spends the credits that output
+    3 holds, so Q's first cell stays queued, cap_reserved (1) refuses its
+    second and the cut frees both. Input 6 holds output 5 with a packet of 3
+    cells on a period one cycle longer than input 0's, so S is dequeued at
+    every offset from Q's sop, and input 0's period of 39 cycles turns Q
+    through every slot phase. In some rounds S is the last cell of its queue
+    when its dequeue finds Q's second link cell at the head of the pending
+    list. That cell lends S no word, since P has ended."""
+    packets = [packet(7, 0xC3, 8, empty=k % 8) for k in range(10)]
+    for k in range(rounds):
+        words = 5 + k % 3
+        packets.append(packet(0, 0xCB, words, empty=k % 8, gap=39 - 24 - words if k else 120))
+        packets.append(packet(0, 0xCF, 24, empty=k % 4, flags=FLAG_CAP_CUT | FLAG_DROPPABLE))
+        packets.append(packet(6, 0xC5, 24, empty=k % 8, gap=112 if k == 0 else 40 - 24))
+    return packets
+
+
+def double_cut_setup():
+    return [
+        stream_write(0xCD, 1 << 4, reserved=True, strip=True),
+        stream_write(0xCE, 1 << 2, reserved=True, strip=True),
+    ]
+
+
+def double_cut(rounds):
+    """Inputs 6 and 7 each send a packet A that the sop of a packet B cuts,
+    then B, whose sop the sop of a packet C follows in the next cycle. B's
+    stream is reserved and stripped, to output 4 from input 6 and to output 2
+    from input 7, so it is cut with only its header. A's length turns the
+    first cut through every slot phase. Input 3 sends to outputs 4 and 2
+    throughout, and every one of its packets must leave."""
+    packets = []
+    for k in range(rounds):
+        for inp, target, other in ((6, 0xCD, 0xC1), (7, 0xCE, 0xC0)):
+            cut = 6 + (k + inp) % 8
+            packets.append(packet(inp, other, 24, gap=30 + k % 3, fault=FAULT_CUT, fault_word=cut,
+                                  flags=FLAG_DROPPABLE))
+            packets.append(packet(inp, target, 16, fault=FAULT_CUT, fault_word=1, flags=FLAG_DROPPABLE))
+            packets.append(packet(inp, other, 8 + k % 3, empty=k % 8))
+    for k in range(rounds + 2):
+        packets.append(packet(3, 0xC4, 8, empty=k % 8, gap=40 if k == 0 else 17))
+        packets.append(packet(3, 0xC2, 8, empty=(k + 1) % 8, gap=17))
+    return packets
 
 
 def unstripped_pauses():
@@ -876,10 +1065,29 @@ def test_neighbour():
         Phase("rx2 sender reset", packets=permutation_rounds(10, [2, 3]), action=ACTION_RX_PEER_DOWN,
               action_argument=2, action_time=100, expect=False, quiet=120),
         Phase("rx2 back", packets=permutation_rounds(4, [1, 2])),
+        Phase("tx3 down after the first word of a short cell", packets=receiver_down_rounds(), expect=False, quiet=120),
         Phase("tx5 receiver reset", packets=permutation_rounds(10, [3, 2]), action=ACTION_TX_PEER_DOWN,
               action_argument=5, action_time=100, expect=False, quiet=200),
         Phase("tx5 back", packets=permutation_rounds(4, [2, 1])),
     ]
+
+
+def receiver_down_rounds(rounds=16, period=90):
+    """Input 0 sends a 9-word packet, a full cell and a one-word cell, to
+    the idle output 3, and tx3_peer_up falls for 3 cycles in the cycle after
+    the packet's first word is on tx3, and in later rounds one to three
+    cycles later. Every group of four rounds puts the sop in each slot phase.
+    The packet is abandoned, and a packet of input 1 must then leave on
+    output 3 whole."""
+    packets = []
+    last = {0: 0, 1: 0}
+    for k in range(rounds):
+        sop = 40 + period * k + k % 4
+        packets.append(packet(0, 8 * 3 + 0, 9, empty=k % 8, gap=sop - last[0], fault=FAULT_RECEIVER_DOWN,
+                              fault_word=1 + k // 4 % 4, fault_length=3))
+        packets.append(packet(1, 8 * 3 + 1, 16, empty=(k + 3) % 8, gap=sop + 50 - last[1]))
+        last = {0: sop + 9, 1: sop + 50 + 16}
+    return packets
 
 
 def test_align():
@@ -904,6 +1112,7 @@ def test_align():
               action_argument=3, action_time=2),
         Phase("stretch by 2", packets=after_pulse(8, [3, 1]), action=ACTION_ALIGN_SHIFT,
               action_argument=2, action_time=2),
+        Phase("clear beside a disagreeing pulse", action=ACTION_ALIGN_CLEAR, action_time=8, expect=False),
     ]
 
 
@@ -980,7 +1189,8 @@ def packet_word(p):
         (p.flags & 15, 58, 4),
         (p.close_after // WORDS_PER_CELL, 62, 4),
         (int(p.late_lookup), 66, 1),
-        (p.flags >> 4, 67, 1),
+        ((p.flags >> 4) & 1, 67, 1),
+        ((p.flags >> 5) & 1, 68, 1),
     ]
     word = 0
     for value, low, width in fields:
@@ -1004,6 +1214,9 @@ def phase_word(test, phase, first_packet, first_write, flags):
         (phase.optional, 96, 8),
         (flags, 104, 8),
         (phase.quiet, 112, 16),
+        (int(getattr(phase, "delivered", False)), 128, 1),
+        (int(getattr(phase, "trend", False)), 129, 1),
+        (int(getattr(phase, "turns", False)), 130, 1),
     ]
     word = 0
     for value, low, width in fields:
@@ -1083,13 +1296,18 @@ def write_vectors(path, depth, report):
         f"localparam real MODEL_CELL_INTERVAL        = {interval:.3f};",
         f"localparam real MODEL_BROADCAST_INTERVAL   = {broadcast:.3f};",
         "",
+        "// Bounds of particular cases",
+        f"localparam int  BENCH_MULTICAST_DEADLINE   = {MULTICAST_DEADLINE};",
+        f"localparam int  BENCH_TREND_SLACK          = {TREND_SLACK};",
+        f"localparam int  BENCH_ALIGN_CLEAR_OFFSETS  = {ALIGN_CLEAR_OFFSETS};",
+        "",
         "// Tests: first phase and phase count",
         "localparam int TEST_FIRST_PHASE [VECTOR_TESTS] = '{" + ", ".join(map(str, test_first)) + "};",
         "localparam int TEST_PHASES      [VECTOR_TESTS] = '{" + ", ".join(map(str, test_count)) + "};",
         "",
-        "// Phases: {quiet, flags, optional, mid writes, writes, first write, packets,",
-        "// first packet, action time, action argument, action, test}",
-        array("PHASE_TABLE", 128, phase_words, 2),
+        "// Phases: {checks, quiet, flags, optional, mid writes, writes, first write,",
+        "// packets, first packet, action time, action argument, action, test}",
+        array("PHASE_TABLE", 136, phase_words, 2),
         "",
         "// Receiver credit budgets per output (8 bits each, FF unlimited, FE unchanged)",
         array("PHASE_BUDGET", 64, budget_words, 4),
@@ -1098,8 +1316,8 @@ def write_vectors(path, depth, report):
         array("PHASE_CELLS", 128, cells_words, 2),
         array("PHASE_DELIVERED", 128, packets_words, 2),
         "",
-        "// Packets: {whole allowed, late lookup, close after, flags, measure, fault length,",
-        "// fault word, fault, gap, empty, words, stream, input}",
+        "// Packets: {deadline, whole allowed, late lookup, close after, flags, measure,",
+        "// fault length, fault word, fault, gap, empty, words, stream, input}",
         array("PACKET_TABLE", 72, packet_words or [0], 4),
         "",
         "// Register writes: {address, data}",

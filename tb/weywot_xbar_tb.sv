@@ -61,6 +61,7 @@ module weywot_xbar_tb;
   localparam int FAULT_OVERRUN = 4;
   localparam int FAULT_STALL   = 5;
   localparam int FAULT_DOWN    = 6;
+  localparam int FAULT_RECEIVER_DOWN = 7;
 
   localparam int FATE_FLUSHED  = 1;
   localparam int FATE_DOWN_CUT = 2;
@@ -72,6 +73,7 @@ module weywot_xbar_tb;
   localparam int ACTION_ALIGN_AGREE  = 5;
   localparam int ACTION_ALIGN_SHIFT  = 6;
   localparam int ACTION_MID_WRITES   = 7;
+  localparam int ACTION_ALIGN_CLEAR  = 8;
 
   localparam int TEST_WORKLOAD     = 0;
   localparam int TEST_LATENCY      = 1;
@@ -342,6 +344,9 @@ module weywot_xbar_tb;
     logic [7:0]  cut;
     logic [7:0]  discarded;
     bit          latency_done;
+    bit          deadline;
+    longint      latency;
+    longint      last_cycle;
   } record_t;
 
   record_t     records [MAX_RECORDS];
@@ -356,6 +361,10 @@ module weywot_xbar_tb;
   int          phase = 0;
   int          hold = 0;
   longint      div4_cycle = 0;
+  longint      core_edge = 0;
+  longint      exact_pulse_edge = -1;
+  int          exact_pulse_phase = 0;
+  longint      last_div2_edge = 0;
   bit          aligned = 0;
   bit          align_request = 0;
   int          stretch_request = 0;
@@ -380,6 +389,8 @@ module weywot_xbar_tb;
   logic [7:0]        next_tx_credit = '0;
   logic [7:0]        garbage_on = '0;
   logic [7:0]        rx_credit_forbidden = '0;
+  longint            receiver_fall [PORTS];
+  longint            receiver_rise [PORTS];
 
   int          sender_queue [PORTS][$];
   int          sender_record [PORTS];
@@ -433,6 +444,11 @@ module weywot_xbar_tb;
   int          cut_packets [PORTS];
   int          discarded_packets [PORTS];
 
+  // Packets open when the receiver went down just after their first word.
+  // Each may have stored its last word in the egress before the fall, and is
+  // then counted in tx_packet or tx_truncated (interface specification, 4.2).
+  int          abandoned_packets [PORTS];
+
   // Phase measurements
   longint      last_activity = 0;
   logic [7:0]  phase_optional = '0;
@@ -450,6 +466,14 @@ module weywot_xbar_tb;
   int          last_source [PORTS];
   int          source_run [PORTS];
   int          longest_source_run [PORTS];
+
+  // Round robin turns: per output and input, packets left and the service
+  // that last served the input, while every input of the set still waits
+  bit          turns_on = 0;
+  bit          turns_open [PORTS];
+  int          turns_left [PORTS][PORTS];
+  int          turns_last [PORTS][PORTS];
+  int          turns_count [PORTS];
 
   // Run state
   string       test_name = "workload";
@@ -511,14 +535,20 @@ module weywot_xbar_tb;
   end
 
   // A stretch holds phase 3 for extra core cycles, so a divided period grows.
+  // A pulse placed on one core edge moves the next clk_div4 edge to four
+  // edges after it, as the block does when the pulse disagrees.
   always @(posedge clk_core) begin
+    core_edge++;
     if (phase == 3 && hold > 0) begin
       hold--;
     end
     else begin
       phase = (phase + 1) % 4;
       if (phase == 0) div4_cycle++;
+      if (phase == 0 || phase == 2) last_div2_edge = core_edge;
     end
+    if (exact_pulse_edge >= 0 && div_align && phase != 0) hold = phase;
+    if (core_edge == exact_pulse_edge) exact_pulse_phase = phase;
   end
 
   // ==========================================================================
@@ -589,11 +619,14 @@ module weywot_xbar_tb;
     previous_axi_signature = axi_now;
 
     // Stretch, align pulse
+    if (exact_pulse_edge >= 0) begin
+      div_align = (core_edge + 1 == exact_pulse_edge);
+    end
     if (stretch_request > 0 && phase == 3 && hold == 0) begin
       hold = stretch_request;
       stretch_request = 0;
     end
-    if (phase == 0 && div_align) begin
+    if (exact_pulse_edge < 0 && phase == 0 && div_align) begin
       div_align = 0;
       align_request = 0;
     end
@@ -606,6 +639,10 @@ module weywot_xbar_tb;
       rx_empty = next_rx_empty;
       rx_data = next_rx_data;
       tx_credit = next_tx_credit;
+      for (int p = 0; p < PORTS; p++) begin
+        if (div4_cycle == receiver_fall[p]) tx_peer_up[p] = 0;
+        if (div4_cycle == receiver_rise[p]) tx_peer_up[p] = 1;
+      end
     end
 
     // Values the neighbours capture at the coming clk_div4 edge
@@ -671,6 +708,92 @@ module weywot_xbar_tb;
     edge_check_on = 1;
   endtask
 
+  // STATUS write of 1 to align_mismatch with a pulse on one clk_core edge
+  // after the write is taken, with the links idle. The clear acts in the
+  // clk_div2 cycle in which the write is answered, so a disagreeing pulse
+  // sampled after the edge that raises bvalid must leave the bit set. An
+  // earlier one may be cleared.
+  task automatic align_clear_case(input int parity, input int offset);
+    longint taken_edge;
+    longint answer_edge;
+    int taken_phase;
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    logic [1:0] response;
+    logic [31:0] status;
+    int waited;
+
+    register_write(ADDRESS_STATUS, 32'h1);
+    status_expect(0, 32'h1, "align_mismatch before a clear beside a pulse");
+    wait_div4(2);
+    do wait_div2_drive(); while (phase != 2 * parity);
+    edge_check_on = 0;
+    axi_busy = 1;
+    s_axi_awvalid = 1;
+    s_axi_awaddr = ADDRESS_STATUS;
+    s_axi_wvalid = 1;
+    s_axi_wdata = 32'h1;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 0;
+    s_axi_bready = 1;
+    aw_done = 0;
+    w_done = 0;
+    b_done = 0;
+    response = RESPONSE_OKAY;
+    taken_edge = -1;
+    waited = 0;
+    while (!(b_done && taken_edge >= 0 && core_edge > taken_edge + offset + 8)) begin
+      @(negedge clk_core);
+      if (phase == 1 || (phase == 3 && hold == 0)) begin
+        if (s_axi_bvalid && aw_done && w_done && !b_done) begin
+          response = s_axi_bresp;
+          answer_edge = last_div2_edge;
+          b_done = 1;
+        end
+        if (s_axi_awvalid && s_axi_awready) aw_done = 1;
+        if (s_axi_wvalid && s_axi_wready) w_done = 1;
+        if (aw_done && w_done && taken_edge < 0) begin
+          taken_edge = core_edge + 1;
+          taken_phase = (phase + 1) % 4;
+          exact_pulse_edge = taken_edge + offset;
+        end
+      end
+      if (phase == 0 || phase == 2) begin
+        if (aw_done) s_axi_awvalid = 0;
+        if (w_done) s_axi_wvalid = 0;
+      end
+      waited++;
+      if (waited > 4 * AXI_TIMEOUT) fatal("STATUS write beside a pulse got no answer");
+    end
+    exact_pulse_edge = -1;
+    axi_busy = 0;
+    if (response != RESPONSE_OKAY) error($sformatf("STATUS write beside a pulse answered %0d", response));
+    wait_div4(4);
+    @(negedge clk_core);
+    previous_link_signature = link_signature();
+    previous_axi_signature = axi_signature();
+    edge_check_on = 1;
+
+    register_read(ADDRESS_STATUS, status);
+    $display("align clear: write taken at phase %0d and answered %0d clk_core edges later, pulse %0d edges after the write at phase %0d, align_mismatch %0d",
+             taken_phase, answer_edge - taken_edge, offset, exact_pulse_phase, status[0]);
+    if (exact_pulse_phase == 0 && status[0]) begin
+      error($sformatf("align_mismatch set by an agreeing pulse %0d clk_core edges after a STATUS write", offset));
+    end
+    if (exact_pulse_phase != 0 && taken_edge + offset > answer_edge && !status[0]) begin
+      error($sformatf("align_mismatch reads 0 after a disagreeing pulse %0d clk_core edges after the STATUS write that clears it was taken, %0d after its answer",
+                      offset, taken_edge + offset - answer_edge));
+    end
+  endtask
+
+  task automatic align_clear_sweep();
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int offset = 1; offset <= BENCH_ALIGN_CLEAR_OFFSETS; offset++) align_clear_case(parity, offset);
+    end
+    register_write(ADDRESS_STATUS, 32'h1);
+  endtask
+
   // The DUT's phase is taken from the first clk_div4 output that changes.
   task automatic discover_phase();
     logic previous;
@@ -699,6 +822,8 @@ module weywot_xbar_tb;
       sender_recent[p] = 0;
       receiver_record[p] = -1;
       receiver_budget[p] = -1;
+      receiver_fall[p] = -1;
+      receiver_rise[p] = -1;
       tx_link_change[p] = 0;
       down_last[p] = -1;
       down_since[p] = -1;
@@ -755,6 +880,7 @@ module weywot_xbar_tb;
       complete_packets[p] = 0;
       cut_packets[p] = 0;
       discarded_packets[p] = 0;
+      abandoned_packets[p] = 0;
     end
   endtask
 
@@ -1097,6 +1223,7 @@ module weywot_xbar_tb;
       end
       ACTION_ALIGN_SHIFT: align_shift(argument);
       ACTION_MID_WRITES: mid_writes(first_mid, mid_count);
+      ACTION_ALIGN_CLEAR: align_clear_sweep();
       default: error($sformatf("unknown action %0d", action));
     endcase
   endtask
@@ -1128,7 +1255,8 @@ module weywot_xbar_tb;
   endfunction
 
   task automatic run_phase(input int index, input int local_phase);
-    logic [127:0] entry;
+    logic [135:0] entry;
+    int checks;
     int action;
     int action_argument;
     int action_time;
@@ -1155,6 +1283,7 @@ module weywot_xbar_tb;
     phase_optional = entry[103:96];
     flags = entry[111:104];
     quiet = entry[127:112];
+    checks = entry[135:128];
 
     for (int k = 0; k < writes; k++) begin
       register_write(WRITE_TABLE[first_write + k][47:32], WRITE_TABLE[first_write + k][31:0]);
@@ -1206,12 +1335,14 @@ module weywot_xbar_tb;
       records[record].close_after = WORDS * int'(word[65:62]);
       records[record].late_lookup = word[66];
       records[record].whole_allowed = word[67];
+      records[record].deadline = word[68];
       records[record].phase = index;
       records[record].cut_limit = -1;
       record_total++;
       sender_queue[records[record].source].push_back(record);
     end
     for (int p = 0; p < PORTS; p++) sender_idle[p] = 0;
+    turns_start(index, checks[2]);
 
     start = div4_cycle;
     start_ns = $realtime;
@@ -1249,6 +1380,7 @@ module weywot_xbar_tb;
       if (waited > PHASE_LIMIT) fatal($sformatf("phase %0d did not settle", local_phase));
     end
     measuring = 0;
+    turns_on = 0;
     $display("phase %0d of %s settled after %0d clk_div4 cycles, cells per output %0d %0d %0d %0d %0d %0d %0d %0d",
              local_phase, test_name, div4_cycle - start, phase_cells[0], phase_cells[1], phase_cells[2],
              phase_cells[3], phase_cells[4], phase_cells[5], phase_cells[6], phase_cells[7]);
@@ -1343,12 +1475,97 @@ module weywot_xbar_tb;
                         interval));
       end
     end
+    deadline_check(index);
+    if (checks[0]) check_records(index);
+    if (checks[1]) latency_trend(index);
     phase_hook(local_phase);
   endtask
 
   // ==========================================================================
   // Checks after particular phases
   // ==========================================================================
+  // The reserved packets of the phase, in the order their input sent them,
+  // must not fall behind: the worst latency of the last quarter exceeds that
+  // of the first quarter by one slot at most.
+  task automatic latency_trend(input int index);
+    longint first_worst;
+    longint last_worst;
+    int measured [$];
+    int quarter;
+    for (int record = 0; record < record_total; record++) begin
+      if (records[record].phase == index && records[record].measure) measured.push_back(record);
+    end
+    quarter = measured.size() / 4;
+    first_worst = 0;
+    last_worst = 0;
+    for (int k = 0; k < measured.size(); k++) begin
+      if (!records[measured[k]].latency_done) continue;
+      if (k < quarter && records[measured[k]].latency > first_worst) first_worst = records[measured[k]].latency;
+      if (k >= measured.size() - quarter && records[measured[k]].latency > last_worst) begin
+        last_worst = records[measured[k]].latency;
+      end
+    end
+    $display("reserved latency beside best-effort packets: worst %0d in the first quarter of %0d packets, %0d in the last",
+             first_worst, measured.size(), last_worst);
+    if (measured_latencies != measured.size()) begin
+      error($sformatf("%0d of %0d reserved packets measured beside best-effort packets", measured_latencies,
+                      measured.size()));
+    end
+    if (last_worst > first_worst + BENCH_TREND_SLACK) begin
+      error($sformatf("reserved stream falls behind: worst latency %0d clk_div4 cycles in the last quarter, %0d in the first",
+                      last_worst, first_worst));
+    end
+  endtask
+
+  // Packets with a deadline leave whole on every destination within it
+  task automatic deadline_check(input int index);
+    longint worst;
+    int count;
+    worst = 0;
+    count = 0;
+    for (int record = 0; record < record_total; record++) begin
+      logic [7:0] required;
+      if (records[record].phase != index || !records[record].deadline) continue;
+      count++;
+      required = union_of_alternatives(record) & ~records[record].optional;
+      if ((records[record].complete & required) != required) begin
+        error($sformatf("packet %0d of input %0d left whole on %02h of %02h within %0d clk_div4 cycles of its sop, bound %0d",
+                        record, records[record].source, records[record].complete & required, required,
+                        div4_cycle - records[record].sop_cycle, BENCH_MULTICAST_DEADLINE));
+        continue;
+      end
+      if (records[record].last_cycle - records[record].sop_cycle > worst) begin
+        worst = records[record].last_cycle - records[record].sop_cycle;
+      end
+    end
+    if (count == 0) return;
+    $display("packets with a deadline: %0d, the last word out at most %0d clk_div4 cycles after the sop, bound %0d",
+             count, worst, BENCH_MULTICAST_DEADLINE);
+    if (worst > BENCH_MULTICAST_DEADLINE) begin
+      error($sformatf("a packet took %0d clk_div4 cycles from its sop to its last word out, above %0d", worst,
+                      BENCH_MULTICAST_DEADLINE));
+    end
+  endtask
+
+  task automatic turns_start(input int index, input bit on);
+    turns_on = on;
+    for (int o = 0; o < PORTS; o++) begin
+      turns_open[o] = on;
+      turns_count[o] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        turns_left[o][p] = 0;
+        turns_last[o][p] = 0;
+      end
+    end
+    if (!on) return;
+    for (int record = 0; record < record_total; record++) begin
+      logic [7:0] set;
+      if (records[record].phase != index) continue;
+      set = mirror_table[records[record].stream][7:0] & mirror_zone[records[record].source];
+      for (int o = 0; o < PORTS; o++) if (set[o]) turns_left[o][records[record].source]++;
+    end
+  endtask
+
   task automatic phase_hook(input int local_phase);
     case (test)
       TEST_LATENCY: begin
@@ -1447,7 +1664,7 @@ module weywot_xbar_tb;
         if (local_phase == 1) begin
           status_expect(0, 32'h1, "align_mismatch after agreeing pulses");
         end
-        if (local_phase >= 2) begin
+        if (local_phase >= 2 && local_phase <= 4) begin
           status_expect(1, 32'h1, "align_mismatch after a stretching pulse");
           register_write(ADDRESS_STATUS, 32'h1);
           status_expect(0, 32'h1, "align_mismatch after it was cleared");
@@ -1554,8 +1771,17 @@ module weywot_xbar_tb;
       counter_expect(p, COUNTER_RX_LINK_ERROR, link_errors_expected[p], counter[p][COUNTER_RX_LINK_ERROR],
                      "rx_link_error");
       counter_expect(p, COUNTER_RX_DROP_FILTER, filtered, counter[p][COUNTER_RX_DROP_FILTER], "rx_drop_filter");
-      counter_expect(p, COUNTER_TX_PACKET, complete_packets[p], counter[p][COUNTER_TX_PACKET], "tx_packet");
-      counter_expect(p, COUNTER_TX_TRUNCATED, cut_packets[p], counter[p][COUNTER_TX_TRUNCATED], "tx_truncated");
+      if (abandoned_packets[p] == 0) begin
+        counter_expect(p, COUNTER_TX_PACKET, complete_packets[p], counter[p][COUNTER_TX_PACKET], "tx_packet");
+        counter_expect(p, COUNTER_TX_TRUNCATED, cut_packets[p], counter[p][COUNTER_TX_TRUNCATED], "tx_truncated");
+      end
+      else if (counter[p][COUNTER_TX_PACKET] < complete_packets[p] || counter[p][COUNTER_TX_TRUNCATED] < cut_packets[p]
+               || counter[p][COUNTER_TX_PACKET] + counter[p][COUNTER_TX_TRUNCATED]
+                  > complete_packets[p] + cut_packets[p] + abandoned_packets[p]) begin
+        error($sformatf("counters tx_packet %0d and tx_truncated %0d of port %0d: %0d and %0d seen whole and cut, and up to %0d more for packets abandoned by the receiver",
+                        counter[p][COUNTER_TX_PACKET], counter[p][COUNTER_TX_TRUNCATED], p, complete_packets[p],
+                        cut_packets[p], abandoned_packets[p]));
+      end
 
       if (exposed_lost == 0 && exposed_started == 0) begin
         counter_expect(p, COUNTER_RX_PACKET, queued, counter[p][COUNTER_RX_PACKET], "rx_packet");
@@ -1621,7 +1847,7 @@ module weywot_xbar_tb;
     for (int o = 0; o < PORTS; o++) begin
       if (receiver_open[o]) error($sformatf("tx%0d ends with a packet open", o));
     end
-    check_records();
+    check_records(-1);
     check_counters();
   endtask
 
@@ -1631,17 +1857,17 @@ module weywot_xbar_tb;
   function automatic string covers(input int index);
     case (index)
       TEST_WORKLOAD:     return "all 8 inputs at full rate, cell interval, power workload, DR-01 and DR-02 at the built EGRESS_DEPTH";
-      TEST_LATENCY:      return "reserved latency without contention, stripped packets of every length and stripped multicast included, DR-03, DR-18";
-      TEST_RESERVED_ODD: return "DR-04 reserved stream on odd slots under a flood, DR-19 with tests/depth_sweep";
-      TEST_CONTENTION:   return "DR-01 multi-cell packets of four inputs on one output, DR-18 header strip and stripped senders that pause between link cells with a credit";
-      TEST_MULTICAST:    return "multicast sets that change from packet to packet, zone masks, DR-07 calendar pairs oldest first, DR-13 broadcast under load, a reserved multicast set beside a busy output, the token shared by two inputs";
+      TEST_LATENCY:      return "reserved latency without contention, stripped packets of every length and stripped multicast included, every input starting a packet in one cycle in every slot phase, DR-03, DR-18";
+      TEST_RESERVED_ODD: return "DR-04 reserved stream on odd slots under a flood, DR-19 with tests/depth_sweep, a stream within its reservations of every fourth slot that must not fall behind packets of 1 to 4 cells";
+      TEST_CONTENTION:   return "DR-01 multi-cell packets of four inputs on one output, DR-18 header strip and stripped senders that pause between link cells with a credit, round robin of 2 to 6 inputs for one output with the calendar off";
+      TEST_MULTICAST:    return "multicast sets that change from packet to packet, zone masks, DR-07 calendar pairs oldest first, DR-13 broadcast under load, a reserved multicast set beside a busy output, the token shared by two inputs, three multicast heads on pairwise shared outputs beside a calendar with a deadline";
       TEST_CREDITS:      return "credits exhausted on an input (inside stripped packets) and an output, DR-05 down outputs and queue flush, caps, DR-17 cap cut with a closing word, a cut during a flush";
-      TEST_LINK_ERRORS:  return "DR-08 gap inside a cell and eop inside a cell, sop inside a packet, stray word, overrun, stall cut, cuts behind queued cells, a cut beside a stalled packet, a stall cut after a continuation cell, pauses between link cells with a credit, a stall cut after a wait for a credit, cuts by a gap, a sender going down, the reserved minimum and STALL_TIMEOUT while a stripped head reads its last word from a lending cell, DR-21 aborts beside a first cell of another queue";
+      TEST_LINK_ERRORS:  return "DR-08 gap inside a cell and eop inside a cell, sop inside a packet, stray word, overrun, stall cut, cuts behind queued cells, a cut beside a stalled packet, a stall cut after a continuation cell, pauses between link cells with a credit, a stall cut after a wait for a credit, cuts by a gap, a sender going down, the reserved minimum and STALL_TIMEOUT while a stripped head reads its last word from a lending cell, DR-21 aborts beside a first cell of another queue, sops in consecutive cycles cutting a stripped reserved packet after its header, a cap refusal of a later packet behind a short stripped cell";
       TEST_TABLES:       return "register map, table, calendar and zone-mask writes in traffic";
       TEST_RESET_CORE:   return "shortest rst_n pulse with the up levels low for a round trip, rst_n alone in traffic with an access in the first cycle after, DR-16, DR-06 align inside reset";
       TEST_RESET_AXI:    return "s_axi_aresetn alone in traffic with an access in the first cycle after";
-      TEST_NEIGHBOUR:    return "DR-15 sender and receiver resets alone with the up levels, DR-05 down by link, an idle port gated and woken in traffic";
-      TEST_ALIGN:        return "DR-06 no align pulse, two agreeing pulses in traffic, stretches of 1, 2 and 3 core cycles between packets";
+      TEST_NEIGHBOUR:    return "DR-15 sender and receiver resets alone with the up levels, DR-05 down by link, a receiver down just after the first word of a short cell, an idle port gated and woken in traffic";
+      TEST_ALIGN:        return "DR-06 no align pulse, two agreeing pulses in traffic, stretches of 1, 2 and 3 core cycles between packets, a clear of align_mismatch beside a pulse on each core edge after the write";
       default:           return "";
     endcase
   endfunction

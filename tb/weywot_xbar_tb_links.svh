@@ -403,6 +403,7 @@ task automatic receiver_step(input int port, input longint cycle);
       if (receiver_record[port] >= 0) begin
         records[receiver_record[port]].discarded[port] = 1;
         allow_cut(receiver_record[port], records[receiver_record[port]].forwarded);
+        if (records[receiver_record[port]].fault == FAULT_RECEIVER_DOWN) abandoned_packets[port]++;
       end
       receiver_open[port] = 0;
       discarded_packets[port]++;
@@ -517,6 +518,7 @@ task automatic take_word(input int port, input longint cycle);
 
   receiver_open[port] = 0;
   phase_packets[port]++;
+  if (cycle > records[record].last_cycle) records[record].last_cycle = cycle;
   if (index == records[record].forwarded - 1 && (records[record].close_after == 0 || records[record].whole_allowed)
       && sampled_tx_empty[port] == records[record].empty[2:0] && (data & mask) == (expected & mask)) begin
     records[record].complete[port] = 1;
@@ -542,6 +544,27 @@ task automatic take_word(input int port, input longint cycle);
                   records[record].empty, expected));
 endtask
 
+// Each input of the set is served once before any is served twice, while
+// every one of them still has packets for the output
+task automatic turn_take(input int port, input int source);
+  if (!turns_on || turns_left[port][source] == 0) return;
+  turns_count[port]++;
+  if (turns_open[port] && turns_last[port][source] > 0) begin
+    for (int other = 0; other < PORTS; other++) begin
+      if (other == source || turns_left[port][other] == 0) continue;
+      if (turns_last[port][other] < turns_last[port][source]) begin
+        error($sformatf("tx%0d served input %0d twice while input %0d waited (service %0d)", port, source, other,
+                        turns_count[port]));
+        turns_open[port] = 0;
+        break;
+      end
+    end
+  end
+  turns_last[port][source] = turns_count[port];
+  turns_left[port][source]--;
+  if (turns_left[port][source] == 0) turns_open[port] = 0;
+endtask
+
 task automatic start_delivery(input int port, input int record, input longint cycle);
   int key;
   if (records[record].epoch != epoch) begin
@@ -555,6 +578,13 @@ task automatic start_delivery(input int port, input int record, input longint cy
     error($sformatf("tx%0d got packet %0d twice", port, record));
   end
   records[record].started[port] = 1;
+  turn_take(port, records[record].source);
+
+  // The receiver goes down just after the first word
+  if (records[record].fault == FAULT_RECEIVER_DOWN) begin
+    receiver_fall[port] = cycle + records[record].fault_word;
+    receiver_rise[port] = receiver_fall[port] + records[record].fault_length;
+  end
 
   // Packets in a row from one input
   if (records[record].source == last_source[port]) begin
@@ -599,6 +629,7 @@ task automatic start_delivery(input int port, input int record, input longint cy
       worst_by_length[records[record].strip][length] = latency;
     end
     if (!records[record].latency_done) measured_latencies++;
+    if (latency > records[record].latency) records[record].latency = latency;
     records[record].latency_done = 1;
   end
 endtask
@@ -606,12 +637,13 @@ endtask
 // ============================================================================
 // Completion
 // ============================================================================
-task automatic check_records();
+task automatic check_records(input int phase_index);
   for (int record = 0; record < record_total; record++) begin
     logic [7:0] reached;
     logic [7:0] whole;
     bit matched;
     if (!records[record].launched || records[record].epoch != epoch) continue;
+    if (phase_index >= 0 && records[record].phase != phase_index) continue;
     reached = records[record].started;
     whole = records[record].complete;
     matched = 0;
@@ -624,9 +656,12 @@ task automatic check_records();
       if ((reached & ~allowed) == 0 && (required & ~whole) == 0) matched = 1;
     end
     if (!matched) begin
-      error($sformatf("packet %0d (input %0d stream %02h, %0d words, phase %0d) reached %02h whole %02h, destinations %08h/%0d optional %02h excluded %02h",
+      string when;
+      when = phase_index >= 0 ? " by the end of its phase" : "";
+      error($sformatf("packet %0d (input %0d stream %02h, %0d words, phase %0d) reached %02h whole %02h%s, destinations %08h/%0d optional %02h excluded %02h",
                       record, records[record].source, records[record].stream, records[record].words,
-                      records[record].phase, reached, whole, records[record].alternatives,
+                      records[record].phase, reached, whole, when,
+                      records[record].alternatives,
                       records[record].alternative_count, records[record].optional, records[record].excluded));
     end
   end
