@@ -48,9 +48,15 @@ The latency run reserves each output for one input in every second slot, with no
 that input or output. Its first phase sends 144 reserved packets from all eight inputs, unstripped
 and stripped, of 1 to 24 words. Its second phase sends 20 stripped reserved multicast packets, from
 input 0 to outputs 1 and 2 and from input 4 to outputs 5 and 6, with both outputs reserved for their
-input in every slot. The senders have credits to spare, so each is bound by a credit in the sense of
-the link rule (interface specification, section 3.2). The worst latencies are compared with the
-specification's budget below.
+input in every slot. Its third phase gives every input a reserved, unstripped stream to its own
+output, with each output reserved for its input in every second slot. In each of its 48 rounds all
+eight senders put the sop of a packet of one length (1 to 24 words) on their rx pins in the same
+``clk_div4`` cycle, so eight lookups reach the stream table together, and the periods of the rounds
+turn the sop through every slot phase. No other traffic runs for these inputs and outputs, so the
+case is one without contention in the sense of the specification, section 4, and its 384 packets
+count towards ``reserved_latency`` and are held to 12 cycles. The senders have credits to spare, so
+each is bound by a credit in the sense of the link rule (interface specification, section 3.2). The
+worst latencies are compared with the specification's budget below.
 
 ===================================  ===========  =====================  ==================
 Case                                 Phase        Specification,         Measured, depths
@@ -59,6 +65,7 @@ Case                                 Phase        Specification,         Measure
 unstripped                           first        12                     12
 stripped, sender bound               first        8 to 11                11
 stripped multicast, sender bound     second       8 to 11                8 to 11
+unstripped, every input at once      third        12                     not in these runs
 ===================================  ===========  =====================  ==================
 
 Every measured figure is within its bound, and the target of 12 cycles (specification, section 1.1)
@@ -139,9 +146,8 @@ The items below were not measured by these runs:
   taken from it.
 - No run measures a stripped packet whose sender is not bound, for which the specification, section
   4, gives up to 16 cycles.
-- Unstripped packets of 4 to 7 words are not in the latency run, and stripped packets of 1 and 2
-  words only in its multicast phase.
-- The unstripped bound holds only while no other port looks up a packet at the same time
-  (specification, section 4). The run does not report whether the lookups of its probes met others.
+- The third phase of the latency run, in which all eight inputs start a packet in one cycle, was
+  added after these runs, so no figure above covers it. Unstripped packets of 4 to 7 words are sent
+  only in that phase, and stripped packets of 1 and 2 words only in the multicast phase.
 - The ``contention`` run measures no latency.
 - Coverage, mutants and the rest of sign-off were not part of these runs.
