@@ -1169,7 +1169,7 @@ these decisions:
   first cell, the packet to be aborted.
 
 The five runs of ``make model`` end with no error within the limit (2.07, 3.03, 2.42 and 2.83
-million states for the link runs and 0.98 million for the pipeline, 30 to 183 s each on two
+million states for the link runs and 0.97 million for the pipeline, 32 to 183 s each on two
 threads), and *Weywot-XBAR protocol models* gives the figures, the slot bounds of the request rule
 and the eighteen counterexamples with the bench case of each. The block answers sixteen of them as
 the models do, and one, a down output left owned by a finished multicast packet, with the release
