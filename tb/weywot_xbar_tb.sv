@@ -18,6 +18,8 @@ module weywot_xbar_tb;
   localparam int LOOKUP_MARGIN  = 24;
   localparam int DOWN_MARGIN    = 12;
   localparam int LOOKUP_WORDS   = 6;
+  localparam int FILED_FIRST    = 3;
+  localparam int FILED_LAST     = 5;
   localparam int FLUSH_MARGIN   = 24;
   localparam int UP_LOW_CYCLES  = 3;
   localparam int IDLE_PORT      = 6;
@@ -65,6 +67,9 @@ module weywot_xbar_tb;
 
   localparam int FATE_FLUSHED  = 1;
   localparam int FATE_DOWN_CUT = 2;
+
+  localparam int CUT_UNFILED       = 1;
+  localparam int CUT_BESIDE_FILING = 2;
 
   localparam int ACTION_CORE_RESET   = 1;
   localparam int ACTION_AXI_RESET    = 2;
@@ -334,6 +339,8 @@ module weywot_xbar_tb;
     int          cut_limit;
     bit          unsure;
     longint      sop_cycle;
+    longint      cut_cycle;
+    longint      filed_by;
     longint      first_cycle;
     logic [31:0] alternatives;
     int          alternative_count;
@@ -399,6 +406,8 @@ module weywot_xbar_tb;
   int          sender_pause [PORTS];
   bit          sender_stray_done [PORTS];
   bit          sender_follow [PORTS];
+  int          sender_cut_record [PORTS];
+  longint      lookup_filed_by [PORTS];
   int          sender_overrun_wait [PORTS];
   int          sender_down_left [PORTS];
   int          sender_credits [PORTS];
@@ -819,6 +828,8 @@ module weywot_xbar_tb;
     mirror_reset();
     for (int p = 0; p < PORTS; p++) begin
       sender_record[p] = -1;
+      sender_cut_record[p] = -1;
+      lookup_filed_by[p] = -1;
       sender_recent[p] = 0;
       receiver_record[p] = -1;
       receiver_budget[p] = -1;
@@ -926,6 +937,7 @@ module weywot_xbar_tb;
     axi_in_reset = 0;
     garbage_on = '0;
     epoch++;
+    for (int p = 0; p < PORTS; p++) lookup_filed_by[p] = -1;
     mirror_reset();
     clear_tallies();
     do @(negedge clk_core); while (phase != 2);
@@ -1684,6 +1696,19 @@ module weywot_xbar_tb;
     end
   endtask
 
+  // A packet cut before its first cell was filed counts only in rx_truncated.
+  // With the sop on the rx pins in cycle 0, the first cell is filed as cycle
+  // FILED_FIRST ends at the earliest, and the fabric registers a cut one cycle
+  // after its word. A cut registered from cycle FILED_FIRST up to the latest
+  // filing may meet the packet either way, so both counts are accepted.
+  function automatic int cut_before_filing(input int record, input bit capped_here);
+    longint registered;
+    if (!records[record].rx_cut || capped_here || records[record].started != 0) return 0;
+    registered = records[record].cut_cycle + 1;
+    if (registered < records[record].sop_cycle + FILED_FIRST) return CUT_UNFILED;
+    return registered <= records[record].filed_by ? CUT_BESIDE_FILING : 0;
+  endfunction
+
   // Every packet of the epoch is sorted by what the bench saw of it. Where an
   // output may have gone down, a lost packet was refused by a cap, dropped at
   // lookup for the down output, or queued and then dropped for it, and only
@@ -1698,6 +1723,7 @@ module weywot_xbar_tb;
     for (int p = 0; p < PORTS; p++) begin
       int filtered;
       int queued;
+      int queued_open;
       int truncated;
       int capped;
       int exposed_lost;
@@ -1708,6 +1734,7 @@ module weywot_xbar_tb;
       exposed_multicell = 0;
       flushed_cells[p] = 0;
       queued = 0;
+      queued_open = 0;
       truncated = 0;
       capped = 0;
       exposed_lost = 0;
@@ -1719,6 +1746,7 @@ module weywot_xbar_tb;
         bit all_empty;
         bit exposed;
         bit capped_here;
+        int lookup_wait;
         if (!records[record].launched || records[record].epoch != epoch || records[record].source != p) continue;
         if (records[record].overrun) continue;
         any_empty = 0;
@@ -1752,7 +1780,12 @@ module weywot_xbar_tb;
         end
         capped_here = records[record].cap_cut
                       && !(records[record].whole_allowed && records[record].complete != 0 && records[record].cut == 0);
-        if (records[record].started != 0 || records[record].rx_cut || capped_here) begin
+        lookup_wait = cut_before_filing(record, capped_here);
+        if (lookup_wait != 0) begin
+          truncated++;
+          if (lookup_wait == CUT_BESIDE_FILING) queued_open++;
+        end
+        else if (records[record].started != 0 || records[record].rx_cut || capped_here) begin
           queued++;
           if (records[record].rx_cut || capped_here) truncated++;
           if (capped_here) capped++;
@@ -1784,7 +1817,13 @@ module weywot_xbar_tb;
       end
 
       if (exposed_lost == 0 && exposed_started == 0) begin
-        counter_expect(p, COUNTER_RX_PACKET, queued, counter[p][COUNTER_RX_PACKET], "rx_packet");
+        if (queued_open == 0) begin
+          counter_expect(p, COUNTER_RX_PACKET, queued, counter[p][COUNTER_RX_PACKET], "rx_packet");
+        end
+        else if (counter[p][COUNTER_RX_PACKET] < queued || counter[p][COUNTER_RX_PACKET] > queued + queued_open) begin
+          error($sformatf("counter rx_packet of port %0d is %0d, expected %0d and up to %0d more for packets cut beside their filing",
+                          p, counter[p][COUNTER_RX_PACKET], queued, queued_open));
+        end
         counter_expect(p, COUNTER_RX_DROP_CAP, capped, counter[p][COUNTER_RX_DROP_CAP], "rx_drop_cap");
         counter_expect(p, COUNTER_RX_DROP_DOWN, flushed_cells[p], counter[p][COUNTER_RX_DROP_DOWN], "rx_drop_down");
         counter_expect(p, COUNTER_RX_TRUNCATED, truncated, counter[p][COUNTER_RX_TRUNCATED], "rx_truncated");
@@ -1795,21 +1834,26 @@ module weywot_xbar_tb;
         int lost_down;
         int started_cut;
         int down_cells;
-        lost_queued = int'(counter[p][COUNTER_RX_PACKET]) - queued;
-        lost_capped = int'(counter[p][COUNTER_RX_DROP_CAP]) - capped;
-        lost_down = exposed_lost - lost_queued - lost_capped;
-        started_cut = int'(counter[p][COUNTER_RX_TRUNCATED]) - truncated - lost_queued;
-        down_cells = int'(counter[p][COUNTER_RX_DROP_DOWN]) - flushed_cells[p];
-        if (lost_queued < 0 || lost_capped < 0 || lost_down < 0 || started_cut < 0
-            || started_cut > exposed_started || down_cells < lost_down + lost_queued + started_cut
-            || down_cells > exposed_cells
-            || (!exposed_multicell && down_cells != lost_down + lost_queued + started_cut)) begin
+        bit sums;
+        sums = 0;
+        for (int open_queued = 0; open_queued <= queued_open; open_queued++) begin
+          lost_queued = int'(counter[p][COUNTER_RX_PACKET]) - queued - open_queued;
+          lost_capped = int'(counter[p][COUNTER_RX_DROP_CAP]) - capped;
+          lost_down = exposed_lost - lost_queued - lost_capped;
+          started_cut = int'(counter[p][COUNTER_RX_TRUNCATED]) - truncated - lost_queued;
+          down_cells = int'(counter[p][COUNTER_RX_DROP_DOWN]) - flushed_cells[p];
+          if (!(lost_queued < 0 || lost_capped < 0 || lost_down < 0 || started_cut < 0
+                || started_cut > exposed_started || down_cells < lost_down + lost_queued + started_cut
+                || down_cells > exposed_cells
+                || (!exposed_multicell && down_cells != lost_down + lost_queued + started_cut))) sums = 1;
+        end
+        if (!sums) begin
           string seen;
           seen = $sformatf("rx_packet %0d, rx_drop_cap %0d, rx_drop_down %0d, rx_truncated %0d",
                            counter[p][COUNTER_RX_PACKET], counter[p][COUNTER_RX_DROP_CAP],
                            counter[p][COUNTER_RX_DROP_DOWN], counter[p][COUNTER_RX_TRUNCATED]);
-          error($sformatf("port %0d counters %s do not add up: %0d queued and %0d cut for sure, %0d capped, %0d lost and %0d started beside a down output (%0d cells)",
-                          p, seen, queued, truncated, capped, exposed_lost, exposed_started, exposed_cells));
+          error($sformatf("port %0d counters %s do not add up: %0d queued and %0d cut for sure, %0d cut beside their filing, %0d capped, %0d lost and %0d started beside a down output (%0d cells)",
+                          p, seen, queued, truncated, queued_open, capped, exposed_lost, exposed_started, exposed_cells));
         end
       end
     end

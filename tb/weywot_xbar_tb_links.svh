@@ -88,6 +88,13 @@ endfunction
 // ============================================================================
 // Records
 // ============================================================================
+// The cut cycle is that of the word on the rx pins which the fabric registers
+// together with the event that cuts the packet. The earliest event counts.
+task automatic mark_cut(input int record, input longint cycle);
+  if (!records[record].rx_cut || cycle < records[record].cut_cycle) records[record].cut_cycle = cycle;
+  records[record].rx_cut = 1;
+endtask
+
 task automatic launch(input int record, input longint cycle);
   int source;
   logic [31:0] entry;
@@ -102,6 +109,13 @@ task automatic launch(input int record, input longint cycle);
   records[record].first_cycle = cycle + entry[9];
   records[record].strip = entry[9];
   records[record].forwarded = records[record].words - int'(entry[9]);
+
+  // Latest filing of the first cell. A sop that finds an earlier first cell
+  // of its port still unfiled waits for that lookup, and the bench gives its
+  // own lookup FILED_LAST cycles from there.
+  records[record].filed_by = (cycle > lookup_filed_by[source] ? cycle : lookup_filed_by[source]) + FILED_LAST;
+  lookup_filed_by[source] = records[record].filed_by;
+
   set = lookup_set(source, records[record].stream, entry[9], records[record].words);
   records[record].alternatives = {24'h0, set};
   records[record].alternative_count = 1;
@@ -115,7 +129,7 @@ task automatic launch(input int record, input longint cycle);
   end
   if (records[record].close_after > 0) begin
     records[record].cut_limit = records[record].whole_allowed ? records[record].forwarded : records[record].close_after;
-    if (!records[record].cap_cut) records[record].rx_cut = 1;
+    if (!records[record].cap_cut) mark_cut(record, cycle + records[record].close_after);
   end
   if (mid_write_open) mid_write_records.push_back(record);
 endtask
@@ -220,9 +234,11 @@ task automatic sender_step(input int port, input longint cycle);
     if (sender_record[port] >= 0) begin
       record = sender_record[port];
       allow_cut(record, sender_word[port] - int'(records[record].strip));
-      records[record].rx_cut = 1;
+      mark_cut(record, cycle - 1);
       sender_record[port] = -1;
     end
+    if (sender_cut_record[port] >= 0) mark_cut(sender_cut_record[port], cycle - 1);
+    sender_cut_record[port] = -1;
     return;
   end
 
@@ -273,6 +289,7 @@ task automatic sender_step(input int port, input longint cycle);
   if (records[record].fault == FAULT_DOWN && word == records[record].fault_word) begin
     rx_peer_up[port] = 0;
     sender_down_left[port] = records[record].fault_length;
+    mark_cut(record, cycle - 1);
     last_activity = cycle;
     return;
   end
@@ -292,11 +309,11 @@ task automatic sender_step(input int port, input longint cycle);
       if (word % WORDS == 0 && word > 0 && bound && records[record].late_lookup) late_pauses++;
       if (word % WORDS != 0 || (word > 0 && bound && records[record].strip && !records[record].late_lookup)) begin
         link_errors_expected[port]++;
-        records[record].rx_cut = 1;
+        mark_cut(record, cycle);
         allow_cut(record, word - int'(records[record].strip));
       end
       else if (mirror_stall_timeout != 0 && records[record].fault_length >= mirror_stall_timeout) begin
-        records[record].rx_cut = 1;
+        mark_cut(record, cycle + mirror_stall_timeout);
         allow_cut(record, word - int'(records[record].strip));
       end
     end
@@ -310,7 +327,7 @@ task automatic sender_step(input int port, input longint cycle);
     if (sender_pause[port] == 0) begin
       sender_credit_wait[port] = 0;
       if (mirror_stall_timeout != 0 && records[record].fault_length >= mirror_stall_timeout) begin
-        records[record].rx_cut = 1;
+        mark_cut(record, cycle + mirror_stall_timeout);
         allow_cut(record, word - int'(records[record].strip));
       end
     end
@@ -348,7 +365,11 @@ task automatic sender_step(input int port, input longint cycle);
     sender_credit_wait[port] = 0;
   end
 
-  if (word == 0) launch(record, cycle);
+  if (word == 0) begin
+    launch(record, cycle);
+    if (sender_cut_record[port] >= 0) records[sender_cut_record[port]].cut_cycle = cycle;
+    sender_cut_record[port] = -1;
+  end
   if (word == int'(records[record].strip)) records[record].first_cycle = cycle;
   next_rx_valid[port] = 1;
   next_rx_sop[port] = (word == 0);
@@ -359,8 +380,10 @@ task automatic sender_step(input int port, input longint cycle);
   sender_word[port] = word + 1;
 
   if (records[record].fault == FAULT_CUT && sender_word[port] == records[record].fault_word) begin
+    // Cut by the sop of the next packet, or by STALL_TIMEOUT if none follows
     link_errors_expected[port]++;
-    records[record].rx_cut = 1;
+    mark_cut(record, cycle + 1 + mirror_stall_timeout);
+    sender_cut_record[port] = record;
     allow_cut(record, sender_word[port] - int'(records[record].strip));
     sender_record[port] = -1;
     sender_idle[port] = 0;
