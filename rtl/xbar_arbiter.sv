@@ -265,7 +265,20 @@ module xbar_arbiter
   end
 
   // While the link is unusable the egress drops everything, so the charges
-  // follow its counts and nothing stays pending when it comes back.
+  // follow its counts and nothing stays pending when it comes back. The
+  // charges are held in the first cycle of a fall, because the egress counts
+  // still take the refunds and departures of its last accepting cycle then.
+  logic [7:0] link_was_up;
+
+  always_ff @(posedge clk_div2) begin
+    if (reset_div2) begin
+      link_was_up <= '0;
+    end
+    else begin
+      link_was_up <= egress_link_up;
+    end
+  end
+
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
       words_charged <= '0;
@@ -273,9 +286,13 @@ module xbar_arbiter
     end
     else begin
       for (int o = 0; o < 8; o++) begin
-        if (!egress_link_up[o]) begin
+        if (!egress_link_up[o] && !link_was_up[o]) begin
           words_charged[o] <= egress_words_freed[o];
           cells_charged[o] <= egress_cells_done[o];
+        end
+        else if (!egress_link_up[o]) begin
+          words_charged[o] <= words_charged[o];
+          cells_charged[o] <= cells_charged[o];
         end
         else if (slot_end && charge[o]) begin
           words_charged[o] <= words_charged[o] + WORDS_PER_GRANT;
