@@ -492,8 +492,8 @@ word of the new packet.
 ``xbar_arbiter`` matches inputs to outputs once per slot, in a single ``clk_div2`` cycle and from
 registered inputs only. Each ingress registers its requests at the end of ``clk_div2`` cycle 4 of
 slot N. In cycle 5 the arbiter qualifies them with the ownership and readiness that its registers
-will hold in cycle 6, and with the calendar entries, deferred reservations, token and priority
-diagonal, none of which changes at that edge, and registers the qualified requests beside the match.
+will hold in cycle 6, and with the calendar entries, owed reservations, token and priority diagonal,
+none of which changes at that edge, and registers the qualified requests beside the match.
 The match for slot N + 1 is computed from these registers in cycle 6, and its result is registered
 at the end of cycle 6. A grant stays stable from cycle 7 of slot N through cycle 6 of slot N + 1.
 Each ingress takes the granted head off its queue at the next ``clk_div2`` edge and reads it in
@@ -509,36 +509,41 @@ keeps its timing.
 
 The calendar entry of a slot gives, for each output, a valid bit and the input reserved for it.
 During slot N the arbiter reads the entry of slot N + 2, so that the match for slot N + 1 knows the
-reservations of that slot and of the one after it. With ``calendar_enable`` at 0 every slot is
-matched round robin. An input gets at most one grant, from the first of the stages below that
-serves it:
+reservations of that slot and of the one after it. An output is reserved in a match for the lowest
+input that holds owed reservations of it (see below), and otherwise for the input that the slot's
+entry names. With ``calendar_enable`` at 0 no output is reserved and every slot is matched round
+robin. An input gets at most one grant, from the first of the stages below that serves it:
 
 1. Drain. A head that continues a packet which no longer holds its output, because the packet was
    aborted, ended early at the egress or lost a down output, is granted without a select, so the
    ingress frees the cell.
-2. Reserved. Each input named in the slot's entry, or holding a deferred reservation, picks one
-   cell. This is its multicast head if every output of the set is reserved for it, free and ready.
-   Otherwise it is the oldest of its reserved unicast heads for the outputs reserved for it
-   (``oldest_reserved`` if that output is one of them, else the lowest-numbered one). The grant
-   covers the outputs of that cell and no others.
+2. Reserved. Each input that an output is reserved for picks one cell. This is its multicast head
+   if every output of the set is reserved for it, free and ready. Otherwise it is the oldest of its
+   reserved unicast heads for the outputs reserved for it (``oldest_reserved`` if that output is one
+   of them, else the lowest-numbered one), either a new packet on a free and ready output or the
+   next cell of its own reserved packet on a ready output. The grant covers the outputs of that cell
+   and no others.
 3. Continuation. The next cell of a packet that holds its outputs, of either class or multicast, is
    granted when all of those outputs are ready.
 4. Multicast token. A rotating token names an input. The first input at or after it whose head
    starts a multicast packet claims all outputs of that head if every one of them is free and
-   ready, in the same match in which the head is first requested. Until it is served, that input
-   keeps the token and no new packet starts on those outputs. Once it is served, the token moves to
-   the input after it. One new multicast packet of the best-effort class therefore starts in each
-   match at most, so multicast flows from three inputs to disjoint pairs of outputs reach one cell
-   per 12 ``clk_div4`` cycles, not 8 (DR-37). While ``DOWN_TIMEOUT`` is 0 no output is ever marked
-   down, and a holder whose set includes an output without credit keeps the token as long as that
-   output holds none, together with the other outputs of its set (DR-36). A claim that an abort
-   cancels in the match cycle would still move the token on, which cannot happen while aborts
-   reach the arbiter in cycles 1 to 5 only (DR-39). The reference model passes over a holder that
-   an earlier stage has taken and serves the next input, which the block does not (DR-40).
+   ready, held off for no other input and without owed reservations, in the same match in which the
+   head is first requested. Until it is served, that input keeps the token and no new packet starts
+   on those outputs in the later stages. A holder that can claim takes no part in the wavefront
+   stage of that match, even when the reserved stage then takes one of its outputs. Once it is
+   served, the token moves to the input after it. One new multicast packet of the best-effort class
+   therefore starts in each match at most, so multicast flows from three inputs to disjoint pairs of
+   outputs reach one cell per 12 ``clk_div4`` cycles, not 8 (DR-37). While ``DOWN_TIMEOUT`` is 0 no
+   output is ever marked down, and a holder whose set includes an output without credit keeps the
+   token as long as that output holds none, together with the other outputs of its set (DR-36). A
+   claim that an abort cancels in the match cycle would still move the token on, which cannot happen
+   while aborts reach the arbiter in cycles 1 to 5 only (DR-39). The reference model passes over a
+   holder that an earlier stage has taken and serves the next input, which the block does not
+   (DR-40).
 5. Wavefront. A wavefront arbiter over the 8x8 matrix of new unicast packets of both classes,
    wrapped, and with a priority diagonal that moves on at every match, pairs whatever inputs and
-   outputs are left. If one input has a reserved and a best-effort head for the same output, the
-   reserved head is taken.
+   outputs are left, under the round-robin rule below. If one input has a reserved and a
+   best-effort head for the same output, the reserved head is taken.
 
 All five stages are evaluated in cycle 6, and their order is one of priority only. An abort that
 reaches the arbiter in cycle 6 cancels the grant of its input and the selects of that grant, because
@@ -572,14 +577,69 @@ packet of the same queue that still holds outputs.
 
 An output belongs to one input and queue from the grant of the first cell of a packet until its
 final cell is across, the packet is cut, or the output goes down. A head that starts a packet needs
-free outputs, and any other head needs the outputs its packet holds. A reservation whose input
-waits with a new packet for an output that another packet holds is deferred. Each output keeps one
-deferred reservation, which joins the reserved stage at every later match until it is served, its
-cell is gone, the output goes down, ``calendar_enable`` is cleared, or the calendar names the output
-again. It is therefore served first at the first match in which the output is free. To keep the
-output free for it, other inputs start no packet on an output in the slot before one of its
-reservations, or while a deferral is open, whenever the reserved input waits with a new packet for
-that output.
+free outputs, and any other head needs the outputs its packet holds.
+
+An input waits for output o, in the sense of the rules below, while its reserved queue for o has a
+head that starts a packet, while a reserved or multicast packet of it holds o, or while its
+multicast head starts a packet whose set includes o and every output of that set is either named
+for the input by the slot's entry or owed to it. Each input keeps a count of owed reservations for
+each output, which obeys these rules at every match:
+
+1. The input named for o by the slot's entry gains one owed reservation of o when it waits for o
+   and either o is reserved for another input through that input's owed reservations, or the
+   reserved stage grants it nothing. An input that uses its slot for another of its reservations
+   gains none.
+2. The input that o is reserved for through its owed reservations pays one back for each cell that
+   the reserved stage grants it on o in a match whose entry does not name it for o. It drops all of
+   them once it no longer waits for o.
+3. No count exceeds 32, and all counts of an output are cleared while ``calendar_enable`` is 0 or
+   the output is down.
+4. While o has owed reservations, no new packet starts on o in the token or wavefront stage.
+5. In the match for the slot before one whose entry names input i for o, no input other than i
+   starts a new packet on o in the token or wavefront stage while i has a head that this
+   reservation can serve: a reserved head for o that starts a packet, or a multicast head whose
+   whole live set that entry names i for.
+
+A reserved input that finds its output held by a packet, unready, or owed to a lower input therefore
+loses no reservation. Its owed reservations are served at every match in which the output is free
+and ready, ahead of the token and wavefront stages, and no other packet starts on the output
+meanwhile. A count grows by at most one per reservation of its input and only while the input waits,
+so a packet that holds the output for H slots adds at most H/2 to it under the densest calendar of
+the interface specification (5.5), which puts reservations of one output two slots apart. Packets
+have no upper length, so the cap comes from the pool instead. An input holds at most 32 cells, so
+it never has more cells waiting for an output than a full count can serve. A stream that offers at
+most one cell per reservation therefore never falls behind under best-effort load of any packet
+length. A cell of such a stream waits beyond its latency without contention (4) only while packets
+that started on the output before the cell was waiting still hold it, and while lower-numbered
+inputs are served the reservations owed to them. The link rules do not bound the first of these
+waits, so no fixed worst latency can be given for such a stream. With reservations every fourth slot,
+one 8-word packet per reservation and three inputs sending best-effort packets of 1 to 4 cells to
+the same output, a probe outside the testbench measured a worst latency between 37 and 52
+``clk_div4`` cycles, the same in each quarter of 300 packets, for every phase of the stream and
+every reserved input tried.
+
+Rule 5 holds the output only for a head that the reservation can actually serve, so no stage ever
+waits for a later one. The reserved stage needs only free and ready outputs. Hold-offs, owed
+closures and the token act on the token and wavefront stages alone, an owed output serves nothing
+but its reserved input, and the inputs with owed reservations of one output are served lowest first,
+so an input waits only for lower-numbered ones. Every chain of waits therefore ends at the lowest
+input with owed reservations, which is served once the packets that hold its outputs end, or at such
+a packet, and no reservation, hold-off or token holds cells for good under any calendar that the
+interface specification (5.5) allows.
+
+The wavefront stage serves each output in rounds. Within a round an output gives each input one
+turn, and it grants an input that has had its turn only in a match in which no input without a turn
+requests it in that stage. An input has had its turn when the output granted it, or when the output
+was open to it, considered its request and the wavefront gave it another output. A round ends at the
+first match at which no input without a turn has an eligible new unicast head for the output,
+whether held off, served by another stage or neither. That match starts the next round, and passes
+over the input served last when another one requests. While k inputs wait for an output and nothing
+else serves them, the output therefore grants them one packet each in every round of k grants,
+whatever the pattern in which it is ready. An output can stay idle in a match in which every input
+without a turn that requests it takes another output in the wavefront. Those inputs have then had
+their turn, so this costs at most one match for each input in each round. The masks of the rounds
+come from registers, and they add about five logic levels beside the reserved stage and none on the
+path through the wavefront.
 
 Each grant charges every one of its outputs 8 words and one transmit credit, and so does a close,
 because the closing word is a link cell of its own (3.8). The egress gives words back as they leave

@@ -20,6 +20,7 @@ CELLS = 32
 WORDS_PER_CELL = 8
 SLOT_CYCLES = 4
 SLOTS = 32
+OWED_LIMIT = 32
 LANDING_WORDS = 4
 
 KIND_RESERVED = 0
@@ -613,6 +614,9 @@ class Model:
         self.release_slot = [None] * PORTS
         self.token = 0
         self.diagonal = 0
+        self.owed = [[0] * PORTS for _ in range(PORTS)]
+        self.round_served = [set() for _ in range(PORTS)]
+        self.last_served = [None] * PORTS
         self.grants = {}
         self.latencies = []
         self.activity = 0
@@ -672,43 +676,88 @@ class Model:
             taken_input[inp] = True
             grants.append((inp, queue_index, cell, outputs))
 
-        # Continuation cells of open packets
+        # Reservations of this slot. An output with owed reservations is
+        # reserved for the lowest input that holds some, in place of the
+        # calendar entry.
+        enabled = bool(registers.control & 1)
+        named = [registers.calendar_input(slot, o) if enabled else None for o in range(PORTS)]
+        following = [registers.calendar_input(slot + 1, o) if enabled else None for o in range(PORTS)]
+        owed_any = [enabled and any(self.owed[i][o] for i in range(PORTS)) for o in range(PORTS)]
+        holder = [None] * PORTS
+        for output in range(PORTS):
+            if owed_any[output]:
+                holder[output] = min(i for i in range(PORTS) if self.owed[i][output])
+            else:
+                holder[output] = named[output]
+        reserved_now = [sum(1 << o for o in range(PORTS) if holder[o] == inp) for inp in range(PORTS)]
+        reserved_outputs = [0] * PORTS
+        reserved_take = [False] * PORTS
+
+        # Continuation cells of open packets. One on an output reserved for
+        # its input counts as served by the reservation.
         for inp in range(PORTS):
             for queue_index, cell in heads[inp]:
                 if not taken_input[inp] and not cell.first:
                     outputs = can_take(inp, queue_index, cell)
                     if outputs is not None:
                         grant(inp, queue_index, cell, outputs)
+                        if queue_index < PORTS and reserved_now[inp] >> queue_index & 1:
+                            reserved_outputs[inp] |= 1 << queue_index
+                            reserved_take[inp] = True
 
         # Reserved stage
-        reserved_for = [0] * PORTS
-        next_reserved = [None] * PORTS
-        if registers.control & 1:
-            for output in range(PORTS):
-                inp = registers.calendar_input(slot, output)
-                if inp is not None:
-                    reserved_for[inp] |= 1 << output
-                next_reserved[output] = registers.calendar_input(slot + 1, output)
-            for inp in range(PORTS):
-                if not reserved_for[inp] or taken_input[inp]:
-                    continue
-                choice = None
-                for queue_index, cell in heads[inp]:
-                    if queue_index == Ingress.MULTICAST_QUEUE and cell.first:
-                        if cell.flow.destinations & ~reserved_for[inp] == 0 and can_take(inp, queue_index, cell):
-                            choice = (queue_index, cell)
-                if choice is None:
-                    candidates = [(q, c) for q, c in heads[inp] if q < PORTS and reserved_for[inp] >> q & 1]
-                    oldest = [q for q in self.ingresses[inp].oldest_reserved if reserved_for[inp] >> q & 1]
-                    preferred = [x for x in candidates if oldest and x[0] == oldest[0]]
-                    if preferred:
-                        choice = preferred[0]
-                    elif candidates:
-                        choice = min(candidates, key=lambda x: x[0])
-                if choice is not None:
-                    outputs = can_take(inp, choice[0], choice[1])
-                    if outputs is not None:
-                        grant(inp, choice[0], choice[1], outputs)
+        for inp in range(PORTS):
+            if not reserved_now[inp] or taken_input[inp]:
+                continue
+            choice = None
+            for queue_index, cell in heads[inp]:
+                if queue_index == Ingress.MULTICAST_QUEUE and cell.first:
+                    live = sum(1 << o for o in outputs_of(queue_index, cell))
+                    if live and live & ~reserved_now[inp] == 0 and can_take(inp, queue_index, cell):
+                        choice = (queue_index, cell)
+            if choice is None:
+                candidates = [(q, c) for q, c in heads[inp] if q < PORTS and reserved_now[inp] >> q & 1]
+                oldest = [q for q in self.ingresses[inp].oldest_reserved if reserved_now[inp] >> q & 1]
+                preferred = [x for x in candidates if oldest and x[0] == oldest[0]]
+                if preferred:
+                    choice = preferred[0]
+                elif candidates:
+                    choice = min(candidates, key=lambda x: x[0])
+            if choice is not None:
+                outputs = can_take(inp, choice[0], choice[1])
+                if outputs is not None:
+                    grant(inp, choice[0], choice[1], outputs)
+                    reserved_take[inp] = True
+                    for output in outputs:
+                        reserved_outputs[inp] |= 1 << output
+
+        # Heads that a reservation can serve, as they stand at the match
+        def reserved_head(inp, output):
+            queue = self.ingresses[inp].queues[output]
+            return bool(queue) and queue[0].first
+
+        def multicast_set(inp):
+            queue = self.ingresses[inp].queues[Ingress.MULTICAST_QUEUE]
+            if not queue or not queue[0].first:
+                return 0
+            return sum(1 << o for o in range(PORTS)
+                       if queue[0].flow.destinations >> o & 1 and not self.egresses[o].down)
+
+        # An output is held for the input reserved in the next slot when
+        # that reservation can serve its head, and closed to new packets
+        # outside the reserved stage while it has owed reservations.
+        held = [False] * PORTS
+        for output in range(PORTS):
+            owner = following[output]
+            if owner is None:
+                continue
+            live = multicast_set(owner)
+            after = sum(1 << o for o in range(PORTS) if following[o] == owner)
+            if reserved_head(owner, output) or (live >> output & 1 and live & ~after == 0):
+                held[output] = True
+
+        def closed(output, inp):
+            return owed_any[output] or (held[output] and following[output] != inp)
 
         # Multicast token stage
         blocked = 0
@@ -719,47 +768,88 @@ class Model:
                 continue
             queue_index, cell = multicast[0]
             outputs = can_take(inp, queue_index, cell)
-            if outputs is not None:
+            if outputs is not None and not any(closed(o, inp) for o in outputs):
                 grant(inp, queue_index, cell, outputs)
                 self.token = (inp + 1) % PORTS
             else:
                 blocked = cell.flow.destinations
             break
 
-        # Wavefront over unicast heads. An output is kept out of it in the
-        # slot before a reservation whose input has a cell waiting for it.
-        def waiting_reserved(output, inp):
-            owner = next_reserved[output]
-            if owner is None or owner == inp:
-                return False
-            for queue_index, cell in enumerate(self.ingresses[owner].queues):
-                if cell and (queue_index == output or (queue_index == Ingress.MULTICAST_QUEUE
-                                                       and cell[0].flow.destinations >> output & 1)):
-                    return True
-            return False
-
+        # Wavefront over unicast heads, with one turn for each waiting input
+        # in each round of an output
         requests = {}
+        waiting = [set() for _ in range(PORTS)]
         for inp in range(PORTS):
             for queue_index, cell in heads[inp]:
-                if queue_index == Ingress.MULTICAST_QUEUE:
+                if queue_index == Ingress.MULTICAST_QUEUE or not cell.first:
                     continue
                 output = queue_index % PORTS
-                if cell.first and blocked >> output & 1:
-                    continue
-                if cell.first and waiting_reserved(output, inp):
+                waiting[output].add(inp)
+                if taken_input[inp] or blocked >> output & 1 or closed(output, inp):
                     continue
                 if (inp, output) not in requests or queue_index < requests[(inp, output)][0]:
                     requests[(inp, output)] = (queue_index, cell)
+        considered = {}
+        ended = [False] * PORTS
+        for output in range(PORTS):
+            available = {inp for (inp, o) in requests if o == output}
+            fresh = available - self.round_served[output]
+            if fresh:
+                considered[output] = fresh
+            elif waiting[output] - self.round_served[output]:
+                considered[output] = available
+            else:
+                ended[output] = True
+                others = available - {self.last_served[output]}
+                considered[output] = others or available
+        open_output = [not taken_output[o] and ready[o] and self.owner[o] is None
+                       and not blocked >> o & 1 and not owed_any[o] for o in range(PORTS)]
+        wave_granted = {}
         for wave in range(PORTS):
             for inp in range(PORTS):
                 output = (inp + self.diagonal + wave) % PORTS
                 request = requests.get((inp, output))
                 if request is None or taken_input[inp] or taken_output[output]:
                     continue
+                if inp not in considered[output]:
+                    continue
                 outputs = can_take(inp, request[0], request[1])
                 if outputs is not None:
                     grant(inp, request[0], request[1], outputs)
+                    wave_granted[inp] = output
+        for output in range(PORTS):
+            turns = {inp for inp in considered[output] if inp in wave_granted} if open_output[output] else set()
+            if ended[output]:
+                self.round_served[output] = turns
+            else:
+                self.round_served[output] |= turns
+            winners = [inp for inp, o in wave_granted.items() if o == output]
+            if winners:
+                self.last_served[output] = winners[0]
         self.diagonal = (self.diagonal + 1) % PORTS
+
+        # Owed reservations, as the match leaves them
+        for inp in range(PORTS):
+            live = multicast_set(inp)
+            owed_or_named = sum(1 << o for o in range(PORTS) if self.owed[inp][o] or named[o] == inp)
+            for output in range(PORTS):
+                owner = self.owner[output]
+                waits = (reserved_head(inp, output)
+                         or (owner is not None and owner[0] == inp and owner[1] != PORTS + output)
+                         or (live >> output & 1 and live & ~owed_or_named == 0))
+                count = self.owed[inp][output]
+                if not enabled or self.egresses[output].down:
+                    count = 0
+                elif owed_any[output] and holder[output] == inp:
+                    if not waits:
+                        count = 0
+                    elif reserved_outputs[inp] >> output & 1 and named[output] != inp:
+                        count -= 1
+                    elif named[output] == inp and not reserved_take[inp]:
+                        count = min(count + 1, OWED_LIMIT)
+                elif named[output] == inp and waits and (owed_any[output] or not reserved_take[inp]):
+                    count = min(count + 1, OWED_LIMIT)
+                self.owed[inp][output] = count
 
         for inp, queue_index, cell, outputs in grants:
             self.ingresses[inp].dequeue(queue_index)

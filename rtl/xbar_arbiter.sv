@@ -213,21 +213,6 @@ module xbar_arbiter
     end
   end
 
-  // Reservation decode
-  logic [7:0]      reserved_for [8];
-  logic [7:0]      reserved_after [8];
-  logic [7:0]      calendar_named;
-
-  always_comb begin
-    for (int o = 0; o < 8; o++) begin
-      calendar_named[o] = calendar_enabled && calendar_next[4*o+3];
-      for (int i = 0; i < 8; i++) begin
-        reserved_for[i][o]   = calendar_named[o] && calendar_next[4*o +: 3] == 3'(i);
-        reserved_after[i][o] = calendar_enabled && calendar_after[4*o+3] && calendar_after[4*o +: 3] == 3'(i);
-      end
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Output accounting
   // --------------------------------------------------------------------------
@@ -355,7 +340,6 @@ module xbar_arbiter
   logic [7:0][2:0] owner_input;
   logic [7:0][1:0] owner_kind;
   logic [7:0]      close_pending;
-  logic [7:0]      free;
   logic [7:0]      abort_release;
   logic [7:0]      owner_packet;
   logic [7:0]      slot_select_valid;
@@ -369,7 +353,6 @@ module xbar_arbiter
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      free[o]          = !owner_valid[o] && !close_pending[o];
       abort_release[o] = 1'b0;
       select_first[o]  = slot_grant_first[slot_select_input[o]];
       select_kind[o]   = slot_grant_kind[slot_select_input[o]];
@@ -458,22 +441,41 @@ module xbar_arbiter
   end
 
   // --------------------------------------------------------------------------
-  // Deferred reservations
+  // Owed reservations
   // --------------------------------------------------------------------------
-  // A reservation whose input waits with a new packet for an output that
-  // another packet holds is kept for that output. It joins the reserved stage
-  // at every later match until it is served, the cell is gone, or a calendar
-  // entry names the output again.
-  logic [7:0]      deferred_valid;
-  logic [7:0][2:0] deferred_input;
-  logic [7:0]      deferred_for [8];
+  // Each input keeps a count for each output of the reservations that it
+  // could not use because the output was held, unready or owed to another
+  // input. An output with owed reservations is reserved for the lowest input
+  // that holds some, so the inputs waiting on one output form a fixed order
+  // and no two of them wait for each other.
+  localparam logic [5:0] OWED_LIMIT = 6'd32;
+
+  logic [5:0]      owed_count [8][8];
+  logic [7:0]      count_flag [8];
+  logic [7:0]      count_any;
+  logic [7:0]      count_pick [8];
+  logic [7:0]      owed_flag [8];
+  logic [7:0]      owed_any;
+  logic [7:0]      owed_pick [8];
 
   always_comb begin
+    count_any = '0;
     for (int i = 0; i < 8; i++) begin
       for (int o = 0; o < 8; o++) begin
-        deferred_for[i][o] = calendar_enabled && deferred_valid[o] && !calendar_named[o] && deferred_input[o] == 3'(i);
+        count_flag[i][o] = owed_count[i][o] != 6'd0;
+        count_pick[i][o] = count_flag[i][o] && !count_any[o];
       end
+      count_any = count_any | count_flag[i];
     end
+  end
+
+  // The counts change only at the end of the match cycle, so copies taken in
+  // every cycle hold them for the qualification and keep the priority pick
+  // out of cycle 5.
+  always_ff @(posedge clk_div2) begin
+    owed_flag <= count_flag;
+    owed_any  <= count_any;
+    owed_pick <= count_pick;
   end
 
   // --------------------------------------------------------------------------
@@ -499,9 +501,12 @@ module xbar_arbiter
   logic [7:0]      available_next;
   logic [7:0]      owned_ready_next;
   logic [7:0]      plan_named;
+  logic [7:0]      plan_named_for [8];
+  logic [7:0]      plan_owed;
   logic [7:0]      plan_reserved_now [8];
   logic [7:0]      plan_holder [8];
   logic [7:0]      plan_waiting [8];
+  logic [7:0]      plan_owed_waiting [8];
   logic [7:0]      plan_held;
   logic [7:0]      plan_holdoff [8];
   logic [7:0]      plan_owned_reserved [8];
@@ -541,26 +546,35 @@ module xbar_arbiter
     plan_held = '0;
     for (int o = 0; o < 8; o++) begin
       plan_named[o] = calendar_enable && calendar_next[4*o+3];
+      plan_owed[o]  = calendar_enable && owed_any[o];
     end
 
+    // An output with owed reservations is reserved for its lowest owed
+    // input in place of the calendar entry.
     for (int i = 0; i < 8; i++) begin
       for (int o = 0; o < 8; o++) begin
-        plan_reserved_now[i][o]      = (plan_named[o] && calendar_next[4*o +: 3] == 3'(i))
-                                    || (calendar_enable && deferred_valid[o] && !plan_named[o] && deferred_input[o] == 3'(i));
-        plan_holder[i][o]            = (calendar_enable && calendar_after[4*o+3] && calendar_after[4*o +: 3] == 3'(i))
-                                    || (calendar_enable && deferred_valid[o] && !plan_named[o] && deferred_input[o] == 3'(i));
+        plan_named_for[i][o]         = plan_named[o] && calendar_next[4*o +: 3] == 3'(i);
+        plan_reserved_now[i][o]      = plan_owed[o] ? owed_pick[i][o] : plan_named_for[i][o];
+        plan_holder[i][o]            = calendar_enable && calendar_after[4*o+3] && calendar_after[4*o +: 3] == 3'(i);
         plan_owned_reserved[i][o]    = owner_input[o] == 3'(i) && owner_kind[o] == KIND_RESERVED;
         plan_owned_best_effort[i][o] = owner_input[o] == 3'(i) && owner_kind[o] == KIND_BEST_EFFORT;
         plan_owned_multicast[i][o]   = owner_input[o] == 3'(i) && owner_kind[o] == KIND_MULTICAST;
       end
 
-      plan_waiting[i]          = first_reserved[i] | (first_multicast[i] ? multicast_set[i] : 8'd0);
+      plan_live[i]             = multicast_set[i] & ~output_down;
+
+      // Heads that a reservation can serve. A multicast head counts only for
+      // a slot that reserves its whole set for it, because the reserved
+      // stage takes it in no other slot.
+      plan_waiting[i]          = first_reserved[i]
+                               | (first_multicast[i] && (plan_live[i] & ~plan_holder[i]) == 8'd0 ? plan_live[i] : 8'd0);
+      plan_owed_waiting[i]     = first_reserved[i] | (owner_kept & (plan_owned_reserved[i] | plan_owned_multicast[i]))
+                               | (first_multicast[i] && (plan_live[i] & ~(owed_flag[i] | plan_named_for[i])) == 8'd0 ? plan_live[i] : 8'd0);
       plan_held                = plan_held | (plan_holder[i] & plan_waiting[i]);
       plan_new_reserved[i]     = request_reserved[i] & first_reserved[i];
       plan_new_best_effort[i]  = request_best_effort[i] & first_best_effort[i];
       plan_tail_reserved[i]    = request_reserved[i] & ~first_reserved[i];
       plan_tail_best_effort[i] = request_best_effort[i] & ~first_best_effort[i];
-      plan_live[i]             = multicast_set[i] & ~output_down;
 
       // Stage qualifications
       plan_candidates[i]           = (plan_new_reserved[i] & plan_reserved_now[i] & available_next)
@@ -582,10 +596,11 @@ module xbar_arbiter
       plan_busy[i]               = plan_drain[i] || plan_multicast_reserved[i] || plan_candidates[i] != 8'd0 || plan_continue_any[i];
     end
 
-    // While a reserved input waits with a new packet for an output, other
-    // inputs start no packet there: in the slot before its reservation,
-    // because the new packet would still own the output at the reserved
-    // match, and while its deferred reservation is open.
+    // While a reserved input waits with a head that its reservation in the
+    // next slot can serve, other inputs start no packet on that output,
+    // because the new packet would still own it at the reserved match.
+    // Outputs with owed reservations take no new packet outside the reserved
+    // stage, which is applied to the column masks.
     for (int i = 0; i < 8; i++) begin
       plan_holdoff[i] = plan_held & ~plan_holder[i];
       plan_wave[i]    = (plan_new_reserved[i] | plan_new_best_effort[i]) & ~plan_holdoff[i];
@@ -604,7 +619,7 @@ module xbar_arbiter
     end
 
     plan_token_ready = plan_token_found && !plan_busy[plan_token_input]
-                    && (plan_live[plan_token_input] & (plan_holdoff[plan_token_input] | ~available_next)) == 8'd0;
+                    && (plan_live[plan_token_input] & (plan_holdoff[plan_token_input] | plan_owed | ~available_next)) == 8'd0;
     plan_token_block = plan_token_found && !plan_multicast_reserved[plan_token_input];
   end
 
@@ -616,7 +631,10 @@ module xbar_arbiter
   logic [7:0]      continue_best_effort [8];
   logic [7:0]      orphan_reserved [8];
   logic [7:0]      orphan_best_effort [8];
-  logic [7:0]      waiting [8];
+  logic [7:0]      reserved_now [8];
+  logic [7:0]      named_now [8];
+  logic [7:0]      owed_waiting [8];
+  logic [7:0]      owed_now;
   logic [7:0][7:0] multicast_live;
   logic [7:0][7:0] multicast_target;
   logic [7:0]      reserved_multicast;
@@ -634,7 +652,9 @@ module xbar_arbiter
       continue_best_effort[i] <= plan_continue_best_effort[i];
       orphan_reserved[i]      <= plan_orphan_reserved[i];
       orphan_best_effort[i]   <= plan_orphan_best_effort[i];
-      waiting[i]              <= plan_waiting[i];
+      reserved_now[i]         <= plan_reserved_now[i];
+      named_now[i]            <= plan_named_for[i];
+      owed_waiting[i]         <= plan_owed_waiting[i];
       multicast_live[i]       <= plan_live[i];
       multicast_target[i]     <= plan_target[i];
     end
@@ -642,13 +662,15 @@ module xbar_arbiter
     continue_multicast <= plan_continue_multicast;
     continue_any       <= plan_continue_any;
     drain              <= plan_drain;
-    column_open        <= available_next & ~(plan_token_block ? plan_live[plan_token_input] : 8'd0);
+    owed_now           <= plan_owed;
+    column_open        <= available_next & ~plan_owed & ~(plan_token_block ? plan_live[plan_token_input] : 8'd0);
   end
 
   // Wavefront rows, token and rotation. Row r holds input r plus the priority
   // diagonal, so the diagonal moves by rotating rows, and the output masks,
   // which settle last, need no rotation.
   logic [7:0]      row_request [8];
+  logic [7:0]      row_new [8];
   logic [7:0]      row_reserved_request [8];
   logic [7:0]      row_of [8];
   logic [7:0][2:0] row_input;
@@ -663,6 +685,7 @@ module xbar_arbiter
   always_ff @(posedge clk_div2) begin
     for (int r = 0; r < 8; r++) begin
       row_request[r]          <= plan_wave[3'(r) + priority_diagonal];
+      row_new[r]              <= plan_new_reserved[3'(r) + priority_diagonal] | plan_new_best_effort[3'(r) + priority_diagonal];
       row_reserved_request[r] <= plan_new_reserved[3'(r) + priority_diagonal];
       row_busy[r]             <= plan_busy[3'(r) + priority_diagonal];
       row_input[r]            <= 3'(r) + priority_diagonal;
@@ -812,11 +835,27 @@ module xbar_arbiter
     token_served = token_claim || ((reserved_take & reserved_multicast & token_of) != 8'd0);
   end
 
-  // Wavefront over new unicast packets
+  // Wavefront over new unicast packets. A token holder that could claim
+  // stays out of it even when the reserved stage then takes one of its
+  // outputs, so every row is known from registers.
+  //
+  // Round robin. Each column keeps the rows it has served in its round and
+  // the row it served last, both held in row order. A column sees only the
+  // requests of rows outside its round while any of them is enabled. A round
+  // ends when no row outside it waits with a new packet for the column, held
+  // off or busy or not, and the first match of the next round passes over
+  // the row served last if another row requests. These masks come from
+  // registers and settle beside the reserved stage.
   logic [7:0] close_now;
   logic [7:0] column_enable;
   logic [7:0] row_enable;
   logic [7:0] row_abort;
+  logic [7:0] round_served [8];
+  logic [7:0] last_served [8];
+  logic [7:0] column_fresh;
+  logic [7:0] column_unserved;
+  logic [7:0] column_other;
+  logic [7:0] wave_request [8];
   logic [7:0] wave_grant [8];
   logic [7:0] row_granted;
   logic [7:0] column_granted;
@@ -824,13 +863,23 @@ module xbar_arbiter
   always_comb begin
     close_now     = close_pending & output_ok;
     column_enable = column_open & ~reserved_taken;
+    column_fresh    = '0;
+    column_unserved = '0;
+    column_other    = '0;
     for (int r = 0; r < 8; r++) begin
       row_abort[r]  = (abort_valid & row_of[r]) != 8'd0;
-      row_enable[r] = !row_busy[r] && !(token_claim && row_token[r]);
+      row_enable[r] = !row_busy[r] && !(token_ready && row_token[r]);
+      column_fresh    = column_fresh | (row_enable[r] ? row_request[r] & ~round_served[r] : 8'd0);
+      column_unserved = column_unserved | (row_new[r] & ~round_served[r]);
+      column_other    = column_other | (row_enable[r] ? row_request[r] & ~last_served[r] : 8'd0);
+    end
+    for (int r = 0; r < 8; r++) begin
+      wave_request[r] = row_request[r] & ~(column_fresh & round_served[r]) & ~(~column_unserved & column_other & last_served[r]);
     end
   end
+
   xbar_matcher_wavefront u_wavefront (
-    .request        (row_request),
+    .request        (wave_request),
     .row_enable     (row_enable),
     .column_enable  (column_enable),
     .grant          (wave_grant),
@@ -1025,38 +1074,73 @@ module xbar_arbiter
   // --------------------------------------------------------------------------
   // State moved by the match
   // --------------------------------------------------------------------------
-  logic [7:0] named_waiting;
-  logic [7:0] deferred_waiting;
-  logic [7:0] deferred_served;
+  // Owed counts. The input that an output is reserved for pays one back with
+  // each cell that the reserved stage grants it outside its own calendar
+  // entry, and drops the rest once it has no head left for the output. An
+  // input named by the entry gains one when it waits for the output and the
+  // match gives it no reserved grant, or when the output is owed to another
+  // input.
+  always_ff @(posedge clk_div2) begin
+    if (reset_div2) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int o = 0; o < 8; o++) begin
+          owed_count[i][o] <= 6'd0;
+        end
+      end
+    end
+    else if (match_cycle) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int o = 0; o < 8; o++) begin
+          if (!calendar_enabled || output_down[o]) begin
+            owed_count[i][o] <= 6'd0;
+          end
+          else if (owed_now[o] && reserved_now[i][o]) begin
+            if (!owed_waiting[i][o]) begin
+              owed_count[i][o] <= 6'd0;
+            end
+            else if (reserved_outputs[i][o] && !named_now[i][o]) begin
+              owed_count[i][o] <= owed_count[i][o] - 6'd1;
+            end
+            else if (named_now[i][o] && !reserved_take[i] && owed_count[i][o] != OWED_LIMIT) begin
+              owed_count[i][o] <= owed_count[i][o] + 6'd1;
+            end
+          end
+          else if (named_now[i][o] && owed_waiting[i][o] && (owed_now[o] || !reserved_take[i])
+                   && owed_count[i][o] != OWED_LIMIT) begin
+            owed_count[i][o] <= owed_count[i][o] + 6'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Round robin state. A row that a column considered while it was open has
+  // had its turn there when the wavefront gave it this or another column. A
+  // column whose round has ended starts the next one with this match's
+  // turns. The rows move by one with the diagonal.
+  logic [7:0] round_turn [8];
+  logic [7:0] round_next [8];
+  logic [7:0] last_next [8];
 
   always_comb begin
-    named_waiting    = '0;
-    deferred_waiting = '0;
-    deferred_served  = '0;
-    for (int i = 0; i < 8; i++) begin
-      named_waiting    = named_waiting | (reserved_for[i] & waiting[i]);
-      deferred_waiting = deferred_waiting | (deferred_for[i] & waiting[i]);
-      deferred_served  = deferred_served | (deferred_for[i] & reserved_outputs[i]);
+    for (int r = 0; r < 8; r++) begin
+      round_turn[r] = row_enable[r] && row_granted[r] ? wave_request[r] & column_enable : 8'd0;
+      round_next[r] = (column_unserved & round_served[r]) | round_turn[r];
+      last_next[r]  = (column_granted & wave_grant[r]) | (~column_granted & last_served[r]);
     end
   end
 
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
-      deferred_valid <= '0;
-      deferred_input <= '0;
+      for (int r = 0; r < 8; r++) begin
+        round_served[r] <= '0;
+        last_served[r]  <= '0;
+      end
     end
     else if (match_cycle) begin
-      for (int o = 0; o < 8; o++) begin
-        if (!calendar_enabled || output_down[o]) begin
-          deferred_valid[o] <= 1'b0;
-        end
-        else if (calendar_named[o]) begin
-          deferred_valid[o] <= named_waiting[o] && !free[o];
-          deferred_input[o] <= calendar_next[4*o +: 3];
-        end
-        else if (deferred_valid[o]) begin
-          deferred_valid[o] <= deferred_waiting[o] && !deferred_served[o];
-        end
+      for (int r = 0; r < 8; r++) begin
+        round_served[r] <= round_next[3'(r) + 3'd1];
+        last_served[r]  <= last_next[3'(r) + 3'd1];
       end
     end
   end
@@ -1071,6 +1155,7 @@ module xbar_arbiter
       token <= token_input + 3'(token_served);
     end
   end
+
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
