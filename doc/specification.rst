@@ -638,8 +638,8 @@ else serves them, the output therefore grants them one packet each in every roun
 whatever the pattern in which it is ready. An output can stay idle in a match in which every input
 without a turn that requests it takes another output in the wavefront. Those inputs have then had
 their turn, so this costs at most one match for each input in each round. The masks of the rounds
-come from registers, and they add about five logic levels beside the reserved stage and none on the
-path through the wavefront.
+come from registers and are formed beside the reserved stage, so they meet the wavefront only at its
+request inputs.
 
 Each grant charges every one of its outputs 8 words and one transmit credit, and so does a close,
 because the closing word is a link cell of its own (3.8). The egress gives words back as they leave
