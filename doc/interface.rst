@@ -492,10 +492,10 @@ their outcome. Where the order is free, either order can occur and both results 
 | cell for that output                         |                                                                          |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | Reservation for an output held by another    | If the reserved input waits with a new packet for that output, the       |
-| packet                                       | reservation is deferred. It is served at the first match in which the    |
-|                                              | output is free, ahead of the token and wavefront stages, and no other    |
-|                                              | input starts a packet there meanwhile. Each output keeps one deferred    |
-|                                              | reservation, and a later calendar entry for the output replaces it       |
+| packet                                       | reservation is owed to it. Owed reservations are served at every match   |
+|                                              | in which the output is free and ready, ahead of the token and wavefront  |
+|                                              | stages, and no other input starts a packet there meanwhile. A later      |
+|                                              | calendar entry for the output adds to them and replaces none             |
 |                                              | (specification, 3.6).                                                    |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | Reservation and multicast token on one       | The reservation is served first.                                         |

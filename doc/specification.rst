@@ -347,7 +347,7 @@ Module                 Count  Clocks            Function
                                                 queues, queue memory port
 ``xbar_stream_table``  1      core              arbitration of the lookups of 8 ports and control, table
                                                 RAM, sweep
-``xbar_arbiter``       1      div2              calendar RAM, match, ownership, deferred reservations,
+``xbar_arbiter``       1      div2              calendar RAM, match, ownership, owed reservations,
                                                 readiness and credit counts, down outputs
 ``xbar_crossbar``      1      core, div2        input registers, select registers, output multiplexers and
                                                 registers
@@ -556,9 +556,11 @@ the registered requests may name cells that the cut has freed. A grant cancelled
 toggles the packet bit of its queue nor takes ownership of its outputs, because both follow the
 grants and selects that remain after the cancel. An abort that arrives earlier has already released
 its outputs in the ownership that the qualification reads. An ingress raises an abort one cycle
-after the cut or flush that causes it, and these fall in cycles 0 to 4 only: link cuts and flushes
-in even cycles, with a cut seen in cycle 6 applied in cycle 0, and cap cuts in cycles 1 and 3, with
-a refusal in cycle 5 moved to cycle 1. In the block as built, aborts therefore reach the arbiter in
+after the cut or flush that causes it, and these fall in cycles 0 to 4 only: link cuts of a packet
+whose first cell has left the pending list and flushes in even cycles, with such a cut seen in
+cycle 6 applied in cycle 0, and cap cuts in cycles 1 and 3, with a refusal in cycle 5 moved to
+cycle 1. A link cut of a packet whose first cell is still pending only marks that cell, sends no
+abort, and is applied in the cycle in which it is seen. In the block as built, aborts therefore reach the arbiter in
 cycles 1 to 5, and the cancel in cycle 6 acts only if that timing changes. ``tests/late_abort``
 tests the cancel on a copy whose arbiter sees the aborts of cycle 5 in cycle 6 (9.2). A multicast
 cell crosses once to its whole set (Fibre Channel switching, section 11.2.3), so its outputs are
@@ -567,8 +569,9 @@ granted together or not at all.
 A head dropped after the match would not be covered by that rule, and the ingress drops none. From
 the request that the match uses, registered at the end of cycle 4, to the dequeue at the end of
 cycle 7, it removes no head that the request names, so every grant finds its cell. A cut that
-empties a queue in cycle 4 withholds that queue from the request, a cut seen in cycle 6 is applied
-in cycle 0 of the next slot, a head is flushed only in even cycles other than 6 and only when none
+empties a queue in cycle 4 withholds that queue from the request, a cut of a moved packet seen in
+cycle 6 is applied in cycle 0 of the next slot, a cut of a packet still on the pending list removes
+no head and is applied at once, a head is flushed only in even cycles other than 6 and only when none
 of its outputs is up, which leaves it out of the request, and a later cell that a cap would refuse
 in cycle 5 waits for cycle 1 of the next slot. A grant whose head had gone would leave its outputs
 owned by a packet that never uses them, so the ingress asserts at every dequeue that the granted
@@ -888,7 +891,8 @@ input budget must also cover that wire.
 
 The match has one ``clk_div2`` period, about 1420 ps of logic and wire (5.1). Its paths start at the
 registers of 3.6 in the centre spine and at the abort registers of the ingresses, and they end at
-the grant, select and close registers and at the deferred, token and diagonal state. The
+the grant, select and close registers and at the owed counts, the token, the diagonal and the
+round-robin state. The
 qualification in cycle 5 takes every step out of the match that does not choose between requests:
 the wires from the port columns, the ownership decode, the readiness and ownership masks and their
 fanout, the input that the token serves, and the flags that tell whether the drain, reserved or
