@@ -973,15 +973,15 @@ takes about 3 ``clk_div4`` cycles, so a port alone can look up a packet about ev
 ------------------------------
 
 Word w of a cell lands in the egress buffer at the end of slot cycle 2w + 7, and the transmit
-register takes one word at every ``clk_div4`` edge while words remain. Since word 0 lands on a
-``clk_div4`` edge and leaves at the next one, a lone cell peaks at 5 words, which the landing buffer
-and one word of ``EGRESS_DEPTH`` hold.
+register takes one word at every ``clk_div4`` edge while words remain. Word 0 lands on a
+``clk_div4`` edge and, while the buffer is empty, is taken at that edge, so a lone cell peaks at 4
+words, which the landing buffer holds.
 
 Let W be the words charged to an output and not yet taken by its transmit register, as counted for a
 match. When the buffer is busy, words leave one per ``clk_div4`` cycle from two ``clk_div2`` cycles
 before the slot, so 7 of the W words leave while the new cell lands and the buffer peaks at W + 1
 words. An output is therefore ready for the slot when W is at most ``EGRESS_DEPTH`` + 3 and it holds
-a credit that no earlier grant or close has claimed. A grant in slot N gives W = 8 at the match for
+a credit that no earlier grant or close has claimed. A grant in slot N gives W = 7 at the match for
 slot N + 1, and each further grant in consecutive slots adds 4. The cells an output can take in
 consecutive slots, starting empty, are listed below.
 
@@ -989,11 +989,11 @@ consecutive slots, starting empty, are listed below.
 ``EGRESS_DEPTH``  Buffer words  Cells in consecutive slots
 ================  ============  ==========================
 6                 10            2
-8                 12            2
-12                16            3
+8                 12            3
+12                16            4
 ================  ============  ==========================
 
-Two adjacent cells fit at every depth from 6 to 12, at depth 6 with one word to spare. Full rate
+Two adjacent cells fit at every depth from 6 to 12, at depth 6 with two words to spare. Full rate
 needs only one cell in every second slot, so an output that has lost a slot can make it up in the
 next one, as long as cells are waiting for it.
 
