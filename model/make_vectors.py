@@ -83,13 +83,16 @@ def unicast_streams():
 class TrafficPhase(Phase):
     """delivered: every packet that must leave has left by the phase's end.
     trend: the reserved latency of the phase's measured packets stays flat.
-    turns: each input waiting for an output is served once before any twice."""
+    turns: each input waiting for an output is served once before any twice.
+    deadline: clk_div4 cycles from sop to last word out for packets flagged
+    FLAG_DEADLINE."""
 
-    def __init__(self, *args, delivered=False, trend=False, turns=False, **kwargs):
+    def __init__(self, *args, delivered=False, trend=False, turns=False, deadline=0, **kwargs):
         super().__init__(*args, **kwargs)
         self.delivered = delivered
         self.trend = trend
         self.turns = turns
+        self.deadline = deadline
 
 
 class TrafficPacket(Packet):
@@ -410,7 +413,7 @@ def test_multicast():
         Phase("reserved multicast set", writes=reserved_set_setup, packets=reserved_set),
         Phase("token shared by two inputs", writes=[(ADDRESS_CONTROL, 0)], packets=shared),
         TrafficPhase("three multicast heads beside a calendar", writes=heads_setup(), packets=heads_traffic(),
-                     delivered=True, expect=False, quiet=MULTICAST_DEADLINE + 40),
+                     delivered=True, deadline=MULTICAST_DEADLINE, expect=False, quiet=MULTICAST_DEADLINE + 40),
         TrafficPhase("calendar off after the three heads", writes=[(ADDRESS_CONTROL, 0)], expect=False),
     ]
 
@@ -1217,6 +1220,7 @@ def phase_word(test, phase, first_packet, first_write, flags):
         (int(getattr(phase, "delivered", False)), 128, 1),
         (int(getattr(phase, "trend", False)), 129, 1),
         (int(getattr(phase, "turns", False)), 130, 1),
+        (getattr(phase, "deadline", 0), 136, 16),
     ]
     word = 0
     for value, low, width in fields:
@@ -1253,6 +1257,8 @@ def write_vectors(path, depth, report):
         if report:
             print(f"{name}:")
         for phase, result in zip(phases, results):
+            if any(p.flags & FLAG_DEADLINE for p in phase.packets) and not getattr(phase, "deadline", 0):
+                raise ValueError(f"phase {phase.name} has packets with a deadline but no bound")
             flags = (int(phase.expect) << 0) | (phase.measure << 1) | (int(phase.reset_before) << 5)
             phase_words.append(phase_word(test_index, phase, len(packet_words), len(write_words), flags))
             budget_words.append(budget_field(phase.budgets))
@@ -1297,7 +1303,6 @@ def write_vectors(path, depth, report):
         f"localparam real MODEL_BROADCAST_INTERVAL   = {broadcast:.3f};",
         "",
         "// Bounds of particular cases",
-        f"localparam int  BENCH_MULTICAST_DEADLINE   = {MULTICAST_DEADLINE};",
         f"localparam int  BENCH_TREND_SLACK          = {TREND_SLACK};",
         f"localparam int  BENCH_ALIGN_CLEAR_OFFSETS  = {ALIGN_CLEAR_OFFSETS};",
         "",
@@ -1305,9 +1310,9 @@ def write_vectors(path, depth, report):
         "localparam int TEST_FIRST_PHASE [VECTOR_TESTS] = '{" + ", ".join(map(str, test_first)) + "};",
         "localparam int TEST_PHASES      [VECTOR_TESTS] = '{" + ", ".join(map(str, test_count)) + "};",
         "",
-        "// Phases: {checks, quiet, flags, optional, mid writes, writes, first write,",
-        "// packets, first packet, action time, action argument, action, test}",
-        array("PHASE_TABLE", 136, phase_words, 2),
+        "// Phases: {deadline, checks, quiet, flags, optional, mid writes, writes,",
+        "// first write, packets, first packet, action time, action argument, action, test}",
+        array("PHASE_TABLE", 152, phase_words, 2),
         "",
         "// Receiver credit budgets per output (8 bits each, FF unlimited, FE unchanged)",
         array("PHASE_BUDGET", 64, budget_words, 4),

@@ -1267,7 +1267,7 @@ module weywot_xbar_tb;
   endfunction
 
   task automatic run_phase(input int index, input int local_phase);
-    logic [135:0] entry;
+    logic [151:0] entry;
     int checks;
     int action;
     int action_argument;
@@ -1529,12 +1529,19 @@ module weywot_xbar_tb;
     end
   endtask
 
-  // Packets with a deadline leave whole on every destination within it
+  // Packets with a deadline leave whole on every destination within the
+  // bound of their phase
   task automatic deadline_check(input int index);
     longint worst;
+    int worst_record;
     int count;
+    int late;
+    int bound;
     worst = 0;
+    worst_record = 0;
     count = 0;
+    late = 0;
+    bound = PHASE_TABLE[index][151:136];
     for (int record = 0; record < record_total; record++) begin
       logic [7:0] required;
       if (records[record].phase != index || !records[record].deadline) continue;
@@ -1543,20 +1550,23 @@ module weywot_xbar_tb;
       if ((records[record].complete & required) != required) begin
         error($sformatf("packet %0d of input %0d left whole on %02h of %02h within %0d clk_div4 cycles of its sop, bound %0d",
                         record, records[record].source, records[record].complete & required, required,
-                        div4_cycle - records[record].sop_cycle, BENCH_MULTICAST_DEADLINE));
+                        div4_cycle - records[record].sop_cycle, bound));
         continue;
+      end
+      if (records[record].last_cycle - records[record].sop_cycle > bound) begin
+        late++;
+        error($sformatf("packet %0d of input %0d took %0d clk_div4 cycles from its sop in cycle %0d to its last word out, bound %0d",
+                        record, records[record].source, records[record].last_cycle - records[record].sop_cycle,
+                        records[record].sop_cycle, bound));
       end
       if (records[record].last_cycle - records[record].sop_cycle > worst) begin
         worst = records[record].last_cycle - records[record].sop_cycle;
+        worst_record = record;
       end
     end
     if (count == 0) return;
-    $display("packets with a deadline: %0d, the last word out at most %0d clk_div4 cycles after the sop, bound %0d",
-             count, worst, BENCH_MULTICAST_DEADLINE);
-    if (worst > BENCH_MULTICAST_DEADLINE) begin
-      error($sformatf("a packet took %0d clk_div4 cycles from its sop to its last word out, above %0d", worst,
-                      BENCH_MULTICAST_DEADLINE));
-    end
+    $display("packets with a deadline: %0d, %0d late, the last word out at most %0d clk_div4 cycles after the sop (packet %0d of input %0d), bound %0d",
+             count, late, worst, worst_record, records[worst_record].source, bound);
   endtask
 
   task automatic turns_start(input int index, input bit on);
