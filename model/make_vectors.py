@@ -46,6 +46,16 @@ FAULT_RECEIVER_DOWN = 7
 # per 12 clk_div4 cycles that three multicast flows reach through the token
 MULTICAST_DEADLINE = RESERVED_LATENCY_LIMIT + 9 * 12
 
+# A multicast head for outputs 1 and 2 beside reserved streams on both, and
+# single cells of input 3 for output 1. Each output carries a cell in every
+# second slot and its stream takes one in every fourth, so it has one free
+# slot in every 4. The multicast cell may wait up to 4 slots for one in which
+# both outputs are free, and each of the round's cells then takes one free
+# slot of output 1. The 12-cycle pipeline of the latency budget and the 7
+# words after the first complete the bound.
+HOLDER_CELLS = 3
+HOLDER_DEADLINE = RESERVED_LATENCY_LIMIT + (HOLDER_CELLS + 1) * 4 * SLOT_CYCLES + WORDS_PER_CELL - 1
+
 # Worst reserved latency of the last quarter of a stream over that of the
 # first quarter, one slot
 TREND_SLACK = SLOT_CYCLES
@@ -415,6 +425,9 @@ def test_multicast():
         TrafficPhase("three multicast heads beside a calendar", writes=heads_setup(), packets=heads_traffic(),
                      delivered=True, deadline=MULTICAST_DEADLINE, expect=False, quiet=MULTICAST_DEADLINE + 40),
         TrafficPhase("calendar off after the three heads", writes=[(ADDRESS_CONTROL, 0)], expect=False),
+        TrafficPhase("multicast holder between two reserved streams", writes=holder_setup(),
+                     packets=holder_traffic(), delivered=True, trend=True, deadline=HOLDER_DEADLINE,
+                     quiet=HOLDER_DEADLINE + 40),
     ]
 
 
@@ -449,6 +462,48 @@ def heads_traffic(rounds=12, period=201):
                                   flags=FLAG_DEADLINE))
             free_at[inp] = sop + words
     return packets
+
+
+def holder_setup():
+    """Output 1 is reserved for input 1 in slots 0 mod 4 and output 2 for
+    input 2 in slots 2 mod 4. Input 0 multicasts to both outputs and input 3
+    sends to output 1, best effort, with every cap open."""
+    setup = [stream_write(0xBC, 1 << 1, reserved=True), stream_write(0xBD, 1 << 2, reserved=True)]
+    setup += [stream_write(0xBE, (1 << 1) | (1 << 2)), stream_write(0xBF, 1 << 1)]
+    setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(reserved=32, best_effort=32, multicast=32, minimum=0))
+              for p in range(4)]
+    setup += calendar(lambda s: {1: 1} if s % 4 == 0 else {2: 2} if s % 4 == 2 else {})
+    return setup + [(ADDRESS_CONTROL, 1)]
+
+
+def holder_traffic(rounds=16, period=121, lead=64):
+    """Inputs 1 and 2 send one 8-word reserved packet every 16 cycles, one
+    cell for each reservation, and each keeps one packet queued ahead, so a
+    reserved head waits for every reservation. Each round sends one multicast
+    packet of input 0 and two single-cell packets of input 3, in either order
+    and 0 to 2 cycles apart, and the period turns the multicast sop through
+    every cycle of the 16-cycle calendar pattern. The round's packets must
+    leave within HOLDER_DEADLINE of their sops, and the streams must not fall
+    behind."""
+    streams = []
+    count = (lead + rounds * period + HOLDER_DEADLINE) // 16
+    for k in range(count):
+        for inp, stream in ((1, 0xBC), (2, 0xBD)):
+            streams.append(packet(inp, stream, 8, empty=(k + inp) % 8, gap=8 if k > 1 else 0, measure=True))
+    rounds_traffic = []
+    free_at = {0: 0, 3: 0}
+    for r in range(rounds):
+        start = lead + period * r
+        unicast_sop = start + (r % 3 if r % 2 else -(r % 3))
+        words = 8 - r % 4
+        rounds_traffic.append(packet(0, 0xBE, words, empty=r % 8, gap=start - free_at[0], flags=FLAG_DEADLINE))
+        free_at[0] = start + words
+        first, second = 1 + (5 * r) % 8, 8 - r % 3
+        rounds_traffic.append(packet(3, 0xBF, first, empty=(r + 3) % 8, gap=unicast_sop - free_at[3],
+                                     flags=FLAG_DEADLINE))
+        rounds_traffic.append(packet(3, 0xBF, second, empty=(r + 5) % 8, flags=FLAG_DEADLINE))
+        free_at[3] = unicast_sop + first + second
+    return streams + rounds_traffic
 
 
 def test_credits():
