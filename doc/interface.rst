@@ -226,14 +226,14 @@ counts again. Words without sop that follow a cut packet, or one dropped whole o
 decided, are discarded without a count until the next sop.
 
 The strip bit is known at the link from the cycle after the packet's first cell is filed in its
-queue. With the sop on the pins in cycle 0, the pause after the first link cell is judged in cycle 9,
-when word 8 would be in the input register, so the bit is in time if the first cell is filed by the
-end of cycle 8. It is filed as cycle 3 ends when the table answers at once, and up to 2 cycles later
-after the longest wait for the table (specification, 3.3 and 4). A packet whose sop finds first cells of earlier packets still
-waiting on the pending list of its port is filed later, because each of those cells takes a lookup
-first, and it can miss cycle 8. A pause judged before the bit is known is not a gap. The packet is
-then forwarded as for a sender that is not bound, and a pause longer than ``STALL_TIMEOUT`` still
-cuts it (specification, 3.10).
+queue. With the sop on the pins in cycle 0, the pause after the first link cell is judged in cycle
+9, when word 8 would be in the input register, so the bit is in time if the first cell is filed by
+the end of cycle 8. It is filed as cycle 3, 4 or 5 ends, even while the seven other ports and the
+control interface use the table (specification, 4). A packet whose sop finds first cells of earlier
+packets still waiting on the pending list of its port is filed later, because each of those cells
+takes a lookup first, and it can miss cycle 8. A pause judged before the bit is known is not a gap.
+The packet is then forwarded as for a sender that is not bound, and a pause longer than
+``STALL_TIMEOUT`` still cuts it (specification, 3.10).
 
 3.5 Transmitted packets
 -----------------------

@@ -760,7 +760,8 @@ Cycle   Step
 1       taken by the input register, written to the queue RAM at
         ``core_phase`` 0, lookup requested
 3       lookup result back in the ingress, cell filed in its queue as the
-        cycle ends, when the table serves the lookup at once
+        cycle ends, when the table serves the lookup at once and the cycle
+        is not the last of its slot
 4       request registered in the ingress, and copied beside the arbiter as the
         cycle ends
 5       match for the slot that starts in cycle 6, grant registered halfway
@@ -775,23 +776,27 @@ s + 2   on the tx pins
 The transmit register takes a word on the edge that stores it when the egress buffer is empty (3.8),
 so the first word of a cell leaves two cycles after its slot starts. A lookup that waits behind
 those of the seven other ports (3.3) is granted up to 7 ``clk_core`` cycles later than one served at
-once, and its cell is then filed as cycle 4 or 5 ends. Which slot the cell takes depends on the slot
-quarter of cycle 0, as listed below.
+once. A wait of up to 3 cycles still files the cell as cycle 3 ends, and a longer one as cycle 4
+ends. Cells are filed only in the first three quarters of a slot, because the ingress takes the
+slot's grant in the last ``clk_div2`` cycle, so a cell due in the last quarter is filed one cycle
+later. A control access among the lookups delays none of them. The filing cycle and the slot that
+the cell takes therefore depend on the slot quarter of cycle 0, as listed below.
 
-==================  ==========  =======================  ===============================
-Quarter of cycle 0  Slot start  Latency, lookup at once  Latency, lookup that waits
-==================  ==========  =======================  ===============================
-0                   8           10                       10
-1                   7           9                        9
-2                   6 or 10     8                        12 when it waits 4 cycles or more
-3                   9           11                       11
-==================  ==========  =======================  ===============================
+==================  ==============  ==============  ==========  ================  =================================
+Quarter of cycle 0  Filed, at once  Filed, waiting  Slot start  Latency, at once  Latency, waiting
+==================  ==============  ==============  ==========  ================  =================================
+0                   4               4               8           10                10
+1                   3               4               7           9                 9
+2                   3               4               6 or 10     8                 12 when it waits 4 cycles or more
+3                   3               5               9           11                11
+==================  ==============  ==============  ==========  ================  =================================
 
 In quarter 1 a cell whose lookup waits 7 cycles is filed as cycle 4 ends, just in time for the
-request of the slot in cycle 7, which is registered in cycle 5. In quarter 2 only the first 4
-lookups return in time for the slot in cycle 6, so when more than four ports start a packet in that
-cycle, the others use the slot in cycle 10. The worst case is therefore 12 cycles, which meets the
-target with no margin.
+request of the slot in cycle 7, which is registered in cycle 5. In quarter 3 a cell filed as cycle 5
+ends is in time for the slot in cycle 9, whose request is registered in cycle 7. In quarter 2 only
+the first 4 lookups return in time for the slot in cycle 6, so when more than four ports start a
+packet in that cycle, the others use the slot in cycle 10. The worst case is therefore 12 cycles,
+which meets the target with no margin.
 
 A stripped packet is counted from its first forwarded word, which is on the rx pins in cycle 1 when
 the header is there in cycle 0. While its sender is bound by a credit (3.5), a stripped head cell is
