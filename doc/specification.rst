@@ -736,6 +736,20 @@ packet's bit (3.6). The arbiter frees every output the packet holds and has each
 close the packet. A packet whose first cell is still queued holds no output, so its cut sends no
 abort, and a packet ahead of it in the same queue keeps its outputs and leaves whole.
 
+The last three causes are link cuts, which the receive link makes: the link going down, a receive
+error that ends the packet (a gap, an early sop or an overrun inside an open packet, interface
+specification, 3.4) and ``STALL_TIMEOUT``. A link cut can also reach a packet whose first cell is
+still on the lookup-pending list (3.3). That packet holds no queue entry and no output, so the cut
+only marks its first cell and sends no abort. The marked cell keeps its place on the list and its
+lookup is still made. In the ``clk_div2`` cycle that would have filed it, once the lookup has
+returned, the cell is freed instead, and the packet's later cells on the list, however many, are
+freed as each reaches its head. The ingress takes link cuts in the first ``clk_div2`` cycle of a
+``clk_div4`` cycle and files cells in the second. A cut seen in the ``clk_div4`` cycle in which the
+first cell would be filed therefore marks it, a cut seen in any later cycle finds the cell queued,
+and no cell is filed after its packet was cut. Such a packet counts ``rx_truncated`` once, at the
+cut, and neither ``rx_packet`` nor a drop counter. A gap, an early sop or an overrun also counts
+``rx_link_error``.
+
 A cut can also come while a stripped cell of the packet is being read. Its last word is word 0 of
 the packet's next storage cell (3.5), which the cut would free with the rest of the packet. The
 ingress keeps that storage cell until the slot boundary and frees it there behind the slot cell,
