@@ -699,8 +699,12 @@ written bit is 0 ends the packet. It is sent with eop, data 0 and empty 0, the r
 discarded, and ``tx_truncated`` counts it. When the arbiter asks for a close, the egress ends the
 open packet with a closing word, which has eop set, data 0 and empty 0. Every earlier cell of an
 open packet holds 8 words, so the closing word always starts a link cell of its own and waits for a
-credit. The egress sends it after the last word of any cell already granted to the packet, and
-before the next packet's first word.
+credit. The arbiter asks for a close in place of a cell, for the first slot whose match follows the
+abort and finds the output ready, and starts no new packet on the output in that match (3.6). For an
+abort that reaches the arbiter in slot N the closing word is therefore stored as slot cycle 7 of
+slot N + 1 ends if the output is ready in the match of slot N, and otherwise at the same point of a
+later slot. It follows the last word of any cell already granted to the packet, and it is stored at
+least one slot ahead of the next packet's first word, so the buffer always sends it first.
 
 When its transmit link comes up, the egress discards whatever arrives for 4 slots (32 ``clk_div2``
 cycles) before it offers the output to the arbiter again, because cells granted before the arbiter
