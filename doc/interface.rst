@@ -342,11 +342,13 @@ cases:
 
 The response to a register access is valid from the second ``clk_div2`` cycle after the cycle of its
 handshake (handshake in cycle n, ``s_axi_rvalid`` or ``s_axi_bvalid`` first high in cycle n + 2), or
-later while another access is being served. A ``COUNTER`` read also waits for its kind in the counter rotation (4.2).
-Table and calendar accesses wait for the sweep after reset and then for a free RAM cycle. The table
-serves each requester within 9 ``clk_core`` cycles, and the calendar RAM is free in every
-``clk_div2`` cycle but the one in which the arbiter reads it. A ``CALENDAR`` access is therefore
-answered at most 5 ``clk_div2`` cycles later than a register access (reads 4 or 5, writes 3 or 4).
+later while another access is being served. A ``COUNTER`` read also waits for its kind in the
+counter rotation (4.2). Table and calendar accesses wait for the sweep after reset and then for a
+free RAM cycle. The table serves the control interface in a cycle without a pending port lookup
+(specification, 3.3), and the calendar RAM is free in every ``clk_div2`` cycle but the one in which
+the arbiter reads it. A ``STREAM`` access is therefore answered at most 8 ``clk_div2`` cycles later
+than a register access (reads and writes 4 while no port looks up, 4 to 8 while ports do), and a
+``CALENDAR`` access at most 5 (reads 4 or 5, writes 3 or 4).
 
 5.2 Map
 -------
@@ -477,8 +479,9 @@ their outcome. Where the order is free, either order can occur and both results 
 |                                              | sets the bit at the edge of the clear or later, and the bit stays set. A |
 |                                              | pulse sampled earlier is cleared by the write.                           |
 +----------------------------------------------+--------------------------------------------------------------------------+
-| Lookups from several ports and control in    | They are served in turn, each within the bound of section 5.1.           |
-| one cycle                                    |                                                                          |
+| Lookups from several ports and control in    | The ports are served round robin, and control only in a ``clk_core``     |
+| one cycle                                    | cycle in which no port lookup is pending (specification, 3.3). A         |
+|                                              | ``STREAM`` access is answered within the bound of section 5.1.           |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | Reservations for one output less than two    | Not checked. Each is served when the output is ready (specification,     |
 | slots apart                                  | 5.7). At an ``EGRESS_DEPTH`` below 9, a cell granted just before the     |
