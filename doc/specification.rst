@@ -699,8 +699,12 @@ written bit is 0 ends the packet. It is sent with eop, data 0 and empty 0, the r
 discarded, and ``tx_truncated`` counts it. When the arbiter asks for a close, the egress ends the
 open packet with a closing word, which has eop set, data 0 and empty 0. Every earlier cell of an
 open packet holds 8 words, so the closing word always starts a link cell of its own and waits for a
-credit. The egress sends it after the last word of any cell already granted to the packet, and
-before the next packet's first word.
+credit. The arbiter asks for a close in place of a cell, for the first slot whose match follows the
+abort and finds the output ready, and starts no new packet on the output in that match (3.6). For an
+abort that reaches the arbiter in slot N the closing word is therefore stored as slot cycle 7 of
+slot N + 1 ends if the output is ready in the match of slot N, and otherwise at the same point of a
+later slot. It follows the last word of any cell already granted to the packet, and it is stored at
+least one slot ahead of the next packet's first word, so the buffer always sends it first.
 
 When its transmit link comes up, the egress discards whatever arrives for 4 slots (32 ``clk_div2``
 cycles) before it offers the output to the arbiter again, because cells granted before the arbiter
@@ -736,6 +740,20 @@ packet's bit (3.6). The arbiter frees every output the packet holds and has each
 close the packet. A packet whose first cell is still queued holds no output, so its cut sends no
 abort, and a packet ahead of it in the same queue keeps its outputs and leaves whole.
 
+The last three causes are link cuts, which the receive link makes: the link going down, a receive
+error that ends the packet (a gap, an early sop or an overrun inside an open packet, interface
+specification, 3.4) and ``STALL_TIMEOUT``. A link cut can also reach a packet whose first cell is
+still on the lookup-pending list (3.3). That packet holds no queue entry and no output, so the cut
+only marks its first cell and sends no abort. The marked cell keeps its place on the list and its
+lookup is still made. In the ``clk_div2`` cycle that would have filed it, once the lookup has
+returned, the cell is freed instead, and the packet's later cells on the list, however many, are
+freed as each reaches its head. The ingress takes link cuts in the first ``clk_div2`` cycle of a
+``clk_div4`` cycle and files cells in the second. A cut seen in the ``clk_div4`` cycle in which the
+first cell would be filed therefore marks it, a cut seen in any later cycle finds the cell queued,
+and no cell is filed after its packet was cut. Such a packet counts ``rx_truncated`` once, at the
+cut, and neither ``rx_packet`` nor a drop counter. A gap, an early sop or an overrun also counts
+``rx_link_error``.
+
 A cut can also come while a stripped cell of the packet is being read. Its last word is word 0 of
 the packet's next storage cell (3.5), which the cut would free with the rest of the packet. The
 ingress keeps that storage cell until the slot boundary and frees it there behind the slot cell,
@@ -760,7 +778,8 @@ Cycle   Step
 1       taken by the input register, written to the queue RAM at
         ``core_phase`` 0, lookup requested
 3       lookup result back in the ingress, cell filed in its queue as the
-        cycle ends, when the table serves the lookup at once
+        cycle ends, when the table serves the lookup at once and the cycle
+        is not the last of its slot
 4       request registered in the ingress, and copied beside the arbiter as the
         cycle ends
 5       match for the slot that starts in cycle 6, grant registered halfway
@@ -775,23 +794,27 @@ s + 2   on the tx pins
 The transmit register takes a word on the edge that stores it when the egress buffer is empty (3.8),
 so the first word of a cell leaves two cycles after its slot starts. A lookup that waits behind
 those of the seven other ports (3.3) is granted up to 7 ``clk_core`` cycles later than one served at
-once, and its cell is then filed as cycle 4 or 5 ends. Which slot the cell takes depends on the slot
-quarter of cycle 0, as listed below.
+once. A wait of up to 3 cycles still files the cell as cycle 3 ends, and a longer one as cycle 4
+ends. Cells are filed only in the first three quarters of a slot, because the ingress takes the
+slot's grant in the last ``clk_div2`` cycle, so a cell due in the last quarter is filed one cycle
+later. A control access among the lookups delays none of them. The filing cycle and the slot that
+the cell takes therefore depend on the slot quarter of cycle 0, as listed below.
 
-==================  ==========  =======================  ===============================
-Quarter of cycle 0  Slot start  Latency, lookup at once  Latency, lookup that waits
-==================  ==========  =======================  ===============================
-0                   8           10                       10
-1                   7           9                        9
-2                   6 or 10     8                        12 when it waits 4 cycles or more
-3                   9           11                       11
-==================  ==========  =======================  ===============================
+==================  ==============  ==============  ==========  ================  =================================
+Quarter of cycle 0  Filed, at once  Filed, waiting  Slot start  Latency, at once  Latency, waiting
+==================  ==============  ==============  ==========  ================  =================================
+0                   4               4               8           10                10
+1                   3               4               7           9                 9
+2                   3               4               6 or 10     8                 12 when it waits 4 cycles or more
+3                   3               5               9           11                11
+==================  ==============  ==============  ==========  ================  =================================
 
 In quarter 1 a cell whose lookup waits 7 cycles is filed as cycle 4 ends, just in time for the
-request of the slot in cycle 7, which is registered in cycle 5. In quarter 2 only the first 4
-lookups return in time for the slot in cycle 6, so when more than four ports start a packet in that
-cycle, the others use the slot in cycle 10. The worst case is therefore 12 cycles, which meets the
-target with no margin.
+request of the slot in cycle 7, which is registered in cycle 5. In quarter 3 a cell filed as cycle 5
+ends is in time for the slot in cycle 9, whose request is registered in cycle 7. In quarter 2 only
+the first 4 lookups return in time for the slot in cycle 6, so when more than four ports start a
+packet in that cycle, the others use the slot in cycle 10. The worst case is therefore 12 cycles,
+which meets the target with no margin.
 
 A stripped packet is counted from its first forwarded word, which is on the rx pins in cycle 1 when
 the header is there in cycle 0. While its sender is bound by a credit (3.5), a stripped head cell is
