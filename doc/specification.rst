@@ -632,19 +632,25 @@ input with owed reservations, which is served once the packets that hold its out
 a packet, and no reservation, hold-off or token holds cells for good under any calendar that the
 interface specification (5.5) allows.
 
-The wavefront stage serves each output in rounds. Within a round an output gives each input one
-turn, and it grants an input that has had its turn only in a match in which no input without a turn
-requests it in that stage. An input has had its turn when the output granted it, or when the output
-was open to it, considered its request and the wavefront gave it another output. A round ends at the
-first match at which no input without a turn has an eligible new unicast head for the output,
-whether held off, served by another stage or neither. That match starts the next round, and passes
-over the input served last when another one requests. While k inputs wait for an output and nothing
-else serves them, the output therefore grants them one packet each in every round of k grants,
-whatever the pattern in which it is ready. An output can stay idle in a match in which every input
-without a turn that requests it takes another output in the wavefront. Those inputs have then had
-their turn, so this costs at most one match for each input in each round. The masks of the rounds
-come from registers and are formed beside the reserved stage, so they meet the wavefront only at its
-request inputs.
+The wavefront stage serves the inputs of each output in the order of their last turns on it, which
+the output keeps and which reset sets to the lower-numbered inputs first. An input has had its turn
+when the output granted it, or when the output was open, saw its request and the wavefront gave the
+input another output. The inputs that have had their turn in a match move behind all the others and
+keep their order among themselves. The wavefront meets the requests for an output in a sequence that
+the priority diagonal sets, and the output sees a request only when its input has waited longer than
+every input that requests the output in this stage later in that sequence, counting only inputs that
+no earlier stage can serve and that do not hold a claiming token. The first request that the output
+meets is therefore that of the longest-waiting input, and the output goes to another input only when
+that one takes another output in the same match.
+
+While k inputs wait for an output and nothing else serves them, the output grants them one packet
+each in a fixed cyclic order, so every one of them is served once in any k consecutive grants,
+whatever the pattern in which the output is ready. An input that is held off or served by an earlier
+stage keeps its place ahead of the inputs that the output serves meanwhile. An output can stay idle
+in a match in which every input that it sees takes another output in the wavefront. Each of those
+inputs has then had its turn, so the output loses at most one match for each turn that an input
+takes elsewhere. The order and the masks come from registers and are formed beside the reserved
+stage, so they meet the wavefront only at its request inputs.
 
 Each grant charges every one of its outputs 8 words and one transmit credit, and so does a close,
 because the closing word is a link cell of its own (3.8). The egress gives words back as they leave

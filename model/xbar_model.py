@@ -615,8 +615,7 @@ class Model:
         self.token = 0
         self.diagonal = 0
         self.owed = [[0] * PORTS for _ in range(PORTS)]
-        self.round_served = [set() for _ in range(PORTS)]
-        self.last_served = [None] * PORTS
+        self.turn_order = [list(range(PORTS)) for _ in range(PORTS)]
         self.grants = {}
         self.latencies = []
         self.activity = 0
@@ -775,33 +774,26 @@ class Model:
                 blocked = cell.flow.destinations
             break
 
-        # Wavefront over unicast heads, with one turn for each waiting input
-        # in each round of an output
+        # Wavefront over unicast heads. An output sees an input's request
+        # only when that input has waited longer for its turn than every
+        # input that requests the output later in the wave.
         requests = {}
-        waiting = [set() for _ in range(PORTS)]
         for inp in range(PORTS):
             for queue_index, cell in heads[inp]:
                 if queue_index == Ingress.MULTICAST_QUEUE or not cell.first:
                     continue
                 output = queue_index % PORTS
-                waiting[output].add(inp)
                 if taken_input[inp] or blocked >> output & 1 or closed(output, inp):
                     continue
                 if (inp, output) not in requests or queue_index < requests[(inp, output)][0]:
                     requests[(inp, output)] = (queue_index, cell)
         considered = {}
-        ended = [False] * PORTS
         for output in range(PORTS):
-            available = {inp for (inp, o) in requests if o == output}
-            fresh = available - self.round_served[output]
-            if fresh:
-                considered[output] = fresh
-            elif waiting[output] - self.round_served[output]:
-                considered[output] = available
-            else:
-                ended[output] = True
-                others = available - {self.last_served[output]}
-                considered[output] = others or available
+            rank = {inp: place for place, inp in enumerate(self.turn_order[output])}
+            step = {inp: (output - self.diagonal - inp) % PORTS for inp in range(PORTS)}
+            available = [inp for (inp, o) in requests if o == output]
+            considered[output] = {inp for inp in available
+                                  if not any(step[k] > step[inp] and rank[k] < rank[inp] for k in available)}
         open_output = [not taken_output[o] and ready[o] and self.owner[o] is None
                        and not blocked >> o & 1 and not owed_any[o] for o in range(PORTS)]
         wave_granted = {}
@@ -817,15 +809,13 @@ class Model:
                 if outputs is not None:
                     grant(inp, request[0], request[1], outputs)
                     wave_granted[inp] = output
+
+        # Inputs that had their turn move behind the others, in their order
         for output in range(PORTS):
-            turns = {inp for inp in considered[output] if inp in wave_granted} if open_output[output] else set()
-            if ended[output]:
-                self.round_served[output] = turns
-            else:
-                self.round_served[output] |= turns
-            winners = [inp for inp, o in wave_granted.items() if o == output]
-            if winners:
-                self.last_served[output] = winners[0]
+            if not open_output[output]:
+                continue
+            turns = [inp for inp in self.turn_order[output] if inp in considered[output] and inp in wave_granted]
+            self.turn_order[output] = [inp for inp in self.turn_order[output] if inp not in turns] + turns
         self.diagonal = (self.diagonal + 1) % PORTS
 
         # Owed reservations, as the match leaves them

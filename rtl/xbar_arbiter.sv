@@ -670,7 +670,6 @@ module xbar_arbiter
   // diagonal, so the diagonal moves by rotating rows, and the output masks,
   // which settle last, need no rotation.
   logic [7:0]      row_request [8];
-  logic [7:0]      row_new [8];
   logic [7:0]      row_reserved_request [8];
   logic [7:0]      row_of [8];
   logic [7:0][2:0] row_input;
@@ -685,7 +684,6 @@ module xbar_arbiter
   always_ff @(posedge clk_div2) begin
     for (int r = 0; r < 8; r++) begin
       row_request[r]          <= plan_wave[3'(r) + priority_diagonal];
-      row_new[r]              <= plan_new_reserved[3'(r) + priority_diagonal] | plan_new_best_effort[3'(r) + priority_diagonal];
       row_reserved_request[r] <= plan_new_reserved[3'(r) + priority_diagonal];
       row_busy[r]             <= plan_busy[3'(r) + priority_diagonal];
       row_input[r]            <= 3'(r) + priority_diagonal;
@@ -839,42 +837,65 @@ module xbar_arbiter
   // stays out of it even when the reserved stage then takes one of its
   // outputs, so every row is known from registers.
   //
-  // Round robin. Each column keeps the rows it has served in its round and
-  // the row it served last, both held in row order. A column sees only the
-  // requests of rows outside its round while any of them is enabled. A round
-  // ends when no row outside it waits with a new packet for the column, held
-  // off or busy or not, and the first match of the next round passes over
-  // the row served last if another row requests. These masks come from
-  // registers and settle beside the reserved stage.
+  // Round robin. Each column keeps the order in which its rows last had a
+  // turn, held in row order. A column sees a row's request only when that
+  // row has waited longer than every enabled row that requests the column
+  // later in its wavefront order, so the wave meets the longest waiting
+  // requester first. The mask comes from registers and settles beside the
+  // reserved stage.
   logic [7:0] close_now;
   logic [7:0] column_enable;
   logic [7:0] row_enable;
   logic [7:0] row_abort;
-  logic [7:0] round_served [8];
-  logic [7:0] last_served [8];
-  logic [7:0] column_fresh;
-  logic [7:0] column_unserved;
-  logic [7:0] column_other;
+  logic [7:0] row_eligible [8];
+  logic [7:0] turn_order [28];
+  logic [7:0] waited_longer [8][8];
+  logic [7:0] request_later [8];
   logic [7:0] wave_request [8];
   logic [7:0] wave_grant [8];
   logic [7:0] row_granted;
   logic [7:0] column_granted;
 
+  // Rows a < b share one order register, whose bit c is set while row a
+  // has waited longer than row b for column c
+  function automatic int pair_index(input int a, input int b);
+    return 7 * a - a * (a - 1) / 2 + b - a - 1;
+  endfunction
+
   always_comb begin
     close_now     = close_pending & output_ok;
     column_enable = column_open & ~reserved_taken;
-    column_fresh    = '0;
-    column_unserved = '0;
-    column_other    = '0;
     for (int r = 0; r < 8; r++) begin
-      row_abort[r]  = (abort_valid & row_of[r]) != 8'd0;
-      row_enable[r] = !row_busy[r] && !(token_ready && row_token[r]);
-      column_fresh    = column_fresh | (row_enable[r] ? row_request[r] & ~round_served[r] : 8'd0);
-      column_unserved = column_unserved | (row_new[r] & ~round_served[r]);
-      column_other    = column_other | (row_enable[r] ? row_request[r] & ~last_served[r] : 8'd0);
+      row_abort[r]    = (abort_valid & row_of[r]) != 8'd0;
+      row_enable[r]   = !row_busy[r] && !(token_ready && row_token[r]);
+      row_eligible[r] = row_enable[r] ? row_request[r] : 8'd0;
     end
+
+    for (int a = 0; a < 8; a++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (a < b) begin
+          waited_longer[a][b] = turn_order[pair_index(a, b)];
+        end
+        else if (a > b) begin
+          waited_longer[a][b] = ~turn_order[pair_index(b, a)];
+        end
+        else begin
+          waited_longer[a][b] = 8'd0;
+        end
+      end
+    end
+
+    // Column c meets row r at wave step (r + c) mod 8
     for (int r = 0; r < 8; r++) begin
-      wave_request[r] = row_request[r] & ~(column_fresh & round_served[r]) & ~(~column_unserved & column_other & last_served[r]);
+      for (int c = 0; c < 8; c++) begin
+        request_later[r][c] = 1'b0;
+        for (int k = 0; k < 8; k++) begin
+          if ((k + c) % 8 > (r + c) % 8) begin
+            request_later[r][c] = request_later[r][c] | (row_eligible[k][c] & waited_longer[k][r][c]);
+          end
+        end
+      end
+      wave_request[r] = row_request[r] & ~request_later[r];
     end
   end
 
@@ -1114,33 +1135,36 @@ module xbar_arbiter
     end
   end
 
-  // Round robin state. A row that a column considered while it was open has
-  // had its turn there when the wavefront gave it this or another column. A
-  // column whose round has ended starts the next one with this match's
-  // turns. The rows move by one with the diagonal.
-  logic [7:0] round_turn [8];
-  logic [7:0] round_next [8];
-  logic [7:0] last_next [8];
+  // Round robin order. A row that a column offered its turn to, while the
+  // column was open, has had that turn when the wavefront gave it this or
+  // another column, and moves behind every row that has not. The rows move
+  // by one with the diagonal. Reset puts the lower rows first.
+  logic [7:0] turn_taken [8];
+  logic [7:0] order_next [8][8];
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      round_turn[r] = row_enable[r] && row_granted[r] ? wave_request[r] & column_enable : 8'd0;
-      round_next[r] = (column_unserved & round_served[r]) | round_turn[r];
-      last_next[r]  = (column_granted & wave_grant[r]) | (~column_granted & last_served[r]);
+      turn_taken[r] = row_enable[r] && row_granted[r] ? wave_request[r] & column_enable : 8'd0;
+    end
+    for (int a = 0; a < 8; a++) begin
+      for (int b = 0; b < 8; b++) begin
+        order_next[a][b] = (turn_taken[b] & ~turn_taken[a])
+                         | (waited_longer[a][b] & ~(turn_taken[a] & ~turn_taken[b]));
+      end
     end
   end
 
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
-      for (int r = 0; r < 8; r++) begin
-        round_served[r] <= '0;
-        last_served[r]  <= '0;
+      for (int p = 0; p < 28; p++) begin
+        turn_order[p] <= 8'hFF;
       end
     end
     else if (match_cycle) begin
-      for (int r = 0; r < 8; r++) begin
-        round_served[r] <= round_next[3'(r) + 3'd1];
-        last_served[r]  <= last_next[3'(r) + 3'd1];
+      for (int a = 0; a < 7; a++) begin
+        for (int b = a + 1; b < 8; b++) begin
+          turn_order[pair_index(a, b)] <= order_next[(a + 1) % 8][(b + 1) % 8];
+        end
       end
     end
   end
