@@ -1309,20 +1309,31 @@ Run               Cases
 ``latency``       reserved streams on every input without contention, stripped and
                   unstripped, stripped packets of 4 to 9 words, stripped reserved
                   multicast, then a reserved stream beside a best-effort flood of its
-                  output, prints ``FIGURE reserved_latency`` and holds stripped
-                  streams to 11 cycles (4)
-``reserved_odd``  reservations on odd slots for a stream beside a flood from four inputs
+                  output, then every input starting a reserved unstripped packet to
+                  its own output in one cycle, in every slot quarter, prints
+                  ``FIGURE reserved_latency`` over all of them and holds stripped
+                  streams to 11 cycles and unstripped ones to 12 (4)
+``reserved_odd``  reservations on odd slots for a stream beside a flood from four inputs,
+                  a stream reserved every fourth slot beside best-effort packets of 1 to
+                  4 cells, whose worst latency in the last quarter of its packets may
+                  exceed that of the first quarter by one slot at most
 ``contention``    packets of several cells from four inputs for one output with a
                   reservation, header strip on packets of 1 to 33 words, senders bound by
                   a credit that pause between the link cells of stripped packets, header
                   strip from every input to its neighbour output, stripped packets
-                  abandoned by a sop right after their first link cell on a busy output
+                  abandoned by a sop right after their first link cell on a busy output,
+                  2 to 6 inputs with single-cell packets for one output with the
+                  calendar off, each served once before any is served twice
 ``multicast``     multicast sets after the zone masks, two outputs reserved for each of
                   four inputs in every slot with the oldest cell first, broadcast cells
                   under full unicast load, which prints ``FIGURE broadcast_cell_interval``
                   and fails above 8, a reserved multicast set beside a busy output, two
                   inputs that both keep a multicast head for one set, where neither may
-                  get more than two packets in a row
+                  get more than two packets in a row, three multicast heads of inputs
+                  that the calendar names on alternate slots, which must leave within
+                  120 cycles, and a multicast holder whose two outputs carry reserved
+                  streams on alternate slots, whose packets and those queued behind it
+                  must leave within 83 cycles
 ``credits``       input credits exhausted inside stripped packets, an output down with
                   cells queued for it, multicast with a down output and waiting for one,
                   a cap that cuts a packet after its first cell, the closing word, a
@@ -1341,7 +1352,9 @@ Run               Cases
                   reads the last word from the next storage cell, by a gap, by a sender
                   that goes down, by the reserved minimum (refusing the lending cell or
                   a later one) and by ``STALL_TIMEOUT``, on inputs with 2 to 4 free
-                  cells (9.3), a gap in a packet queued behind a short stripped head
+                  cells (9.3), a gap in a packet queued behind a short stripped head,
+                  two early sops in consecutive cycles with the first cut applied in
+                  cycle 6, a cap refusal of a later packet behind a short stripped cell
 ``tables``        register map, strobes and responses, stream, zone mask and calendar
                   writes during traffic
 ``reset_core``    the shortest ``rst_n`` pulse with the links idle, ``rst_n`` alone during
@@ -1353,9 +1366,11 @@ Run               Cases
                   with its link, both links of port 6 down in traffic until the port is
                   idle and then up, and every port idle at once after the traffic, each
                   woken with its first receive credit 1 to 4 cycles later than after the
-                  sender reset alone
+                  sender reset alone, a transmit link that falls in the cycle after the
+                  first word of a short cell
 ``align``         start without a pulse, two agreeing pulses during traffic, stretches of
-                  1, 2 and 3 ``clk_core`` cycles with the links idle
+                  1, 2 and 3 ``clk_core`` cycles with the links idle, a ``STATUS`` clear
+                  of ``align_mismatch`` beside a disagreeing pulse
 ================  ========================================================================
 
 The project script ``tests/depth_sweep`` builds the testbench with ``EGRESS_DEPTH`` at 6, 8 and 12,
