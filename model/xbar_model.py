@@ -614,7 +614,10 @@ class Model:
         self.release_slot = [None] * PORTS
         self.token = 0
         self.diagonal = 0
-        self.owed = [[0] * PORTS for _ in range(PORTS)]
+        self.owed_count = [0] * PORTS
+        self.owed_marks = [set() for _ in range(PORTS)]
+        self.refused = 0
+        self.refused_input = None
         self.turn_order = [list(range(PORTS)) for _ in range(PORTS)]
         self.grants = {}
         self.latencies = []
@@ -676,35 +679,27 @@ class Model:
             grants.append((inp, queue_index, cell, outputs))
 
         # Reservations of this slot. An output with owed reservations is
-        # reserved for the lowest input that holds some, in place of the
-        # calendar entry.
+        # reserved for its lowest marked input, in place of the calendar
+        # entry.
         enabled = bool(registers.control & 1)
         named = [registers.calendar_input(slot, o) if enabled else None for o in range(PORTS)]
         following = [registers.calendar_input(slot + 1, o) if enabled else None for o in range(PORTS)]
-        owed_any = [enabled and any(self.owed[i][o] for i in range(PORTS)) for o in range(PORTS)]
+        owed_any = [enabled and self.owed_count[o] > 0 and bool(self.owed_marks[o]) for o in range(PORTS)]
         holder = [None] * PORTS
         for output in range(PORTS):
             if owed_any[output]:
-                holder[output] = min(i for i in range(PORTS) if self.owed[i][output])
+                holder[output] = min(self.owed_marks[output])
             else:
                 holder[output] = named[output]
         reserved_now = [sum(1 << o for o in range(PORTS) if holder[o] == inp) for inp in range(PORTS)]
         reserved_outputs = [0] * PORTS
         reserved_take = [False] * PORTS
 
-        # Continuation cells of open packets. One on an output reserved for
-        # its input counts as served by the reservation.
-        for inp in range(PORTS):
-            for queue_index, cell in heads[inp]:
-                if not taken_input[inp] and not cell.first:
-                    outputs = can_take(inp, queue_index, cell)
-                    if outputs is not None:
-                        grant(inp, queue_index, cell, outputs)
-                        if queue_index < PORTS and reserved_now[inp] >> queue_index & 1:
-                            reserved_outputs[inp] |= 1 << queue_index
-                            reserved_take[inp] = True
+        # Reserved stage. After a refused claim of the token holder no other
+        # input starts a packet here on the holder's outputs.
+        def refused_for(inp, cell, outputs):
+            return cell.first and inp != self.refused_input and any(self.refused >> o & 1 for o in outputs)
 
-        # Reserved stage
         for inp in range(PORTS):
             if not reserved_now[inp] or taken_input[inp]:
                 continue
@@ -712,10 +707,16 @@ class Model:
             for queue_index, cell in heads[inp]:
                 if queue_index == Ingress.MULTICAST_QUEUE and cell.first:
                     live = sum(1 << o for o in outputs_of(queue_index, cell))
-                    if live and live & ~reserved_now[inp] == 0 and can_take(inp, queue_index, cell):
-                        choice = (queue_index, cell)
+                    outputs = can_take(inp, queue_index, cell)
+                    if live and live & ~reserved_now[inp] == 0 and outputs and not refused_for(inp, cell, outputs):
+                        choice = (queue_index, cell, outputs)
             if choice is None:
-                candidates = [(q, c) for q, c in heads[inp] if q < PORTS and reserved_now[inp] >> q & 1]
+                candidates = []
+                for q, c in heads[inp]:
+                    if q < PORTS and reserved_now[inp] >> q & 1:
+                        outputs = can_take(inp, q, c)
+                        if outputs is not None and not refused_for(inp, c, outputs):
+                            candidates.append((q, c, outputs))
                 oldest = [q for q in self.ingresses[inp].oldest_reserved if reserved_now[inp] >> q & 1]
                 preferred = [x for x in candidates if oldest and x[0] == oldest[0]]
                 if preferred:
@@ -723,12 +724,18 @@ class Model:
                 elif candidates:
                     choice = min(candidates, key=lambda x: x[0])
             if choice is not None:
-                outputs = can_take(inp, choice[0], choice[1])
-                if outputs is not None:
-                    grant(inp, choice[0], choice[1], outputs)
-                    reserved_take[inp] = True
-                    for output in outputs:
-                        reserved_outputs[inp] |= 1 << output
+                grant(inp, choice[0], choice[1], choice[2])
+                reserved_take[inp] = True
+                for output in choice[2]:
+                    reserved_outputs[inp] |= 1 << output
+
+        # Continuation cells of open packets
+        for inp in range(PORTS):
+            for queue_index, cell in heads[inp]:
+                if not taken_input[inp] and not cell.first:
+                    outputs = can_take(inp, queue_index, cell)
+                    if outputs is not None:
+                        grant(inp, queue_index, cell, outputs)
 
         # Heads that a reservation can serve, as they stand at the match
         def reserved_head(inp, output):
@@ -758,8 +765,10 @@ class Model:
         def closed(output, inp):
             return owed_any[output] or (held[output] and following[output] != inp)
 
-        # Multicast token stage
+        # Multicast token stage. A holder refused in the last match claims
+        # past hold-offs and owed closures.
         blocked = 0
+        refused, refused_input = 0, None
         for step in range(PORTS):
             inp = (self.token + step) % PORTS
             multicast = [(q, c) for q, c in heads[inp] if q == Ingress.MULTICAST_QUEUE and c.first]
@@ -767,12 +776,16 @@ class Model:
                 continue
             queue_index, cell = multicast[0]
             outputs = can_take(inp, queue_index, cell)
-            if outputs is not None and not any(closed(o, inp) for o in outputs):
+            relaxed = self.refused and inp == self.refused_input
+            if outputs is not None and (relaxed or not any(closed(o, inp) for o in outputs)):
                 grant(inp, queue_index, cell, outputs)
                 self.token = (inp + 1) % PORTS
             else:
                 blocked = cell.flow.destinations
+                refused = sum(1 << o for o in outputs_of(queue_index, cell))
+                refused_input = inp
             break
+        self.refused, self.refused_input = refused, refused_input
 
         # Wavefront over unicast heads. An output sees an input's request
         # only when that input has waited longer for its turn than every
@@ -819,27 +832,38 @@ class Model:
         self.diagonal = (self.diagonal + 1) % PORTS
 
         # Owed reservations, as the match leaves them
-        for inp in range(PORTS):
+        def waits(inp, output):
+            owner = self.owner[output]
             live = multicast_set(inp)
-            owed_or_named = sum(1 << o for o in range(PORTS) if self.owed[inp][o] or named[o] == inp)
-            for output in range(PORTS):
-                owner = self.owner[output]
-                waits = (reserved_head(inp, output)
-                         or (owner is not None and owner[0] == inp and owner[1] != PORTS + output)
-                         or (live >> output & 1 and live & ~owed_or_named == 0))
-                count = self.owed[inp][output]
-                if not enabled or self.egresses[output].down:
-                    count = 0
-                elif owed_any[output] and holder[output] == inp:
-                    if not waits:
-                        count = 0
-                    elif reserved_outputs[inp] >> output & 1 and named[output] != inp:
-                        count -= 1
-                    elif named[output] == inp and not reserved_take[inp]:
-                        count = min(count + 1, OWED_LIMIT)
-                elif named[output] == inp and waits and (owed_any[output] or not reserved_take[inp]):
-                    count = min(count + 1, OWED_LIMIT)
-                self.owed[inp][output] = count
+            owed_or_named = sum(1 << o for o in range(PORTS) if inp in self.owed_marks[o] or named[o] == inp)
+            return (reserved_head(inp, output)
+                    or (owner is not None and owner[0] == inp and owner[1] != PORTS + output)
+                    or bool(live >> output & 1 and live & ~owed_or_named == 0))
+
+        waiting = [[waits(inp, output) for output in range(PORTS)] for inp in range(PORTS)]
+        for output in range(PORTS):
+            if not enabled or self.egresses[output].down:
+                self.owed_count[output] = 0
+                self.owed_marks[output] = set()
+                continue
+            owed = owed_any[output]
+            pick = holder[output] if owed else None
+            entry = named[output]
+            gain = (entry is not None and waiting[entry][output]
+                    and ((owed and pick != entry) or not reserved_take[entry]))
+            pay = owed and bool(reserved_outputs[pick] >> output & 1) and entry != pick
+            marks = {inp for inp in self.owed_marks[output] if owed and waiting[inp][output]}
+            if gain:
+                marks.add(entry)
+            count = self.owed_count[output]
+            if not owed:
+                count = int(gain)
+            elif gain and not pay:
+                count = min(count + 1, OWED_LIMIT)
+            elif pay and not gain:
+                count -= 1
+            self.owed_count[output] = count
+            self.owed_marks[output] = marks
 
         for inp, queue_index, cell, outputs in grants:
             self.ingresses[inp].dequeue(queue_index)

@@ -443,39 +443,35 @@ module xbar_arbiter
   // --------------------------------------------------------------------------
   // Owed reservations
   // --------------------------------------------------------------------------
-  // Each input keeps a count for each output of the reservations that it
-  // could not use because the output was held, unready or owed to another
-  // input. An output with owed reservations is reserved for the lowest input
-  // that holds some, so the inputs waiting on one output form a fixed order
-  // and no two of them wait for each other.
+  // Each output keeps one count of the reservations that its inputs could
+  // not use because it was held, unready or owed to another input, and a
+  // mark for each input that is owed some. An output with owed reservations
+  // is reserved for its lowest marked input, so the inputs waiting on one
+  // output form a fixed order and no two of them wait for each other.
   localparam logic [5:0] OWED_LIMIT = 6'd32;
 
-  logic [5:0]      owed_count [8][8];
-  logic [7:0]      count_flag [8];
-  logic [7:0]      count_any;
-  logic [7:0]      count_pick [8];
-  logic [7:0]      owed_flag [8];
+  logic [7:0][5:0] owed_count;
+  logic [7:0]      owed_mark [8];
+  logic [7:0]      mark_any;
+  logic [7:0]      mark_lowest [8];
   logic [7:0]      owed_any;
   logic [7:0]      owed_pick [8];
 
   always_comb begin
-    count_any = '0;
+    mark_any = '0;
     for (int i = 0; i < 8; i++) begin
-      for (int o = 0; o < 8; o++) begin
-        count_flag[i][o] = owed_count[i][o] != 6'd0;
-        count_pick[i][o] = count_flag[i][o] && !count_any[o];
-      end
-      count_any = count_any | count_flag[i];
+      mark_lowest[i] = owed_mark[i] & ~mark_any;
+      mark_any       = mark_any | owed_mark[i];
     end
   end
 
-  // The counts change only at the end of the match cycle, so copies taken in
-  // every cycle hold them for the qualification and keep the priority pick
-  // out of cycle 5.
+  // The counts and marks change only at the end of the match cycle, so
+  // copies taken in every cycle keep the priority pick out of cycle 5.
   always_ff @(posedge clk_div2) begin
-    owed_flag <= count_flag;
-    owed_any  <= count_any;
-    owed_pick <= count_pick;
+    for (int o = 0; o < 8; o++) begin
+      owed_any[o] <= owed_count[o] != 6'd0 && mark_any[o];
+    end
+    owed_pick <= mark_lowest;
   end
 
   // --------------------------------------------------------------------------
@@ -496,6 +492,8 @@ module xbar_arbiter
   // holds in cycle 6.
   logic [2:0]      priority_diagonal;
   logic [2:0]      token;
+  logic [7:0]      token_refused;
+  logic [7:0]      plan_refused [8];
   logic [7:0]      ready_next;
   logic [7:0]      owner_kept;
   logic [7:0]      available_next;
@@ -535,6 +533,7 @@ module xbar_arbiter
   logic [2:0]      plan_token_input;
   logic            plan_token_found;
   logic            plan_token_ready;
+  logic            plan_token_relaxed;
   logic            plan_token_block;
 
   always_comb begin
@@ -569,7 +568,7 @@ module xbar_arbiter
       plan_waiting[i]          = first_reserved[i]
                                | (first_multicast[i] && (plan_live[i] & ~plan_holder[i]) == 8'd0 ? plan_live[i] : 8'd0);
       plan_owed_waiting[i]     = first_reserved[i] | (owner_kept & (plan_owned_reserved[i] | plan_owned_multicast[i]))
-                               | (first_multicast[i] && (plan_live[i] & ~(owed_flag[i] | plan_named_for[i])) == 8'd0 ? plan_live[i] : 8'd0);
+                               | (first_multicast[i] && (plan_live[i] & ~(owed_mark[i] | plan_named_for[i])) == 8'd0 ? plan_live[i] : 8'd0);
       plan_held                = plan_held | (plan_holder[i] & plan_waiting[i]);
       plan_new_reserved[i]     = request_reserved[i] & first_reserved[i];
       plan_new_best_effort[i]  = request_best_effort[i] & first_best_effort[i];
@@ -577,7 +576,8 @@ module xbar_arbiter
       plan_tail_best_effort[i] = request_best_effort[i] & ~first_best_effort[i];
 
       // Stage qualifications
-      plan_candidates[i]           = (plan_new_reserved[i] & plan_reserved_now[i] & available_next)
+      plan_refused[i]              = token == 3'(i) ? 8'd0 : token_refused;
+      plan_candidates[i]           = (plan_new_reserved[i] & plan_reserved_now[i] & available_next & ~plan_refused[i])
                                    | (plan_tail_reserved[i] & plan_reserved_now[i] & plan_owned_reserved[i] & owned_ready_next);
       plan_continue_reserved[i]    = plan_tail_reserved[i] & plan_owned_reserved[i] & owned_ready_next;
       plan_continue_best_effort[i] = plan_tail_best_effort[i] & plan_owned_best_effort[i] & owned_ready_next;
@@ -588,7 +588,7 @@ module xbar_arbiter
       plan_multicast_head[i]     = request_multicast[i] && first_multicast[i] && plan_live[i] != 8'd0;
       plan_multicast_tail[i]     = request_multicast[i] && !first_multicast[i] && plan_live[i] != 8'd0;
       plan_multicast_whole[i]    = plan_multicast_head[i] && (plan_live[i] & ~plan_reserved_now[i]) == 8'd0;
-      plan_multicast_reserved[i] = plan_multicast_whole[i] && (plan_live[i] & ~available_next) == 8'd0;
+      plan_multicast_reserved[i] = plan_multicast_whole[i] && (plan_live[i] & (~available_next | plan_refused[i])) == 8'd0;
       plan_continue_multicast[i] = plan_multicast_tail[i] && plan_target[i] != 8'd0 && (plan_target[i] & ~ready_next) == 8'd0;
       plan_continue_any[i]       = plan_continue_multicast[i] || (plan_continue_reserved[i] | plan_continue_best_effort[i]) != 8'd0;
       plan_drain[i]              = (plan_orphan_reserved[i] | plan_orphan_best_effort[i]) != 8'd0
@@ -618,8 +618,16 @@ module xbar_arbiter
       end
     end
 
-    plan_token_ready = plan_token_found && !plan_busy[plan_token_input]
-                    && (plan_live[plan_token_input] & (plan_holdoff[plan_token_input] | plan_owed | ~available_next)) == 8'd0;
+    // A holder refused in the last match is still the first input at the
+    // token, and its claim passes hold-offs and owed closures.
+    plan_token_relaxed = token_refused != 8'd0 && plan_multicast_head[token];
+    if (plan_token_relaxed) begin
+      plan_token_ready = !plan_busy[token] && (plan_live[token] & ~available_next) == 8'd0;
+    end
+    else begin
+      plan_token_ready = plan_token_found && !plan_busy[plan_token_input]
+                      && (plan_live[plan_token_input] & (plan_holdoff[plan_token_input] | plan_owed | ~available_next)) == 8'd0;
+    end
     plan_token_block = plan_token_found && !plan_multicast_reserved[plan_token_input];
   end
 
@@ -631,8 +639,6 @@ module xbar_arbiter
   logic [7:0]      continue_best_effort [8];
   logic [7:0]      orphan_reserved [8];
   logic [7:0]      orphan_best_effort [8];
-  logic [7:0]      reserved_now [8];
-  logic [7:0]      named_now [8];
   logic [7:0]      owed_waiting [8];
   logic [7:0]      owed_now;
   logic [7:0][7:0] multicast_live;
@@ -652,8 +658,6 @@ module xbar_arbiter
       continue_best_effort[i] <= plan_continue_best_effort[i];
       orphan_reserved[i]      <= plan_orphan_reserved[i];
       orphan_best_effort[i]   <= plan_orphan_best_effort[i];
-      reserved_now[i]         <= plan_reserved_now[i];
-      named_now[i]            <= plan_named_for[i];
       owed_waiting[i]         <= plan_owed_waiting[i];
       multicast_live[i]       <= plan_live[i];
       multicast_target[i]     <= plan_target[i];
@@ -677,6 +681,7 @@ module xbar_arbiter
   logic [7:0]      row_busy;
   logic [7:0]      token_of;
   logic [2:0]      token_input;
+  logic            token_found;
   logic            token_ready;
   logic            token_block;
   logic [7:0]      token_outputs;
@@ -696,6 +701,7 @@ module xbar_arbiter
       token_of[i] <= plan_token_input == 3'(i);
     end
     token_input   <= plan_token_input;
+    token_found   <= plan_token_found;
     token_ready   <= plan_token_ready;
     token_block   <= plan_token_block;
     token_outputs <= plan_live[plan_token_input];
@@ -1097,39 +1103,53 @@ module xbar_arbiter
   // --------------------------------------------------------------------------
   // Owed counts. The input that an output is reserved for pays one back with
   // each cell that the reserved stage grants it outside its own calendar
-  // entry, and drops the rest once it has no head left for the output. An
+  // entry, and loses its mark once it has no head left for the output. An
   // input named by the entry gains one when it waits for the output and the
   // match gives it no reserved grant, or when the output is owed to another
-  // input.
+  // input. A count without a marked input is dropped at the next match.
+  logic [7:0] named_now [8];
+  logic [7:0] owed_gain [8];
+  logic [7:0] gain_any;
+  logic [7:0] pay_back;
+  logic [7:0] pick_named;
+
+  always_comb begin
+    gain_any   = '0;
+    pick_named = '0;
+    for (int i = 0; i < 8; i++) begin
+      for (int o = 0; o < 8; o++) begin
+        named_now[i][o] = calendar_enabled && calendar_next[4*o+3] && calendar_next[4*o +: 3] == 3'(i);
+        owed_gain[i][o] = named_now[i][o] && owed_waiting[i][o]
+                       && ((owed_now[o] && !owed_pick[i][o]) || !reserved_take[i]);
+      end
+      gain_any   = gain_any | owed_gain[i];
+      pick_named = pick_named | (owed_pick[i] & named_now[i]);
+    end
+    pay_back = owed_now & reserved_taken & ~pick_named;
+  end
+
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
-      for (int i = 0; i < 8; i++) begin
-        for (int o = 0; o < 8; o++) begin
-          owed_count[i][o] <= 6'd0;
-        end
-      end
+      owed_count <= '0;
+      owed_mark  <= '{default: '0};
     end
     else if (match_cycle) begin
-      for (int i = 0; i < 8; i++) begin
-        for (int o = 0; o < 8; o++) begin
-          if (!calendar_enabled || output_down[o]) begin
-            owed_count[i][o] <= 6'd0;
-          end
-          else if (owed_now[o] && reserved_now[i][o]) begin
-            if (!owed_waiting[i][o]) begin
-              owed_count[i][o] <= 6'd0;
-            end
-            else if (reserved_outputs[i][o] && !named_now[i][o]) begin
-              owed_count[i][o] <= owed_count[i][o] - 6'd1;
-            end
-            else if (named_now[i][o] && !reserved_take[i] && owed_count[i][o] != OWED_LIMIT) begin
-              owed_count[i][o] <= owed_count[i][o] + 6'd1;
-            end
-          end
-          else if (named_now[i][o] && owed_waiting[i][o] && (owed_now[o] || !reserved_take[i])
-                   && owed_count[i][o] != OWED_LIMIT) begin
-            owed_count[i][o] <= owed_count[i][o] + 6'd1;
-          end
+      for (int o = 0; o < 8; o++) begin
+        if (!calendar_enabled || output_down[o]) begin
+          owed_count[o] <= 6'd0;
+        end
+        else if (!owed_now[o]) begin
+          owed_count[o] <= 6'(gain_any[o]);
+        end
+        else if (pay_back[o] && !gain_any[o]) begin
+          owed_count[o] <= owed_count[o] - 6'd1;
+        end
+        else if (gain_any[o] && !pay_back[o] && owed_count[o] != OWED_LIMIT) begin
+          owed_count[o] <= owed_count[o] + 6'd1;
+        end
+        for (int i = 0; i < 8; i++) begin
+          owed_mark[i][o] <= calendar_enabled && !output_down[o]
+                          && ((owed_mark[i][o] && owed_waiting[i][o] && owed_now[o]) || owed_gain[i][o]);
         end
       end
     end
@@ -1173,10 +1193,12 @@ module xbar_arbiter
     if (reset_div2) begin
       priority_diagonal <= 3'd0;
       token             <= 3'd0;
+      token_refused     <= 8'd0;
     end
     else if (match_cycle) begin
       priority_diagonal <= priority_diagonal + 3'd1;
-      token <= token_input + 3'(token_served);
+      token             <= token_input + 3'(token_served);
+      token_refused     <= token_found && !token_served ? token_outputs : 8'd0;
     end
   end
 
