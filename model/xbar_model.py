@@ -618,7 +618,7 @@ class Model:
         self.owed_marks = [set() for _ in range(PORTS)]
         self.refused = 0
         self.refused_input = None
-        self.turn_order = [list(range(PORTS)) for _ in range(PORTS)]
+        self.turn_pointer = [0] * PORTS
         self.grants = {}
         self.latencies = []
         self.activity = 0
@@ -802,13 +802,11 @@ class Model:
                     requests[(inp, output)] = (queue_index, cell)
         considered = {}
         for output in range(PORTS):
-            rank = {inp: place for place, inp in enumerate(self.turn_order[output])}
+            rank = {inp: (inp - self.turn_pointer[output]) % PORTS for inp in range(PORTS)}
             step = {inp: (output - self.diagonal - inp) % PORTS for inp in range(PORTS)}
             available = [inp for (inp, o) in requests if o == output]
             considered[output] = {inp for inp in available
                                   if not any(step[k] > step[inp] and rank[k] < rank[inp] for k in available)}
-        open_output = [not taken_output[o] and ready[o] and self.owner[o] is None
-                       and not blocked >> o & 1 and not owed_any[o] for o in range(PORTS)]
         wave_granted = {}
         for wave in range(PORTS):
             for inp in range(PORTS):
@@ -823,12 +821,11 @@ class Model:
                     grant(inp, request[0], request[1], outputs)
                     wave_granted[inp] = output
 
-        # Inputs that had their turn move behind the others, in their order
-        for output in range(PORTS):
-            if not open_output[output]:
-                continue
-            turns = [inp for inp in self.turn_order[output] if inp in considered[output] and inp in wave_granted]
-            self.turn_order[output] = [inp for inp in self.turn_order[output] if inp not in turns] + turns
+        # The turn passes to the input after the one granted, except on an
+        # output held for the next slot's reservation
+        for inp, output in wave_granted.items():
+            if not held[output]:
+                self.turn_pointer[output] = (inp + 1) % PORTS
         self.diagonal = (self.diagonal + 1) % PORTS
 
         # Owed reservations, as the match leaves them

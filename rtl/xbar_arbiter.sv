@@ -372,10 +372,12 @@ module xbar_arbiter
   // abort names the packet that holds the outputs and not only its queue.
   logic [7:0][16:0] packet_bit;
   logic [7:0][4:0]  granted_queue;
+  logic [7:0]       granted_bit;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       granted_queue[i] = slot_grant_kind[i] == KIND_MULTICAST ? 5'd16 : {1'b0, slot_grant_kind[i] == KIND_BEST_EFFORT, slot_grant_output[i]};
+      granted_bit[i]   = packet_bit[i][granted_queue[i]];
     end
   end
 
@@ -412,7 +414,7 @@ module xbar_arbiter
           owner_input[o] <= slot_select_input[o];
           owner_kind[o]  <= select_kind[o];
           // The packet bit as toggled at this edge
-          owner_packet[o] <= (packet_bit[slot_select_input[o]] & (17'd1 << granted_queue[slot_select_input[o]])) == 17'd0;
+          owner_packet[o] <= !granted_bit[slot_select_input[o]];
         end
       end
     end
@@ -453,25 +455,19 @@ module xbar_arbiter
   logic [7:0][5:0] owed_count;
   logic [7:0]      owed_mark [8];
   logic [7:0]      mark_any;
-  logic [7:0]      mark_lowest [8];
   logic [7:0]      owed_any;
   logic [7:0]      owed_pick [8];
 
+  // The pick settles beside the readiness compare, which is deeper
   always_comb begin
     mark_any = '0;
     for (int i = 0; i < 8; i++) begin
-      mark_lowest[i] = owed_mark[i] & ~mark_any;
-      mark_any       = mark_any | owed_mark[i];
+      owed_pick[i] = owed_mark[i] & ~mark_any;
+      mark_any     = mark_any | owed_mark[i];
     end
-  end
-
-  // The counts and marks change only at the end of the match cycle, so
-  // copies taken in every cycle keep the priority pick out of cycle 5.
-  always_ff @(posedge clk_div2) begin
     for (int o = 0; o < 8; o++) begin
-      owed_any[o] <= owed_count[o] != 6'd0 && mark_any[o];
+      owed_any[o] = owed_count[o] != 6'd0 && mark_any[o];
     end
-    owed_pick <= mark_lowest;
   end
 
   // --------------------------------------------------------------------------
@@ -528,6 +524,19 @@ module xbar_arbiter
   logic [7:0]      plan_multicast_reserved;
   logic [7:0]      plan_continue_multicast;
   logic [7:0]      plan_continue_any;
+  logic [7:0][1:0] plan_drain_kind;
+  logic [7:0][2:0] plan_drain_output;
+  logic [7:0][1:0] plan_continue_kind;
+  logic [7:0][2:0] plan_continue_output;
+  logic [7:0]      plan_continue_outputs [8];
+  logic [7:0][1:0] plan_stage_kind;
+  logic [7:0][2:0] plan_stage_output;
+  logic [7:0]      plan_stage_mask [8];
+  logic [7:0]      plan_oldest_hit;
+  logic [7:0]      plan_lower_found [8];
+  logic [7:0]      plan_reserved_single [8];
+  logic [7:0]      plan_reserved_first;
+  logic [7:0]      plan_reserved_take;
   logic [7:0]      plan_drain;
   logic [7:0]      plan_busy;
   logic [2:0]      plan_token_input;
@@ -594,6 +603,58 @@ module xbar_arbiter
       plan_drain[i]              = (plan_orphan_reserved[i] | plan_orphan_best_effort[i]) != 8'd0
                                 || (plan_multicast_tail[i] && plan_target[i] == 8'd0);
       plan_busy[i]               = plan_drain[i] || plan_multicast_reserved[i] || plan_candidates[i] != 8'd0 || plan_continue_any[i];
+
+      // Drain and continuation picks, reserved queues first
+      plan_drain_kind[i]   = KIND_MULTICAST;
+      plan_drain_output[i] = 3'd0;
+      for (int o = 7; o >= 0; o--) begin
+        if (plan_orphan_best_effort[i][o]) begin
+          plan_drain_kind[i]   = KIND_BEST_EFFORT;
+          plan_drain_output[i] = 3'(o);
+        end
+      end
+      for (int o = 7; o >= 0; o--) begin
+        if (plan_orphan_reserved[i][o]) begin
+          plan_drain_kind[i]   = KIND_RESERVED;
+          plan_drain_output[i] = 3'(o);
+        end
+      end
+
+      plan_continue_kind[i]   = KIND_MULTICAST;
+      plan_continue_output[i] = 3'd0;
+      if (!plan_continue_multicast[i]) begin
+        for (int o = 7; o >= 0; o--) begin
+          if (plan_continue_best_effort[i][o]) begin
+            plan_continue_kind[i]   = KIND_BEST_EFFORT;
+            plan_continue_output[i] = 3'(o);
+          end
+        end
+        for (int o = 7; o >= 0; o--) begin
+          if (plan_continue_reserved[i][o]) begin
+            plan_continue_kind[i]   = KIND_RESERVED;
+            plan_continue_output[i] = 3'(o);
+          end
+        end
+      end
+      plan_continue_outputs[i] = plan_continue_multicast[i] ? plan_target[i] : 8'd1 << plan_continue_output[i];
+
+      // Reserved pick. The oldest reserved head if it can go, else the
+      // lowest-numbered output. A free output holds no packet of the input,
+      // so its head is new.
+      plan_oldest_hit[i]     = plan_candidates[i][oldest_reserved[i]];
+      plan_lower_found[i][0] = 1'b0;
+      for (int o = 1; o < 8; o++) begin
+        plan_lower_found[i][o] = plan_lower_found[i][o-1] || plan_candidates[i][o-1];
+      end
+      plan_reserved_single[i] = plan_oldest_hit[i] ? 8'd1 << oldest_reserved[i] : plan_candidates[i] & ~plan_lower_found[i];
+      plan_reserved_first[i]  = (plan_reserved_single[i] & available_next) != 8'd0;
+      plan_reserved_take[i]   = !plan_drain[i] && (plan_multicast_reserved[i] || plan_candidates[i] != 8'd0);
+
+      // A drain excludes a continuation and a reserved multicast head
+      // excludes both, so they share the stage registers.
+      plan_stage_kind[i]   = plan_drain[i] ? plan_drain_kind[i] : plan_continue_kind[i];
+      plan_stage_output[i] = plan_drain[i] ? plan_drain_output[i] : plan_continue_output[i];
+      plan_stage_mask[i]   = plan_multicast_reserved[i] ? plan_live[i] : plan_continue_outputs[i];
     end
 
     // While a reserved input waits with a head that its reservation in the
@@ -632,38 +693,30 @@ module xbar_arbiter
   end
 
   // Stage inputs
-  logic [7:0]      reserved_candidates [8];
-  logic [7:0]      reserved_new [8];
-  logic [7:0]      oldest_mask [8];
-  logic [7:0]      continue_reserved [8];
-  logic [7:0]      continue_best_effort [8];
-  logic [7:0]      orphan_reserved [8];
-  logic [7:0]      orphan_best_effort [8];
+  logic [7:0]      reserved_single [8];
+  logic [7:0]      reserved_first;
+  logic [7:0]      reserved_take;
   logic [7:0]      owed_waiting [8];
   logic [7:0]      owed_now;
-  logic [7:0][7:0] multicast_live;
-  logic [7:0][7:0] multicast_target;
+  logic [7:0]      stage_mask [8];
+  logic [7:0][1:0] stage_kind;
+  logic [7:0][2:0] stage_output;
   logic [7:0]      reserved_multicast;
-  logic [7:0]      continue_multicast;
   logic [7:0]      continue_any;
   logic [7:0]      drain;
   logic [7:0]      column_open;
 
   always_ff @(posedge clk_div2) begin
     for (int i = 0; i < 8; i++) begin
-      reserved_candidates[i]  <= plan_candidates[i];
-      reserved_new[i]         <= plan_new_reserved[i] & plan_reserved_now[i];
-      oldest_mask[i]          <= 8'd1 << oldest_reserved[i];
-      continue_reserved[i]    <= plan_continue_reserved[i];
-      continue_best_effort[i] <= plan_continue_best_effort[i];
-      orphan_reserved[i]      <= plan_orphan_reserved[i];
-      orphan_best_effort[i]   <= plan_orphan_best_effort[i];
+      reserved_single[i]      <= plan_reserved_single[i];
+      stage_mask[i]           <= plan_stage_mask[i];
+      stage_kind[i]           <= plan_stage_kind[i];
+      stage_output[i]         <= plan_stage_output[i];
       owed_waiting[i]         <= plan_owed_waiting[i];
-      multicast_live[i]       <= plan_live[i];
-      multicast_target[i]     <= plan_target[i];
     end
     reserved_multicast <= plan_multicast_reserved;
-    continue_multicast <= plan_continue_multicast;
+    reserved_first     <= plan_reserved_first;
+    reserved_take      <= plan_reserved_take;
     continue_any       <= plan_continue_any;
     drain              <= plan_drain;
     owed_now           <= plan_owed;
@@ -672,7 +725,8 @@ module xbar_arbiter
 
   // Wavefront rows, token and rotation. Row r holds input r plus the priority
   // diagonal, so the diagonal moves by rotating rows, and the output masks,
-  // which settle last, need no rotation.
+  // which settle last, need no rotation. The rows are rotated in three steps
+  // of 1, 2 and 4, which the request vectors share.
   logic [7:0]      row_request [8];
   logic [7:0]      row_reserved_request [8];
   logic [7:0]      row_of [8];
@@ -680,6 +734,31 @@ module xbar_arbiter
   logic [7:0]      row_token;
   logic [7:0]      row_busy;
   logic [7:0]      token_of;
+  logic [7:0]      plan_token_of;
+  logic [7:0]      diagonal_of;
+  logic [17:0]     rotate_in [8];
+  logic [17:0]     rotate_step [4][8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      plan_token_of[i] = plan_token_input == 3'(i);
+      rotate_in[i]     = {plan_busy[i], plan_token_of[i], plan_new_reserved[i], plan_wave[i]};
+    end
+    rotate_step[0] = rotate_in;
+    for (int s = 0; s < 3; s++) begin
+      for (int r = 0; r < 8; r++) begin
+        rotate_step[s+1][r] = priority_diagonal[s] ? rotate_step[s][(r + (1 << s)) % 8] : rotate_step[s][r];
+      end
+    end
+
+    diagonal_of = 8'd1 << priority_diagonal;
+    for (int r = 0; r < 8; r++) begin
+      row_input[r] = 3'(r) + priority_diagonal;
+      for (int i = 0; i < 8; i++) begin
+        row_of[r][i] = diagonal_of[(i - r + 8) % 8];
+      end
+    end
+  end
   logic [2:0]      token_input;
   logic            token_found;
   logic            token_ready;
@@ -688,18 +767,12 @@ module xbar_arbiter
 
   always_ff @(posedge clk_div2) begin
     for (int r = 0; r < 8; r++) begin
-      row_request[r]          <= plan_wave[3'(r) + priority_diagonal];
-      row_reserved_request[r] <= plan_new_reserved[3'(r) + priority_diagonal];
-      row_busy[r]             <= plan_busy[3'(r) + priority_diagonal];
-      row_input[r]            <= 3'(r) + priority_diagonal;
-      row_token[r]            <= plan_token_input == 3'(r) + priority_diagonal;
-      for (int i = 0; i < 8; i++) begin
-        row_of[r][i] <= 3'(i) == 3'(r) + priority_diagonal;
-      end
+      row_request[r]          <= rotate_step[3][r][7:0];
+      row_reserved_request[r] <= rotate_step[3][r][15:8];
+      row_token[r]            <= rotate_step[3][r][16];
+      row_busy[r]             <= rotate_step[3][r][17];
     end
-    for (int i = 0; i < 8; i++) begin
-      token_of[i] <= plan_token_input == 3'(i);
-    end
+    token_of      <= plan_token_of;
     token_input   <= plan_token_input;
     token_found   <= plan_token_found;
     token_ready   <= plan_token_ready;
@@ -717,57 +790,23 @@ module xbar_arbiter
 
   // Drain. A continuation cell whose packet no longer owns the output (abort,
   // truncation or down) is granted without a select, so the ingress frees it.
-  logic [7:0][1:0] drain_kind;
-  logic [7:0][2:0] drain_output;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      drain_kind[i]   = KIND_MULTICAST;
-      drain_output[i] = 3'd0;
-      for (int o = 7; o >= 0; o--) begin
-        if (orphan_best_effort[i][o]) begin
-          drain_kind[i]   = KIND_BEST_EFFORT;
-          drain_output[i] = 3'(o);
-        end
-      end
-      for (int o = 7; o >= 0; o--) begin
-        if (orphan_reserved[i][o]) begin
-          drain_kind[i]   = KIND_RESERVED;
-          drain_output[i] = 3'(o);
-        end
-      end
-    end
-  end
+  // Its kind and output are picked in cycle 5.
 
   // Reserved. The pick is one-hot, because the outputs it takes mask the
-  // wavefront and the index is only needed for the grant.
-  logic [7:0]      oldest_hit;
-  logic [7:0]      lower_found [8];
-  logic [7:0]      reserved_single [8];
-  logic [7:0]      reserved_take;
+  // wavefront and the index is only needed for the grant. It is made in
+  // cycle 5.
   logic [7:0][7:0] reserved_outputs;
   logic [7:0][2:0] reserved_pick;
-  logic [7:0]      reserved_first;
   logic [7:0]      reserved_taken;
 
   always_comb begin
     reserved_taken = '0;
     for (int i = 0; i < 8; i++) begin
-      reserved_take[i] = !drain[i] && (reserved_multicast[i] || reserved_candidates[i] != 8'd0);
-
-      // Oldest reserved head if it can go, else the lowest-numbered output
-      oldest_hit[i]     = (reserved_candidates[i] & oldest_mask[i]) != 8'd0;
-      lower_found[i][0] = 1'b0;
-      for (int o = 1; o < 8; o++) begin
-        lower_found[i][o] = lower_found[i][o-1] || reserved_candidates[i][o-1];
-      end
-      reserved_single[i] = reserved_candidates[i] & (oldest_mask[i] | (oldest_hit[i] ? 8'd0 : ~lower_found[i]));
-
       if (drain[i]) begin
         reserved_outputs[i] = 8'd0;
       end
       else if (reserved_multicast[i]) begin
-        reserved_outputs[i] = multicast_live[i];
+        reserved_outputs[i] = stage_mask[i];
       end
       else begin
         reserved_outputs[i] = reserved_single[i];
@@ -780,7 +819,6 @@ module xbar_arbiter
           reserved_pick[i] = reserved_pick[i] | 3'(o);
         end
       end
-      reserved_first[i] = (reserved_single[i] & reserved_new[i]) != 8'd0;
     end
   end
 
@@ -788,40 +826,12 @@ module xbar_arbiter
   // of every new packet, because nothing else may use those outputs. Owned
   // outputs of two inputs never overlap, so the picks cannot collide.
   logic [7:0]      continue_go;
-  logic [7:0][1:0] continue_kind;
-  logic [7:0][2:0] continue_output;
   logic [7:0][7:0] continue_outputs;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      continue_go[i] = !drain[i] && !reserved_take[i] && continue_any[i];
-
-      continue_kind[i]   = KIND_MULTICAST;
-      continue_output[i] = 3'd0;
-      if (!continue_multicast[i]) begin
-        for (int o = 7; o >= 0; o--) begin
-          if (continue_best_effort[i][o]) begin
-            continue_kind[i]   = KIND_BEST_EFFORT;
-            continue_output[i] = 3'(o);
-          end
-        end
-        for (int o = 7; o >= 0; o--) begin
-          if (continue_reserved[i][o]) begin
-            continue_kind[i]   = KIND_RESERVED;
-            continue_output[i] = 3'(o);
-          end
-        end
-      end
-
-      if (!continue_go[i]) begin
-        continue_outputs[i] = 8'd0;
-      end
-      else if (continue_multicast[i]) begin
-        continue_outputs[i] = multicast_target[i];
-      end
-      else begin
-        continue_outputs[i] = 8'd1 << continue_output[i];
-      end
+      continue_go[i]      = !drain[i] && !reserved_take[i] && continue_any[i];
+      continue_outputs[i] = continue_go[i] ? stage_mask[i] : 8'd0;
     end
   end
 
@@ -843,30 +853,26 @@ module xbar_arbiter
   // stays out of it even when the reserved stage then takes one of its
   // outputs, so every row is known from registers.
   //
-  // Round robin. Each column keeps the order in which its rows last had a
-  // turn, held in row order. A column sees a row's request only when that
-  // row has waited longer than every enabled row that requests the column
-  // later in its wavefront order, so the wave meets the longest waiting
-  // requester first. The mask comes from registers and settles beside the
-  // reserved stage.
+  // Round robin. Each column keeps the row whose turn comes first, in row
+  // order and as a thermometer (bit j set while that row is j or above), and
+  // ranks the rows cyclically from it. A column sees a row's request only when
+  // no enabled row that requests the column later in its wavefront order
+  // ranks ahead of it, so the wave meets the first requester in turn first.
+  // The mask comes from registers and settles beside the reserved stage.
   logic [7:0] close_now;
   logic [7:0] column_enable;
   logic [7:0] row_enable;
   logic [7:0] row_abort;
   logic [7:0] row_eligible [8];
-  logic [7:0] turn_order [28];
+  logic [7:1] turn_first [8];
+  logic [8:0] first_at_or_above [8];
   logic [7:0] waited_longer [8][8];
+  logic [7:0] column_held;
   logic [7:0] request_later [8];
   logic [7:0] wave_request [8];
   logic [7:0] wave_grant [8];
   logic [7:0] row_granted;
   logic [7:0] column_granted;
-
-  // Rows a < b share one order register, whose bit c is set while row a
-  // has waited longer than row b for column c
-  function automatic int pair_index(input int a, input int b);
-    return 7 * a - a * (a - 1) / 2 + b - a - 1;
-  endfunction
 
   always_comb begin
     close_now     = close_pending & output_ok;
@@ -877,16 +883,22 @@ module xbar_arbiter
       row_eligible[r] = row_enable[r] ? row_request[r] : 8'd0;
     end
 
+    // Row a < b ranks ahead of row b unless the first row lies in a + 1 to b
+    for (int c = 0; c < 8; c++) begin
+      first_at_or_above[c] = {1'b0, turn_first[c], 1'b1};
+    end
     for (int a = 0; a < 8; a++) begin
       for (int b = 0; b < 8; b++) begin
-        if (a < b) begin
-          waited_longer[a][b] = turn_order[pair_index(a, b)];
-        end
-        else if (a > b) begin
-          waited_longer[a][b] = ~turn_order[pair_index(b, a)];
-        end
-        else begin
-          waited_longer[a][b] = 8'd0;
+        for (int c = 0; c < 8; c++) begin
+          if (a < b) begin
+            waited_longer[a][b][c] = !first_at_or_above[c][a+1] || first_at_or_above[c][b+1];
+          end
+          else if (a > b) begin
+            waited_longer[a][b][c] = first_at_or_above[c][b+1] && !first_at_or_above[c][a+1];
+          end
+          else begin
+            waited_longer[a][b][c] = 1'b0;
+          end
         end
       end
     end
@@ -938,8 +950,8 @@ module xbar_arbiter
       stage_outputs[i]      = reserved_outputs[i] | continue_outputs[i] | (token_claim && token_of[i] ? token_outputs : 8'd0);
 
       if (drain[i]) begin
-        stage_grant_kind[i]   = drain_kind[i];
-        stage_grant_output[i] = drain_output[i];
+        stage_grant_kind[i]   = stage_kind[i];
+        stage_grant_output[i] = stage_output[i];
       end
       else if (reserved_take[i]) begin
         if (reserved_multicast[i]) begin
@@ -952,8 +964,8 @@ module xbar_arbiter
         end
       end
       else if (continue_go[i]) begin
-        stage_grant_kind[i]   = continue_kind[i];
-        stage_grant_output[i] = continue_output[i];
+        stage_grant_kind[i]   = stage_kind[i];
+        stage_grant_output[i] = stage_output[i];
       end
       else if (token_claim && token_of[i]) begin
         stage_grant_first[i] = 1'b1;
@@ -1103,27 +1115,32 @@ module xbar_arbiter
   // --------------------------------------------------------------------------
   // Owed counts. The input that an output is reserved for pays one back with
   // each cell that the reserved stage grants it outside its own calendar
-  // entry, and loses its mark once it has no head left for the output. An
-  // input named by the entry gains one when it waits for the output and the
-  // match gives it no reserved grant, or when the output is owed to another
-  // input. A count without a marked input is dropped at the next match.
+  // entry. An input loses its mark once it no longer waits for the output.
+  // The input named by the entry gains one when it waits for the output and
+  // the match gives it no reserved grant, or when the output is owed to
+  // another input. A count without a marked input is dropped at the next
+  // match.
   logic [7:0] named_now [8];
-  logic [7:0] owed_gain [8];
-  logic [7:0] gain_any;
-  logic [7:0] pay_back;
+  logic [7:0] named_taken;
+  logic [7:0] named_waits;
   logic [7:0] pick_named;
+  logic [7:0] owed_gain;
+  logic [7:0] pay_back;
 
   always_comb begin
-    gain_any   = '0;
-    pick_named = '0;
+    named_taken = '0;
+    named_waits = '0;
+    pick_named  = '0;
     for (int i = 0; i < 8; i++) begin
       for (int o = 0; o < 8; o++) begin
         named_now[i][o] = calendar_enabled && calendar_next[4*o+3] && calendar_next[4*o +: 3] == 3'(i);
-        owed_gain[i][o] = named_now[i][o] && owed_waiting[i][o]
-                       && ((owed_now[o] && !owed_pick[i][o]) || !reserved_take[i]);
       end
-      gain_any   = gain_any | owed_gain[i];
-      pick_named = pick_named | (owed_pick[i] & named_now[i]);
+      named_taken = named_taken | (reserved_take[i] ? named_now[i] : 8'd0);
+      named_waits = named_waits | (named_now[i] & owed_waiting[i]);
+      pick_named  = pick_named | (owed_pick[i] & named_now[i]);
+    end
+    for (int o = 0; o < 8; o++) begin
+      owed_gain[o] = named_waits[o] && ((owed_now[o] && !pick_named[o]) || !named_taken[o]);
     end
     pay_back = owed_now & reserved_taken & ~pick_named;
   end
@@ -1139,53 +1156,53 @@ module xbar_arbiter
           owed_count[o] <= 6'd0;
         end
         else if (!owed_now[o]) begin
-          owed_count[o] <= 6'(gain_any[o]);
+          owed_count[o] <= 6'(owed_gain[o]);
         end
-        else if (pay_back[o] && !gain_any[o]) begin
+        else if (pay_back[o] && !owed_gain[o]) begin
           owed_count[o] <= owed_count[o] - 6'd1;
         end
-        else if (gain_any[o] && !pay_back[o] && owed_count[o] != OWED_LIMIT) begin
+        else if (owed_gain[o] && !pay_back[o] && owed_count[o] != OWED_LIMIT) begin
           owed_count[o] <= owed_count[o] + 6'd1;
         end
         for (int i = 0; i < 8; i++) begin
           owed_mark[i][o] <= calendar_enabled && !output_down[o]
-                          && ((owed_mark[i][o] && owed_waiting[i][o] && owed_now[o]) || owed_gain[i][o]);
+                          && ((owed_mark[i][o] && owed_now[o] && owed_waiting[i][o])
+                              || (owed_gain[o] && named_now[i][o]));
         end
       end
     end
   end
 
-  // Round robin order. A row that a column offered its turn to, while the
-  // column was open, has had that turn when the wavefront gave it this or
-  // another column, and moves behind every row that has not. The rows move
-  // by one with the diagonal. Reset puts the lower rows first.
-  logic [7:0] turn_taken [8];
-  logic [7:0] order_next [8][8];
+  // Round robin turn. A column that the wavefront grants, outside a match in
+  // which it is held for the next slot's reservation, gives the first turn
+  // to the row after the granted one. The rows move by one with the
+  // diagonal. Reset puts input 0 first.
+  logic [7:1] turn_next [8];
 
   always_comb begin
-    for (int r = 0; r < 8; r++) begin
-      turn_taken[r] = row_enable[r] && row_granted[r] ? wave_request[r] & column_enable : 8'd0;
-    end
-    for (int a = 0; a < 8; a++) begin
-      for (int b = 0; b < 8; b++) begin
-        order_next[a][b] = (turn_taken[b] & ~turn_taken[a])
-                         | (waited_longer[a][b] & ~(turn_taken[a] & ~turn_taken[b]));
+    for (int c = 0; c < 8; c++) begin
+      for (int j = 1; j < 8; j++) begin
+        turn_next[c][j] = 1'b0;
+        for (int k = j; k < 8; k++) begin
+          turn_next[c][j] = turn_next[c][j] | wave_grant[k][c];
+        end
+        if (!column_granted[c] || column_held[c]) begin
+          turn_next[c][j] = first_at_or_above[c][j+1] || !first_at_or_above[c][1];
+        end
       end
     end
   end
 
   always_ff @(posedge clk_div2) begin
+    column_held <= plan_held;
+  end
+
+  always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
-      for (int p = 0; p < 28; p++) begin
-        turn_order[p] <= 8'hFF;
-      end
+      turn_first <= '{default: '0};
     end
     else if (match_cycle) begin
-      for (int a = 0; a < 7; a++) begin
-        for (int b = a + 1; b < 8; b++) begin
-          turn_order[pair_index(a, b)] <= order_next[(a + 1) % 8][(b + 1) % 8];
-        end
-      end
+      turn_first <= turn_next;
     end
   end
 
