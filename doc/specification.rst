@@ -515,8 +515,8 @@ keeps its timing.
 The calendar entry of a slot gives, for each output, a valid bit and the input reserved for it.
 During slot N the arbiter reads the entry of slot N + 2, so that the match for slot N + 1 knows the
 reservations of that slot and of the one after it. An output is reserved in a match for the lowest
-input that holds owed reservations of it (see below), and otherwise for the input that the slot's
-entry names. With ``calendar_enable`` at 0 no output is reserved and every slot is matched round
+input that it owes reservations to (see below), and otherwise for the input that the slot's entry
+names. With ``calendar_enable`` at 0 no output is reserved and every slot is matched round
 robin. An input gets at most one grant, from the first of the stages below that serves it:
 
 1. Drain. A head that continues a packet which no longer holds its output, because the packet was
@@ -527,24 +527,27 @@ robin. An input gets at most one grant, from the first of the stages below that 
    reserved unicast heads for the outputs reserved for it (``oldest_reserved`` if that output is one
    of them, else the lowest-numbered one), either a new packet on a free and ready output or the
    next cell of its own reserved packet on a ready output. The grant covers the outputs of that cell
-   and no others.
+   and no others. In a match that follows a refusal of the token holder (stage 4), no other input
+   starts a new packet here on an output of the holder's head.
 3. Continuation. The next cell of a packet that holds its outputs, of either class or multicast, is
    granted when all of those outputs are ready.
 4. Multicast token. A rotating token names an input. The first input at or after it whose head
    starts a multicast packet claims all outputs of that head if every one of them is free and
    ready, held off for no other input and without owed reservations, in the same match in which the
    head is first requested. Until it is served, that input keeps the token and no new packet starts
-   on those outputs in the later stages. A holder that can claim takes no part in the wavefront
-   stage of that match, even when the reserved stage then takes one of its outputs. Once it is
-   served, the token moves to the input after it. One new multicast packet of the best-effort class
+   on those outputs in the later stages. A holder that is not served in a match is refused, and in
+   the next match its claim needs only free and ready outputs, which no other input can take for a
+   new packet meanwhile. A holder that can claim takes no part in the wavefront stage of that
+   match, even when the reserved stage then takes one of its outputs. Once it is served, the token
+   moves to the input after it. One new multicast packet of the best-effort class
    therefore starts in each match at most, so multicast flows from three inputs to disjoint pairs of
    outputs reach one cell per 12 ``clk_div4`` cycles, not 8 (DR-37). While ``DOWN_TIMEOUT`` is 0 no
    output is ever marked down, and a holder whose set includes an output without credit keeps the
    token as long as that output holds none, together with the other outputs of its set (DR-36). A
    claim that an abort cancels in the match cycle would still move the token on, which cannot happen
    while aborts reach the arbiter in cycles 1 to 5 only (DR-39). The reference model passes over a
-   holder that an earlier stage has taken and serves the next input, which the block does not
-   (DR-40).
+   holder that an earlier stage has taken and serves or refuses the next input instead, which the
+   block does not (DR-40).
 5. Wavefront. A wavefront arbiter over the 8x8 matrix of new unicast packets of both classes,
    wrapped, and with a priority diagonal that moves on at every match, pairs whatever inputs and
    outputs are left, under the round-robin rule below. If one input has a reserved and a
@@ -559,8 +562,8 @@ its outputs in the ownership that the qualification reads. An ingress raises an 
 after the cut or flush that causes it, and these fall in cycles 0 to 4 only: link cuts of a packet
 whose first cell has left the pending list and flushes in even cycles, with such a cut seen in
 cycle 6 applied in cycle 0, and cap cuts in cycles 1 and 3, with a refusal in cycle 5 moved to
-cycle 1. A link cut of a packet whose first cell is still pending only marks that cell, sends no
-abort, and is applied in the cycle in which it is seen. In the block as built, aborts therefore reach the arbiter in
+cycle 1. A link cut of a packet whose first cell is still on the lookup-pending list sends no abort
+(3.10). In the block as built, aborts therefore reach the arbiter in
 cycles 1 to 5, and the cancel in cycle 6 acts only if that timing changes. ``tests/late_abort``
 tests the cancel on a copy whose arbiter sees the aborts of cycle 5 in cycle 6 (9.2). A multicast
 cell crosses once to its whole set (Fibre Channel switching, section 11.2.3), so its outputs are
@@ -571,7 +574,7 @@ the request that the match uses, registered at the end of cycle 4, to the dequeu
 cycle 7, it removes no head that the request names, so every grant finds its cell. A cut that
 empties a queue in cycle 4 withholds that queue from the request, a cut of a moved packet seen in
 cycle 6 is applied in cycle 0 of the next slot, a cut of a packet still on the pending list removes
-no head and is applied at once, a head is flushed only in even cycles other than 6 and only when none
+no head (3.10), a head is flushed only in even cycles other than 6 and only when none
 of its outputs is up, which leaves it out of the request, and a later cell that a cap would refuse
 in cycle 5 waits for cycle 1 of the next slot. A grant whose head had gone would leave its outputs
 owned by a packet that never uses them, so the ingress asserts at every dequeue that the granted
@@ -590,70 +593,92 @@ free outputs, and any other head needs the outputs its packet holds.
 An input waits for output o, in the sense of the rules below, while its reserved queue for o has a
 head that starts a packet, while a reserved or multicast packet of it holds o, or while its
 multicast head starts a packet whose set includes o and every output of that set is either named
-for the input by the slot's entry or owed to it. Each input keeps a count of owed reservations for
-each output, which obeys these rules at every match:
+for the input by the slot's entry or owed to it. Each output keeps one count of owed reservations
+and a mark for each input that it owes some to. Both obey these rules at every match:
 
-1. The input named for o by the slot's entry gains one owed reservation of o when it waits for o
-   and either o is reserved for another input through that input's owed reservations, or the
-   reserved stage grants it nothing. An input that uses its slot for another of its reservations
-   gains none.
-2. The input that o is reserved for through its owed reservations pays one back for each cell that
-   the reserved stage grants it on o in a match whose entry does not name it for o. It drops all of
-   them once it no longer waits for o.
-3. No count exceeds 32, and all counts of an output are cleared while ``calendar_enable`` is 0 or
-   the output is down.
-4. While o has owed reservations, no new packet starts on o in the token or wavefront stage.
-5. In the match for the slot before one whose entry names input i for o, no input other than i
-   starts a new packet on o in the token or wavefront stage while i has a head that this
-   reservation can serve: a reserved head for o that starts a packet, or a multicast head whose
-   whole live set that entry names i for.
+1. The input named for o by the slot's entry gains one owed reservation of o, and its mark, when it
+   waits for o and either o is owed to another input or the reserved stage grants it nothing. An
+   input that the reserved stage serves on another of its reserved outputs in that match therefore
+   gains one of o only when o is owed to another input.
+2. The lowest marked input, which o is reserved for, pays one back for each cell that the reserved
+   stage grants it on o in a match whose entry does not name it for o. An input loses its mark once
+   it no longer waits for o. A count with no marked input left, and the marks of a count that has
+   reached 0, are dropped at the next match.
+3. No count exceeds 32, and the count and marks of an output are cleared while ``calendar_enable``
+   is 0 or the output is down.
+4. While o has owed reservations, no new packet starts on o in the token or wavefront stage, except
+   by the claim of a refused token holder.
+5. While ``calendar_enable`` is 1, in the match for the slot before one whose entry names input i
+   for o, no input other than i starts a new packet on o in the token or wavefront stage while i has
+   a head that this reservation can serve: a reserved head for o that starts a packet, or a
+   multicast head whose whole live set that entry names i for. The claim of a refused token holder
+   is exempt.
 
 A reserved input that finds its output held by a packet, unready, or owed to a lower input therefore
 loses no reservation. Its owed reservations are served at every match in which the output is free
 and ready, ahead of the token and wavefront stages, and no other packet starts on the output
-meanwhile. A count grows by at most one per reservation of its input and only while the input waits,
-so a packet that holds the output for H slots adds at most H/2 to it under the densest calendar of
-the interface specification (5.5), which puts reservations of one output two slots apart. Packets
-have no upper length, so the cap comes from the pool instead. An input holds at most 32 cells, so
-it never has more cells waiting for an output than a full count can serve. A stream that offers at
-most one cell per reservation therefore never falls behind under best-effort load of any packet
-length. A cell of such a stream waits beyond its latency without contention (4) only while packets
-that started on the output before the cell was waiting still hold it, and while lower-numbered
-inputs are served the reservations owed to them. The link rules do not bound the first of these
-waits, so no fixed worst latency can be given for such a stream. With reservations every fourth slot,
-one 8-word packet per reservation and three inputs sending best-effort packets of 1 to 4 cells to
-the same output, a probe outside the testbench measured a worst latency between 37 and 52
-``clk_div4`` cycles, the same in each quarter of 300 packets, for every phase of the stream and
-every reserved input tried.
+meanwhile, except the claim of a refused token holder. A count grows by at most one per slot and
+only while the named input waits, so a packet that holds the output for H slots adds at most H/2 to
+it under the densest calendar of the interface specification (5.5), which puts reservations of one
+output two slots apart. Packets have no upper length, so the cap comes from the pool instead. An
+input holds at most 32 cells, so a sole reserved input of an output never has more cells waiting
+for it than a full count can serve. Several reserved inputs of one output share the 32.
+
+The count only shrinks in a match whose entry names no waiting input for the output. A payment in a
+match whose entry names another waiting input moves the reservation to that input, which gains one.
+Owed reservations therefore drain at the output's unreserved rate, in the slots that no waiting
+input is named for and in which the output is ready, and never on an output that its reservations
+keep fully busy. An output carries at most one cell in every second slot, so a stream of full cells reserved
+every second slot (interface specification, 5.5) books it fully. Such a stream that falls behind,
+because a packet of several cells started while the stream paused and held the output across its
+reservations, stays behind by those cells.
+
+The inputs of one output share its count. A lower marked input that has more cells waiting than
+it was owed takes reservations that a higher one gained, and the higher one is paid from what is
+left once the lower one stops waiting. A stream that offers at most one cell per reservation
+therefore never falls behind under best-effort load of any packet length while it is the only
+reserved input of its output, and otherwise can fall behind by the reservations that a lower input
+takes in this way. A cell of such a stream waits beyond its latency without contention (4) only while
+packets that started on the output before the cell was waiting still hold it, while a refused token
+holder claims the output, and while lower-numbered inputs are served the reservations owed to them.
+The link rules do not bound the first of these waits, so no fixed worst latency can be given for
+such a stream. With reservations every fourth slot, one 8-word packet per reservation and three
+inputs sending best-effort packets of 1 to 4 cells to the same output, the worst latency of the last
+quarter of the stream exceeds that of the first quarter by at most one slot, which the testbench
+checks.
 
 Rule 5 holds the output only for a head that the reservation can actually serve, so no stage ever
-waits for a later one. The reserved stage needs only free and ready outputs. Hold-offs, owed
-closures and the token act on the token and wavefront stages alone, an owed output serves nothing
-but its reserved input, and the inputs with owed reservations of one output are served lowest first,
-so an input waits only for lower-numbered ones. Every chain of waits therefore ends at the lowest
-input with owed reservations, which is served once the packets that hold its outputs end, or at such
-a packet, and no reservation, hold-off or token holds cells for good under any calendar that the
-interface specification (5.5) allows.
+waits for a later one. The reserved stage needs only free and ready outputs, and so does a refused
+token holder. Hold-offs, owed closures and the token act on the token and wavefront stages alone,
+and a refusal keeps other inputs from starting packets on the holder's outputs in the reserved
+stage. A refused holder therefore waits only for the packets that hold its outputs, which continue
+and end, and for readiness. An owed output serves nothing but its reserved input and the refused
+holder, and the inputs with owed reservations of one output are served lowest first, so an input
+waits only for lower-numbered ones and for the holder. Every chain of waits therefore ends at the
+refused holder, at the lowest input with owed reservations, which is served once the packets that
+hold its outputs end, or at such a packet, and no reservation, hold-off or token holds cells for
+good under any calendar that the interface specification (5.5) allows.
 
-The wavefront stage serves the inputs of each output in the order of their last turns on it, which
-the output keeps and which reset sets to the lower-numbered inputs first. An input has had its turn
-when the output granted it, or when the output was open, saw its request and the wavefront gave the
-input another output. The inputs that have had their turn in a match move behind all the others and
-keep their order among themselves. The wavefront meets the requests for an output in a sequence that
-the priority diagonal sets, and the output sees a request only when its input has waited longer than
-every input that requests the output in this stage later in that sequence, counting only inputs that
-no earlier stage can serve and that do not hold a claiming token. The first request that the output
-meets is therefore that of the longest-waiting input, and the output goes to another input only when
-that one takes another output in the same match.
+The wavefront stage serves the inputs of each output in cyclic order from a pointer that the output
+keeps, which reset sets to input 0. When the wavefront grants the output, the pointer moves to the
+input after the one granted, except in a match in which the output is held for the reservation of
+the next slot (rule 5), where only the reserved input can be granted. The wavefront meets the
+requests for an output in a sequence that the priority diagonal sets, and the output sees a request
+only when no input that requests it in this stage later in that sequence comes before it in the
+cyclic order, counting only inputs that no earlier stage serves and that do not hold a claiming
+token. The first request that the output meets is therefore that of the input whose turn comes
+first, and the output goes to another input only when that one takes another output in the same
+match.
 
 While k inputs wait for an output and nothing else serves them, the output grants them one packet
-each in a fixed cyclic order, so every one of them is served once in any k consecutive grants,
-whatever the pattern in which the output is ready. An input that is held off or served by an earlier
-stage keeps its place ahead of the inputs that the output serves meanwhile. An output can stay idle
-in a match in which every input that it sees takes another output in the wavefront. Each of those
-inputs has then had its turn, so the output loses at most one match for each turn that an input
-takes elsewhere. The order and the masks come from registers and are formed beside the reserved
-stage, so they meet the wavefront only at its request inputs.
+each in the cyclic order of their numbers, so every one of them is served once in any k consecutive
+grants, whatever the pattern in which the output is ready. An input that is held off keeps its
+place, because no other input starts a packet on the output in that match and the reserved input's
+grant leaves the pointer where it is. An input that an earlier stage serves in a match in which the
+output is granted to an input after it in the cyclic order waits for the next round. An output stays
+idle in a match only when every input that it sees takes another output in the wavefront, and its
+pointer then stays where it is. The pointers and the masks come from registers and are formed beside
+the reserved stage, so they meet the wavefront only at its request inputs.
 
 Each grant charges every one of its outputs 8 words and one transmit credit, and so does a close,
 because the closing word is a link cell of its own (3.8). The egress gives words back as they leave
