@@ -488,8 +488,9 @@ their outcome. Where the order is free, either order can occur and both results 
 |                                              | pair can leave the second reservation unserved, and its cell waits for a |
 |                                              | later slot. No cell is lost.                                             |
 +----------------------------------------------+--------------------------------------------------------------------------+
-| Several outputs reserved for one input in    | The input sends one cell (specification, 3.6), and the other outputs go  |
-| one slot                                     | to the later stages.                                                     |
+| Several outputs reserved for one input in    | The input sends one cell (specification, 3.6). The other outputs go to   |
+| one slot                                     | the later stages unless they are owed, and the input gains an owed       |
+|                                              | reservation only of those that are owed to another input.                |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | Reservation for an input with no reserved    | The output goes to the later stages.                                     |
 | cell for that output                         |                                                                          |
