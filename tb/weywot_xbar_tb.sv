@@ -1243,13 +1243,37 @@ module weywot_xbar_tb;
   // ==========================================================================
   // Phases
   // ==========================================================================
-  function automatic bit senders_settled();
+  // A phase whose packets must all leave does not settle while a sender
+  // waits for a credit, because a hung output leaves its inputs' senders
+  // waiting for good.
+  function automatic bit senders_settled(input bit all_delivered);
     for (int p = 0; p < PORTS; p++) begin
       if (sender_record[p] < 0 && sender_queue[p].size() == 0) continue;
-      if (sender_credit_wait[p] > 0 || sender_overrun_wait[p] > 0) continue;
+      if (sender_overrun_wait[p] > 0) continue;
+      if (sender_credit_wait[p] > 0 && !all_delivered) continue;
       return 0;
     end
     return 1;
+  endfunction
+
+  // Packets with a deadline that have not left whole in time end the run at
+  // once, so a hung output fails within the bound
+  function automatic bit deadline_passed(input int index, ref int watched [$]);
+    int bound;
+    bound = PHASE_TABLE[index][151:136];
+    foreach (watched[k]) begin
+      int record;
+      logic [7:0] required;
+      record = watched[k];
+      if (!records[record].launched || div4_cycle - records[record].sop_cycle <= bound) continue;
+      required = union_of_alternatives(record) & ~records[record].optional;
+      if ((records[record].complete & required) == required) continue;
+      error($sformatf("packet %0d of input %0d not whole on %02h within %0d clk_div4 cycles of its sop in cycle %0d (whole on %02h, started on %02h)",
+                      record, records[record].source, required, bound, records[record].sop_cycle,
+                      records[record].complete & required, records[record].started));
+      return 1;
+    end
+    return 0;
   endfunction
 
   function automatic real cell_interval();
@@ -1282,6 +1306,7 @@ module weywot_xbar_tb;
     longint start;
     longint waited;
     real start_ns;
+    int watched [$];
 
     entry = PHASE_TABLE[index];
     action = entry[7:4];
@@ -1350,6 +1375,7 @@ module weywot_xbar_tb;
       records[record].deadline = word[68];
       records[record].phase = index;
       records[record].cut_limit = -1;
+      if (records[record].deadline) watched.push_back(record);
       record_total++;
       sender_queue[records[record].source].push_back(record);
     end
@@ -1386,9 +1412,10 @@ module weywot_xbar_tb;
     end
 
     waited = 0;
-    while (!(action_done && idle_done && div4_cycle - last_activity >= quiet && senders_settled())) begin
+    while (!(action_done && idle_done && div4_cycle - last_activity >= quiet && senders_settled(checks[0]))) begin
       wait_div4(1);
       waited++;
+      if (deadline_passed(index, watched)) fatal($sformatf("phase %0d missed a deadline", local_phase));
       if (waited > PHASE_LIMIT) fatal($sformatf("phase %0d did not settle", local_phase));
     end
     measuring = 0;
