@@ -60,6 +60,34 @@ HOLDER_DEADLINE = RESERVED_LATENCY_LIMIT + (HOLDER_CELLS + 1) * 4 * SLOT_CYCLES 
 # first quarter, one slot
 TREND_SLACK = SLOT_CYCLES
 
+
+def multicast_flood_deadline(spacing):
+    """A reserved 8-word packet beside a best-effort multicast flood, with
+    reservations `spacing` slots apart. Reservations are granted ahead of the
+    token, so the cell takes the first slot reserved for it at or after the
+    slot of the 12-cycle budget, up to spacing - 1 slots later. A one-cell
+    packet granted in the slot before, which a refused token holder may claim
+    past the hold-off, still owns the output in that match, and the owed
+    reservation is served one slot later. The 7 words after the first
+    complete the bound."""
+    return RESERVED_LATENCY_LIMIT + spacing * SLOT_CYCLES + WORDS_PER_CELL - 1
+
+
+# A best-effort cell for output 0 beside one other best-effort input and
+# reservations of output 0 for that input in every fourth slot. Round robin
+# puts at most one cell of the other input ahead of it, and the reservations,
+# which take at most every second cell of the output, at most two more. One
+# further grant allows for a match that the output is held in. Each grant
+# takes two slots at full rate.
+OWED_SERVICE_DEADLINE = RESERVED_LATENCY_LIMIT + 4 * 2 * SLOT_CYCLES + WORDS_PER_CELL - 1
+
+# A single cell for output 0 among eight inputs that keep cells waiting for
+# it with the calendar off. Each waiting input is served once before any
+# twice, so at most 7 grants come before the cell's own, each two slots apart
+# at full rate, and one slot more allows for a match that the output is held
+# in once per round.
+ROUND_DEADLINE = RESERVED_LATENCY_LIMIT + (PORTS - 1) * 2 * SLOT_CYCLES + SLOT_CYCLES + WORDS_PER_CELL - 1
+
 # STATUS write of 1 to align_mismatch with a disagreeing pulse, sampled 1 to
 # ALIGN_CLEAR_OFFSETS clk_core edges after the write was taken
 ALIGN_CLEAR_OFFSETS = 6
@@ -332,7 +360,26 @@ def test_contention():
         Phase("header strip, sop after a link cell while bound", writes=abandoned_setup, packets=abandoned,
               quiet=120, expect=False),
     ]
-    return phases + turn_phases()
+    return phases + turn_phases() + [skipped_turn_phase()]
+
+
+def skipped_turn_phase(waiting=12, long_words=600):
+    """Calendar off. Input 0 sends an 8-word packet to output 1, then one
+    cell to output 0, then a long packet to output 1, whose continuation
+    cells an earlier stage grants in the matches in which output 0 is
+    granted. Inputs 1 to 7 keep single cells waiting for output 0. Input 0's
+    cell must leave within ROUND_DEADLINE of its sop, in its turn, and not
+    after the long packet."""
+    writes = [stream_write(0x68 + i, 1 << 0) for i in range(PORTS)]
+    writes.append(stream_write(0x70, 1 << 1))
+    packets = [
+        packet(0, 0x70, 8),
+        packet(0, 0x68, 8, empty=3, flags=FLAG_DEADLINE),
+        packet(0, 0x70, long_words, empty=5),
+    ]
+    packets += [packet(i, 0x68 + i, 8, empty=(k + i) % 8) for k in range(waiting) for i in range(1, PORTS)]
+    return TrafficPhase("round robin beside a continuation in the same matches", writes=writes, packets=packets,
+                        delivered=True, turns=True, deadline=ROUND_DEADLINE, expect=False)
 
 
 def turn_phases(rounds=12):
@@ -428,7 +475,31 @@ def test_multicast():
         TrafficPhase("multicast holder between two reserved streams", writes=holder_setup(),
                      packets=holder_traffic(), delivered=True, trend=True, deadline=HOLDER_DEADLINE,
                      quiet=HOLDER_DEADLINE + 40),
+        TrafficPhase("reserved stream every fourth slot beside a multicast flood", writes=flood_setup(4),
+                     packets=flood_traffic(), delivered=True, deadline=multicast_flood_deadline(4), expect=False),
+        TrafficPhase("reserved stream every second slot beside a multicast flood", writes=flood_setup(2),
+                     packets=flood_traffic(), delivered=True, deadline=multicast_flood_deadline(2), expect=False),
     ]
+
+
+def flood_setup(spacing):
+    """Output 0 is reserved for input 1 every `spacing` slots. Input 1 keeps
+    the reset caps, so a reserved queue that falls behind drops packets, and
+    input 2 has its caps open."""
+    setup = [stream_write(0xC0, 1 << 0, reserved=True), stream_write(0xC1, (1 << 0) | (1 << 1))]
+    setup += [(ADDRESS_QUEUE_CAPS + 4 * 1, caps_word()),
+              (ADDRESS_QUEUE_CAPS + 4 * 2, caps_word(reserved=32, best_effort=32, multicast=32, minimum=0))]
+    setup += calendar(lambda s: {0: 1} if s % spacing == 0 else {})
+    return setup + [(ADDRESS_CONTROL, 1)]
+
+
+def flood_traffic(reserved=40, multicast=48):
+    """Input 1 sends one 8-word reserved packet every 16 cycles, and input 2
+    sends best-effort 8-word multicast packets to outputs 0 and 1 back to
+    back. Every reserved packet must leave whole within its deadline."""
+    packets = [packet(1, 0xC0, 8, empty=k % 8, gap=24 if k == 0 else 8, flags=FLAG_DEADLINE)
+               for k in range(reserved)]
+    return packets + [packet(2, 0xC1, 8, empty=k % 8) for k in range(multicast)]
 
 
 def heads_setup():
@@ -610,7 +681,36 @@ def test_credits():
               expect=False),
         Phase("output 0 back after the cut", writes=flush_cut_restore, budgets={0: UNLIMITED},
               packets=[packet(2, 0xE8, 16, gap=40)], expect=False),
+        TrafficPhase("owed reservation behind a sender that waits for a credit", writes=owed_wait_setup(),
+                     packets=owed_wait(), delivered=True, deadline=OWED_SERVICE_DEADLINE, expect=False),
     ]
+
+
+def owed_wait_setup():
+    """Output 0 is reserved for input 1 every fourth slot, and input 1 may
+    fill its whole pool with best-effort cells."""
+    setup = [stream_write(0xF0, 1 << 0), stream_write(0xF1, 1 << 0, reserved=True, strip=True),
+             stream_write(0xF2, 1 << 0), stream_write(0xF3, 1 << 0)]
+    setup.append((ADDRESS_QUEUE_CAPS + 4 * 1, caps_word(reserved=32, best_effort=32, minimum=0)))
+    setup += calendar(lambda s: {0: 1} if s % 4 == 0 else {})
+    return setup + [(ADDRESS_CONTROL, 1)]
+
+
+def owed_wait(later=6):
+    """Input 2 holds output 0 with a 400-word best-effort packet. Input 1
+    queues 31 single cells for output 0 behind it and then starts a 24-word
+    reserved stripped packet, whose first link cell takes the last free
+    cell. Its head needs the first word of the next link cell, and the
+    sender waits for the credit of that cell, which only a cell leaving input
+    1 returns. Once input 2's packet has ended, input 3 sends single cells to
+    output 0, and each must leave within OWED_SERVICE_DEADLINE of its sop.
+    Every packet must leave whole."""
+    packets = [packet(2, 0xF2, 400, empty=1)]
+    packets += [packet(1, 0xF0, 8, empty=k % 8, gap=20 if k == 0 else 0) for k in range(31)]
+    packets.append(packet(1, 0xF1, 24, empty=2))
+    packets += [packet(3, 0xF3, 8, empty=k % 8, gap=480 if k == 0 else 24, flags=FLAG_DEADLINE)
+                for k in range(later)]
+    return packets
 
 
 def test_link_errors():
