@@ -1348,7 +1348,9 @@ Run               Cases
                   strip from every input to its neighbour output, stripped packets
                   abandoned by a sop right after their first link cell on a busy output,
                   2 to 6 inputs with single-cell packets for one output with the
-                  calendar off, each served once before any is served twice
+                  calendar off, each served once before any is served twice, and an
+                  input whose continuation cells to another output fall in the same
+                  matches, whose single cell must leave within 79 cycles
 ``multicast``     multicast sets after the zone masks, two outputs reserved for each of
                   four inputs in every slot with the oldest cell first, broadcast cells
                   under full unicast load, which prints ``FIGURE broadcast_cell_interval``
@@ -1358,12 +1360,16 @@ Run               Cases
                   that the calendar names on alternate slots, which must leave within
                   120 cycles, and a multicast holder whose two outputs carry reserved
                   streams on alternate slots, whose packets and those queued behind it
-                  must leave within 83 cycles
+                  must leave within 83 cycles, and a stream reserved every fourth and
+                  every second slot beside a best-effort multicast flood of its output,
+                  whose packets must leave within 35 and 27 cycles
 ``credits``       input credits exhausted inside stripped packets, an output down with
                   cells queued for it, multicast with a down output and waiting for one,
                   a cap that cuts a packet after its first cell, the closing word, a
                   flushed packet that never started, a cut on an input while it flushes
-                  a down output
+                  a down output, an input with every cell taken whose stripped reserved
+                  head waits for a credit while its output is owed to it, after which
+                  the output must serve other inputs again within 51 cycles
 ``link_errors``   gaps inside link cells, pauses after link cells while the sender is
                   bound, a packet cut short by a sop, a stray word, an overrun, a stall
                   cut by ``STALL_TIMEOUT`` after a wait for a credit between link cells,
