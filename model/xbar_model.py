@@ -313,6 +313,7 @@ class Ingress:
         self.link_cells = 0
         self.words = 0
         self.last_word_time = 0
+        self.stall = 0
         self.due = False
         self.dropping = False
         self.oldest_reserved = deque()
@@ -474,9 +475,15 @@ class Ingress:
         else:
             self.due = False
 
+    # Only cycles with a credit outstanding count, so a sender that waits
+    # for a credit is never cut
     def stall_check(self, time):
         limit = self.model.registers.stall_timeout
-        if self.flow is not None and limit and time - self.last_word_time >= limit:
+        if self.flow is None or time == self.last_word_time or not self.outstanding:
+            self.stall = 0
+            return
+        self.stall += 1
+        if limit and self.stall >= limit:
             self.cut()
 
     # Down outputs
@@ -618,7 +625,9 @@ class Model:
         self.owed_marks = [set() for _ in range(PORTS)]
         self.refused = 0
         self.refused_input = None
+        self.refused_again = False
         self.turn_pointer = [0] * PORTS
+        self.turn_spent = [False] * PORTS
         self.grants = {}
         self.latencies = []
         self.activity = 0
@@ -695,10 +704,12 @@ class Model:
         reserved_outputs = [0] * PORTS
         reserved_take = [False] * PORTS
 
-        # Reserved stage. After a refused claim of the token holder no other
-        # input starts a packet here on the holder's outputs.
+        # Reserved stage. A holder refused in the last two matches keeps the
+        # calendar entries of its outputs from starting packets here. Owed
+        # reservations are served ahead of it.
         def refused_for(inp, cell, outputs):
-            return cell.first and inp != self.refused_input and any(self.refused >> o & 1 for o in outputs)
+            return (cell.first and inp != self.refused_input and self.refused_again
+                    and any(self.refused >> o & 1 and not owed_any[o] for o in outputs))
 
         for inp in range(PORTS):
             if not reserved_now[inp] or taken_input[inp]:
@@ -737,17 +748,16 @@ class Model:
                     if outputs is not None:
                         grant(inp, queue_index, cell, outputs)
 
-        # Heads that a reservation can serve, as they stand at the match
+        # Heads that a reservation can serve, requested in this match
         def reserved_head(inp, output):
-            queue = self.ingresses[inp].queues[output]
-            return bool(queue) and queue[0].first
+            return any(q == output and c.first for q, c in heads[inp])
 
         def multicast_set(inp):
-            queue = self.ingresses[inp].queues[Ingress.MULTICAST_QUEUE]
-            if not queue or not queue[0].first:
-                return 0
-            return sum(1 << o for o in range(PORTS)
-                       if queue[0].flow.destinations >> o & 1 and not self.egresses[o].down)
+            for q, c in heads[inp]:
+                if q == Ingress.MULTICAST_QUEUE and c.first:
+                    return sum(1 << o for o in range(PORTS)
+                               if c.flow.destinations >> o & 1 and not self.egresses[o].down)
+            return 0
 
         # An output is held for the input reserved in the next slot when
         # that reservation can serve its head, and closed to new packets
@@ -768,7 +778,7 @@ class Model:
         # Multicast token stage. A holder refused in the last match claims
         # past hold-offs and owed closures.
         blocked = 0
-        refused, refused_input = 0, None
+        refused, refused_input, refused_again = 0, None, False
         for step in range(PORTS):
             inp = (self.token + step) % PORTS
             multicast = [(q, c) for q, c in heads[inp] if q == Ingress.MULTICAST_QUEUE and c.first]
@@ -780,12 +790,14 @@ class Model:
             if outputs is not None and (relaxed or not any(closed(o, inp) for o in outputs)):
                 grant(inp, queue_index, cell, outputs)
                 self.token = (inp + 1) % PORTS
+                blocked = sum(1 << o for o in outputs)
             else:
                 blocked = cell.flow.destinations
                 refused = sum(1 << o for o in outputs_of(queue_index, cell))
                 refused_input = inp
+                refused_again = bool(relaxed)
             break
-        self.refused, self.refused_input = refused, refused_input
+        self.refused, self.refused_input, self.refused_again = refused, refused_input, refused_again
 
         # Wavefront over unicast heads. An output sees an input's request
         # only when that input has waited longer for its turn than every
@@ -800,6 +812,19 @@ class Model:
                     continue
                 if (inp, output) not in requests or queue_index < requests[(inp, output)][0]:
                     requests[(inp, output)] = (queue_index, cell)
+
+        # An output whose first input in turn is served by an earlier stage
+        # starts no packet in the wavefront, once between its wavefront
+        # grants, so that input keeps its turn.
+        turn_hold = [False] * PORTS
+        for output in range(PORTS):
+            first = self.turn_pointer[output]
+            open_ = (self.owner[output] is None and ready[output] and not owed_any[output]
+                     and not blocked >> output & 1)
+            wants = any(q % PORTS == output and q < Ingress.MULTICAST_QUEUE and c.first for q, c in heads[first])
+            if (open_ and wants and taken_input[first] and not self.turn_spent[output]
+                    and not (held[output] and following[output] != first)):
+                turn_hold[output] = True
         considered = {}
         for output in range(PORTS):
             rank = {inp: (inp - self.turn_pointer[output]) % PORTS for inp in range(PORTS)}
@@ -812,7 +837,7 @@ class Model:
             for inp in range(PORTS):
                 output = (inp + self.diagonal + wave) % PORTS
                 request = requests.get((inp, output))
-                if request is None or taken_input[inp] or taken_output[output]:
+                if request is None or taken_input[inp] or taken_output[output] or turn_hold[output]:
                     continue
                 if inp not in considered[output]:
                     continue
@@ -826,6 +851,9 @@ class Model:
         for inp, output in wave_granted.items():
             if not held[output]:
                 self.turn_pointer[output] = (inp + 1) % PORTS
+        granted_outputs = set(wave_granted.values())
+        for output in range(PORTS):
+            self.turn_spent[output] = turn_hold[output] or (self.turn_spent[output] and output not in granted_outputs)
         self.diagonal = (self.diagonal + 1) % PORTS
 
         # Owed reservations, as the match leaves them
@@ -1019,7 +1047,8 @@ class Model:
         self.activity = self.time
         while self.time - start < limit:
             self.cycle()
-            settled = not any(sender.busy() for sender in self.senders)
+            withheld = any(receiver.budget == 0 for receiver in self.receivers)
+            settled = not any(sender.busy() or (sender.blocked and not withheld) for sender in self.senders)
             if settled and self.time - self.activity >= phase.quiet:
                 break
         else:

@@ -489,6 +489,7 @@ module xbar_arbiter
   logic [2:0]      priority_diagonal;
   logic [2:0]      token;
   logic [7:0]      token_refused;
+  logic            token_aged;
   logic [7:0]      plan_refused [8];
   logic [7:0]      ready_next;
   logic [7:0]      owner_kept;
@@ -507,6 +508,7 @@ module xbar_arbiter
   logic [7:0]      plan_owned_best_effort [8];
   logic [7:0]      plan_owned_multicast [8];
   logic [7:0]      plan_new_reserved [8];
+  logic [7:0]      plan_new_multicast;
   logic [7:0]      plan_new_best_effort [8];
   logic [7:0]      plan_tail_reserved [8];
   logic [7:0]      plan_tail_best_effort [8];
@@ -574,18 +576,19 @@ module xbar_arbiter
       // Heads that a reservation can serve. A multicast head counts only for
       // a slot that reserves its whole set for it, because the reserved
       // stage takes it in no other slot.
-      plan_waiting[i]          = first_reserved[i]
-                               | (first_multicast[i] && (plan_live[i] & ~plan_holder[i]) == 8'd0 ? plan_live[i] : 8'd0);
-      plan_owed_waiting[i]     = first_reserved[i] | (owner_kept & (plan_owned_reserved[i] | plan_owned_multicast[i]))
-                               | (first_multicast[i] && (plan_live[i] & ~(owed_mark[i] | plan_named_for[i])) == 8'd0 ? plan_live[i] : 8'd0);
-      plan_held                = plan_held | (plan_holder[i] & plan_waiting[i]);
       plan_new_reserved[i]     = request_reserved[i] & first_reserved[i];
+      plan_new_multicast[i]    = request_multicast[i] && first_multicast[i];
+      plan_waiting[i]          = plan_new_reserved[i]
+                               | (plan_new_multicast[i] && (plan_live[i] & ~plan_holder[i]) == 8'd0 ? plan_live[i] : 8'd0);
+      plan_owed_waiting[i]     = plan_new_reserved[i] | (owner_kept & (plan_owned_reserved[i] | plan_owned_multicast[i]))
+                               | (plan_new_multicast[i] && (plan_live[i] & ~(owed_mark[i] | plan_named_for[i])) == 8'd0 ? plan_live[i] : 8'd0);
+      plan_held                = plan_held | (plan_holder[i] & plan_waiting[i]);
       plan_new_best_effort[i]  = request_best_effort[i] & first_best_effort[i];
       plan_tail_reserved[i]    = request_reserved[i] & ~first_reserved[i];
       plan_tail_best_effort[i] = request_best_effort[i] & ~first_best_effort[i];
 
       // Stage qualifications
-      plan_refused[i]              = token == 3'(i) ? 8'd0 : token_refused;
+      plan_refused[i]              = token == 3'(i) || !token_aged ? 8'd0 : token_refused & ~plan_owed;
       plan_candidates[i]           = (plan_new_reserved[i] & plan_reserved_now[i] & available_next & ~plan_refused[i])
                                    | (plan_tail_reserved[i] & plan_reserved_now[i] & plan_owned_reserved[i] & owned_ready_next);
       plan_continue_reserved[i]    = plan_tail_reserved[i] & plan_owned_reserved[i] & owned_ready_next;
@@ -720,7 +723,6 @@ module xbar_arbiter
     continue_any       <= plan_continue_any;
     drain              <= plan_drain;
     owed_now           <= plan_owed;
-    column_open        <= available_next & ~plan_owed & ~(plan_token_block ? plan_live[plan_token_input] : 8'd0);
   end
 
   // Wavefront rows, token and rotation. Row r holds input r plus the priority
@@ -762,6 +764,7 @@ module xbar_arbiter
   logic [2:0]      token_input;
   logic            token_found;
   logic            token_ready;
+  logic            token_relaxed;
   logic            token_block;
   logic [7:0]      token_outputs;
 
@@ -776,6 +779,7 @@ module xbar_arbiter
     token_input   <= plan_token_input;
     token_found   <= plan_token_found;
     token_ready   <= plan_token_ready;
+    token_relaxed <= plan_token_relaxed;
     token_block   <= plan_token_block;
     token_outputs <= plan_live[plan_token_input];
   end
@@ -914,6 +918,49 @@ module xbar_arbiter
         end
       end
       wave_request[r] = row_request[r] & ~request_later[r];
+    end
+  end
+
+  // Turn kept. A column whose first row in turn is busy in an earlier stage
+  // but requests it starts no packet in the wavefront, once between its
+  // wavefront grants, so that row is still first in the next match. The rows
+  // and turn come from cycle 5 registers, so this is formed in cycle 5.
+  logic [7:0] plan_open;
+  logic [7:0] plan_turn_hold;
+  logic [7:0] plan_row_busy;
+  logic [7:0] plan_busy_request [8];
+  logic [2:0] plan_first_row [8];
+  logic [7:0] turn_hold;
+  logic [7:0] turn_spent;
+
+  always_comb begin
+    plan_open = available_next & ~plan_owed & ~(plan_token_block ? plan_live[plan_token_input] : 8'd0);
+    for (int r = 0; r < 8; r++) begin
+      plan_row_busy[r] = rotate_step[3][r][17] || (plan_token_ready && rotate_step[3][r][16]);
+    end
+    for (int c = 0; c < 8; c++) begin
+      plan_first_row[c] = {turn_first[c][4],
+                           (turn_first[c][2] && !turn_first[c][4]) || turn_first[c][6],
+                           (turn_first[c][1] && !turn_first[c][2]) || (turn_first[c][3] && !turn_first[c][4])
+                           || (turn_first[c][5] && !turn_first[c][6]) || turn_first[c][7]};
+      for (int r = 0; r < 8; r++) begin
+        plan_busy_request[c][r] = plan_row_busy[r] && rotate_step[3][r][c];
+      end
+      plan_turn_hold[c] = plan_busy_request[c][plan_first_row[c]] && plan_open[c] && !turn_spent[c];
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    column_open <= plan_open & ~plan_turn_hold;
+    turn_hold   <= plan_turn_hold;
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (reset_div2) begin
+      turn_spent <= '0;
+    end
+    else if (match_cycle) begin
+      turn_spent <= turn_hold | (turn_spent & ~column_granted);
     end
   end
 
@@ -1211,11 +1258,13 @@ module xbar_arbiter
       priority_diagonal <= 3'd0;
       token             <= 3'd0;
       token_refused     <= 8'd0;
+      token_aged        <= 1'b0;
     end
     else if (match_cycle) begin
       priority_diagonal <= priority_diagonal + 3'd1;
       token             <= token_input + 3'(token_served);
       token_refused     <= token_found && !token_served ? token_outputs : 8'd0;
+      token_aged        <= token_relaxed && !token_served;
     end
   end
 
