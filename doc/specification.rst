@@ -527,8 +527,10 @@ robin. An input gets at most one grant, from the first of the stages below that 
    reserved unicast heads for the outputs reserved for it (``oldest_reserved`` if that output is one
    of them, else the lowest-numbered one), either a new packet on a free and ready output or the
    next cell of its own reserved packet on a ready output. The grant covers the outputs of that cell
-   and no others. In a match that follows a refusal of the token holder (stage 4), no other input
-   starts a new packet here on an output of the holder's head.
+   and no others. In a match that follows refusals of the token holder (stage 4) in the two
+   matches before it, no other input starts a new packet here on an output of the holder's head by
+   the slot's calendar entry. Owed reservations are served here whether or not the holder was
+   refused.
 3. Continuation. The next cell of a packet that holds its outputs, of either class or multicast, is
    granted when all of those outputs are ready.
 4. Multicast token. A rotating token names an input. The first input at or after it whose head
@@ -536,8 +538,10 @@ robin. An input gets at most one grant, from the first of the stages below that 
    ready, held off for no other input and without owed reservations, in the same match in which the
    head is first requested. Until it is served, that input keeps the token and no new packet starts
    on those outputs in the later stages. A holder that is not served in a match is refused, and in
-   the next match its claim needs only free and ready outputs, which no other input can take for a
-   new packet meanwhile. A holder that can claim takes no part in the wavefront stage of that
+   the next match its claim needs only free and ready outputs, which no hold-off or owed closure
+   keeps from it. The reserved stage still goes first, with owed reservations always and with the
+   slot's calendar entries until the holder has been refused in two consecutive matches. A holder
+   that can claim takes no part in the wavefront stage of that
    match, even when the reserved stage then takes one of its outputs. Once it is served, the token
    moves to the input after it. One new multicast packet of the best-effort class
    therefore starts in each match at most, so multicast flows from three inputs to disjoint pairs of
@@ -591,9 +595,11 @@ final cell is across, the packet is cut, or the output goes down. A head that st
 free outputs, and any other head needs the outputs its packet holds.
 
 An input waits for output o, in the sense of the rules below, while its reserved queue for o has a
-head that starts a packet, while a reserved or multicast packet of it holds o, or while its
-multicast head starts a packet whose set includes o and every output of that set is either named
-for the input by the slot's entry or owed to it. Each output keeps one count of owed reservations
+head that starts a packet and is requested in the match, while a reserved or multicast packet of it
+holds o, or while its requested multicast head starts a packet whose set includes o and every
+output of that set is either named for the input by the slot's entry or owed to it. A head that is
+queued but not requested, such as a stripped head that waits for the first word of its next link
+cell (3.5), does not make its input wait. Each output keeps one count of owed reservations
 and a mark for each input that it owes some to. Both obey these rules at every match:
 
 1. The input named for o by the slot's entry gains one owed reservation of o, and its mark, when it
@@ -610,12 +616,14 @@ and a mark for each input that it owes some to. Both obey these rules at every m
    by the claim of a refused token holder.
 5. While ``calendar_enable`` is 1, in the match for the slot before one whose entry names input i
    for o, no input other than i starts a new packet on o in the token or wavefront stage while i has
-   a head that this reservation can serve: a reserved head for o that starts a packet, or a
-   multicast head whose whole live set that entry names i for. The claim of a refused token holder
-   is exempt.
+   a requested head that this reservation can serve: a reserved head for o that starts a packet, or
+   a multicast head whose whole live set that entry names i for. The claim of a refused token
+   holder is exempt.
 
 A reserved input that finds its output held by a packet, unready, or owed to a lower input therefore
-loses no reservation. Its owed reservations are served at every match in which the output is free
+loses no reservation while its head stays requested. An input whose head is not requested in a
+match, because the sender pauses between link cells, loses its mark, and the count goes with the
+last mark. Its owed reservations are served at every match in which the output is free
 and ready, ahead of the token and wavefront stages, and no other packet starts on the output
 meanwhile, except the claim of a refused token holder. A count grows by at most one per slot and
 only while the named input waits, so a packet that holds the output for H slots adds at most H/2 to
@@ -639,8 +647,14 @@ left once the lower one stops waiting. A stream that offers at most one cell per
 therefore never falls behind under best-effort load of any packet length while it is the only
 reserved input of its output, and otherwise can fall behind by the reservations that a lower input
 takes in this way. A cell of such a stream waits beyond its latency without contention (4) only while
-packets that started on the output before the cell was waiting still hold it, while a refused token
-holder claims the output, and while lower-numbered inputs are served the reservations owed to them.
+packets that started on the output before the cell was waiting still hold it, while lower-numbered
+inputs are served the reservations owed to them, and when a refused token holder takes the output.
+The holder takes a reservation that the slot's entry names only after it has been refused in two
+consecutive matches and only while the output has no owed reservations, and the reservation then
+becomes owed and is served at the next match in which the output is free and ready. A back-to-back
+stream of best-effort multicast packets over a reserved output therefore leaves the reserved
+stream its slots, because every new head of the stream is a new holder, which the reserved stage
+goes ahead of.
 The link rules do not bound the first of these waits, so no fixed worst latency can be given for
 such a stream. With reservations every fourth slot, one 8-word packet per reservation and three
 inputs sending best-effort packets of 1 to 4 cells to the same output, the worst latency of the last
@@ -650,14 +664,24 @@ checks.
 Rule 5 holds the output only for a head that the reservation can actually serve, so no stage ever
 waits for a later one. The reserved stage needs only free and ready outputs, and so does a refused
 token holder. Hold-offs, owed closures and the token act on the token and wavefront stages alone,
-and a refusal keeps other inputs from starting packets on the holder's outputs in the reserved
-stage. A refused holder therefore waits only for the packets that hold its outputs, which continue
-and end, and for readiness. An owed output serves nothing but its reserved input and the refused
-holder, and the inputs with owed reservations of one output are served lowest first, so an input
-waits only for lower-numbered ones and for the holder. Every chain of waits therefore ends at the
-refused holder, at the lowest input with owed reservations, which is served once the packets that
-hold its outputs end, or at such a packet, and no reservation, hold-off or token holds cells for
-good under any calendar that the interface specification (5.5) allows.
+and a holder refused in two consecutive matches keeps other inputs from starting packets on its
+outputs by calendar entries in the reserved stage. A refused holder therefore waits for the packets
+that hold its outputs, which continue and end, for readiness, for the owed reservations of its
+outputs, and for two matches at most for the calendar entries. Owed reservations drain at the
+output's unreserved rate, so a holder waits as long as a reserved stream that keeps its head
+requested books an output of its set fully. An owed output serves nothing but its reserved input
+and the refused holder, and the inputs with owed reservations of one output are served lowest
+first, so an input waits only for lower-numbered ones. Every chain of waits therefore ends at the
+lowest input with owed reservations, which is served once the packets that hold its outputs end, at
+the refused holder, or at such a packet.
+
+A chain can also pass through the link. A stripped head waits for the first word of its next link
+cell, that word waits for a credit, and the credit waits for a free cell of the same input, which
+only a grant of another head of that input can give. The head is not requested meanwhile, so its
+input does not wait for the output, gains and keeps no mark, and holds no other input off. The
+input's other heads are then served as any other, and the chain ends when one of them is granted.
+No reservation, hold-off or token therefore holds cells for good under any calendar that the
+interface specification (5.5) allows.
 
 The wavefront stage serves the inputs of each output in cyclic order from a pointer that the output
 keeps, which reset sets to input 0. When the wavefront grants the output, the pointer moves to the
@@ -674,10 +698,19 @@ While k inputs wait for an output and nothing else serves them, the output grant
 each in the cyclic order of their numbers, so every one of them is served once in any k consecutive
 grants, whatever the pattern in which the output is ready. An input that is held off keeps its
 place, because no other input starts a packet on the output in that match and the reserved input's
-grant leaves the pointer where it is. An input that an earlier stage serves in a match in which the
-output is granted to an input after it in the cyclic order waits for the next round. An output stays
-idle in a match only when every input that it sees takes another output in the wavefront, and its
-pointer then stays where it is. The pointers and the masks come from registers and are formed beside
+grant leaves the pointer where it is.
+
+The input at the pointer may be served by an earlier stage while it requests the output in the
+wavefront, for example by the next cell of a packet on another output. If the output is free, ready,
+without owed reservations and outside the token holder's set in that match, the wavefront starts no
+packet on it and the pointer stays, once between two wavefront grants of the output. The input is
+therefore still first in the next match, and it loses its turn only when an earlier stage serves it
+again before the output's next wavefront grant, in a match in which the output goes to an input
+after it. It then waits for the next round. An output that carries the cells of one packet from
+every second slot, in the parity in which another output starts new packets, therefore no longer
+keeps an input from the other output for good. Each round costs the output one idle match at most.
+An output also stays idle in a match when every input that it sees takes another output in the
+wavefront, and its pointer then stays where it is. The pointers and the masks come from registers and are formed beside
 the reserved stage, so they meet the wavefront only at its request inputs.
 
 Each grant charges every one of its outputs 8 words and one transmit credit, and so does a close,
