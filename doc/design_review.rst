@@ -20,7 +20,8 @@ read again in the same way, which gave DR-27 to DR-30, and the protocol models t
 cell per received link cell gave DR-41. The clock structure of one trunk with one gate above every
 divided register replaced the plan's root gates and was read in the same way (DR-31 to DR-34), and
 so was the change of the multicast token (DR-35 to DR-40) and the phase registers that each group
-of clock gates holds since R15 (DR-42 to DR-49). Section numbers in the table refer to the
+of clock gates holds since R15 (DR-42 to DR-49). A reading of the block against the interface and the requirements gave DR-50 to DR-57, and the
+rules that mend them were read in the same way twice, which gave DR-58 to DR-66 and DR-67 to DR-70. Section numbers in the table refer to the
 design specification.
 
 A row is closed when its fix is part of the specification, and open when it still rests on a figure
@@ -454,4 +455,150 @@ The findings are listed below with their fixes and covering runs.
 | DR-49 | low      | scan_mode forces every phase enable    | Accepted and stated in 2.2.            | none                     | open   | not covered |
 |       |          | high, so the sets cannot be observed   |                                        |                          |        |             |
 |       |          | in capture.                            |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-50 | high     | Two early sops at one input in         | A cut of a packet whose first cell is  | ``test=link_errors``     | closed | pass        |
+|       |          | consecutive clk_div4 cycles, the first | still on the pending list only marks   |                          |        |             |
+|       |          | cut applied in slot cycle 6: the       | that cell and is applied when it is    |                          |        |             |
+|       |          | second cut raised the same single      | seen. Only the cut of a packet already |                          |        |             |
+|       |          | event as the held one and was lost,    | moved waits for cycle 0 (3.6, 3.10).   |                          |        |             |
+|       |          | the stripped first cell of the second  |                                        |                          |        |             |
+|       |          | packet was filed, its first word was   |                                        |                          |        |             |
+|       |          | never written, and its output stayed   |                                        |                          |        |             |
+|       |          | owned for good, with every multicast   |                                        |                          |        |             |
+|       |          | set through it.                        |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-51 | high     | The calendar names output A for input  | An output is held off only for a head  | ``test=multicast``       | closed | pass        |
+|       |          | Y on even slots and B for Z on odd     | that the reservation can serve (3.6,   |                          |        |             |
+|       |          | ones, and X, Y and Z send multicast    | rule 5).                               |                          |        |             |
+|       |          | packets to {A, B}, {A, C} and {B, D}.  |                                        |                          |        |             |
+|       |          | Y and Z held A and B off for heads     |                                        |                          |        |             |
+|       |          | that the reserved stage can never      |                                        |                          |        |             |
+|       |          | take, and X, holding the token, never  |                                        |                          |        |             |
+|       |          | found both free.                       |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-52 | high     | A stream reserved every fourth slot    | Owed reservations replace the single   | ``test=reserved_odd``    | closed | pass        |
+|       |          | beside best-effort packets of 1 to 4   | deferral, counted per output and       |                          |        |             |
+|       |          | cells: a deferred reservation was      | served first once the output is free   |                          |        |             |
+|       |          | replaced by the next calendar entry    | (3.6).                                 |                          |        |             |
+|       |          | for the output before it was served,   |                                        |                          |        |             |
+|       |          | so the stream fell behind without      |                                        |                          |        |             |
+|       |          | bound.                                 |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-53 | high     | Two to six inputs with single-cell     | A round-robin pointer per output       | ``test=contention``      | closed | pass        |
+|       |          | packets for one output, calendar off:  | orders the wavefront's requesters      |                          |        |             |
+|       |          | the priority diagonal moved at every   | (3.6).                                 |                          |        |             |
+|       |          | match, and the output, ready in every  |                                        |                          |        |             |
+|       |          | second match, saw four of its          |                                        |                          |        |             |
+|       |          | positions only, so some inputs were    |                                        |                          |        |             |
+|       |          | never served.                          |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-54 | medium   | A transmit link that falls in the      | The charges of an output are held in   | ``test=neighbour``       | closed | pass        |
+|       |          | cycle after the first word of a short  | the first cycle of its transmit link's |                          |        |             |
+|       |          | cell: the charged words followed a     | fall.                                  |                          |        |             |
+|       |          | refund one clk_div2 cycle old and      |                                        |                          |        |             |
+|       |          | wrapped, and the accounting assertion  |                                        |                          |        |             |
+|       |          | stopped the simulation.                |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-55 | medium   | A cap refusal of a later packet whose  | The pending head lends its word only   | ``test=link_errors``     | closed | pass        |
+|       |          | cell heads the pending list when the   | when it continues the slot cell's      |                          |        |             |
+|       |          | slot cell of an ended stripped packet  | packet (3.5).                          |                          |        |             |
+|       |          | is dequeued: that cell was taken as    |                                        |                          |        |             |
+|       |          | the lending cell, and lent_cell_kept   |                                        |                          |        |             |
+|       |          | fired.                                 |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-56 | low      | A STATUS clear of align_mismatch       | The clear acts at one clk_core edge    | ``test=align``           | closed | pass        |
+|       |          | beside a disagreeing pulse: the clear, | (interface specification, 6).          |                          |        |             |
+|       |          | a clk_div2 register, acted at two      |                                        |                          |        |             |
+|       |          | clk_core edges and erased a set made   |                                        |                          |        |             |
+|       |          | at the second.                         |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-57 | medium   | All eight inputs start a reserved      | Ports are served round robin ahead of  | ``test=latency``         | closed | pass, 12    |
+|       |          | packet in one cycle in slot quarter 2: | control, and the transmit register     |                          |        |             |
+|       |          | the table serves one lookup per        | takes word 0 on the edge that lands    |                          |        |             |
+|       |          | clk_core cycle, only four return in    | it, which gives back one cycle (3.3,   |                          |        |             |
+|       |          | time for the slot, and the others take | 3.8, 4).                               |                          |        |             |
+|       |          | 13 cycles.                             |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-58 | high     | The calendar reserves output 1 for     | A holder refused in two matches in a   | ``test=multicast``       | closed | pass        |
+|       |          | input 1 in slots 0 mod 4 and output 2  | row may take a named reservation while |                          |        |             |
+|       |          | for input 2 in slots 2 mod 4, each     | the output has no owed reservations,   |                          |        |             |
+|       |          | stream using its reservations, and     | and the reservation it takes becomes   |                          |        |             |
+|       |          | input 0 holds the token with a         | owed (3.6).                            |                          |        |             |
+|       |          | multicast head for {1, 2}: in every    |                                        |                          |        |             |
+|       |          | match one of the two outputs is owned  |                                        |                          |        |             |
+|       |          | or reserved, so the holder and         |                                        |                          |        |             |
+|       |          | everything behind the token waited for |                                        |                          |        |             |
+|       |          | as long as the streams ran.            |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-59 | medium   | An output booked every second slot:    | None in the design, because a packet   | none                     | open   | not covered |
+|       |          | its stream pauses, a best-effort       | is never broken on its output. 3.6     |                          |        |             |
+|       |          | packet of many cells starts, and the   | states that owed reservations drain    |                          |        |             |
+|       |          | stream stays behind by that packet's   | only at the output's unreserved rate.  |                          |        |             |
+|       |          | cells for good, because the output has |                                        |                          |        |             |
+|       |          | no unreserved slot to pay its owed     |                                        |                          |        |             |
+|       |          | reservations back.                     |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-60 | medium   | The cell of a lookup that waits was    | The filing cycle is given by slot      | ``test=latency``, probe  | closed | stated      |
+|       |          | said to be filed as cycle 4 or 5 ends, | quarter, as measured (4, interface     |                          |        |             |
+|       |          | while the quarter-1 row of the budget  | specification 3.4).                    |                          |        |             |
+|       |          | needs cycle 4.                         |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-61 | low      | Rule 1 of the owed reservations gave   | The named input gains one owed         | reading                  | closed | fixed       |
+|       |          | two answers for an input named for two | reservation of the output owed to      |                          |        |             |
+|       |          | outputs, one owed to another input,    | another input (3.6, interface          |                          |        |             |
+|       |          | when the reserved stage serves it on   | specification 6).                      |                          |        |             |
+|       |          | the other.                             |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-62 | low      | The reference model granted            | The model follows the order of 3.6.    | ``test=reserved_odd``,   | closed | fixed       |
+|       |          | continuation cells ahead of the        | DR-40 stays the one difference.        | ``test=multicast``       |        |             |
+|       |          | reserved stage, against the order of   |                                        |                          |        |             |
+|       |          | 3.6.                                   |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-63 | medium   | The pending-cut rule left open the     | 3.10 states them: the marked cell's    | ``test=link_errors``,    | closed | stated      |
+|       |          | fate of the marked cell, of the        | lookup is made and the cell is freed   | probe                    |        |             |
+|       |          | packet's later pending cells and of a  | at the move that would file it, later  |                          |        |             |
+|       |          | cut in the cycle in which the first    | pending cells are freed at the head, a |                          |        |             |
+|       |          | cell is filed, and what a link cut is. | cut in the filing cycle marks the      |                          |        |             |
+|       |          |                                        | cell, and a link cut is a gap, early   |                          |        |             |
+|       |          |                                        | sop, overrun, link down or             |                          |        |             |
+|       |          |                                        | STALL_TIMEOUT.                         |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-64 | low      | Rule 5 did not say that hold-offs      | Stated (3.6).                          | reading                  | closed | fixed       |
+|       |          | apply only while calendar_enable is 1. |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-65 | low      | The take rule of 3.8 had no exception  | None needed: a close takes a slot of   | ``test=link_errors``,    | closed | stated      |
+|       |          | for a closing word that is due when a  | its own, at least one slot before the  | probe                    |        |             |
+|       |          | new cell lands on an empty buffer.     | next packet's first cell, so the       |                          |        |             |
+|       |          |                                        | closing word leaves first. 3.8 states  |                          |        |             |
+|       |          |                                        | it.                                    |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-66 | low      | The lookup bounds were restated        | Interface specification 5.1 and 6      | probe                    | closed | stated      |
+|       |          | loosely outside 3.3, and a STREAM      | refer to 3.3, and 5.1 bounds a STREAM  |                          |        |             |
+|       |          | access had no bound.                   | access.                                |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-67 | high     | A back-to-back best-effort multicast   | Owed and named reservations are served | ``test=multicast``       | closed | pass        |
+|       |          | stream beside a stream reserved every  | ahead of a refused holder until it has |                          |        |             |
+|       |          | fourth slot: each refused holder took  | been refused in two matches in a row   |                          |        |             |
+|       |          | the reserved slot, so the reserved     | (3.6).                                 |                          |        |             |
+|       |          | stream lost packets at its cap and     |                                        |                          |        |             |
+|       |          | reached 474 cycles.                    |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-68 | high     | An input with all 32 cells taken whose | Owed gains, marks, the owed closure    | ``test=credits``         | closed | pass        |
+|       |          | stripped reserved head waits for the   | and the hold-off count only heads that |                          |        |             |
+|       |          | word of its next link cell, and so for | are requested in the match (3.6).      |                          |        |             |
+|       |          | a credit: its mark closed the output   |                                        |                          |        |             |
+|       |          | to every other packet for good.        |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-69 | high     | An input at an output's round-robin    | The output starts no wavefront packet  | ``test=contention``      | closed | pass        |
+|       |          | pointer that an earlier stage serves   | in that match and keeps its pointer,   |                          |        |             |
+|       |          | in the same matches lost its turn      | at most once between two of its        |                          |        |             |
+|       |          | until its packet to another output     | wavefront grants (3.6).                |                          |        |             |
+|       |          | ended, 500 slots in one case.          |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-70 | medium   | Two inputs reserved on one output in   | Accepted to fit the size limit, and    | none                     | open   | not covered |
+|       |          | different slots both miss reservations | stated in 3.6 as a limit.              |                          |        |             |
+|       |          | behind a long packet: the owed count   |                                        |                          |        |             |
+|       |          | is kept per output, so the lower input |                                        |                          |        |             |
+|       |          | can take reservations that the higher  |                                        |                          |        |             |
+|       |          | one gained.                            |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+

@@ -502,8 +502,9 @@ their outcome. Where the order is free, either order can occur and both results 
 |                                              | calendar entry for the output adds to them and replaces none             |
 |                                              | (specification, 3.6).                                                    |
 +----------------------------------------------+--------------------------------------------------------------------------+
-| Reservation and multicast token on one       | The reservation is served first.                                         |
-| output                                       |                                                                          |
+| Reservation and multicast token on one       | The reservation is served first. A holder refused in two matches in a    |
+| output                                       | row may take a named reservation while the output has no owed            |
+|                                              | reservations, and that reservation is then owed (specification, 3.6).    |
 +----------------------------------------------+--------------------------------------------------------------------------+
 | Reserved and best-effort cells of one input  | The reserved cell is taken. A cell of the packet that holds the output   |
 | for one free output                          | always comes first.                                                      |
