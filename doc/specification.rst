@@ -912,8 +912,9 @@ after its first link cell before the packet's lookup has returned (3.5) is handl
 sender is not bound.
 
 The figures of the latency budget were measured as listed below. The latency run of the testbench
-sends one packet at a time and fails a stripped packet above 11 cycles and an unstripped one above
-12. A probe outside the testbench starts a reserved packet of 1 to 24 words (2 to 24 stripped) at
+sends one packet at a time in its first phases and, in its third, unstripped packets at all eight
+inputs in one cycle, and it fails a stripped packet above 11 cycles and an unstripped one above 12.
+A probe outside the testbench starts a reserved packet of 1 to 24 words (2 to 24 stripped) at
 all eight inputs in the same cycle, each to its own output, which the calendar reserves for it in
 every second slot, over 640 rounds that cover every quarter. Each probe run was repeated with a
 table read from the control interface swept across the cycles of the lookups.
@@ -922,7 +923,7 @@ table read from the control interface swept across the cycles of the lookups.
 Case                                       Unstripped  Stripped  Source
 =========================================  ==========  ========  ====================================
 one packet at a time                       11          10        bench ``test=latency``
-eight inputs in one cycle, depth 6 and 12  12          11        probe
+eight inputs in one cycle, depth 6 and 12  12          11        bench (unstripped), probe
 =========================================  ==========  ========  ====================================
 
 5. Sizes and margins

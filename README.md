@@ -16,24 +16,26 @@ regular vertical bars the supply straps.
 
 ## Status
 
-The full sign-off run on R20 ended with **SIGNOFF PASS** (27 checks passed, none open; runs/signoff.rst,
-section 8). R20 is the current RTL of commit `ab141d9`, built from an empty build by `make signoff`
-at commit `d49b830` to its detailed route (run R19), and taken on by `make signoff RECORD=1` at commit
-`a0db6b3` in the same build folder through the ECO and trim stages of commit `317c2a3`, the GDS, the
-sign-off run and the project's own checks, which all passed (runs/routing.rst, sections 23 and 25).
-The figures below come from that run unless the Run column says otherwise. Release 1.0 is not
-made: `make signoff` has not yet run in one go from a clean checkout and an empty build, and no
-release run (`--release`) has judged R20. Testbench, mutant and coverage figures are those of the
-sign-off run's own bench, coverage and mutant checks.
+The RTL has changed since the last layout. The arbiter now keeps owed reservations per output,
+serves reservations ahead of a refused multicast token holder and orders its round robin with a
+pointer per output; the ingress applies a cut of a packet whose first cell is still pending when it
+is seen; the stream table serves the ports round robin ahead of control, and the transmit register
+takes word 0 on the edge that lands it, so eight lookups at once meet the 12-cycle reserved latency.
+On the RTL of commit `ebed1b8` the testbench passes all twelve runs, with a case for each mend
+(doc/design_review.rst, DR-50 to DR-70), and sign-off's size check counts 149,190 logic cells.
+That RTL has not been laid out or signed off: the layout rows below come from run R20, the RTL of
+commit `ab141d9`, whose full sign-off run ended with **SIGNOFF PASS** (27 checks, runs/signoff.rst,
+section 8), and they are not figures of the current RTL. The function rows come from the bench at
+commit `ebed1b8` unless the Run column says otherwise. Release 1.0 is not made.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | R20 full run, bench `test=workload`, `test=multicast` |
-| Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12 (unstripped 12, stripped 11) | R20 full run, bench `test=latency` |
+| Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | bench `test=workload`, `test=multicast` at `ebed1b8` |
+| Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12, with every input starting a packet in one cycle (unstripped 12, stripped 10) | bench `test=latency` at `ebed1b8` |
 | Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` in R20's `make signoff` |
-| Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control (29 of 30, 19 of 20), both survivors argued (specification 9.3) | R20 full run |
+| Mutants | 85% of all, 70% of control | 96.7% of all, 90% of control (29 of 30, 18 of 20); one survivor without a case (signoff/pending) | `c8351e2`, before the second-review arbiter rules |
 | Coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | R20 full run |
-| Synthesized cells (sign-off `size`) | 150,000 or fewer | passes; 164,103 in all | R20 full run |
+| Synthesized cells (sign-off `size`) | 150,000 or fewer | 149,190 counted (RTL of the arbiter's second-review rules); 148,570 at `c8351e2` | sign-off `size`, no layout |
 | Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 53% utilization after placement | R20 full run, P18 |
 | Scan chains | 32, within 5% | 32 chains of 849 to 850 flops, 19 lockup latches, shift passes | R20, `tests/scan_shift` |
 | Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 349.9, 363.2 and 355.2 ps | R20, clock script |
@@ -54,46 +56,29 @@ sign-off run's own bench, coverage and mutant checks.
 
 Closed:
 
-- Sign-off of the current RTL: the full sign-off run on R20's routed GDS ended with SIGNOFF PASS in
-  both modes at every corner (runs/signoff.rst, section 8).
-- Specification, interface, integration notes, the latency account (doc/latency.rst), the crossing
-  account on R20 (doc/crossings.rst) and the review table (doc/), with the reviews of the one-trunk
-  clock structure (DR-31 to DR-34), the link rule for stripped cells (DR-25 to DR-30), the
-  multicast token (DR-35 to DR-40) and the phase registers of each gate group (DR-42 to DR-49).
-- Full-size RTL of every unit with the 10 macros. The testbench passes all twelve runs, and mutants
-  and coverage pass their bars. The reserved latency holds with header strip (DR-18), the broadcast
-  load keeps every output at full rate, and the abort of DR-21 has its run (`tests/late_abort`).
-  `link_errors` cuts stripped packets inside the lending slot by every legal cause (DR-41).
-- The reference model and the Murphi models (`make model`), which store cells as the block does
-  and model the bound sender; 18 counterexamples fail as put back.
-- Flow stages from synthesis to the GDS, the ECO stage (`make eco`) and the trim stage (`make
-  trim`), two whole-die incremental routes with every net regular and a third only when the trim
-  stage's report sessions count a violator; the hand-off views and their check (`make views`,
-  `make check-views`, passed on R20), and `make signoff`, which runs the sign-off beside the views
-  and the project's checks and logs each stage's time and memory.
-- The clock structure: one `clk_core` trunk, routed first on rows of its own, and one gate above
-  every divided register; it meets insertion, skew and crossings on R20 (tests/check_clocks) and
-  sign-off's clock checks.
-- Detailed routing within the machine: R19 routed the current RTL without a violation in 65 minutes
-  at a peak of 40.5 GB, with no swap, and R20's ECO and trim routes peaked at 36.6 GB.
+- Sign-off of the RTL of commit `ab141d9` (R20): SIGNOFF PASS in both modes at every corner.
+- The design repairs of DR-50 to DR-57 (a lost second cut, a calendar and multicast deadlock, lost
+  deferred reservations, round robin that starved inputs, three checks that fired on legal input)
+  and the reserved latency with eight lookups at once, each with its bench case, and the two
+  readings of the mended rules (DR-58 to DR-70).
+- Specification, interface, integration notes, the crossing account on R20 (doc/crossings.rst),
+  the review table, the reference model and the Murphi models (`make model`).
+- Flow stages from synthesis to the GDS with the ECO and trim stages, the hand-off views and their
+  check, and `make signoff`.
 
 Open (signoff/pending lists each with its figure and cause):
 
-- Release 1.0: `make signoff` from a clean checkout of a release commit and an empty build, in one
-  run, and a release run (`--release`); by its stages `make signoff` takes 6 h 10 min, within the
-  7 h bound and over the 6 h aim.
-- `clk_core` reaches its latest register at 349.9 ps against 350 at the slow corner on R20: met,
-  with 0.1 ps to spare, so a change of the tree's leaves can pass it.
-- The ECO route's restart after DRT-1231 (a pin without access point) has not been seen to finish
-  a route: no route of the committed flow has stopped so.
-- One hand-made change of the lending-cell fix (DR-41) passes every run: it moves a freed cell's
-  credit within a slot, which the interface does not bound (specification 9.3).
-- Multicast flows from three inputs to disjoint outputs reach one cell per 12 `clk_div4` cycles,
-  because one new multicast packet starts per match (DR-37), and outputs on alternate slots lose a
-  slot to a broadcast cell (DR-38).
-- Senders of stripped streams must keep the bound-sender rule, which the block's own transmitters
-  do not keep (DR-26), and the alignment stretch can lose a link transfer during traffic
-  (integration notes).
+- The layout of the current RTL and its full sign-off in both modes, the clock script and the
+  project's checks: not run. `make signoff` takes about 6 h 10 min by its stages (R19, R20), so it
+  must start at the beginning of a session from a clean checkout; release 1.0 follows it.
+- The latency account (doc/latency.rst) gives the figures of commit `7c787df` and has not been
+  measured again on the current RTL.
+- Owed reservations are counted per output, so two reserved inputs on one output share them; they
+  drain only at the output's unreserved rate; a round-robin turn can pass to the next round beside
+  an earlier stage's grant (specification 3.6).
+- One mutant survivor without a case, the lending-cell hand-made change (DR-41), multicast rates
+  (DR-37, DR-38), the bound-sender rule (DR-26), the ECO route's DRT-1231 restart, and `clk_core`
+  insertion 0.1 ps under its limit on R20.
 
 ## Tools
 
