@@ -32,7 +32,7 @@ commit `ebed1b8` unless the Run column says otherwise. Release 1.0 is not made.
 |---|---|---|---|
 | Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | bench `test=workload`, `test=multicast` at `ebed1b8` |
 | Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12, with every input starting a packet in one cycle (unstripped 12, stripped 10) | bench `test=latency` at `ebed1b8` |
-| Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` in R20's `make signoff` |
+| Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` at `ebed1b8` |
 | Mutants | 85% of all, 70% of control | 93.3% of all, 90% of control (28 of 30, 18 of 20); two survivors without a case (signoff/pending) | CI of `ebed1b8` |
 | Coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | R20 full run |
 | Synthesized cells (sign-off `size`) | 150,000 or fewer | 149,190 counted (RTL of the arbiter's second-review rules); 148,570 at `c8351e2` | sign-off `size`, no layout |
@@ -63,6 +63,7 @@ Closed:
   readings of the mended rules (DR-58 to DR-70).
 - Specification, interface, integration notes, the crossing account on R20 (doc/crossings.rst),
   the review table, the reference model and the Murphi models (`make model`).
+- The latency account (doc/latency.rst), measured on the RTL and testbench of commit `ebed1b8`.
 - Flow stages from synthesis to the GDS with the ECO and trim stages, the hand-off views and their
   check, and `make signoff`.
 
@@ -71,8 +72,6 @@ Open (signoff/pending lists each with its figure and cause):
 - The layout of the current RTL and its full sign-off in both modes, the clock script and the
   project's checks: not run. `make signoff` takes about 6 h 10 min by its stages (R19, R20), so it
   must start at the beginning of a session from a clean checkout; release 1.0 follows it.
-- The latency account (doc/latency.rst) gives the figures of commit `7c787df` and has not been
-  measured again on the current RTL.
 - Owed reservations are counted per output, so two reserved inputs on one output share them; they
   drain only at the output's unreserved rate; a round-robin turn can pass to the next round beside
   an earlier stage's grant (specification 3.6).
