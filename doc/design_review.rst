@@ -30,8 +30,8 @@ runs pass. Test names are the testbench runs (plusarg ``test=``), ``tests/depth_
 of them at ``EGRESS_DEPTH`` 6, 8 and 12, ``tests/late_abort`` repeats link_errors on a copy whose
 arbiter sees the aborts of cycle 5 in cycle 6, and ``tests/four_state`` is the Icarus run after
 reset.
-CI is the ``signoff run --early`` and grid checks of every landing. The run record
-``runs/placement.rst`` gives the placed runs, ``runs/clock_tree.rst`` the clock tree runs and
+CI is the ``signoff run --early`` and grid checks of every landing. Figures in the status column
+are those of the testbench on the RTL of commit ebed1b8. The run record ``runs/placement.rst`` gives the placed runs, ``runs/clock_tree.rst`` the clock tree runs and
 ``runs/routing.rst`` the global routing runs, and ``tests/check_clocks`` is the clock script.
 
 2. Findings
@@ -59,14 +59,14 @@ The findings are listed below with their fixes and covering runs.
 |       |          | do, so the output falls to one cell in |                                        |                          |        |             |
 |       |          | 12 cycles or overflows.                |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-03 | high     | Reserved video and best-effort         | Two queues per output, reserved and    | ``test=latency``,        | closed | pass, 20    |
+| DR-03 | high     | Reserved video and best-effort         | Two queues per output, reserved and    | ``test=latency``,        | closed | pass, 19    |
 |       |          | Ethernet from input 2 to output 3      | best effort (17 with the multicast     | ``test=reserved_odd``,   |        |             |
 |       |          | share one queue. Reserved slots then   | queue), the calendar serving only the  | ``test=credits``         |        |             |
 |       |          | carry Ethernet, the video misses its   | reserved ones, and a cap per queue     |                          |        |             |
 |       |          | rate, the 32 cells fill up, and input  | with a reserved minimum (3.4).         |                          |        |             |
 |       |          | 2 receives no more credits.            |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-04 | medium   | At depth 6 a cell in one slot rules    | The arbiter knows the next slot's      | ``test=reserved_odd``,   | closed | pass, 14    |
+| DR-04 | medium   | At depth 6 a cell in one slot rules    | The arbiter knows the next slot's      | ``test=reserved_odd``,   | closed | pass, 13    |
 |       |          | out a cell in the next. A round-robin  | reservations. In the slot before a     | ``tests/depth_sweep``    |        |             |
 |       |          | cell granted to output 3 in slot 0     | reservation, other inputs start no     |                          |        |             |
 |       |          | leaves it unready for its reservation  | packet on the output while the         |                          |        |             |
@@ -185,7 +185,7 @@ The findings are listed below with their fixes and covering runs.
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
 | DR-18 | high     | With header strip, cells cut from the  | Crossbar cells are formed from the     | ``test=latency``,        | closed | pass,       |
 |       |          | received words hold only 7 forwarded   | forwarded words, so every one but the  | ``test=contention``,     |        | stripped    |
-|       |          | words in the first cell. The transmit  | last holds 8 and is one transmit link  | ``test=credits``,        |        | latency 11, |
+|       |          | words in the first cell. The transmit  | last holds 8 and is one transmit link  | ``test=credits``,        |        | latency 10, |
 |       |          | side counts link cells of 8 from the   | cell (3.4). Its last word is the first | ``test=link_errors``     |        | unstripped  |
 |       |          | forwarded sop, so its first link cell  | word of the next link cell. The link   |                          |        | 12          |
 |       |          | needs a word of the second crossbar    | rule binds a sender that holds a       |                          |        |             |
