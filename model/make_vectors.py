@@ -356,11 +356,47 @@ def test_contention():
         Phase("one output", packets=traffic),
         Phase("header strip", writes=strip_setup, packets=strip_traffic),
         Phase("header strip to the neighbour output", writes=neighbour_setup, packets=neighbour_traffic),
+        lone_word_phase(),
         Phase("header strip, pause between link cells with a credit", packets=paused, expect=False),
         Phase("header strip, sop after a link cell while bound", writes=abandoned_setup, packets=abandoned,
               quiet=120, expect=False),
     ]
     return phases + turn_phases() + [skipped_turn_phase()]
+
+
+def timed_packets(plan):
+    """plan: (start, input, stream, words, empty) with start in clk_div4
+    cycles from the phase start. A sender's gaps are set so that each packet
+    starts at its cycle, since a packet of w words keeps the link for w
+    cycles and the next one starts gap + 1 cycles after its last word."""
+    packets = []
+    free_from = [0] * PORTS
+    for start, inp, stream, words, empty in sorted(plan):
+        gap = start - free_from[inp]
+        if gap < 0:
+            raise ValueError(f"input {inp} busy at cycle {start}")
+        packets.append(packet(inp, stream, words, empty=empty, gap=gap))
+        free_from[inp] = start + words + 1
+    return packets
+
+
+def lone_word_phase(period=100, pause=40):
+    """Each input in turn strips a packet of 8k + 1 words for its neighbour
+    output while the input four ports on holds that output with a 4-cell
+    packet. The head waits, so the packet's last link cell, whose only word
+    goes to the cell ahead, is queued behind it and freed after it with
+    nothing behind. After a pause the input sends another packet of the
+    same stream into the empty queue, which must leave whole."""
+    writes = [stream_write(0x40 + r, 1 << ((r + 1) % PORTS)) for r in range(PORTS)]
+    plan = []
+    for r in range(PORTS):
+        start = period * r
+        words = 9 if r % 2 == 0 else 17
+        plan.append((start, (r + 4) % PORTS, 0x40 + r, 32, r % 8))
+        plan.append((start + 8, r, 0x28 + r, words, (r + 3) % 8))
+        plan.append((start + 8 + words + pause, r, 0x28 + r, 3, (r + 5) % 8))
+    return TrafficPhase("header strip, one-word link cell behind its head, then a pause", writes=writes,
+                        packets=timed_packets(plan), delivered=True)
 
 
 def skipped_turn_phase(waiting=12, long_words=600):
