@@ -123,14 +123,17 @@ class TrafficPhase(Phase):
     trend: the reserved latency of the phase's measured packets stays flat.
     turns: each input waiting for an output is served once before any twice.
     deadline: clk_div4 cycles from sop to last word out for packets flagged
-    FLAG_DEADLINE."""
+    FLAG_DEADLINE.
+    rate: every output carries its cells of the phase at full rate, 8
+    clk_div4 cycles per cell or less after the first two."""
 
-    def __init__(self, *args, delivered=False, trend=False, turns=False, deadline=0, **kwargs):
+    def __init__(self, *args, delivered=False, trend=False, turns=False, deadline=0, rate=False, **kwargs):
         super().__init__(*args, **kwargs)
         self.delivered = delivered
         self.trend = trend
         self.turns = turns
         self.deadline = deadline
+        self.rate = rate
 
 
 class TrafficPacket(Packet):
@@ -361,7 +364,7 @@ def test_contention():
         Phase("header strip, sop after a link cell while bound", writes=abandoned_setup, packets=abandoned,
               quiet=120, expect=False),
     ]
-    return phases + turn_phases() + [skipped_turn_phase()]
+    return phases + turn_phases() + [skipped_turn_phase(), busy_pointer_phase()]
 
 
 def timed_packets(plan):
@@ -376,7 +379,7 @@ def timed_packets(plan):
         if gap < 0:
             raise ValueError(f"input {inp} busy at cycle {start}")
         packets.append(packet(inp, stream, words, empty=empty, gap=gap))
-        free_from[inp] = start + words + 1
+        free_from[inp] = start + words
     return packets
 
 
@@ -416,6 +419,29 @@ def skipped_turn_phase(waiting=12, long_words=600):
     packets += [packet(i, 0x68 + i, 8, empty=(k + i) % 8) for k in range(waiting) for i in range(1, PORTS)]
     return TrafficPhase("round robin beside a continuation in the same matches", writes=writes, packets=packets,
                         delivered=True, turns=True, deadline=ROUND_DEADLINE, expect=False)
+
+
+def busy_pointer_phase(cells=18, long_words=112):
+    """Calendar off. Inputs 0, 3 and 6 queue single cells for output 3, so
+    its pointer stops at inputs 1, 4 and 7 in turn, one of each parity. Those
+    inputs then send a cell and a long packet to other outputs, twice, the
+    second time an odd number of slots later than the first, so that their
+    continuation cells are granted in the matches in which output 3 is
+    granted in one of the two rounds. They request no cell for output 3, so
+    no match may leave it idle, and every output must carry its cells at
+    full rate."""
+    writes = [stream_write(0x48 + k, 1 << 3) for k in range(3)]
+    writes += [stream_write(0x4B + k, 1 << output) for k, output in enumerate((5, 0, 2, 1, 4, 6))]
+    first = WORDS_PER_CELL * cells
+    second = first + WORDS_PER_CELL + long_words + 4
+    plan = []
+    for k, (waiting, busy) in enumerate(((0, 1), (3, 4), (6, 7))):
+        plan += [(WORDS_PER_CELL * n, waiting, 0x48 + k, WORDS_PER_CELL, (n + k) % 8) for n in range(cells)]
+        for round_start, stream in ((first, 0x4B + k), (second, 0x4E + k)):
+            plan.append((round_start, busy, stream, WORDS_PER_CELL, k))
+            plan.append((round_start + WORDS_PER_CELL, busy, stream, long_words, k + 1))
+    return TrafficPhase("output 3 at full rate while its pointer stops at busy inputs", writes=writes,
+                        packets=timed_packets(plan), delivered=True, turns=True, rate=True)
 
 
 def turn_phases(rounds=12):
@@ -1411,6 +1437,7 @@ def phase_word(test, phase, first_packet, first_write, flags):
         (int(getattr(phase, "delivered", False)), 128, 1),
         (int(getattr(phase, "trend", False)), 129, 1),
         (int(getattr(phase, "turns", False)), 130, 1),
+        (int(getattr(phase, "rate", False)), 131, 1),
         (getattr(phase, "deadline", 0), 136, 16),
     ]
     word = 0
@@ -1450,6 +1477,8 @@ def write_vectors(path, depth, report):
         for phase, result in zip(phases, results):
             if any(p.flags & FLAG_DEADLINE for p in phase.packets) and not getattr(phase, "deadline", 0):
                 raise ValueError(f"phase {phase.name} has packets with a deadline but no bound")
+            if getattr(phase, "rate", False) and cell_interval(result["cell_times"]) > WORDS_PER_CELL:
+                raise ValueError(f"phase {phase.name}: the model is below full rate")
             flags = (int(phase.expect) << 0) | (phase.measure << 1) | (int(phase.reset_before) << 5)
             phase_words.append(phase_word(test_index, phase, len(packet_words), len(write_words), flags))
             budget_words.append(budget_field(phase.budgets))

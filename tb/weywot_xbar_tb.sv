@@ -1345,7 +1345,7 @@ module weywot_xbar_tb;
     end
     measured_latencies = 0;
     measured_packets = 0;
-    measuring = (flags & 8'h12) != 0;
+    measuring = (flags & 8'h12) != 0 || checks[3];
 
     @(negedge clk_core);
     for (int k = 0; k < packets; k++) begin
@@ -1513,6 +1513,13 @@ module weywot_xbar_tb;
         error($sformatf("worst output took %0.2f clk_div4 cycles per cell with broadcast cells in the load, above 8",
                         interval));
       end
+    end
+    if (checks[3]) begin
+      real interval;
+      interval = cell_interval();
+      $display("full rate: worst output took %0.2f clk_div4 cycles per cell", interval);
+      if (interval > 8.0) error($sformatf("phase %0d: worst output took %0.2f clk_div4 cycles per cell, above 8",
+                                          local_phase, interval));
     end
     deadline_check(index);
     if (checks[0]) check_records(index);
@@ -1940,7 +1947,7 @@ module weywot_xbar_tb;
       TEST_WORKLOAD:     return "all 8 inputs at full rate, cell interval, power workload, DR-01 and DR-02 at the built EGRESS_DEPTH";
       TEST_LATENCY:      return "reserved latency without contention, stripped packets of every length and stripped multicast included, every input starting a packet in one cycle in every slot phase, DR-03, DR-18";
       TEST_RESERVED_ODD: return "DR-04 reserved stream on odd slots under a flood, DR-19 with tests/depth_sweep, a stream within its reservations of every fourth slot that must not fall behind packets of 1 to 4 cells";
-      TEST_CONTENTION:   return "DR-01 multi-cell packets of four inputs on one output, DR-18 header strip and stripped senders that pause between link cells with a credit, round robin of 2 to 6 inputs for one output with the calendar off, a single cell of an input whose long packet for another output is granted in the same matches, served in its turn among 8 inputs";
+      TEST_CONTENTION:   return "DR-01 multi-cell packets of four inputs on one output, DR-18 header strip and stripped senders that pause between link cells with a credit, round robin of 2 to 6 inputs for one output with the calendar off, a single cell of an input whose long packet for another output is granted in the same matches, served in its turn among 8 inputs, a stripped packet of 8k + 1 words whose one-word link cell waits behind its head and a packet after a pause into the emptied queue, an output at full rate while its pointer stops at inputs busy on other outputs";
       TEST_MULTICAST:    return "multicast sets that change from packet to packet, zone masks, DR-07 calendar pairs oldest first, DR-13 broadcast under load, a reserved multicast set beside a busy output, the token shared by two inputs, three multicast heads on pairwise shared outputs beside a calendar with a deadline, a multicast holder for two outputs whose reserved streams take every fourth slot, with unicast packets for one of them, under a deadline while the streams must not fall behind, a reserved stream every fourth and every second slot beside a back-to-back multicast flood on its output, with no reserved packet lost and each within its deadline";
       TEST_CREDITS:      return "credits exhausted on an input (inside stripped packets) and an output, DR-05 down outputs and queue flush, caps, DR-17 cap cut with a closing word, a cut during a flush, a reserved stripped packet whose sender waits for a credit behind 31 queued cells of its input on an output held by another input, with every packet delivered and other inputs served within a deadline";
       TEST_LINK_ERRORS:  return "DR-08 gap inside a cell and eop inside a cell, sop inside a packet, stray word, overrun, stall cut, cuts behind queued cells, a cut beside a stalled packet, a stall cut after a continuation cell, pauses between link cells with a credit, a stall cut after a wait for a credit, cuts by a gap, a sender going down, the reserved minimum and STALL_TIMEOUT while a stripped head reads its last word from a lending cell, DR-21 aborts beside a first cell of another queue, sops in consecutive cycles cutting a stripped reserved packet after its header, a cap refusal of a later packet behind a short stripped cell";
