@@ -1382,9 +1382,15 @@ Run               Cases
                   strip from every input to its neighbour output, stripped packets
                   abandoned by a sop right after their first link cell on a busy output,
                   2 to 6 inputs with single-cell packets for one output with the
-                  calendar off, each served once before any is served twice, and an
+                  calendar off, each served once before any is served twice, an
                   input whose continuation cells to another output fall in the same
-                  matches, whose single cell must leave within 79 cycles
+                  matches, whose single cell must leave within 79 cycles, a stripped
+                  packet of 8k + 1 words from each input to its neighbour output while
+                  another input holds that output, then after a pause of 40 cycles a
+                  packet into the emptied queue, and output 3 fed with single cells by
+                  inputs 0, 3 and 6 while its pointer stops at inputs 1, 4 and 7, which
+                  continue packets to other outputs in the same matches, where every
+                  output must carry its cells at 8 cycles per cell or less
 ``multicast``     multicast sets after the zone masks, two outputs reserved for each of
                   four inputs in every slot with the oldest cell first, broadcast cells
                   under full unicast load, which prints ``FIGURE broadcast_cell_interval``
@@ -1474,12 +1480,24 @@ then no longer matches the packet bit that the output keeps. The packet keeps it
 pause of 60 cycles while bound is not a gap, and ``STALL_TIMEOUT`` (40 cycles) cuts it. That mutant
 is not in the current draw, so this catch has not been checked again.
 
-Two mutants of this draw survive, the first and the third below, and the second survived an
-earlier draw. In the first, the low-word valid flag of egress 7 inverts at the end of each
-even-phase cycle. It is read only at even-phase edges, and in functional mode the cycle after an
-even-phase cycle always rewrites it, because ``clk_div2`` edges are at least two ``clk_core`` cycles
-apart (2.3). The mutant is therefore equivalent in functional mode and differs only with
-``scan_mode`` high. In the second, the stream table repeats one lookup for port 2. The repeat is
+Two more cases in the contention run answer the two mutants of the draw on commit ebed1b8 that
+had no case. A stripped packet of 8k + 1 words ends on a link cell whose only word goes to the cell
+ahead, so that cell is freed without crossing. When it waits behind its head and is the last cell
+of its queue, the next packet filed into the emptied queue must still cross. A mutant of the
+best-effort queue of input 5 for output 6 kept the zero-length flag of the freed cell for that
+packet, which was then freed unsent. When the input at an output's pointer is busy in an earlier
+stage and does not request the output, the output must not be held (3.6). A mutant of output 3 held
+it whenever that input was also first on the priority diagonal, so the output lost a slot and fell
+below full rate. Each case fails on its mutant, applied to the RTL and selected in the netlist of
+that draw. With the mutant applied to the RTL the case also fails, and without it the run passes,
+when its phase starts 1 to 35 ``clk_div4`` cycles later, which covers every slot alignment.
+
+Two mutants survive in the draws on commits c0b5651 and ebed1b8, the first and the third below,
+and the second survived an earlier draw. In the first, the low-word valid flag of egress 7 inverts
+at the end of each even-phase cycle. It is read only at even-phase edges, and in functional mode
+the cycle after an even-phase cycle always rewrites it, because ``clk_div2`` edges are at least two
+``clk_core`` cycles apart (2.3). The mutant is therefore equivalent in functional mode and differs
+only with ``scan_mode`` high. In the second, the stream table repeats one lookup for port 2. The repeat is
 granted only when no other port waits, and the port has taken its entry before the repeat returns,
 so contents, order and counters never change. Only the timing of the next lookup moves by one
 ``clk_div2`` cycle, which this specification leaves free within the bounds of 3.3.
