@@ -1467,9 +1467,8 @@ that follow.
 Together the runs must catch 26 of 30 drawn mutants over all modules and 14 of 20 in control logic,
 and from RTL freeze they must reach 90% of the lines and branches. CI runs the mutant check on every
 landing, together with the runs themselves. The runs catch 29 of 30 and 19 of 20, one more of the
-20 being proved equivalent, and cover 98.4% of the lines (1820 of 1850) and 97.9% of the branches
-(716 of 731), by the sign-off mutant and coverage checks on commit c0b5651 and again, with the same
-figures, on commit 4fe277b.
+20 being proved equivalent, and cover 98.6% of the lines (1914 of 1942) and 97.9% of the branches
+(751 of 767), by the sign-off mutant and coverage checks on commit 2c0a943.
 
 Three cases answer mutants that earlier runs let through. A cut on input 2 in the cycle in which
 its queue manager flushes a cell for a down output (credits) catches a flush that ignores the cut.
@@ -1492,7 +1491,7 @@ below full rate. Each case fails on its mutant, applied to the RTL and selected 
 that draw. With the mutant applied to the RTL the case also fails, and without it the run passes,
 when its phase starts 1 to 35 ``clk_div4`` cycles later, which covers every slot alignment.
 
-Two mutants survive in the draws on commits c0b5651 and ebed1b8, the first and the third below,
+Two mutants survive in the draw on commit 2c0a943, the first and the third below,
 and the second survived an earlier draw. In the first, the low-word valid flag of egress 7 inverts
 at the end of each even-phase cycle. It is read only at even-phase edges, and in functional mode
 the cycle after an even-phase cycle always rewrites it, because ``clk_div2`` edges are at least two

@@ -33,8 +33,8 @@ commit `ebed1b8` unless the Run column says otherwise. Release 1.0 is not made.
 | Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | bench `test=workload`, `test=multicast` at `ebed1b8` |
 | Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12, with every input starting a packet in one cycle (unstripped 12, stripped 10) | bench `test=latency` at `ebed1b8` |
 | Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` at `ebed1b8` |
-| Mutants | 85% of all, 70% of control | 93.3% of all, 90% of control (28 of 30, 18 of 20); two survivors equivalent, the other two caught by contention cases added since, not yet redrawn (signoff/pending) | CI of `ebed1b8` |
-| Coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | R20 full run |
+| Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control (29 of 30, 19 of 20); the two survivors are equivalent in functional mode or rewritten before use (signoff/pending) | sign-off `mutants` at `2c0a943` |
+| Coverage | 90% of lines and branches | 98.6% lines, 97.9% branches | sign-off `coverage` at `2c0a943` |
 | Synthesized cells (sign-off `size`) | 150,000 or fewer | 149,190 counted (RTL of the arbiter's second-review rules); 148,570 at `c8351e2` | sign-off `size`, no layout |
 | Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 53% utilization after placement | R20 full run, P18 |
 | Scan chains | 32, within 5% | 32 chains of 849 to 850 flops, 19 lockup latches, shift passes | R20, `tests/scan_shift` |
@@ -75,8 +75,7 @@ Open (signoff/pending lists each with its figure and cause):
 - Owed reservations are counted per output, so two reserved inputs on one output share them; they
   drain only at the output's unreserved rate; a round-robin turn can pass to the next round beside
   an earlier stage's grant (specification 3.6).
-- A mutant run over the contention cases for the last two survivors, the lending-cell hand-made
-  change (DR-41), multicast rates (DR-37, DR-38), the bound-sender rule (DR-26), the ECO route's
+- The lending-cell hand-made change (DR-41), multicast rates (DR-37, DR-38), the bound-sender rule (DR-26), the ECO route's
   DRT-1231 restart, and `clk_core` insertion 0.1 ps under its limit on R20.
 
 ## Tools
