@@ -92,6 +92,10 @@ R19    ECO            1,466,745 um    +1.5      +1.8      +9.1      0.0        +
 R19    trim           1,466,900 um    +1.5      +1.0      +9.3      0.0        +7.6      0      .
 R20    ECO            .               -21.5     .         .         .          +2.5      0      .
 R20    trim           1,466,647 um    +3.7      +5.6      +9.1      0.0        +8.2      0      .
+P19    placement      167,968         -2.5      -7.3      -5.6      -0.018     +8.8      .      29,892 (53%)
+R21    detail route   1,464,264 um    .         .         .         .          .         0      .
+R21    ECO            1,464,590 um    +1.1      .         .         .          -25.5     0      .
+R21    trim           .               +3.7      .         .         0.0        +0.8      0      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -185,3 +189,9 @@ whole-die routes in place of four (runs/routing.rst, section 25). Its ECO row is
 first session on the ECO database's extracted parasitics, setup at the slow corner not split by
 clock and the fast corner's functional hold; its trim row is sign-off's full run (runs/signoff.rst,
 section 8), which ended with SIGNOFF PASS.
+P19 and R21 are the stages of ``make signoff`` from an empty build in a clean clone of commit
+9634014, the RTL of commit ebed1b8 through the flow of R20 (runs/routing.rst, section 26). R21's
+ECO row is the trim stage's first sessions on the ECO database's extracted parasitics, setup at the
+slow corner not split by clock and the worst hold of either mode at the fast corner (shift); its
+trim row is the trim stage's report sessions on its extracted result, setup at the slow corner not
+split by clock and the worst hold of both modes and corners (shift mode, fast corner).

@@ -7,12 +7,11 @@ identifier, cut into 64-byte cells, held in 17 virtual output queues per input a
 reserves crossbar slots for video streams. The block divides its clock by 2 and 4 internally, holds
 10 SRAM macros, and sits in a 4:1 strip between the north and south link-port clusters.
 
-![Routed design of run R20, M2 to M7](runs/routed_r20.png)
+![Routed design of run R21, M2 to M7](runs/routed_r21.png)
 
-The picture shows M2 to M7 of run R20, the current RTL of commit `ab141d9` through the flow of
-commit `d49b830` to its detailed route and the ECO and trim stages of commit `317c2a3`, streamed
-from the trim stage's DEF and drawn by flow/layout_picture.py; the light blocks are the SRAMs, the
-regular vertical bars the supply straps.
+The picture shows M2 to M7 of run R21, the RTL of commit `ebed1b8` through the flow of commit
+`9634014` from an empty build to its trim stage, streamed from the trim stage's DEF and drawn by
+flow/layout_picture.py; the light blocks are the SRAMs, the regular vertical bars the supply straps.
 
 ## Status
 
@@ -23,10 +22,16 @@ is seen; the stream table serves the ports round robin ahead of control, and the
 takes word 0 on the edge that lands it, so eight lookups at once meet the 12-cycle reserved latency.
 On the RTL of commit `ebed1b8` the testbench passes all twelve runs, with a case for each mend
 (doc/design_review.rst, DR-50 to DR-70), and sign-off's size check counts 149,190 logic cells.
-That RTL has not been laid out or signed off: the layout rows below come from run R20, the RTL of
-commit `ab141d9`, whose full sign-off run ended with **SIGNOFF PASS** (27 checks, runs/signoff.rst,
-section 8), and they are not figures of the current RTL. The function rows come from the bench at
-commit `ebed1b8` unless the Run column says otherwise. Release 1.0 is not made.
+That RTL is laid out as run R21, built by `make signoff RECORD=1` from an empty build in a clean
+clone of commit `9634014` (runs/routing.rst, section 26): no global-route overflow, no fault after
+the detailed route or the ECO and trim routes, and the trim stage's four report sessions pass in
+both modes at both corners (worst setup +3.7 ps at the slow corner, hold +0.8 ps in shift mode at
+the fast corner). The full sign-off run of R21, the clock script and the project's checks had not
+ended when this commit was made, so R21 is not signed off. The sign-off rows below still come from
+run R20, the RTL of commit `ab141d9`, whose full sign-off run ended with **SIGNOFF PASS** (27
+checks, runs/signoff.rst, section 8), and they are not figures of the current RTL. The function
+rows come from the bench at commit `ebed1b8` unless the Run column says otherwise. Release 1.0 is
+not made.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -42,15 +47,15 @@ commit `ebed1b8` unless the Run column says otherwise. Release 1.0 is not made.
 | Skew within a clock | 80 ps or less | 29.9 to 46.6 ps | R20, clock script |
 | Crossing arrivals | within 80 ps | 40.6 ps at most | R20, clock script |
 | Clock slew, typical corner | 60 ps at every register clock pin | 45.5 ps at worst | R20 full run |
-| Global route | no overflow | 0 overflow | R19 |
-| Detailed route | no violation | 0 after six passes, 1,467,557 um, peak 40.5 GB; 0 after each ECO and trim route, 1,466,647 um | R19, R20 |
+| Global route | no overflow | 0 overflow (M2 62.9% used) | R21 |
+| Detailed route | no violation | 0 after six passes, 1,464,264 um, peak 41.9 GB; 0 after the ECO route (one restart on a pin without access point) and the trim route (three restarts) | R21 |
 | Setup, sign-off | 0 or more | passes in both modes at every corner, worst +3.7 ps; an estimate on every path through an SRAM, whose only view is typical, derated by 10% (specification, 5.5) | R20 full run |
 | Hold, sign-off | 0 or more | passes in both modes at every corner, worst +1.3 ps (shift, fast); an estimate on every path through an SRAM, as for setup | R20 full run |
 | Slew and capacitance | Liberty's and the SDC's limits | pass at every corner (worst 318.6 ps, 21.24 fF) | R20 full run |
 | DRC, LVS | clean | clean | R20 full run |
 | Static IR drop | 2% or less | VDD 1.31%, VSS 1.31% | R20 full run |
 | Power | reported | 111.4 mW on the workload | R20 full run |
-| `make signoff` wall time | one session, 7 h at most, 6 h aim | 6 h 10 min by its stages, in two invocations on one build folder | R19, R20 |
+| `make signoff` wall time | one session, 7 h at most, 6 h aim | 5 h 19 min from an empty build to the GDS in one run, about 7 h 20 min with sign-off (over the bound; signoff/pending) | R21 |
 
 ## Closed and open
 
@@ -69,14 +74,16 @@ Closed:
 
 Open (signoff/pending lists each with its figure and cause):
 
-- The layout of the current RTL and its full sign-off in both modes, the clock script and the
-  project's checks: not run. `make signoff` takes about 6 h 10 min by its stages (R19, R20), so it
-  must start at the beginning of a session from a clean checkout; release 1.0 follows it.
+- The full sign-off of R21 in both modes, the clock script and the project's checks: not ended
+  when this commit was made. Release 1.0 follows it.
 - Owed reservations are counted per output, so two reserved inputs on one output share them; they
   drain only at the output's unreserved rate; a round-robin turn can pass to the next round beside
   an earlier stage's grant (specification 3.6).
-- The lending-cell hand-made change (DR-41), multicast rates (DR-37, DR-38), the bound-sender rule (DR-26), the ECO route's
-  DRT-1231 restart, and `clk_core` insertion 0.1 ps under its limit on R20.
+- `make signoff` from an empty build took 5 h 19 min to the GDS in R21, so with sign-off about
+  7 h 20 min, over the 7 h bound; the ECO and trim routes needed four restarts on pins without
+  access point, three of them in the trim route, which is the most that one route allows.
+- The lending-cell hand-made change (DR-41), multicast rates (DR-37, DR-38) and the bound-sender
+  rule (DR-26).
 
 ## Tools
 
