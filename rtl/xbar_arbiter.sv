@@ -375,9 +375,11 @@ module xbar_arbiter
   logic [7:0]       granted_bit;
 
   always_comb begin
+    logic [16:0] queue_bits;
     for (int i = 0; i < 8; i++) begin
       granted_queue[i] = slot_grant_kind[i] == KIND_MULTICAST ? 5'd16 : {1'b0, slot_grant_kind[i] == KIND_BEST_EFFORT, slot_grant_output[i]};
-      granted_bit[i]   = packet_bit[i][granted_queue[i]];
+      queue_bits       = packet_bit[i];
+      granted_bit[i]   = queue_bits[granted_queue[i]];
     end
   end
 
@@ -746,7 +748,9 @@ module xbar_arbiter
       plan_token_of[i] = plan_token_input == 3'(i);
       rotate_in[i]     = {plan_busy[i], plan_token_of[i], plan_new_reserved[i], plan_wave[i]};
     end
-    rotate_step[0] = rotate_in;
+    for (int r = 0; r < 8; r++) begin
+      rotate_step[0][r] = rotate_in[r];
+    end
     for (int s = 0; s < 3; s++) begin
       for (int r = 0; r < 8; r++) begin
         rotate_step[s+1][r] = priority_diagonal[s] ? rotate_step[s][(r + (1 << s)) % 8] : rotate_step[s][r];
@@ -1195,7 +1199,9 @@ module xbar_arbiter
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
       owed_count <= '0;
-      owed_mark  <= '{default: '0};
+      for (int i = 0; i < 8; i++) begin
+        owed_mark[i] <= '0;
+      end
     end
     else if (match_cycle) begin
       for (int o = 0; o < 8; o++) begin
@@ -1246,10 +1252,14 @@ module xbar_arbiter
 
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
-      turn_first <= '{default: '0};
+      for (int c = 0; c < 8; c++) begin
+        turn_first[c] <= '0;
+      end
     end
     else if (match_cycle) begin
-      turn_first <= turn_next;
+      for (int c = 0; c < 8; c++) begin
+        turn_first[c] <= turn_next[c];
+      end
     end
   end
 
