@@ -332,3 +332,15 @@ project), which replace those of section 7. The constraint audit took 35 minutes
 one after the other, and IR drop ran beside it in this run, where in section 7, beside a second
 sign-off run, it waited for the audit. No release run (``--release``) was made on R20: the release
 run belongs to ``make signoff`` from a clean checkout of the release commit, from an empty build.
+
+9. Full run on R21 (not ended)
+==============================
+
+``signoff run signoff/weywot_xbar.toml -j 8 --record`` ran inside ``make signoff RECORD=1`` on R21
+(runs/routing.rst, section 26) in a clean clone of commit 9634014 from 19:38 UTC. At 21:56 UTC,
+2 h 18 min in, every check that had ended had passed: size, bench (16 of 16), structure, design,
+coverage, gatesim (24 of 24), equiv, mutants, rtl, grid, placement, electrical (13 of 13),
+parasitics, slack (39 of 39), corners, crossings, power, exceptions, constrained, clocks (16 of
+16), sdc (21 of 21) and ir; lock, frozen, antenna and rebuilt had nothing to judge. The constraint
+audit took about 35 minutes a mode, one after the other. Routing, drc, lvs, macros, goals, faults
+and record were still running, so the run has no verdict in this record and R21 is not signed off.
