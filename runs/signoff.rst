@@ -341,6 +341,6 @@ run belongs to ``make signoff`` from a clean checkout of the release commit, fro
 2 h 18 min in, every check that had ended had passed: size, bench (16 of 16), structure, design,
 coverage, gatesim (24 of 24), equiv, mutants, rtl, grid, placement, electrical (13 of 13),
 parasitics, slack (39 of 39), corners, crossings, power, exceptions, constrained, clocks (16 of
-16), sdc (21 of 21) and ir; lock, frozen, antenna and rebuilt had nothing to judge. The constraint
-audit took about 35 minutes a mode, one after the other. Routing, drc, lvs, macros, goals, faults
-and record were still running, so the run has no verdict in this record and R21 is not signed off.
+16), sdc (21 of 21), ir and, at 22:00 UTC, lvs; lock, frozen, antenna and rebuilt had nothing to judge. The constraint
+audit took about 35 minutes a mode, one after the other. Routing, drc, macros, goals, faults and
+record were still running, so the run has no verdict in this record and R21 is not signed off.
