@@ -599,21 +599,20 @@ head that starts a packet and is requested in the match, while a reserved or mul
 holds o, or while its requested multicast head starts a packet whose set includes o and every
 output of that set is either named for the input by the slot's entry or owed to it. A head that is
 queued but not requested, such as a stripped head that waits for the first word of its next link
-cell (3.5), does not make its input wait. Each output keeps one count of owed reservations
-and a mark for each input that it owes some to. Both obey these rules at every match:
+cell (3.5), does not make its input wait. Each input keeps, for each output o, a count of the
+reservations of o that are owed to it. The counts obey these rules at every match:
 
-1. The input named for o by the slot's entry gains one owed reservation of o, and its mark, when it
-   waits for o and either o is owed to another input or the reserved stage grants it nothing. An
-   input that the reserved stage serves on another of its reserved outputs in that match therefore
-   gains one of o only when o is owed to another input.
-2. The lowest marked input, which o is reserved for, pays one back for each cell that the reserved
-   stage grants it on o in a match whose entry does not name it for o. An input loses its mark once
-   it no longer waits for o. A count with no marked input left, and the marks of a count that has
-   reached 0, are dropped at the next match.
-3. No count exceeds 32, and the count and marks of an output are cleared while ``calendar_enable``
-   is 0 or the output is down.
-4. While o has owed reservations, no new packet starts on o in the token or wavefront stage, except
-   by the claim of a refused token holder.
+1. The input named for o by the slot's entry gains one owed reservation of o when it waits for o
+   and either o is owed to another input or the reserved stage grants it nothing. An input that the
+   reserved stage serves on another of its reserved outputs in that match therefore gains one of o
+   only when o is owed to another input.
+2. Output o is reserved for the lowest input that is owed reservations of o. That input pays one
+   back for each cell that the reserved stage grants it on o in a match whose entry does not name
+   it for o. An input's count of o is dropped once it no longer waits for o.
+3. No count exceeds 32, and the counts of an output are cleared while ``calendar_enable`` is 0 or
+   the output is down.
+4. While any input is owed reservations of o, no new packet starts on o in the token or wavefront
+   stage, except by the claim of a refused token holder.
 5. While ``calendar_enable`` is 1, in the match for the slot before one whose entry names input i
    for o, no input other than i starts a new packet on o in the token or wavefront stage while i has
    a requested head that this reservation can serve: a reserved head for o that starts a packet, or
@@ -622,42 +621,40 @@ and a mark for each input that it owes some to. Both obey these rules at every m
 
 A reserved input that finds its output held by a packet, unready, or owed to a lower input therefore
 loses no reservation while its head stays requested. An input whose head is not requested in a
-match, because the sender pauses between link cells, loses its mark, and the count goes with the
-last mark. Its owed reservations are served at every match in which the output is free
-and ready, ahead of the token and wavefront stages, and no other packet starts on the output
-meanwhile, except the claim of a refused token holder. A count grows by at most one per slot and
-only while the named input waits, so a packet that holds the output for H slots adds at most H/2 to
-it under the densest calendar of the interface specification (5.5), which puts reservations of one
-output two slots apart. Packets have no upper length, so the cap comes from the pool instead. An
-input holds at most 32 cells, so a sole reserved input of an output never has more cells waiting
-for it than a full count can serve. Several reserved inputs of one output share the 32.
+match, because the sender pauses between link cells, loses its count of that output. Its owed
+reservations are served at every match in which the output is free and ready, ahead of the token and
+wavefront stages, and no other packet starts on the output meanwhile, except the claim of a refused
+token holder. The counts of an output grow by at most one per slot and only while the named input
+waits, so a packet that holds the output for H slots adds at most H/2 to them under the densest
+calendar of the interface specification (5.5), which puts reservations of one output two slots
+apart. Packets have no upper length, so the cap comes from the pool instead. An input holds at most
+32 cells, so it never has more cells waiting for an output than a full count can serve.
 
-The count only shrinks in a match whose entry names no waiting input for the output. A payment in a
-match whose entry names another waiting input moves the reservation to that input, which gains one.
-Owed reservations therefore drain at the output's unreserved rate, in the slots that no waiting
-input is named for and in which the output is ready, and never on an output that its reservations
-keep fully busy. An output carries at most one cell in every second slot, so a stream of full cells reserved
-every second slot (interface specification, 5.5) books it fully. Such a stream that falls behind,
-because a packet of several cells started while the stream paused and held the output across its
-reservations, stays behind by those cells.
+The counts of an output only shrink in total in a match whose entry names no waiting input for the
+output. A payment in a match whose entry names another waiting input moves the reservation to that
+input, which gains one. Owed reservations therefore drain at the output's unreserved rate, in the
+slots that no waiting input is named for and in which the output is ready, and never on an output
+that its reservations keep fully busy. An output carries at most one cell in every second slot, so a
+stream of full cells reserved every second slot (interface specification, 5.5) books it fully. Such
+a stream that falls behind, because a packet of several cells started while the stream paused and
+held the output across its reservations, stays behind by those cells.
 
-The inputs of one output share its count. A lower marked input that has more cells waiting than
-it was owed takes reservations that a higher one gained, and the higher one is paid from what is
-left once the lower one stops waiting. A stream that offers at most one cell per reservation
-therefore never falls behind under best-effort load of any packet length while it is the only
-reserved input of its output, and otherwise can fall behind by the reservations that a lower input
-takes in this way. A cell of such a stream waits beyond its latency without contention (4) only while
-packets that started on the output before the cell was waiting still hold it, while lower-numbered
-inputs are served the reservations owed to them, and when a refused token holder takes the output.
-The holder takes a reservation that the slot's entry names only after it has been refused in two
-consecutive matches and only while the output has no owed reservations, and the reservation then
-becomes owed and is served at the next match in which the output is free and ready. A back-to-back
-stream of best-effort multicast packets over a reserved output therefore leaves the reserved
-stream its slots, because every new head of the stream is a new holder, which the reserved stage
-goes ahead of.
-The link rules do not bound the first of these waits, so no fixed worst latency can be given for
-such a stream. With reservations every fourth slot, one 8-word packet per reservation and three
-inputs sending best-effort packets of 1 to 4 cells to the same output, the worst latency of the last
+Each input is paid only the reservations that it gained. A lower input that sends more cells than
+its reservations therefore takes none of a higher input's, and its extra cells compete in the token
+and wavefront stages, which no owed output serves. A stream that offers at most one cell per
+reservation never falls behind under best-effort load of any packet length, whatever the other
+reserved inputs of its output send, unless its reservations and theirs keep the output fully busy. A
+cell of such a stream waits beyond its latency without contention (4) only while packets that
+started on the output before the cell was waiting still hold it, while lower-numbered inputs are
+served the reservations owed to them, and when a refused token holder takes the output. The holder
+takes a reservation that the slot's entry names only after it has been refused in two consecutive
+matches and only while the output has no owed reservations, and the reservation then becomes owed
+and is served at the next match in which the output is free and ready. A back-to-back stream of
+best-effort multicast packets over a reserved output therefore leaves the reserved stream its slots,
+because every new head of the stream is a new holder, which the reserved stage goes ahead of. The
+link rules do not bound the first of these waits, so no fixed worst latency can be given for such a
+stream. With reservations every fourth slot, one 8-word packet per reservation and three inputs
+sending best-effort packets of 1 to 4 cells to the same output, the worst latency of the last
 quarter of the stream exceeds that of the first quarter by at most one slot, which the testbench
 checks.
 
@@ -678,7 +675,8 @@ the refused holder, or at such a packet.
 A chain can also pass through the link. A stripped head waits for the first word of its next link
 cell, that word waits for a credit, and the credit waits for a free cell of the same input, which
 only a grant of another head of that input can give. The head is not requested meanwhile, so its
-input does not wait for the output, gains and keeps no mark, and holds no other input off. The
+input does not wait for the output, gains and keeps no owed reservation, and holds no other input
+off. The
 input's other heads are then served as any other, and the chain ends when one of them is granted.
 No reservation, hold-off or token therefore holds cells for good under any calendar that the
 interface specification (5.5) allows.

@@ -621,8 +621,7 @@ class Model:
         self.release_slot = [None] * PORTS
         self.token = 0
         self.diagonal = 0
-        self.owed_count = [0] * PORTS
-        self.owed_marks = [set() for _ in range(PORTS)]
+        self.owed = [[0] * PORTS for _ in range(PORTS)]
         self.refused = 0
         self.refused_input = None
         self.refused_again = False
@@ -688,16 +687,16 @@ class Model:
             grants.append((inp, queue_index, cell, outputs))
 
         # Reservations of this slot. An output with owed reservations is
-        # reserved for its lowest marked input, in place of the calendar
+        # reserved for its lowest owed input, in place of the calendar
         # entry.
         enabled = bool(registers.control & 1)
         named = [registers.calendar_input(slot, o) if enabled else None for o in range(PORTS)]
         following = [registers.calendar_input(slot + 1, o) if enabled else None for o in range(PORTS)]
-        owed_any = [enabled and self.owed_count[o] > 0 and bool(self.owed_marks[o]) for o in range(PORTS)]
+        owed_any = [enabled and any(self.owed[o]) for o in range(PORTS)]
         holder = [None] * PORTS
         for output in range(PORTS):
             if owed_any[output]:
-                holder[output] = min(self.owed_marks[output])
+                holder[output] = min(inp for inp in range(PORTS) if self.owed[output][inp])
             else:
                 holder[output] = named[output]
         reserved_now = [sum(1 << o for o in range(PORTS) if holder[o] == inp) for inp in range(PORTS)]
@@ -860,7 +859,7 @@ class Model:
         def waits(inp, output):
             owner = self.owner[output]
             live = multicast_set(inp)
-            owed_or_named = sum(1 << o for o in range(PORTS) if inp in self.owed_marks[o] or named[o] == inp)
+            owed_or_named = sum(1 << o for o in range(PORTS) if self.owed[o][inp] or named[o] == inp)
             return (reserved_head(inp, output)
                     or (owner is not None and owner[0] == inp and owner[1] != PORTS + output)
                     or bool(live >> output & 1 and live & ~owed_or_named == 0))
@@ -868,8 +867,7 @@ class Model:
         waiting = [[waits(inp, output) for output in range(PORTS)] for inp in range(PORTS)]
         for output in range(PORTS):
             if not enabled or self.egresses[output].down:
-                self.owed_count[output] = 0
-                self.owed_marks[output] = set()
+                self.owed[output] = [0] * PORTS
                 continue
             owed = owed_any[output]
             pick = holder[output] if owed else None
@@ -877,18 +875,12 @@ class Model:
             gain = (entry is not None and waiting[entry][output]
                     and ((owed and pick != entry) or not reserved_take[entry]))
             pay = owed and bool(reserved_outputs[pick] >> output & 1) and entry != pick
-            marks = {inp for inp in self.owed_marks[output] if owed and waiting[inp][output]}
+            counts = [self.owed[output][inp] if waiting[inp][output] else 0 for inp in range(PORTS)]
             if gain:
-                marks.add(entry)
-            count = self.owed_count[output]
-            if not owed:
-                count = int(gain)
-            elif gain and not pay:
-                count = min(count + 1, OWED_LIMIT)
-            elif pay and not gain:
-                count -= 1
-            self.owed_count[output] = count
-            self.owed_marks[output] = marks
+                counts[entry] = min(counts[entry] + 1, OWED_LIMIT)
+            if pay and counts[pick]:
+                counts[pick] -= 1
+            self.owed[output] = counts
 
         for inp, queue_index, cell, outputs in grants:
             self.ingresses[inp].dequeue(queue_index)

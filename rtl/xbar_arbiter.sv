@@ -447,14 +447,14 @@ module xbar_arbiter
   // --------------------------------------------------------------------------
   // Owed reservations
   // --------------------------------------------------------------------------
-  // Each output keeps one count of the reservations that its inputs could
-  // not use because it was held, unready or owed to another input, and a
-  // mark for each input that is owed some. An output with owed reservations
-  // is reserved for its lowest marked input, so the inputs waiting on one
+  // Each input keeps, for each output, a count of the reservations that it
+  // could not use because the output was held, unready or owed to another
+  // input. An output with owed reservations is reserved for its lowest owed
+  // input until that input's own count is paid, so the inputs waiting on one
   // output form a fixed order and no two of them wait for each other.
   localparam logic [5:0] OWED_LIMIT = 6'd32;
 
-  logic [7:0][5:0] owed_count;
+  logic [7:0][5:0] owed_count [8];
   logic [7:0]      owed_mark [8];
   logic [7:0]      mark_any;
   logic [7:0]      owed_any;
@@ -464,12 +464,13 @@ module xbar_arbiter
   always_comb begin
     mark_any = '0;
     for (int i = 0; i < 8; i++) begin
+      for (int o = 0; o < 8; o++) begin
+        owed_mark[i][o] = owed_count[i][o] != 6'd0;
+      end
       owed_pick[i] = owed_mark[i] & ~mark_any;
       mark_any     = mark_any | owed_mark[i];
     end
-    for (int o = 0; o < 8; o++) begin
-      owed_any[o] = owed_count[o] != 6'd0 && mark_any[o];
-    end
+    owed_any = mark_any;
   end
 
   // --------------------------------------------------------------------------
@@ -1166,11 +1167,10 @@ module xbar_arbiter
   // --------------------------------------------------------------------------
   // Owed counts. The input that an output is reserved for pays one back with
   // each cell that the reserved stage grants it outside its own calendar
-  // entry. An input loses its mark once it no longer waits for the output.
-  // The input named by the entry gains one when it waits for the output and
-  // the match gives it no reserved grant, or when the output is owed to
-  // another input. A count without a marked input is dropped at the next
-  // match.
+  // entry. The input named by the entry gains one when it waits for the
+  // output and the match gives it no reserved grant, or when the output is
+  // owed to another input. An input's count is dropped once it no longer
+  // waits for the output.
   logic [7:0] named_now [8];
   logic [7:0] named_taken;
   logic [7:0] named_waits;
@@ -1196,31 +1196,26 @@ module xbar_arbiter
     pay_back = owed_now & reserved_taken & ~pick_named;
   end
 
+  // The gaining input is named and the paying one is not, so no count moves
+  // both ways in one match.
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
-      owed_count <= '0;
       for (int i = 0; i < 8; i++) begin
-        owed_mark[i] <= '0;
+        owed_count[i] <= '0;
       end
     end
     else if (match_cycle) begin
-      for (int o = 0; o < 8; o++) begin
-        if (!calendar_enabled || output_down[o]) begin
-          owed_count[o] <= 6'd0;
-        end
-        else if (!owed_now[o]) begin
-          owed_count[o] <= 6'(owed_gain[o]);
-        end
-        else if (pay_back[o] && !owed_gain[o]) begin
-          owed_count[o] <= owed_count[o] - 6'd1;
-        end
-        else if (owed_gain[o] && !pay_back[o] && owed_count[o] != OWED_LIMIT) begin
-          owed_count[o] <= owed_count[o] + 6'd1;
-        end
-        for (int i = 0; i < 8; i++) begin
-          owed_mark[i][o] <= calendar_enabled && !output_down[o]
-                          && ((owed_mark[i][o] && owed_now[o] && owed_waiting[i][o])
-                              || (owed_gain[o] && named_now[i][o]));
+      for (int i = 0; i < 8; i++) begin
+        for (int o = 0; o < 8; o++) begin
+          if (!calendar_enabled || output_down[o] || !owed_waiting[i][o]) begin
+            owed_count[i][o] <= 6'd0;
+          end
+          else if (owed_gain[o] && named_now[i][o]) begin
+            if (owed_count[i][o] != OWED_LIMIT) owed_count[i][o] <= owed_count[i][o] + 6'd1;
+          end
+          else if (pay_back[o] && owed_pick[i][o]) begin
+            owed_count[i][o] <= owed_count[i][o] - 6'd1;
+          end
         end
       end
     end
