@@ -21,7 +21,7 @@ cell per received link cell gave DR-41. The clock structure of one trunk with on
 divided register replaced the plan's root gates and was read in the same way (DR-31 to DR-34), and
 so was the change of the multicast token (DR-35 to DR-40) and the phase registers that each group
 of clock gates holds since R15 (DR-42 to DR-49). A reading of the block against the interface and the requirements gave DR-50 to DR-57, and the
-rules that mend them were read in the same way twice, which gave DR-58 to DR-66 and DR-67 to DR-70. Section numbers in the table refer to the
+rules that mend them were read in the same way twice, which gave DR-58 to DR-66 and DR-67 to DR-70. The owed counts for each input and output that mend DR-70 were read in the same way, which gave DR-71 and DR-72. Section numbers in the table refer to the
 design specification.
 
 A row is closed when its fix is part of the specification, and open when it still rests on a figure
@@ -469,7 +469,7 @@ The findings are listed below with their fixes and covering runs.
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
 | DR-51 | high     | The calendar names output A for input  | An output is held off only for a head  | ``test=multicast``       | closed | pass        |
 |       |          | Y on even slots and B for Z on odd     | that the reservation can serve (3.6,   |                          |        |             |
-|       |          | ones, and X, Y and Z send multicast    | rule 5).                               |                          |        |             |
+|       |          | ones, and X, Y and Z send multicast    | rule 6).                               |                          |        |             |
 |       |          | packets to {A, B}, {A, C} and {B, D}.  |                                        |                          |        |             |
 |       |          | Y and Z held A and B off for heads     |                                        |                          |        |             |
 |       |          | that the reserved stage can never      |                                        |                          |        |             |
@@ -563,8 +563,9 @@ The findings are listed below with their fixes and covering runs.
 |       |          |                                        | sop, overrun, link down or             |                          |        |             |
 |       |          |                                        | STALL_TIMEOUT.                         |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-64 | low      | Rule 5 did not say that hold-offs      | Stated (3.6).                          | reading                  | closed | fixed       |
-|       |          | apply only while calendar_enable is 1. |                                        |                          |        |             |
+| DR-64 | low      | The hold-off rule did not say that     | Stated (3.6).                          | reading                  | closed | fixed       |
+|       |          | hold-offs apply only while             |                                        |                          |        |             |
+|       |          | calendar_enable is 1.                  |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
 | DR-65 | low      | The take rule of 3.8 had no exception  | None needed: a close takes a slot of   | ``test=link_errors``,    | closed | stated      |
 |       |          | for a closing word that is due when a  | its own, at least one slot before the  | probe                    |        |             |
@@ -595,10 +596,29 @@ The findings are listed below with their fixes and covering runs.
 |       |          | until its packet to another output     | wavefront grants (3.6).                |                          |        |             |
 |       |          | ended, 500 slots in one case.          |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-70 | medium   | Two inputs reserved on one output in   | Accepted to fit the size limit, and    | none                     | open   | not covered |
-|       |          | different slots both miss reservations | stated in 3.6 as a limit.              |                          |        |             |
-|       |          | behind a long packet: the owed count   |                                        |                          |        |             |
-|       |          | is kept per output, so the lower input |                                        |                          |        |             |
-|       |          | can take reservations that the higher  |                                        |                          |        |             |
-|       |          | one gained.                            |                                        |                          |        |             |
+| DR-70 | medium   | Two inputs reserved on one output in   | Each input keeps its own count for     | ``test=reserved_odd``    | closed | pass        |
+|       |          | different slots both miss reservations | each output, and the output is         |                          |        |             |
+|       |          | behind a long packet: with one owed    | reserved for its lowest owed input     |                          |        |             |
+|       |          | count per output, the lower input took | only until that input's own count is   |                          |        |             |
+|       |          | reservations that the higher one       | paid (3.6, rules 1 and 2).             |                          |        |             |
+|       |          | gained, and the higher stream fell     |                                        |                          |        |             |
+|       |          | behind without bound.                  |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-71 | high     | Output 3 is named for input 0 in slots | Continuation cells of reserved and     | ``test=reserved_odd``    | closed | pass        |
+|       |          | 0 mod 8 and for input 2 in slots 4 mod | multicast packets granted outside the  |                          |        |             |
+|       |          | 8. Input 0 sends 4-cell reserved       | input's own entry are charged to its   |                          |        |             |
+|       |          | packets back to back and input 2 one   | count, down to -32, and only a count   |                          |        |             |
+|       |          | cell per reservation. Input 0 gained a | above 0 is owed (3.6, rules 3 and 4).  |                          |        |             |
+|       |          | reservation at each of its entries     |                                        |                          |        |             |
+|       |          | while its own packet held the output,  |                                        |                          |        |             |
+|       |          | started its next packet as payment,    |                                        |                          |        |             |
+|       |          | and input 2 got no cell while input 0  |                                        |                          |        |             |
+|       |          | kept sending.                          |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-72 | low      | A packet that holds its output and     | Stated (3.6). The continuation cells   | reading                  | closed | stated      |
+|       |          | pauses between link cells keeps its    | that follow are charged to the count.  |                          |        |             |
+|       |          | input waiting, so the input keeps its  |                                        |                          |        |             |
+|       |          | count and gains at its entries, while  |                                        |                          |        |             |
+|       |          | 3.6 said that a paused input loses its |                                        |                          |        |             |
+|       |          | count.                                 |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+

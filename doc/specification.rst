@@ -600,7 +600,8 @@ holds o, or while its requested multicast head starts a packet whose set include
 output of that set is either named for the input by the slot's entry or owed to it. A head that is
 queued but not requested, such as a stripped head that waits for the first word of its next link
 cell (3.5), does not make its input wait. Each input keeps, for each output o, a count of the
-reservations of o that are owed to it. The counts obey these rules at every match:
+reservations of o that it could not use less the cells that it sent on o beyond its own. The input
+is owed reservations of o while its count is above 0. The counts obey these rules at every match:
 
 1. The input named for o by the slot's entry gains one owed reservation of o when it waits for o
    and either o is owed to another input or the reserved stage grants it nothing. An input that the
@@ -609,11 +610,14 @@ reservations of o that are owed to it. The counts obey these rules at every matc
 2. Output o is reserved for the lowest input that is owed reservations of o. That input pays one
    back for each cell that the reserved stage grants it on o in a match whose entry does not name
    it for o. An input's count of o is dropped once it no longer waits for o.
-3. No count exceeds 32, and the counts of an output are cleared while ``calendar_enable`` is 0 or
-   the output is down.
-4. While any input is owed reservations of o, no new packet starts on o in the token or wavefront
+3. A continuation cell of a reserved or multicast packet that is granted on o outside the reserved
+   stage, in a match whose entry does not name its input for o, takes one from that input's count
+   of o.
+4. Counts stay between -32 and 32, and the counts of an output are cleared while
+   ``calendar_enable`` is 0 or the output is down.
+5. While any input is owed reservations of o, no new packet starts on o in the token or wavefront
    stage, except by the claim of a refused token holder.
-5. While ``calendar_enable`` is 1, in the match for the slot before one whose entry names input i
+6. While ``calendar_enable`` is 1, in the match for the slot before one whose entry names input i
    for o, no input other than i starts a new packet on o in the token or wavefront stage while i has
    a requested head that this reservation can serve: a reserved head for o that starts a packet, or
    a multicast head whose whole live set that entry names i for. The claim of a refused token
@@ -621,14 +625,15 @@ reservations of o that are owed to it. The counts obey these rules at every matc
 
 A reserved input that finds its output held by a packet, unready, or owed to a lower input therefore
 loses no reservation while its head stays requested. An input whose head is not requested in a
-match, because the sender pauses between link cells, loses its count of that output. Its owed
-reservations are served at every match in which the output is free and ready, ahead of the token and
-wavefront stages, and no other packet starts on the output meanwhile, except the claim of a refused
-token holder. The counts of an output grow by at most one per slot and only while the named input
-waits, so a packet that holds the output for H slots adds at most H/2 to them under the densest
-calendar of the interface specification (5.5), which puts reservations of one output two slots
-apart. Packets have no upper length, so the cap comes from the pool instead. An input holds at most
-32 cells, so it never has more cells waiting for an output than a full count can serve.
+match, because the sender pauses between link cells, loses its count of that output unless a packet
+of it holds the output. Its owed reservations are served at every match in which the output is free
+and ready, ahead of the token and wavefront stages, and no other packet starts on the output
+meanwhile, except the claim of a refused token holder. The counts of an output grow by at most one
+per slot and only while the named input waits, so a packet that holds the output for H slots adds at
+most H/2 to them under the densest calendar of the interface specification (5.5), which puts
+reservations of one output two slots apart. Packets have no upper length, so the cap comes from the
+pool instead. An input holds at most 32 cells, so it never has more cells waiting for an output than
+a full count can serve.
 
 The counts of an output only shrink in total in a match whose entry names no waiting input for the
 output. A payment in a match whose entry names another waiting input moves the reservation to that
@@ -639,9 +644,11 @@ stream of full cells reserved every second slot (interface specification, 5.5) b
 a stream that falls behind, because a packet of several cells started while the stream paused and
 held the output across its reservations, stays behind by those cells.
 
-Each input is paid only the reservations that it gained. A lower input that sends more cells than
-its reservations therefore takes none of a higher input's, and its extra cells compete in the token
-and wavefront stages, which no owed output serves. A stream that offers at most one cell per
+Each input is paid only the reservations that it gained, less the cells that it sent beyond its own.
+A lower input that sends more cells than its reservations, in packets of any length, therefore takes
+none of a higher input's. Its extra first cells compete in the token and wavefront stages, which no
+owed output serves, and the continuation cells of its packets are charged to its count, so that its
+later gains repay them before it is owed again. A stream that offers at most one cell per
 reservation never falls behind under best-effort load of any packet length, whatever the other
 reserved inputs of its output send, unless its reservations and theirs keep the output fully busy. A
 cell of such a stream waits beyond its latency without contention (4) only while packets that
@@ -658,7 +665,7 @@ sending best-effort packets of 1 to 4 cells to the same output, the worst latenc
 quarter of the stream exceeds that of the first quarter by at most one slot, which the testbench
 checks.
 
-Rule 5 holds the output only for a head that the reservation can actually serve, so no stage ever
+Rule 6 holds the output only for a head that the reservation can actually serve, so no stage ever
 waits for a later one. The reserved stage needs only free and ready outputs, and so does a refused
 token holder. Hold-offs, owed closures and the token act on the token and wavefront stages alone,
 and a holder refused in two consecutive matches keeps other inputs from starting packets on its
@@ -684,7 +691,7 @@ interface specification (5.5) allows.
 The wavefront stage serves the inputs of each output in cyclic order from a pointer that the output
 keeps, which reset sets to input 0. When the wavefront grants the output, the pointer moves to the
 input after the one granted, except in a match in which the output is held for the reservation of
-the next slot (rule 5), where only the reserved input can be granted. The wavefront meets the
+the next slot (rule 6), where only the reserved input can be granted. The wavefront meets the
 requests for an output in a sequence that the priority diagonal sets, and the output sees a request
 only when no input that requests it in this stage later in that sequence comes before it in the
 cyclic order, counting only inputs that no earlier stage serves and that do not hold a claiming

@@ -692,11 +692,11 @@ class Model:
         enabled = bool(registers.control & 1)
         named = [registers.calendar_input(slot, o) if enabled else None for o in range(PORTS)]
         following = [registers.calendar_input(slot + 1, o) if enabled else None for o in range(PORTS)]
-        owed_any = [enabled and any(self.owed[o]) for o in range(PORTS)]
+        owed_any = [enabled and any(count > 0 for count in self.owed[o]) for o in range(PORTS)]
         holder = [None] * PORTS
         for output in range(PORTS):
             if owed_any[output]:
-                holder[output] = min(inp for inp in range(PORTS) if self.owed[output][inp])
+                holder[output] = min(inp for inp in range(PORTS) if self.owed[output][inp] > 0)
             else:
                 holder[output] = named[output]
         reserved_now = [sum(1 << o for o in range(PORTS) if holder[o] == inp) for inp in range(PORTS)]
@@ -740,12 +740,15 @@ class Model:
                     reserved_outputs[inp] |= 1 << output
 
         # Continuation cells of open packets
+        continued = [0] * PORTS
         for inp in range(PORTS):
             for queue_index, cell in heads[inp]:
                 if not taken_input[inp] and not cell.first:
                     outputs = can_take(inp, queue_index, cell)
                     if outputs is not None:
                         grant(inp, queue_index, cell, outputs)
+                        if queue_index < PORTS or queue_index == Ingress.MULTICAST_QUEUE:
+                            continued[inp] = sum(1 << o for o in outputs)
 
         # Heads that a reservation can serve, requested in this match
         def reserved_head(inp, output):
@@ -856,12 +859,14 @@ class Model:
         self.diagonal = (self.diagonal + 1) % PORTS
 
         # Owed reservations, as the match leaves them
-        def waits(inp, output):
+        def holds(inp, output):
             owner = self.owner[output]
+            return owner is not None and owner[0] == inp and owner[1] != PORTS + output
+
+        def waits(inp, output):
             live = multicast_set(inp)
-            owed_or_named = sum(1 << o for o in range(PORTS) if self.owed[o][inp] or named[o] == inp)
-            return (reserved_head(inp, output)
-                    or (owner is not None and owner[0] == inp and owner[1] != PORTS + output)
+            owed_or_named = sum(1 << o for o in range(PORTS) if self.owed[o][inp] > 0 or named[o] == inp)
+            return (reserved_head(inp, output) or holds(inp, output)
                     or bool(live >> output & 1 and live & ~owed_or_named == 0))
 
         waiting = [[waits(inp, output) for output in range(PORTS)] for inp in range(PORTS)]
@@ -878,8 +883,11 @@ class Model:
             counts = [self.owed[output][inp] if waiting[inp][output] else 0 for inp in range(PORTS)]
             if gain:
                 counts[entry] = min(counts[entry] + 1, OWED_LIMIT)
-            if pay and counts[pick]:
+            if pay and counts[pick] > 0:
                 counts[pick] -= 1
+            for inp in range(PORTS):
+                if continued[inp] >> output & 1 and entry != inp:
+                    counts[inp] = max(counts[inp] - 1, -OWED_LIMIT)
             self.owed[output] = counts
 
         for inp, queue_index, cell, outputs in grants:

@@ -452,9 +452,7 @@ module xbar_arbiter
   // input. An output with owed reservations is reserved for its lowest owed
   // input until that input's own count is paid, so the inputs waiting on one
   // output form a fixed order and no two of them wait for each other.
-  localparam logic [5:0] OWED_LIMIT = 6'd32;
-
-  logic [7:0][5:0] owed_count [8];
+  logic [7:0][6:0] owed_count [8];
   logic [7:0]      owed_mark [8];
   logic [7:0]      mark_any;
   logic [7:0]      owed_any;
@@ -462,10 +460,12 @@ module xbar_arbiter
 
   // The pick settles beside the readiness compare, which is deeper
   always_comb begin
+    logic [6:0] count;
     mark_any = '0;
     for (int i = 0; i < 8; i++) begin
       for (int o = 0; o < 8; o++) begin
-        owed_mark[i][o] = owed_count[i][o] != 6'd0;
+        count           = owed_count[i][o];
+        owed_mark[i][o] = !count[6] && count != 7'd0;
       end
       owed_pick[i] = owed_mark[i] & ~mark_any;
       mark_any     = mark_any | owed_mark[i];
@@ -1167,10 +1167,12 @@ module xbar_arbiter
   // --------------------------------------------------------------------------
   // Owed counts. The input that an output is reserved for pays one back with
   // each cell that the reserved stage grants it outside its own calendar
-  // entry. The input named by the entry gains one when it waits for the
-  // output and the match gives it no reserved grant, or when the output is
-  // owed to another input. An input's count is dropped once it no longer
-  // waits for the output.
+  // entry, and each continuation cell of its reserved or multicast packets
+  // granted there outside its own entry takes one more, down to -32. The
+  // input named by the entry gains one when it waits for the output and the
+  // match gives it no reserved grant, or when the output is owed to another
+  // input. A count is dropped once its input no longer waits for the output,
+  // and only a count above 0 is owed.
   logic [7:0] named_now [8];
   logic [7:0] named_taken;
   logic [7:0] named_waits;
@@ -1196,8 +1198,29 @@ module xbar_arbiter
     pay_back = owed_now & reserved_taken & ~pick_named;
   end
 
-  // The gaining input is named and the paying one is not, so no count moves
-  // both ways in one match.
+  // The gaining input is named and the paying or charged one is not, so no
+  // count moves both ways in one match. Counts stay within -32 and 32, so the
+  // two top bits and the five below them mark both limits.
+  logic [6:0] owed_step [8][8];
+
+  always_comb begin
+    logic [6:0] count;
+    logic       charge;
+    for (int i = 0; i < 8; i++) begin
+      for (int o = 0; o < 8; o++) begin
+        count  = owed_count[i][o];
+        charge = continue_go[i] && stage_kind[i] != KIND_BEST_EFFORT && stage_mask[i][o] && !named_now[i][o]
+              && !(count[6:5] == 2'b11 && count[4:0] == 5'd0);
+        if ((pay_back[o] && owed_pick[i][o]) || charge) begin
+          owed_step[i][o] = 7'h7f;
+        end
+        else begin
+          owed_step[i][o] = 7'(owed_gain[o] && named_now[i][o] && count[6:5] != 2'b01);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
       for (int i = 0; i < 8; i++) begin
@@ -1208,13 +1231,10 @@ module xbar_arbiter
       for (int i = 0; i < 8; i++) begin
         for (int o = 0; o < 8; o++) begin
           if (!calendar_enabled || output_down[o] || !owed_waiting[i][o]) begin
-            owed_count[i][o] <= 6'd0;
+            owed_count[i][o] <= 7'd0;
           end
-          else if (owed_gain[o] && named_now[i][o]) begin
-            if (owed_count[i][o] != OWED_LIMIT) owed_count[i][o] <= owed_count[i][o] + 6'd1;
-          end
-          else if (pay_back[o] && owed_pick[i][o]) begin
-            owed_count[i][o] <= owed_count[i][o] - 6'd1;
+          else begin
+            owed_count[i][o] <= owed_count[i][o] + owed_step[i][o];
           end
         end
       end
