@@ -1530,36 +1530,48 @@ module weywot_xbar_tb;
   // ==========================================================================
   // Checks after particular phases
   // ==========================================================================
-  // The reserved packets of the phase, in the order their input sent them,
-  // must not fall behind: the worst latency of the last quarter exceeds that
-  // of the first quarter by one slot at most.
+  // Each reserved stream of the phase, in the order its input sent it, must
+  // not fall behind: the worst latency of its last quarter exceeds that of
+  // its first quarter by one slot at most.
   task automatic latency_trend(input int index);
     longint first_worst;
     longint last_worst;
     int measured [$];
+    int packets [$];
     int quarter;
+    logic [255:0] streams;
+    streams = '0;
     for (int record = 0; record < record_total; record++) begin
-      if (records[record].phase == index && records[record].measure) measured.push_back(record);
-    end
-    quarter = measured.size() / 4;
-    first_worst = 0;
-    last_worst = 0;
-    for (int k = 0; k < measured.size(); k++) begin
-      if (!records[measured[k]].latency_done) continue;
-      if (k < quarter && records[measured[k]].latency > first_worst) first_worst = records[measured[k]].latency;
-      if (k >= measured.size() - quarter && records[measured[k]].latency > last_worst) begin
-        last_worst = records[measured[k]].latency;
+      if (records[record].phase == index && records[record].measure) begin
+        measured.push_back(record);
+        streams[records[record].stream] = 1'b1;
       end
     end
-    $display("reserved latency beside best-effort packets: worst %0d in the first quarter of %0d packets, %0d in the last",
-             first_worst, measured.size(), last_worst);
     if (measured_latencies != measured.size()) begin
       error($sformatf("%0d of %0d reserved packets measured beside best-effort packets", measured_latencies,
                       measured.size()));
     end
-    if (last_worst > first_worst + BENCH_TREND_SLACK) begin
-      error($sformatf("reserved stream falls behind: worst latency %0d clk_div4 cycles in the last quarter, %0d in the first",
-                      last_worst, first_worst));
+
+    for (int stream = 0; stream < 256; stream++) begin
+      if (!streams[stream]) continue;
+      packets.delete();
+      foreach (measured[k]) if (records[measured[k]].stream == stream) packets.push_back(measured[k]);
+      quarter = packets.size() / 4;
+      first_worst = 0;
+      last_worst = 0;
+      for (int k = 0; k < packets.size(); k++) begin
+        if (!records[packets[k]].latency_done) continue;
+        if (k < quarter && records[packets[k]].latency > first_worst) first_worst = records[packets[k]].latency;
+        if (k >= packets.size() - quarter && records[packets[k]].latency > last_worst) begin
+          last_worst = records[packets[k]].latency;
+        end
+      end
+      $display("reserved latency of stream %02h beside best-effort packets: worst %0d in the first quarter of %0d packets, %0d in the last",
+               stream, first_worst, packets.size(), last_worst);
+      if (last_worst > first_worst + BENCH_TREND_SLACK) begin
+        error($sformatf("reserved stream %02h falls behind: worst latency %0d clk_div4 cycles in the last quarter, %0d in the first",
+                        stream, last_worst, first_worst));
+      end
     end
   endtask
 
