@@ -1374,8 +1374,14 @@ Run               Cases
                   streams to 11 cycles and unstripped ones to 12 (4)
 ``reserved_odd``  reservations on odd slots for a stream beside a flood from four inputs,
                   a stream reserved every fourth slot beside best-effort packets of 1 to
-                  4 cells, whose worst latency in the last quarter of its packets may
-                  exceed that of the first quarter by one slot at most
+                  4 cells, then output 2 reserved for input 6 in slots 1, 9, 17 and 25
+                  and for input 5 in slots 5, 13, 21 and 29 beside best-effort packets
+                  of 1 to 4 cells from three inputs, input 6 sending one packet for
+                  each reservation and input 5 two, in two rounds whose best-effort
+                  loads start an odd number of slots apart, so that in one of them the
+                  output carries its cells in the reserved slots. The worst latency in
+                  the last quarter of each measured stream (input 2, and input 6 in
+                  each round) may exceed that of its first quarter by one slot at most
 ``contention``    packets of several cells from four inputs for one output with a
                   reservation, header strip on packets of 1 to 33 words, senders bound by
                   a credit that pause between the link cells of stripped packets, header

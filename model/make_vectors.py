@@ -269,6 +269,8 @@ def test_reserved_odd():
         Phase("odd slots", packets=traffic, measure=MEASURE_FLOOD, expect=False, quiet=96),
         TrafficPhase("every fourth slot beside packets of 1 to 4 cells", writes=trend_setup(), packets=trend_traffic(),
                      trend=True, expect=False, quiet=96),
+        TrafficPhase("inputs 5 and 6 every eighth slot beside packets of 1 to 4 cells", writes=shared_setup(),
+                     packets=shared_traffic(), trend=True, expect=False, quiet=96),
     ]
 
 
@@ -289,6 +291,44 @@ def trend_traffic(reserved=160, best_effort=36):
     packets = [packet(2, 0x78, 8, empty=k % 8, gap=300 if k == 0 else 8, measure=True) for k in range(reserved)]
     for k, inp in enumerate((0, 1, 4)):
         packets += [packet(inp, 0x79 + k, 8 * (1 + (n + k) % 4) - n % 3, empty=(n + k) % 8) for n in range(best_effort)]
+    return packets
+
+
+def shared_setup():
+    setup = [stream_write(0x80 + k, 1 << 2, reserved=True) for k in range(3)]
+    setup += [stream_write(0x88 + k, 1 << 2) for k in range(6)]
+    setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(63, 63, 63, minimum=0)) for p in range(PORTS)]
+    return setup + calendar(lambda s: {2: 6} if s % 8 == 1 else {2: 5} if s % 8 == 5 else {})
+
+
+def shared_traffic(reserved=32, best_effort=17, second=2100):
+    """Output 2 is reserved for input 6 in slots 1, 9, 17 and 25 and for
+    input 5 in slots 5, 13, 21 and 29. Input 6 sends one 8-word packet every
+    32 cycles, one for each reservation, and input 5 one every 16 cycles,
+    twice its reservations, so it keeps more cells waiting than it is owed.
+    Three inputs keep best-effort packets of 1 to 4 cells waiting for output
+    2 with open caps. Only the packets of input 6 are measured.
+
+    At full load the output carries a cell in every second slot, and whether
+    these are the odd or the even slots is set by when the load starts,
+    which the bench cannot align to the calendar. The case therefore runs in
+    two rounds. Inputs 0, 1 and 2 load the first from the start of the
+    phase. Inputs 3, 4 and 7, idle until then, load the second from `second`
+    cycles later, an odd number of slots, after the first round has drained.
+    Input 6 uses a stream of its own in each round, so the bench checks each
+    round's stream alone."""
+    packets = []
+    end = {5: 0, 6: 0}
+    for start, loaders, stream, loader_stream in ((0, (0, 1, 2), 0x80, 0x88), (second, (3, 4, 7), 0x82, 0x8B)):
+        first = start + 300
+        packets += [packet(6, stream, 8, empty=k % 8, gap=first - end[6] if k == 0 else 24, measure=True)
+                    for k in range(reserved)]
+        packets += [packet(5, 0x81, 8, empty=(k + 3) % 8, gap=first - end[5] if k == 0 else 8)
+                    for k in range(2 * reserved)]
+        end = {5: first + 16 * (2 * reserved - 1) + 8, 6: first + 32 * (reserved - 1) + 8}
+        for k, inp in enumerate(loaders):
+            packets += [packet(inp, loader_stream + k, 8 * (1 + (n + k) % 4), empty=(n + k) % 8,
+                               gap=start if n == 0 else 0) for n in range(best_effort)]
     return packets
 
 
