@@ -1530,36 +1530,48 @@ module weywot_xbar_tb;
   // ==========================================================================
   // Checks after particular phases
   // ==========================================================================
-  // The reserved packets of the phase, in the order their input sent them,
-  // must not fall behind: the worst latency of the last quarter exceeds that
-  // of the first quarter by one slot at most.
+  // Each reserved stream of the phase, in the order its input sent it, must
+  // not fall behind: the worst latency of its last quarter exceeds that of
+  // its first quarter by one slot at most.
   task automatic latency_trend(input int index);
     longint first_worst;
     longint last_worst;
     int measured [$];
+    int packets [$];
     int quarter;
+    logic [255:0] streams;
+    streams = '0;
     for (int record = 0; record < record_total; record++) begin
-      if (records[record].phase == index && records[record].measure) measured.push_back(record);
-    end
-    quarter = measured.size() / 4;
-    first_worst = 0;
-    last_worst = 0;
-    for (int k = 0; k < measured.size(); k++) begin
-      if (!records[measured[k]].latency_done) continue;
-      if (k < quarter && records[measured[k]].latency > first_worst) first_worst = records[measured[k]].latency;
-      if (k >= measured.size() - quarter && records[measured[k]].latency > last_worst) begin
-        last_worst = records[measured[k]].latency;
+      if (records[record].phase == index && records[record].measure) begin
+        measured.push_back(record);
+        streams[records[record].stream] = 1'b1;
       end
     end
-    $display("reserved latency beside best-effort packets: worst %0d in the first quarter of %0d packets, %0d in the last",
-             first_worst, measured.size(), last_worst);
     if (measured_latencies != measured.size()) begin
       error($sformatf("%0d of %0d reserved packets measured beside best-effort packets", measured_latencies,
                       measured.size()));
     end
-    if (last_worst > first_worst + BENCH_TREND_SLACK) begin
-      error($sformatf("reserved stream falls behind: worst latency %0d clk_div4 cycles in the last quarter, %0d in the first",
-                      last_worst, first_worst));
+
+    for (int stream = 0; stream < 256; stream++) begin
+      if (!streams[stream]) continue;
+      packets.delete();
+      foreach (measured[k]) if (records[measured[k]].stream == stream) packets.push_back(measured[k]);
+      quarter = packets.size() / 4;
+      first_worst = 0;
+      last_worst = 0;
+      for (int k = 0; k < packets.size(); k++) begin
+        if (!records[packets[k]].latency_done) continue;
+        if (k < quarter && records[packets[k]].latency > first_worst) first_worst = records[packets[k]].latency;
+        if (k >= packets.size() - quarter && records[packets[k]].latency > last_worst) begin
+          last_worst = records[packets[k]].latency;
+        end
+      end
+      $display("reserved latency of stream %02h beside best-effort packets: worst %0d in the first quarter of %0d packets, %0d in the last",
+               stream, first_worst, packets.size(), last_worst);
+      if (last_worst > first_worst + BENCH_TREND_SLACK) begin
+        error($sformatf("reserved stream %02h falls behind: worst latency %0d clk_div4 cycles in the last quarter, %0d in the first",
+                        stream, last_worst, first_worst));
+      end
     end
   endtask
 
@@ -1946,7 +1958,7 @@ module weywot_xbar_tb;
     case (index)
       TEST_WORKLOAD:     return "all 8 inputs at full rate, cell interval, power workload, DR-01 and DR-02 at the built EGRESS_DEPTH";
       TEST_LATENCY:      return "reserved latency without contention, stripped packets of every length and stripped multicast included, every input starting a packet in one cycle in every slot phase, DR-03, DR-18";
-      TEST_RESERVED_ODD: return "DR-04 reserved stream on odd slots under a flood, DR-19 with tests/depth_sweep, a stream within its reservations of every fourth slot that must not fall behind packets of 1 to 4 cells";
+      TEST_RESERVED_ODD: return "DR-04 reserved stream on odd slots under a flood, DR-19 with tests/depth_sweep, a stream within its reservations of every fourth slot that must not fall behind packets of 1 to 4 cells, DR-70 two streams reserved every eighth slot on one output, the lower one sending twice its reservations, in two rounds an odd number of slots apart, where the higher one must not fall behind";
       TEST_CONTENTION:   return "DR-01 multi-cell packets of four inputs on one output, DR-18 header strip and stripped senders that pause between link cells with a credit, round robin of 2 to 6 inputs for one output with the calendar off, a single cell of an input whose long packet for another output is granted in the same matches, served in its turn among 8 inputs, a stripped packet of 8k + 1 words whose one-word link cell waits behind its head and a packet after a pause into the emptied queue, an output at full rate while its pointer stops at inputs busy on other outputs";
       TEST_MULTICAST:    return "multicast sets that change from packet to packet, zone masks, DR-07 calendar pairs oldest first, DR-13 broadcast under load, a reserved multicast set beside a busy output, the token shared by two inputs, three multicast heads on pairwise shared outputs beside a calendar with a deadline, a multicast holder for two outputs whose reserved streams take every fourth slot, with unicast packets for one of them, under a deadline while the streams must not fall behind, a reserved stream every fourth and every second slot beside a back-to-back multicast flood on its output, with no reserved packet lost and each within its deadline";
       TEST_CREDITS:      return "credits exhausted on an input (inside stripped packets) and an output, DR-05 down outputs and queue flush, caps, DR-17 cap cut with a closing word, a cut during a flush, a reserved stripped packet whose sender waits for a credit behind 31 queued cells of its input on an output held by another input, with every packet delivered and other inputs served within a deadline";
