@@ -1384,9 +1384,12 @@ Run               Cases
                   of 1 to 4 cells from three inputs, input 6 sending one packet for
                   each reservation and input 5 two, in two rounds whose best-effort
                   loads start an odd number of slots apart, so that in one of them the
-                  output carries its cells in the reserved slots. The worst latency in
-                  the last quarter of each measured stream (input 2, and input 6 in
-                  each round) may exceed that of its first quarter by one slot at most
+                  output carries its cells in the reserved slots, then output 3
+                  reserved for input 0 in slots 0 mod 8 and for input 2 in slots 4 mod
+                  8, input 0 sending 4-cell packets back to back and input 2 one packet
+                  for each reservation. The worst latency in the last quarter of each
+                  measured stream (input 2, input 6 in each round, and input 2 again)
+                  may exceed that of its first quarter by one slot at most
 ``contention``    packets of several cells from four inputs for one output with a
                   reservation, header strip on packets of 1 to 33 words, senders bound by
                   a credit that pause between the link cells of stripped packets, header

@@ -271,6 +271,8 @@ def test_reserved_odd():
                      trend=True, expect=False, quiet=96),
         TrafficPhase("inputs 5 and 6 every eighth slot beside packets of 1 to 4 cells", writes=shared_setup(),
                      packets=shared_traffic(), trend=True, expect=False, quiet=96),
+        TrafficPhase("inputs 0 and 2 every eighth slot, input 0 four cells a reservation", writes=longer_setup(),
+                     packets=longer_traffic(), trend=True, expect=False, quiet=96),
     ]
 
 
@@ -329,6 +331,23 @@ def shared_traffic(reserved=32, best_effort=17, second=2100):
         for k, inp in enumerate(loaders):
             packets += [packet(inp, loader_stream + k, 8 * (1 + (n + k) % 4), empty=(n + k) % 8,
                                gap=start if n == 0 else 0) for n in range(best_effort)]
+    return packets
+
+
+def longer_setup():
+    setup = [stream_write(0x90 + k, 1 << 3, reserved=True) for k in range(2)]
+    setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(63, 63, 63, minimum=0)) for p in (0, 2)]
+    return setup + calendar(lambda s: {3: 0} if s % 8 == 0 else {3: 2} if s % 8 == 4 else {})
+
+
+def longer_traffic(reserved=40, longer=150):
+    """Output 3 is reserved for input 0 in slots 0 mod 8 and for input 2 in
+    slots 4 mod 8. Input 0 sends 4-cell reserved packets back to back, four
+    cells for each reservation, so its packets still hold the output at its
+    own entries. Input 2 sends one 8-word packet every 32 cycles, one for each
+    reservation, and only its packets are measured."""
+    packets = [packet(0, 0x90, 32, empty=k % 8) for k in range(longer)]
+    packets += [packet(2, 0x91, 8, empty=k % 8, gap=24, measure=True) for k in range(reserved)]
     return packets
 
 
