@@ -272,7 +272,7 @@ def test_reserved_odd():
         TrafficPhase("inputs 5 and 6 every eighth slot beside packets of 1 to 4 cells", writes=shared_setup(),
                      packets=shared_traffic(), trend=True, expect=False, quiet=96),
         TrafficPhase("inputs 0 and 2 every eighth slot, input 0 four cells a reservation", writes=longer_setup(),
-                     packets=longer_traffic(), trend=True, expect=False, quiet=96),
+                     packets=longer_traffic(), trend=True, deadline=LONGER_DEADLINE, expect=False, quiet=96),
     ]
 
 
@@ -334,6 +334,9 @@ def shared_traffic(reserved=32, best_effort=17, second=2100):
     return packets
 
 
+LONGER_DEADLINE = 2 * 32 + 12 + 12
+
+
 def longer_setup():
     setup = [stream_write(0x90 + k, 1 << 3, reserved=True) for k in range(2)]
     setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(63, 63, 63, minimum=0)) for p in (0, 2)]
@@ -345,9 +348,11 @@ def longer_traffic(reserved=40, longer=150):
     slots 4 mod 8. Input 0 sends 4-cell reserved packets back to back, four
     cells for each reservation, so its packets still hold the output at its
     own entries. Input 2 sends one 8-word packet every 32 cycles, one for each
-    reservation, and only its packets are measured."""
+    reservation, and only its packets are measured. Each must leave within
+    LONGER_DEADLINE cycles, two of input 0's packets and its own latency,
+    since a stream that is late from its first packet shows no trend."""
     packets = [packet(0, 0x90, 32, empty=k % 8) for k in range(longer)]
-    packets += [packet(2, 0x91, 8, empty=k % 8, gap=24, measure=True) for k in range(reserved)]
+    packets += [packet(2, 0x91, 8, empty=k % 8, gap=24, measure=True, flags=FLAG_DEADLINE) for k in range(reserved)]
     return packets
 
 
