@@ -273,7 +273,11 @@ def test_reserved_odd():
                      packets=shared_traffic(), trend=True, expect=False, quiet=96),
         TrafficPhase("inputs 0 and 2 every eighth slot, input 0 four cells a reservation", writes=longer_setup(),
                      packets=longer_traffic(), trend=True, deadline=LONGER_DEADLINE, expect=False, quiet=96),
-    ]
+        Phase("input 0 every fourth slot, input 2 every eighth", writes=paused_setup(), quiet=16),
+    ] + [TrafficPhase(f"input 0 pausing {pause} cycles in packets of {words} words, start {offset}",
+                      packets=paused_traffic(words, pause, offset), delivered=True, deadline=PAUSED_DEADLINE,
+                      expect=False, quiet=64)
+         for words, pause in ((24, 16), (16, 24)) for offset in range(16)]
 
 
 def trend_setup():
@@ -353,6 +357,31 @@ def longer_traffic(reserved=40, longer=150):
     since a stream that is late from its first packet shows no trend."""
     packets = [packet(0, 0x90, 32, empty=k % 8) for k in range(longer)]
     packets += [packet(2, 0x91, 8, empty=k % 8, gap=24, measure=True, flags=FLAG_DEADLINE) for k in range(reserved)]
+    return packets
+
+
+PAUSED_DEADLINE = 2 * 40 + 12 + 12
+
+
+def paused_setup():
+    setup = [stream_write(0x98 + k, 1 << 3, reserved=True) for k in range(2)]
+    setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(63, 63, 63, minimum=0)) for p in (0, 2)]
+    return setup + calendar(lambda s: {3: 0} if s % 4 == 0 else {3: 2} if s % 8 == 2 else {})
+
+
+def paused_traffic(words, pause, offset, reserved=24, paused=20):
+    """Output 3 is reserved for input 0 in every fourth slot and for input 2
+    in slots 2 mod 8. Input 0 sends packets that pause after their first
+    link cell, one cell for each reservation or fewer, so they hold the
+    output across entries in which they send nothing and have their last
+    cells in input 0's own slots. Input 2 sends one 8-word packet every 32
+    cycles, one for each reservation, and each must leave within
+    PAUSED_DEADLINE cycles: two of input 0's packets, each at most three
+    cells and its pause, and two latencies. The start of input 0's stream
+    moves through 16 cycles, which turns its cells through the slots."""
+    packets = [packet(0, 0x98, words, empty=k % 8, gap=offset if k == 0 else 8, fault=FAULT_PAUSE, fault_word=8,
+                      fault_length=pause) for k in range(paused)]
+    packets += [packet(2, 0x99, 8, empty=k % 8, gap=24, measure=True, flags=FLAG_DEADLINE) for k in range(reserved)]
     return packets
 
 

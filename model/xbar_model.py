@@ -869,6 +869,10 @@ class Model:
             return (reserved_head(inp, output) or holds(inp, output)
                     or bool(live >> output & 1 and live & ~owed_or_named == 0))
 
+        def requested(inp, output):
+            return (reserved_head(inp, output) or bool(multicast_set(inp) >> output & 1)
+                    or any(not c.first and output in outputs_of(q, c) for q, c in heads[inp]))
+
         waiting = [[waits(inp, output) for output in range(PORTS)] for inp in range(PORTS)]
         for output in range(PORTS):
             if not enabled or self.egresses[output].down:
@@ -877,7 +881,8 @@ class Model:
             owed = owed_any[output]
             pick = holder[output] if owed else None
             entry = named[output]
-            gain = (entry is not None and waiting[entry][output]
+            used = any(g[0] == entry and output in g[3] for g in grants)
+            gain = (entry is not None and waiting[entry][output] and not used and requested(entry, output)
                     and ((owed and pick != entry) or not reserved_take[entry]))
             pay = owed and bool(reserved_outputs[pick] >> output & 1) and entry != pick
             counts = [self.owed[output][inp] if waiting[inp][output] else 0 for inp in range(PORTS)]

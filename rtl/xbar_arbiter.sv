@@ -703,6 +703,7 @@ module xbar_arbiter
   logic [7:0]      reserved_first;
   logic [7:0]      reserved_take;
   logic [7:0]      owed_waiting [8];
+  logic [7:0]      owed_requested [8];
   logic [7:0]      owed_now;
   logic [7:0]      stage_mask [8];
   logic [7:0][1:0] stage_kind;
@@ -719,6 +720,7 @@ module xbar_arbiter
       stage_kind[i]           <= plan_stage_kind[i];
       stage_output[i]         <= plan_stage_output[i];
       owed_waiting[i]         <= plan_owed_waiting[i];
+      owed_requested[i]       <= request_reserved[i] | (request_multicast[i] ? plan_live[i] : 8'd0);
     end
     reserved_multicast <= plan_multicast_reserved;
     reserved_first     <= plan_reserved_first;
@@ -1169,13 +1171,15 @@ module xbar_arbiter
   // each cell that the reserved stage grants it outside its own calendar
   // entry, and each continuation cell of its reserved or multicast packets
   // granted there outside its own entry takes one more, down to -32. The
-  // input named by the entry gains one when it waits for the output and the
-  // match gives it no reserved grant, or when the output is owed to another
-  // input. A count is dropped once its input no longer waits for the output,
-  // and only a count above 0 is owed.
+  // input named by the entry gains one when it waits for the output with a
+  // requested head, no cell of it goes there in the match, and either the
+  // match gives it no reserved grant or the output is owed to another input.
+  // A count is dropped once its input no longer waits for the output, and
+  // only a count above 0 is owed.
   logic [7:0] named_now [8];
   logic [7:0] named_taken;
   logic [7:0] named_waits;
+  logic [7:0] named_used;
   logic [7:0] pick_named;
   logic [7:0] owed_gain;
   logic [7:0] pay_back;
@@ -1183,17 +1187,19 @@ module xbar_arbiter
   always_comb begin
     named_taken = '0;
     named_waits = '0;
+    named_used  = '0;
     pick_named  = '0;
     for (int i = 0; i < 8; i++) begin
       for (int o = 0; o < 8; o++) begin
         named_now[i][o] = calendar_enabled && calendar_next[4*o+3] && calendar_next[4*o +: 3] == 3'(i);
       end
       named_taken = named_taken | (reserved_take[i] ? named_now[i] : 8'd0);
-      named_waits = named_waits | (named_now[i] & owed_waiting[i]);
+      named_waits = named_waits | (named_now[i] & owed_waiting[i] & owed_requested[i]);
+      named_used  = named_used | (named_now[i] & (stage_outputs[i] | (wave_valid[i] ? 8'd1 << wave_output[i] : 8'd0)));
       pick_named  = pick_named | (owed_pick[i] & named_now[i]);
     end
     for (int o = 0; o < 8; o++) begin
-      owed_gain[o] = named_waits[o] && ((owed_now[o] && !pick_named[o]) || !named_taken[o]);
+      owed_gain[o] = named_waits[o] && !named_used[o] && ((owed_now[o] && !pick_named[o]) || !named_taken[o]);
     end
     pay_back = owed_now & reserved_taken & ~pick_named;
   end
