@@ -21,7 +21,7 @@ cell per received link cell gave DR-41. The clock structure of one trunk with on
 divided register replaced the plan's root gates and was read in the same way (DR-31 to DR-34), and
 so was the change of the multicast token (DR-35 to DR-40) and the phase registers that each group
 of clock gates holds since R15 (DR-42 to DR-49). A reading of the block against the interface and the requirements gave DR-50 to DR-57, and the
-rules that mend them were read in the same way twice, which gave DR-58 to DR-66 and DR-67 to DR-70. The owed counts for each input and output that mend DR-70 were read in the same way, which gave DR-71 and DR-72. Section numbers in the table refer to the
+rules that mend them were read in the same way twice, which gave DR-58 to DR-66 and DR-67 to DR-70. The owed counts for each input and output that mend DR-70 were read in the same way twice, which gave DR-71 and DR-72 and, with the charge of continuation cells, DR-73 to DR-76. Section numbers in the table refer to the
 design specification.
 
 A row is closed when its fix is part of the specification, and open when it still rests on a figure
@@ -621,4 +621,42 @@ The findings are listed below with their fixes and covering runs.
 |       |          | count and gains at its entries, while  |                                        |                          |        |             |
 |       |          | 3.6 said that a paused input loses its |                                        |                          |        |             |
 |       |          | count.                                 |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-73 | high     | Output 3 is named for input 0 in every | A named input gains nothing in a match | ``test=reserved_odd``    | closed | pass        |
+|       |          | fourth slot and for input 2 in slots 2 | in which a cell of it is granted on    |                          |        |             |
+|       |          | mod 8. Input 0 sends 24-word packets   | the output (3.6, rule 1).              |                          |        |             |
+|       |          | that pause 16 cycles after their first |                                        |                          |        |             |
+|       |          | link cell, at its reserved rate. Its   |                                        |                          |        |             |
+|       |          | continuation cell in its own slot used |                                        |                          |        |             |
+|       |          | the reservation and still gained one,  |                                        |                          |        |             |
+|       |          | the count held the output idle in a    |                                        |                          |        |             |
+|       |          | later slot, and input 2, at one cell   |                                        |                          |        |             |
+|       |          | per reservation, reached 495 to 519    |                                        |                          |        |             |
+|       |          | cycles.                                |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-74 | high     | The same calendar, input 0 sending     | A named input gains only while it has  | ``test=reserved_odd``    | closed | pass        |
+|       |          | 16-word packets that pause 24 cycles.  | a requested head for the output (3.6,  |                          |        |             |
+|       |          | The packet gained at the entries that  | rule 1).                               |                          |        |             |
+|       |          | it held the output across while        |                                        |                          |        |             |
+|       |          | paused, and after its last cell the    |                                        |                          |        |             |
+|       |          | banked count kept the output reserved  |                                        |                          |        |             |
+|       |          | for input 0, which had nothing to      |                                        |                          |        |             |
+|       |          | send.                                  |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-75 | high     | The same calendar, input 0 sending     | None yet. Serving the owed input with  | probe                    | open   | not covered |
+|       |          | 16-word packets that pause 56 cycles,  | the largest count first cured the case |                          |        |             |
+|       |          | two cells for five reservations. When  | (131 cycles), but gives up the fixed   |                          |        |             |
+|       |          | input 2 is paid in input 0's slot,     | input order that the deadlock argument |                          |        |             |
+|       |          | input 0 gains one, is served first as  | of 3.6 rests on for multicast heads.   |                          |        |             |
+|       |          | the lower input in input 2's own slot, | Stated in 3.6 as a limit.              |                          |        |             |
+|       |          | and its packet holds the output across |                                        |                          |        |             |
+|       |          | input 2's next entry: input 2 fell     |                                        |                          |        |             |
+|       |          | behind without bound (1,939 cycles,    |                                        |                          |        |             |
+|       |          | 695 with DR-73 and DR-74 mended).      |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-76 | low      | 3.6 said that the counts of an output  | Stated for the sum of the positive     | reading                  | closed | stated      |
+|       |          | grow by at most one per slot and only  | counts and for payments (3.6).         |                          |        |             |
+|       |          | shrink in a match whose entry names no |                                        |                          |        |             |
+|       |          | waiting input, which is false with     |                                        |                          |        |             |
+|       |          | counts below 0.                        |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+

@@ -603,10 +603,12 @@ cell (3.5), does not make its input wait. Each input keeps, for each output o, a
 reservations of o that it could not use less the cells that it sent on o beyond its own. The input
 is owed reservations of o while its count is above 0. The counts obey these rules at every match:
 
-1. The input named for o by the slot's entry gains one owed reservation of o when it waits for o
-   and either o is owed to another input or the reserved stage grants it nothing. An input that the
-   reserved stage serves on another of its reserved outputs in that match therefore gains one of o
-   only when o is owed to another input.
+1. The input named for o by the slot's entry gains one owed reservation of o when it waits for o,
+   has a requested head for o (a reserved head, or a multicast head whose live set includes o), is
+   granted no cell on o in the match, and either o is owed to another input or the reserved stage
+   grants it nothing. An input that the reserved stage serves on another of its reserved outputs in
+   that match therefore gains one of o only when o is owed to another input, and a packet that
+   pauses between link cells gains nothing at the entries it holds o across.
 2. Output o is reserved for the lowest input that is owed reservations of o. That input pays one
    back for each cell that the reserved stage grants it on o in a match whose entry does not name
    it for o. An input's count of o is dropped once it no longer waits for o.
@@ -628,29 +630,34 @@ loses no reservation while its head stays requested. An input whose head is not 
 match, because the sender pauses between link cells, loses its count of that output unless a packet
 of it holds the output. Its owed reservations are served at every match in which the output is free
 and ready, ahead of the token and wavefront stages, and no other packet starts on the output
-meanwhile, except the claim of a refused token holder. The counts of an output grow by at most one
-per slot and only while the named input waits, so a packet that holds the output for H slots adds at
-most H/2 to them under the densest calendar of the interface specification (5.5), which puts
-reservations of one output two slots apart. Packets have no upper length, so the cap comes from the
-pool instead. An input holds at most 32 cells, so it never has more cells waiting for an output than
-a full count can serve.
+meanwhile, except the claim of a refused token holder. The sum of the positive counts of an output
+grows by at most one per slot and only while the named input waits, so a packet that holds the
+output for H slots adds at most H/2 to it under the densest calendar of the interface specification
+(5.5), which puts reservations of one output two slots apart. Packets have no upper length, so the
+cap comes from the pool instead. An input holds at most 32 cells, so it never has more cells waiting
+for an output than a full count can serve.
 
-The counts of an output only shrink in total in a match whose entry names no waiting input for the
-output. A payment in a match whose entry names another waiting input moves the reservation to that
-input, which gains one. Owed reservations therefore drain at the output's unreserved rate, in the
-slots that no waiting input is named for and in which the output is ready, and never on an output
-that its reservations keep fully busy. An output carries at most one cell in every second slot, so a
-stream of full cells reserved every second slot (interface specification, 5.5) books it fully. Such
-a stream that falls behind, because a packet of several cells started while the stream paused and
-held the output across its reservations, stays behind by those cells.
+A payment shrinks the sum of the positive counts of an output only in a match whose entry names no
+waiting input for the output. A payment in a match whose entry names another waiting input moves the
+reservation to that input, which gains one. Owed reservations therefore drain at the output's
+unreserved rate, in the slots that no waiting input is named for and in which the output is ready,
+and never on an output that its reservations keep fully busy. An output carries at most one cell in
+every second slot, so a stream of full cells reserved every second slot (interface specification,
+5.5) books it fully. Such a stream that falls behind, because a packet of several cells started
+while the stream paused and held the output across its reservations, stays behind by those cells.
 
 Each input is paid only the reservations that it gained, less the cells that it sent beyond its own.
 A lower input that sends more cells than its reservations, in packets of any length, therefore takes
 none of a higher input's. Its extra first cells compete in the token and wavefront stages, which no
 owed output serves, and the continuation cells of its packets are charged to its count, so that its
 later gains repay them before it is owed again. A stream that offers at most one cell per
-reservation never falls behind under best-effort load of any packet length, whatever the other
-reserved inputs of its output send, unless its reservations and theirs keep the output fully busy. A
+reservation therefore keeps up under best-effort load of any packet length and beside a lower
+reserved input that sends more than its reservations, unless the reservations keep the output fully
+busy. A lower reserved input whose packets pause between link cells is the exception. When the
+output pays a higher input's owed reservation in the lower input's slot, the lower input gains one,
+is served ahead of the higher input at the next free match, even in the higher input's own slot, and
+its packet then holds the output across the higher input's entries for longer than its cells take.
+Each such exchange can leave the higher stream one cell further behind, without bound (DR-75). A
 cell of such a stream waits beyond its latency without contention (4) only while packets that
 started on the output before the cell was waiting still hold it, while lower-numbered inputs are
 served the reservations owed to them, and when a refused token holder takes the output. The holder
