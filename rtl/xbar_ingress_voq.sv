@@ -84,6 +84,14 @@ module xbar_ingress_voq
   localparam logic [1:0] LOOKUP_WAIT = 2'd1;
   localparam logic [1:0] LOOKUP_HOLD = 2'd2;
 
+  // Cell arrays are read through a decoded cell number and an AND-OR, which
+  // maps to far fewer cells than a multiplexer tree on the binary number.
+  function automatic logic [CELLS-1:0] cell_select(input logic [4:0] number);
+    for (int c = 0; c < CELLS; c++) begin
+      cell_select[c] = number == 5'(c);
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
@@ -241,9 +249,24 @@ module xbar_ingress_voq
   logic       move_first;
   logic       move_next;
 
-  assign pending_head  = head_q[PENDING];
-  assign pending_any   = count_q[PENDING] != 6'd0;
-  assign pending_first = first_q[pending_head];
+  logic [31:0] pending_select;
+  logic        pending_lone;
+  logic        pending_marked;
+  logic [4:0]  pending_link;
+
+  assign pending_head   = head_q[PENDING];
+  assign pending_select = cell_select(pending_head);
+  assign pending_any    = count_q[PENDING] != 6'd0;
+  assign pending_first  = (first_q & pending_select) != 32'd0;
+  assign pending_lone   = (lone_q & pending_select) != 32'd0;
+  assign pending_marked = (mark_q & pending_select) != 32'd0;
+
+  always_comb begin
+    pending_link = 5'd0;
+    for (int c = 0; c < CELLS; c++) begin
+      pending_link = pending_link | (next_q[c] & {5{pending_select[c]}});
+    end
+  end
   assign lookup_ready  = lookup_state_q == LOOKUP_HOLD;
   assign move          = move_cycle & pending_any & (~pending_first | lookup_ready) & ~refuse_late;
   assign move_first    = move & pending_first;
@@ -351,8 +374,8 @@ module xbar_ingress_voq
   logic       enqueue_strip;
   logic [7:0] enqueue_tag;
 
-  assign first_marked      = mark_q[pending_head];
-  assign first_header_only = entry_strip_q & lone_q[pending_head];
+  assign first_marked      = pending_marked;
+  assign first_header_only = entry_strip_q & pending_lone;
   assign drop_filter       = move_first & ~first_marked & (first_header_only | (reach == 8'd0));
   assign drop_down         = move_first & ~first_marked & ~first_header_only & (reach != 8'd0) & ~destination_any;
   assign drop_cap          = move_first & ~first_marked & ~first_header_only & destination_any & first_full;
@@ -360,7 +383,7 @@ module xbar_ingress_voq
   assign drop_first        = move_first & ~accept_first;
 
   // A one-word cell after a stripped cell only lends its word to the cell ahead
-  assign next_zero     = packet_strip_q & lone_q[pending_head];
+  assign next_zero     = packet_strip_q & pending_lone;
 
   // A later cell refused in cycle 5 would empty a queue that the coming match
   // may already have granted, so the move waits for cycle 1 of the next slot.
@@ -444,9 +467,21 @@ module xbar_ingress_voq
   logic cut_splice;
   logic cut_abort;
 
+  logic [31:0] prior_select;
+  logic [4:0]  prior_link;
+
+  assign prior_select = cell_select(packet_prior_q);
+
+  always_comb begin
+    prior_link = 5'd0;
+    for (int c = 0; c < CELLS; c++) begin
+      prior_link = prior_link | (next_q[c] & {5{prior_select[c]}});
+    end
+  end
+
   assign packet_at_head = (count_q[packet_queue_q] == packet_count_q) & (packet_count_q != 6'd0);
   assign segment_whole  = count_q[packet_queue_q] == packet_count_q;
-  assign segment_head   = segment_whole ? head_q[packet_queue_q] : next_q[packet_prior_q];
+  assign segment_head   = segment_whole ? head_q[packet_queue_q] : prior_link;
 
   assign flush_packet = flush & (flush_queue == packet_queue_q) & packet_at_head & ~packet_drop_q;
   assign flush_pop    = flush & ~flush_packet;
@@ -520,8 +555,17 @@ module xbar_ingress_voq
     end
   end
 
-  assign pop_cell = head_q[pop_queue];
-  assign pop_next = next_q[pop_cell];
+  logic [31:0] pop_select;
+
+  assign pop_cell   = head_q[pop_queue];
+  assign pop_select = cell_select(pop_cell);
+
+  always_comb begin
+    pop_next = 5'd0;
+    for (int c = 0; c < CELLS; c++) begin
+      pop_next = pop_next | (next_q[c] & {5{pop_select[c]}});
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Free list push port
@@ -544,7 +588,19 @@ module xbar_ingress_voq
   // A freed lending cell always heads its segment, because it follows the
   // slot cell in its packet, so the rest of a spliced segment starts at its
   // own next pointer, which comes from a flop address.
-  assign lent_live = slot_valid & slot_strip & slot_next_valid & ~first_q[slot_next];
+  logic [31:0] slot_next_select;
+  logic [4:0]  slot_next_link;
+
+  assign slot_next_select = cell_select(slot_next);
+
+  always_comb begin
+    slot_next_link = 5'd0;
+    for (int c = 0; c < CELLS; c++) begin
+      slot_next_link = slot_next_link | (next_q[c] & {5{slot_next_select[c]}});
+    end
+  end
+
+  assign lent_live = slot_valid & slot_strip & slot_next_valid & ((first_q & slot_next_select) == 32'd0);
 
   always_comb begin
     free_push  = 1'b1;
@@ -573,7 +629,7 @@ module xbar_ingress_voq
     if (free_push & ~boundary & lent_live & (free_head == slot_next)) begin
       lent_take  = 1'b1;
       free_push  = free_cells != 6'd1;
-      free_head  = (cap_next & (packet_count_q == 6'd1)) ? pending_head : next_q[slot_next];
+      free_head  = (cap_next & (packet_count_q == 6'd1)) ? pending_head : slot_next_link;
       free_cells = free_cells - 6'd1;
     end
   end
@@ -684,7 +740,7 @@ module xbar_ingress_voq
       count_q[PENDING] <= 6'd0;
     end else begin
       if (move) begin
-        head_q[PENDING] <= next_q[pending_head];
+        head_q[PENDING] <= pending_link;
       end else if (event_alloc & ~pending_any) begin
         head_q[PENDING] <= word_cell;
       end
@@ -696,6 +752,18 @@ module xbar_ingress_voq
   end
 
   // Free list
+  logic [31:0] free_select;
+  logic [4:0]  free_head_link;
+
+  assign free_select = cell_select(head_q[FREE]);
+
+  always_comb begin
+    free_head_link = 5'd0;
+    for (int c = 0; c < CELLS; c++) begin
+      free_head_link = free_head_link | (next_q[c] & {5{free_select[c]}});
+    end
+  end
+
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
       head_q[FREE]  <= 5'd0;
@@ -703,7 +771,7 @@ module xbar_ingress_voq
       count_q[FREE] <= 6'(CELLS);
     end else begin
       if (refill) begin
-        head_q[FREE] <= (count_q[FREE] == 6'd1) ? free_head : next_q[head_q[FREE]];
+        head_q[FREE] <= (count_q[FREE] == 6'd1) ? free_head : free_head_link;
       end else if (free_push & (count_q[FREE] == 6'd0)) begin
         head_q[FREE] <= free_head;
       end
@@ -715,9 +783,26 @@ module xbar_ingress_voq
   end
 
   // Head attributes follow the cell that becomes head
-  logic zero_of_next;
+  logic [31:0] pop_next_select;
+  logic        pop_next_first;
+  logic        pop_next_strip;
+  logic        pop_next_lone;
+  logic [7:0]  pop_next_tag;
+  logic        zero_of_next;
 
-  assign zero_of_next = strip_q[pop_next] & ~first_q[pop_next] & lone_q[pop_next];
+  assign pop_next_select = cell_select(pop_next);
+  assign pop_next_first  = (first_q & pop_next_select) != 32'd0;
+  assign pop_next_strip  = (strip_q & pop_next_select) != 32'd0;
+  assign pop_next_lone   = (lone_q & pop_next_select) != 32'd0;
+
+  always_comb begin
+    pop_next_tag = 8'd0;
+    for (int c = 0; c < CELLS; c++) begin
+      pop_next_tag = pop_next_tag | (tag_q[c] & {8{pop_next_select[c]}});
+    end
+  end
+
+  assign zero_of_next = pop_next_strip & ~pop_next_first & pop_next_lone;
 
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
@@ -731,11 +816,11 @@ module xbar_ingress_voq
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
         if (pop & (pop_queue == 5'(q)) & (count_q[q] != 6'd1)) begin
-          head_first_q[q] <= first_q[pop_next];
-          head_strip_q[q] <= strip_q[pop_next];
+          head_first_q[q] <= pop_next_first;
+          head_strip_q[q] <= pop_next_strip;
           head_zero_q[q]  <= zero_of_next;
           if ((q < 8) | (q == MULTICAST)) begin
-            head_tag_q[q] <= tag_q[pop_next];
+            head_tag_q[q] <= pop_next_tag;
           end
         end else if (enqueue & (enqueue_queue == 5'(q)) & (count_q[q] == 6'(pop & (pop_queue == 5'(q))))) begin
           head_first_q[q] <= pending_first;
@@ -851,11 +936,22 @@ module xbar_ingress_voq
   logic       lookup_head_first;
   logic [7:0] lookup_head_stream;
 
-  assign lookup_head        = move ? next_q[pending_head] : pending_head;
+  logic [31:0] lookup_select;
+  logic [7:0]  lookup_tag;
+
+  assign lookup_head        = move ? pending_link : pending_head;
+  assign lookup_select      = cell_select(lookup_head);
   assign lookup_head_new    = event_alloc & ~pending_any;
   assign lookup_head_any    = pending_any ? ~(move & (count_q[PENDING] == 6'd1)) : event_alloc;
-  assign lookup_head_first  = lookup_head_new ? word_sop : first_q[lookup_head];
-  assign lookup_head_stream = lookup_head_new ? stream : tag_q[lookup_head];
+  assign lookup_head_first  = lookup_head_new ? word_sop : (first_q & lookup_select) != 32'd0;
+  assign lookup_head_stream = lookup_head_new ? stream : lookup_tag;
+
+  always_comb begin
+    lookup_tag = 8'd0;
+    for (int c = 0; c < CELLS; c++) begin
+      lookup_tag = lookup_tag | (tag_q[c] & {8{lookup_select[c]}});
+    end
+  end
 
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
@@ -1118,7 +1214,7 @@ module xbar_ingress_voq
         slot_first      <= head_first_q[grant_queue];
         slot_strip      <= head_strip_q[grant_queue];
         slot_next       <= grant_last ? pending_head : next_q[grant_cell];
-        slot_next_valid <= ~grant_last | (grant_moving & pending_any & ~first_q[pending_head]);
+        slot_next_valid <= ~grant_last | (grant_moving & pending_any & ~pending_first);
       end
     end else if (event_alloc & prior_valid & (prior_cell == slot_cell)) begin
       slot_next       <= word_cell;
