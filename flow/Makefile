@@ -240,17 +240,17 @@ endef
 # moved. It can stop with DRT-1231, a pin without access point, on a net
 # that no session touched (a trial on R19: a scan enable pin beside new
 # hold buffers); the route then starts again from the edited database with
-# that pin's net unrouted too, up to three times, and stops on any other
+# that pin's net unrouted too, up to seven times, and stops on any other
 # error or on a pin that was already named.
 define eco_route_extract
 	sort -u $(foreach stage,$(2) $(1),$(BUILD)/$(stage)_moved.txt) > $(BUILD)/$(1)_round_moved.txt
 	mv $(BUILD)/$(1)_round_moved.txt $(BUILD)/$(1)_moved.txt
 	rm -f $(BUILD)/$(1)_no_access.txt $(BUILD)/$(1)_route_attempt*.log
-	for attempt in 1 2 3 4; do \
+	for attempt in 1 2 3 4 5 6 7 8; do \
 	  if $(ECO_ROUTE) ECO_OUTPUT=$(1) $(OPENROAD) -python flow/eco_route.py 2>&1 | tee $(BUILD)/$(1)_route.log; then break; fi; \
 	  cp $(BUILD)/$(1)_route.log $(BUILD)/$(1)_route_attempt$$attempt.log; \
 	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(BUILD)/$(1)_route.log | head -n 1); \
-	  if [ $$attempt = 4 ] || [ -z "$$pin" ] || grep -qxF "$$pin" $(BUILD)/$(1)_no_access.txt 2>/dev/null; then \
+	  if [ $$attempt = 8 ] || [ -z "$$pin" ] || grep -qxF "$$pin" $(BUILD)/$(1)_no_access.txt 2>/dev/null; then \
 	    echo "eco route $(1): stopped (attempt $$attempt, pin without access: '$$pin')" >&2; exit 1; \
 	  fi; \
 	  echo "$$pin" >> $(BUILD)/$(1)_no_access.txt; \
