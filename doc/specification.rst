@@ -599,22 +599,27 @@ head that starts a packet and is requested in the match, while a reserved or mul
 holds o, or while its requested multicast head starts a packet whose set includes o and every
 output of that set is either named for the input by the slot's entry or owed to it. A head that is
 queued but not requested, such as a stripped head that waits for the first word of its next link
-cell (3.5), does not make its input wait. Each output keeps one count of owed reservations
-and a mark for each input that it owes some to. Both obey these rules at every match:
+cell (3.5), does not make its input wait. Each input keeps, for each output o, a count of the
+reservations of o that it could not use less the cells that it sent on o beyond its own. The input
+is owed reservations of o while its count is above 0. The counts obey these rules at every match:
 
-1. The input named for o by the slot's entry gains one owed reservation of o, and its mark, when it
-   waits for o and either o is owed to another input or the reserved stage grants it nothing. An
-   input that the reserved stage serves on another of its reserved outputs in that match therefore
-   gains one of o only when o is owed to another input.
-2. The lowest marked input, which o is reserved for, pays one back for each cell that the reserved
-   stage grants it on o in a match whose entry does not name it for o. An input loses its mark once
-   it no longer waits for o. A count with no marked input left, and the marks of a count that has
-   reached 0, are dropped at the next match.
-3. No count exceeds 32, and the count and marks of an output are cleared while ``calendar_enable``
-   is 0 or the output is down.
-4. While o has owed reservations, no new packet starts on o in the token or wavefront stage, except
-   by the claim of a refused token holder.
-5. While ``calendar_enable`` is 1, in the match for the slot before one whose entry names input i
+1. The input named for o by the slot's entry gains one owed reservation of o when it waits for o,
+   has a requested head for o (a reserved head, or a multicast head whose live set includes o), is
+   granted no cell on o in the match, and either o is owed to another input or the reserved stage
+   grants it nothing. An input that the reserved stage serves on another of its reserved outputs in
+   that match therefore gains one of o only when o is owed to another input, and a packet that
+   pauses between link cells gains nothing at the entries it holds o across.
+2. Output o is reserved for the lowest input that is owed reservations of o. That input pays one
+   back for each cell that the reserved stage grants it on o in a match whose entry does not name
+   it for o. An input's count of o is dropped once it no longer waits for o.
+3. A continuation cell of a reserved or multicast packet that is granted on o outside the reserved
+   stage, in a match whose entry does not name its input for o, takes one from that input's count
+   of o.
+4. Counts stay between -32 and 32, and the counts of an output are cleared while
+   ``calendar_enable`` is 0 or the output is down.
+5. While any input is owed reservations of o, no new packet starts on o in the token or wavefront
+   stage, except by the claim of a refused token holder.
+6. While ``calendar_enable`` is 1, in the match for the slot before one whose entry names input i
    for o, no input other than i starts a new packet on o in the token or wavefront stage while i has
    a requested head that this reservation can serve: a reserved head for o that starts a packet, or
    a multicast head whose whole live set that entry names i for. The claim of a refused token
@@ -622,46 +627,52 @@ and a mark for each input that it owes some to. Both obey these rules at every m
 
 A reserved input that finds its output held by a packet, unready, or owed to a lower input therefore
 loses no reservation while its head stays requested. An input whose head is not requested in a
-match, because the sender pauses between link cells, loses its mark, and the count goes with the
-last mark. Its owed reservations are served at every match in which the output is free
+match, because the sender pauses between link cells, loses its count of that output unless a packet
+of it holds the output. Its owed reservations are served at every match in which the output is free
 and ready, ahead of the token and wavefront stages, and no other packet starts on the output
-meanwhile, except the claim of a refused token holder. A count grows by at most one per slot and
-only while the named input waits, so a packet that holds the output for H slots adds at most H/2 to
-it under the densest calendar of the interface specification (5.5), which puts reservations of one
-output two slots apart. Packets have no upper length, so the cap comes from the pool instead. An
-input holds at most 32 cells, so a sole reserved input of an output never has more cells waiting
-for it than a full count can serve. Several reserved inputs of one output share the 32.
+meanwhile, except the claim of a refused token holder. The sum of the positive counts of an output
+grows by at most one per slot and only while the named input waits, so a packet that holds the
+output for H slots adds at most H/2 to it under the densest calendar of the interface specification
+(5.5), which puts reservations of one output two slots apart. Packets have no upper length, so the
+cap comes from the pool instead. An input holds at most 32 cells, so it never has more cells waiting
+for an output than a full count can serve.
 
-The count only shrinks in a match whose entry names no waiting input for the output. A payment in a
-match whose entry names another waiting input moves the reservation to that input, which gains one.
-Owed reservations therefore drain at the output's unreserved rate, in the slots that no waiting
-input is named for and in which the output is ready, and never on an output that its reservations
-keep fully busy. An output carries at most one cell in every second slot, so a stream of full cells reserved
-every second slot (interface specification, 5.5) books it fully. Such a stream that falls behind,
-because a packet of several cells started while the stream paused and held the output across its
-reservations, stays behind by those cells.
+A payment shrinks the sum of the positive counts of an output only in a match whose entry names no
+waiting input for the output. A payment in a match whose entry names another waiting input moves the
+reservation to that input, which gains one. Owed reservations therefore drain at the output's
+unreserved rate, in the slots that no waiting input is named for and in which the output is ready,
+and never on an output that its reservations keep fully busy. An output carries at most one cell in
+every second slot, so a stream of full cells reserved every second slot (interface specification,
+5.5) books it fully. Such a stream that falls behind, because a packet of several cells started
+while the stream paused and held the output across its reservations, stays behind by those cells.
 
-The inputs of one output share its count. A lower marked input that has more cells waiting than
-it was owed takes reservations that a higher one gained, and the higher one is paid from what is
-left once the lower one stops waiting. A stream that offers at most one cell per reservation
-therefore never falls behind under best-effort load of any packet length while it is the only
-reserved input of its output, and otherwise can fall behind by the reservations that a lower input
-takes in this way. A cell of such a stream waits beyond its latency without contention (4) only while
-packets that started on the output before the cell was waiting still hold it, while lower-numbered
-inputs are served the reservations owed to them, and when a refused token holder takes the output.
-The holder takes a reservation that the slot's entry names only after it has been refused in two
-consecutive matches and only while the output has no owed reservations, and the reservation then
-becomes owed and is served at the next match in which the output is free and ready. A back-to-back
-stream of best-effort multicast packets over a reserved output therefore leaves the reserved
-stream its slots, because every new head of the stream is a new holder, which the reserved stage
-goes ahead of.
-The link rules do not bound the first of these waits, so no fixed worst latency can be given for
-such a stream. With reservations every fourth slot, one 8-word packet per reservation and three
-inputs sending best-effort packets of 1 to 4 cells to the same output, the worst latency of the last
+Each input is paid only the reservations that it gained, less the cells that it sent beyond its own.
+A lower input that sends more cells than its reservations, in packets of any length, therefore takes
+none of a higher input's. Its extra first cells compete in the token and wavefront stages, which no
+owed output serves, and the continuation cells of its packets are charged to its count, so that its
+later gains repay them before it is owed again. A stream that offers at most one cell per
+reservation therefore keeps up under best-effort load of any packet length and beside a lower
+reserved input that sends more than its reservations, unless the reservations keep the output fully
+busy. A lower reserved input whose packets pause between link cells is the exception. When the
+output pays a higher input's owed reservation in the lower input's slot, the lower input gains one,
+is served ahead of the higher input at the next free match, even in the higher input's own slot, and
+its packet then holds the output across the higher input's entries for longer than its cells take.
+Each such exchange can leave the higher stream one cell further behind, without bound (DR-75). A
+cell of such a stream waits beyond its latency without contention (4) only while packets that
+started on the output before the cell was waiting still hold it, while lower-numbered inputs are
+served the reservations owed to them, and when a refused token holder takes the output. The holder
+takes a reservation that the slot's entry names only after it has been refused in two consecutive
+matches and only while the output has no owed reservations, and the reservation then becomes owed
+and is served at the next match in which the output is free and ready. A back-to-back stream of
+best-effort multicast packets over a reserved output therefore leaves the reserved stream its slots,
+because every new head of the stream is a new holder, which the reserved stage goes ahead of. The
+link rules do not bound the first of these waits, so no fixed worst latency can be given for such a
+stream. With reservations every fourth slot, one 8-word packet per reservation and three inputs
+sending best-effort packets of 1 to 4 cells to the same output, the worst latency of the last
 quarter of the stream exceeds that of the first quarter by at most one slot, which the testbench
 checks.
 
-Rule 5 holds the output only for a head that the reservation can actually serve, so no stage ever
+Rule 6 holds the output only for a head that the reservation can actually serve, so no stage ever
 waits for a later one. The reserved stage needs only free and ready outputs, and so does a refused
 token holder. Hold-offs, owed closures and the token act on the token and wavefront stages alone,
 and a holder refused in two consecutive matches keeps other inputs from starting packets on its
@@ -678,7 +689,8 @@ the refused holder, or at such a packet.
 A chain can also pass through the link. A stripped head waits for the first word of its next link
 cell, that word waits for a credit, and the credit waits for a free cell of the same input, which
 only a grant of another head of that input can give. The head is not requested meanwhile, so its
-input does not wait for the output, gains and keeps no mark, and holds no other input off. The
+input does not wait for the output, gains and keeps no owed reservation, and holds no other input
+off. The
 input's other heads are then served as any other, and the chain ends when one of them is granted.
 No reservation, hold-off or token therefore holds cells for good under any calendar that the
 interface specification (5.5) allows.
@@ -686,7 +698,7 @@ interface specification (5.5) allows.
 The wavefront stage serves the inputs of each output in cyclic order from a pointer that the output
 keeps, which reset sets to input 0. When the wavefront grants the output, the pointer moves to the
 input after the one granted, except in a match in which the output is held for the reservation of
-the next slot (rule 5), where only the reserved input can be granted. The wavefront meets the
+the next slot (rule 6), where only the reserved input can be granted. The wavefront meets the
 requests for an output in a sequence that the priority diagonal sets, and the output sees a request
 only when no input that requests it in this stage later in that sequence comes before it in the
 cyclic order, counting only inputs that no earlier stage serves and that do not hold a claiming
@@ -1374,8 +1386,17 @@ Run               Cases
                   streams to 11 cycles and unstripped ones to 12 (4)
 ``reserved_odd``  reservations on odd slots for a stream beside a flood from four inputs,
                   a stream reserved every fourth slot beside best-effort packets of 1 to
-                  4 cells, whose worst latency in the last quarter of its packets may
-                  exceed that of the first quarter by one slot at most
+                  4 cells, then output 2 reserved for input 6 in slots 1, 9, 17 and 25
+                  and for input 5 in slots 5, 13, 21 and 29 beside best-effort packets
+                  of 1 to 4 cells from three inputs, input 6 sending one packet for
+                  each reservation and input 5 two, in two rounds whose best-effort
+                  loads start an odd number of slots apart, so that in one of them the
+                  output carries its cells in the reserved slots, then output 3
+                  reserved for input 0 in slots 0 mod 8 and for input 2 in slots 4 mod
+                  8, input 0 sending 4-cell packets back to back and input 2 one packet
+                  for each reservation. The worst latency in the last quarter of each
+                  measured stream (input 2, input 6 in each round, and input 2 again)
+                  may exceed that of its first quarter by one slot at most
 ``contention``    packets of several cells from four inputs for one output with a
                   reservation, header strip on packets of 1 to 33 words, senders bound by
                   a credit that pause between the link cells of stripped packets, header

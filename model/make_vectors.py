@@ -269,7 +269,15 @@ def test_reserved_odd():
         Phase("odd slots", packets=traffic, measure=MEASURE_FLOOD, expect=False, quiet=96),
         TrafficPhase("every fourth slot beside packets of 1 to 4 cells", writes=trend_setup(), packets=trend_traffic(),
                      trend=True, expect=False, quiet=96),
-    ]
+        TrafficPhase("inputs 5 and 6 every eighth slot beside packets of 1 to 4 cells", writes=shared_setup(),
+                     packets=shared_traffic(), trend=True, expect=False, quiet=96),
+        TrafficPhase("inputs 0 and 2 every eighth slot, input 0 four cells a reservation", writes=longer_setup(),
+                     packets=longer_traffic(), trend=True, deadline=LONGER_DEADLINE, expect=False, quiet=96),
+        Phase("input 0 every fourth slot, input 2 every eighth", writes=paused_setup(), quiet=16),
+    ] + [TrafficPhase(f"input 0 pausing {pause} cycles in packets of {words} words, start {offset}",
+                      packets=paused_traffic(words, pause, offset), delivered=True, deadline=PAUSED_DEADLINE,
+                      expect=False, quiet=64)
+         for words, pause in ((24, 16), (16, 24)) for offset in range(16)]
 
 
 def trend_setup():
@@ -289,6 +297,91 @@ def trend_traffic(reserved=160, best_effort=36):
     packets = [packet(2, 0x78, 8, empty=k % 8, gap=300 if k == 0 else 8, measure=True) for k in range(reserved)]
     for k, inp in enumerate((0, 1, 4)):
         packets += [packet(inp, 0x79 + k, 8 * (1 + (n + k) % 4) - n % 3, empty=(n + k) % 8) for n in range(best_effort)]
+    return packets
+
+
+def shared_setup():
+    setup = [stream_write(0x80 + k, 1 << 2, reserved=True) for k in range(3)]
+    setup += [stream_write(0x88 + k, 1 << 2) for k in range(6)]
+    setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(63, 63, 63, minimum=0)) for p in range(PORTS)]
+    return setup + calendar(lambda s: {2: 6} if s % 8 == 1 else {2: 5} if s % 8 == 5 else {})
+
+
+def shared_traffic(reserved=32, best_effort=17, second=2100):
+    """Output 2 is reserved for input 6 in slots 1, 9, 17 and 25 and for
+    input 5 in slots 5, 13, 21 and 29. Input 6 sends one 8-word packet every
+    32 cycles, one for each reservation, and input 5 one every 16 cycles,
+    twice its reservations, so it keeps more cells waiting than it is owed.
+    Three inputs keep best-effort packets of 1 to 4 cells waiting for output
+    2 with open caps. Only the packets of input 6 are measured.
+
+    At full load the output carries a cell in every second slot, and whether
+    these are the odd or the even slots is set by when the load starts,
+    which the bench cannot align to the calendar. The case therefore runs in
+    two rounds. Inputs 0, 1 and 2 load the first from the start of the
+    phase. Inputs 3, 4 and 7, idle until then, load the second from `second`
+    cycles later, an odd number of slots, after the first round has drained.
+    Input 6 uses a stream of its own in each round, so the bench checks each
+    round's stream alone."""
+    packets = []
+    end = {5: 0, 6: 0}
+    for start, loaders, stream, loader_stream in ((0, (0, 1, 2), 0x80, 0x88), (second, (3, 4, 7), 0x82, 0x8B)):
+        first = start + 300
+        packets += [packet(6, stream, 8, empty=k % 8, gap=first - end[6] if k == 0 else 24, measure=True)
+                    for k in range(reserved)]
+        packets += [packet(5, 0x81, 8, empty=(k + 3) % 8, gap=first - end[5] if k == 0 else 8)
+                    for k in range(2 * reserved)]
+        end = {5: first + 16 * (2 * reserved - 1) + 8, 6: first + 32 * (reserved - 1) + 8}
+        for k, inp in enumerate(loaders):
+            packets += [packet(inp, loader_stream + k, 8 * (1 + (n + k) % 4), empty=(n + k) % 8,
+                               gap=start if n == 0 else 0) for n in range(best_effort)]
+    return packets
+
+
+LONGER_DEADLINE = 2 * 32 + 12 + 12
+
+
+def longer_setup():
+    setup = [stream_write(0x90 + k, 1 << 3, reserved=True) for k in range(2)]
+    setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(63, 63, 63, minimum=0)) for p in (0, 2)]
+    return setup + calendar(lambda s: {3: 0} if s % 8 == 0 else {3: 2} if s % 8 == 4 else {})
+
+
+def longer_traffic(reserved=40, longer=150):
+    """Output 3 is reserved for input 0 in slots 0 mod 8 and for input 2 in
+    slots 4 mod 8. Input 0 sends 4-cell reserved packets back to back, four
+    cells for each reservation, so its packets still hold the output at its
+    own entries. Input 2 sends one 8-word packet every 32 cycles, one for each
+    reservation, and only its packets are measured. Each must leave within
+    LONGER_DEADLINE cycles, two of input 0's packets and its own latency,
+    since a stream that is late from its first packet shows no trend."""
+    packets = [packet(0, 0x90, 32, empty=k % 8) for k in range(longer)]
+    packets += [packet(2, 0x91, 8, empty=k % 8, gap=24, measure=True, flags=FLAG_DEADLINE) for k in range(reserved)]
+    return packets
+
+
+PAUSED_DEADLINE = 2 * 40 + 12 + 12
+
+
+def paused_setup():
+    setup = [stream_write(0x98 + k, 1 << 3, reserved=True) for k in range(2)]
+    setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(63, 63, 63, minimum=0)) for p in (0, 2)]
+    return setup + calendar(lambda s: {3: 0} if s % 4 == 0 else {3: 2} if s % 8 == 2 else {})
+
+
+def paused_traffic(words, pause, offset, reserved=24, paused=20):
+    """Output 3 is reserved for input 0 in every fourth slot and for input 2
+    in slots 2 mod 8. Input 0 sends packets that pause after their first
+    link cell, one cell for each reservation or fewer, so they hold the
+    output across entries in which they send nothing and have their last
+    cells in input 0's own slots. Input 2 sends one 8-word packet every 32
+    cycles, one for each reservation, and each must leave within
+    PAUSED_DEADLINE cycles: two of input 0's packets, each at most three
+    cells and its pause, and two latencies. The start of input 0's stream
+    moves through 16 cycles, which turns its cells through the slots."""
+    packets = [packet(0, 0x98, words, empty=k % 8, gap=offset if k == 0 else 8, fault=FAULT_PAUSE, fault_word=8,
+                      fault_length=pause) for k in range(paused)]
+    packets += [packet(2, 0x99, 8, empty=k % 8, gap=24, measure=True, flags=FLAG_DEADLINE) for k in range(reserved)]
     return packets
 
 

@@ -447,14 +447,12 @@ module xbar_arbiter
   // --------------------------------------------------------------------------
   // Owed reservations
   // --------------------------------------------------------------------------
-  // Each output keeps one count of the reservations that its inputs could
-  // not use because it was held, unready or owed to another input, and a
-  // mark for each input that is owed some. An output with owed reservations
-  // is reserved for its lowest marked input, so the inputs waiting on one
+  // Each input keeps, for each output, a count of the reservations that it
+  // could not use because the output was held, unready or owed to another
+  // input. An output with owed reservations is reserved for its lowest owed
+  // input until that input's own count is paid, so the inputs waiting on one
   // output form a fixed order and no two of them wait for each other.
-  localparam logic [5:0] OWED_LIMIT = 6'd32;
-
-  logic [7:0][5:0] owed_count;
+  logic [7:0][6:0] owed_count [8];
   logic [7:0]      owed_mark [8];
   logic [7:0]      mark_any;
   logic [7:0]      owed_any;
@@ -462,14 +460,17 @@ module xbar_arbiter
 
   // The pick settles beside the readiness compare, which is deeper
   always_comb begin
+    logic [6:0] count;
     mark_any = '0;
     for (int i = 0; i < 8; i++) begin
+      for (int o = 0; o < 8; o++) begin
+        count           = owed_count[i][o];
+        owed_mark[i][o] = !count[6] && count != 7'd0;
+      end
       owed_pick[i] = owed_mark[i] & ~mark_any;
       mark_any     = mark_any | owed_mark[i];
     end
-    for (int o = 0; o < 8; o++) begin
-      owed_any[o] = owed_count[o] != 6'd0 && mark_any[o];
-    end
+    owed_any = mark_any;
   end
 
   // --------------------------------------------------------------------------
@@ -702,6 +703,7 @@ module xbar_arbiter
   logic [7:0]      reserved_first;
   logic [7:0]      reserved_take;
   logic [7:0]      owed_waiting [8];
+  logic [7:0]      owed_requested [8];
   logic [7:0]      owed_now;
   logic [7:0]      stage_mask [8];
   logic [7:0][1:0] stage_kind;
@@ -718,6 +720,7 @@ module xbar_arbiter
       stage_kind[i]           <= plan_stage_kind[i];
       stage_output[i]         <= plan_stage_output[i];
       owed_waiting[i]         <= plan_owed_waiting[i];
+      owed_requested[i]       <= request_reserved[i] | (request_multicast[i] ? plan_live[i] : 8'd0);
     end
     reserved_multicast <= plan_multicast_reserved;
     reserved_first     <= plan_reserved_first;
@@ -1166,14 +1169,17 @@ module xbar_arbiter
   // --------------------------------------------------------------------------
   // Owed counts. The input that an output is reserved for pays one back with
   // each cell that the reserved stage grants it outside its own calendar
-  // entry. An input loses its mark once it no longer waits for the output.
-  // The input named by the entry gains one when it waits for the output and
-  // the match gives it no reserved grant, or when the output is owed to
-  // another input. A count without a marked input is dropped at the next
-  // match.
+  // entry, and each continuation cell of its reserved or multicast packets
+  // granted there outside its own entry takes one more, down to -32. The
+  // input named by the entry gains one when it waits for the output with a
+  // requested head, no cell of it goes there in the match, and either the
+  // match gives it no reserved grant or the output is owed to another input.
+  // A count is dropped once its input no longer waits for the output, and
+  // only a count above 0 is owed.
   logic [7:0] named_now [8];
   logic [7:0] named_taken;
   logic [7:0] named_waits;
+  logic [7:0] named_used;
   logic [7:0] pick_named;
   logic [7:0] owed_gain;
   logic [7:0] pay_back;
@@ -1181,46 +1187,61 @@ module xbar_arbiter
   always_comb begin
     named_taken = '0;
     named_waits = '0;
+    named_used  = '0;
     pick_named  = '0;
     for (int i = 0; i < 8; i++) begin
       for (int o = 0; o < 8; o++) begin
         named_now[i][o] = calendar_enabled && calendar_next[4*o+3] && calendar_next[4*o +: 3] == 3'(i);
       end
       named_taken = named_taken | (reserved_take[i] ? named_now[i] : 8'd0);
-      named_waits = named_waits | (named_now[i] & owed_waiting[i]);
+      named_waits = named_waits | (named_now[i] & owed_waiting[i] & owed_requested[i]);
+      named_used  = named_used | (named_now[i] & (stage_outputs[i] | (wave_valid[i] ? 8'd1 << wave_output[i] : 8'd0)));
       pick_named  = pick_named | (owed_pick[i] & named_now[i]);
     end
     for (int o = 0; o < 8; o++) begin
-      owed_gain[o] = named_waits[o] && ((owed_now[o] && !pick_named[o]) || !named_taken[o]);
+      owed_gain[o] = named_waits[o] && !named_used[o] && ((owed_now[o] && !pick_named[o]) || !named_taken[o]);
     end
     pay_back = owed_now & reserved_taken & ~pick_named;
   end
 
+  // The gaining input is named and the paying or charged one is not, so no
+  // count moves both ways in one match. Counts stay within -32 and 32, so the
+  // two top bits and the five below them mark both limits.
+  logic [6:0] owed_step [8][8];
+
+  always_comb begin
+    logic [6:0] count;
+    logic       charge;
+    for (int i = 0; i < 8; i++) begin
+      for (int o = 0; o < 8; o++) begin
+        count  = owed_count[i][o];
+        charge = continue_go[i] && stage_kind[i] != KIND_BEST_EFFORT && stage_mask[i][o] && !named_now[i][o]
+              && !(count[6:5] == 2'b11 && count[4:0] == 5'd0);
+        if ((pay_back[o] && owed_pick[i][o]) || charge) begin
+          owed_step[i][o] = 7'h7f;
+        end
+        else begin
+          owed_step[i][o] = 7'(owed_gain[o] && named_now[i][o] && count[6:5] != 2'b01);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk_div2) begin
     if (reset_div2) begin
-      owed_count <= '0;
       for (int i = 0; i < 8; i++) begin
-        owed_mark[i] <= '0;
+        owed_count[i] <= '0;
       end
     end
     else if (match_cycle) begin
-      for (int o = 0; o < 8; o++) begin
-        if (!calendar_enabled || output_down[o]) begin
-          owed_count[o] <= 6'd0;
-        end
-        else if (!owed_now[o]) begin
-          owed_count[o] <= 6'(owed_gain[o]);
-        end
-        else if (pay_back[o] && !owed_gain[o]) begin
-          owed_count[o] <= owed_count[o] - 6'd1;
-        end
-        else if (owed_gain[o] && !pay_back[o] && owed_count[o] != OWED_LIMIT) begin
-          owed_count[o] <= owed_count[o] + 6'd1;
-        end
-        for (int i = 0; i < 8; i++) begin
-          owed_mark[i][o] <= calendar_enabled && !output_down[o]
-                          && ((owed_mark[i][o] && owed_now[o] && owed_waiting[i][o])
-                              || (owed_gain[o] && named_now[i][o]));
+      for (int i = 0; i < 8; i++) begin
+        for (int o = 0; o < 8; o++) begin
+          if (!calendar_enabled || output_down[o] || !owed_waiting[i][o]) begin
+            owed_count[i][o] <= 7'd0;
+          end
+          else begin
+            owed_count[i][o] <= owed_count[i][o] + owed_step[i][o];
+          end
         end
       end
     end
