@@ -270,7 +270,7 @@ def test_reserved_odd():
         TrafficPhase("every fourth slot beside packets of 1 to 4 cells", writes=trend_setup(), packets=trend_traffic(),
                      trend=True, expect=False, quiet=96),
         TrafficPhase("inputs 5 and 6 every eighth slot beside packets of 1 to 4 cells", writes=shared_setup(),
-                     packets=shared_traffic(), trend=True, expect=False, quiet=96),
+                     packets=shared_traffic(), deadline=SHARED_DEADLINE, expect=False, quiet=96),
         TrafficPhase("inputs 0 and 2 every eighth slot, input 0 four cells a reservation", writes=longer_setup(),
                      packets=longer_traffic(), trend=True, deadline=LONGER_DEADLINE, expect=False, quiet=96),
         Phase("input 0 every fourth slot, input 2 every eighth", writes=paused_setup(), quiet=16),
@@ -300,6 +300,9 @@ def trend_traffic(reserved=160, best_effort=36):
     return packets
 
 
+SHARED_DEADLINE = 2 * 32 + 12 + 12
+
+
 def shared_setup():
     setup = [stream_write(0x80 + k, 1 << 2, reserved=True) for k in range(3)]
     setup += [stream_write(0x88 + k, 1 << 2) for k in range(6)]
@@ -313,7 +316,11 @@ def shared_traffic(reserved=32, best_effort=17, second=2100):
     32 cycles, one for each reservation, and input 5 one every 16 cycles,
     twice its reservations, so it keeps more cells waiting than it is owed.
     Three inputs keep best-effort packets of 1 to 4 cells waiting for output
-    2 with open caps. Only the packets of input 6 are measured.
+    2 with open caps. Only the packets of input 6 are measured, and each
+    must leave within SHARED_DEADLINE cycles: two best-effort packets of four
+    cells and two latencies. The latency of such a stream repeats with the
+    pattern of the load, over 32 packets at EGRESS_DEPTH 12, so quarters of
+    a round would compare parts of one period rather than show a trend.
 
     At full load the output carries a cell in every second slot, and whether
     these are the odd or the even slots is set by when the load starts,
@@ -327,7 +334,8 @@ def shared_traffic(reserved=32, best_effort=17, second=2100):
     end = {5: 0, 6: 0}
     for start, loaders, stream, loader_stream in ((0, (0, 1, 2), 0x80, 0x88), (second, (3, 4, 7), 0x82, 0x8B)):
         first = start + 300
-        packets += [packet(6, stream, 8, empty=k % 8, gap=first - end[6] if k == 0 else 24, measure=True)
+        packets += [packet(6, stream, 8, empty=k % 8, gap=first - end[6] if k == 0 else 24, measure=True,
+                           flags=FLAG_DEADLINE)
                     for k in range(reserved)]
         packets += [packet(5, 0x81, 8, empty=(k + 3) % 8, gap=first - end[5] if k == 0 else 8)
                     for k in range(2 * reserved)]
