@@ -18,7 +18,7 @@ the tx pins. A stripped packet is counted from the word after its header (specif
 phase.
 
 Every figure below was measured by the self-checking testbench on the RTL in Verilator, with
-``clk_core`` at 841.75 ps, on the RTL and testbench of commit ``ebed1b8``. The runs that gave them
+``clk_core`` at 841.75 ps, on the RTL and testbench of commit ``5e59820``. The runs that gave them
 are listed below.
 
 =============================  =============================================  ================  ========
@@ -26,24 +26,23 @@ Run                            Scope                                          ``
 =============================  =============================================  ================  ========
 ``signoff run`` with           sign-off's design and bench checks, the        6 (default)       pass
 ``--only design,bench -j 2``   twelve testbench runs
-``make depth``                 ``tests/depth_sweep``, which repeats the       6, 8 and 12       pass
+``make depth``                 ``tests/depth_sweep``, which repeats the       6, 8 and 12       fail
                                workload, latency, reserved_odd and
                                multicast runs at each depth
-probe                          a copy of the testbench, outside the           6                 pass
-                               repository, that also records the slot
-                               quarter of each measured packet's first
-                               forwarded word, on the latency run
 =============================  =============================================  ================  ========
 
 The design check passed all 14 of its items and the bench check all 16, and the bench check printed
-the figures line below. The twelve runs took 15.7 s of simulation together. The depth sweep gave
-the same figures at every depth, and the latency run gave the same result in every phase at depths
-6, 8 and 12.
+the figures line below. The twelve runs took 26.6 s of simulation together. The depth sweep printed
+the same ``FIGURE`` lines at every depth, and the latency run gave the same result in every phase
+at depths 6, 8 and 12. The workload, latency and multicast runs passed at every depth, and the
+reserved_odd run passed at depths 6 and 8 and failed at depth 12 on the trend of stream 0x82
+(section 3), which fails ``make depth``.
 
 .. code-block:: text
 
    PASS  design       14 of 14 items passed, 7 s
-   PASS  bench        16 of 16 items passed, 79 s
+   PASS  bench        16 of 16 items passed, 75 s
+           note: no run toggles the clock scan_clk
    figures: bench_cell_interval=8 bench_workload_start_ns=1199.8 bench_workload_end_ns=3277.1
    bench_reserved_latency=12 bench_reserved_latency_unstripped=12 bench_reserved_latency_stripped=10
    bench_reserved_flood_latency=19 bench_reserved_odd_latency=13 bench_broadcast_cell_interval=8
@@ -69,8 +68,7 @@ In the third phase every input starts a reserved unstripped packet to its own ou
 ``clk_div4`` cycle, in every slot quarter. Each output is reserved for its input in every second
 slot. In each of 48 rounds all eight senders put the sop of a packet of one length on their rx pins
 in the same cycle, so eight lookups reach the stream table together. The lengths are 1 to 12, 16,
-17, 20 and 24 words, and the periods of the rounds place the sop in every slot quarter. The probe
-counted 14 rounds in quarter 0, 11 in quarter 1, 10 in quarter 2 and 13 in quarter 3.
+17, 20 and 24 words, and the periods of the rounds place the sop in every slot quarter.
 
 All 548 packets of the three phases count towards ``reserved_latency``. The run fails a stripped
 packet above 11 cycles and an unstripped one above 12.
@@ -78,48 +76,27 @@ packet above 11 cycles and an unstripped one above 12.
 2.2 Results
 -----------
 
-The measured latencies are compared with the budget of the specification, section 4, in the table
-below.
+The run prints the worst latency of each phase and class, which is compared with the budget of the
+specification, section 4, in the table below.
 
-=================================  ======  =======  ==================  ==========
-Case                               Phase   Packets  Specification,      Measured
+=================================  ======  =======  ==================  ==============
+Case                               Phase   Packets  Specification,      Measured worst
                                                     section 4
-=================================  ======  =======  ==================  ==========
-unstripped                         first   64       8 to 12             8 to 11
-stripped, sender bound             first   80       7 to 11             7 to 10
-stripped multicast, sender bound   second  20       7 to 11             7 to 10
-unstripped, every input at once    third   384      8 to 12             8 to 12
-=================================  ======  =======  ==================  ==========
+=================================  ======  =======  ==================  ==============
+unstripped                         first   64       8 to 12             11
+stripped, sender bound             first   80       7 to 11             10
+stripped multicast, sender bound   second  20       7 to 11             10
+unstripped, every input at once    third   384      8 to 12             12
+=================================  ======  =======  ==================  ==============
 
 Every measured figure is within its budget, and the target of 12 cycles (specification, section
 1.1) is met. Unstripped packets reach it with no margin in the third phase, and stripped packets
 stay two cycles inside it.
 
-The latency depends on the slot quarter of the cycle in which the first forwarded word is on the rx
-pins. The probe gave the latencies by quarter listed below. Within a phase and class, every packet
-of one quarter took the same number of cycles, apart from quarter 2 of the third phase.
-
-=======  ==========  =================  ==================  ===================================
-Quarter  Unstripped  Stripped, first    Unstripped, third   Unstripped, specification,
-         first       and second phases  phase               section 4
-=======  ==========  =================  ==================  ===================================
-0        10          10                 10                  10
-1        9           9                  9                   9
-2        8           8                  8 and 12            8, or 12 when the lookup waits 4
-                                                            cycles or more
-3        11          7                  11                  11
-=======  ==========  =================  ==================  ===================================
-
-In each quarter-2 round of the third phase, inputs 0, 5, 6 and 7 took 8 cycles and inputs 1 to 4
-took 12. Four lookups therefore returned in time for the slot that starts in cycle 6, and the other
-four used the slot in cycle 10, as the specification derives in section 4. In the other quarters all
-eight inputs took the latency of a lookup served at once. The header of a stripped packet is on the
-pins one cycle before its first forwarded word, so a stripped packet whose first forwarded word is
-in quarter q takes one cycle less than an unstripped packet of quarter q - 1.
-
 The run also prints the worst latency for each number of forwarded words, as listed below. A length
-marked none is not sent in that phase. The spread within a column follows the slot quarters that
-the packets of each length met.
+marked none is not sent in that phase. The budget of a packet depends on the slot quarter of its
+first forwarded word (specification, section 4), which the testbench does not print, so the
+latency of each quarter and the best latency of each case were not measured.
 
 ===============  ==========  ==========  ==================  ==================
 Forwarded words  Unstripped  Stripped    Stripped multicast  Unstripped, every
@@ -159,22 +136,62 @@ first phase)                      slots, beside a flood of output 3 from inputs 
                                   slot, then the header-strip phases
 ================================  ====================================================  ======  ============
 
-The contention run checks framing, order and counters, but it prints no latency, so it gives no
-figure here.
+The contention run checks framing, order and counters, but it prints no reserved latency, so it
+gives no figure here.
 
 The second phase of the ``reserved_odd`` run reserves output 3 for input 2 in every fourth slot.
 Input 2 sends 160 packets of 8 words, one for each reservation, while inputs 0, 1 and 4 keep
 best-effort packets of 1 to 4 cells waiting for the same output. The run fails if the worst latency
 of the last quarter of the stream's packets exceeds that of the first quarter by more than one
-slot (4 cycles). This figure depends on the depth, as listed below.
+slot (4 cycles). The figures at each depth are listed below.
 
 ================  ==============  =============
 ``EGRESS_DEPTH``  First quarter   Last quarter
 ================  ==============  =============
-6                 43              42
-8                 47              49
-12                53              49
+6                 45              40
+8                 45              44
+12                45              46
 ================  ==============  =============
+
+The next phases reserve one output for two inputs. In the first of them output 2 is reserved for
+input 6 in slots 1 mod 8 and for input 5 in slots 5 mod 8. Input 6 sends one 8-word packet for each
+reservation and input 5 two, beside best-effort packets of 1 to 4 cells from three other inputs with
+open caps. The phase runs in two rounds whose best-effort loads start 525 slots apart, so that in
+one of them the output carries its cells in the reserved slots. Input 6 sends 32 packets on stream
+0x80 in the first round and 32 on stream 0x82 in the second. In the phase after it, output 3 is
+reserved for input 0 in slots 0 mod 8 and for input 2 in slots 4 mod 8. Input 0 sends 150 reserved
+packets of 4 cells back to back, and input 2 sends 40 packets of 8 words on stream 0x91, one for
+each reservation. Streams 0x80, 0x82 and 0x91 are each held to the trend limit above. Every packet
+of stream 0x91 must also have its last word on the tx pins within 88 cycles of its sop, which allows
+for two of input 0's packets and two latencies of 12 cycles.
+
+The last 32 phases reserve output 3 for input 0 in every fourth slot and for input 2 in slots 2 mod
+8. Input 0 sends 20 packets that pause after their first link cell, of 24 words with a pause of 16
+cycles or of 16 words with a pause of 24 cycles, and the start of its stream moves through 16
+cycles from phase to phase. Input 2 sends 24 packets of 8 words on stream 0x99, one for each
+reservation, and each must have its last word out within 104 cycles of its sop. The bound allows
+for two of input 0's packets, each with its pause, and two latencies. These phases check no trend.
+
+The measured figures are listed below. A latency pair gives the worst latency of the first and of
+the last quarter of the stream's packets. A sop-to-last-word figure is the worst packet of the
+phase, or of all 32 phases for stream 0x99. No packet missed its bound at any depth.
+
+===============================  ==================  ==========  ==========  ===========
+Stream and figure                Limit               Depth 6     Depth 8     Depth 12
+===============================  ==================  ==========  ==========  ===========
+0x80, first and last quarter     last at most        31 and 31   39 and 39   63 and 39
+                                 first + 4
+0x82, first and last quarter     last at most        47 and 47   71 and 71   47 and 55,
+                                 first + 4                                   fail
+0x91, first and last quarter     last at most        43 and 43   51 and 51   51 and 51
+                                 first + 4
+0x91, sop to last word           88                  50          58          58
+0x99, sop to last word           104                 75          71          71
+===============================  ==================  ==========  ==========  ===========
+
+At depth 12 the last quarter of stream 0x82 is 8 cycles above its first, twice the limit, and the
+reserved_odd run fails there. Each of the 32 phases of stream 0x99 sent 24 packets, and the worst
+of each phase lay between 39 and 75 cycles at depth 6 and between 39 and 71 at depths 8 and 12.
 
 4. Throughput
 =============
@@ -192,9 +209,11 @@ above 8.0 cycles, the target of the specification, section 1.1. The figures are 
 12                8.00               8.00                         ``make depth``
 ================  =================  ===========================  ==================================
 
-Full rate therefore holds at every depth that was run. The case in which half the outputs run on
-the other parity of slots is not in the testbench and was not measured on this RTL (specification,
-section 5.7).
+Full rate therefore holds at every depth that was run. The contention run also fails above 8.0
+cycles per cell while output 3 is fed with single cells and its round-robin pointer stops at inputs
+busy on other outputs, and its worst output took 8.00 cycles per cell at depth 6. The case in which
+half the outputs run on the other parity of slots is not in the testbench and was not measured on
+this RTL (specification, section 5.7).
 
 5. Not run
 ==========
@@ -206,13 +225,16 @@ The items below were not measured by these runs:
 - No run measures a stripped packet whose sender is not bound (specification, section 4).
 - The third phase sends unstripped packets only. Stripped packets with eight lookups at once, and a
   control access among the lookups, are not in the testbench, and the probe that the specification
-  lists for them (section 4) was not repeated on this RTL.
+  lists for them (section 4) was not run on this RTL.
 - Unstripped packets of 4 to 7 words are sent only in the third phase, and stripped packets of 1
   and 2 words only in the multicast phase.
-- The ``contention`` run measures no latency.
-- The probe records the latency of each packet and the quarter of its first word, not the cycle in
-  which its cell is filed, so the filing cycles of the specification's quarter table (section 4)
-  were not observed.
+- The ``contention`` run measures no reserved latency.
+- The testbench prints only the worst latency of each phase, class and length. The latency of each
+  slot quarter, the best latency of each case and the filing cycles of the specification's quarter
+  table (section 4) were not measured.
+- The paused phases of the ``reserved_odd`` run print no latency for stream 0x99, only the time from
+  sop to last word. The packets of input 5 and of input 0 in the phases that share an output are not
+  measured.
 - The reference model makes a cell eligible a fixed number of cycles after its first word, with no
   wait for the stream table, and gives 11 cycles for the latency run. The testbench holds the run to
   the target of 12, not to the model's figure.
