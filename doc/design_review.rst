@@ -31,7 +31,7 @@ of them at ``EGRESS_DEPTH`` 6, 8 and 12, ``tests/late_abort`` repeats link_error
 arbiter sees the aborts of cycle 5 in cycle 6, and ``tests/four_state`` is the Icarus run after
 reset.
 CI is the ``signoff run --early`` and grid checks of every landing. Figures in the status column
-are those of the testbench on the RTL of commit ebed1b8. The run record ``runs/placement.rst`` gives the placed runs, ``runs/clock_tree.rst`` the clock tree runs and
+are those of the testbench on the RTL and testbench of commit 85c6454. The run record ``runs/placement.rst`` gives the placed runs, ``runs/clock_tree.rst`` the clock tree runs and
 ``runs/routing.rst`` the global routing runs, and ``tests/check_clocks`` is the clock script.
 
 2. Findings
