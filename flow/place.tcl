@@ -62,6 +62,28 @@ global_connect
 save_stage global_place
 
 # ============================================================================
+# Clock mux select
+# ============================================================================
+# The clock mux cells are dont_touch, and repair_design stops with RSZ-3006
+# when it would put a buffer in front of one of them. The select net
+# therefore keeps only the mux's own pins, and its other loads, which can lie
+# across the die, move to a buffer of their own that repair can treat freely.
+set block  [ord::get_db_block]
+set select [[[$block findInst u_clkgen.u_mux.u_select] findITerm A2] getNet]
+set moved  {}
+foreach iterm [$select getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set name [[$iterm getInst] getName]
+  if {[string match u_clkgen.u_mux.* $name]} continue
+  lappend moved [get_pins "$name/[[$iterm getMTerm] getName]"]
+}
+if {[llength $moved] > 0} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$select getName]] -load_pins $moved \
+    -buffer_name scan_mode_fanout -net_name scan_mode_fanout
+}
+puts "place: [llength $moved] loads of the clock mux select moved to scan_mode_fanout"
+
+# ============================================================================
 # Repair at the slow corner
 # ============================================================================
 estimate_parasitics -placement
