@@ -1386,21 +1386,21 @@ Run               Cases
                   streams to 11 cycles and unstripped ones to 12 (4)
 ``reserved_odd``  reservations on odd slots for a stream beside a flood from four inputs,
                   then a stream reserved every fourth slot beside best-effort packets of 1
-                  to 4 cells, whose worst latency in the last quarter may exceed that of
-                  the first quarter by one slot at most. Then output 2 reserved for input
-                  6 in slots 1, 9, 17 and 25 and for input 5 in slots 5, 13, 21 and 29
-                  beside best-effort packets of 1 to 4 cells from three inputs, input 6
-                  sending one packet for each reservation and input 5 two, in two rounds
-                  whose loads start an odd number of slots apart, each packet of input 6
-                  leaving within 88 clk_div4 cycles of its sop. Then output 3 reserved for
-                  input 0 in slots 0 mod 8 and for input 2 in slots 4 mod 8, input 0
-                  sending 4-cell packets back to back and input 2 one packet for each
-                  reservation, whose latency must not trend up and each of whose packets
-                  leaves within 88 cycles. Last, 32 phases with output 3 reserved for
-                  input 0 in every fourth slot and for input 2 in slots 2 mod 8, input 0
-                  sending 24-word or 16-word packets that pause 16 or 24 cycles after
-                  their first link cell from 16 start offsets, each packet of input 2
-                  leaving within 104 cycles
+                  to 4 cells, from input 2 to output 3 and again from input 6 to output 0,
+                  whose worst latency in the last quarter may exceed that of the first
+                  quarter by one slot at most. Then output 2 reserved for input 6 in slots
+                  1, 9, 17 and 25 and for input 5 in slots 5, 13, 21 and 29 beside best-
+                  effort packets of 1 to 4 cells from three inputs, input 6 sending one
+                  packet for each reservation and input 5 two, in two rounds whose loads
+                  start an odd number of slots apart, each packet of input 6 leaving
+                  within 88 clk_div4 cycles of its sop. Then output 3 reserved for input 0
+                  in slots 0 mod 8 and for input 2 in slots 4 mod 8, input 0 sending
+                  4-cell packets back to back and input 2 one packet for each reservation,
+                  whose latency must not trend up and each of whose packets leaves within
+                  88 cycles. Last, 32 phases with output 3 reserved for input 0 in every
+                  fourth slot and for input 2 in slots 2 mod 8, input 0 sending 24-word or
+                  16-word packets that pause 16 or 24 cycles after their first link cell
+                  from 16 start offsets, each packet of input 2 leaving within 104 cycles
 ``contention``    packets of several cells from four inputs for one output with a
                   reservation, header strip on packets of 1 to 33 words, senders bound by
                   a credit that pause between the link cells of stripped packets, header

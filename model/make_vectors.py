@@ -269,6 +269,9 @@ def test_reserved_odd():
         Phase("odd slots", packets=traffic, measure=MEASURE_FLOOD, expect=False, quiet=96),
         TrafficPhase("every fourth slot beside packets of 1 to 4 cells", writes=trend_setup(), packets=trend_traffic(),
                      trend=True, expect=False, quiet=96),
+        TrafficPhase("input 6 on output 0 every fourth slot beside packets of 1 to 4 cells",
+                     writes=trend_setup(0, 6, (1, 2, 3), 0xA8), packets=trend_traffic(0, 6, (1, 2, 3), 0xA8),
+                     trend=True, expect=False, quiet=96),
         TrafficPhase("inputs 5 and 6 every eighth slot beside packets of 1 to 4 cells", writes=shared_setup(),
                      packets=shared_traffic(), deadline=SHARED_DEADLINE, expect=False, quiet=96),
         TrafficPhase("inputs 0 and 2 every eighth slot, input 0 four cells a reservation", writes=longer_setup(),
@@ -280,23 +283,25 @@ def test_reserved_odd():
          for words, pause in ((24, 16), (16, 24)) for offset in range(16)]
 
 
-def trend_setup():
-    setup = [stream_write(0x78, 1 << 3, reserved=True)]
-    setup += [stream_write(0x79 + k, 1 << 3) for k in range(3)]
-    setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(best_effort=32, minimum=0)) for p in (0, 1, 4)]
-    return setup + calendar(lambda s: {3: 2} if s % 4 == 0 else {})
+def trend_setup(output=3, reserved_input=2, loaders=(0, 1, 4), first=0x78):
+    setup = [stream_write(first, 1 << output, reserved=True)]
+    setup += [stream_write(first + 1 + k, 1 << output) for k in range(len(loaders))]
+    setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(best_effort=32, minimum=0)) for p in loaders]
+    return setup + calendar(lambda s: {output: reserved_input} if s % 4 == 0 else {})
 
 
-def trend_traffic(reserved=160, best_effort=36):
+def trend_traffic(output=3, reserved_input=2, loaders=(0, 1, 4), first=0x78, reserved=160, best_effort=36):
     """Output 3 is reserved for input 2 in every fourth slot, and input 2
     sends one 8-word reserved packet every 16 cycles, one cell for each
     reservation. Inputs 0, 1 and 4 keep best-effort packets of 1 to 4 cells
     waiting for output 3 from before the first reserved packet to after the
     last. Their caps are open, so their senders wait for credits and no
-    packet is lost."""
-    packets = [packet(2, 0x78, 8, empty=k % 8, gap=300 if k == 0 else 8, measure=True) for k in range(reserved)]
-    for k, inp in enumerate((0, 1, 4)):
-        packets += [packet(inp, 0x79 + k, 8 * (1 + (n + k) % 4) - n % 3, empty=(n + k) % 8) for n in range(best_effort)]
+    packet is lost. The owed counts are kept for each input and output, so
+    the same load also runs from input 6 to output 0."""
+    packets = [packet(reserved_input, first, 8, empty=k % 8, gap=300 if k == 0 else 8, measure=True)
+               for k in range(reserved)]
+    for k, inp in enumerate(loaders):
+        packets += [packet(inp, first + 1 + k, 8 * (1 + (n + k) % 4) - n % 3, empty=(n + k) % 8) for n in range(best_effort)]
     return packets
 
 
