@@ -65,23 +65,27 @@ save_stage global_place
 # Clock mux select
 # ============================================================================
 # The clock mux cells are dont_touch, and repair_design stops with RSZ-3006
-# when it would put a buffer in front of one of them. The select net
-# therefore keeps only the mux's own pins, and its other loads, which can lie
-# across the die, move to a buffer of their own that repair can treat freely.
+# when it would put a buffer in front of one of them. scan_mode enters far
+# from the mux, so the mux pins get a buffer of their own beside the mux, put
+# in while the select cell's dont_touch is lifted, and repair is free to
+# buffer the long net ahead of it.
 set block  [ord::get_db_block]
-set select [[[$block findInst u_clkgen.u_mux.u_select] findITerm A2] getNet]
-set moved  {}
+set mux    [$block findInst u_clkgen.u_mux.u_select]
+set select [[$mux findITerm A2] getNet]
+set pins   {}
 foreach iterm [$select getITerms] {
   if {[$iterm isOutputSignal]} continue
   set name [[$iterm getInst] getName]
-  if {[string match u_clkgen.u_mux.* $name]} continue
-  lappend moved [get_pins "$name/[[$iterm getMTerm] getName]"]
+  if {![string match u_clkgen.u_mux.* $name]} continue
+  lappend pins [get_pins "$name/[[$iterm getMTerm] getName]"]
 }
-if {[llength $moved] > 0} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$select getName]] -load_pins $moved \
-    -buffer_name scan_mode_fanout -net_name scan_mode_fanout
-}
-puts "place: [llength $moved] loads of the clock mux select moved to scan_mode_fanout"
+lassign [$mux getLocation] mux_x mux_y
+$mux setDoNotTouch 0
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$select getName]] -load_pins $pins \
+  -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]] \
+  -buffer_name clock_select_buffer -net_name clock_select
+$mux setDoNotTouch 1
+puts "place: [llength $pins] clock mux pins buffered beside the mux"
 
 # ============================================================================
 # Repair at the slow corner
