@@ -333,14 +333,42 @@ one after the other, and IR drop ran beside it in this run, where in section 7, 
 sign-off run, it waited for the audit. No release run (``--release``) was made on R20: the release
 run belongs to ``make signoff`` from a clean checkout of the release commit, from an empty build.
 
-9. Full run on R21 (not ended)
-==============================
+9. Full run on R21: SIGNOFF PASS
+================================
 
-``signoff run signoff/weywot_xbar.toml -j 8 --record`` ran inside ``make signoff RECORD=1`` on R21
-(runs/routing.rst, section 26) in a clean clone of commit 9634014 from 19:38 UTC. At 21:56 UTC,
-2 h 18 min in, every check that had ended had passed: size, bench (16 of 16), structure, design,
-coverage, gatesim (24 of 24), equiv, mutants, rtl, grid, placement, electrical (13 of 13),
-parasitics, slack (39 of 39), corners, crossings, power, exceptions, constrained, clocks (16 of
-16), sdc (21 of 21), ir and, at 22:00 UTC, lvs; lock, frozen, antenna and rebuilt had nothing to judge. The constraint
-audit took about 35 minutes a mode, one after the other. Routing, drc, macros, goals, faults and
-record were still running, so the run has no verdict in this record and R21 is not signed off.
+``signoff run signoff/weywot_xbar.toml -j 8 --record`` first ran inside ``make signoff RECORD=1``
+on R21 (runs/routing.rst, section 26) in a clean clone of commit 9634014 from 19:38 UTC, and died
+with the session before it ended, with routing, drc, macros, goals, faults and record still
+running. It then ran on its own in the same clone and build, checked out at commit 20c4090, from
+23:24 UTC. That commit differs from 9634014 in the RTL only by the text of four arbiter statements
+(commit 0b03f7d, no change of logic), which the run's equiv and rtl checks compare with R21's
+netlists, and otherwise in documents and testbench cases. The run took 2 h 45 min (9,885 s, peak
+18.4 GB) and ended with ``SIGNOFF PASS``: 27 checks passed, and lock, frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge. The record check wrote runs/signoff.csv. Beside it,
+the project's four-state, depth and late-abort checks passed on the same checkout.
+
+The figures are listed below. R21 holds the RTL of commit ebed1b8, before the owed counts for each
+input and output and the decoded cell reads of the ingress, so they are not figures of the current
+RTL.
+
+=============  ============================================================================
+Check          R21, full run on commit 20c4090
+=============  ============================================================================
+size           149,190 logic cells (150,000 allowed), 26,858 registers
+bench, rtl,    pass; gatesim 24 of 24, mutants 29 of 30 and 19 of 20 (two equivalent
+gatesim,       survivors), coverage 98.6% of lines and 97.9% of branches
+mutants
+slack          39 of 39; setup +3.7 ps (functional, slow), hold +0.8 ps (shift, fast), +7.6 ps
+               (functional, fast)
+electrical     13 of 13; worst slew 319.8 ps against 320, worst capacitance 19.9 fF against
+               23.0
+clocks         16 of 16; clock slew 48.8 ps, skew 59.6 ps, port skew 36.0 ps
+ir             VDD and VSS 1.32% (9.2 mV), against 2%
+power          114.2 mW on the workload
+drc, lvs,      pass; no violation in the windows that the deck judges, no short and none of
+routing        180,692 nets open, every item of the router's checker
+=============  ============================================================================
+
+The constraint audit behind exceptions, constrained, clocks and sdc ran from about 3,740 s to
+8,970 s, one mode after the other, and the routing check, which runs the router's checker over
+strips of the die, ended last at 9,852 s. Those two set the run's length.

@@ -15,73 +15,75 @@ flow/layout_picture.py; the light blocks are the SRAMs, the regular vertical bar
 
 ## Status
 
-The RTL has changed since the last layout. The arbiter now keeps owed reservations per output,
-serves reservations ahead of a refused multicast token holder and orders its round robin with a
-pointer per output; the ingress applies a cut of a packet whose first cell is still pending when it
-is seen; the stream table serves the ports round robin ahead of control, and the transmit register
-takes word 0 on the edge that lands it, so eight lookups at once meet the 12-cycle reserved latency.
-On the RTL of commit `ebed1b8` the testbench passes all twelve runs, with a case for each mend
-(doc/design_review.rst, DR-50 to DR-70), and sign-off's size check counts 149,190 logic cells.
-That RTL is laid out as run R21, built by `make signoff RECORD=1` from an empty build in a clean
-clone of commit `9634014` (runs/routing.rst, section 26): no global-route overflow, no fault after
-the detailed route or the ECO and trim routes, and the trim stage's four report sessions pass in
-both modes at both corners (worst setup +3.7 ps at the slow corner, hold +0.8 ps in shift mode at
-the fast corner). The full sign-off run of R21, the clock script and the project's checks had not
-ended when this commit was made, so R21 is not signed off. The sign-off rows below still come from
-run R20, the RTL of commit `ab141d9`, whose full sign-off run ended with **SIGNOFF PASS** (27
-checks, runs/signoff.rst, section 8), and they are not figures of the current RTL. The function
-rows come from the bench at commit `ebed1b8` unless the Run column says otherwise. Release 1.0 is
-not made.
+Run R21, the RTL of commit `ebed1b8` laid out by `make signoff RECORD=1` from an empty build in a
+clean clone of commit `9634014` (runs/routing.rst, section 26), is signed off: its full sign-off
+run, made again on its own on commit `20c4090` after the first died with its session, ended with
+**SIGNOFF PASS** in both modes at every corner (27 checks, runs/signoff.rst, section 9), and the
+clock script, the views and the project's checks pass on it. The rows marked R21 below come from
+that run.
+
+The RTL has changed since. Owed reservations are now counted for each input and output, the
+continuation cells that an input sends beyond its reservations are charged to its count, and an
+input gains one only with a requested head and no cell on the output (specification 3.6,
+DR-70 to DR-76); the ingress reads its cell arrays through a decoded cell number, with no change of
+function (sign-off's rtl check against R21's netlist), which takes the block from 149,190 to
+146,502 logic cells. The current RTL is therefore not laid out. Its layout, run R22, was started by
+`make signoff RECORD=1` from an empty build in a clean clone, had placed the design and was building
+the clock tree when this commit was made, and has no sign-off yet. The function rows come from the
+bench at commit `acdefd2` unless the Run column says otherwise. Release 1.0 is not made.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | bench `test=workload`, `test=multicast` at `ebed1b8` |
-| Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12, with every input starting a packet in one cycle (unstripped 12, stripped 10) | bench `test=latency` at `ebed1b8` |
-| Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` at `ebed1b8` |
-| Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control (29 of 30, 19 of 20); the two survivors are equivalent in functional mode or rewritten before use (signoff/pending) | sign-off `mutants` at `2c0a943` |
-| Coverage | 90% of lines and branches | 98.6% lines, 97.9% branches | sign-off `coverage` at `2c0a943` |
-| Synthesized cells (sign-off `size`) | 150,000 or fewer | 149,190 counted (RTL of the arbiter's second-review rules); 148,570 at `c8351e2` | sign-off `size`, no layout |
-| Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 53% utilization after placement | R20 full run, P18 |
-| Scan chains | 32, within 5% | 32 chains of 849 to 850 flops, 19 lockup latches, shift passes | R20, `tests/scan_shift` |
-| Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 349.9, 363.2 and 355.2 ps | R20, clock script |
-| Skew within a clock | 80 ps or less | 29.9 to 46.6 ps | R20, clock script |
-| Crossing arrivals | within 80 ps | 40.6 ps at most | R20, clock script |
-| Clock slew, typical corner | 60 ps at every register clock pin | 45.5 ps at worst | R20 full run |
+| Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | bench `test=workload`, `test=multicast` |
+| Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12, with every input starting a packet in one cycle (unstripped 12, stripped 10) | bench `test=latency` |
+| Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` at `85c6454` |
+| Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control (29 of 30, 19 of 20); the two survivors are equivalent in functional mode or rewritten before use (signoff/pending) | sign-off `mutants` at `acdefd2` |
+| Coverage | 90% of lines and branches | 98.6% lines (1,962 of 1,990), 97.9% branches (750 of 766) | sign-off `coverage` at `acdefd2` |
+| Synthesized cells (sign-off `size`) | 150,000 or fewer | 146,502 counted; 149,190 in R21 | sign-off `size` at `5e59820`; R21 full run |
+| Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 56.1% utilization after routing | R21 full run |
+| Scan chains | 32, within 5% | 32 chains of 839 to 840 flops, 19 lockup latches, shift passes | R21, `tests/scan_shift` |
+| Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 345.8, 366.2 and 367.6 ps | R21, clock script |
+| Skew within a clock | 80 ps or less | 39.9 to 53.9 ps | R21, clock script |
+| Crossing arrivals | within 80 ps | 42.2 ps at most | R21, clock script |
+| Clock slew, typical corner | 60 ps at every register clock pin | 48.8 ps at worst | R21 full run |
 | Global route | no overflow | 0 overflow (M2 62.9% used) | R21 |
 | Detailed route | no violation | 0 after six passes, 1,464,264 um, peak 41.9 GB; 0 after the ECO route (one restart on a pin without access point) and the trim route (three restarts) | R21 |
-| Setup, sign-off | 0 or more | passes in both modes at every corner, worst +3.7 ps; an estimate on every path through an SRAM, whose only view is typical, derated by 10% (specification, 5.5) | R20 full run |
-| Hold, sign-off | 0 or more | passes in both modes at every corner, worst +1.3 ps (shift, fast); an estimate on every path through an SRAM, as for setup | R20 full run |
-| Slew and capacitance | Liberty's and the SDC's limits | pass at every corner (worst 318.6 ps, 21.24 fF) | R20 full run |
-| DRC, LVS | clean | clean | R20 full run |
-| Static IR drop | 2% or less | VDD 1.31%, VSS 1.31% | R20 full run |
-| Power | reported | 111.4 mW on the workload | R20 full run |
-| `make signoff` wall time | one session, 7 h at most, 6 h aim | 5 h 19 min from an empty build to the GDS in one run, about 7 h 20 min with sign-off (over the bound; signoff/pending) | R21 |
+| Setup, sign-off | 0 or more | passes in both modes at every corner, worst +3.7 ps (functional, slow); an estimate on every path through an SRAM, whose only view is typical, derated by 10% (specification, 5.5) | R21 full run |
+| Hold, sign-off | 0 or more | passes in both modes at every corner, worst +0.8 ps (shift, fast); an estimate on every path through an SRAM, as for setup | R21 full run |
+| Slew and capacitance | Liberty's and the SDC's limits | pass at every corner (worst 319.8 ps against 320, 19.9 fF against 23.0) | R21 full run |
+| DRC, LVS | clean | clean | R21 full run |
+| Static IR drop | 2% or less | VDD 1.32%, VSS 1.32% | R21 full run |
+| Power | reported | 114.2 mW on the workload | R21 full run |
+| `make signoff` wall time | one session, 7 h at most, 6 h aim | 5 h 19 min from an empty build to the GDS in R21, and 2 h 45 min for the sign-off run alone, so about 8 h for the target (over the bound; signoff/pending) | R21 |
 
 ## Closed and open
 
 Closed:
 
-- Sign-off of the RTL of commit `ab141d9` (R20): SIGNOFF PASS in both modes at every corner.
+- Sign-off of run R21, the RTL of commit `ebed1b8`: SIGNOFF PASS in both modes at every corner,
+  with the clock script, the views and the project's checks passing.
 - The design repairs of DR-50 to DR-57 (a lost second cut, a calendar and multicast deadlock, lost
   deferred reservations, round robin that starved inputs, three checks that fired on legal input)
-  and the reserved latency with eight lookups at once, each with its bench case, and the two
-  readings of the mended rules (DR-58 to DR-70).
-- Specification, interface, integration notes, the crossing account on R20 (doc/crossings.rst),
+  and the reserved latency with eight lookups at once, each with its bench case, and the readings
+  of the mended rules (DR-58 to DR-70).
+- Owed reservations paid only to the input that gained them (DR-70), with the charge of
+  continuation cells and the limits on gains that the reading of that rule asked for (DR-71 to
+  DR-74, DR-76), each with its bench case.
+- Specification, interface, integration notes, the crossing account on R21 (doc/crossings.rst),
   the review table, the reference model and the Murphi models (`make model`).
-- The latency account (doc/latency.rst), measured on the RTL and testbench of commit `ebed1b8`.
+- The latency account (doc/latency.rst), measured on the RTL and testbench of commit `85c6454`.
 - Flow stages from synthesis to the GDS with the ECO and trim stages, the hand-off views and their
   check, and `make signoff`.
 
 Open (signoff/pending lists each with its figure and cause):
 
-- The full sign-off of R21 in both modes, the clock script and the project's checks: not ended
-  when this commit was made. Release 1.0 follows it.
-- Owed reservations are counted per output, so two reserved inputs on one output share them; they
-  drain only at the output's unreserved rate; a round-robin turn can pass to the next round beside
-  an earlier stage's grant (specification 3.6).
-- `make signoff` from an empty build took 5 h 19 min to the GDS in R21, so with sign-off about
-  7 h 20 min, over the 7 h bound; the ECO and trim routes needed four restarts on pins without
-  access point, three of them in the trim route, which is the most that one route allows.
+- The current RTL is not laid out or signed off: run R22 had not reached the GDS when this commit
+  was made. Release 1.0 follows its sign-off.
+- A lower reserved input whose packets pause between link cells can keep a higher reserved stream
+  behind without bound (DR-75); owed reservations drain only at the output's unreserved rate; a
+  round-robin turn can pass to the next round beside an earlier stage's grant (specification 3.6).
+- `make signoff` from an empty build takes about 8 h with the sign-off run (R21: 5 h 19 min to the
+  GDS, 2 h 45 min for sign-off), over the 7 h bound.
 - The lending-cell hand-made change (DR-41), multicast rates (DR-37, DR-38) and the bound-sender
   rule (DR-26).
 
