@@ -96,6 +96,7 @@ P19    placement      167,968         -2.5      -7.3      -5.6      -0.018     +
 R21    detail route   1,464,264 um    .         .         .         .          .         0      .
 R21    ECO            1,464,590 um    +1.1      .         .         .          -25.5     0      .
 R21    trim           .               +3.7      .         .         0.0        +0.8      0      .
+R21    sign-off       1,464,808 um    +3.7      .         .         0.0        +0.8      0      25,611 (56%)
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -194,4 +195,6 @@ P19 and R21 are the stages of ``make signoff`` from an empty build in a clean cl
 ECO row is the trim stage's first sessions on the ECO database's extracted parasitics, setup at the
 slow corner not split by clock and the worst hold of either mode at the fast corner (shift); its
 trim row is the trim stage's report sessions on its extracted result, setup at the slow corner not
-split by clock and the worst hold of both modes and corners (shift mode, fast corner).
+split by clock and the worst hold of both modes and corners (shift mode, fast corner). Its sign-off row is the
+full run on commit 20c4090 (runs/signoff.rst, section 9), which ended with SIGNOFF PASS, with the
+sign-off record's wire length and cell area.
