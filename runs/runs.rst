@@ -97,6 +97,7 @@ R21    detail route   1,464,264 um    .         .         .         .          .
 R21    ECO            1,464,590 um    +1.1      .         .         .          -25.5     0      .
 R21    trim           .               +3.7      .         .         0.0        +0.8      0      .
 R21    sign-off       1,464,808 um    +3.7      .         .         0.0        +0.8      0      25,611 (56%)
+P20    placement      .               -40.6     -24.5     -3.3      -0.154     .         .      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -198,3 +199,5 @@ trim row is the trim stage's report sessions on its extracted result, setup at t
 split by clock and the worst hold of both modes and corners (shift mode, fast corner). Its sign-off row is the
 full run on commit 20c4090 (runs/signoff.rst, section 9), which ended with SIGNOFF PASS, with the
 sign-off record's wire length and cell area.
+P20 is the placement of ``make signoff`` on the current RTL (R22, runs/routing.rst, section 27),
+from the flow's own report, which gives no cell count or hold figure.
