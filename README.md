@@ -27,9 +27,10 @@ continuation cells that an input sends beyond its reservations are charged to it
 input gains one only with a requested head and no cell on the output (specification 3.6,
 DR-70 to DR-76); the ingress reads its cell arrays through a decoded cell number, with no change of
 function (sign-off's rtl check against R21's netlist), which takes the block from 149,190 to
-146,502 logic cells. The current RTL is therefore not laid out. Its layout, run R22, was started by
-`make signoff RECORD=1` from an empty build in a clean clone, had placed the design and was building
-the clock tree when this commit was made, and has no sign-off yet. The function rows come from the
+146,502 logic cells. The current RTL is therefore not laid out. Its layout, run R22, started by
+`make signoff RECORD=1` from an empty build in a clean clone, had routed the design with no
+violation and was in its ECO stage when this commit was made (runs/routing.rst, section 27), and
+has no GDS or sign-off yet. The function rows come from the
 bench at commit `acdefd2` unless the Run column says otherwise. Release 1.0 is not made.
 
 | Target | Required | Measured | Run |
