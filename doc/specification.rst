@@ -600,8 +600,9 @@ holds o, or while its requested multicast head starts a packet whose set include
 output of that set is either named for the input by the slot's entry or owed to it. A head that is
 queued but not requested, such as a stripped head that waits for the first word of its next link
 cell (3.5), does not make its input wait. Each input keeps, for each output o, a count of the
-reservations of o that it could not use less the cells that it sent on o beyond its own. The input
-is owed reservations of o while its count is above 0. The counts obey these rules at every match:
+reservations of o that it could not use, less the cells that it sent on o beyond its own and the
+entries of other inputs that its packets held o across. The input is owed reservations of o while
+its count is above 0. The counts obey these rules at every match:
 
 1. The input named for o by the slot's entry gains one owed reservation of o when it waits for o,
    has a requested head for o (a reserved head, or a multicast head whose live set includes o), is
@@ -611,10 +612,12 @@ is owed reservations of o while its count is above 0. The counts obey these rule
    pauses between link cells gains nothing at the entries it holds o across.
 2. Output o is reserved for the lowest input that is owed reservations of o. That input pays one
    back for each cell that the reserved stage grants it on o in a match whose entry does not name
-   it for o. An input's count of o is dropped once it no longer waits for o.
-3. A continuation cell of a reserved or multicast packet that is granted on o outside the reserved
-   stage, in a match whose entry does not name its input for o, takes one from that input's count
-   of o.
+   it for o. An input's count of o is dropped once it no longer waits for o if it is above 0, and
+   kept if it is below 0.
+3. A reserved or multicast packet takes one from its input's count of o in each match whose entry
+   does not name its input for o and in which the packet either is granted a continuation cell on o
+   outside the reserved stage, or holds o while o is ready, took no cell in the match before, and
+   the named input gains one. It takes one at most in a match.
 4. Counts stay between -32 and 32, and the counts of an output are cleared while
    ``calendar_enable`` is 0 or the output is down.
 5. While any input is owed reservations of o, no new packet starts on o in the token or wavefront
@@ -627,15 +630,15 @@ is owed reservations of o while its count is above 0. The counts obey these rule
 
 A reserved input that finds its output held by a packet, unready, or owed to a lower input therefore
 loses no reservation while its head stays requested. An input whose head is not requested in a
-match, because the sender pauses between link cells, loses its count of that output unless a packet
-of it holds the output. Its owed reservations are served at every match in which the output is free
-and ready, ahead of the token and wavefront stages, and no other packet starts on the output
-meanwhile, except the claim of a refused token holder. The sum of the positive counts of an output
-grows by at most one per slot and only while the named input waits, so a packet that holds the
-output for H slots adds at most H/2 to it under the densest calendar of the interface specification
-(5.5), which puts reservations of one output two slots apart. Packets have no upper length, so the
-cap comes from the pool instead. An input holds at most 32 cells, so it never has more cells waiting
-for an output than a full count can serve.
+match, because the sender pauses between link cells, loses its owed reservations of that output
+unless a packet of it holds the output. Its owed reservations are served at every match in which the
+output is free and ready, ahead of the token and wavefront stages, and no other packet starts on the
+output meanwhile, except the claim of a refused token holder. The sum of the positive counts of an
+output grows by at most one per slot and only while the named input waits, so a packet that holds
+the output for H slots adds at most H/2 to it under the densest calendar of the interface
+specification (5.5), which puts reservations of one output two slots apart. Packets have no upper
+length, so the cap comes from the pool instead. An input holds at most 32 cells, so it never has
+more cells waiting for an output than a full count can serve.
 
 A payment shrinks the sum of the positive counts of an output only in a match whose entry names no
 waiting input for the output. A payment in a match whose entry names another waiting input moves the
@@ -646,31 +649,31 @@ every second slot, so a stream of full cells reserved every second slot (interfa
 5.5) books it fully. Such a stream that falls behind, because a packet of several cells started
 while the stream paused and held the output across its reservations, stays behind by those cells.
 
-Each input is paid only the reservations that it gained, less the cells that it sent beyond its own.
-A lower input that sends more cells than its reservations, in packets of any length, therefore takes
+Each input is paid only the reservations that it gained, less the entries of other inputs that its
+reserved and multicast packets took. A packet that holds the output in another input's entry is
+charged for it, whether it sends a cell there or pauses between link cells, so every reservation
+that another input gains behind it is repaid from its own count. A packet is not charged for the
+match after the grant of one of its cells, which that cell still takes. The charge stays while the
+input waits for nothing, so its next gains repay it. A lower input that sends more cells than its
+reservations, or whose packets hold the output for longer than their cells take, therefore takes
 none of a higher input's. Its extra first cells compete in the token and wavefront stages, which no
-owed output serves, and the continuation cells of its packets are charged to its count, so that its
-later gains repay them before it is owed again. A stream that offers at most one cell per
+owed output serves, and its later gains, including the one of its own entry when that entry pays the
+higher input, repay the charges before it is owed again. A stream that offers at most one cell per
 reservation therefore keeps up under best-effort load of any packet length and beside a lower
-reserved input that sends more than its reservations, unless the reservations keep the output fully
-busy. A lower reserved input whose packets pause between link cells is the exception. When the
-output pays a higher input's owed reservation in the lower input's slot, the lower input gains one,
-is served ahead of the higher input at the next free match, even in the higher input's own slot, and
-its packet then holds the output across the higher input's entries for longer than its cells take.
-Each such exchange can leave the higher stream one cell further behind, without bound (DR-75). A
-cell of such a stream waits beyond its latency without contention (4) only while packets that
-started on the output before the cell was waiting still hold it, while lower-numbered inputs are
-served the reservations owed to them, and when a refused token holder takes the output. The holder
-takes a reservation that the slot's entry names only after it has been refused in two consecutive
-matches and only while the output has no owed reservations, and the reservation then becomes owed
-and is served at the next match in which the output is free and ready. A back-to-back stream of
-best-effort multicast packets over a reserved output therefore leaves the reserved stream its slots,
-because every new head of the stream is a new holder, which the reserved stage goes ahead of. The
-link rules do not bound the first of these waits, so no fixed worst latency can be given for such a
-stream. With reservations every fourth slot, one 8-word packet per reservation and three inputs
-sending best-effort packets of 1 to 4 cells to the same output, the worst latency of the last
-quarter of the stream exceeds that of the first quarter by at most one slot, which the testbench
-checks.
+reserved input that sends more than its reservations or pauses inside its packets, unless the
+reservations keep the output fully busy. A cell of such a stream waits beyond its latency without
+contention (4) only while packets that started on the output before the cell was waiting still hold
+it, while lower-numbered inputs are served the reservations owed to them, and when a refused token
+holder takes the output. The holder takes a reservation that the slot's entry names only after it
+has been refused in two consecutive matches and only while the output has no owed reservations, and
+the reservation then becomes owed and is served at the next match in which the output is free and
+ready. A back-to-back stream of best-effort multicast packets over a reserved output therefore
+leaves the reserved stream its slots, because every new head of the stream is a new holder, which
+the reserved stage goes ahead of. The link rules do not bound the first of these waits, so no fixed
+worst latency can be given for such a stream. With reservations every fourth slot, one 8-word packet
+per reservation and three inputs sending best-effort packets of 1 to 4 cells to the same output, the
+worst latency of the last quarter of the stream exceeds that of the first quarter by at most one
+slot, which the testbench checks.
 
 Rule 6 holds the output only for a head that the reservation can actually serve, so no stage ever
 waits for a later one. The reserved stage needs only free and ready outputs, and so does a refused

@@ -622,6 +622,7 @@ class Model:
         self.token = 0
         self.diagonal = 0
         self.owed = [[0] * PORTS for _ in range(PORTS)]
+        self.selected = 0
         self.refused = 0
         self.refused_input = None
         self.refused_again = False
@@ -885,15 +886,18 @@ class Model:
             gain = (entry is not None and waiting[entry][output] and not used and requested(entry, output)
                     and ((owed and pick != entry) or not reserved_take[entry]))
             pay = owed and bool(reserved_outputs[pick] >> output & 1) and entry != pick
-            counts = [self.owed[output][inp] if waiting[inp][output] else 0 for inp in range(PORTS)]
+            counts = [self.owed[output][inp] if waiting[inp][output] else min(self.owed[output][inp], 0)
+                      for inp in range(PORTS)]
             if gain:
                 counts[entry] = min(counts[entry] + 1, OWED_LIMIT)
             if pay and counts[pick] > 0:
                 counts[pick] -= 1
+            idle = ready[output] and not self.selected >> output & 1
             for inp in range(PORTS):
-                if continued[inp] >> output & 1 and entry != inp:
+                if entry != inp and (continued[inp] >> output & 1 or (gain and idle and holds(inp, output))):
                     counts[inp] = max(counts[inp] - 1, -OWED_LIMIT)
             self.owed[output] = counts
+        self.selected = sum(1 << o for g in grants for o in g[3])
 
         for inp, queue_index, cell, outputs in grants:
             self.ingresses[inp].dequeue(queue_index)

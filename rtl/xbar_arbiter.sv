@@ -704,6 +704,7 @@ module xbar_arbiter
   logic [7:0]      reserved_take;
   logic [7:0]      owed_waiting [8];
   logic [7:0]      owed_requested [8];
+  logic [7:0]      owed_holds [8];
   logic [7:0]      owed_now;
   logic [7:0]      stage_mask [8];
   logic [7:0][1:0] stage_kind;
@@ -721,6 +722,7 @@ module xbar_arbiter
       stage_output[i]         <= plan_stage_output[i];
       owed_waiting[i]         <= plan_owed_waiting[i];
       owed_requested[i]       <= request_reserved[i] | (request_multicast[i] ? plan_live[i] : 8'd0);
+      owed_holds[i]           <= owned_ready_next & (plan_owned_reserved[i] | plan_owned_multicast[i]);
     end
     reserved_multicast <= plan_multicast_reserved;
     reserved_first     <= plan_reserved_first;
@@ -1169,13 +1171,15 @@ module xbar_arbiter
   // --------------------------------------------------------------------------
   // Owed counts. The input that an output is reserved for pays one back with
   // each cell that the reserved stage grants it outside its own calendar
-  // entry, and each continuation cell of its reserved or multicast packets
-  // granted there outside its own entry takes one more, down to -32. The
-  // input named by the entry gains one when it waits for the output with a
-  // requested head, no cell of it goes there in the match, and either the
-  // match gives it no reserved grant or the output is owed to another input.
-  // A count is dropped once its input no longer waits for the output, and
-  // only a count above 0 is owed.
+  // entry. A reserved or multicast packet takes one from its input's count,
+  // down to -32, in each match outside its input's own entry in which it sends
+  // a continuation cell on the output, or holds the output ready and idle
+  // since the last match while the named input gains, so that a packet that
+  // pauses repays the entries it keeps. The input named by the entry gains one
+  // when it waits for the output with a requested head, no cell of it goes
+  // there in the match, and either the match gives it no reserved grant or the
+  // output is owed to another input. A count above 0 is dropped once its input
+  // no longer waits for the output, and only a count above 0 is owed.
   logic [7:0] named_now [8];
   logic [7:0] named_taken;
   logic [7:0] named_waits;
@@ -1215,8 +1219,9 @@ module xbar_arbiter
     for (int i = 0; i < 8; i++) begin
       for (int o = 0; o < 8; o++) begin
         count  = owed_count[i][o];
-        charge = continue_go[i] && stage_kind[i] != KIND_BEST_EFFORT && stage_mask[i][o] && !named_now[i][o]
-              && !(count[6:5] == 2'b11 && count[4:0] == 5'd0);
+        charge = ((continue_go[i] && stage_kind[i] != KIND_BEST_EFFORT && stage_mask[i][o])
+                  || (owed_holds[i][o] && !slot_select_valid[o] && owed_gain[o]))
+              && !named_now[i][o] && !(count[6:5] == 2'b11 && count[4:0] == 5'd0);
         if ((pay_back[o] && owed_pick[i][o]) || charge) begin
           owed_step[i][o] = 7'h7f;
         end
@@ -1236,8 +1241,11 @@ module xbar_arbiter
     else if (match_cycle) begin
       for (int i = 0; i < 8; i++) begin
         for (int o = 0; o < 8; o++) begin
-          if (!calendar_enabled || output_down[o] || !owed_waiting[i][o]) begin
+          if (!calendar_enabled || output_down[o]) begin
             owed_count[i][o] <= 7'd0;
+          end
+          else if (!owed_waiting[i][o]) begin
+            owed_count[i][o] <= owed_count[i][o][6] ? owed_count[i][o] : 7'd0;
           end
           else begin
             owed_count[i][o] <= owed_count[i][o] + owed_step[i][o];
