@@ -1212,6 +1212,7 @@ module xbar_arbiter
   // count moves both ways in one match. Counts stay within -32 and 32, so the
   // two top bits and the five below them mark both limits.
   logic [6:0] owed_step [8][8];
+  logic [6:0] owed_kept [8][8];
 
   always_comb begin
     logic [6:0] count;
@@ -1219,6 +1220,7 @@ module xbar_arbiter
     for (int i = 0; i < 8; i++) begin
       for (int o = 0; o < 8; o++) begin
         count  = owed_count[i][o];
+        owed_kept[i][o] = count[6] ? count : 7'd0;
         charge = ((continue_go[i] && stage_kind[i] != KIND_BEST_EFFORT && stage_mask[i][o])
                   || (owed_holds[i][o] && !slot_select_valid[o] && owed_gain[o]))
               && !named_now[i][o] && !(count[6:5] == 2'b11 && count[4:0] == 5'd0);
@@ -1245,7 +1247,7 @@ module xbar_arbiter
             owed_count[i][o] <= 7'd0;
           end
           else if (!owed_waiting[i][o]) begin
-            owed_count[i][o] <= owed_count[i][o][6] ? owed_count[i][o] : 7'd0;
+            owed_count[i][o] <= owed_kept[i][o];
           end
           else begin
             owed_count[i][o] <= owed_count[i][o] + owed_step[i][o];
