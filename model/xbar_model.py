@@ -623,6 +623,7 @@ class Model:
         self.diagonal = 0
         self.owed = [[0] * PORTS for _ in range(PORTS)]
         self.selected = 0
+        self.continued_last = [0] * PORTS
         self.refused = 0
         self.refused_input = None
         self.refused_again = False
@@ -882,7 +883,9 @@ class Model:
             owed = owed_any[output]
             pick = holder[output] if owed else None
             entry = named[output]
-            used = any(g[0] == entry and output in g[3] for g in grants)
+            continues = (entry is not None and holds(entry, output)
+                         and any(not c.first and output in outputs_of(q, c) for q, c in heads[entry]))
+            used = continues or any(g[0] == entry and output in g[3] for g in grants)
             gain = (entry is not None and waiting[entry][output] and not used and requested(entry, output)
                     and ((owed and pick != entry) or not reserved_take[entry]))
             pay = owed and bool(reserved_outputs[pick] >> output & 1) and entry != pick
@@ -890,14 +893,17 @@ class Model:
                       for inp in range(PORTS)]
             if gain:
                 counts[entry] = min(counts[entry] + 1, OWED_LIMIT)
-            if pay and counts[pick] > 0:
-                counts[pick] -= 1
             idle = ready[output] and not self.selected >> output & 1
             for inp in range(PORTS):
-                if entry != inp and (continued[inp] >> output & 1 or (gain and idle and holds(inp, output))):
+                crossing = (continued[inp] | self.continued_last[inp]) >> output & 1
+                charged = gain and entry != inp and (crossing or (idle and holds(inp, output)))
+                if pay and inp == pick and counts[inp] > 0:
+                    counts[inp] -= 1
+                elif charged:
                     counts[inp] = max(counts[inp] - 1, -OWED_LIMIT)
             self.owed[output] = counts
         self.selected = sum(1 << o for g in grants for o in g[3])
+        self.continued_last = continued
 
         for inp, queue_index, cell, outputs in grants:
             self.ingresses[inp].dequeue(queue_index)

@@ -705,6 +705,7 @@ module xbar_arbiter
   logic [7:0]      owed_waiting [8];
   logic [7:0]      owed_requested [8];
   logic [7:0]      owed_holds [8];
+  logic [7:0]      owed_continues [8];
   logic [7:0]      owed_now;
   logic [7:0]      stage_mask [8];
   logic [7:0][1:0] stage_kind;
@@ -723,6 +724,8 @@ module xbar_arbiter
       owed_waiting[i]         <= plan_owed_waiting[i];
       owed_requested[i]       <= request_reserved[i] | (request_multicast[i] ? plan_live[i] : 8'd0);
       owed_holds[i]           <= owned_ready_next & (plan_owned_reserved[i] | plan_owned_multicast[i]);
+      owed_continues[i]       <= owner_kept & ((plan_owned_reserved[i] & plan_tail_reserved[i])
+                                             | (plan_owned_multicast[i] & (plan_multicast_tail[i] ? plan_live[i] : 8'd0)));
     end
     reserved_multicast <= plan_multicast_reserved;
     reserved_first     <= plan_reserved_first;
@@ -1172,13 +1175,14 @@ module xbar_arbiter
   // Owed counts. The input that an output is reserved for pays one back with
   // each cell that the reserved stage grants it outside its own calendar
   // entry. A reserved or multicast packet takes one from its input's count,
-  // down to -32, in each match outside its input's own entry in which it sends
-  // a continuation cell on the output, or holds the output ready and idle
-  // since the last match while the named input gains, so that a packet that
-  // pauses repays the entries it keeps. The input named by the entry gains one
-  // when it waits for the output with a requested head, no cell of it goes
-  // there in the match, and either the match gives it no reserved grant or the
-  // output is owed to another input. A count above 0 is dropped once its input
+  // down to -32, in each match in which another input named by the entry
+  // gains while a continuation cell of the packet is granted on the output or
+  // still crosses from the last match, or while the packet holds the output
+  // ready and idle since the last match, so that a packet repays the entries
+  // that it costs other inputs. The input named by the entry gains one when it
+  // waits for the output with a requested head, no packet of it continues
+  // there and no cell of it goes there in the match, and either the match
+  // gives it no reserved grant or the output is owed to another input. A count above 0 is dropped once its input
   // no longer waits for the output, and only a count above 0 is owed.
   logic [7:0] named_now [8];
   logic [7:0] named_taken;
@@ -1199,7 +1203,7 @@ module xbar_arbiter
       end
       named_taken = named_taken | (reserved_take[i] ? named_now[i] : 8'd0);
       named_waits = named_waits | (named_now[i] & owed_waiting[i] & owed_requested[i]);
-      named_used  = named_used | (named_now[i] & (stage_outputs[i] | (wave_valid[i] ? 8'd1 << wave_output[i] : 8'd0)));
+      named_used  = named_used | (named_now[i] & (owed_continues[i] | stage_outputs[i] | (wave_valid[i] ? 8'd1 << wave_output[i] : 8'd0)));
       pick_named  = pick_named | (owed_pick[i] & named_now[i]);
     end
     for (int o = 0; o < 8; o++) begin
@@ -1213,6 +1217,20 @@ module xbar_arbiter
   // two top bits and the five below them mark both limits.
   logic [6:0] owed_step [8][8];
   logic [6:0] owed_kept [8][8];
+  logic [7:0] continued_last [8];
+
+  always_ff @(posedge clk_div2) begin
+    if (reset_div2) begin
+      for (int i = 0; i < 8; i++) begin
+        continued_last[i] <= '0;
+      end
+    end
+    else if (match_cycle) begin
+      for (int i = 0; i < 8; i++) begin
+        continued_last[i] <= continue_go[i] && stage_kind[i] != KIND_BEST_EFFORT ? stage_mask[i] : 8'd0;
+      end
+    end
+  end
 
   always_comb begin
     logic [6:0] count;
@@ -1221,9 +1239,9 @@ module xbar_arbiter
       for (int o = 0; o < 8; o++) begin
         count  = owed_count[i][o];
         owed_kept[i][o] = count[6] ? count : 7'd0;
-        charge = ((continue_go[i] && stage_kind[i] != KIND_BEST_EFFORT && stage_mask[i][o])
-                  || (owed_holds[i][o] && !slot_select_valid[o] && owed_gain[o]))
-              && !named_now[i][o] && !(count[6:5] == 2'b11 && count[4:0] == 5'd0);
+        charge = owed_gain[o] && !named_now[i][o] && !(count[6:5] == 2'b11 && count[4:0] == 5'd0)
+              && ((continue_go[i] && stage_kind[i] != KIND_BEST_EFFORT && stage_mask[i][o])
+                  || continued_last[i][o] || (owed_holds[i][o] && !slot_select_valid[o]));
         if ((pay_back[o] && owed_pick[i][o]) || charge) begin
           owed_step[i][o] = 7'h7f;
         end
