@@ -124,16 +124,20 @@ class TrafficPhase(Phase):
     turns: each input waiting for an output is served once before any twice.
     deadline: clk_div4 cycles from sop to last word out for packets flagged
     FLAG_DEADLINE.
+    held: clk_div4 cycles that the sender of such a packet may have waited
+    for credits in the phase before its sop, None for no check.
     rate: every output carries its cells of the phase at full rate, 8
     clk_div4 cycles per cell or less after the first two."""
 
-    def __init__(self, *args, delivered=False, trend=False, turns=False, deadline=0, rate=False, **kwargs):
+    def __init__(self, *args, delivered=False, trend=False, turns=False, deadline=0, rate=False, held=None,
+                 **kwargs):
         super().__init__(*args, **kwargs)
         self.delivered = delivered
         self.trend = trend
         self.turns = turns
         self.deadline = deadline
         self.rate = rate
+        self.held = held
 
 
 class TrafficPacket(Packet):
@@ -1544,7 +1548,9 @@ def phase_word(test, phase, first_packet, first_write, flags):
         (int(getattr(phase, "trend", False)), 129, 1),
         (int(getattr(phase, "turns", False)), 130, 1),
         (int(getattr(phase, "rate", False)), 131, 1),
+        (int(getattr(phase, "held", None) is not None), 132, 1),
         (getattr(phase, "deadline", 0), 136, 16),
+        (getattr(phase, "held", None) or 0, 152, 16),
     ]
     word = 0
     for value, low, width in fields:
@@ -1636,9 +1642,9 @@ def write_vectors(path, depth, report):
         "localparam int TEST_FIRST_PHASE [VECTOR_TESTS] = '{" + ", ".join(map(str, test_first)) + "};",
         "localparam int TEST_PHASES      [VECTOR_TESTS] = '{" + ", ".join(map(str, test_count)) + "};",
         "",
-        "// Phases: {deadline, checks, quiet, flags, optional, mid writes, writes,",
+        "// Phases: {held, deadline, checks, quiet, flags, optional, mid writes, writes,",
         "// first write, packets, first packet, action time, action argument, action, test}",
-        array("PHASE_TABLE", 152, phase_words, 2),
+        array("PHASE_TABLE", 168, phase_words, 2),
         "",
         "// Receiver credit budgets per output (8 bits each, FF unlimited, FE unchanged)",
         array("PHASE_BUDGET", 64, budget_words, 4),

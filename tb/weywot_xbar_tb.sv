@@ -354,6 +354,7 @@ module weywot_xbar_tb;
     bit          deadline;
     longint      latency;
     longint      last_cycle;
+    int          held_back;
   } record_t;
 
   record_t     records [MAX_RECORDS];
@@ -415,6 +416,7 @@ module weywot_xbar_tb;
   longint      sender_credit_cycle [PORTS];
   int          sender_credit_wait [PORTS];
   int          longest_credit_wait [PORTS];
+  int          credit_wait_total [PORTS];
 
   int          receiver_promised [PORTS];
   int          receiver_budget [PORTS];
@@ -1291,7 +1293,7 @@ module weywot_xbar_tb;
   endfunction
 
   task automatic run_phase(input int index, input int local_phase);
-    logic [151:0] entry;
+    logic [167:0] entry;
     int checks;
     int action;
     int action_argument;
@@ -1334,6 +1336,7 @@ module weywot_xbar_tb;
       phase_packets[o] = 0;
       cell_times[o].delete();
       longest_credit_wait[o] = 0;
+      credit_wait_total[o] = 0;
       last_source[o] = -1;
       source_run[o] = 0;
       longest_source_run[o] = 0;
@@ -1522,6 +1525,7 @@ module weywot_xbar_tb;
                                           local_phase, interval));
     end
     deadline_check(index);
+    if (checks[4]) held_check(index);
     if (checks[0]) check_records(index);
     if (checks[1]) latency_trend(index);
     phase_hook(local_phase);
@@ -1613,6 +1617,35 @@ module weywot_xbar_tb;
     if (count == 0) return;
     $display("packets with a deadline: %0d, %0d late, the last word out at most %0d clk_div4 cycles after the sop (packet %0d of input %0d), bound %0d",
              count, late, worst, worst_record, records[worst_record].source, bound);
+  endtask
+
+  // The sender of a packet with a deadline sends it on its plan. The cycles
+  // it has waited for credits since the start of the phase are those by
+  // which the packet's sop is late.
+  task automatic held_check(input int index);
+    int worst;
+    int worst_record;
+    int count;
+    int bound;
+    worst = -1;
+    worst_record = 0;
+    count = 0;
+    bound = PHASE_TABLE[index][167:152];
+    for (int record = 0; record < record_total; record++) begin
+      if (records[record].phase != index || !records[record].deadline || !records[record].launched) continue;
+      count++;
+      if (records[record].held_back > worst) begin
+        worst = records[record].held_back;
+        worst_record = record;
+      end
+    end
+    if (count == 0) return;
+    $display("senders of packets with a deadline: at most %0d clk_div4 cycles behind their plan at the sop (packet %0d of input %0d), bound %0d",
+             worst, worst_record, records[worst_record].source, bound);
+    if (worst > bound) begin
+      error($sformatf("packet %0d of input %0d started %0d clk_div4 cycles behind its plan, its sender waiting for credits, bound %0d",
+                      worst_record, records[worst_record].source, worst, bound));
+    end
   endtask
 
   task automatic turns_start(input int index, input bit on);

@@ -106,6 +106,7 @@ task automatic launch(input int record, input longint cycle);
   record_of[source].push_back(record);
   records[record].epoch = epoch;
   records[record].sop_cycle = cycle;
+  records[record].held_back = credit_wait_total[source];
   records[record].first_cycle = cycle + entry[9];
   records[record].strip = entry[9];
   records[record].forwarded = records[record].words - int'(entry[9]);
@@ -354,6 +355,7 @@ task automatic sender_step(input int port, input longint cycle);
     end
     else if (sender_credits[port] == 0) begin
       sender_credit_wait[port]++;
+      credit_wait_total[port]++;
       if (sender_credit_wait[port] > longest_credit_wait[port]) begin
         longest_credit_wait[port] = sender_credit_wait[port];
       end
