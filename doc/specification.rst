@@ -1397,10 +1397,18 @@ Run               Cases
                   in slots 0 mod 8 and for input 2 in slots 4 mod 8, input 0 sending
                   4-cell packets back to back and input 2 one packet for each reservation,
                   whose latency must not trend up and each of whose packets leaves within
-                  88 cycles. Last, 32 phases with output 3 reserved for input 0 in every
+                  88 cycles. Then 32 phases with output 3 reserved for input 0 in every
                   fourth slot and for input 2 in slots 2 mod 8, input 0 sending 24-word or
                   16-word packets that pause 16 or 24 cycles after their first link cell
-                  from 16 start offsets, each packet of input 2 leaving within 104 cycles
+                  from 16 start offsets, each packet of input 2 leaving within 104 cycles.
+                  Last, the same calendar on output 3 for inputs 5 and 6, on output 1 for
+                  inputs 0 and 7 and on output 6 for inputs 2 and 4, with open caps, the
+                  lower input sending one 16-word packet every 80 cycles that pauses 56
+                  cycles after its first link cell and the higher input one 8-word packet
+                  for each reservation, from three start offsets of the lower input that
+                  lie 4, 5 and 7 cycles apart in the period of its entries. Each packet of
+                  the higher input must leave within 168 cycles of its sop, and its sender
+                  must never wait for a credit
 ``contention``    packets of several cells from four inputs for one output with a
                   reservation, header strip on packets of 1 to 33 words, senders bound by
                   a credit that pause between the link cells of stripped packets, header

@@ -284,7 +284,7 @@ def test_reserved_odd():
     ] + [TrafficPhase(f"input 0 pausing {pause} cycles in packets of {words} words, start {offset}",
                       packets=paused_traffic(words, pause, offset), delivered=True, deadline=PAUSED_DEADLINE,
                       expect=False, quiet=64)
-         for words, pause in ((24, 16), (16, 24)) for offset in range(16)]
+         for words, pause in ((24, 16), (16, 24)) for offset in range(16)] + long_pause_phases()
 
 
 def trend_setup(output=3, reserved_input=2, loaders=(0, 1, 4), first=0x78):
@@ -399,6 +399,65 @@ def paused_traffic(words, pause, offset, reserved=24, paused=20):
     packets = [packet(0, 0x98, words, empty=k % 8, gap=offset if k == 0 else 8, fault=FAULT_PAUSE, fault_word=8,
                       fault_length=pause) for k in range(paused)]
     packets += [packet(2, 0x99, 8, empty=k % 8, gap=24, measure=True, flags=FLAG_DEADLINE) for k in range(reserved)]
+    return packets
+
+
+# Output, lower and higher input, first stream, first gaps of both inputs
+LONG_PAUSE_PLACEMENTS = (
+    (3, 5, 6, 0x9A, 6, 20),
+    (1, 0, 7, 0x9C, 2, 30),
+    (6, 2, 4, 0x9E, 15, 11),
+)
+LONG_PAUSE_DEADLINE = 2 * (16 + 56) + 12 + 12
+LONG_PAUSE_HELD = 0
+
+
+def long_pause_phases():
+    phases = []
+    for output, low, high, stream, low_gap, high_gap in LONG_PAUSE_PLACEMENTS:
+        phases.append(Phase(f"output {output} every fourth slot for input {low}, every eighth for input {high}",
+                            writes=long_pause_setup(output, low, high, stream), quiet=16))
+        phases.append(TrafficPhase(f"input {low} pausing 56 cycles in 16-word packets beside input {high}",
+                                   packets=long_pause_traffic(low, high, stream, low_gap, high_gap), delivered=True,
+                                   deadline=LONG_PAUSE_DEADLINE, held=LONG_PAUSE_HELD, expect=False, quiet=64))
+    return phases
+
+
+def long_pause_setup(output, low, high, stream):
+    setup = [stream_write(stream + k, 1 << output, reserved=True) for k in range(2)]
+    setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(63, 63, 63, minimum=0)) for p in (low, high)]
+    return setup + calendar(lambda s: {output: low} if s % 4 == 0 else {output: high} if s % 8 == 2 else {})
+
+
+def long_pause_traffic(low, high, stream, low_gap, high_gap, reserved=176, paused=71):
+    """The output is reserved for the lower input in every fourth slot and for
+    the higher input in slots 2 mod 8. The lower input sends one 16-word
+    packet every 80 cycles that pauses 56 cycles after its first link cell,
+    two cells for every five of its reservations, so each packet holds the
+    output across entries of the higher input. The higher input sends one
+    8-word packet every 32 cycles, one for each reservation, and is served
+    once for each of them, owed ones included. An entry of the higher input
+    that finds the output held is owed to it and paid before the lower input
+    starts another packet, so a cell of the higher input waits for at most
+    two of the lower input's packets: the one that holds the output when the
+    cell arrives, and one that starts before the next entry of the higher
+    input. Each takes 72 cycles, its 16 words and its pause, and with two
+    latencies this gives LONG_PAUSE_DEADLINE. Within that bound at most six
+    of the higher input's cells are in its input, which holds 32, so its
+    sender never waits for a credit and each sop comes at its planned cycle
+    (LONG_PAUSE_HELD).
+
+    Where the lower input's packets fall among its entries is set by the
+    first gaps, because the bench cannot see the calendar. If the lower input
+    were paid its owed entries ahead of the higher input, the higher stream
+    would fall behind only from 7 adjacent start cycles of the 16-cycle
+    period of those entries. The placements start the lower input in three
+    cycles of that period that lie 4, 5 and 7 cycles apart, so at least one
+    of them always falls among those 7."""
+    packets = [packet(low, stream, 16, empty=k % 8, gap=low_gap if k == 0 else 8, fault=FAULT_PAUSE, fault_word=8,
+                      fault_length=56) for k in range(paused)]
+    packets += [packet(high, stream + 1, 8, empty=k % 8, gap=high_gap if k == 0 else 24, measure=True,
+                       flags=FLAG_DEADLINE) for k in range(reserved)]
     return packets
 
 
