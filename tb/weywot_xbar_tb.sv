@@ -354,6 +354,7 @@ module weywot_xbar_tb;
     bit          deadline;
     longint      latency;
     longint      last_cycle;
+    int          held_back;
   } record_t;
 
   record_t     records [MAX_RECORDS];
@@ -415,6 +416,7 @@ module weywot_xbar_tb;
   longint      sender_credit_cycle [PORTS];
   int          sender_credit_wait [PORTS];
   int          longest_credit_wait [PORTS];
+  int          credit_wait_total [PORTS];
 
   int          receiver_promised [PORTS];
   int          receiver_budget [PORTS];
@@ -1291,7 +1293,7 @@ module weywot_xbar_tb;
   endfunction
 
   task automatic run_phase(input int index, input int local_phase);
-    logic [151:0] entry;
+    logic [167:0] entry;
     int checks;
     int action;
     int action_argument;
@@ -1334,6 +1336,7 @@ module weywot_xbar_tb;
       phase_packets[o] = 0;
       cell_times[o].delete();
       longest_credit_wait[o] = 0;
+      credit_wait_total[o] = 0;
       last_source[o] = -1;
       source_run[o] = 0;
       longest_source_run[o] = 0;
@@ -1522,6 +1525,7 @@ module weywot_xbar_tb;
                                           local_phase, interval));
     end
     deadline_check(index);
+    if (checks[4]) held_check(index);
     if (checks[0]) check_records(index);
     if (checks[1]) latency_trend(index);
     phase_hook(local_phase);
@@ -1613,6 +1617,35 @@ module weywot_xbar_tb;
     if (count == 0) return;
     $display("packets with a deadline: %0d, %0d late, the last word out at most %0d clk_div4 cycles after the sop (packet %0d of input %0d), bound %0d",
              count, late, worst, worst_record, records[worst_record].source, bound);
+  endtask
+
+  // The sender of a packet with a deadline sends it on its plan. The cycles
+  // it has waited for credits since the start of the phase are those by
+  // which the packet's sop is late.
+  task automatic held_check(input int index);
+    int worst;
+    int worst_record;
+    int count;
+    int bound;
+    worst = -1;
+    worst_record = 0;
+    count = 0;
+    bound = PHASE_TABLE[index][167:152];
+    for (int record = 0; record < record_total; record++) begin
+      if (records[record].phase != index || !records[record].deadline || !records[record].launched) continue;
+      count++;
+      if (records[record].held_back > worst) begin
+        worst = records[record].held_back;
+        worst_record = record;
+      end
+    end
+    if (count == 0) return;
+    $display("senders of packets with a deadline: at most %0d clk_div4 cycles behind their plan at the sop (packet %0d of input %0d), bound %0d",
+             worst, worst_record, records[worst_record].source, bound);
+    if (worst > bound) begin
+      error($sformatf("packet %0d of input %0d started %0d clk_div4 cycles behind its plan, its sender waiting for credits, bound %0d",
+                      worst_record, records[worst_record].source, worst, bound));
+    end
   endtask
 
   task automatic turns_start(input int index, input bit on);
@@ -1958,7 +1991,7 @@ module weywot_xbar_tb;
     case (index)
       TEST_WORKLOAD:     return "all 8 inputs at full rate, cell interval, power workload, DR-01 and DR-02 at the built EGRESS_DEPTH";
       TEST_LATENCY:      return "reserved latency without contention, stripped packets of every length and stripped multicast included, every input starting a packet in one cycle in every slot phase, DR-03, DR-18";
-      TEST_RESERVED_ODD: return "DR-04 reserved stream on odd slots under a flood, DR-19 with tests/depth_sweep, a stream within its reservations of every fourth slot that must not fall behind packets of 1 to 4 cells, DR-70 two streams reserved every eighth slot on one output, the lower one sending twice its reservations, in two rounds an odd number of slots apart, where the higher one must not fall behind";
+      TEST_RESERVED_ODD: return "DR-04 reserved stream on odd slots under a flood, DR-19 with tests/depth_sweep, a stream within its reservations of every fourth slot that must not fall behind packets of 1 to 4 cells, DR-70 two streams reserved every eighth slot on one output, the lower one sending twice its reservations, in two rounds an odd number of slots apart, where the higher one must not fall behind, DR-75 a lower reserved input whose packets pause 56 cycles after their first link cell beside a higher one whose packets must keep a deadline and whose sender must never wait for a credit";
       TEST_CONTENTION:   return "DR-01 multi-cell packets of four inputs on one output, DR-18 header strip and stripped senders that pause between link cells with a credit, round robin of 2 to 6 inputs for one output with the calendar off, a single cell of an input whose long packet for another output is granted in the same matches, served in its turn among 8 inputs, a stripped packet of 8k + 1 words whose one-word link cell waits behind its head and a packet after a pause into the emptied queue, an output at full rate while its pointer stops at inputs busy on other outputs";
       TEST_MULTICAST:    return "multicast sets that change from packet to packet, zone masks, DR-07 calendar pairs oldest first, DR-13 broadcast under load, a reserved multicast set beside a busy output, the token shared by two inputs, three multicast heads on pairwise shared outputs beside a calendar with a deadline, a multicast holder for two outputs whose reserved streams take every fourth slot, with unicast packets for one of them, under a deadline while the streams must not fall behind, a reserved stream every fourth and every second slot beside a back-to-back multicast flood on its output, with no reserved packet lost and each within its deadline";
       TEST_CREDITS:      return "credits exhausted on an input (inside stripped packets) and an output, DR-05 down outputs and queue flush, caps, DR-17 cap cut with a closing word, a cut during a flush, a reserved stripped packet whose sender waits for a credit behind 31 queued cells of its input on an output held by another input, with every packet delivered and other inputs served within a deadline";
