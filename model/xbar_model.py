@@ -889,7 +889,7 @@ class Model:
             gain = (entry is not None and waiting[entry][output] and not used and requested(entry, output)
                     and ((owed and pick != entry) or not reserved_take[entry]))
             pay = owed and bool(reserved_outputs[pick] >> output & 1) and entry != pick
-            counts = [self.owed[output][inp] if waiting[inp][output] else min(self.owed[output][inp], 0)
+            counts = [self.owed[output][inp] if waiting[inp][output] else min(self.owed[output][inp], 0) if owed else 0
                       for inp in range(PORTS)]
             if gain:
                 counts[entry] = min(counts[entry] + 1, OWED_LIMIT)

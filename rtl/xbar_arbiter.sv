@@ -1175,15 +1175,17 @@ module xbar_arbiter
   // Owed counts. The input that an output is reserved for pays one back with
   // each cell that the reserved stage grants it outside its own calendar
   // entry. A reserved or multicast packet takes one from its input's count,
-  // down to -32, in each match in which another input named by the entry
-  // gains while a continuation cell of the packet is granted on the output or
-  // still crosses from the last match, or while the packet holds the output
-  // ready and idle since the last match, so that a packet repays the entries
-  // that it costs other inputs. The input named by the entry gains one when it
-  // waits for the output with a requested head, no packet of it continues
-  // there and no cell of it goes there in the match, and either the match
-  // gives it no reserved grant or the output is owed to another input. A count above 0 is dropped once its input
-  // no longer waits for the output, and only a count above 0 is owed.
+  // down to -32, in each match in which another input named by the entry gains
+  // while a continuation cell of the packet is granted on the output or still
+  // crosses from the last match, or while the packet holds the output ready
+  // and idle since the last match, so that a packet repays the entries that it
+  // costs other inputs. The input named by the entry gains one when it waits
+  // for the output with a requested head, no reserved or multicast packet of
+  // it continues there and no cell of it goes there in the match, and either
+  // the match gives it no reserved grant or the output is owed to another
+  // input. Once its input no longer waits for the output, a count above 0 is
+  // dropped, and one below 0 as soon as the output is owed to no input. Only a
+  // count above 0 is owed.
   logic [7:0] named_now [8];
   logic [7:0] named_taken;
   logic [7:0] named_waits;
@@ -1265,7 +1267,7 @@ module xbar_arbiter
             owed_count[i][o] <= 7'd0;
           end
           else if (!owed_waiting[i][o]) begin
-            owed_count[i][o] <= owed_kept[i][o];
+            owed_count[i][o] <= owed_now[o] ? owed_kept[i][o] : 7'd0;
           end
           else begin
             owed_count[i][o] <= owed_count[i][o] + owed_step[i][o];
