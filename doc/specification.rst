@@ -606,15 +606,15 @@ its count is above 0. The counts obey these rules at every match:
 
 1. The input named for o by the slot's entry gains one owed reservation of o when it waits for o,
    has a requested head for o (a reserved head, or a multicast head whose live set includes o), is
-   granted no cell on o in the match, has no packet that continues on o (one that holds o with its
-   next cell for o requested), and either o is owed to another input or the reserved stage grants it
-   nothing. An input that the reserved stage serves on another of its reserved outputs in that match
-   therefore gains one of o only when o is owed to another input, and a packet that pauses between
-   link cells gains nothing at the entries it holds o across.
+   granted no cell on o in the match, has no reserved or multicast packet that continues on o (one
+   that holds o with its next cell for o requested), and either o is owed to another input or the
+   reserved stage grants it nothing. An input that the reserved stage serves on another of its
+   reserved outputs in that match therefore gains one of o only when o is owed to another input, and
+   a packet that pauses between link cells gains nothing at the entries it holds o across.
 2. Output o is reserved for the lowest input that is owed reservations of o. That input pays one
-   back for each cell that the reserved stage grants it on o in a match whose entry does not name
-   it for o. An input's count of o is dropped once it no longer waits for o if it is above 0, and
-   kept if it is below 0.
+   back for each cell that the reserved stage grants it on o in a match whose entry does not name it
+   for o. Once an input no longer waits for o, its count of o is dropped if it is above 0, and if it
+   is below 0 it is dropped in the first match in which no input is owed reservations of o.
 3. A reserved or multicast packet takes one from its input's count of o in each match in which the
    entry names another input for o that gains one, or that stays at 32 only because of the limit,
    while a continuation cell of the packet is granted on o outside the reserved stage or still
@@ -656,29 +656,30 @@ Each input is paid only the reservations that it gained, less the entries of oth
 reserved and multicast packets took. A packet is charged for every entry of another waiting input
 that its continuation cells take or that it holds idle while it pauses between link cells, so every
 reservation that another input gains behind it is repaid from its own count. A cell that a payment
-or the input's own entry grants is not charged, because the payment or the entry already counts it,
-and cells sent in slots that no entry names cost no input a reservation and are not charged. A
-charge stays while the input waits for nothing, so its next gains repay it. A lower input that sends
-more cells than its reservations, or whose packets hold the output for longer than their cells take,
-therefore takes none of a higher input's. Its extra first cells compete in the token and wavefront
-stages, which no owed output serves, its own entries bring it nothing while its packet continues,
-and its later gains, including the one of its own entry when that entry pays the higher input, repay
-the charges before it is owed again. A stream that offers at most one cell per reservation therefore
-keeps up under best-effort load of any packet length and beside a lower reserved input that sends
-more than its reservations or pauses inside its packets, unless the reservations keep the output
-fully busy. A cell of such a stream waits beyond its latency without contention (4) only while
-packets that started on the output before the cell was waiting still hold it, while lower-numbered
-inputs are served the reservations owed to them, and when a refused token holder takes the output.
-The holder takes a reservation that the slot's entry names only after it has been refused in two
-consecutive matches and only while the output has no owed reservations, and the reservation then
-becomes owed and is served at the next match in which the output is free and ready. A back-to-back
-stream of best-effort multicast packets over a reserved output therefore leaves the reserved stream
-its slots, because every new head of the stream is a new holder, which the reserved stage goes ahead
-of. The link rules do not bound the first of these waits, so no fixed worst latency can be given for
-such a stream. With reservations every fourth slot, one 8-word packet per reservation and three
-inputs sending best-effort packets of 1 to 4 cells to the same output, the worst latency of the last
-quarter of the stream exceeds that of the first quarter by at most one slot, which the testbench
-checks.
+or the input's own entry grants is not charged in either of the two matches that it takes, because
+the payment or the entry already counts it, and cells sent in slots that no entry names cost no
+input a reservation and are not charged. A charge stays while the input waits for nothing only as
+long as another input is owed reservations of the output, so its next gains repay it, and it is
+dropped once those are paid. A lower input that sends more cells than its reservations, or whose
+packets hold the output for longer than their cells take, therefore takes none of a higher input's.
+Its extra first cells compete in the token and wavefront stages, which no owed output serves, its
+own entries bring it nothing while its packet continues, and its later gains, including the one of
+its own entry when that entry pays the higher input, repay the charges before it is owed again. A
+stream that offers at most one cell per reservation therefore keeps up under best-effort load of any
+packet length and beside a lower reserved input that sends more than its reservations or pauses
+inside its packets, unless the reservations keep the output fully busy. A cell of such a stream
+waits beyond its latency without contention (4) only while packets that started on the output before
+the cell was waiting still hold it, while lower-numbered inputs are served the reservations owed to
+them, and when a refused token holder takes the output. The holder takes a reservation that the
+slot's entry names only after it has been refused in two consecutive matches and only while the
+output has no owed reservations, and the reservation then becomes owed and is served at the next
+match in which the output is free and ready. A back-to-back stream of best-effort multicast packets
+over a reserved output therefore leaves the reserved stream its slots, because every new head of the
+stream is a new holder, which the reserved stage goes ahead of. The link rules do not bound the
+first of these waits, so no fixed worst latency can be given for such a stream. With reservations
+every fourth slot, one 8-word packet per reservation and three inputs sending best-effort packets of
+1 to 4 cells to the same output, the worst latency of the last quarter of the stream exceeds that of
+the first quarter by at most one slot, which the testbench checks.
 
 Rule 6 holds the output only for a head that the reservation can actually serve, so no stage ever
 waits for a later one. The reserved stage needs only free and ready outputs, and so does a refused
