@@ -234,7 +234,52 @@ def test_latency():
         Phase("stripped multicast probes", writes=multicast_setup, packets=multicast, measure=MEASURE_LATENCY),
         Phase("every input at once", writes=together_setup(), packets=together_probes(), measure=MEASURE_LATENCY),
         Phase("flood", writes=flood_setup, packets=flood, measure=MEASURE_FLOOD, expect=False, quiet=96),
+        TrafficPhase("4-cell reserved packets alone on their output beside packets of 1 to 4 cells",
+                     writes=lone_stream_setup(), packets=lone_stream_traffic(), trend=True,
+                     deadline=LONE_STREAM_DEADLINE, expect=False, quiet=96),
     ]
+
+
+# Five best-effort cells ahead at 8 cycles each, the latency budget and the
+# 31 words after the first
+LONE_STREAM_DEADLINE = RESERVED_LATENCY_LIMIT + 5 * WORDS_PER_CELL + 4 * WORDS_PER_CELL - 1
+
+
+def lone_stream_setup():
+    """Output 3 is reserved for input 2 in every fourth slot and for no other
+    input. Inputs 0, 1, 2 and 4 have their caps open."""
+    setup = [stream_write(0x78, 1 << 3, reserved=True)]
+    setup += [stream_write(0x79 + k, 1 << 3) for k in range(3)]
+    setup += [(ADDRESS_QUEUE_CAPS + 4 * p, caps_word(63, 63, 63, minimum=0)) for p in (0, 1, 2, 4)]
+    return setup + calendar(lambda s: {3: 2} if s % 4 == 0 else {})
+
+
+def lone_stream_traffic(reserved=160, best_effort=60, load_start=1200):
+    """Input 2 sends one 32-word reserved packet every 64 cycles, one cell for
+    each reservation, and its packets continue outside its own entries.
+    From `load_start` cycles on, inputs 0, 1 and 4 keep best-effort packets
+    of 1 to 4 cells waiting for output 3, and their senders wait for credits
+    rather than lose a packet. The stream must
+    not fall behind, and each of its packets must leave within
+    LONE_STREAM_DEADLINE cycles of its sop.
+
+    The head of a packet waits for five best-effort cells at most. One may
+    hold the output when the head is first requested, and one packet of four
+    cells may start after it, in the first or second slot after an entry of
+    input 2. No other packet starts in the slot before the entry, and an
+    entry that finds the output held is owed and served before any new
+    packet. At full rate each of those cells takes the output for 8 cycles,
+    which with the 12-cycle latency budget puts the first word out within
+    52 cycles of the sop and the last word 31 cycles later. The cell that
+    holds the output may instead be the last cell of the stream's previous
+    packet, whose other cells have been granted by then, so a packet waits
+    for no more of the packet before it."""
+    packets = [packet(2, 0x78, 32, empty=k % 8, gap=32 if k else 0, measure=True, flags=FLAG_DEADLINE)
+               for k in range(reserved)]
+    for k, inp in enumerate((0, 1, 4)):
+        packets += [packet(inp, 0x79 + k, 8 * (1 + (n + k) % 4) - n % 3, empty=(n + k) % 8,
+                           gap=load_start if n == 0 else 0) for n in range(best_effort)]
+    return packets
 
 
 def together_setup():
