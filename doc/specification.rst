@@ -1391,7 +1391,12 @@ Run               Cases
                   output, then every input starting a reserved unstripped packet to
                   its own output in one cycle, in every slot quarter, prints
                   ``FIGURE reserved_latency`` over all of them and holds stripped
-                  streams to 11 cycles and unstripped ones to 12 (4)
+                  streams to 11 cycles and unstripped ones to 12 (4). Last, output 3
+                  reserved for input 2 alone in every fourth slot, input 2 sending one
+                  32-word packet every 64 cycles, beside best-effort packets of 1 to 4
+                  cells from inputs 0, 1 and 4 with open caps from cycle 1200, whose
+                  latency must not trend up and each of whose packets leaves within 83
+                  cycles of its sop
 ``reserved_odd``  reservations on odd slots for a stream beside a flood from four inputs,
                   then a stream reserved every fourth slot beside best-effort packets of 1
                   to 4 cells, from input 2 to output 3 and again from input 6 to output 0,
