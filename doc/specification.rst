@@ -1396,7 +1396,7 @@ Run               Cases
                   reserved for input 2 alone in every fourth slot, input 2 sending one
                   32-word packet every 64 cycles, beside best-effort packets of 1 to 4
                   cells from inputs 0, 1 and 4 with open caps from cycle 1200, whose
-                  latency must not trend up and each of whose packets leaves within 83
+                  latency must not trend up and each of whose packets leaves within 87
                   cycles of its sop
 ``reserved_odd``  reservations on odd slots for a stream beside a flood from four inputs,
                   then a stream reserved every fourth slot beside best-effort packets of 1

@@ -240,9 +240,9 @@ def test_latency():
     ]
 
 
-# Five best-effort cells ahead at 8 cycles each, the latency budget and the
-# 31 words after the first
-LONE_STREAM_DEADLINE = RESERVED_LATENCY_LIMIT + 5 * WORDS_PER_CELL + 4 * WORDS_PER_CELL - 1
+# Five best-effort cells ahead at 8 cycles each, the latency budget, one slot
+# and the 31 words after the first
+LONE_STREAM_DEADLINE = RESERVED_LATENCY_LIMIT + 5 * WORDS_PER_CELL + SLOT_CYCLES + 4 * WORDS_PER_CELL - 1
 
 
 def lone_stream_setup():
@@ -273,7 +273,9 @@ def lone_stream_traffic(reserved=160, best_effort=60, load_start=1200):
     52 cycles of the sop and the last word 31 cycles later. The cell that
     holds the output may instead be the last cell of the stream's previous
     packet, whose other cells have been granted by then, so a packet waits
-    for no more of the packet before it."""
+    for no more of the packet before it. The grants fall on slot boundaries,
+    which the latency budget, measured on an idle output, does not line up
+    with, so the bound allows one slot more."""
     packets = [packet(2, 0x78, 32, empty=k % 8, gap=32 if k else 0, measure=True, flags=FLAG_DEADLINE)
                for k in range(reserved)]
     for k, inp in enumerate((0, 1, 4)):
