@@ -21,7 +21,7 @@ cell per received link cell gave DR-41. The clock structure of one trunk with on
 divided register replaced the plan's root gates and was read in the same way (DR-31 to DR-34), and
 so was the change of the multicast token (DR-35 to DR-40) and the phase registers that each group
 of clock gates holds since R15 (DR-42 to DR-49). A reading of the block against the interface and the requirements gave DR-50 to DR-57, and the
-rules that mend them were read in the same way twice, which gave DR-58 to DR-66 and DR-67 to DR-70. The owed counts for each input and output that mend DR-70 were read in the same way twice, which gave DR-71 and DR-72 and, with the charge of continuation cells, DR-73 to DR-76. Section numbers in the table refer to the
+rules that mend them were read in the same way twice, which gave DR-58 to DR-66 and DR-67 to DR-70. The owed counts for each input and output that mend DR-70 were read in the same way twice, which gave DR-71 and DR-72 and, with the charge of continuation cells, DR-73 to DR-76. The charge of idle holds that mends DR-75 was read twice in the same way, which gave DR-77 to DR-80. Section numbers in the table refer to the
 design specification.
 
 A row is closed when its fix is part of the specification, and open when it still rests on a figure
@@ -643,15 +643,15 @@ The findings are listed below with their fixes and covering runs.
 |       |          | for input 0, which had nothing to      |                                        |                          |        |             |
 |       |          | send.                                  |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-75 | high     | The same calendar, input 0 sending     | None yet. Serving the owed input with  | probe                    | open   | not covered |
-|       |          | 16-word packets that pause 56 cycles,  | the largest count first cured the case |                          |        |             |
-|       |          | two cells for five reservations. When  | (131 cycles), but gives up the fixed   |                          |        |             |
-|       |          | input 2 is paid in input 0's slot,     | input order that the deadlock argument |                          |        |             |
-|       |          | input 0 gains one, is served first as  | of 3.6 rests on for multicast heads.   |                          |        |             |
-|       |          | the lower input in input 2's own slot, | Stated in 3.6 as a limit.              |                          |        |             |
-|       |          | and its packet holds the output across |                                        |                          |        |             |
-|       |          | input 2's next entry: input 2 fell     |                                        |                          |        |             |
-|       |          | behind without bound (1,939 cycles,    |                                        |                          |        |             |
+| DR-75 | high     | The same calendar, input 0 sending     | A reserved or multicast packet is      | ``test=reserved_odd``    | closed | pass        |
+|       |          | 16-word packets that pause 56 cycles,  | charged one for each entry of another  |                          |        |             |
+|       |          | two cells for five reservations. When  | input that gains while the packet      |                          |        |             |
+|       |          | input 2 is paid in input 0's slot,     | holds the output idle or its           |                          |        |             |
+|       |          | input 0 gains one, is served first as  | continuation cells take the entry, and |                          |        |             |
+|       |          | the lower input in input 2's own slot, | a count below 0 is kept while another  |                          |        |             |
+|       |          | and its packet holds the output across | input is owed, so the lower input      |                          |        |             |
+|       |          | input 2's next entry: input 2 fell     | repays the entries that its holds cost |                          |        |             |
+|       |          | behind without bound (1,939 cycles,    | (3.6, rules 2 and 3).                  |                          |        |             |
 |       |          | 695 with DR-73 and DR-74 mended).      |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
 | DR-76 | low      | 3.6 said that the counts of an output  | Stated for the sum of the positive     | reading                  | closed | stated      |
@@ -659,4 +659,42 @@ The findings are listed below with their fixes and covering runs.
 |       |          | shrink in a match whose entry names no |                                        |                          |        |             |
 |       |          | waiting input, which is false with     |                                        |                          |        |             |
 |       |          | counts below 0.                        |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-77 | high     | Output 3 reserved for input 2 alone in | Charges fall only in a match whose     | ``test=latency``         | closed | pass        |
+|       |          | every fourth slot, 32-word packets at  | entry names another input that gains,  |                          |        |             |
+|       |          | one cell per reservation, best-effort  | for a continuation cell granted there  |                          |        |             |
+|       |          | packets of 1 to 4 cells from three     | or still crossing from the match       |                          |        |             |
+|       |          | inputs. With counts below 0 kept, the  | before, or for an idle hold, and the   |                          |        |             |
+|       |          | charge of continuation cells in slots  | named input gains nothing while its    |                          |        |             |
+|       |          | that name no input took input 2's      | own packet continues on the output     |                          |        |             |
+|       |          | count to -32, so it was never owed     | (3.6, rules 1 and 3).                  |                          |        |             |
+|       |          | again and its worst packet rose from   |                                        |                          |        |             |
+|       |          | 74 to 106 cycles.                      |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-78 | high     | After a phase in which input 2 held    | A count below 0 is dropped once its    | probe                    | closed | pass        |
+|       |          | output 3 idle across input 5's         | input waits for nothing and no input   |                          |        |             |
+|       |          | entries, input 2's count stayed at -13 | is owed reservations of the output     |                          |        |             |
+|       |          | through 2,000 idle cycles, and a later | (3.6, rule 2).                         |                          |        |             |
+|       |          | stream of input 2 at one cell per      |                                        |                          |        |             |
+|       |          | reservation beside best-effort load    |                                        |                          |        |             |
+|       |          | repaid that debt with its own          |                                        |                          |        |             |
+|       |          | reservations and missed an 88-cycle    |                                        |                          |        |             |
+|       |          | bound.                                 |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-79 | low      | A packet that pauses right after a     | Stated (3.6). The payment or the entry | reading                  | closed | stated      |
+|       |          | cell granted by a payment or by its    | already counts that cell, as a payment |                          |        |             |
+|       |          | own entry is not charged in the match  | in another input's entry does.         |                          |        |             |
+|       |          | that the cell still takes, although    |                                        |                          |        |             |
+|       |          | the input named there gains. 46 such   |                                        |                          |        |             |
+|       |          | gains in one 4,000-cycle probe, with   |                                        |                          |        |             |
+|       |          | no effect on latency.                  |                                        |                          |        |             |
++-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
+| DR-80 | low      | The reference model took two from an   | The model takes one per match. Stated  | reading                  | closed | stated      |
+|       |          | owed input that was paid and charged   | in 3.6, rules 1 to 3.                  |                          |        |             |
+|       |          | in one match, where the arbiter takes  |                                        |                          |        |             |
+|       |          | one, and the rule text did not say     |                                        |                          |        |             |
+|       |          | that a holder is charged when the      |                                        |                          |        |             |
+|       |          | named input is held at 32 by the       |                                        |                          |        |             |
+|       |          | limit, or that only reserved and       |                                        |                          |        |             |
+|       |          | multicast packets count as continuing. |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
