@@ -98,6 +98,8 @@ R21    ECO            1,464,590 um    +1.1      .         .         .          -
 R21    trim           .               +3.7      .         .         0.0        +0.8      0      .
 R21    sign-off       1,464,808 um    +3.7      .         .         0.0        +0.8      0      25,611 (56%)
 P20    placement      .               -40.6     -24.5     -3.3      -0.154     .         .      .
+R22    detail route   1,472,131 um    .         .         .         .          .         0      .
+R22    ECO            .               +0.9      .         .         0.0        +3.0      0      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -199,5 +201,8 @@ trim row is the trim stage's report sessions on its extracted result, setup at t
 split by clock and the worst hold of both modes and corners (shift mode, fast corner). Its sign-off row is the
 full run on commit 20c4090 (runs/signoff.rst, section 9), which ended with SIGNOFF PASS, with the
 sign-off record's wire length and cell area.
-P20 is the placement of ``make signoff`` on the current RTL (R22, runs/routing.rst, section 27),
-from the flow's own report, which gives no cell count or hold figure.
+P20 and R22 are the stages of ``make signoff`` on the RTL of commit 5e59820 from an empty build in
+a clean clone (runs/routing.rst, section 27). P20 is the flow's own placement report, which gives
+no cell count or hold figure. R22's ECO row is the ECO stage's last sessions, setup at the slow
+corner not split by clock and the worst hold of both modes at the fast corner (shift), before the
+stage's own route; R22 was stopped before its trim stage and has no sign-off.
