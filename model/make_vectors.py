@@ -461,6 +461,53 @@ def long_pause_traffic(low, high, stream, low_gap, high_gap, reserved=176, pause
     return packets
 
 
+AFTER_PAUSE_DEADLINE = 2 * 32 + 12 + 12
+
+
+def kept_charge_phases():
+    phases = [
+        Phase("output 3 every fourth slot for input 2, every eighth for input 5",
+              writes=long_pause_setup(3, 2, 5, 0xAC) + [(ADDRESS_CONTROL, 1)], quiet=16),
+        TrafficPhase("input 2 pausing 56 cycles in 16-word packets beside input 5",
+                     packets=long_pause_traffic(2, 5, 0xAC, 18, 32, reserved=60, paused=24), delivered=True,
+                     deadline=LONG_PAUSE_DEADLINE, held=LONG_PAUSE_HELD, expect=False, quiet=64),
+    ]
+
+    # The calendar stays on, because calendar_enable at 0 clears the counts
+    # and would hide a charge that outlives the pauses
+    phases.append(Phase("idle with the calendar on", quiet=2000))
+
+    phases.append(TrafficPhase("input 2 every fourth slot beside packets of 1 to 4 cells after its pauses",
+                               writes=trend_setup(3, 2, (0, 1, 4), 0xA4), packets=after_pause_traffic(),
+                               trend=True, deadline=AFTER_PAUSE_DEADLINE, expect=False, quiet=96))
+    return phases
+
+
+def after_pause_traffic():
+    """The load of trend_traffic on output 3, with a deadline on each packet
+    of input 2. The pauses before charge input 2 for the entries of input 5
+    that its packets held. A charge is dropped once input 2 waits for nothing
+    and output 3 is owed to no input, at the latest in the idle phase, so
+    this stream starts with a count of 0 and gains from its first entry that
+    finds the output held.
+
+    Inputs 0, 1 and 4 have no reservations and are never owed, so a packet
+    of input 2 waits beyond its latency only for best-effort packets. One may
+    hold the output when its head is first requested, and one more may start
+    after it and before the next entry of input 2. No packet starts in the
+    slot before that entry, and an entry that finds the output held is owed
+    and served before any new packet. Each of the two packets has at most 4
+    cells, 32 cycles at full rate, and with two latencies this gives
+    AFTER_PAUSE_DEADLINE. A count kept below 0 would instead leave these
+    entries to the best-effort packets until the gains of input 2 had repaid
+    it."""
+    packets = trend_traffic(3, 2, (0, 1, 4), 0xA4)
+    for p in packets:
+        if p.input == 2:
+            p.flags |= FLAG_DEADLINE
+    return packets
+
+
 def test_contention():
     setup = [stream_write(0x10 + i, 1 << 5) for i in range(4)]
     setup.append(stream_write(0x20, 1 << 5, reserved=True))
@@ -533,7 +580,7 @@ def test_contention():
         Phase("header strip, sop after a link cell while bound", writes=abandoned_setup, packets=abandoned,
               quiet=120, expect=False),
     ]
-    return phases + turn_phases() + [skipped_turn_phase(), busy_pointer_phase()]
+    return phases + turn_phases() + [skipped_turn_phase(), busy_pointer_phase()] + kept_charge_phases()
 
 
 def timed_packets(plan):
