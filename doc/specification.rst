@@ -1431,7 +1431,16 @@ Run               Cases
                   packet into the emptied queue, and output 3 fed with single cells by
                   inputs 0, 3 and 6 while its pointer stops at inputs 1, 4 and 7, which
                   continue packets to other outputs in the same matches, where every
-                  output must carry its cells at 8 cycles per cell or less
+                  output must carry its cells at 8 cycles per cell or less. Last,
+                  output 3 reserved for input 2 in every fourth slot and for input 5 in
+                  slots 2 mod 8, input 2 sending one 16-word packet every 80 cycles
+                  that pauses 56 cycles after its first link cell and input 5 one
+                  8-word packet for each reservation, each of which must leave within
+                  168 cycles of its sop without a credit wait. Then, after 2,000 idle
+                  cycles with the calendar on, which leave the owed counts uncleared,
+                  input 2 alone is reserved every fourth slot beside best-effort
+                  packets of 1 to 4 cells, and its stream must not trend up and each of
+                  its packets must leave within 88 cycles
 ``multicast``     multicast sets after the zone masks, two outputs reserved for each of
                   four inputs in every slot with the oldest cell first, broadcast cells
                   under full unicast load, which prints ``FIGURE broadcast_cell_interval``
