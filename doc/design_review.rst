@@ -671,7 +671,7 @@ The findings are listed below with their fixes and covering runs.
 |       |          | again and its worst packet rose from   |                                        |                          |        |             |
 |       |          | 74 to 106 cycles.                      |                                        |                          |        |             |
 +-------+----------+----------------------------------------+----------------------------------------+--------------------------+--------+-------------+
-| DR-78 | high     | After a phase in which input 2 held    | A count below 0 is dropped once its    | probe                    | closed | pass        |
+| DR-78 | high     | After a phase in which input 2 held    | A count below 0 is dropped once its    | ``test=contention``      | closed | pass        |
 |       |          | output 3 idle across input 5's         | input waits for nothing and no input   |                          |        |             |
 |       |          | entries, input 2's count stayed at -13 | is owed reservations of the output     |                          |        |             |
 |       |          | through 2,000 idle cycles, and a later | (3.6, rule 2).                         |                          |        |             |
