@@ -22,25 +22,26 @@ run, made again on its own on commit `20c4090` after the first died with its ses
 clock script, the views and the project's checks pass on it. The rows marked R21 below come from
 that run.
 
-The RTL has changed since. Owed reservations are now counted for each input and output, the
-continuation cells that an input sends beyond its reservations are charged to its count, and an
-input gains one only with a requested head and no cell on the output (specification 3.6,
-DR-70 to DR-76); the ingress reads its cell arrays through a decoded cell number, with no change of
-function (sign-off's rtl check against R21's netlist), which takes the block from 149,190 to
-146,502 logic cells. The current RTL is therefore not laid out. Its layout, run R22, started by
-`make signoff RECORD=1` from an empty build in a clean clone, had routed the design with no
-violation and was in its ECO stage when this commit was made (runs/routing.rst, section 27), and
-has no GDS or sign-off yet. The function rows come from the
-bench at commit `acdefd2` unless the Run column says otherwise. Release 1.0 is not made.
+The RTL has changed since. Owed reservations are counted for each input and output. A packet
+that takes or holds the output in an entry of another input that gains is charged for it, a count
+below 0 is kept while another input is owed, and an input gains only with a requested head and no
+cell or continuing packet of its own on the output (specification 3.6, DR-70 to DR-80). The ingress
+reads its cell arrays through a decoded cell number, with no change of function. The current RTL
+counts 146,683 logic cells and is not laid out. Run R22 laid out the RTL of commit `5e59820` up to
+its ECO stage and was stopped, since the RTL had changed (runs/routing.rst, section 27). Run R23,
+`make signoff RECORD=1` from an empty build in a clean clone of commit `05fd78d`, the current RTL,
+had passed placement and the clock tree stages and was in its route stage when this commit was
+made (runs/routing.rst, section 28); it has no GDS or sign-off yet. The function rows come from the
+bench at commit `81fbd60` unless the Run column says otherwise. Release 1.0 is not made.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | bench `test=workload`, `test=multicast` |
 | Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12, with every input starting a packet in one cycle (unstripped 12, stripped 10) | bench `test=latency` |
-| Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` at `85c6454` |
-| Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control (29 of 30, 19 of 20); the two survivors are equivalent in functional mode or rewritten before use (signoff/pending) | sign-off `mutants` at `acdefd2` |
-| Coverage | 90% of lines and branches | 98.6% lines (1,962 of 1,990), 97.9% branches (750 of 766) | sign-off `coverage` at `acdefd2` |
-| Synthesized cells (sign-off `size`) | 150,000 or fewer | 146,502 counted; 149,190 in R21 | sign-off `size` at `5e59820`; R21 full run |
+| Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` at `81fbd60` |
+| Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control (29 of 30, 19 of 20); the two survivors are equivalent in functional mode or rewritten before use (signoff/pending) | sign-off `mutants` at `81fbd60` |
+| Coverage | 90% of lines and branches | 98.6% lines (1,974 of 2,002), 97.9% branches (760 of 776) | sign-off `coverage` at `81fbd60` |
+| Synthesized cells (sign-off `size`) | 150,000 or fewer | 146,683 counted; 149,190 in R21 | sign-off `size` on R23's synthesis (`05fd78d`); R21 full run |
 | Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 56.1% utilization after routing | R21 full run |
 | Scan chains | 32, within 5% | 32 chains of 839 to 840 flops, 19 lockup latches, shift passes | R21, `tests/scan_shift` |
 | Clock insertion, slow corner | 350 ps clk_core, 420 ps divided | 345.8, 366.2 and 367.6 ps | R21, clock script |
@@ -69,7 +70,9 @@ Closed:
   of the mended rules (DR-58 to DR-70).
 - Owed reservations paid only to the input that gained them (DR-70), with the charge of
   continuation cells and the limits on gains that the reading of that rule asked for (DR-71 to
-  DR-74, DR-76), each with its bench case.
+  DR-74, DR-76), and the charge of idle holds that keeps a lower input whose packets pause from
+  holding a higher reserved stream behind (DR-75), with the two readings of that rule (DR-77 to
+  DR-80), each with its bench case.
 - Specification, interface, integration notes, the crossing account on R21 (doc/crossings.rst),
   the review table, the reference model and the Murphi models (`make model`).
 - The latency account (doc/latency.rst), measured on the RTL and testbench of commit `85c6454`.
@@ -78,11 +81,10 @@ Closed:
 
 Open (signoff/pending lists each with its figure and cause):
 
-- The current RTL is not laid out or signed off: run R22 had not reached the GDS when this commit
+- The current RTL is not laid out or signed off: run R23 had not reached the GDS when this commit
   was made. Release 1.0 follows its sign-off.
-- A lower reserved input whose packets pause between link cells can keep a higher reserved stream
-  behind without bound (DR-75); owed reservations drain only at the output's unreserved rate; a
-  round-robin turn can pass to the next round beside an earlier stage's grant (specification 3.6).
+- Owed reservations drain only at the output's unreserved rate (DR-59); a round-robin turn can pass
+  to the next round beside an earlier stage's grant (specification 3.6).
 - `make signoff` from an empty build takes about 8 h with the sign-off run (R21: 5 h 19 min to the
   GDS, 2 h 45 min for sign-off), over the 7 h bound.
 - The lending-cell hand-made change (DR-41), multicast rates (DR-37, DR-38) and the bound-sender
