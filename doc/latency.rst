@@ -18,7 +18,7 @@ the tx pins. A stripped packet is counted from the word after its header (specif
 phase.
 
 Every figure below was measured by the self-checking testbench on the RTL in Verilator, with
-``clk_core`` at 841.75 ps, on the RTL and testbench of commit ``85c6454``. The runs that gave them
+``clk_core`` at 841.75 ps, on the RTL and testbench of commit ``f91c3cf``. The runs that gave them
 are listed below.
 
 =============================  =============================================  ================  ========
@@ -33,13 +33,13 @@ Run                            Scope                                          ``
 
 The design check passed all 14 of its items and the bench check all 16, and the bench check printed
 the figures line below. The depth sweep printed the same ``FIGURE`` lines at every depth, and the
-latency run gave the same result in every phase at depths 6, 8 and 12. Every run passed at every
-depth.
+latency run gave the same result in each of its first four phases at depths 6, 8 and 12. Every run
+passed at every depth.
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 14 s
-   PASS  bench        16 of 16 items passed, 65 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 59 s
            note: no run toggles the clock scan_clk
    figures: bench_cell_interval=8 bench_workload_start_ns=1199.8 bench_workload_end_ns=3277.1
    bench_reserved_latency=12 bench_reserved_latency_unstripped=12 bench_reserved_latency_stripped=10
@@ -123,7 +123,7 @@ and 12.
 ================================  ====================================================  ======  ============
 Case                              Load                                                  Limit   Measured
 ================================  ====================================================  ======  ============
-flood (latency run, last phase)   reserved stream from input 2 to output 3, reserved    27      19
+flood (latency run)               reserved stream from input 2 to output 3, reserved    27      19
                                   in every fourth slot, beside best-effort packets
                                   from inputs 0, 1 and 2 to the same output
 odd slots (``reserved_odd``,      reserved stream from input 2 to output 3 on odd       19      13
@@ -161,12 +161,12 @@ reserved for input 0 in slots 0 mod 8 and for input 2 in slots 4 mod 8. Input 0 
 packets of 4 cells back to back, and input 2 sends 40 packets of 8 words on stream 0x91, one for
 each reservation. Every packet of streams 0x80 and 0x82 must have its last word on the tx pins
 within 88 cycles of its sop, which allows for two best-effort packets of 4 cells and two latencies
-of 12 cycles. These streams check no trend, because at depth 12 their latency repeats over 32
-packets (35 to 67 cycles over a round of 100 packets on stream 0x82, with no growth), so that the
-quarters of a 32-packet round compare parts of one period. Stream 0x91 is held to the trend limit
-above, and each of its packets to the same 88 cycles, which allows for two of input 0's packets.
+of 12 cycles. These streams check no trend, because their latency repeats with the pattern of the
+best-effort load, so the quarters of a 32-packet round would compare parts of one period. Stream
+0x91 is held to the trend limit above, and each of its packets to the same 88 cycles, which allows
+for two of input 0's packets.
 
-The last 32 phases reserve output 3 for input 0 in every fourth slot and for input 2 in slots 2 mod
+The next 32 phases reserve output 3 for input 0 in every fourth slot and for input 2 in slots 2 mod
 8. Input 0 sends 20 packets that pause after their first link cell, of 24 words with a pause of 16
 cycles or of 16 words with a pause of 24 cycles, and the start of its stream moves through 16
 cycles from phase to phase. Input 2 sends 24 packets of 8 words on stream 0x99, one for each
@@ -180,15 +180,15 @@ phase, or of all 32 phases for stream 0x99. No packet missed its bound at any de
 ===============================  ==================  ==========  ==========  ===========
 Stream and figure                Limit               Depth 6     Depth 8     Depth 12
 ===============================  ==================  ==========  ==========  ===========
-0x80 and 0x82, sop to last word  88                  54          78          70
-0x91, first and last quarter     last at most        43 and 43   51 and 51   51 and 51
+0x80 and 0x82, sop to last word  88                  54          54          78
+0x91, first and last quarter     last at most        43 and 43   43 and 43   51 and 51
                                  first + 4
-0x91, sop to last word           88                  50          58          58
-0x99, sop to last word           104                 75          71          71
+0x91, sop to last word           88                  50          50          58
+0x99, sop to last word           104                 67          75          75
 ===============================  ==================  ==========  ==========  ===========
 
-Each of the 32 phases of stream 0x99 sent 24 packets, and the worst
-of each phase lay between 39 and 75 cycles at depth 6 and between 39 and 71 at depths 8 and 12.
+Each of the 32 phases of stream 0x99 sent 24 packets, and the worst of each phase lay between 35
+and 67 cycles at depth 6 and between 39 and 75 at depths 8 and 12.
 
 4. Throughput
 =============
