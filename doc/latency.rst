@@ -51,10 +51,10 @@ passed at every depth.
 2.1 Phases
 ----------
 
-The latency run measures reserved streams in three phases. In each of them no other traffic runs
-for the inputs and outputs of the streams, so every case is one without contention in the sense of
-the specification, section 4. The senders have credits to spare, so each is bound by a credit in
-the sense of the link rule (interface specification, section 3.2).
+The latency run measures reserved streams without contention in three phases. In each of them no
+other traffic runs for the inputs and outputs of the streams, so every case is one without
+contention in the sense of the specification, section 4. The senders have credits to spare, so each
+is bound by a credit in the sense of the link rule (interface specification, section 3.2).
 
 The first phase sends 144 reserved packets, 18 from each input i to output i + 3 (mod 8), which is
 reserved for it in every second slot. Each input sends one packet at a time, 8 unstripped and 10
@@ -129,19 +129,22 @@ flood (latency run)               reserved stream from input 2 to output 3, rese
 odd slots (``reserved_odd``,      reserved stream from input 2 to output 3 on odd       19      13
 first phase)                      slots, beside a flood of output 3 from inputs 0, 1,
                                   4 and 5
-``contention`` run                packets of several cells from four inputs for         none    not measured
-                                  output 5, with input 0 reserved in every fourth
+``contention`` run, first         packets of several cells from four inputs for         none    not measured
+phases                            output 5, with input 0 reserved in every fourth
                                   slot, then the header-strip phases
 ================================  ====================================================  ======  ============
 
-The contention run checks framing, order and counters, but it prints no reserved latency, so it
-gives no figure here.
+The first phases of the contention run check framing, order and counters, but they print no
+reserved latency, so they give no figure here. Its last phases are given at the end of this
+section.
 
 The second phase of the ``reserved_odd`` run reserves output 3 for input 2 in every fourth slot.
 Input 2 sends 160 packets of 8 words, one for each reservation, while inputs 0, 1 and 4 keep
 best-effort packets of 1 to 4 cells waiting for the same output. The run fails if the worst latency
 of the last quarter of the stream's packets exceeds that of the first quarter by more than one
-slot (4 cycles). The figures at each depth are listed below.
+slot (4 cycles). The third phase runs the same load from input 6 to output 0 on stream 0xA8, with
+inputs 1, 2 and 3 sending the best-effort packets. The figures at each depth are listed below, and
+both streams gave the same figures.
 
 ================  ==============  =============
 ``EGRESS_DEPTH``  First quarter   Last quarter
@@ -151,20 +154,35 @@ slot (4 cycles). The figures at each depth are listed below.
 12                45              46
 ================  ==============  =============
 
-The next phases reserve one output for two inputs. In the first of them output 2 is reserved for
-input 6 in slots 1 mod 8 and for input 5 in slots 5 mod 8. Input 6 sends one 8-word packet for each
-reservation and input 5 two, beside best-effort packets of 1 to 4 cells from three other inputs with
-open caps. The phase runs in two rounds whose best-effort loads start 525 slots apart, so that in
-one of them the output carries its cells in the reserved slots. Input 6 sends 32 packets on stream
-0x80 in the first round and 32 on stream 0x82 in the second. In the phase after it, output 3 is
-reserved for input 0 in slots 0 mod 8 and for input 2 in slots 4 mod 8. Input 0 sends 150 reserved
-packets of 4 cells back to back, and input 2 sends 40 packets of 8 words on stream 0x91, one for
-each reservation. Every packet of streams 0x80 and 0x82 must have its last word on the tx pins
-within 88 cycles of its sop, which allows for two best-effort packets of 4 cells and two latencies
-of 12 cycles. These streams check no trend, because their latency repeats with the pattern of the
-best-effort load, so the quarters of a 32-packet round would compare parts of one period. Stream
-0x91 is held to the trend limit above, and each of its packets to the same 88 cycles, which allows
-for two of input 0's packets.
+The last phase of the latency run reserves output 3 for input 2 alone in every fourth slot. Input 2
+sends 160 packets of 32 words on stream 0x78, one every 64 cycles and so one cell for each
+reservation. From cycle 1200 on, inputs 0, 1 and 4 keep best-effort packets of 1 to 4 cells waiting
+for output 3. The stream is held to the same trend limit, and each packet must have its last word
+out within 87 cycles of its sop. The bound allows for five best-effort cells ahead of the head, the
+12-cycle budget, one slot and the 31 words after the first. The figures are listed below.
+
+================  ==============  =============  ================
+``EGRESS_DEPTH``  First quarter   Last quarter   Sop to last word
+================  ==============  =============  ================
+6                 49              41             80
+8                 49              40             81
+12                53              49             84
+================  ==============  =============  ================
+
+The next phases of the ``reserved_odd`` run reserve one output for two inputs. In the first of them
+output 2 is reserved for input 6 in slots 1 mod 8 and for input 5 in slots 5 mod 8. Input 6 sends
+one 8-word packet for each reservation and input 5 two, beside best-effort packets of 1 to 4 cells
+from three other inputs with open caps. The phase runs in two rounds whose best-effort loads start
+525 slots apart, so that in one of them the output carries its cells in the reserved slots. Input 6
+sends 32 packets on stream 0x80 in the first round and 32 on stream 0x82 in the second. In the phase
+after it, output 3 is reserved for input 0 in slots 0 mod 8 and for input 2 in slots 4 mod 8. Input
+0 sends 150 reserved packets of 4 cells back to back, and input 2 sends 40 packets of 8 words on
+stream 0x91, one for each reservation. Every packet of streams 0x80 and 0x82 must have its last word
+on the tx pins within 88 cycles of its sop, which allows for two best-effort packets of 4 cells and
+two latencies of 12 cycles. These streams check no trend, because their latency repeats with the
+pattern of the best-effort load, so the quarters of a 32-packet round would compare parts of one
+period. Stream 0x91 is held to the trend limit above, and each of its packets to the same 88 cycles,
+which allows for two of input 0's packets.
 
 The next 32 phases reserve output 3 for input 0 in every fourth slot and for input 2 in slots 2 mod
 8. Input 0 sends 20 packets that pause after their first link cell, of 24 words with a pause of 16
@@ -172,6 +190,15 @@ cycles or of 16 words with a pause of 24 cycles, and the start of its stream mov
 cycles from phase to phase. Input 2 sends 24 packets of 8 words on stream 0x99, one for each
 reservation, and each must have its last word out within 104 cycles of its sop. The bound allows
 for two of input 0's packets, each with its pause, and two latencies. These phases check no trend.
+
+The last phases of the run reserve one output for a lower input in every fourth slot and for a
+higher input in slots 2 mod 8, in three placements (output 3 for inputs 5 and 6, output 1 for
+inputs 0 and 7, output 6 for inputs 2 and 4). The lower input sends 71 packets of 16 words that
+pause 56 cycles after their first link cell, so each of them holds the output across entries of the
+higher input. The higher input sends 176 packets of 8 words on stream 0x9B, 0x9D or 0x9F, one for
+each reservation. Each of these packets must have its last word out within 168 cycles of its sop,
+which allows for two of the lower input's packets with their pauses and two latencies, and its
+sender must never wait for a credit.
 
 The measured figures are listed below. A latency pair gives the worst latency of the first and of
 the last quarter of the stream's packets. A sop-to-last-word figure is the worst packet of the
@@ -185,10 +212,34 @@ Stream and figure                Limit               Depth 6     Depth 8     Dep
                                  first + 4
 0x91, sop to last word           88                  50          50          58
 0x99, sop to last word           104                 67          75          75
+0x9B, sop to last word           168                 74          74          74
+0x9D, sop to last word           168                 76          76          76
+0x9F, sop to last word           168                 75          75          75
 ===============================  ==================  ==========  ==========  ===========
 
 Each of the 32 phases of stream 0x99 sent 24 packets, and the worst of each phase lay between 35
-and 67 cycles at depth 6 and between 39 and 75 at depths 8 and 12.
+and 67 cycles at depth 6 and between 39 and 75 at depths 8 and 12. The senders of streams 0x9B,
+0x9D and 0x9F were never behind their plan at a sop.
+
+The last phases of the contention run reserve output 3 for input 2 in every fourth slot and for
+input 5 in slots 2 mod 8. Input 2 sends 24 packets of 16 words that pause 56 cycles after their
+first link cell, and input 5 sends 60 packets of 8 words on stream 0xAD, one for each reservation,
+with the 168-cycle bound and no credit wait, as in the phases above. After 2,000 idle cycles with
+the calendar left on, so that the owed counts are kept, input 2 sends the load of the
+``reserved_odd`` run's second phase on stream 0xA4, with inputs 0, 1 and 4 sending the best-effort
+packets. That stream is held to the trend limit, and each of its packets to 88 cycles from sop to
+last word, which allows for two best-effort packets of 4 cells and two latencies. The figures below
+are from sign-off's bench check at depth 6. The sender of stream 0xAD was never behind its plan at a
+sop.
+
+===============================  ==================  ===========
+Stream and figure                Limit               Depth 6
+===============================  ==================  ===========
+0xAD, sop to last word           168                 88
+0xA4, first and last quarter     last at most        45 and 40
+                                 first + 4
+0xA4, sop to last word           88                  52
+===============================  ==================  ===========
 
 4. Throughput
 =============
@@ -225,13 +276,15 @@ The items below were not measured by these runs:
   lists for them (section 4) was not run on this RTL.
 - Unstripped packets of 4 to 7 words are sent only in the third phase, and stripped packets of 1
   and 2 words only in the multicast phase.
-- The ``contention`` run measures no reserved latency.
+- The first phases of the ``contention`` run measure no reserved latency, and the depth sweep does
+  not run the ``contention`` run, so its last phases were measured at depth 6 only.
 - The testbench prints only the worst latency of each phase, class and length. The latency of each
   slot quarter, the best latency of each case and the filing cycles of the specification's quarter
   table (section 4) were not measured.
-- The paused phases of the ``reserved_odd`` run print no latency for stream 0x99, only the time from
-  sop to last word. The packets of input 5 and of input 0 in the phases that share an output are not
-  measured.
+- The paused phases of the ``reserved_odd`` and ``contention`` runs print no latency for the higher
+  stream (0x99, 0x9B, 0x9D, 0x9F and 0xAD), only the time from sop to last word. The packets of the
+  pausing input in these phases, and of input 5 and of input 0 in the phases that share an output,
+  are not measured.
 - The reference model makes a cell eligible a fixed number of cycles after its first word, with no
   wait for the stream table, and gives 11 cycles for the latency run. The testbench holds the run to
   the target of 12, not to the model's figure.
