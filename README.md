@@ -75,7 +75,7 @@ Closed:
   DR-80), each with its bench case.
 - Specification, interface, integration notes, the crossing account on R21 (doc/crossings.rst),
   the review table, the reference model and the Murphi models (`make model`).
-- The latency account (doc/latency.rst), measured on the RTL and testbench of commit `85c6454`.
+- The latency account (doc/latency.rst), measured on the RTL and testbench of commit `f91c3cf`.
 - Flow stages from synthesis to the GDS with the ECO and trim stages, the hand-off views and their
   check, and `make signoff`.
 
