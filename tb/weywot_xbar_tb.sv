@@ -1670,7 +1670,7 @@ module weywot_xbar_tb;
   task automatic phase_hook(input int local_phase);
     case (test)
       TEST_LATENCY: begin
-        if (local_phase == 2 && longest_credit_wait[2] > 16) begin
+        if (local_phase == 4 && longest_credit_wait[2] > 16) begin
           error($sformatf("rx2 waited %0d clk_div4 cycles for a credit beside a best-effort flood",
                           longest_credit_wait[2]));
         end
