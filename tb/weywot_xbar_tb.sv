@@ -445,12 +445,6 @@ module weywot_xbar_tb;
   // Tallies since the last rst_n
   int          epoch = 0;
   int          link_errors_expected [PORTS];
-
-  // Pauses after a link cell while bound, unstripped and stripped, and
-  // stripped pauses whose only credit came in cycle t - 4 and t - 3
-  int          bound_pauses [2];
-  int          late_pauses = 0;
-  int          edge_pauses [2];
   int          complete_packets [PORTS];
   int          cut_packets [PORTS];
   int          discarded_packets [PORTS];
@@ -477,6 +471,12 @@ module weywot_xbar_tb;
   int          last_source [PORTS];
   int          source_run [PORTS];
   int          longest_source_run [PORTS];
+
+  // Pauses after a link cell while bound, unstripped and stripped, and
+  // stripped pauses whose only credit came in cycle t - 4 and t - 3
+  int          bound_pauses [2];
+  int          late_pauses;
+  int          edge_pauses [2];
 
   // Round robin turns: per output and input, packets left and the service
   // that last served the input, while every input of the set still waits
@@ -1341,6 +1341,9 @@ module weywot_xbar_tb;
       source_run[o] = 0;
       longest_source_run[o] = 0;
     end
+    bound_pauses = '{default: 0};
+    late_pauses = 0;
+    edge_pauses = '{default: 0};
     worst_latency = 0;
     worst_strip_latency = 0;
     for (int strip = 0; strip < 2; strip++) begin
