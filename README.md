@@ -32,15 +32,15 @@ its ECO stage and was stopped, since the RTL had changed (runs/routing.rst, sect
 `make signoff RECORD=1` from an empty build in a clean clone of commit `05fd78d`, the current RTL,
 had routed the design globally with no overflow and was in its detailed route when this commit was
 made (runs/routing.rst, section 28); it has no GDS or sign-off yet. The function rows come from the
-bench at commit `81fbd60` unless the Run column says otherwise. Release 1.0 is not made.
+bench at commit `489e5b5` unless the Run column says otherwise. Release 1.0 is not made.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Cell interval, worst output (`bench_cell_interval`) | 8.0 clk_div4 cycles or less | 8.00; 8.00 with broadcast cells | bench `test=workload`, `test=multicast` |
 | Reserved latency, no contention (`bench_reserved_latency`) | 12 clk_div4 cycles or less | 12, with every input starting a packet in one cycle (unstripped 12, stripped 10) | bench `test=latency` |
 | Full rate at EGRESS_DEPTH 6, 8 and 12 | 8.0 or less | 8.00 at each depth | `tests/depth_sweep` at `81fbd60` |
-| Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control (29 of 30, 19 of 20); the two survivors are equivalent in functional mode or rewritten before use (signoff/pending) | sign-off `mutants` at `81fbd60` |
-| Coverage | 90% of lines and branches | 98.6% lines (1,974 of 2,002), 97.9% branches (760 of 776) | sign-off `coverage` at `81fbd60` |
+| Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control (29 of 30, 19 of 20); the two survivors are equivalent in functional mode or rewritten before use (signoff/pending) | sign-off `mutants` at `489e5b5` |
+| Coverage | 90% of lines and branches | 98.6% lines (1,974 of 2,002), 97.9% branches (760 of 776) | sign-off `coverage` at `489e5b5` |
 | Synthesized cells (sign-off `size`) | 150,000 or fewer | 146,683 counted; 149,190 in R21 | sign-off `size` on R23's synthesis (`05fd78d`); R21 full run |
 | Die | 4:1, frozen outline, at most 58,004 um2 | 481.68 x 120.42 um (58,003.9 um2), 56.1% utilization after routing | R21 full run |
 | Scan chains | 32, within 5% | 32 chains of 839 to 840 flops, 19 lockup latches, shift passes | R21, `tests/scan_shift` |
