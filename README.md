@@ -22,17 +22,18 @@ run, made again on its own on commit `20c4090` after the first died with its ses
 clock script, the views and the project's checks pass on it. The rows marked R21 below come from
 that run.
 
-The RTL has changed since. Owed reservations are counted for each input and output. A packet
-that takes or holds the output in an entry of another input that gains is charged for it, a count
-below 0 is kept while another input is owed, and an input gains only with a requested head and no
-cell or continuing packet of its own on the output (specification 3.6, DR-70 to DR-80). The ingress
-reads its cell arrays through a decoded cell number, with no change of function. The current RTL
-counts 146,683 logic cells and is not laid out. Run R22 laid out the RTL of commit `5e59820` up to
-its ECO stage and was stopped, since the RTL had changed (runs/routing.rst, section 27). Run R23,
-`make signoff RECORD=1` from an empty build in a clean clone of commit `05fd78d`, the current RTL,
-had routed the design globally with no overflow, and its detailed route, stopped once for lack of memory, was running again when this commit was
-made (runs/routing.rst, section 28); it has no GDS or sign-off yet. The function rows come from the
-bench at commit `489e5b5` unless the Run column says otherwise. Release 1.0 is not made.
+The RTL has changed since. Owed reservations are counted for each input and output. A packet that
+takes or holds the output in an entry of another input that gains is charged for it, a count below 0
+is kept while another input is owed, and an input gains only with a requested head and no cell or
+continuing packet of its own on the output (specification 3.6, DR-70 to DR-80). The ingress reads
+its cell arrays through a decoded cell number, with no change of function. The current RTL counts
+146,683 logic cells and is not laid out. Run R22 laid out the RTL of commit `5e59820` up to its ECO
+stage and was stopped, since the RTL had changed (runs/routing.rst, section 27). Run R23, `make
+signoff RECORD=1` from an empty build in a clean clone of commit `05fd78d`, the current RTL, had
+routed the design globally with no overflow, and its detailed route, stopped once for lack of
+memory, was running again when this commit was made (runs/routing.rst, section 28); it has no GDS or
+sign-off yet. The function rows come from the bench at commit `489e5b5` unless the Run column says
+otherwise. Release 1.0 is not made.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
