@@ -30,10 +30,10 @@ its cell arrays through a decoded cell number, with no change of function. The c
 146,683 logic cells and is not laid out. Run R22 laid out the RTL of commit `5e59820` up to its ECO
 stage and was stopped, since the RTL had changed (runs/routing.rst, section 27). Run R23, `make
 signoff RECORD=1` from an empty build in a clean clone of commit `05fd78d`, the current RTL, had
-routed the design globally with no overflow, and its detailed route, stopped once for lack of
-memory, was running again when this commit was made (runs/routing.rst, section 28); it has no GDS or
-sign-off yet. The function rows come from the bench at commit `489e5b5` unless the Run column says
-otherwise. Release 1.0 is not made.
+routed the design with no overflow and, after a second attempt at the detailed route (the first was
+stopped for lack of memory), with no violation, and was in its ECO stage when this commit was made
+(runs/routing.rst, section 28); it has no GDS or sign-off yet. The function rows come from the bench
+at commit `489e5b5` unless the Run column says otherwise. Release 1.0 is not made.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
