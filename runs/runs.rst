@@ -101,6 +101,7 @@ P20    placement      .               -40.6     -24.5     -3.3      -0.154     .
 R22    detail route   1,472,131 um    .         .         .         .          .         0      .
 R22    ECO            .               +0.9      .         .         0.0        +3.0      0      .
 P21    placement      164,563         -5.4      +9.8      -6.4      -0.022     +9.0      .      30,135 (53%)
+R23    detail route   1,507,544 um    .         .         .         .          .         0      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -207,5 +208,5 @@ a clean clone (runs/routing.rst, section 27). P20 is the flow's own placement re
 no cell count or hold figure. R22's ECO row is the ECO stage's last sessions, setup at the slow
 corner not split by clock and the worst hold of both modes at the fast corner (shift), before the
 stage's own route; R22 was stopped before its trim stage and has no sign-off.
-P21 is the placement of ``make signoff`` on the current RTL, commit 05fd78d (R23, runs/routing.rst,
-section 28), from the flow's own report.
+P21 and R23 are the stages of ``make signoff`` on the current RTL, commit 05fd78d (runs/routing.rst,
+section 28); P21 is the flow's own placement report.
