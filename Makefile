@@ -5,6 +5,9 @@
 SHELL   := /bin/bash
 CONFIG  := signoff/weywot_xbar.toml
 SIGNOFF := signoff run $(CONFIG) -j 8
+# The full run in make signoff has the machine but for one project check at
+# a time beside it, so it takes 12 of the 15 cores.
+SIGNOFF_FULL := signoff run $(CONFIG) -j 12
 CI      := $(CURDIR)/build/ci
 
 include flow/Makefile
@@ -150,7 +153,7 @@ early: place
 # make signoff rebuilds every stage from the committed files, runs the full
 # sign-off and the project's own checks, and logs each stage's wall time and
 # peak memory in build/flow/stage_times.csv. Every stage runs at its pinned
-# thread count (flow/Makefile), and sign-off at 8 jobs. RECORD=1 renews
+# thread count (flow/Makefile), and the full sign-off run at 12 jobs. RECORD=1 renews
 # runs/signoff.csv from the run; RELEASE=1 applies the release bars, under
 # which an open item fails.
 STAGES = synth floorplan place clock_tree clock_balance cts route final eco trim gds
@@ -176,7 +179,7 @@ CHECKS = "views|$(MAKE) views" \
 signoff:
 	mkdir -p build/flow
 	for stage in $(STAGES); do $(TIMED) $$stage "$(MAKE) -f flow/Makefile $$stage" || exit 1; done
-	$(TIMED) signoff "$(SIGNOFF) $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)" > build/flow/signoff_run.log 2>&1 & run=$$!; \
+	$(TIMED) signoff "$(SIGNOFF_FULL) $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)" > build/flow/signoff_run.log 2>&1 & run=$$!; \
 	failed=""; \
 	for check in $(CHECKS); do \
 	  $(TIMED) "$${check%%|*}" "$${check#*|}" || failed="$$failed $${check%%|*}"; \

@@ -266,11 +266,13 @@ define eco_report
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/$(3)_report_$(2)_$(1).log
 endef
 
+# The four report sessions only read the database, so they run two at a
+# time, each pair at both corners of one mode; a pair fails if either fails.
 define eco_reports
-	$(call eco_report,slow,func,$(1))
-	$(call eco_report,fast,func,$(1))
-	$(call eco_report,slow,shift,$(1))
-	$(call eco_report,fast,shift,$(1))
+	{ $(call eco_report,slow,func,$(1)); } & slow=$$!; { $(call eco_report,fast,func,$(1)); } & fast=$$!; \
+	  failed=; wait $$slow || failed=1; wait $$fast || failed=1; [ -z "$$failed" ]
+	{ $(call eco_report,slow,shift,$(1)); } & slow=$$!; { $(call eco_report,fast,shift,$(1)); } & fast=$$!; \
+	  failed=; wait $$slow || failed=1; wait $$fast || failed=1; [ -z "$$failed" ]
 endef
 
 ECO_ROUND = eco_slew eco_insertion eco_setup eco_hold eco_shift_fast eco_shift_slow

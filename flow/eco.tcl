@@ -159,6 +159,31 @@ set cap_margin 6
 # a margin for the move of their own route (flow/Makefile).
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set_placement_padding -global -left 1 -right 1
+
+# The resizer's rebuffering builds each net's tree from its incremental
+# global route, and stops the session with RSZ-0074 where that route reaches
+# fewer pins than the net has (R23, trim stage: a net of 9 pins whose route
+# reached 1, in the second setup session). The moves made until then stay in
+# the database. Setup repair then runs again without rebuffering (sizing,
+# pin swaps, buffer removal, cloning and load splitting), and any other
+# error still stops the session. A repair_design that stops so leaves its
+# slew and capacitance pins to the report below and to the report sessions.
+proc stopped_on_route_tree {message} {
+  return [string match "*RSZ-0074*" $message]
+}
+proc repair_setup {margin} {
+  if {[catch {repair_timing -setup -setup_margin $margin} message]} {
+    if {![stopped_on_route_tree $message]} { error $message }
+    puts "eco: setup repair stopped with RSZ-0074; it runs again without rebuffering"
+    repair_timing -setup -setup_margin $margin -skip_buffering
+  }
+}
+proc repair_slew {cap_margin} {
+  if {[catch {repair_design -cap_margin $cap_margin} message]} {
+    if {![stopped_on_route_tree $message]} { error $message }
+    puts "eco: repair_design stopped with RSZ-0074; its remaining pins are counted below"
+  }
+}
 switch -- $repair {
   hold {
     # A bounded repair stops with RSZ-0060 once the count is passed, and
@@ -174,12 +199,12 @@ switch -- $repair {
     }
   }
   setup {
-    repair_design -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $setup_margin
+    repair_slew $cap_margin
+    repair_setup $setup_margin
   }
   both {
-    repair_design -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $setup_margin
+    repair_slew $cap_margin
+    repair_setup $setup_margin
     repair_timing -hold -hold_margin $hold_margin
   }
   default { error "eco: unknown repair $repair" }
