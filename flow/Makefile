@@ -307,7 +307,7 @@ $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/stamps/eco
 # reads them: if any counts a setup, hold, slew or capacitance violator,
 # the round runs once more on the first round's own parasitics.
 TRIM_FIRST  = trim_slew trim_insertion trim_setup trim_hold
-TRIM_SECOND = trim_second_setup trim_second_hold
+TRIM_SECOND = trim_second_setup trim_second_hold trim_second_shift
 
 $(BUILD)/trim.odb: $(BUILD)/eco.odb $(BUILD)/stamps/trim
 	$(call eco_clock,typical,eco,eco,trim_slew)
@@ -325,12 +325,18 @@ $(BUILD)/trim.odb: $(BUILD)/eco.odb $(BUILD)/stamps/trim
 	  $(MAKE) -f $(PROJECT_ROOT)/flow/Makefile BUILD=$(BUILD) trim-second; \
 	fi
 
-# The second round, run only from the recipe above.
+# The second round, run only from the recipe above. Its hold sessions at the
+# fast corner do not see setup at the slow corner, and their buffers can
+# cost a setup path that the first session repaired (R24's ECO stage: the
+# arbiter's turn_hold[6] from 0.0 to -1.0 ps after its hold sessions), so a
+# last slow session in functional mode repairs setup, with the round's 3 ps
+# margin, and hold after them, as the ECO stage's last session does.
 .PHONY: trim-second
 trim-second:
 	$(call eco_edit,slow,func,setup,trim_shift,trim_shift,trim_second_setup,3)
 	$(call eco_edit,fast,func,hold,trim_second_setup_edit,trim_shift,trim_second_hold)
-	$(call eco_edit,fast,shift,hold,trim_second_hold_edit,trim_shift,trim_second)
+	$(call eco_edit,fast,shift,hold,trim_second_hold_edit,trim_shift,trim_second_shift)
+	$(call eco_edit,slow,func,both,trim_second_shift_edit,trim_shift,trim_second,3)
 	$(call eco_route_extract,trim_second,$(TRIM_SECOND))
 	$(call eco_reports,trim_second)
 	$(PYTHON) flow/eco_clean.py $(BUILD) trim_second || echo "trim: the second round leaves the violators above; sign-off judges them"
