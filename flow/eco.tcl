@@ -183,6 +183,92 @@ proc repair_slew {cap_margin} {
     if {![stopped_on_route_tree $message]} { error $message }
     puts "eco: repair_design stopped with RSZ-0074; its remaining pins are counted below"
   }
+  size_slew_drivers
+}
+
+# repair_design judges slew on its own wire estimate, and can leave a pin
+# that the extracted parasitics put over the limit (R24, trim stage: 9 pins
+# up to 361.5 ps against 320 on three nets of a NOR2x1, an AO21x1 and an
+# INVx1, which it counted as repaired with no cell changed). Each driver of
+# a net with such a pin is therefore replaced by the smallest equivalent
+# cell of its family (drive strength or threshold voltage) under which
+# every pin of the net reads 90% of its limit or less on those parasitics,
+# or by the largest if none does. A driver with no other cell gets a BUFx4
+# beside it, whose new net is timed without wire until it is routed.
+proc slew_report {args} {
+  # The command is evaluated in the scope of with_output_to_variable, so it
+  # is built here with its arguments.
+  sta::with_output_to_variable text [list report_check_types -max_slew {*}$args]
+  # With -violators and no violator the report is empty.
+  if {[string trim $text] ne "" && ![regexp {max slew} $text]} { error "eco: unread slew report: $text" }
+  set rows {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
+      lappend rows [list $pin $limit $slew]
+    }
+  }
+  return $rows
+}
+proc net_slew_ratio {net} {
+  set worst 0.0
+  foreach row [slew_report -net $net -max_count 100] {
+    lassign $row pin limit slew
+    if {$limit > 0} { set worst [expr {max($worst, $slew / $limit)}] }
+  }
+  return $worst
+}
+set ::slew_buffers 0
+proc size_slew_drivers {} {
+  set drivers [dict create]
+  foreach row [slew_report -violators] {
+    set pin [sta::find_pin [lindex $row 0]]
+    if {$pin eq "NULL"} { error "eco: slew pin [lindex $row 0] not found" }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $net
+    }
+  }
+  dict for {name net} $drivers {
+    set inst [sta::find_instance $name]
+    set cell [$inst liberty_cell]
+    set from [get_name $cell]
+    if {![regexp {^(.*)x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $from -> family]} {
+      puts "eco: slew driver $name ($from) has no family to size in"
+      continue
+    }
+    set candidates {}
+    foreach other [get_lib_cells */${family}x*_ASAP7_75t_*] {
+      set other_name [get_name $other]
+      if {[regexp {x1p|xp|SDF|ICG|DFFHQx4|DLL} $other_name]} continue
+      if {![sta::equiv_cells $cell $other]} continue
+      lappend candidates [list [get_property $other area] $other_name $other]
+    }
+    set before [net_slew_ratio $net]
+    set chosen ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate area other_name other
+      if {$other_name eq $from} continue
+      replace_cell $inst $other
+      set ratio [net_slew_ratio $net]
+      set chosen $other_name
+      if {$ratio <= 0.9} break
+    }
+    if {$chosen eq ""} {
+      # A register with no other cell allowed (scan flops are not resized)
+      # gets a buffer beside it that drives the whole net.
+      set dbinst [sta::sta_to_db_inst $inst]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      lassign [$dbinst getLocation] x y
+      # Without -buffer_name the command crashes in odb's name maker.
+      set tag [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name $net] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name slewbuf_${tag}_[incr ::slew_buffers] -net_name slewnet_${tag}_$::slew_buffers
+      puts [format "eco: slew driver %s (%s) has no other cell; a BUFx4 drives its net, at %.2f of its limit before" $name $from $before]
+      continue
+    }
+    puts [format "eco: slew driver %s %s to %s, net at %.2f to %.2f of its limit" $name $from $chosen $before $ratio]
+  }
 }
 switch -- $repair {
   hold {

@@ -102,6 +102,9 @@ R22    detail route   1,472,131 um    .         .         .         .          .
 R22    ECO            .               +0.9      .         .         0.0        +3.0      0      .
 P21    placement      164,563         -5.4      +9.8      -6.4      -0.022     +9.0      .      30,135 (53%)
 R23    detail route   1,507,544 um    .         .         .         .          .         0      .
+R24    detail route   1,507,544 um    .         .         .         .          .         0      .
+R24    ECO            1,505,346 um    0.0       .         .         0.0        +3.0      0      .
+R24    trim           1,505,643 um    -1.2      .         .         -0.001     +3.0      0      .
 =====  =============  ==============  ========  ========  ========  =========  ========  =====  =========================
 
 Cells of C runs are the legalizer's count, taps included. C1 was not timed per clock; C1's latencies are in its record. For C runs the clk_core and
@@ -210,3 +213,8 @@ corner not split by clock and the worst hold of both modes at the fast corner (s
 stage's own route; R22 was stopped before its trim stage and has no sign-off.
 P21 and R23 are the stages of ``make signoff`` on the current RTL, commit 05fd78d (runs/routing.rst,
 section 28); P21 is the flow's own placement report.
+R24 is ``make signoff`` on the same RTL from an empty build (runs/routing.rst, section 29); its
+placement repeated P21 exactly. Its ECO row is the stage's last sessions before its route, setup
+at the slow corner not split by clock and the worst hold of both modes at the fast corner (shift);
+its trim row is the second round's report sessions on its extracted result, which also count 10
+slew pins at the slow corner.

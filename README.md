@@ -20,19 +20,24 @@ clean clone of commit `9634014` (runs/routing.rst, section 26), is signed off: i
 run, made again on its own on commit `20c4090` after the first died with its session, ended with
 **SIGNOFF PASS** in both modes at every corner (27 checks, runs/signoff.rst, section 9), and the
 clock script, the views and the project's checks pass on it. The rows marked R21 below come from
-that run.
+that run. R21's RTL has both faults of the owed reservations that the current RTL mends: a lower
+input paid with reservations that a higher input gained, and a paused lower packet holding a higher
+reserved stream behind, each of which lets a stream within its reservations fall behind without
+bound.
 
 The RTL has changed since. Owed reservations are counted for each input and output. A packet that
 takes or holds the output in an entry of another input that gains is charged for it, a count below 0
 is kept while another input is owed, and an input gains only with a requested head and no cell or
 continuing packet of its own on the output (specification 3.6, DR-70 to DR-80). The ingress reads
 its cell arrays through a decoded cell number, with no change of function. The current RTL counts
-146,683 logic cells and is not laid out. Run R22 laid out the RTL of commit `5e59820` up to its ECO
-stage and was stopped, since the RTL had changed (runs/routing.rst, section 27). Run R23, `make
-signoff RECORD=1` from an empty build in a clean clone of commit `05fd78d`, the current RTL, had
-routed the design with no overflow and, after a second attempt at the detailed route (the first was
-stopped for lack of memory), with no violation, and was in its ECO stage when this commit was made
-(runs/routing.rst, section 28); it has no GDS or sign-off yet. The function rows come from the bench
+146,683 logic cells and is not signed off. Run R24, `make signoff RECORD=1` from an empty build in a
+clean clone (the current RTL through the flow of commit `3602812`, the trim stage's second round of
+`4572caf`), routed it with no violation and wrote its GDS 5 h 30 min after the build began, but its
+trim stage left setup -1.2 ps at one endpoint and 10 slew pins up to 361.5 ps against 320 at the
+slow corner (runs/routing.rst, section 29); its full sign-off run had not ended when this commit was
+made. The ECO sessions now size the drivers of such slew pins on the extracted parasitics; that has
+not yet run inside a stage. Run R23 of the same RTL stopped in its trim stage (RSZ-0074, now caught)
+and its build was lost (section 28). The function rows come from the bench
 at commit `489e5b5` unless the Run column says otherwise. Release 1.0 is not made.
 
 | Target | Required | Measured | Run |
@@ -57,7 +62,7 @@ at commit `489e5b5` unless the Run column says otherwise. Release 1.0 is not mad
 | DRC, LVS | clean | clean | R21 full run |
 | Static IR drop | 2% or less | VDD 1.32%, VSS 1.32% | R21 full run |
 | Power | reported | 114.2 mW on the workload | R21 full run |
-| `make signoff` wall time | one session, 7 h at most, 6 h aim | 5 h 19 min from an empty build to the GDS in R21, and 2 h 45 min for the sign-off run alone, so about 8 h for the target (over the bound; signoff/pending) | R21 |
+| `make signoff` wall time | one session, 7 h at most, 6 h aim | 5 h 30 min from an empty build to the GDS in R24, and 2 h 45 min for R21's sign-off run alone at 8 jobs, so about 7 h 30 min for the target (over the bound; signoff/pending) | R24, R21 |
 
 ## Closed and open
 
@@ -82,12 +87,13 @@ Closed:
 
 Open (signoff/pending lists each with its figure and cause):
 
-- The current RTL is not laid out or signed off: run R23 had not reached the GDS when this commit
-  was made. Release 1.0 follows its sign-off.
+- The current RTL is not signed off: run R24's trim stage left setup -1.2 ps and 10 slew pins at the
+  slow corner, and its sign-off run had not ended when this commit was made. Release 1.0 follows
+  its sign-off.
 - Owed reservations drain only at the output's unreserved rate (DR-59); a round-robin turn can pass
   to the next round beside an earlier stage's grant (specification 3.6).
-- `make signoff` from an empty build takes about 8 h with the sign-off run (R21: 5 h 19 min to the
-  GDS, 2 h 45 min for sign-off), over the 7 h bound.
+- `make signoff` from an empty build takes about 7 h 30 min with the sign-off run (R24: 5 h 30 min
+  to the GDS; R21: 2 h 45 min for sign-off at 8 jobs), over the 7 h bound.
 - The lending-cell hand-made change (DR-41), multicast rates (DR-37, DR-38) and the bound-sender
   rule (DR-26).
 
