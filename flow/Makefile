@@ -298,23 +298,32 @@ $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/stamps/eco
 # wire of the whole, and its route moves repaired paths by a few
 # picoseconds, so the trim stage repeats the round on the ECO stage's own
 # extracted parasitics: the two clock sessions, setup and slew at the slow
-# corner, and hold at the fast corner in both modes, then one route (R19's
+# corner, hold at the fast corner in both modes and a last slow session,
+# then one route (R19's
 # last round of these three repair sessions: 58 cells, every report session
-# passing after its route). Setup is repaired with a margin of 3 ps here,
-# the most that a route of such a round moved a repaired setup path in R19
-# (+1.5 ps in the session, -1.7 ps once routed). The four report sessions
+# passing after its route). Setup is repaired with a margin of 6 ps here,
+# above the most that a route of such a round has moved a repaired setup
+# path (R19: +1.5 ps in the session, -1.7 ps once routed; R24: +3.7 and
+# -1.2 ps). The hold sessions at the fast corner do not see setup at the
+# slow corner, and their buffers can cost a path that the setup session
+# repaired (R24's ECO stage: the arbiter's turn_hold[6] from 0.0 to -1.0 ps;
+# its trim stage: +3.1 ps after the setup session, -14.8 ps after the round
+# had added its hold buffers and been routed), so a last slow session in
+# functional mode repairs setup with that margin, and hold, after them, as
+# the ECO stage's last session does. The four report sessions
 # then time the result in both modes at both corners, and flow/eco_clean.py
 # reads them: if any counts a setup, hold, slew or capacitance violator,
 # the round runs once more on the first round's own parasitics.
-TRIM_FIRST  = trim_slew trim_insertion trim_setup trim_hold
+TRIM_FIRST  = trim_slew trim_insertion trim_setup trim_hold trim_shift_hold
 TRIM_SECOND = trim_second_setup trim_second_hold trim_second_shift
 
 $(BUILD)/trim.odb: $(BUILD)/eco.odb $(BUILD)/stamps/trim
 	$(call eco_clock,typical,eco,eco,trim_slew)
 	$(call eco_clock,slow,trim_slew_edit,eco,trim_insertion)
-	$(call eco_edit,slow,func,setup,trim_insertion_edit,eco,trim_setup,3)
+	$(call eco_edit,slow,func,setup,trim_insertion_edit,eco,trim_setup,6)
 	$(call eco_edit,fast,func,hold,trim_setup_edit,eco,trim_hold)
-	$(call eco_edit,fast,shift,hold,trim_hold_edit,eco,trim_shift)
+	$(call eco_edit,fast,shift,hold,trim_hold_edit,eco,trim_shift_hold)
+	$(call eco_edit,slow,func,both,trim_shift_hold_edit,eco,trim_shift,6)
 	$(call eco_route_extract,trim_shift,$(TRIM_FIRST))
 	$(call eco_reports,trim_shift)
 	if $(PYTHON) flow/eco_clean.py $(BUILD) trim_shift; then \
@@ -325,18 +334,14 @@ $(BUILD)/trim.odb: $(BUILD)/eco.odb $(BUILD)/stamps/trim
 	  $(MAKE) -f $(PROJECT_ROOT)/flow/Makefile BUILD=$(BUILD) trim-second; \
 	fi
 
-# The second round, run only from the recipe above. Its hold sessions at the
-# fast corner do not see setup at the slow corner, and their buffers can
-# cost a setup path that the first session repaired (R24's ECO stage: the
-# arbiter's turn_hold[6] from 0.0 to -1.0 ps after its hold sessions), so a
-# last slow session in functional mode repairs setup, with the round's 3 ps
-# margin, and hold after them, as the ECO stage's last session does.
+# The second round, run only from the recipe above, with the first round's
+# repair sessions and margin.
 .PHONY: trim-second
 trim-second:
-	$(call eco_edit,slow,func,setup,trim_shift,trim_shift,trim_second_setup,3)
+	$(call eco_edit,slow,func,setup,trim_shift,trim_shift,trim_second_setup,6)
 	$(call eco_edit,fast,func,hold,trim_second_setup_edit,trim_shift,trim_second_hold)
 	$(call eco_edit,fast,shift,hold,trim_second_hold_edit,trim_shift,trim_second_shift)
-	$(call eco_edit,slow,func,both,trim_second_shift_edit,trim_shift,trim_second,3)
+	$(call eco_edit,slow,func,both,trim_second_shift_edit,trim_shift,trim_second,6)
 	$(call eco_route_extract,trim_second,$(TRIM_SECOND))
 	$(call eco_reports,trim_second)
 	$(PYTHON) flow/eco_clean.py $(BUILD) trim_second || echo "trim: the second round leaves the violators above; sign-off judges them"

@@ -117,7 +117,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, GNU make, and `rum
 | `make clock_tree`, `make clock_balance`, `make cts` | The one-trunk clock tree with its region gates and local trees, the padding of its branches, and repair after the tree one corner to a session (`REPAIR_TIMING=0` skips it). |
 | `make route`, `make final`, `make gds` | Global routing with slew repair and timing repair one corner to a session, detailed routing and fillers (peak 40.5 GB in R19), and the GDS streamed from the trim stage's DEF. |
 | `make eco` | Repair of the final database on its extracted parasitics, one corner and mode to a session, the sessions chained on one database: register clock pins over 50 ps of clock slew at the typical corner get sibling leaf buffers, a leaf within 3 ps of its insertion limit at the slow corner is fed one buffer higher, then setup and slew at the slow corner, hold at the fast corner in both modes, and setup and hold at the slow corner in shift and functional mode; every change is routed in one incremental route with every net regular (started again with the net unrouted if the router stops on a pin without access point). Writes build/flow/eco.odb. |
-| `make trim` | The same round on the ECO stage's own extracted parasitics, setup with a 3 ps margin, routed once, then timed in both modes at both corners; if a report session counts any setup, hold, slew or capacitance violator (flow/eco_clean.py), the three repair sessions run again on that route's parasitics, followed by a slow session in functional mode that takes back what their hold buffers cost in setup, and are routed once more. Writes build/flow/trim.odb, the final database. |
+| `make trim` | The same round on the ECO stage's own extracted parasitics, setup with a 6 ps margin in the setup session and in a last slow session in functional mode that takes back what the hold buffers cost, routed once, then timed in both modes at both corners; if a report session counts any setup, hold, slew or capacitance violator (flow/eco_clean.py), the four repair sessions run again on that route's parasitics and are routed once more. Writes build/flow/trim.odb, the final database. |
 | `make views`, `make check-views` | The hand-off views from the final database (abstract, netlist, SPEF, a Liberty model per corner, the SDC of each mode, and a link to the GDS) under build/flow/views, and their read-back against the GDS, the floorplan rules and the block's own port timing, with its stored bad case (doc/integration.rst, section 7). |
 | `make scan-shift` | The shift simulation through every chain of the final database. |
 | `openroad -python flow/congestion_picture.py DB REPORT PNG` | The congestion map of a global route report, as in runs/congestion.png. |
