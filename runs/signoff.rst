@@ -372,3 +372,22 @@ routing        180,692 nets open, every item of the router's checker
 The constraint audit behind exceptions, constrained, clocks and sdc ran from about 3,740 s to
 8,970 s, one mode after the other, and the routing check, which runs the router's checker over
 strips of the die, ended last at 9,852 s. Those two set the run's length.
+
+10. Full run on R24: SIGNOFF FAIL
+=================================
+
+``signoff run signoff/weywot_xbar.toml -j 12 --record`` ran inside ``make signoff RECORD=1`` on R24
+(runs/routing.rst, section 29), the current RTL, in a clean clone at commit 4572caf, from 23:49 UTC,
+beside the views and the project's checks. By 01:30 UTC it had failed two checks, which the trim
+stage's own report sessions had foretold:
+
+- electrical: 10 slew pins over the limit at the slow corner in both modes, worst ``_284997_/B2``
+  at 361 ps against 320;
+- slack: setup -1.2 ps at the slow corner in functional mode, one endpoint of 28,486, from
+  ``u_arbiter.output_down[6]`` to ``u_arbiter.turn_hold[6]``.
+
+Size, structure, design, bench, coverage, equiv, gatesim, mutants (the two equivalent survivors
+as before), drc, placement, rtl, crossings, parasitics, corners, grid, power and lvs had passed, and
+lock, rebuilt, frozen and antenna had nothing to judge. The routing, IR drop, clock and constraint
+checks were still running when this record was written. R24 is not signed off; runs/signoff.csv
+stays the record of R21's run.

@@ -32,12 +32,14 @@ continuing packet of its own on the output (specification 3.6, DR-70 to DR-80). 
 its cell arrays through a decoded cell number, with no change of function. The current RTL counts
 146,683 logic cells and is not signed off. Run R24, `make signoff RECORD=1` from an empty build in a
 clean clone (the current RTL through the flow of commit `3602812`, the trim stage's second round of
-`4572caf`), routed it with no violation and wrote its GDS 5 h 30 min after the build began, but its
-trim stage left setup -1.2 ps at one endpoint and 10 slew pins up to 361.5 ps against 320 at the
-slow corner (runs/routing.rst, section 29); its full sign-off run had not ended when this commit was
-made. The ECO sessions now size the drivers of such slew pins on the extracted parasitics; that has
-not yet run inside a stage. Run R23 of the same RTL stopped in its trim stage (RSZ-0074, now caught)
-and its build was lost (section 28). The function rows come from the bench
+`4572caf`), routed it with no violation and wrote its GDS 5 h 30 min after the build began. Its
+full sign-off run fails electrical (10 slew pins at the slow corner, up to 361 ps against 320) and
+slack (setup -1.2 ps at one endpoint), and the clock script fails on `clk_core` insertion at the
+slow corner (364.8 ps against 350); the views, the scan shift and the other project checks pass
+(runs/routing.rst, section 29; runs/signoff.rst, section 10). The flow at this commit sizes the
+drivers of such slew pins on the extracted parasitics and ends each trim round with a slow setup
+session at a 6 ps margin; neither has yet run inside a stage. Run R23 of the same RTL stopped in
+its trim stage (RSZ-0074, now caught) and its build was lost (section 28). The function rows come from the bench
 at commit `489e5b5` unless the Run column says otherwise. Release 1.0 is not made.
 
 | Target | Required | Measured | Run |
@@ -87,9 +89,9 @@ Closed:
 
 Open (signoff/pending lists each with its figure and cause):
 
-- The current RTL is not signed off: run R24's trim stage left setup -1.2 ps and 10 slew pins at the
-  slow corner, and its sign-off run had not ended when this commit was made. Release 1.0 follows
-  its sign-off.
+- The current RTL is not signed off: run R24's sign-off run fails on setup (-1.2 ps) and slew (10
+  pins) at the slow corner, and its clock script on `clk_core` insertion (364.8 ps against 350).
+  Release 1.0 follows its sign-off.
 - Owed reservations drain only at the output's unreserved rate (DR-59); a round-robin turn can pass
   to the next round beside an earlier stage's grant (specification 3.6).
 - `make signoff` from an empty build takes about 7 h 30 min with the sign-off run (R24: 5 h 30 min
